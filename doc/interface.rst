@@ -1,0 +1,422 @@
+==================================
+Cecina-LLR Interface Specification
+==================================
+
+1. Conventions
+==============
+
+Cecina-LLR presents eight identical ports and one register port at its
+pins. Every per-port signal is a flat vector at the top, and port p owns
+bits [w·p+w−1 : w·p] of a signal that is w bits wide per port. The
+partition ``llr_port`` has the same names without the port index. The
+function behind the pins is given in the Cecina-LLR Specification, which
+this document cites by section.
+
+A transfer on a valid/ready pair happens at a rising edge of the pair's
+clock at which both are 1. A port without ready takes every cycle in which
+its valid is 1. Outputs are driven by registers of their clock, and an
+output's value carries no meaning while its valid is 0. Budgets are input
+and output delays against the mean clock arrival at the port registers, and
+apply at the slow and the fast corner.
+
+2. Top-Level Ports
+==================
+
+The ports of ``cecina_llr`` are listed below. Widths are totals over the
+eight ports.
+
+====================  ====  =====  ===========  ===========  ======================
+Port                  Dir   Width  Clock        Budget       Edge
+====================  ====  =====  ===========  ===========  ======================
+``clk_lnk``           in    1                                north edge of keep-out
+``clk_scan``          in    1                                west
+``clk_fab_out``       out   1      clk_fab                   north edge of keep-out
+``clk_sb_out``        out   1      clk_sb                    north edge of keep-out
+``rst_lnk_n``         in    1      async                     west
+``rst_fab_n``         in    1      async                     west
+``rst_sb_n``          in    1      async                     west
+``scan_mode``         in    1      static                    west
+``scan_en``           in    1      static                    west
+``scan_in``           in    36     clk_scan     3.0 ns       south by port, 32-35 west
+``scan_out``          out   36     clk_scan     3.0 ns       south by port, 32-35 west
+``phy_tx_data``       out   1024   clk_lnk      355 ps       south
+``phy_tx_valid``      out   8      clk_lnk      355 ps       south
+``phy_rx_data``       in    1024   clk_lnk      355 ps       south
+``phy_rx_valid``      in    8      clk_lnk      355 ps       south
+``sb_tx_msg``         out   256    clk_sb       1,420 ps     south
+``sb_tx_valid``       out   8      clk_sb       1,420 ps     south
+``sb_rx_msg``         in    256    clk_sb       1,420 ps     south
+``sb_rx_valid``       in    8      clk_sb       1,420 ps     south
+``fab_tx_data``       in    2048   clk_fab      890 ps       north
+``fab_tx_valid``      in    8      clk_fab      890 ps       north
+``fab_tx_ready``      out   8      clk_fab      890 ps       north
+``fab_rx_data``       out   2048   clk_fab      890 ps       north
+``fab_rx_valid``      out   8      clk_fab      890 ps       north
+``fab_rx_ready``      in    8      clk_fab      890 ps       north
+``ahb_hsel``          in    1      clk_fab      980 ps       west
+``ahb_haddr``         in    12     clk_fab      980 ps       west
+``ahb_htrans``        in    2      clk_fab      980 ps       west
+``ahb_hwrite``        in    1      clk_fab      980 ps       west
+``ahb_hsize``         in    3      clk_fab      980 ps       west
+``ahb_hwdata``        in    32     clk_fab      980 ps       west
+``ahb_hready``        in    1      clk_fab      980 ps       west
+``ahb_hrdata``        out   32     clk_fab      980 ps       west
+``ahb_hreadyout``     out   1      clk_fab      980 ps       west
+``ahb_hresp``         out   1      clk_fab      980 ps       west
+``irq``               out   1      clk_fab      980 ps       west
+====================  ====  =====  ===========  ===========  ======================
+
+PHY and fabric pins of port p stand at the south and north edges of
+partition p, in the order 0 to 7 from west. The sideband pins stand beside
+their port's PHY pins. ``scan_in[4p+k]`` and ``scan_out[4p+k]`` belong to
+chain k of ``u_portp``, and bits 32 to 35 to the top's chains. The RTL ties
+``scan_out`` to 0, and the layout stitches the chains. ``scan_mode`` and
+``scan_en`` are 0 in ``func`` and 1 in ``shift``.
+
+Each port's fabric and sideband pins are timed against clk_fab and clk_sb,
+which leave the block as ``clk_fab_out`` and ``clk_sb_out``. Resets are
+asserted asynchronously and released inside the block (Cecina-LLR
+Specification, section 9).
+
+3. Partition Ports
+==================
+
+The partition has the ports below. Their budgets are derived in the
+Cecina-LLR Specification, section 12.2.
+
+===========================  ====  =====  =========  =========================================
+Port                         Dir   Width  Clock      Meaning
+===========================  ====  =====  =========  =========================================
+``clk_lnk``                  in    1                 from the port's lnk gate
+``clk_fab``                  in    1                 from the port's fab gate
+``clk_sb``                   in    1                 from the port's sb gate
+``rst_lnk_n``                in    1      async      raw pin, synchronized inside
+``rst_fab_n``                in    1      async      raw pin, synchronized inside
+``rst_sb_n``                 in    1      async      raw pin, synchronized inside
+``scan_mode``                in    1      static
+``scan_en``                  in    1      static
+``scan_in``                  in    4      clk_scan   chains 0 to 3
+``scan_out``                 out   4      clk_scan   tied to 0 in the RTL
+``phy_tx_data``              out   128    clk_lnk    transmit beat
+``phy_tx_valid``             out   1      clk_lnk
+``phy_rx_data``              in    128    clk_lnk    receive beat
+``phy_rx_valid``             in    1      clk_lnk
+``sb_tx_msg``                out   32     clk_sb     sideband message
+``sb_tx_valid``              out   1      clk_sb
+``sb_rx_msg``                in    32     clk_sb
+``sb_rx_valid``              in    1      clk_sb
+``fab_tx_data``              in    256    clk_fab    fabric word to transmit
+``fab_tx_valid``             in    1      clk_fab
+``fab_tx_ready``             out   1      clk_fab
+``fab_rx_data``              out   256    clk_fab    fabric word received
+``fab_rx_valid``             out   1      clk_fab
+``fab_rx_ready``             in    1      clk_fab
+``bk_wr_en``                 out   1      clk_lnk    retry buffer write
+``bk_wr_addr``               out   9      clk_lnk    ``{slot, beat}``
+``bk_wr_data``               out   128    clk_lnk
+``bk_rd_en``                 out   1      clk_lnk    retry buffer read
+``bk_rd_addr``               out   9      clk_lnk    ``{slot, beat}``
+``bk_rd_data``               in    128    clk_lnk    read data, four edges after the request
+``cfg_enable``               in    1      clk_fab    PORT_ENABLE bit of the port
+``cfg_retry_limit``          in    4      clk_fab    PORT_CTRL(p)
+``cfg_replay_timeout``       in    16     clk_fab    REPLAY_TIMEOUT
+``cfg_clear_errors``         in    1      clk_fab    toggles once per clear of CRC_ERRORS(p)
+``cfg_clear_replays``        in    1      clk_fab    toggles once per clear of REPLAYS(p)
+``sts_link_up``              out   1      clk_lnk    link state UP
+``sts_error``                out   1      clk_lnk    error state
+``sts_replaying``            out   1      clk_lnk    a replay is in progress
+``sts_crc_errors``           out   16     clk_lnk    receive error count, saturating
+``sts_replays``              out   16     clk_lnk    replay count, saturating
+===========================  ====  =====  =========  =========================================
+
+Every partition output is driven by a register of its domain. The only
+logic allowed after that register is the AND with the domain's
+asynchronous reset on a ready or valid output. Every data input is first
+captured by a register of its domain.
+
+4. Handshakes
+=============
+
+4.1 PHY
+-------
+
+A beat moves at every clk_lnk edge at which ``phy_tx_valid`` is 1. A flit
+is 16 consecutive beats, beat 0 first, and ``phy_tx_valid`` never drops
+within a flit except when ``rst_lnk_n`` is asserted. Flits may follow each
+other with no gap. There is no back-pressure.
+
+The receive side takes every beat with ``phy_rx_valid`` = 1 and expects the
+same framing. When ``phy_rx_valid`` drops in mid-flit, the partial flit is
+discarded as a receive error and the next valid beat is taken as beat 0.
+
+4.2 Sideband
+------------
+
+A message moves at every clk_sb edge at which ``sb_tx_valid`` is 1, one
+message per cycle. Messages may be sent in consecutive cycles. The receive
+side takes every cycle with ``sb_rx_valid`` = 1, checks it and drops it when
+its check or type is bad. The format is given in the Cecina-LLR
+Specification, section 8.1.
+
+4.3 Fabric Transmit
+-------------------
+
+A word moves at a clk_fab edge at which ``fab_tx_valid`` and
+``fab_tx_ready`` are both 1. Eight words that move make one flit, and the
+first word after the fabric side leaves reset is word 0. The fabric has no
+framing signal, so both sides count words.
+
+* ``fab_tx_ready`` rises for a flit only when all eight words can be taken,
+  and stays 1 until the eighth word has moved. It can stay 1 into the next
+  flit.
+* ``fab_tx_ready`` does not depend on ``fab_tx_valid`` in the same cycle.
+* The fabric may raise and drop ``fab_tx_valid`` at any edge. A word offered
+  and withdrawn before it moves is not taken, and a pause in mid-flit delays
+  only that flit.
+* ``fab_tx_ready`` is not raised for a new flit while ``cfg_enable`` is 0. A
+  flit whose first word has moved is completed.
+
+4.4 Fabric Receive
+------------------
+
+A word moves at a clk_fab edge at which ``fab_rx_valid`` and
+``fab_rx_ready`` are both 1. Once word 0 of a flit is offered,
+``fab_rx_valid`` stays 1 and ``fab_rx_data`` stays stable until that word
+moves, and so on until word 7 has moved. It drops within a flit only when
+``rst_fab_n`` is asserted. ``fab_rx_ready`` may change at any edge. Words
+carry the whole received flit, header and CRC bytes included, with beat 2w
+in bits [127:0] and beat 2w+1 in bits [255:128] of word w.
+
+4.5 Bank Interface
+------------------
+
+These ports join the partition to its ``llr_bank_ctrl`` at the top.
+
+* A write moves at every clk_lnk edge with ``bk_wr_en`` = 1. Each beat of a
+  first transmission is written at the same edge at which it is registered
+  at ``phy_tx``.
+* A read request moves at every clk_lnk edge with ``bk_rd_en`` = 1. If the
+  request is registered at edge e, ``bk_rd_data`` holds the word after edge
+  e+3 and the partition captures it at edge e+4.
+* Address bit 4 selects the bank. The partition never issues a read and a
+  write with equal bit 4 for the same edge. The bank controller lets the
+  write win and drops the read if it ever happens, and a bench assertion
+  flags it.
+
+4.6 Configuration and Status
+----------------------------
+
+``cfg_enable``, ``cfg_retry_limit`` and ``cfg_replay_timeout`` are levels
+from ``llr_regs``. ``cfg_clear_errors`` and ``cfg_clear_replays`` are
+toggles, and every change clears the counter once. The partition acts on a
+change at the first or second clk_lnk edge after the ``llr_regs`` register
+changes. ``sts_*`` are clk_lnk registers. A counter changes at most once
+per received flit, by one or two (a credit overrun and an Ack beyond the
+next sequence number can come from one flit), so one clk_fab sample of it
+is whole.
+
+4.7 Resets and the First Cycles After
+-------------------------------------
+
+Each port group follows the reset of its own domain as below. A domain's
+logic is in reset from the second edge after its reset pin is asserted to
+the fourth edge after it is released.
+
+==================================  ===================================  =====================================================
+Ports                               While the domain is in reset         After the release
+==================================  ===================================  =====================================================
+``phy_tx_valid``                    0 at once                            0 until the link is UP
+``phy_rx_*``                        ignored                              ignored until the receiver is armed in INIT
+``sb_tx_valid``                     0 at once                            first INIT after the sideband side leaves reset
+``sb_rx_*``                         ignored                              taken once the sideband side has left reset
+``fab_tx_ready``                    0 at once                            0 for at least four clk_fab edges
+``fab_tx_valid``, ``fab_tx_data``   ignored                              a word offered at once waits for ``fab_tx_ready``
+``fab_rx_valid``                    0 at once                            0 for at least four clk_fab edges, FIFO empty
+AHB transfers                       ignored, read 0, OKAY, no wait       act from the fifth clk_fab edge after the release
+``irq``                             0 at once                            0 until an enabled status bit is set
+``bk_wr_en``, ``bk_rd_en``          0                                    0 until the link is UP
+``sts_*``                           0                                    follow the link layer
+==================================  ===================================  =====================================================
+
+The PHY, bank and status ports belong to ``rst_lnk_n``, the fabric ports
+and the AHB port to ``rst_fab_n``, and the sideband ports to ``rst_sb_n``.
+While ``rst_lnk_n`` is asserted clk_fab and clk_sb stop, and so do
+``clk_fab_out`` and ``clk_sb_out``. No fabric, sideband or AHB transfer can
+happen then, and the fabric-side registers keep their values.
+``hreadyout`` is 1 and ``hresp`` is OKAY at all times.
+
+5. Register Port
+================
+
+5.1 Transfers
+-------------
+
+The register port is an AHB-Lite slave on clk_fab with zero wait states.
+A transfer acts when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]``
+are 1 and ``ahb_hsize`` is 2 at the end of its address phase. IDLE and BUSY
+transfers and other sizes do nothing and read 0. ``ahb_haddr[1:0]`` are
+ignored. The register map, with offsets, access kinds and reset values, is
+given in the Cecina-LLR Specification, section 10.
+
+* A write takes ``ahb_hwdata`` at the end of its data phase, and the
+  register holds the new value from that edge.
+* A read returns its data in the data phase. ``ahb_hrdata`` is 0 in every
+  other cycle.
+* A read in the data phase of a write to the same control register returns
+  the new value.
+
+5.2 Access Kinds
+----------------
+
+Each access kind behaves as below.
+
+============================  ===============================================================
+Access                        Behaviour
+============================  ===============================================================
+RO                            reads the value, a write does nothing
+RW                            reads back the last value written in its defined bits
+W1C                           a 1 clears the bit and a 0 leaves it, the read shows the bits
+RO, write clears              a write of any value clears the counter in the partition
+============================  ===============================================================
+
+5.3 Timing of Effects
+---------------------
+
+The effects of register writes and the freshness of reads are bounded as
+below, counted from the clk_fab edge that ends the write's data phase.
+
+=====================================  ================================================================
+Item                                   Bound
+=====================================  ================================================================
+PORT_ENABLE, PORT_CTRL in the port     used by the link layer within 2 clk_lnk cycles
+REPLAY_TIMEOUT in the port             used no later than the next restart of the replay timer
+counter clear                          acts at the first or second clk_lnk edge
+PORT_STATUS and counter reads          show the state of at most 4 clk_lnk cycles before the read's
+                                       address phase ends
+read after a clearing write            cleared value from the third clk_fab cycle after the write
+IRQ_STATUS bit                         set on the first clk_fab edge after ``sts_error`` rises
+``irq``                                follows IRQ_STATUS & IRQ_ENABLE one clk_fab cycle later
+=====================================  ================================================================
+
+Counters saturate at 0xFFFF. REPLAY_TIMEOUT values below 512 are outside
+the specification, since a full replay takes 512 cycles. A new retry limit
+applies from the next replay start.
+
+6. Requests on One Resource
+===========================
+
+The cases below are those where two requests can meet on one address or
+resource. Each gives the outcome, or states that the order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - An AHB write to a counter in the clk_lnk cycle in which the counter
+       counts an event
+     - The clear acts first and the event is counted, so the counter reads
+       1.
+   * - Two clearing writes to one counter in consecutive transfers
+     - The toggle changes twice and the counter is cleared twice. Events
+       between the two clears are lost to the second.
+   * - A write of 1 to an IRQ_STATUS bit in the cycle in which its port
+       enters the error state
+     - The bit stays set.
+   * - ``rst_fab_n`` while a port is in its error state
+     - ``llr_regs`` is reset, PORT_ENABLE returns to 0xFF, the port stays in
+       error, and its IRQ_STATUS bit is set again after the release.
+   * - ``rst_fab_n`` alone, any counter value
+     - CRC_ERRORS and REPLAYS keep their values, because the counters belong
+       to the link layer. The reset of the clear toggles in ``llr_regs``
+       must not clear them.
+   * - An Ack and a Nak for the same sequence number A, in one header or in
+       two flits in either order
+     - A header with nak = 1 is a Nak whatever its ack flag. The first of the
+       two frees the flits through A and the second frees nothing. The Nak
+       starts a replay from A + 1 in either order, and the Ack does not stop
+       it.
+   * - A Nak and a replay-timer expiry in the same cycle
+     - One replay starts, from the Nak's A + 1, which is then the oldest
+       unacknowledged flit. It is counted once.
+   * - Two Naks in one replay
+     - The second Nak frees its flits and restarts the replay from its own
+       A + 1 after the flit in flight. REPLAYS counts both. The consecutive
+       count clears first if the second Nak freed a flit, then counts the
+       restart.
+   * - An Ack during a replay
+     - The Ack frees its flits and the replay goes on. Whether freed flits not
+       yet replayed are still sent is free, since the receiver discards them
+       as duplicates.
+   * - A replay read and a write on one bank
+     - Not issued by the partition. A replay whose first flit lives in the
+       bank that the flit in flight is writing waits until the last write has
+       reached the SRAM. If the bank controller ever sees both, the write
+       wins, the read is dropped and the bench assertion fails.
+   * - A fabric flit offered in a Nak's verdict window
+     - The ingress may take the flit as usual, but the framer starts nothing
+       until the verdict. A good verdict starts the replay first, 9 cycles
+       after the last beat of the Nak flit, and the new flit follows the
+       replay. A bad verdict ignores the Nak, and the new flit starts at
+       once.
+   * - Port disable (``cfg_enable`` = 0) with traffic running
+     - The flit in flight and a fabric flit whose first word has moved are
+       completed. No new flit is taken from the fabric or started, and a
+       whole flit left in the ingress stays there until the port is enabled
+       again. Replays, Acks, Naks, receive and credits go on, and the link
+       stays UP.
+   * - ``cfg_enable`` = 0 while the port is in its error state
+     - The error clears, the port goes to DOWN and then INIT with
+       seq_lost = 1, and both ends discard their unacknowledged flits at the
+       next UP.
+   * - A credit return (CREDIT) arriving during link initialization or in
+       the cycle of UP
+     - It updates the partner freed count in every state but does not set
+       the base. The base is set by the first CREDIT received after UP, and
+       until then no data flit is sent (Cecina-LLR Specification, section
+       8.5).
+   * - A CREDIT and an INIT in consecutive sideband cycles
+     - Each is applied in its own cycle in arrival order. The credits after
+       UP do not depend on the order, because the INIT's free entries are
+       not used.
+   * - A CREDIT, an INIT and an answer due for sending in the same clk_sb
+       cycle
+     - One message goes per cycle and the others follow. The order is free,
+       and a CREDIT that waits carries the count of the cycle it is sent in.
+   * - ``rst_fab_n`` during a fabric read
+     - ``fab_rx_valid`` drops at once and the flit is cut. Every committed
+       entry is cleared and counted in the freed count. The fabric must be
+       reset by the same ``rst_fab_n`` and drop its partial flit. The
+       ingress discards its flits, except one that the framer has started,
+       which is sent whole.
+   * - A data flit arriving while the fabric side is in reset
+     - A good in-order flit is acknowledged and discarded and counted in the
+       freed count. Other flits are handled as in the Cecina-LLR
+       Specification, section 5.3.
+   * - ``rst_lnk_n`` during a fabric transfer
+     - clk_fab stops and no word moves. After the release the transfer
+       continues where it stopped. A flit that the framer had started is
+       lost and a flit being collected is kept.
+   * - An INIT with seen = 0 while UP
+     - A restarted partner sends seen = 0 in a new phase. The end goes back to
+       INIT, finishes the flit in flight and stays idle, ``sts_link_up``
+       drops and the receiver re-arms after ``phy_rx_valid`` has been low for
+       one cycle. If either end's last INIT carries seq_lost = 1, both ends
+       discard their unacknowledged flits at UP and restart at sequence 0.
+       Otherwise no flit is lost or duplicated. The phase, not the seen flag,
+       decides, so an INIT of the phase that brought the end UP is never
+       taken as a restart.
+   * - An INIT with seen = 1 while UP
+     - If its phase is the one that brought the end UP and its ack is 0, it
+       is answered once with INIT (armed = 1, seen = 1, ack = 1). An INIT with
+       ack = 1 is ignored. An INIT of another phase is a restart, as above.
+   * - An INIT left over from an earlier phase, arriving after a reset
+     - Its echo does not match the receiver's new phase, so it counts for
+       nothing, and the handshake waits for a message of the new phase.
+   * - A data flit arriving while the link is in INIT
+     - Nothing is used from it and no error is counted. It is replayed by the
+       partner after UP.
+   * - An INIT with seen = 0 while the port is in its error state
+     - The link goes back to INIT and may come UP again, but the
+       transmitter stays idle until the error is cleared.

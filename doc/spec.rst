@@ -1,0 +1,1048 @@
+========================
+Cecina-LLR Specification
+========================
+
+1. Overview
+===========
+
+Cecina-LLR is the link-layer retry unit of a chiplet I/O die. It serves eight
+die-to-die ports of x16 lanes at 8 GT/s and is built in ASAP7 with a master
+clock of 1.125 GHz. Each port takes 256-byte flits from the on-die fabric,
+adds a sequence number, an Ack field and two CRC-16s, keeps a copy of each
+data flit in a retry buffer and sends the flit to the PHY as sixteen 128-bit
+beats. On receive the port checks both CRCs, acts on the Ack or Nak that the
+flit carries and hands good flits to the fabric through an elastic FIFO. A
+Nak starts a go-back-N replay from the retry buffer. Credits and link
+management travel on a 32-bit sideband. Each port sustains one flit per 16
+clk_lnk cycles in each direction.
+
+The block has two levels. The partition ``llr_port`` holds one port and is
+hardened once and placed eight times. The top ``cecina_llr`` holds the
+sixteen retry-buffer SRAMs (two banks per port), the bank controllers, the
+clock generator, the reset synchronizers and the AHB-Lite register port.
+The names below are used by the constraints and the sign-off configuration
+and must be kept.
+
+============================  ==============================================
+Item                          Name
+============================  ==============================================
+Top module                    ``cecina_llr``
+Partition module              ``llr_port``
+Partition instances           ``u_port0`` to ``u_port7``, written out one by one
+Modes                         ``func``, ``shift``
+Sizing parameter              ``RX_FIFO_FLITS`` of ``llr_port``, 4 to 7
+============================  ==============================================
+
+``RX_FIFO_FLITS`` is never overridden at the instances. It is set in the
+partition's own source once the first synthesis has counted the cells
+(section 11.1). The ports of both levels are given in the Cecina-LLR
+Interface Specification.
+
+1.1 Units
+---------
+
+The partition contains the units below. The cell counts are the plan's
+estimates and have not been measured.
+
+====================  ========  ==========================================  ==============
+Unit                  Clocks    Function                                    Cells (est.)
+====================  ========  ==========================================  ==============
+``llr_tx_ingress``    fab, lnk  one-flit word buffer, 2:1 narrowing         4,550
+``llr_tx_framer``     lnk       header insertion, CRC-16 per half           1,800
+``llr_retry_ctrl``    lnk       pointers, replay, timer, bank requests      1,200
+``llr_tx_egress``     lnk       first or replayed beat to the PHY           600
+``llr_rx_check``      lnk       CRC and sequence check, Ack/Nak use         1,800
+``llr_rx_fifo``       lnk, fab  2:1 widening, ``RX_FIFO_FLITS`` entries     3,150 an entry
+``llr_credit``        sb, lnk   sideband, credits, link initialization      1,200
+====================  ========  ==========================================  ==============
+
+The ingress figure is 1,400 cells of narrowing logic and about 3,150 cells
+for the one-flit buffer. A partition is therefore about
+11,150 + 3,150 x ``RX_FIFO_FLITS`` cells.
+
+The top contains the units below, also as plan estimates.
+
+======================  ======  =======================================  ==============
+Unit                    Clock   Function                                 Cells (est.)
+======================  ======  =======================================  ==============
+``llr_sram_256x128``    lnk     wrapper of ``fakeram_256x128``, 16 used  macro
+``llr_bank_ctrl``       lnk     one per port, SRAM request registers     8 x 900
+``llr_clk_gen``         lnk     root mux, phase counter, clock gates     150
+``llr_regs``            fab     AHB-Lite slave, enables, counters, irq   3,500
+reset synchronizers     each    ``llr_rst_sync`` and ``llr_sync``        50
+======================  ======  =======================================  ==============
+
+Clock gates, clock muxes, synchronizers and SRAMs are reached only through
+the wrappers ``llr_cg``, ``llr_ckmux``, ``llr_sync``, ``llr_rst_sync`` and
+``llr_sram_256x128``. All other cells are inferred from the RTL.
+
+2. Clocks and Modes
+===================
+
+2.1 Clocks
+----------
+
+The block runs from one master clock. The divided clocks are gated copies of
+it, so all three share one insertion delay by construction.
+
+=================  ===========  =================  ==============================
+Clock              Period       Source             Waveform
+=================  ===========  =================  ==============================
+``clk_lnk``        888.889 ps   die PLL            every edge
+``clk_fab``        1,777.8 ps   ICG on clk_lnk     ``-edges {1 2 5}``
+``clk_sb``         3,555.6 ps   ICG on clk_lnk     ``-edges {1 2 9}``
+``clk_fab_out``    1,777.8 ps   ICG on clk_lnk     as clk_fab, on its output port
+``clk_sb_out``     3,555.6 ps   ICG on clk_lnk     as clk_sb, on its output port
+``clk_scan``       10 ns        scan tester        ``shift`` mode only
+=================  ===========  =================  ==============================
+
+A two-bit phase counter ``phase`` counts on clk_lnk. The fab gates are
+enabled when ``phase[0] == 0`` and the sb gates when ``phase == 2'd0``.
+Every divided clock therefore rises on a clk_lnk rising edge and is high for
+half a clk_lnk period, which gives duties of 25% and 12.5%. Each ICG of a
+divided clock takes its clock input from the same clk_lnk branch as the
+clk_lnk ICG beside it. Divided clocks are declared as generated clocks on
+the ICG outputs, and their names start with ``clk_fab`` or ``clk_sb``.
+
+While the top's synchronous lnk reset is asserted the phase counter is held
+at 0 and both enables are 0, so clk_fab and clk_sb stay low. After the
+release the first rising edges of clk_fab and clk_sb fall on the same
+clk_lnk edge. From then on clk_fab rises on every second and clk_sb on every
+fourth clk_lnk edge. A simulation of this start is one of the deliverables.
+
+2.2 Modes
+---------
+
+In ``func`` the root mux ``llr_ckmux`` passes clk_lnk and the gates divide.
+In ``shift`` ``scan_mode`` is 1, the root mux passes clk_scan, and all ICGs
+are forced on through their test enables, so all registers of the block shift
+on clk_scan. ``scan_mode`` and ``scan_en`` are static within each mode.
+
+2.3 Crossings
+-------------
+
+All paths between clk_lnk, clk_fab and clk_sb are timed as a synchronous
+path. No synchronizer, false path or clock group is placed between them. A
+launch on clk_lnk captured on clk_fab gets one clk_lnk period in the worst
+phase. Any signal that goes from a faster clock to a slower one is held for
+a whole period of the slower clock, because a one-cycle clk_lnk pulse falls
+between two clk_fab edges half of the time.
+
+3. Flit Format
+==============
+
+3.1 Bytes, Beats and Words
+--------------------------
+
+A flit is 256 bytes, sent as 16 beats of 128 bits with beat 0 first. Byte k
+sits in beat k/16 at bits [8·(k mod 16)+7 : 8·(k mod 16)]. Half 0 is beats
+0 to 7 (bytes 0 to 127) and half 1 is beats 8 to 15 (bytes 128 to 255).
+On the fabric a flit is eight words of 256 bits. Word w carries beat 2w in
+bits [127:0] and beat 2w+1 in bits [255:128].
+
+3.2 Header
+----------
+
+Bytes 0 to 3 (beat 0, bits [31:0]) are the link header. The transmitter
+writes them over whatever the fabric supplied.
+
+======  =======================================================================
+Byte    Content
+======  =======================================================================
+0       ``{4'b0, nak, ack, type[1:0]}``, type 2'b01 data, 2'b10 control, others invalid
+1       sequence number, 0 in a control flit
+2       ack sequence, the last good sequence number received
+3       0
+======  =======================================================================
+
+3.3 CRC
+-------
+
+Each half carries its own CRC-16, so the receiver can check half 0 while
+half 1 is still arriving. Both use the parameters below.
+
+=====================  =========================================================
+Parameter              Value
+=====================  =========================================================
+Algorithm              CRC-16/CCITT-FALSE
+Polynomial             0x1021
+Initial value          0xFFFF
+Reflection             none, bytes are fed MSB first, lowest byte number first
+Final XOR              none
+CRC0                   over bytes 0 to 125, high byte in 126, low byte in 127
+CRC1                   over bytes 128 to 253, high byte in 254, low byte in 255
+=====================  =========================================================
+
+CRC0 sits in beat 7 at bits [119:112] (high) and [127:120] (low), and CRC1
+at the same bits of beat 15. Three values computed with these rules serve as
+checks for the testbench and the reference model.
+
+======================================================================  ========
+Flit half                                                               CRC
+======================================================================  ========
+half 1 of any control flit (126 zero bytes)                             0x7ED1
+half 0 of a control flit, header bytes 0x06, 0x00, 0x05, 0x00           0xE626
+half 0 of a control flit, header bytes 0x0E, 0x00, 0x05, 0x00 (Nak)     0xC594
+======================================================================  ========
+
+3.4 Control Flits
+-----------------
+
+A control flit carries only the header. Its payload bytes 4 to 125 and 128
+to 253 are zero, and it takes no sequence number, no credit and no retry
+slot. The receiver hands each good data flit to the fabric as received,
+all 256 bytes with the header and CRC bytes included. Control flits never
+reach the fabric.
+
+4. Transmit
+===========
+
+4.1 Ingress
+-----------
+
+The ingress collects a whole flit of eight words in a one-flit word buffer
+on the link side. The framer starts a flit only when all eight words are
+present. Words of the next fabric flit may be written into the slots that
+the framer has already drained, so back-to-back flits leave at one flit per
+16 clk_lnk cycles. At most two further words of staging may be added where
+the rate needs it.
+
+``fab_tx_ready`` is raised for a flit only when all eight words can be
+taken, and it then stays high until the eighth word has been taken. A fabric
+that drops ``fab_tx_valid`` within a flit delays only that flit, and Acks,
+Naks and replays go on. ``rst_fab_n`` discards every flit in the ingress,
+complete or not, except one that the framer has already started, which is
+sent whole. No flit starts while the fabric side is in reset.
+
+4.2 Flit Start Order
+--------------------
+
+The framer decides what to send next between flits, after beat 15 or while
+idle. The first rule that applies wins.
+
+1. The link is not UP or the port is in its error state: idle, with
+   ``phy_tx_valid`` low. After UP and before the credit base is set (section
+   8.5), only rule 5 may start a flit.
+2. A replay is pending: the next replayed flit.
+3. Nak-verdict hold: an arriving beat 0 showed its nak flag and the verdict
+   of that flit is not out yet: idle.
+4. A new data flit, when the ingress holds a whole flit, a credit is
+   available, fewer than 32 flits are unacknowledged and ``cfg_enable`` is 1.
+5. A control flit, when a Nak is owed or an Ack has been owed for 32 or more
+   cycles.
+6. Idle.
+
+Rule 3 keeps the Nak loop at its fixed latency. Without it a fabric flit or
+an owed Ack could start in the 16 cycles before a Nak's verdict and push the
+first replayed beat 16 cycles later.
+
+A flit is sent as 16 consecutive beats with ``phy_tx_valid`` high for 16
+cycles. Nothing interrupts it except ``rst_lnk_n``.
+
+4.3 Header Fields and Ack Coalescing
+------------------------------------
+
+Every transmitted flit (first transmission, replay or control flit) carries
+the current ack sequence in byte 2. Its ack flag is 1 once a data flit has
+been accepted in order since the sequence numbers last restarted (section
+8.4), and 0 before that. Its nak flag is 1 when a Nak is owed, and sending
+the flit clears the owed Nak. An
+Ack becomes owed when a data flit is accepted or acknowledged, and any
+transmitted flit pays it. The Ack age counter starts when an Ack becomes
+owed and clears when a flit starts. At 32 cycles a control flit is sent if
+no data flit is ready, so a quiet port returns Acks within 32 cycles plus
+the flit in flight.
+
+4.4 Retry Buffer
+----------------
+
+A data flit with sequence number n is stored in slot s = n mod 32. Slot s
+lives in bank s mod 2 of its port at words 16·(s div 2) to 16·(s div 2)+15.
+Consecutive flits therefore alternate between the two banks, and a replay
+read of one bank can proceed while the other is written. The partition
+addresses the bank controller with ``{slot[4:0], beat[3:0]}`` (9 bits).
+The controller steers by address bit 4 (slot bit 0) and passes
+``{addr[8:5], addr[3:0]}`` to the chosen SRAM.
+
+Each beat of a first transmission is written with ``bk_wr_en`` at the same
+edge at which it is registered at ``phy_tx``. The bank controller registers
+the request at the SRAM pins one edge later, and the SRAM writes at the edge
+after that. A write therefore reaches the SRAM two cycles after its beat
+leaves the phy_tx pins. Flits are stored as sent, with their original header
+and CRCs. Replays and control flits are not written.
+
+4.5 Replay Read and Egress Rewrite
+----------------------------------
+
+A replay read follows the timing below, counted from the edge e at which
+the partition registers ``bk_rd_en`` and ``bk_rd_addr``.
+
+=====  ==================================================================
+Edge   Step
+=====  ==================================================================
+e      partition registers ``bk_rd_en``, ``bk_rd_addr``
+e+1    bank controller registers the request at the SRAM pins
+e+2    SRAM reads
+e+3    bank controller registers the read data after the even/odd mux
+e+4    partition captures ``bk_rd_data``
+e+5    egress registers the beat at ``phy_tx``
+=====  ==================================================================
+
+The egress rewrites each replayed flit on its way out. Bytes 0 and 2 of
+beat 0 get the current nak, ack and ack sequence. CRC0 in beat 7 is
+corrected by the CRC of the header difference. Because the CRC is linear,
+CRC0(new) = CRC0(stored) XOR C(d), where d is the 126-byte difference
+between the new and the stored half 0 (nonzero only in bytes 0 and 2) and C
+is the CRC with initial value 0 and the same polynomial. C(d) is an XOR
+network of the changed header bits, computed during beats 1 to 6, so
+the rewrite adds no cycle. CRC1 is unchanged.
+
+The partition never issues a read and a write to the same bank for the same
+cycle (section 6.5). Should the bank controller ever see both, the write
+goes ahead and the read is dropped. A bench assertion checks that this never
+happens.
+
+5. Receive
+==========
+
+5.1 Beat Counter and Realignment
+--------------------------------
+
+A beat counter counts ``phy_rx_valid`` beats from 0 to 15. Flits may follow
+each other with no gap. If ``phy_rx_valid`` drops while the count is not 0,
+the partial flit is treated as a bad flit (discarded, counted as a receive
+error, Nak owed under the rule of section 5.3) and the count returns to 0.
+Because a transmitter never cuts a flit except by ``rst_lnk_n``, a drop in
+mid-flit means that the partner was reset, and the counter realigns on the
+next beat 0.
+
+The receiver uses flits only while the link is UP. In INIT it is armed once
+it has seen ``phy_rx_valid`` low for at least one cycle. An armed receiver
+counts beats, checks CRCs and realigns, but it uses nothing from a flit. It
+writes no FIFO entry, does not advance the expected sequence number, owes no
+Ack or Nak, counts no error and ignores the header's Ack and Nak fields.
+Data flits that arrive during INIT are replayed by the partner after UP.
+Before it is armed the receiver ignores ``phy_rx`` altogether.
+
+5.2 Verdict
+-----------
+
+The verdict is registered one cycle after beat 15 is registered, which is
+stage 2 of the Nak loop. A flit is good when both CRCs match and its type is
+valid.
+
+5.3 Sequence Cases
+------------------
+
+A good data flit is handled by its sequence number n against the expected
+number x, with the distance e = (n − x) mod 256.
+
+===================================  ==================================================
+Case                                 Action
+===================================  ==================================================
+e = 0, entry free, fabric running    write the FIFO entry, x = x + 1, Ack owed
+e = 0, fabric side in reset          Ack owed, discard, x = x + 1, freed count + 1
+e = 0, no entry free (overrun)       discard, receive error, no Ack
+128 ≤ e ≤ 255 (behind, duplicate)    discard, Ack owed
+1 ≤ e ≤ 127 (ahead)                  discard, Nak owed
+bad flit (CRC or type)               discard, receive error, Nak owed
+===================================  ==================================================
+
+Whether an entry is free is judged at beat 0 and held for the flit, so a
+flit that found no entry is refused even if one frees before its verdict.
+Only one Nak is owed per error. A Nak is armed again only after a good
+in-order flit has been accepted, so a burst of bad or ahead flits after one
+error owes a single Nak. A good control flit owes nothing.
+
+5.4 Use of Ack and Nak
+----------------------
+
+The Ack and Nak fields of a flit are used only after its verdict is good,
+also when the flit is a good data flit discarded for its sequence number. A
+header with ack = 0 and nak = 0 carries nothing. A header with nak = 1 is a
+Nak for its ack sequence A, whatever its ack flag.
+
+Let P be the ack pointer (the oldest unacknowledged sequence number), S the
+next sequence number to be sent, u = (S − P) mod 256 the number of
+unacknowledged flits (at most 32) and d = (A + 1 − P) mod 256.
+
+================  =============================================================
+Range of d        Action
+================  =============================================================
+d ≤ u             Ack: free d flits. Nak: free d flits, then replay from A + 1
+u < d < 128       ignored, counted as a receive error
+d ≥ 128           ignored (behind the ack pointer)
+================  =============================================================
+
+A Nak with d = u frees all flits and starts no replay, since nothing is
+left to send again.
+
+6. Retry
+========
+
+6.1 Go-Back-N Replay
+--------------------
+
+A replay resends the unacknowledged flits from its start point in sequence
+order, beginning after the flit in flight ends. New data flits wait until
+the replay has sent the newest flit. A second Nak during a replay frees its
+flits and restarts the replay from its own A + 1 after the flit in flight.
+An Ack that arrives during a replay frees flits but does not stop it. The
+receiver discards replayed flits that it already holds as duplicates, so
+whether a flit freed during the replay is still sent is left to the
+implementation.
+
+6.2 Replay Timer and Retry Limit
+--------------------------------
+
+The replay timer counts clk_lnk cycles while flits are unacknowledged. It
+restarts on each Ack or Nak that frees a flit and at each replay start.
+When it has counted ``cfg_replay_timeout`` cycles (reset value 1024) since
+its last restart, a replay starts from the oldest unacknowledged flit within
+the next two cycles. An expiry during a replay acts as a
+second Nak. The timeout must be longer than a full replay of 32 flits (512
+cycles) plus the Ack round trip, or a long replay can time out on itself,
+and the reset value meets this.
+
+A count of consecutive replays increments at each replay start and clears
+when an Ack or Nak frees at least one flit. A Nak that frees flits and
+starts a replay therefore leaves the count at 1. The replay that would make
+the count exceed ``cfg_retry_limit`` (reset value 7) is not started. The
+port enters its error state instead, so a limit of 7 allows 7 consecutive
+replays. Each replay started increments ``sts_replays``.
+
+6.3 Error State
+---------------
+
+The error state is a flag beside the link state. While it is set
+``sts_error`` is 1 and the transmitter is idle, whatever the link state.
+The receiver, the FIFO, the sideband and link initialization go on, and
+credits keep returning. A port leaves the error state when ``cfg_enable``
+is 0. It then goes to DOWN
+and restarts link initialization with seq_lost = 1, so both ends discard
+their unacknowledged flits at the next UP. The error state does not clear
+by itself, and it is left only through ``cfg_enable`` or ``rst_lnk_n``.
+
+6.4 Nak Loop
+------------
+
+With the transmitter between flits, the latency from the last beat of a
+Nak-carrying flit at the phy_rx pins to the first replayed beat at the
+phy_tx pins is 9 clk_lnk cycles, against a limit of 11. The stages are
+counted from that last beat.
+
+=====  =============================================  =========
+Cycle  Register stage                                 Level
+=====  =============================================  =========
+1      phy_rx input register                          partition
+2      CRC1 result and Ack/Nak fields (verdict)       partition
+3      replay pointer rewound, in one cycle           partition
+4      ``bk_rd_addr`` output register                 partition
+5      bank controller request register at the SRAM   top
+6      SRAM read                                      top
+7      bank read-data register after the mux          top
+8      ``bk_rd_data`` input register                  partition
+9      phy_tx output register, first replayed beat    partition
+=====  =============================================  =========
+
+The two spare cycles are reserved and not spent on function. The loop
+crosses the hierarchy twice, and the outer ports' bank paths are the longest
+wires of the block (about 240 um in the 400 ps hop of section 12.2). If the
+routed top cannot meet the hop, one retiming register on the request path
+and one on the read-data path are the planned repair, and each costs a
+cycle. Any change that spends a spare cycle changes this table and the
+pipeline model, and must pass the same review as the plan. The bench checks
+9 cycles, not 11, so that an unplanned stage shows at once.
+
+6.5 Bank Conflicts
+------------------
+
+A write reaches the SRAM at most two cycles after its beat leaves the phy_tx
+pins. With the transmitter between flits no write is pending in either bank
+when the replay read starts. With a first transmission in flight, a replay
+whose first flit lives in the other bank starts its read early enough for
+the replayed flit to follow the flit in flight directly. A replay whose
+first flit lives in the same bank waits until the last write of the flit in
+flight has reached the SRAM. During a replay no first transmission starts,
+so replay reads meet no writes, and consecutive replayed flits alternate
+banks.
+
+7. Receive FIFO and Credits
+===========================
+
+7.1 FIFO
+--------
+
+The receive FIFO has ``RX_FIFO_FLITS`` entries of one whole flit (eight
+256-bit words) in flip-flops, and one credit stands for one entry. Each
+word has its own clock gate (``llr_cg``) for its write. Entries are written
+on clk_lnk, two beats to a word, and read on clk_fab. An entry becomes
+readable at its good verdict. ``fab_rx_valid`` is held for the eight words
+of an entry, and a word moves at a clk_fab edge with ``fab_rx_valid`` and
+``fab_rx_ready`` both 1.
+
+7.2 Freed Count
+---------------
+
+The freed count is an 8-bit running count kept in the link layer on clk_lnk
+and reset only by ``rst_lnk_n``. It counts entries returned to the partner,
+from three sources:
+
+* +1 when the fabric has read the eighth word of an entry.
+* +1 for each flit acknowledged and discarded while the fabric side is in
+  reset.
+* +N for the N committed entries that ``rst_fab_n`` clears.
+
+Each sequence number takes one credit at its first transmission and returns
+it once, through one of these sources, after it has been accepted. Bad,
+ahead, duplicate and overrun flits return nothing.
+
+7.3 Credit Arithmetic
+---------------------
+
+The transmitter holds the partner's freed count from the last CREDIT message,
+a sent count that increments at each first transmission of a data flit,
+and a base. All three are 8-bit values and the arithmetic is modulo 256.
+
+    available = (partner freed count + base) − sent count
+
+The base is set after each link-up from a CREDIT, so that ``available``
+equals the partner's free entries less the flits still to be replayed
+(section 8.5). A replay takes no credit.
+
+7.4 Credit Round Trip
+---------------------
+
+``RX_FIFO_FLITS`` entries sustain one flit per 16 cycles when the credit of
+a flit is usable again no later than 16 · ``RX_FIFO_FLITS`` cycles after
+that flit took it. The round trip adds up as below for a partner that is
+another Cecina-LLR port. The internal latencies are the plan's and have not
+been measured in the RTL yet. L_data and L_sb belong to the die-to-die link
+and are counted in clk_lnk cycles from the register at one end's output pins
+to the register at the other end's input pins.
+
+============  ==============================================================  ======
+Symbol        From, to                                                        Cycles
+============  ==============================================================  ======
+t_start       start decision (credit taken) to beat 0 at ``phy_tx``           2
+(beats)       beat 0 to beat 15 at ``phy_tx``                                 15
+L_data        ``phy_tx`` register to the partner's ``phy_rx`` register        link
+t_verdict     beat 15 registered to verdict, entry readable                   1
+t_offer       entry readable to word 0 offered on ``fab_rx``                  2
+t_read        word 0 offered to word 7 taken, fabric always ready             16
+t_free        word 7 taken to freed count incremented                         1
+t_sb_tx       freed count to CREDIT registered at ``sb_tx``                   4
+L_sb          ``sb_tx`` register to the partner's ``sb_rx`` register          link
+t_credit      CREDIT registered at ``sb_rx`` to the credit usable             2
+============  ==============================================================  ======
+
+The round trip is R = t_start + 15 + t_verdict + t_offer + t_read + t_free
++ t_sb_tx + t_credit + L_data + L_sb, which is 43 + L_data + L_sb cycles
+with the plan's values. The longest link latency that the FIFO sustains at
+full rate is therefore
+
+    L_data + L_sb ≤ 16 · ``RX_FIFO_FLITS`` − 43
+
+which gives 21 cycles at 4 entries, 37 at 5, 53 at 6 and 69 at 7. A direct
+connection of two ports (L_data = 1, L_sb = 4) has a round trip of 48
+cycles. Section 8.4 also requires L_data ≤ L_sb. A slower fabric at the
+receiving end lowers the rate whatever the depth, and is outside this
+budget.
+
+8. Sideband and Link Initialization
+===================================
+
+8.1 Message Format
+------------------
+
+A sideband message is 32 bits, sent in one clk_sb cycle with ``sb_tx_valid``
+high. Messages may follow each other in consecutive cycles.
+
+=======  ========  ============================================================
+Bits     Field     Content
+=======  ========  ============================================================
+[31:29]  type      3'd1 CREDIT, 3'd2 INIT, others unknown
+[28:8]   payload   by type, unused bits sent as 0 and ignored on receipt
+[7:0]    check     CRC-8 over bits [31:8]
+=======  ========  ============================================================
+
+The check is a CRC-8 with polynomial 0x07, initial value 0x00, no
+reflection and no final XOR, fed MSB first from bit 31 down to bit 8. A
+message with a bad check or an unknown type is dropped. For example a CREDIT
+with freed count 5 and 4 free entries is 0x2004050C, and an INIT of phase
+0 with next expected number 0, the free-entries field 5, armed = 1 and
+seq_lost = 1 is 0x405500CB.
+
+8.2 Message Types
+-----------------
+
+The payload bits are counted from bit 8 of the message.
+
+=======  ============  ======================================================
+Type     Payload bits  Content
+=======  ============  ======================================================
+CREDIT   [7:0]         freed count
+CREDIT   [11:8]        free entries, sampled with the freed count
+INIT     [7:0]         next expected sequence number
+INIT     [11:8]        free entries, sent for information and not used
+INIT     [12]          armed: receiver armed and transmitter idle
+INIT     [13]          seen: an INIT with armed = 1 of the current phase
+                       was received
+INIT     [14]          seq_lost: sequence state reset since the last link-up
+INIT     [15]          ack: the message is an answer
+INIT     [17:16]       phase of the sender
+INIT     [19:18]       echo: the last partner phase received with armed = 1
+=======  ============  ======================================================
+
+A CREDIT is sent when the freed count changes and repeated every 8 clk_sb
+cycles while the sideband is otherwise idle. Its freed count and free
+entries are one snapshot, taken in one clk_lnk cycle. An INIT is sent every
+8 clk_sb cycles while the link initializes. When more than one message is
+due in a cycle, one goes and the others follow in any order. Because a
+CREDIT carries the running count and not an increment, a lost CREDIT costs
+time only.
+
+8.3 Link States
+---------------
+
+Each port has the link states below.
+
+=======  ====================================================================
+State    Behaviour
+=======  ====================================================================
+DOWN     in reset, and for one cycle after a reset or after the error state
+INIT     transmitter idle after the flit in flight, INIT messages sent
+UP       normal operation
+=======  ====================================================================
+
+Each end keeps a two-bit phase number, which increments at every entry to
+INIT and is reset only by ``rst_sb_n``. In INIT an end sends INIT messages
+with its phase, its armed, seen and seq_lost flags, its next expected
+sequence number and the echo of the partner's phase. A received INIT counts
+for the current phase only when its echo equals the receiver's own phase.
+The partner's seen flag, next expected number and seq_lost are taken from
+such messages only, so an INIT left over from an earlier phase cannot
+complete the handshake. An end sets seen once it has received an INIT with
+armed = 1, and it echoes that message's phase. It goes UP when it has
+received an INIT of the current phase with armed = 1 and seen = 1 and has
+itself sent one with armed = 1 and seen = 1. Messages are repeated until
+answered, so a lost message costs time only.
+
+In UP, an INIT whose phase differs from the phase that brought the end UP
+means that the partner restarted, and the end goes back to INIT. A partner
+that restarts always starts a new phase, and its first INITs carry
+seen = 0. An INIT of the same phase with seen = 1 and ack = 0 is answered
+with one INIT (armed = 1, seen = 1, ack = 1) and otherwise ignored. The
+answer carries the current phase, echoes the partner phase of the last UP
+and carries the seq_lost decision of that UP (section 8.4), so that a
+partner still in INIT restarts or resumes in step. An INIT with ack = 1 is
+ignored in UP. ``sts_link_up`` is 1 in UP only.
+
+8.4 Sequence State at Link-Up
+-----------------------------
+
+The link must deliver a sideband message sent after the last beat of a flit
+no earlier than that beat, so the PHY latency L_data, measured pin to pin,
+must not exceed the sideband latency L_sb. Link initialization relies on
+it, because every flit sent before an INIT with armed = 1 must have arrived
+before that INIT is used. Without it a flit sent before a restart could be
+taken after the partner's UP. A reset of the sideband side must also empty
+the sideband in both directions, so ``rst_sb_n`` must be held longer than
+L_sb. At its minimum of 8 clk_sb cycles this requires L_sb to be at most 32
+clk_lnk cycles.
+
+At UP, if either end's last INIT carried seq_lost = 1, both ends discard
+their unacknowledged flits and restart at sequence 0 (next sequence 0,
+expected 0, ack pointer 0). No error is counted. Otherwise, which is the
+case of ``rst_sb_n`` alone, the transmitter frees all flits before the
+partner's next expected number and replays from it, with no loss or
+duplicate. ``rst_lnk_n`` sets seq_lost. ``rst_sb_n`` alone resets only the
+sideband side of ``llr_credit``, and the link layer keeps its state and
+re-initializes with seq_lost = 0.
+
+8.5 Credit Base
+---------------
+
+From UP until the first CREDIT received after UP, the transmitter sends no
+data flit, new or replayed. Control flits may be sent. That CREDIT sets the
+base:
+
+    base = free entries + sent count − k − freed count
+
+The free entries and the freed count are the CREDIT's snapshot, and
+k = (S − P) mod 256 is the number of unacknowledged flits left after the
+frees of UP, which the replay will place in the partner's FIFO. After a
+seq_lost restart k is 0. Between the snapshot and the base no flit of this
+end lands at the partner, because its transmitter is idle in INIT and sends
+no data flit after UP until the base is set, so the snapshot, k and the
+sent count agree. The wait costs at most one CREDIT period (8 clk_sb cycles,
+32 clk_lnk cycles) plus L_sb at each link-up.
+
+9. Resets
+=========
+
+9.1 Scope
+---------
+
+The block has one reset per clock domain. Power-up asserts all three. The
+scope of each reset alone is given below.
+
+=============  ==========================================  ==========================================
+Reset          Resets                                      Keeps
+=============  ==========================================  ==========================================
+``rst_lnk_n``  link layer of every port (framer, retry     fabric-side flit position, FIFO contents,
+               control, receive check, lnk side of         words of a flit being collected by the
+               ``llr_credit``, freed count), bank          ingress, ``llr_regs``
+               controllers, clock generator
+``rst_fab_n``  fabric side of every port (ingress buffer,  link layer, which acknowledges and
+               FIFO, read side), ``llr_regs``              discards arriving flits while the FIFO is
+                                                           in reset
+``rst_sb_n``   sideband side of every ``llr_credit``       link layer, which re-initializes with
+                                                           seq_lost = 0, with no loss or duplicate
+=============  ==========================================  ==========================================
+
+``rst_lnk_n`` stops clk_fab and clk_sb while it is asserted (section 2.1).
+Flits in flight and unacknowledged flits are then lost in both directions,
+but never duplicated or reordered. A flit that the framer had started is
+dropped, and the fabric flit being collected is kept. The receive side
+finishes the fabric flit it had started. ``rst_fab_n`` must be the reset of
+the fabric clock domain on both sides of the interface, so that no flit is
+cut at that interface.
+
+9.2 Synchronization
+-------------------
+
+Each reset is asserted asynchronously at its pin. In each partition and in
+the top, each domain has its own ``llr_rst_sync`` (two flops with
+asynchronous assertion and synchronous release), whose output
+``rst_X_async_n`` does only one thing: it forces the domain's ready and
+valid outputs inactive at once, through an AND after the output register.
+That output then passes two more plain flops (``llr_sync``) to give the
+logic's synchronous reset ``rst_X_sync``. No other logic uses the
+asynchronous output. The phase counter uses the top's synchronous lnk reset.
+
+The assertion reaches the logic two edges after the pin, and the release
+four edges after the pin. The extra two flops keep an asynchronous
+assertion from reaching running logic between edges, and all functional
+register can be a scan flop with synchronous reset.
+
+9.3 Minimum Lengths
+-------------------
+
+Each reset must be held for at least the length below, counted in cycles of
+its own clock while that clock runs.
+
+=============  ===================  ===========================================
+Reset          Minimum              Note
+=============  ===================  ===========================================
+``rst_lnk_n``  8 clk_lnk cycles
+``rst_fab_n``  8 clk_fab cycles     after power-up, held until at least 22
+                                    clk_lnk cycles after the release of
+                                    ``rst_lnk_n``
+``rst_sb_n``   8 clk_sb cycles      after power-up, held until at least 38
+                                    clk_lnk cycles after the release of
+                                    ``rst_lnk_n``
+=============  ===================  ===========================================
+
+The divided clocks start by the sixth clk_lnk edge after ``rst_lnk_n`` is
+released, which gives the power-up figures (6 + 16 and 6 + 32). A reset
+of minimum length keeps the logic of its domain in reset for at least eight
+edges.
+One edge clears all registers, because all resets in logic are
+synchronous, and one more lets the registered views of the reset in the
+other domains (``rxf_fab_in_reset`` on clk_lnk, and the phase counter hold)
+take effect. The remaining edges are margin. ``rst_sb_n`` must also be held
+longer than the sideband latency, so that it empties the sideband in both
+directions (section 8.4).
+
+10. Register Map
+================
+
+The register port is an AHB-Lite slave on clk_fab with zero wait states and
+an OKAY response to all transfers. Only 32-bit accesses (``hsize`` = 2)
+act. Other sizes read 0 and write nothing, and unmapped offsets read 0.
+The registers are listed below, with p the port number from 0 to 7.
+
+==============  ================  ================  ============  ==========================================
+Offset          Name              Access            Reset         Fields
+==============  ================  ================  ============  ==========================================
+0x000           VERSION           RO                0x4C4C5201
+0x004           PORT_ENABLE       RW                0x000000FF    [7:0] ``cfg_enable`` of each port
+0x008           IRQ_STATUS        W1C               0x00000000    [7:0] set when a port enters its error state
+0x00C           IRQ_ENABLE        RW                0x00000000    [7:0] irq = OR of IRQ_STATUS & IRQ_ENABLE
+0x010           REPLAY_TIMEOUT    RW                0x00000400    [15:0] clk_lnk cycles, to every port
+0x100 + 0x10p   PORT_CTRL(p)      RW                0x00000007    [3:0] retry limit
+0x104 + 0x10p   PORT_STATUS(p)    RO                0x00000000    [0] link up, [1] error, [2] replaying
+0x108 + 0x10p   CRC_ERRORS(p)     RO, write clears  0x00000000    [15:0] receive errors, saturating
+0x10C + 0x10p   REPLAYS(p)        RO, write clears  0x00000000    [15:0] replays started, saturating
+==============  ================  ================  ============  ==========================================
+
+Undefined bits read 0. The counters live in the partitions on clk_lnk,
+because a clk_fab register would miss about half of the one-cycle events,
+and ``llr_regs`` reads them. CRC_ERRORS counts all receive errors: bad CRC
+or type, cut flits, credit overruns and Acks or Naks beyond the next
+sequence number. A write of any value to a counter clears it through a
+toggle (``cfg_clear_errors``, ``cfg_clear_replays``), and each change of the
+toggle clears the counter once. If the clear and an event fall in the same
+clk_lnk cycle, the clear acts first and the event is counted, so the
+counter reads 1. The exact bus behaviour is given in the Cecina-LLR
+Interface Specification.
+
+11. Floorplan
+=============
+
+11.1 Partition Size
+-------------------
+
+The partition core is sized from the first synthesis's cell area, with 8%
+added for the clock tree and repair, at 52% utilization. The outline is
+285.12 um tall, a whole number of rows, and the core sits 0.54 um inside it
+on each side, so the core is 284.04 um tall. For a synthesized cell area
+A the outline width is therefore
+
+    w = 1.08 · A / (0.52 · 284.04 um) + 1.08 um
+
+The plan counted about 6,870 um² after tree, repair and hold buffers, or
+27,000 cells at about 0.236 um² a cell after synthesis. Those cells were
+counted with 6 FIFO entries and no ingress buffer. The one-flit buffer of
+the ingress adds about 3,150 cells, one entry's worth, so the same area now
+holds 5 entries.
+
+The first floorplan uses an outline of 46.008 x 285.12 um, on the placement
+grid. Its core of 44.928 x 284.04 um (12,761 um²) holds 6,636 um² of placed
+cells at 52%, about 26,100 cells. The plan's estimate for 5 entries would
+fill it to 53.6%.
+
+``RX_FIFO_FLITS`` is set after the first synthesis to the value nearest
+24,000 cells per partition, within 4 to 7. The estimate now points to 4,
+but the first synthesis decides. The outline and the die follow from the
+value chosen, as the estimates below show.
+
+===============  =============  ==============  ==========  ===========
+RX_FIFO_FLITS    Cells (est.)   Placed (um²)    Width (um)  Die (um)
+===============  =============  ==============  ==========  ===========
+4                23,750         6,040           42.0        543
+5                26,900         6,850           47.4        586
+6                30,050         7,650           52.9        630
+7                33,200         8,450           58.3        673
+===============  =============  ==============  ==========  ===========
+
+11.2 Die and Channels
+---------------------
+
+The die of the first floorplan is 575.1 x 289.44 um, twice as wide as tall.
+The partitions are vertical strips that reach from the south pin row to the
+north pin row, with 2.16 um at each edge, so the die height is
+285.12 + 2 · 2.16 = 289.44 um. Ports 0 to 3 stand west of a central bank
+column in R0, and ports 4 to 7 east of it as mirrored (MY) copies, so each
+partition's bank-interface edge faces the column. The channels between
+partitions are 6 um wide, the channels between the column and ports 3 and
+4 are also 6 um, and both end channels are 12 um, so no channel is wider
+than 12 um and the column stays centred. The widths add up as below.
+
+=====================================  =========  ===========
+Item                                   Count      Width (um)
+=====================================  =========  ===========
+partitions, 46.008 um                  8          368.06
+bank column                            1          135.00
+channels beside partitions and column  8          48.00
+end channels                           2          24.00
+die, rounded up to the grid                       575.14
+=====================================  =========  ===========
+
+The die width is therefore 8w + 207 um. The west end channel holds
+``llr_regs`` beside the AHB pins. The other channels hold the clock gate
+sets, trunk buffers and repeaters.
+
+11.3 Bank Column
+----------------
+
+The bank column is 135 um wide and centred on the die. It holds eight SRAM
+pairs, one per port. A macro (256 x 128 bits) is 16.72 x 84 um with all
+signal pins on one long edge on M4. In each pair the even bank (MY) and the
+odd bank (R0) face each other across a 10 um channel that holds that port's
+``llr_bank_ctrl``, so a pair is 16.72 + 10 + 16.72 = 43.44 um wide.
+
+The pairs stand in three tiers of 84 um, which leave 37.4 um of the
+289.44 um height for the gaps between tiers and the die edges. The
+45 x 35 um PLL keep-out sits at the middle of the south edge, in the bottom tier, which
+splits the column into 45 + 45 + 45 um. The bottom tier therefore has one
+pair on each side of the keep-out, with 45 − 43.44 = 1.56 um to spare, and
+the two upper tiers have three pairs each, with 135 − 3 · 43.44 = 4.68 um to
+spare. The outer ports get the bottom-tier pairs, which are nearest to
+them, so the longest bank path is as short as it can be. The pairs are
+assigned as below, from west to east in each tier.
+
+======  ===================  ==============
+Tier    Position             Ports
+======  ===================  ==============
+1       beside the keep-out  0, 7
+2       middle               1, 3, 6
+3       top                  2, 4, 5
+======  ===================  ==============
+
+The clock generator sits in the 45 um slot above the keep-out.
+
+The keep-out takes no cells and no signal routing, with hard placement and
+routing blockages on every signal layer. clk_lnk enters at its north edge.
+
+11.4 Partition Layout and Pins
+------------------------------
+
+The fabric registers line the north edge, and the PHY and sideband
+registers the south edge. The receive check, the retry controller, the
+transmit egress and the bank-interface pins sit in the lowest third, near
+the PHY and the column, and the FIFO fills the middle. The pin edges of the
+partition are given below, for the R0 orientation.
+
+=========================================  ==========================================  =====
+Pins                                       Edge                                        Count
+=========================================  ==========================================  =====
+``fab_tx_*``, ``fab_rx_*``                 north, M3 and M5 alternating                516
+``phy_tx_*``, ``phy_rx_*``                 south, toward the column, M3 and M5         258
+``sb_tx_*``, ``sb_rx_*``                   south, at the outer end, M3 and M5          66
+clocks, resets, scan                       east (column side), lowest, M4              16
+``bk_*``                                   east, above them up to the lowest third     276
+``cfg_*``, ``sts_*``                       east, above the bank pins                   58
+=========================================  ==========================================  =====
+
+The north edge carries 516 pins in about 46 um, so the fabric pins use M3
+and M5 at alternate positions, about 0.18 um apart on each layer.
+
+11.5 Top Pins
+-------------
+
+The top's pins are placed as below. Ports run from west to east in the
+order 0 to 7 on both long edges.
+
+=====================================  =============================================
+Pins                                   Edge
+=====================================  =============================================
+PHY                                    south, under each partition
+sideband                               south, beside its port's PHY pins
+fabric                                 north, under each partition
+AHB-Lite, ``irq``                      west
+resets, ``scan_mode``, ``scan_en``     west
+``scan_in/out[4p+3:4p]``               south, in the column-side channel of port p
+``scan_in/out[35:32]``, ``clk_scan``   west
+``clk_lnk``, forwarded clocks          north edge of the keep-out
+=====================================  =============================================
+
+11.6 Layers and Power Grid
+--------------------------
+
+Partitions route signals on M2 to M5 and the top on M2 to M7. M8 and M9
+carry power only. Top-level wires cross the partitions on M6 (horizontal)
+and M7 (vertical), since a partition uses nothing above M5. The clock trunk
+and the horizontal top-level wires use M6, and vertical drops use M7. M6
+tracks over the lower third of the partitions are reserved for the bank
+buses of the outer ports and the trunk.
+
+The partition grid is M1/M2 rails with M5 straps and supply pins on M5. The
+top grid is an M8/M9 mesh, fed at a bump array of 50 um pitch and joined
+down to the partitions' M5 pins, the SRAMs' M4 pins and the top's own rows.
+
+12. Budgets
+===========
+
+12.1 Clock Budget
+-----------------
+
+clk_lnk enters at the north edge of the keep-out. The root mux, the phase
+counter and the forwarded-clock gates sit just above it. The trunk runs west
+and east over the lower third of the partitions on M6, with buffers only in
+the channels, to one gate set per port (lnk, fab, sb) in the channel beside
+that partition's clock pins. The bank controller of port p has its own gate
+with the same enables. The budgets below add up to the limits.
+
+================================================  ==============  ==============
+Quantity                                          Budget          Limit
+================================================  ==============  ==============
+PLL pin to partition clock pin                    300 ps
+partition clock pin to its registers              250 ps
+insertion delay, clk_lnk                          550 ps          595 ps
+insertion delay, divided clocks                   560 ps          715 ps
+skew within a domain, all levels                  90 ps           100 ps
+clk_lnk to divided clocks at crossing registers   60 ps           80 ps
+port registers of one clock about their mean      30 ps           44 ps
+trunk branches to the eight gate sets             matched, 10 ps
+================================================  ==============  ==============
+
+The port-register limit is 5% of the clk_lnk period, as the sign-off clock
+check sets it for ASAP7. Inside the partition each clock pin starts its own
+tree, so the clk_fab and clk_sb trees are built after the clk_lnk tree to
+its latency within 30 ps, padded at their pins. The setup uncertainty is 3%
+of each period (26.7, 53.3 and 106.7 ps) and the hold uncertainty 8 ps.
+
+12.2 Port Budgets of the Partition
+----------------------------------
+
+The top's port budgets are input and output delays against the mean clock
+arrival at the port registers, which sit inside the partitions. A
+partition pin on the north or south edge lies within the 2.16 um edge
+margin of its die pin, so its budget is the top's plus an allowance of 15
+ps for that wire and 10 ps for the trunk match between instances. The bank, configuration and
+status pins face top-level registers. The hop from a partition register to a
+top register (or back) is budgeted at 400 ps of the 889 ps cycle, and the
+skew between the two registers at the 90 ps domain budget. Those pins get
+400 + 90 = 490 ps, which leaves 889 − 27 − 490 = 372 ps inside the
+partition.
+
+==============================  =========  ===========  ==============
+Pins                            Clock      Top budget   Partition
+==============================  =========  ===========  ==============
+``phy_*``                       clk_lnk    355 ps       380 ps
+``sb_*``                        clk_sb     1,420 ps     1,445 ps
+``fab_*``                       clk_fab    890 ps       915 ps
+``bk_*``                        clk_lnk                 490 ps
+``cfg_*``, ``sts_*``            see note                490 ps
+``scan_in``, ``scan_out``       clk_scan   3.0 ns       3.0 ns
+==============================  =========  ===========  ==============
+
+``cfg_*`` are launched on clk_fab and ``sts_*`` captured on clk_fab, and
+their worst window is one clk_lnk period, so they get the clk_lnk figure.
+The longest of these hops runs from ``llr_regs`` in the west channel to port
+7, about 560 um against 240 um for the bank paths. If it misses, a register
+stage in a channel is the repair, because the status samples and the clear
+toggles tolerate one more cycle. The sign-off command does not compare the
+levels' budgets, so the project's flat-timing script checks them.
+
+12.3 IR Drop and Threshold Voltages
+-----------------------------------
+
+The limit is 3% per rail (18.9 mV at 0.63 V). Because the partition grid
+hangs from the top grid, their drops add, and the limit is split 1.0% to the
+partition and 2.0% to the top. The top takes the larger share, since its
+mesh carries the current of all eight partitions and the sixteen SRAMs from
+the bumps, while a partition's rails and straps carry only its own current
+across 46 um. Each SRAM is counted at 3.5 mW for IR, 56 mW for the sixteen.
+The SRAM's Liberty view is typical only, so its paths carry a 10% derate
+and all figures that rest on it are estimates.
+
+The SLVT share is budgeted at 25% of cells against the 28% limit. The three
+points are kept for hold repair and late fixes.
+
+13. Scan
+========
+
+All functional registers are scan flops (SDFH). The block has 36 chains:
+four in each partition of about 3,500 flops, and four in the top of about
+1,100 flops. Chains 4p to 4p+3 run in ``u_portp`` and chains 32 to 35 in the
+top. The top passes ``scan_in[4p+k]`` to ``u_portp.scan_in[k]`` and
+``u_portp.scan_out[k]`` to ``scan_out[4p+k]``. The RTL ties each
+``scan_out`` to 0, and the chains are stitched in the layout by location
+after the first global placement. A chain never ends on the first stage of
+a synchronizer. ICG test enables are driven by ``scan_mode``, and
+``scan_en`` gets a buffer tree. A scan shift simulation runs through each
+chain.
+
+14. Status
+==========
+
+This specification was written ahead of the verification of the RTL. The
+protocol model of the two link ends has been run on it, and its four
+counterexamples are fixed in sections 5.1, 8.3, 8.4 and 8.5. The pipeline
+model, synthesis, layout and the testbench had not been run on the full
+design when it was written. Every cell count, area, latency of section 7.4
+and die size above is a plan estimate. Figures that rest on the SRAM's
+typical-only timing view remain estimates after sign-off.
