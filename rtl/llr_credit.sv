@@ -1,0 +1,393 @@
+// ============================================================================
+// llr_credit.sv : sideband messages, credits and link initialization
+// ============================================================================
+
+module llr_credit
+    import llr_pkg::*;
+(
+    input  logic         clk_lnk,
+    input  logic         clk_sb,
+    input  logic         rst_lnk_sync,
+    input  logic         rst_sb_sync,
+
+    input  logic [31:0]  sb_rx_msg,
+    input  logic         sb_rx_valid,
+    output logic [31:0]  sb_tx_msg,
+    output logic         sb_tx_valid,
+
+    input  logic         cfg_enable,
+    output logic         cfg_enable_lnk,
+
+    input  logic         rx_armed,
+    input  logic         tx_idle,
+    input  logic [7:0]   rx_expected,
+    input  logic [7:0]   rxf_freed_count,
+    input  logic [3:0]   rxf_free_entries,
+    input  logic         new_flit_start,
+    input  logic         retry_exceeded,
+
+    output logic         link_up,
+    output logic         link_init,
+    output logic         init_enter,
+    output logic         seq_reset,
+    output logic         resync,
+    output logic [7:0]   resync_seq,
+    output logic         port_error,
+    output logic         credit_ok
+);
+
+    // ========================================================================
+    // Sideband receive register (clk_sb)
+    // ========================================================================
+
+    logic [31:0] rx_message;
+    logic        rx_toggle;
+
+    always_ff @(posedge clk_sb) begin
+        if (rst_sb_sync) begin
+            rx_toggle <= 1'b0;
+        end else if (sb_rx_valid) begin
+            rx_toggle <= !rx_toggle;
+        end
+    end
+
+    always_ff @(posedge clk_sb) begin
+        if (sb_rx_valid) begin
+            rx_message <= sb_rx_msg;
+        end
+    end
+
+    // ========================================================================
+    // Message decode (clk_lnk)
+    // ========================================================================
+
+    // Each received message flips rx_toggle, which clk_lnk sees once. The
+    // copies have no reset, so that a reset of either side alone makes no
+    // false message. sb_in_reset masks the cycles in which the toggle itself
+    // is being reset.
+    logic rx_toggle_seen;
+    logic sb_in_reset;
+
+    always_ff @(posedge clk_lnk) begin
+        rx_toggle_seen <= rx_toggle;
+    end
+
+    always_ff @(posedge clk_lnk) begin
+        if (rst_lnk_sync) begin
+            sb_in_reset <= 1'b1;
+        end else begin
+            sb_in_reset <= rst_sb_sync;
+        end
+    end
+
+    logic        message_new;
+    logic        message_good;
+    logic [2:0]  message_type;
+    logic [20:0] payload;
+    logic        got_credit;
+    logic        got_init;
+
+    assign message_new  = (rx_toggle != rx_toggle_seen) && !sb_in_reset;
+    assign message_good = crc8_message(rx_message[31:8]) == rx_message[7:0];
+    assign message_type = rx_message[SB_TYPE_LSB +: 3];
+    assign payload      = rx_message[SB_PAYLOAD_LSB +: 21];
+    assign got_credit   = message_new && message_good && (message_type == SB_CREDIT);
+    assign got_init     = message_new && message_good && (message_type == SB_INIT);
+
+    logic       init_armed_bit;
+    logic       init_seen_bit;
+    logic       init_lost_bit;
+    logic       init_ack_bit;
+
+    assign init_armed_bit = payload[INIT_ARMED_BIT];
+    assign init_seen_bit  = payload[INIT_SEEN_BIT];
+    assign init_lost_bit  = payload[INIT_SEQ_LOST_BIT];
+    assign init_ack_bit   = payload[INIT_ACK_BIT];
+
+    // ========================================================================
+    // Link state (clk_lnk)
+    // ========================================================================
+
+    logic       seq_lost;
+    logic       lost_at_up;
+    logic       seen;
+    logic       got_armed_seen;
+    logic       sent_armed_seen;
+    logic       credit_seen;
+    logic       partner_lost;
+    logic [3:0] init_free;
+    logic [4:0] init_freed;
+    logic [7:0] init_expected;
+    logic [1:0] settle;
+    logic       answer_toggle;
+    logic       init_armed;
+
+    logic       sent_toggle;
+    logic       sent_toggle_seen;
+    logic       sent_detect;
+
+    always_ff @(posedge clk_lnk) begin
+        if (rst_lnk_sync) begin
+            cfg_enable_lnk <= 1'b0;
+        end else begin
+            cfg_enable_lnk <= cfg_enable;
+        end
+    end
+
+    always_ff @(posedge clk_lnk) begin
+        sent_toggle_seen <= sent_toggle;
+    end
+
+    assign sent_detect = (sent_toggle != sent_toggle_seen) && !sb_in_reset;
+
+    logic leave_error;
+    logic go_down;
+    logic restart;
+    logic start_init;
+    logic up_ready;
+    logic go_up;
+    logic lost_decision;
+
+    assign leave_error   = port_error && !cfg_enable_lnk;
+    assign go_down       = sb_in_reset || leave_error;
+    assign restart       = link_up && got_init && !init_seen_bit;
+    assign start_init    = !go_down && ((!link_up && !link_init) || restart);
+    assign up_ready      = link_init && !init_enter && got_armed_seen && sent_armed_seen && credit_seen && settle[1];
+    assign go_up         = !go_down && up_ready;
+    assign lost_decision = seq_lost || partner_lost;
+
+    always_ff @(posedge clk_lnk) begin
+        if (rst_lnk_sync) begin
+            link_up    <= 1'b0;
+            link_init  <= 1'b0;
+            init_enter <= 1'b0;
+            seq_reset  <= 1'b0;
+            resync     <= 1'b0;
+            seq_lost   <= 1'b1;
+            lost_at_up <= 1'b1;
+            port_error <= 1'b0;
+        end else begin
+            init_enter <= start_init;
+            seq_reset  <= go_up && lost_decision;
+            resync     <= go_up && !lost_decision;
+
+            if (go_down) begin
+                link_up   <= 1'b0;
+                link_init <= 1'b0;
+            end else if (start_init) begin
+                link_up   <= 1'b0;
+                link_init <= 1'b1;
+            end else if (go_up) begin
+                link_up   <= 1'b1;
+                link_init <= 1'b0;
+            end
+
+            if (go_up) begin
+                lost_at_up <= lost_decision;
+                seq_lost   <= 1'b0;
+            end else if (leave_error) begin
+                seq_lost   <= 1'b1;
+            end
+
+            if (leave_error) begin
+                port_error <= 1'b0;
+            end else if (retry_exceeded) begin
+                port_error <= 1'b1;
+            end
+        end
+    end
+
+    // ========================================================================
+    // Handshake of one INIT phase
+    // ========================================================================
+
+    always_ff @(posedge clk_lnk) begin
+        if (rst_lnk_sync || start_init) begin
+            seen            <= 1'b0;
+            got_armed_seen  <= 1'b0;
+            sent_armed_seen <= 1'b0;
+            credit_seen     <= 1'b0;
+            partner_lost    <= 1'b0;
+        end else if (link_init) begin
+            if (got_init) begin
+                seen           <= seen || init_armed_bit;
+                got_armed_seen <= got_armed_seen || (init_armed_bit && init_seen_bit);
+                partner_lost   <= partner_lost || init_lost_bit;
+            end
+            if (got_credit) begin
+                credit_seen <= 1'b1;
+            end
+            // The first cycle of a phase may still see a message sampled
+            // with the fields of the phase before.
+            if (sent_detect && !init_enter) begin
+                sent_armed_seen <= 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk_lnk) begin
+        if (got_init && link_init) begin
+            init_free     <= payload[INIT_FREE_LSB +: 4];
+            init_freed    <= payload[INIT_FREED_LSB +: 5];
+            init_expected <= payload[INIT_EXPECTED_LSB +: 8];
+        end
+    end
+
+    // Cycles since the last message, so that the base below has settled
+    always_ff @(posedge clk_lnk) begin
+        if (rst_lnk_sync || got_init || got_credit) begin
+            settle <= 2'd0;
+        end else if (settle != 2'd3) begin
+            settle <= settle + 2'd1;
+        end
+    end
+
+    always_ff @(posedge clk_lnk) begin
+        if (rst_lnk_sync) begin
+            answer_toggle <= 1'b0;
+            init_armed    <= 1'b0;
+        end else begin
+            if (link_up && got_init && init_seen_bit && !init_ack_bit) begin
+                answer_toggle <= !answer_toggle;
+            end
+            init_armed <= link_init && rx_armed && tx_idle;
+        end
+    end
+
+    assign resync_seq = init_expected;
+
+    // ========================================================================
+    // Transmit credits (clk_lnk)
+    // ========================================================================
+
+    logic [7:0] sent_count;
+    logic [7:0] partner_freed;
+    logic [4:0] freed_offset;
+    logic [7:0] partner_freed_at_init;
+    logic [7:0] base_candidate;
+    logic [7:0] base;
+    logic [7:0] limit;
+    logic [7:0] available;
+
+    always_ff @(posedge clk_lnk) begin
+        if (rst_lnk_sync) begin
+            sent_count    <= 8'd0;
+            partner_freed <= 8'd0;
+            base          <= 8'd0;
+        end else begin
+            if (new_flit_start) begin
+                sent_count <= sent_count + 8'd1;
+            end
+            if (got_credit) begin
+                partner_freed <= payload[7:0];
+            end
+            if (go_up) begin
+                base <= base_candidate;
+            end
+        end
+    end
+
+    // The INIT carries the low five bits of the freed count that its free
+    // entries go with. The full count is rebuilt around the last CREDIT,
+    // which may come from just before or just after that INIT.
+    assign freed_offset = init_freed - partner_freed[4:0];
+
+    always_ff @(posedge clk_lnk) begin
+        partner_freed_at_init <= partner_freed + {{3{freed_offset[4]}}, freed_offset};
+        base_candidate        <= {4'd0, init_free} + sent_count - partner_freed_at_init;
+        limit                 <= partner_freed + base;
+    end
+
+    assign available = limit - sent_count;
+
+    always_ff @(posedge clk_lnk) begin
+        if (rst_lnk_sync) begin
+            credit_ok <= 1'b0;
+        end else begin
+            credit_ok <= link_up && (available != 8'd0) && !available[7];
+        end
+    end
+
+    // ========================================================================
+    // Sideband transmit (clk_sb)
+    // ========================================================================
+
+    logic       answer_done;
+    logic [7:0] last_freed;
+    logic [2:0] credit_timer;
+    logic [2:0] init_timer;
+
+    logic       answer_pending;
+    logic       send_answer;
+    logic       send_init;
+    logic       send_credit;
+    logic       sends_armed_seen;
+
+    assign answer_pending   = link_up && (answer_toggle != answer_done);
+    assign send_answer      = answer_pending;
+    assign send_init        = !send_answer && link_init && (init_timer == 3'd0);
+    assign send_credit      = !send_answer && !send_init && ((rxf_freed_count != last_freed) || (credit_timer == 3'd7));
+    assign sends_armed_seen = send_answer || (send_init && init_armed && seen);
+
+    logic [20:0] init_payload;
+    logic [20:0] credit_payload;
+    logic [23:0] init_high;
+    logic [23:0] credit_high;
+
+    assign init_payload   = {rxf_freed_count[4:0],
+                             send_answer,
+                             send_answer ? lost_at_up : seq_lost,
+                             send_answer || seen,
+                             send_answer || init_armed,
+                             rxf_free_entries,
+                             rx_expected};
+    assign credit_payload = {13'd0, rxf_freed_count};
+    assign init_high      = {SB_INIT, init_payload};
+    assign credit_high    = {SB_CREDIT, credit_payload};
+
+    always_ff @(posedge clk_sb) begin
+        if (rst_sb_sync) begin
+            answer_done  <= 1'b0;
+            last_freed   <= 8'd0;
+            credit_timer <= 3'd0;
+            init_timer   <= 3'd0;
+            sent_toggle  <= 1'b0;
+            sb_tx_valid  <= 1'b0;
+        end else begin
+            if (!link_up || send_answer) begin
+                answer_done <= answer_toggle;
+            end
+
+            if (send_credit) begin
+                last_freed   <= rxf_freed_count;
+                credit_timer <= 3'd0;
+            end else if (credit_timer != 3'd7) begin
+                credit_timer <= credit_timer + 3'd1;
+            end
+
+            if (!link_init) begin
+                init_timer <= 3'd0;
+            end else if (send_init) begin
+                init_timer <= 3'd7;
+            end else if (init_timer != 3'd0) begin
+                init_timer <= init_timer - 3'd1;
+            end
+
+            if (sends_armed_seen) begin
+                sent_toggle <= !sent_toggle;
+            end
+
+            sb_tx_valid <= send_answer || send_init || send_credit;
+        end
+    end
+
+    // Both check bytes are formed ahead of the choice between the messages
+    always_ff @(posedge clk_sb) begin
+        if (send_credit) begin
+            sb_tx_msg <= {credit_high, crc8_message(credit_high)};
+        end else begin
+            sb_tx_msg <= {init_high, crc8_message(init_high)};
+        end
+    end
+
+endmodule
