@@ -1,0 +1,199 @@
+// ============================================================================
+// llr_tx_ingress.sv : fabric flit buffer and 2:1 narrowing
+// ============================================================================
+
+module llr_tx_ingress (
+    input  logic         clk_lnk,
+    input  logic         clk_fab,
+    input  logic         rst_lnk_sync,
+    input  logic         rst_fab_sync,
+    input  logic         rst_fab_async_n,
+    input  logic         scan_mode,
+    input  logic         cfg_enable,
+
+    input  logic [255:0] fab_tx_data,
+    input  logic         fab_tx_valid,
+    output logic         fab_tx_ready,
+
+    output logic         ing_valid,
+    output logic [127:0] ing_beat,
+    input  logic [3:0]   fr_beat,
+    input  logic         fr_take
+);
+
+    // Word counts run modulo 16 as {flit parity, word}. The fabric side
+    // counts words captured, the link side counts slots given back.
+    logic [3:0]   fill_count;
+    logic [3:0]   release_count;
+    logic         head_parity;
+    logic         in_flit;
+
+    // ========================================================================
+    // Framer progress (clk_lnk)
+    // ========================================================================
+
+    logic         take_first;
+    logic         take_last;
+    logic         take_even;
+
+    assign take_first = fr_take && (fr_beat == 4'd0);
+    assign take_last  = fr_take && (fr_beat == 4'd15);
+    assign take_even  = fr_take && !fr_beat[0];
+
+    // A slot is given back when its even beat is taken, because the odd beat
+    // always follows in the next cycle. The clk_fab side samples the count
+    // one edge later, so no slot is written before its odd beat has been read.
+    always_ff @(posedge clk_lnk) begin
+        if (rst_fab_sync && !in_flit) begin
+            release_count <= 4'd0;
+            head_parity   <= 1'b0;
+        end else if (rst_lnk_sync) begin
+            if (in_flit) begin
+                release_count <= {~head_parity, 3'd0};
+                head_parity   <= ~head_parity;
+            end
+        end else begin
+            release_count <= release_count + {3'd0, take_even};
+            head_parity   <= head_parity ^ take_last;
+        end
+    end
+
+    always_ff @(posedge clk_lnk) begin
+        if (rst_lnk_sync) begin
+            in_flit <= 1'b0;
+        end else begin
+            in_flit <= (in_flit || take_first) && !take_last;
+        end
+    end
+
+    // ========================================================================
+    // Head flit to the framer
+    // ========================================================================
+
+    logic [3:0]   held_words;
+    logic [15:0]  beat_select;
+    logic [127:0] slot_half [16];
+
+    assign held_words = fill_count - release_count;
+    assign ing_valid  = held_words[3] && !in_flit && !rst_fab_sync;
+
+    // The beat shown is kept in a one-hot register that follows fr_take,
+    // so the 16:1 select does not wait for fr_beat from the framer.
+    always_ff @(posedge clk_lnk) begin
+        if (rst_lnk_sync) begin
+            beat_select <= 16'd1;
+        end else if (fr_take) begin
+            beat_select <= {beat_select[14:0], beat_select[15]};
+        end
+    end
+
+    always_comb begin
+        ing_beat = '0;
+        for (int half = 0; half < 16; half++) begin
+            ing_beat = ing_beat | (slot_half[half] & {128{beat_select[half]}});
+        end
+    end
+
+    // ========================================================================
+    // Fabric handshake (clk_fab)
+    // ========================================================================
+
+    logic         ready_q;
+    logic         cap_full;
+    logic         accept;
+    logic         move;
+    logic         flit_start;
+    logic         ready_next;
+    logic [3:0]   fill_next;
+    logic [3:0]   held_next;
+    logic [2:0]   cap_slot;
+
+    assign accept     = fab_tx_valid && ready_q && !rst_fab_sync;
+    assign fill_next  = fill_count + {3'd0, accept};
+    assign held_next  = fill_next - release_count;
+    assign cap_slot   = fill_count[2:0] - 3'd1;
+    assign move       = cap_full && (held_words <= 4'd8) && !rst_fab_sync;
+    assign flit_start = (fill_next[2:0] == 3'd0);
+
+    // Ready needs a place for one more word at the next edge. For the first
+    // word of a flit this is taken on trust that the framer starts the full
+    // head flit at once, which is what keeps the fabric at one word a cycle.
+    assign ready_next = (held_next <= 4'd8) && (cfg_enable || !flit_start);
+
+    always_ff @(posedge clk_fab) begin
+        if (rst_fab_sync) begin
+            fill_count <= in_flit ? {~head_parity, 3'd0} : 4'd0;
+            cap_full   <= 1'b0;
+            ready_q    <= 1'b0;
+        end else begin
+            fill_count <= fill_next;
+            cap_full   <= accept || (cap_full && !move);
+            ready_q    <= ready_next;
+        end
+    end
+
+    assign fab_tx_ready = ready_q && rst_fab_async_n;
+
+    // ========================================================================
+    // Capture register and word slots
+    // ========================================================================
+
+    logic         cap_clk;
+    logic [255:0] cap_word;
+    logic [7:0]   slot_write;
+
+    llr_cg u_cap_cg (
+        .clk         (clk_fab),
+        .enable      (accept),
+        .test_enable (scan_mode),
+        .gated_clk   (cap_clk)
+    );
+
+    always_ff @(posedge cap_clk) begin
+        cap_word <= fab_tx_data;
+    end
+
+    always_comb begin
+        for (int slot = 0; slot < 8; slot++) begin
+            slot_write[slot] = move && (cap_slot == 3'(slot));
+        end
+    end
+
+    for (genvar slot = 0; slot < 8; slot++) begin : g_slot
+        logic         slot_clk;
+        logic [255:0] slot_word;
+
+        llr_cg u_slot_cg (
+            .clk         (clk_fab),
+            .enable      (slot_write[slot]),
+            .test_enable (scan_mode),
+            .gated_clk   (slot_clk)
+        );
+
+        always_ff @(posedge slot_clk) begin
+            slot_word <= cap_word;
+        end
+
+        assign slot_half[2*slot]   = slot_word[127:0];
+        assign slot_half[2*slot+1] = slot_word[255:128];
+    end
+
+    // ========================================================================
+    // Checks
+    // ========================================================================
+
+    always_ff @(posedge clk_fab) begin
+        if (!rst_fab_sync) begin
+            capture_overrun : assert (!accept || !cap_full || move);
+        end
+    end
+
+    always_ff @(posedge clk_lnk) begin
+        if (!rst_lnk_sync) begin
+            start_without_flit : assert (!fr_take || in_flit || (fr_beat == 4'd0 && ing_valid));
+            flit_interrupted   : assert (!in_flit || (fr_take && fr_beat != 4'd0));
+            beat_out_of_order  : assert (!fr_take || beat_select[fr_beat]);
+        end
+    end
+
+endmodule
