@@ -24,6 +24,7 @@ module llr_credit
     input  logic [7:0]   rxf_freed_count,
     input  logic [3:0]   rxf_free_entries,
     input  logic         new_flit_start,
+    input  logic [7:0]   unacked,
     input  logic         retry_exceeded,
 
     output logic         link_up,
@@ -33,6 +34,7 @@ module llr_credit
     output logic         resync,
     output logic [7:0]   resync_seq,
     output logic         port_error,
+    output logic         credit_fresh,
     output logic         credit_ok
 );
 
@@ -98,11 +100,17 @@ module llr_credit
     logic       init_seen_bit;
     logic       init_lost_bit;
     logic       init_ack_bit;
+    logic [1:0] init_phase;
+    logic [1:0] init_echo;
+    logic [7:0] init_expected;
 
     assign init_armed_bit = payload[INIT_ARMED_BIT];
     assign init_seen_bit  = payload[INIT_SEEN_BIT];
     assign init_lost_bit  = payload[INIT_SEQ_LOST_BIT];
     assign init_ack_bit   = payload[INIT_ACK_BIT];
+    assign init_phase     = payload[INIT_PHASE_LSB +: 2];
+    assign init_echo      = payload[INIT_ECHO_LSB +: 2];
+    assign init_expected  = payload[INIT_EXPECTED_LSB +: 8];
 
     // ========================================================================
     // Link state (clk_lnk)
@@ -110,15 +118,14 @@ module llr_credit
 
     logic       seq_lost;
     logic       lost_at_up;
+    logic [1:0] phase;
+    logic [1:0] echo;
+    logic [1:0] partner_phase;
     logic       seen;
-    logic       got_armed_seen;
-    logic       sent_armed_seen;
-    logic       credit_seen;
+    logic       got_done;
+    logic       sent_done;
     logic       partner_lost;
-    logic [3:0] init_free;
-    logic [4:0] init_freed;
-    logic [7:0] init_expected;
-    logic [1:0] settle;
+    logic [7:0] partner_expected;
     logic       answer_toggle;
     logic       init_armed;
 
@@ -142,19 +149,21 @@ module llr_credit
 
     logic leave_error;
     logic go_down;
+    logic same_phase;
+    logic current_answer;
     logic restart;
     logic start_init;
-    logic up_ready;
     logic go_up;
     logic lost_decision;
 
-    assign leave_error   = port_error && !cfg_enable_lnk;
-    assign go_down       = sb_in_reset || leave_error;
-    assign restart       = link_up && got_init && !init_seen_bit;
-    assign start_init    = !go_down && ((!link_up && !link_init) || restart);
-    assign up_ready      = link_init && !init_enter && got_armed_seen && sent_armed_seen && credit_seen && settle[1];
-    assign go_up         = !go_down && up_ready;
-    assign lost_decision = seq_lost || partner_lost;
+    assign leave_error    = port_error && !cfg_enable_lnk;
+    assign go_down        = sb_in_reset || leave_error;
+    assign same_phase     = init_phase == partner_phase;
+    assign current_answer = init_armed_bit && init_seen_bit && (init_echo == phase);
+    assign restart        = link_up && got_init && (!init_seen_bit || !same_phase);
+    assign start_init     = !go_down && ((!link_up && !link_init) || restart);
+    assign go_up          = !go_down && link_init && !init_enter && got_done && sent_done;
+    assign lost_decision  = seq_lost || partner_lost;
 
     always_ff @(posedge clk_lnk) begin
         if (rst_lnk_sync) begin
@@ -197,48 +206,64 @@ module llr_credit
         end
     end
 
+    // The phase survives rst_lnk_n. rst_sb_sync is a clk_sb register and
+    // clk_sb rises only with clk_lnk, so it is taken here directly.
+    always_ff @(posedge clk_lnk) begin
+        if (rst_sb_sync) begin
+            phase <= 2'd0;
+        end else if (start_init) begin
+            phase <= phase + 2'd1;
+        end
+    end
+
     // ========================================================================
     // Handshake of one INIT phase
     // ========================================================================
 
+    // A restart takes seen and echo from the INIT that caused it, because
+    // the partner may already be armed.
     always_ff @(posedge clk_lnk) begin
-        if (rst_lnk_sync || start_init) begin
-            seen            <= 1'b0;
-            got_armed_seen  <= 1'b0;
-            sent_armed_seen <= 1'b0;
-            credit_seen     <= 1'b0;
-            partner_lost    <= 1'b0;
+        if (rst_lnk_sync || go_down) begin
+            seen      <= 1'b0;
+            got_done  <= 1'b0;
+            sent_done <= 1'b0;
+        end else if (start_init) begin
+            seen      <= restart && init_armed_bit;
+            got_done  <= 1'b0;
+            sent_done <= 1'b0;
         end else if (link_init) begin
-            if (got_init) begin
-                seen           <= seen || init_armed_bit;
-                got_armed_seen <= got_armed_seen || (init_armed_bit && init_seen_bit);
-                partner_lost   <= partner_lost || init_lost_bit;
+            if (got_init && init_armed_bit) begin
+                seen <= 1'b1;
             end
-            if (got_credit) begin
-                credit_seen <= 1'b1;
+            if (got_init && current_answer) begin
+                got_done <= 1'b1;
             end
             // The first cycle of a phase may still see a message sampled
             // with the fields of the phase before.
             if (sent_detect && !init_enter) begin
-                sent_armed_seen <= 1'b1;
+                sent_done <= 1'b1;
             end
         end
     end
 
     always_ff @(posedge clk_lnk) begin
-        if (got_init && link_init) begin
-            init_free     <= payload[INIT_FREE_LSB +: 4];
-            init_freed    <= payload[INIT_FREED_LSB +: 5];
-            init_expected <= payload[INIT_EXPECTED_LSB +: 8];
+        if ((start_init || link_init) && got_init && init_armed_bit) begin
+            echo <= init_phase;
         end
     end
 
-    // Cycles since the last message, so that the base below has settled
     always_ff @(posedge clk_lnk) begin
-        if (rst_lnk_sync || got_init || got_credit) begin
-            settle <= 2'd0;
-        end else if (settle != 2'd3) begin
-            settle <= settle + 2'd1;
+        if (rst_lnk_sync || start_init) begin
+            partner_lost <= 1'b0;
+        end else if (link_init && got_init && current_answer) begin
+            partner_lost <= init_lost_bit;
+        end
+    end
+
+    always_ff @(posedge clk_lnk) begin
+        if (link_init && got_init && current_answer) begin
+            partner_phase    <= init_phase;
+            partner_expected <= init_expected;
         end
     end
 
@@ -247,55 +272,91 @@ module llr_credit
             answer_toggle <= 1'b0;
             init_armed    <= 1'b0;
         end else begin
-            if (link_up && got_init && init_seen_bit && !init_ack_bit) begin
+            if (link_up && got_init && init_seen_bit && same_phase && !init_ack_bit) begin
                 answer_toggle <= !answer_toggle;
             end
             init_armed <= link_init && rx_armed && tx_idle;
         end
     end
 
-    assign resync_seq = init_expected;
+    assign resync_seq = partner_expected;
 
     // ========================================================================
     // Transmit credits (clk_lnk)
     // ========================================================================
 
+    // After each UP no data flit leaves until a CREDIT has come in. Its
+    // snapshot sets the base, less the flits that the replay will place in
+    // the partner FIFO. up_age lets the frees of UP reach sent_less_unacked.
     logic [7:0] sent_count;
     logic [7:0] partner_freed;
-    logic [4:0] freed_offset;
-    logic [7:0] partner_freed_at_init;
-    logic [7:0] base_candidate;
+    logic [7:0] credit_margin;
+    logic [7:0] unacked_seen;
+    logic [7:0] sent_less_unacked;
+    logic [1:0] up_age;
+    logic       credit_since_up;
+    logic       fresh;
+    logic       fresh_settled;
+    logic       base_take;
     logic [7:0] base;
     logic [7:0] limit;
     logic [7:0] available;
+
+    assign base_take = link_up && !fresh && credit_since_up && (up_age == 2'd3);
 
     always_ff @(posedge clk_lnk) begin
         if (rst_lnk_sync) begin
             sent_count    <= 8'd0;
             partner_freed <= 8'd0;
+            credit_margin <= 8'd0;
             base          <= 8'd0;
         end else begin
             if (new_flit_start) begin
                 sent_count <= sent_count + 8'd1;
             end
             if (got_credit) begin
-                partner_freed <= payload[7:0];
+                partner_freed <= payload[CREDIT_FREED_LSB +: 8];
+                credit_margin <= {4'd0, payload[CREDIT_FREE_LSB +: 4]} - payload[CREDIT_FREED_LSB +: 8];
             end
-            if (go_up) begin
-                base <= base_candidate;
+            if (base_take) begin
+                base <= credit_margin + sent_less_unacked;
             end
         end
     end
 
-    // The INIT carries the low five bits of the freed count that its free
-    // entries go with. The full count is rebuilt around the last CREDIT,
-    // which may come from just before or just after that INIT.
-    assign freed_offset = init_freed - partner_freed[4:0];
+    // Two stages ahead of base keep the sum short. Neither count moves
+    // while no data flit may leave.
+    always_ff @(posedge clk_lnk) begin
+        unacked_seen      <= unacked;
+        sent_less_unacked <= sent_count - unacked_seen;
+    end
 
     always_ff @(posedge clk_lnk) begin
-        partner_freed_at_init <= partner_freed + {{3{freed_offset[4]}}, freed_offset};
-        base_candidate        <= {4'd0, init_free} + sent_count - partner_freed_at_init;
-        limit                 <= partner_freed + base;
+        if (rst_lnk_sync || !link_up) begin
+            up_age          <= 2'd0;
+            credit_since_up <= 1'b0;
+            fresh           <= 1'b0;
+            fresh_settled   <= 1'b0;
+        end else begin
+            if (up_age != 2'd3) begin
+                up_age <= up_age + 2'd1;
+            end
+            if (got_credit) begin
+                credit_since_up <= 1'b1;
+            end
+            if (base_take) begin
+                fresh <= 1'b1;
+            end
+            fresh_settled <= fresh;
+        end
+    end
+
+    assign credit_fresh = fresh;
+
+    // limit and credit_ok trail base by one cycle each, so fresh_settled
+    // holds credit_ok low until the new base has reached it.
+    always_ff @(posedge clk_lnk) begin
+        limit <= partner_freed + base;
     end
 
     assign available = limit - sent_count;
@@ -304,7 +365,7 @@ module llr_credit
         if (rst_lnk_sync) begin
             credit_ok <= 1'b0;
         end else begin
-            credit_ok <= link_up && (available != 8'd0) && !available[7];
+            credit_ok <= link_up && fresh_settled && (available != 8'd0) && !available[7];
         end
     end
 
@@ -327,21 +388,26 @@ module llr_credit
     assign send_answer      = answer_pending;
     assign send_init        = !send_answer && link_init && (init_timer == 3'd0);
     assign send_credit      = !send_answer && !send_init && ((rxf_freed_count != last_freed) || (credit_timer == 3'd7));
-    assign sends_armed_seen = send_answer || (send_init && init_armed && seen);
+    assign sends_armed_seen = send_init && init_armed && seen;
 
+    logic [1:0]  echo_sent;
     logic [20:0] init_payload;
     logic [20:0] credit_payload;
     logic [23:0] init_high;
     logic [23:0] credit_high;
 
-    assign init_payload   = {rxf_freed_count[4:0],
+    // An answer echoes the partner phase of the last UP
+    assign echo_sent      = send_answer ? partner_phase : (seen ? echo : 2'd0);
+    assign init_payload   = {1'b0,
+                             echo_sent,
+                             phase,
                              send_answer,
                              send_answer ? lost_at_up : seq_lost,
                              send_answer || seen,
                              send_answer || init_armed,
                              rxf_free_entries,
                              rx_expected};
-    assign credit_payload = {13'd0, rxf_freed_count};
+    assign credit_payload = {9'd0, rxf_free_entries, rxf_freed_count};
     assign init_high      = {SB_INIT, init_payload};
     assign credit_high    = {SB_CREDIT, credit_payload};
 

@@ -32,14 +32,18 @@ package llr_pkg;
     localparam int unsigned SB_TYPE_LSB        = 29;
     localparam int unsigned SB_PAYLOAD_LSB     = 8;
 
+    // CREDIT payload fields, counted from payload bit 0
+    localparam int unsigned CREDIT_FREED_LSB   = 0;
+    localparam int unsigned CREDIT_FREE_LSB    = 8;
+
     // INIT payload fields, counted from payload bit 0
     localparam int unsigned INIT_EXPECTED_LSB  = 0;
-    localparam int unsigned INIT_FREE_LSB      = 8;
     localparam int unsigned INIT_ARMED_BIT     = 12;
     localparam int unsigned INIT_SEEN_BIT      = 13;
     localparam int unsigned INIT_SEQ_LOST_BIT  = 14;
     localparam int unsigned INIT_ACK_BIT       = 15;
-    localparam int unsigned INIT_FREED_LSB     = 16;
+    localparam int unsigned INIT_PHASE_LSB     = 16;
+    localparam int unsigned INIT_ECHO_LSB      = 18;
 
     // ========================================================================
     // CRC-16 over one beat

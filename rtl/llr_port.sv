@@ -132,6 +132,7 @@ module llr_port #(
     logic         new_flit_start;
     logic         replay_grant;
     logic [7:0]   next_seq;
+    logic [7:0]   unacked;
     logic         unacked_full;
     logic         replay_pending;
     logic         replay_bank;
@@ -174,6 +175,7 @@ module llr_port #(
     logic         resync;
     logic [7:0]   resync_seq;
     logic         port_error;
+    logic         credit_fresh;
     logic         credit_ok;
     logic         cfg_enable_lnk;
     logic         rx_armed;
@@ -211,6 +213,7 @@ module llr_port #(
         .link_up            (link_up),
         .port_error         (port_error),
         .cfg_enable_lnk     (cfg_enable_lnk),
+        .credit_fresh       (credit_fresh),
         .credit_ok          (credit_ok),
         .seq_reset          (seq_reset),
         .next_seq           (next_seq),
@@ -243,7 +246,9 @@ module llr_port #(
         .cfg_retry_limit    (cfg_retry_limit),
         .cfg_replay_timeout (cfg_replay_timeout),
         .cfg_clear_replays  (cfg_clear_replays),
+        .fab_in_reset       (rxf_fab_in_reset),
         .link_up            (link_up),
+        .credit_fresh       (credit_fresh),
         .port_error         (port_error),
         .seq_reset          (seq_reset),
         .resync             (resync),
@@ -255,6 +260,7 @@ module llr_port #(
         .new_flit_start     (new_flit_start),
         .replay_grant       (replay_grant),
         .next_seq           (next_seq),
+        .unacked            (unacked),
         .unacked_full       (unacked_full),
         .replay_pending     (replay_pending),
         .replay_bank        (replay_bank),
@@ -371,6 +377,7 @@ module llr_port #(
         .rxf_freed_count  (rxf_freed_count),
         .rxf_free_entries (rxf_free_entries),
         .new_flit_start   (new_flit_start),
+        .unacked          (unacked),
         .retry_exceeded   (retry_exceeded),
         .link_up          (link_up),
         .link_init        (link_init),
@@ -379,6 +386,7 @@ module llr_port #(
         .resync           (resync),
         .resync_seq       (resync_seq),
         .port_error       (port_error),
+        .credit_fresh     (credit_fresh),
         .credit_ok        (credit_ok)
     );
 

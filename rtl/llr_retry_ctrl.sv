@@ -9,8 +9,10 @@ module llr_retry_ctrl (
     input  logic [3:0]   cfg_retry_limit,
     input  logic [15:0]  cfg_replay_timeout,
     input  logic         cfg_clear_replays,
+    input  logic         fab_in_reset,
 
     input  logic         link_up,
+    input  logic         credit_fresh,
     input  logic         port_error,
     input  logic         seq_reset,
     input  logic         resync,
@@ -25,6 +27,7 @@ module llr_retry_ctrl (
     input  logic         replay_grant,
 
     output logic [7:0]   next_seq,
+    output logic [7:0]   unacked,
     output logic         unacked_full,
     output logic         replay_pending,
     output logic         replay_bank,
@@ -47,21 +50,30 @@ module llr_retry_ctrl (
     logic [3:0]  retry_limit;
     logic [15:0] replay_timeout;
     logic        clear_level;
+    logic        clear_delay;
     logic        clear_seen;
+    logic        clear_pulse;
 
     always_ff @(posedge clk_lnk) begin
         if (rst_lnk_sync) begin
             retry_limit    <= 4'd7;
             replay_timeout <= 16'd1024;
             clear_level    <= 1'b0;
+            clear_delay    <= 1'b0;
             clear_seen     <= 1'b0;
         end else begin
             retry_limit    <= cfg_retry_limit;
             replay_timeout <= cfg_replay_timeout;
             clear_level    <= cfg_clear_replays;
-            clear_seen     <= clear_level;
+            clear_delay    <= clear_level;
+            clear_seen     <= clear_delay;
         end
     end
+
+    // The register block clears the toggle in its own reset, which rst_fab_n
+    // alone must not turn into a clear. The extra stage gives fab_in_reset a
+    // cycle of margin over the two reset synchronizers.
+    assign clear_pulse = (clear_delay != clear_seen) && !fab_in_reset;
 
     // ========================================================================
     // Ack and Nak classification
@@ -82,6 +94,7 @@ module llr_retry_ctrl (
     assign target_offset = target_in - ack_ptr;
     assign unacked_count = next_seq - ack_ptr;
     assign replay_offset = replay_ptr - ack_ptr;
+    assign unacked       = unacked_count;
 
     logic [7:0] target;
     logic       target_in_window;
@@ -217,7 +230,7 @@ module llr_retry_ctrl (
     logic        timer_running;
     logic        timer_restart;
 
-    assign timer_running = link_up && !port_error && unacked_nonzero;
+    assign timer_running = link_up && credit_fresh && !port_error && unacked_nonzero;
     assign timer_restart = !timer_running || frees || replay_accepted;
     assign timer_expired = timer_running && timer_zero;
 
@@ -301,7 +314,7 @@ module llr_retry_ctrl (
     always_ff @(posedge clk_lnk) begin
         if (rst_lnk_sync) begin
             sts_replays <= 16'd0;
-        end else if (clear_level != clear_seen) begin
+        end else if (clear_pulse) begin
             sts_replays <= {15'd0, replay_accepted};
         end else if (replay_accepted && (sts_replays != 16'hFFFF)) begin
             sts_replays <= sts_replays + 16'd1;

@@ -370,23 +370,32 @@ module llr_rx_check
     // Error counter
     // ========================================================================
 
-    logic       clear_level;
-    logic       clear_seen;
-    logic       line_error;
-    logic [1:0] error_events;
+    logic        clear_level;
+    logic        clear_delay;
+    logic        clear_seen;
+    logic        clear_pulse;
+    logic        line_error;
+    logic [1:0]  error_events;
     logic [16:0] error_sum;
 
     always_ff @(posedge clk_lnk) begin
         if (rst_lnk_sync) begin
             clear_level <= 1'b0;
+            clear_delay <= 1'b0;
             clear_seen  <= 1'b0;
             line_error  <= 1'b0;
         end else begin
             clear_level <= cfg_clear_errors;
-            clear_seen  <= clear_level;
+            clear_delay <= clear_level;
+            clear_seen  <= clear_delay;
             line_error  <= bad || overrun;
         end
     end
+
+    // The register block clears the toggle in its own reset, which rst_fab_n
+    // alone must not turn into a clear. The extra stage gives
+    // rxf_fab_in_reset a cycle of margin over the two reset synchronizers.
+    assign clear_pulse = (clear_delay != clear_seen) && !rxf_fab_in_reset;
 
     assign error_events = {1'b0, line_error} + {1'b0, ack_error};
     assign error_sum    = {1'b0, sts_crc_errors} + {15'd0, error_events};
@@ -394,7 +403,7 @@ module llr_rx_check
     always_ff @(posedge clk_lnk) begin
         if (rst_lnk_sync) begin
             sts_crc_errors <= 16'd0;
-        end else if (clear_level != clear_seen) begin
+        end else if (clear_pulse) begin
             sts_crc_errors <= {14'd0, error_events};
         end else if (error_sum[16]) begin
             sts_crc_errors <= 16'hFFFF;

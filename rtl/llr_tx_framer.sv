@@ -11,6 +11,7 @@ module llr_tx_framer
     input  logic         link_up,
     input  logic         port_error,
     input  logic         cfg_enable_lnk,
+    input  logic         credit_fresh,
     input  logic         credit_ok,
     input  logic         seq_reset,
 
@@ -70,7 +71,8 @@ module llr_tx_framer
     assign bank_clash    = last_writes && (last_bank == replay_bank) && (busy != 5'd0);
     assign tx_allowed    = link_up && !port_error;
 
-    assign replay_grant  = tx_allowed && replay_pending && (busy <= REPLAY_LATENCY) && !bank_clash;
+    // No replay leaves after UP before the first CREDIT has set the base
+    assign replay_grant  = tx_allowed && replay_pending && credit_fresh && (busy <= REPLAY_LATENCY) && !bank_clash;
 
     assign frame_allowed = tx_allowed && !replay_pending && !nak_hold && (busy <= FRAME_LATENCY);
     assign start_data    = frame_allowed && ing_valid && credit_ok && !unacked_full && cfg_enable_lnk;
