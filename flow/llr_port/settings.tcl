@@ -1,0 +1,49 @@
+# ============================================================================
+# settings.tcl : partition outline, pin, grid and scan settings
+# ============================================================================
+
+# Outline. The width is 852 sites and 958.5 M5 pitches, so that a mirrored
+# copy keeps its M5 pins on the top's M5 tracks.
+set die_width             46.008
+set core_margin_x         0.540
+set core_margin_y         0.540
+set target_utilization    0.52
+set repair_allowance      0.08
+
+# Placed band: from two points under the target less the allowance still
+# to come, up to two points over the target
+set utilization_low       0.461
+set utilization_high      0.540
+
+# Pins
+set north_pin_layers      {M5 M3}
+set south_pin_layers      {M5 M3}
+set east_pin_layer        M4
+set pin_edge_clearance    0.500
+set pin_length            0.240
+set bank_zone_fraction    0.333
+set control_pin_pitch     1.008
+set status_pin_pitch      0.480
+
+# Power grid
+set rail_width            0.018
+set strap_layer           M5
+set strap_width           0.120
+set strap_spacing         0.072
+set strap_pitch           5.376
+set strap_offset          2.628
+set min_route_layer       M2
+set max_route_layer       M5
+
+# Taps
+set tap_master            TAPCELL_ASAP7_75t_R
+set tap_distance          25
+
+# Scan
+set scan_chain_count      4
+set scan_sync_pattern     {(^|[./])u_stage[12]$}
+set scan_sync_first       {(^|[./])u_stage1$}
+set scan_chain_tolerance  1
+
+# Placement
+set place_density         0.62
