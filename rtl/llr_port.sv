@@ -3,7 +3,7 @@
 // ============================================================================
 
 module llr_port #(
-    parameter int RX_FIFO_FLITS = 5
+    parameter int RX_FIFO_FLITS = 4
 ) (
     input  logic         clk_lnk,
     input  logic         clk_fab,
