@@ -22,8 +22,10 @@ module llr_tx_ingress (
 );
 
     // Word counts run modulo 16 as {flit parity, word}. The fabric side
-    // counts words captured, the link side counts slots given back.
+    // counts words captured and words written to slots, the link side
+    // counts slots given back.
     logic [3:0]   fill_count;
+    logic [3:0]   slot_count;
     logic [3:0]   release_count;
     logic         head_parity;
     logic         in_flit;
@@ -74,7 +76,11 @@ module llr_tx_ingress (
     logic [15:0]  beat_select;
     logic [127:0] slot_half [16];
 
-    assign held_words = fill_count - release_count;
+    // A flit is offered only once its last word has left the capture
+    // register for its slot, one clk_fab edge after it was captured. By then
+    // rst_fab_sync covers the capture edge, so a word taken while
+    // rst_fab_async_n already held fab_tx_ready low never completes a flit.
+    assign held_words = slot_count - release_count;
     assign ing_valid  = held_words[3] && !in_flit && !rst_fab_sync;
 
     // The beat shown is kept in a one-hot register that follows fr_take,
@@ -99,35 +105,41 @@ module llr_tx_ingress (
     // ========================================================================
 
     logic         ready_q;
-    logic         cap_full;
     logic         accept;
     logic         move;
     logic         flit_start;
     logic         ready_next;
+    logic [3:0]   captured_words;
     logic [3:0]   fill_next;
+    logic [3:0]   slot_next;
     logic [3:0]   held_next;
-    logic [2:0]   cap_slot;
+    logic [3:0]   restart_count;
 
-    assign accept     = fab_tx_valid && ready_q && !rst_fab_sync;
-    assign fill_next  = fill_count + {3'd0, accept};
-    assign held_next  = fill_next - release_count;
-    assign cap_slot   = fill_count[2:0] - 3'd1;
-    assign move       = cap_full && (held_words <= 4'd8) && !rst_fab_sync;
-    assign flit_start = (fill_next[2:0] == 3'd0);
+    assign accept         = fab_tx_valid && ready_q && !rst_fab_sync;
+    assign captured_words = fill_count - slot_count;
+    assign move           = (captured_words != 4'd0) && (held_words < 4'd8) && !rst_fab_sync;
+    assign fill_next      = fill_count + {3'd0, accept};
+    assign slot_next      = slot_count + {3'd0, move};
+    assign held_next      = fill_next - release_count;
+    assign flit_start     = (fill_next[2:0] == 3'd0);
 
-    // Ready needs a place for one more word at the next edge. For the first
-    // word of a flit this is taken on trust that the framer starts the full
-    // head flit at once, which is what keeps the fabric at one word a cycle.
-    assign ready_next = (held_next <= 4'd8) && (cfg_enable || !flit_start);
+    // Ready needs a place for one more word at the next edge, out of eight
+    // slots and two capture words. The second capture word holds word 1 of
+    // the next flit, whose ready is set before the framer can start the head
+    // flit, so the fabric keeps one word a cycle through back-to-back flits.
+    assign ready_next = (held_next <= 4'd9) && (cfg_enable || !flit_start);
+
+    // A fabric reset keeps only the flit being sent
+    assign restart_count = in_flit ? {~head_parity, 3'd0} : 4'd0;
 
     always_ff @(posedge clk_fab) begin
         if (rst_fab_sync) begin
-            fill_count <= in_flit ? {~head_parity, 3'd0} : 4'd0;
-            cap_full   <= 1'b0;
+            fill_count <= restart_count;
+            slot_count <= restart_count;
             ready_q    <= 1'b0;
         end else begin
             fill_count <= fill_next;
-            cap_full   <= accept || (cap_full && !move);
+            slot_count <= slot_next;
             ready_q    <= ready_next;
         end
     end
@@ -138,24 +150,34 @@ module llr_tx_ingress (
     // Capture register and word slots
     // ========================================================================
 
-    logic         cap_clk;
-    logic [255:0] cap_word;
+    logic [255:0] cap_word [2];
+    logic [255:0] move_word;
     logic [7:0]   slot_write;
 
-    llr_cg u_cap_cg (
-        .clk         (clk_fab),
-        .enable      (accept),
-        .test_enable (scan_mode),
-        .gated_clk   (cap_clk)
-    );
+    // Word w is captured in entry w[0]
+    for (genvar entry = 0; entry < 2; entry++) begin : g_cap
+        logic         cap_clk;
+        logic [255:0] entry_word;
 
-    always_ff @(posedge cap_clk) begin
-        cap_word <= fab_tx_data;
+        llr_cg u_cap_cg (
+            .clk         (clk_fab),
+            .enable      (accept && (fill_count[0] == 1'(entry))),
+            .test_enable (scan_mode),
+            .gated_clk   (cap_clk)
+        );
+
+        always_ff @(posedge cap_clk) begin
+            entry_word <= fab_tx_data;
+        end
+
+        assign cap_word[entry] = entry_word;
     end
+
+    assign move_word = cap_word[slot_count[0]];
 
     always_comb begin
         for (int slot = 0; slot < 8; slot++) begin
-            slot_write[slot] = move && (cap_slot == 3'(slot));
+            slot_write[slot] = move && (slot_count[2:0] == 3'(slot));
         end
     end
 
@@ -171,7 +193,7 @@ module llr_tx_ingress (
         );
 
         always_ff @(posedge slot_clk) begin
-            slot_word <= cap_word;
+            slot_word <= move_word;
         end
 
         assign slot_half[2*slot]   = slot_word[127:0];
@@ -184,7 +206,7 @@ module llr_tx_ingress (
 
     always_ff @(posedge clk_fab) begin
         if (!rst_fab_sync) begin
-            capture_overrun : assert (!accept || !cap_full || move);
+            capture_overrun : assert (!accept || captured_words < 4'd2 || move);
         end
     end
 
