@@ -1,0 +1,81 @@
+==================
+Cecina-LLR Runs
+==================
+
+1. Table of Runs
+================
+
+Every run that decided something is listed below with the commit that it
+ran on. Slack figures are at the slow corner (SS, 0.63 V, 100 C) in the
+functional mode, in ps. A dash means that the stage had not been reached or
+the figure was not measured in that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS clk_lnk
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - S1
+     - llr_port
+     - d605e00
+     - synthesis, RX_FIFO_FLITS = 5
+     - +7 (estimate)
+     - 0
+     - ``-``
+     - ``-``
+     - ``-``
+     - 5,702
+     - `first synthesis <s1_first_synthesis.rst>`_
+   * - S2
+     - llr_port
+     - d605e00
+     - synthesis at 4, 6 and 7 entries
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 4,967 at 4
+     - `first synthesis <s1_first_synthesis.rst>`_
+   * - P1
+     - llr_port
+     - 25e8ec5
+     - global and detailed placement, RX_FIFO_FLITS = 5
+     - +38.6
+     - 0
+     - ``-``
+     - ``-``
+     - ``-``
+     - 7,085
+     - `placement <p1_partition_placement.rst>`_
+   * - P2
+     - llr_port
+     - 8005f75
+     - global and detailed placement, RX_FIFO_FLITS = 4
+     - +28.5
+     - 0
+     - ``-``
+     - ``-``
+     - ``-``
+     - 6,281
+     - `placement <p1_partition_placement.rst>`_
+   * - F1
+     - cecina_llr
+     - 8005f75
+     - floorplan
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - `placement <p1_partition_placement.rst>`_
