@@ -166,9 +166,11 @@ A word moves at a clk_fab edge at which ``fab_tx_valid`` and
 first word after the fabric side leaves reset is word 0. The fabric has no
 framing signal, so both sides count words.
 
-* ``fab_tx_ready`` rises for a flit only when all eight words can be taken,
-  and stays 1 until the eighth word has moved. It can stay 1 into the next
-  flit.
+* ``fab_tx_ready`` is 1 while the ingress can take one more word. It stays
+  1 through back-to-back flits at the full rate. It can fall between two
+  words of a flit only while the link layer holds the complete flit ahead of
+  it (Cecina-LLR Specification, section 4.1), and the fabric then holds its
+  word until ``fab_tx_ready`` returns.
 * ``fab_tx_ready`` does not depend on ``fab_tx_valid`` in the same cycle.
 * The fabric may raise and drop ``fab_tx_valid`` at any edge. A word offered
   and withdrawn before it moves is not taken, and a pause in mid-flit delays
@@ -399,14 +401,13 @@ resource. Each gives the outcome, or states that the order is free.
        continues where it stopped. A flit that the framer had started is
        lost and a flit being collected is kept.
    * - An INIT with seen = 0 while UP
-     - A restarted partner sends seen = 0 in a new phase. The end goes back to
+     - The partner has restarted, whatever the phase (after ``rst_sb_n`` the
+       phase can repeat the one of the last UP). The end goes back to
        INIT, finishes the flit in flight and stays idle, ``sts_link_up``
        drops and the receiver re-arms after ``phy_rx_valid`` has been low for
        one cycle. If either end's last INIT carries seq_lost = 1, both ends
        discard their unacknowledged flits at UP and restart at sequence 0.
-       Otherwise no flit is lost or duplicated. The phase, not the seen flag,
-       decides, so an INIT of the phase that brought the end UP is never
-       taken as a restart.
+       Otherwise no flit is lost or duplicated.
    * - An INIT with seen = 1 while UP
      - If its phase is the one that brought the end UP and its ack is 0, it
        is answered once with INIT (armed = 1, seen = 1, ack = 1). An INIT with

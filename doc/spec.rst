@@ -207,8 +207,15 @@ the framer has already drained, so back-to-back flits leave at one flit per
 16 clk_lnk cycles. At most two further words of staging may be added where
 the rate needs it.
 
-``fab_tx_ready`` is raised for a flit only when all eight words can be
-taken, and it then stays high until the eighth word has been taken. A fabric
+``fab_tx_ready`` is high while the ingress can take one more word, on the
+condition that the framer starts a complete flit in the cycle it is
+complete. It therefore stays high through back-to-back flits. It falls
+between the words of a flit only while the link layer holds the complete
+flit ahead of it (no credit, 32 flits unacknowledged, a replay, a Nak
+verdict hold, link not UP or the error state), and rises again when the
+framer starts that flit. Holding it for all eight words at the full rate
+would need storage for two whole flits, about 2,700 cells more, and a pause
+is harmless because no flit is sent before it is whole. A fabric
 that drops ``fab_tx_valid`` within a flit delays only that flit, and Acks,
 Naks and replays go on. ``rst_fab_n`` discards every flit in the ingress,
 complete or not, except one that the framer has already started, which is
@@ -628,10 +635,13 @@ received an INIT of the current phase with armed = 1 and seen = 1 and has
 itself sent one with armed = 1 and seen = 1. Messages are repeated until
 answered, so a lost message costs time only.
 
-In UP, an INIT whose phase differs from the phase that brought the end UP
-means that the partner restarted, and the end goes back to INIT. A partner
-that restarts always starts a new phase, and its first INITs carry
-seen = 0. An INIT of the same phase with seen = 1 and ack = 0 is answered
+In UP, an INIT with seen = 0, or one whose phase differs from the phase
+that brought the end UP, means that the partner restarted, and the end goes
+back to INIT. Both tests are needed. After ``rst_sb_n`` the phase restarts
+from its reset value and can repeat the phase of the last UP, while the
+first INITs of a restart always carry seen = 0. The sideband delivers
+messages in order, so no INIT with seen = 0 from before an UP can arrive
+after it. An INIT of the same phase with seen = 1 and ack = 0 is answered
 with one INIT (armed = 1, seen = 1, ack = 1) and otherwise ignored. The
 answer carries the current phase, echoes the partner phase of the last UP
 and carries the seq_lost decision of that UP (section 8.4), so that a
