@@ -1,0 +1,1382 @@
+// ============================================================================
+// cecina_llr_tb.sv : self-checking top-level testbench of Cecina-LLR
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module cecina_llr_tb;
+
+    import llr_tb_pkg::*;
+    import llr_scoreboard_pkg::*;
+
+    // ========================================================================
+    // Design pins
+    // ========================================================================
+
+    logic          clk_lnk;
+    logic          clk_scan;
+    logic          clk_fab_out;
+    logic          clk_sb_out;
+    logic          rst_lnk_n;
+    logic          rst_fab_n;
+    logic          rst_sb_n;
+    logic          scan_mode;
+    logic          scan_en;
+    logic [35:0]   scan_in;
+    logic [35:0]   scan_out;
+    logic [1023:0] phy_tx_data;
+    logic [7:0]    phy_tx_valid;
+    logic [1023:0] phy_rx_data;
+    logic [7:0]    phy_rx_valid;
+    logic [255:0]  sb_tx_msg;
+    logic [7:0]    sb_tx_valid;
+    logic [255:0]  sb_rx_msg;
+    logic [7:0]    sb_rx_valid;
+    logic [2047:0] fab_tx_data;
+    logic [7:0]    fab_tx_valid;
+    logic [7:0]    fab_tx_ready;
+    logic [2047:0] fab_rx_data;
+    logic [7:0]    fab_rx_valid;
+    logic [7:0]    fab_rx_ready;
+    logic          ahb_hsel;
+    logic [11:0]   ahb_haddr;
+    logic [1:0]    ahb_htrans;
+    logic          ahb_hwrite;
+    logic [2:0]    ahb_hsize;
+    logic [31:0]   ahb_hwdata;
+    logic          ahb_hready;
+    logic [31:0]   ahb_hrdata;
+    logic          ahb_hreadyout;
+    logic          ahb_hresp;
+    logic          irq;
+
+    cecina_llr dut (
+        .clk_lnk       (clk_lnk),
+        .clk_scan      (clk_scan),
+        .clk_fab_out   (clk_fab_out),
+        .clk_sb_out    (clk_sb_out),
+        .rst_lnk_n     (rst_lnk_n),
+        .rst_fab_n     (rst_fab_n),
+        .rst_sb_n      (rst_sb_n),
+        .scan_mode     (scan_mode),
+        .scan_en       (scan_en),
+        .scan_in       (scan_in),
+        .scan_out      (scan_out),
+        .phy_tx_data   (phy_tx_data),
+        .phy_tx_valid  (phy_tx_valid),
+        .phy_rx_data   (phy_rx_data),
+        .phy_rx_valid  (phy_rx_valid),
+        .sb_tx_msg     (sb_tx_msg),
+        .sb_tx_valid   (sb_tx_valid),
+        .sb_rx_msg     (sb_rx_msg),
+        .sb_rx_valid   (sb_rx_valid),
+        .fab_tx_data   (fab_tx_data),
+        .fab_tx_valid  (fab_tx_valid),
+        .fab_tx_ready  (fab_tx_ready),
+        .fab_rx_data   (fab_rx_data),
+        .fab_rx_valid  (fab_rx_valid),
+        .fab_rx_ready  (fab_rx_ready),
+        .ahb_hsel      (ahb_hsel),
+        .ahb_haddr     (ahb_haddr),
+        .ahb_htrans    (ahb_htrans),
+        .ahb_hwrite    (ahb_hwrite),
+        .ahb_hsize     (ahb_hsize),
+        .ahb_hwdata    (ahb_hwdata),
+        .ahb_hready    (ahb_hready),
+        .ahb_hrdata    (ahb_hrdata),
+        .ahb_hreadyout (ahb_hreadyout),
+        .ahb_hresp     (ahb_hresp),
+        .irq           (irq)
+    );
+
+    // ========================================================================
+    // Models
+    // ========================================================================
+
+    for (genvar port = 0; port < PORTS; port++) begin : g_port
+        llr_partner #(
+            .PORT (port)
+        ) u_partner (
+            .clk_lnk     (clk_lnk),
+            .clk_sb      (clk_sb_out),
+            .rst_lnk_n   (rst_lnk_n),
+            .rx_data     (phy_tx_data[128 * port +: 128]),
+            .rx_valid    (phy_tx_valid[port]),
+            .tx_data     (phy_rx_data[128 * port +: 128]),
+            .tx_valid    (phy_rx_valid[port]),
+            .sb_rx_msg   (sb_tx_msg[32 * port +: 32]),
+            .sb_rx_valid (sb_tx_valid[port]),
+            .sb_tx_msg   (sb_rx_msg[32 * port +: 32]),
+            .sb_tx_valid (sb_rx_valid[port])
+        );
+
+        llr_fabric #(
+            .PORT (port)
+        ) u_fabric (
+            .clk_fab   (clk_fab_out),
+            .rst_fab_n (rst_fab_n),
+            .tx_data   (fab_tx_data[256 * port +: 256]),
+            .tx_valid  (fab_tx_valid[port]),
+            .tx_ready  (fab_tx_ready[port]),
+            .rx_data   (fab_rx_data[256 * port +: 256]),
+            .rx_valid  (fab_rx_valid[port]),
+            .rx_ready  (fab_rx_ready[port])
+        );
+    end
+
+    llr_ahb_master u_ahb (
+        .clk_fab   (clk_fab_out),
+        .clk_lnk   (clk_lnk),
+        .hsel      (ahb_hsel),
+        .haddr     (ahb_haddr),
+        .htrans    (ahb_htrans),
+        .hwrite    (ahb_hwrite),
+        .hsize     (ahb_hsize),
+        .hwdata    (ahb_hwdata),
+        .hrdata    (ahb_hrdata),
+        .hreadyout (ahb_hreadyout),
+        .hresp     (ahb_hresp)
+    );
+
+    // One slave on the bus, so its ready is the bus ready
+    assign ahb_hready = ahb_hreadyout;
+
+    // ========================================================================
+    // Clocks and run control
+    // ========================================================================
+
+    real    period_ns;
+    realtime high_time;
+    realtime low_time;
+    string  test_name;
+    longint watchdog_cycles;
+    bit     powered_up;
+
+    initial begin
+        period_ns = 0.8889;
+        void'($value$plusargs("period_ns=%f", period_ns));
+        high_time = $rtoi(period_ns * 500.0) / 1000.0;
+        low_time  = period_ns - high_time;
+        clk_lnk   = 0;
+        forever begin
+            #(low_time) clk_lnk = 1;
+            #(high_time) clk_lnk = 0;
+        end
+    end
+
+    always @(posedge clk_lnk) begin
+        cycle++;
+        if (cycle > watchdog_cycles) begin
+            fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, watchdog_cycles));
+            finish_run();
+        end
+    end
+
+    // The resets fall just after time 0, so that every reset flop sees the edge
+    initial begin
+        clk_scan  = 0;
+        scan_mode = 0;
+        scan_en   = 0;
+        scan_in   = '0;
+        rst_lnk_n = 1;
+        rst_fab_n = 1;
+        rst_sb_n  = 1;
+        #0.05;
+        rst_lnk_n = 0;
+        rst_fab_n = 0;
+        rst_sb_n  = 0;
+    end
+
+    // ========================================================================
+    // Reset monitors
+    // ========================================================================
+
+    // No port may accept or offer a transfer while its domain is in reset,
+    // from the instant the pin is asserted.
+    task automatic check_quiet_in_reset();
+        if (!rst_lnk_n) begin
+            check(phy_tx_valid == 0, $sformatf("phy_tx_valid %b during rst_lnk_n", phy_tx_valid));
+        end
+        if (!rst_fab_n) begin
+            check(fab_tx_ready == 0, $sformatf("fab_tx_ready %b during rst_fab_n", fab_tx_ready));
+            check(fab_rx_valid == 0, $sformatf("fab_rx_valid %b during rst_fab_n", fab_rx_valid));
+            check(irq == 0, "irq high during rst_fab_n");
+        end
+        if (!rst_sb_n) begin
+            check(sb_tx_valid == 0, $sformatf("sb_tx_valid %b during rst_sb_n", sb_tx_valid));
+        end
+    endtask
+
+    always @(negedge clk_lnk) begin
+        check_quiet_in_reset();
+        if (powered_up) begin
+            check(!$isunknown({phy_tx_valid, sb_tx_valid, fab_tx_ready, fab_rx_valid, ahb_hreadyout, ahb_hresp, irq}),
+                  "a control output is unknown after reset");
+        end
+    end
+
+    always @(negedge rst_lnk_n) begin
+        #0.01;
+        check_quiet_in_reset();
+    end
+
+    always @(negedge rst_fab_n) begin
+        #0.01;
+        check_quiet_in_reset();
+    end
+
+    always @(negedge rst_sb_n) begin
+        #0.01;
+        check_quiet_in_reset();
+    end
+
+    // ========================================================================
+    // Divided clock monitor
+    // ========================================================================
+
+    longint  lnk_edges;
+    realtime lnk_rise_time;
+    realtime lnk_fall_time;
+    int      fab_rises;
+    int      sb_rises;
+    int      fab_rises_seen;
+    int      sb_rises_seen;
+    realtime fab_rise_time;
+    realtime sb_rise_time;
+    realtime fab_fall_time;
+    realtime sb_fall_time;
+    realtime fall_checked_time;
+    longint  reset_assert_edge;
+    longint  reset_release_edge;
+    longint  last_fab_edge;
+    longint  last_sb_edge;
+    bit      clocks_starting = 1;
+    int      clock_starts;
+
+    always @(posedge clk_lnk) begin
+        lnk_edges++;
+        lnk_rise_time = $realtime;
+        if (fab_fall_time > fall_checked_time) begin
+            check(fab_fall_time == lnk_fall_time, "clk_fab_out fell away from a clk_lnk falling edge");
+        end
+        if (sb_fall_time > fall_checked_time) begin
+            check(sb_fall_time == lnk_fall_time, "clk_sb_out fell away from a clk_lnk falling edge");
+        end
+        fall_checked_time = $realtime;
+    end
+
+    always @(negedge clk_lnk) begin
+        lnk_fall_time = $realtime;
+    end
+
+    always @(posedge clk_fab_out) begin
+        fab_rises++;
+        fab_rise_time = $realtime;
+    end
+
+    always @(posedge clk_sb_out) begin
+        sb_rises++;
+        sb_rise_time = $realtime;
+    end
+
+    always @(negedge clk_fab_out) begin
+        fab_fall_time = $realtime;
+    end
+
+    always @(negedge clk_sb_out) begin
+        sb_fall_time = $realtime;
+    end
+
+    always @(negedge rst_lnk_n) begin
+        reset_assert_edge = lnk_edges;
+        clocks_starting   = 1;
+    end
+
+    always @(posedge rst_lnk_n) begin
+        reset_release_edge = lnk_edges;
+    end
+
+    always @(negedge clk_lnk) begin
+        bit fab_rose;
+        bit sb_rose;
+        fab_rose = fab_rises != fab_rises_seen;
+        sb_rose  = sb_rises != sb_rises_seen;
+        if (fab_rose) begin
+            check(fab_rises - fab_rises_seen == 1 && fab_rise_time == lnk_rise_time,
+                  "clk_fab_out rose away from a clk_lnk rising edge");
+        end
+        if (sb_rose) begin
+            check(sb_rises - sb_rises_seen == 1 && sb_rise_time == lnk_rise_time,
+                  "clk_sb_out rose away from a clk_lnk rising edge");
+        end
+        fab_rises_seen = fab_rises;
+        sb_rises_seen  = sb_rises;
+
+        if (!rst_lnk_n) begin
+            if (lnk_edges - reset_assert_edge >= 4) begin
+                check(!fab_rose && !sb_rose, "a divided clock ran while rst_lnk_n was asserted");
+            end
+        end else if (clocks_starting) begin
+            if (fab_rose || sb_rose) begin
+                check(fab_rose && sb_rose, "the first rising edges of clk_fab_out and clk_sb_out do not coincide");
+                check(lnk_edges - reset_release_edge <= 6,
+                      $sformatf("divided clocks started %0d edges after rst_lnk_n, later than the sixth",
+                                lnk_edges - reset_release_edge));
+                clocks_starting = 0;
+                clock_starts++;
+                last_fab_edge   = lnk_edges;
+                last_sb_edge    = lnk_edges;
+            end else if (lnk_edges - reset_release_edge == 7) begin
+                fail("divided clocks not started by the sixth edge after rst_lnk_n");
+            end
+        end else begin
+            if (fab_rose) begin
+                check(lnk_edges - last_fab_edge == 2, "clk_fab_out did not rise on every second clk_lnk edge");
+                last_fab_edge = lnk_edges;
+            end else begin
+                check(lnk_edges - last_fab_edge < 2, "clk_fab_out missed a rising edge");
+            end
+            if (sb_rose) begin
+                check(lnk_edges - last_sb_edge == 4, "clk_sb_out did not rise on every fourth clk_lnk edge");
+                last_sb_edge = lnk_edges;
+            end else begin
+                check(lnk_edges - last_sb_edge < 4, "clk_sb_out missed a rising edge");
+            end
+        end
+    end
+
+    // ========================================================================
+    // Common steps
+    // ========================================================================
+
+    task automatic wait_cycles(int count);
+        repeat (count) @(negedge clk_lnk);
+    endtask
+
+    // Resets change between edges, a random part of a cycle after a falling edge
+    task automatic between_edges();
+        @(negedge clk_lnk);
+        #($urandom_range(50, 350) / 1000.0);
+    endtask
+
+    task automatic wait_sb_phase(int phase);
+        do begin
+            @(negedge clk_lnk);
+        end while ((lnk_edges - last_sb_edge) % 4 != longint'(phase));
+    endtask
+
+    task automatic power_up();
+        wait_cycles(12);
+        between_edges();
+        rst_lnk_n = 1;
+        wait_cycles(24);
+        between_edges();
+        rst_fab_n = 1;
+        wait_cycles(16);
+        between_edges();
+        rst_sb_n = 1;
+        wait_cycles(4);
+        powered_up = 1;
+    endtask
+
+    task automatic read_register(logic [11:0] address, output logic [31:0] data);
+        u_ahb.read(address, data);
+    endtask
+
+    task automatic write_register(logic [11:0] address, logic [31:0] data);
+        u_ahb.write(address, data);
+    endtask
+
+    task automatic expect_register(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = '1);
+        u_ahb.read_check(address, expected, mask);
+    endtask
+
+    task automatic wait_link_up(int limit = 4000);
+        longint       start;
+        bit           up;
+        logic [31:0]  data;
+        start = cycle;
+        do begin
+            wait_cycles(8);
+            up = 1;
+            for (int port = 0; port < PORTS; port++) begin
+                up &= status[port].state == LINK_UP;
+            end
+        end while (!up && cycle - start < limit);
+        for (int port = 0; port < PORTS; port++) begin
+            do begin
+                read_register(reg_port_status(port), data);
+            end while (data[0] !== 1'b1 && cycle - start < limit);
+        end
+        check(cycle - start < limit, $sformatf("link not up on every port after %0d cycles", limit));
+    endtask
+
+    function automatic void all_traffic(bit partner_side, bit fabric_side);
+        for (int port = 0; port < PORTS; port++) begin
+            control[port].traffic     = partner_side;
+            control[port].fab_traffic = fabric_side;
+        end
+    endfunction
+
+    function automatic bit quiet(int port);
+        return fabric_outstanding(port) == 0 && partner_outstanding(port) == 0
+               && status[port].unacked == 0 && !status[port].fab_offering;
+    endfunction
+
+    task automatic drain(int limit = 6000);
+        longint start;
+        bit     done;
+        all_traffic(0, 0);
+        start = cycle;
+        do begin
+            wait_cycles(16);
+            done = 1;
+            for (int port = 0; port < PORTS; port++) begin
+                done &= quiet(port);
+            end
+        end while (!done && cycle - start < limit);
+        check(done, $sformatf("traffic not drained after %0d cycles", limit));
+        wait_cycles(200);
+        check_credits_home();
+    endtask
+
+    // Every credit comes back once a port is quiet
+    task automatic check_credits_home();
+        for (int port = 0; port < PORTS; port++) begin
+            check(status[port].credits == status[port].free_max,
+                  $sformatf("port %0d: %0d credits back of the %0d free entries reported", port,
+                            status[port].credits, status[port].free_max));
+        end
+    endtask
+
+    // With the partner holding every entry, a quiet port sends exactly as
+    // many flits as the partner has free entries, then waits.
+    task automatic credit_probe();
+        int sent [PORTS];
+        for (int port = 0; port < PORTS; port++) begin
+            control[port].drain_cycles = 1000000;
+            control[port].fab_limit    = PARTNER_SLOTS + 4;
+            control[port].fab_traffic  = 1;
+            sent[port] = status[port].rx_new;
+        end
+        wait_cycles(600);
+        for (int port = 0; port < PORTS; port++) begin
+            check(status[port].rx_new - sent[port] == PARTNER_SLOTS,
+                  $sformatf("port %0d: %0d flits sent into %0d free partner entries", port,
+                            status[port].rx_new - sent[port], PARTNER_SLOTS));
+            control[port].drain_cycles = 0;
+        end
+        wait_cycles(400);
+        for (int port = 0; port < PORTS; port++) begin
+            control[port].fab_traffic = 0;
+            control[port].fab_limit   = -1;
+        end
+    endtask
+
+    task automatic check_no_error_state();
+        logic [31:0] data;
+        for (int port = 0; port < PORTS; port++) begin
+            read_register(reg_port_status(port), data);
+            check(data[1] == 0, $sformatf("port %0d in its error state", port));
+            check(data[0] == 1, $sformatf("port %0d link not up", port));
+        end
+        expect_register(REG_IRQ_STATUS, 0);
+    endtask
+
+    task automatic report_ports();
+        for (int port = 0; port < PORTS; port++) begin
+            $display("port %0d: partner sent %0d new %0d replayed %0d control, got %0d new %0d dup %0d bad; fabric sent %0d got %0d; DUT replays %0d, Naks %0d/%0d",
+                     port, status[port].new_sent, status[port].replayed_sent, status[port].control_sent,
+                     status[port].rx_new, status[port].rx_duplicate, status[port].rx_bad,
+                     status[port].fab_sent, status[port].fab_received, status[port].dut_replays,
+                     status[port].naks_sent, status[port].naks_received);
+        end
+    endtask
+
+    task automatic finish_run();
+        final_check();
+        $display("FIGURE cycles %0d", cycle);
+        if (failures == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL: %0d checks failed in run %s", failures, test_name);
+            $error("BENCH FAIL");
+        end
+        $finish;
+    endtask
+
+    // ========================================================================
+    // Run: workload
+    // ========================================================================
+
+    task automatic run_workload();
+        int     first_count [2][PORTS];
+        longint first_cycle [2][PORTS];
+        int     last_count  [2][PORTS];
+        longint last_cycle  [2][PORTS];
+        int     count;
+        longint when;
+        real    rate;
+        real    worst;
+        logic [31:0] data;
+
+        all_traffic(1, 1);
+        wait_cycles(600);
+        for (int port = 0; port < PORTS; port++) begin
+            first_count[0][port] = -1;
+            first_count[1][port] = -1;
+        end
+        repeat (3200) begin
+            @(negedge clk_lnk);
+            for (int port = 0; port < PORTS; port++) begin
+                for (int direction = 0; direction < 2; direction++) begin
+                    count = direction == 0 ? status[port].rx_new : status[port].fab_received;
+                    when  = direction == 0 ? status[port].rx_new_cycle : status[port].fab_received_cycle;
+                    if (first_count[direction][port] < 0) begin
+                        first_count[direction][port] = count;
+                        first_cycle[direction][port] = when;
+                    end
+                    last_count[direction][port] = count;
+                    last_cycle[direction][port] = when;
+                end
+            end
+        end
+        worst = 0.0;
+        for (int port = 0; port < PORTS; port++) begin
+            for (int direction = 0; direction < 2; direction++) begin
+                count = last_count[direction][port] - first_count[direction][port];
+                if (count < 10) begin
+                    fail($sformatf("port %0d: only %0d flits %s in the window", port, count,
+                                   direction == 0 ? "to the partner" : "to the fabric"));
+                    rate = 1000.0;
+                end else begin
+                    rate = real'(last_cycle[direction][port] - first_cycle[direction][port]) / real'(count);
+                end
+                $display("port %0d %s: %0d flits, %.2f clk_lnk cycles per flit", port,
+                         direction == 0 ? "transmit" : "receive ", count, rate);
+                if (rate > worst) begin
+                    worst = rate;
+                end
+            end
+        end
+        $display("FIGURE lnk_cycles_per_flit %.1f", worst);
+        check($rtoi(worst * 10.0 + 0.5) <= 160, $sformatf("%.1f clk_lnk cycles per flit, limit 16.0", worst));
+        drain();
+        for (int port = 0; port < PORTS; port++) begin
+            expect_register(reg_crc_errors(port), 0);
+            expect_register(reg_replays(port), 0);
+        end
+        check_no_error_state();
+    endtask
+
+    // ========================================================================
+    // Run: errors in both directions and on the sideband
+    // ========================================================================
+
+    task automatic run_errors();
+        logic [31:0] data;
+        int          received [PORTS];
+
+        write_register(REG_REPLAY_TIMEOUT, 600);
+        for (int port = 0; port < PORTS; port++) begin
+            control[port].tx_error_percent      = 4;
+            control[port].rx_error_percent      = 4;
+            control[port].sb_tx_drop_percent    = 6;
+            control[port].sb_tx_corrupt_percent = 6;
+            control[port].sb_rx_drop_percent    = 6;
+            control[port].sb_rx_corrupt_percent = 6;
+            control[port].gap_max               = port;
+        end
+        all_traffic(1, 1);
+        for (int step = 0; step < 6; step++) begin
+            wait_cycles(1000);
+            for (int port = 0; port < PORTS; port++) begin
+                control[port].tx_cuts_pending = 1;
+            end
+        end
+        for (int port = 0; port < PORTS; port++) begin
+            control[port].tx_error_percent = 0;
+            control[port].rx_error_percent = 0;
+            received[port] = status[port].fab_received + status[port].rx_new;
+        end
+        drain(8000);
+        credit_probe();
+        for (int port = 0; port < PORTS; port++) begin
+            control[port].sb_tx_drop_percent    = 0;
+            control[port].sb_tx_corrupt_percent = 0;
+            control[port].sb_rx_drop_percent    = 0;
+            control[port].sb_rx_corrupt_percent = 0;
+            check(received[port] > 300, $sformatf("port %0d: only %0d flits moved under errors", port, received[port]));
+            check(status[port].tx_injected > 5 && status[port].rx_injected > 5,
+                  $sformatf("port %0d: too few errors injected (%0d, %0d)", port,
+                            status[port].tx_injected, status[port].rx_injected));
+            read_register(reg_crc_errors(port), data);
+            check(data == status[port].tx_injected,
+                  $sformatf("port %0d: CRC_ERRORS %0d, %0d bad flits sent to it", port, data, status[port].tx_injected));
+            read_register(reg_replays(port), data);
+            check(data >= status[port].dut_replays,
+                  $sformatf("port %0d: REPLAYS %0d, %0d replays seen at phy_tx", port, data, status[port].dut_replays));
+        end
+        check_no_error_state();
+        report_ports();
+    endtask
+
+    // ========================================================================
+    // Run: Nak loop
+    // ========================================================================
+
+    int nak_window_samples;
+    int nak_ports_done;
+
+    task automatic wait_dut_new_flit(int port, output longint start);
+        longint cycle_before;
+        cycle_before = status[port].dut_new_cycle;
+        while (status[port].dut_new_cycle == cycle_before) wait_cycles(1);
+        start = status[port].dut_new_cycle;
+    endtask
+
+    // Four ways to meet a Nak, in turn: transmitter idle; a fabric flit
+    // taken in the verdict window; an Ack owed that ages to 32 cycles in
+    // the window; and a flit in flight, with the Nak's last beat swept over
+    // every beat of a same-bank and an other-bank flit.
+    task automatic nak_port(int port);
+        int     samples;
+        int     delay;
+        int     kind;
+        int     step;
+        longint sent_b;
+        longint sent_c;
+        longint start_b;
+        int     count_before;
+        for (int round = 0; round < 24; round++) begin
+            kind = round % 4;
+            step = round / 4 + port * 6;
+            if (verbose) begin
+                info($sformatf("port %0d: Nak round %0d, kind %0d", port, round, kind));
+            end
+            wait_cycles(40 + $urandom_range(3));
+
+            // Flit A, received good
+            count_before = status[port].rx_new;
+            control[port].fab_limit   = 1;
+            control[port].fab_traffic = 1;
+            while (status[port].rx_new == count_before) wait_cycles(1);
+            wait_cycles(30 + $urandom_range(7));
+
+            // Flit B, corrupted on receive, then a Nak from the partner
+            control[port].rx_errors_pending = 1;
+            samples      = status[port].nak_samples;
+            count_before = status[port].fab_sent;
+            control[port].fab_limit = kind == 3 ? 4 : 1;
+            wait_dut_new_flit(port, start_b);
+            if (kind == 2) begin
+                control[port].tx_limit       = 1;
+                control[port].traffic        = 1;
+                control[port].nak_hold_until = start_b + 33 + step % 16;
+            end else if (kind == 3) begin
+                control[port].nak_hold_until = start_b + 17 + step % 32;
+            end
+            while (status[port].fab_sent == count_before) wait_cycles(1);
+            sent_b = status[port].fab_sent_cycle;
+            if (kind == 1) begin
+                delay = (step * 4) % 32;
+                control[port].fab_start_cycle = sent_b + delay;
+                control[port].fab_limit       = 1;
+            end
+            while (status[port].nak_samples == samples) wait_cycles(1);
+            if (kind == 1) begin
+                while (status[port].fab_sent == count_before + 1) wait_cycles(1);
+                sent_c = status[port].fab_sent_cycle;
+                if (status[port].nak_last_idle && sent_c >= status[port].nak_end_cycle - 16
+                        && sent_c <= status[port].nak_end_cycle + 1) begin
+                    nak_window_samples++;
+                end
+            end
+            while (!quiet(port)) wait_cycles(1);
+            control[port].traffic         = 0;
+            control[port].nak_hold_until  = 0;
+            control[port].fab_start_cycle = 0;
+        end
+        control[port].fab_traffic = 0;
+        nak_ports_done++;
+    endtask
+
+    task automatic run_nak();
+        int idle;
+        int same_bank;
+        int other_bank;
+        int latency;
+        for (int port = 0; port < PORTS; port++) begin
+            fork
+                automatic int current = port;
+                nak_port(current);
+            join_none
+        end
+        while (nak_ports_done < PORTS) wait_cycles(16);
+        idle       = 0;
+        same_bank  = 0;
+        other_bank = 0;
+        latency    = 0;
+        for (int port = 0; port < PORTS; port++) begin
+            idle       += status[port].nak_samples_idle;
+            same_bank  += status[port].nak_samples_same_bank;
+            other_bank += status[port].nak_samples_other_bank;
+            if (status[port].nak_latency_max > latency) begin
+                latency = status[port].nak_latency_max;
+            end
+            $display("port %0d: %0d Nak loops, %0d between flits (worst %0d cycles), %0d behind a same-bank and %0d behind another flit",
+                     port, status[port].nak_samples, status[port].nak_samples_idle, status[port].nak_latency_max,
+                     status[port].nak_samples_same_bank, status[port].nak_samples_other_bank);
+        end
+        $display("Nak loops with a fabric flit taken in the verdict window: %0d", nak_window_samples);
+        $display("FIGURE nak_loop_cycles %0d", latency);
+        check(idle >= 80, $sformatf("only %0d Nak loops measured between flits", idle));
+        check(same_bank >= 8 && other_bank >= 8,
+              $sformatf("only %0d same-bank and %0d other-bank Nak loops behind a flit in flight", same_bank, other_bank));
+        check(nak_window_samples >= 8, $sformatf("only %0d Nak loops with a fabric flit in the verdict window",
+                                                  nak_window_samples));
+        drain();
+        check_no_error_state();
+    endtask
+
+    // ========================================================================
+    // Run: counters
+    // ========================================================================
+
+    task automatic start_partner_flit_at(int port, longint start, bit corrupt);
+        // Set between edges, so the partner starts at the falling edge of cycle start
+        while (cycle < start) begin
+            @(posedge clk_lnk);
+            #0.1;
+        end
+        control[port].tx_errors_pending = corrupt;
+        control[port].tx_limit          = 1;
+        control[port].traffic           = 1;
+    endtask
+
+    task automatic write_at(logic [11:0] address, longint address_cycle);
+        // The write drives its address at the falling clk_fab edge of address_cycle
+        do begin
+            @(negedge clk_fab_out);
+        end while (cycle < address_cycle - 2);
+        write_register(address, 32'hFFFF_FFFF);
+    endtask
+
+    task automatic run_counters();
+        logic [31:0] data;
+        int          injected;
+        int          replays;
+        int          count_before;
+        int          results [11];
+        longint      base;
+        longint      flit_start;
+        longint      write_cycle;
+        int          last_value;
+        int          transitions;
+
+        // Receive errors at random phase
+        for (int port = 0; port < PORTS; port++) begin
+            control[port].gap_max = 5;
+        end
+        all_traffic(1, 0);
+        for (int error = 0; error < 12; error++) begin
+            wait_cycles(60 + $urandom_range(7));
+            for (int port = 0; port < PORTS; port++) begin
+                if ((error + port) % 3 == 0) begin
+                    control[port].tx_cuts_pending = 1;
+                end else begin
+                    control[port].tx_errors_pending = 1;
+                end
+            end
+            wait_cycles(200);
+            if (verbose) begin
+                read_register(reg_crc_errors(0), data);
+                info($sformatf("port 0: CRC_ERRORS %0d after %0d injected", data, status[0].tx_injected));
+            end
+        end
+        drain();
+        for (int port = 0; port < PORTS; port++) begin
+            check(status[port].tx_injected == 12, $sformatf("port %0d: %0d errors injected, 12 planned", port,
+                                                            status[port].tx_injected));
+            read_register(reg_crc_errors(port), data);
+            check(data == status[port].tx_injected,
+                  $sformatf("port %0d: CRC_ERRORS %0d, %0d errors injected", port, data, status[port].tx_injected));
+            expect_register(reg_replays(port), 0);
+            control[port].gap_max = 0;
+        end
+
+        // Replays, one error at a time
+        for (int port = 0; port < PORTS; port++) begin
+            control[port].fab_gap_percent = 20;
+        end
+        all_traffic(0, 1);
+        for (int error = 0; error < 10; error++) begin
+            wait_cycles(50 + $urandom_range(9));
+            for (int port = 0; port < PORTS; port++) begin
+                control[port].rx_errors_pending = 1;
+            end
+            wait_cycles(250);
+        end
+        drain();
+        for (int port = 0; port < PORTS; port++) begin
+            control[port].fab_gap_percent = 0;
+            check(status[port].rx_injected == 10 && status[port].dut_replays == 10,
+                  $sformatf("port %0d: %0d replays seen at phy_tx after %0d injected errors", port,
+                            status[port].dut_replays, status[port].rx_injected));
+            read_register(reg_replays(port), data);
+            check(data == status[port].dut_replays,
+                  $sformatf("port %0d: REPLAYS %0d, %0d replays seen", port, data, status[port].dut_replays));
+            read_register(reg_crc_errors(port), data);
+            check(data == status[port].tx_injected, $sformatf("port %0d: CRC_ERRORS changed to %0d", port, data));
+        end
+
+        // A clearing write against an error, offset k = write edge - last beat
+        for (int offset = -4; offset <= 6; offset++) begin
+            write_register(reg_crc_errors(1), 0);
+            wait_cycles(10);
+            expect_register(reg_crc_errors(1), 0);
+            while (!quiet(1)) wait_cycles(1);
+            @(negedge clk_fab_out);
+            base        = cycle;
+            write_cycle = base + 24;
+            flit_start  = write_cycle + 4 - offset - 15;
+            count_before      = status[1].tx_injected;
+            fork
+                start_partner_flit_at(1, flit_start, 1);
+                write_at(reg_crc_errors(1), write_cycle);
+            join
+            wait_cycles(40);
+            control[1].traffic = 0;
+            check(status[1].tx_injected == count_before + 1, "clear test: the corrupted flit was not sent");
+            read_register(reg_crc_errors(1), data);
+            results[offset + 4] = int'(data);
+            $display("clear at offset %0d: CRC_ERRORS reads %0d", offset, data);
+            check(data <= 1, $sformatf("CRC_ERRORS reads %0d after one error and a clear", data));
+            if (offset <= 0) begin
+                check(data == 1, $sformatf("clear %0d cycles before the error's last beat lost the error", -offset));
+            end
+            if (offset >= 4) begin
+                check(data == 0, $sformatf("clear %0d cycles after the error's last beat left it counted", offset));
+            end
+            wait_cycles(100);
+        end
+        last_value  = 1;
+        transitions = 0;
+        foreach (results[index]) begin
+            if (results[index] != last_value) begin
+                transitions++;
+            end
+            last_value = results[index];
+        end
+        check(transitions == 1, $sformatf("clear sweep changes %0d times, once expected", transitions));
+        drain();
+        check_no_error_state();
+    endtask
+
+    // ========================================================================
+    // Runs: resets
+    // ========================================================================
+
+    // Flits that a reset may lose are marked once the reset has reached
+    // the logic, so that a flit completed in the last cycles counts too.
+    task automatic pulse_reset(bit link, bit fabric, bit sideband, int length);
+        between_edges();
+        if (link) rst_lnk_n = 0;
+        if (fabric) rst_fab_n = 0;
+        if (sideband) rst_sb_n = 0;
+        wait_cycles(4);
+        for (int port = 0; port < PORTS; port++) begin
+            if (link || fabric) begin
+                partner_may_lose(port, -1);
+            end
+            if (fabric) begin
+                fabric_may_lose(port, -1);
+                control[port].loss_allowed = 1;
+            end
+        end
+        wait_cycles(length - 4);
+        between_edges();
+        if (link) rst_lnk_n = 1;
+        if (fabric && !link) rst_fab_n = 1;
+        if (sideband && !link) rst_sb_n = 1;
+        if (link && (fabric || sideband)) begin
+            // The divided clocks start by the sixth edge, then 8 of their own cycles
+            wait_cycles(6 + 16);
+            between_edges();
+            if (fabric) rst_fab_n = 1;
+            wait_cycles(16);
+            between_edges();
+            if (sideband) rst_sb_n = 1;
+        end
+    endtask
+
+    task automatic fabric_may_lose_all();
+        for (int port = 0; port < PORTS; port++) begin
+            fabric_may_lose(port, -1);
+            control[port].loss_allowed = 1;
+        end
+    endtask
+
+    task automatic fabric_keeps_all();
+        for (int port = 0; port < PORTS; port++) begin
+            control[port].loss_allowed = 0;
+        end
+    endtask
+
+    task automatic wait_fabric_word(int port, int word);
+        do begin
+            @(negedge clk_fab_out);
+        end while (!(status[port].fab_word == word && status[port].fab_offering));
+    endtask
+
+    task automatic run_rst_lnk();
+        logic [31:0] data;
+        for (int port = 0; port < PORTS; port++) begin
+            control[port].freed_may_restart = 1;
+        end
+        all_traffic(1, 1);
+        for (int pulse = 0; pulse < 10; pulse++) begin
+            wait_cycles(250 + $urandom_range(150));
+            wait_fabric_word(pulse % PORTS, pulse % 8);
+            wait_sb_phase(pulse % 4);
+            for (int port = 0; port < PORTS; port++) begin
+                control[port].expect_cut        = 1;
+                control[port].resend_stale_init = pulse % 3 == 1;
+            end
+            if (pulse >= 8) begin
+                fabric_may_lose_all();
+                pulse_reset(1, 1, 1, 8);
+            end else begin
+                pulse_reset(1, 0, 0, pulse % 2 == 0 ? 8 : 8 + $urandom_range(60));
+            end
+
+            // An access in the first cycle after the reset
+            read_register(REG_VERSION, data);
+            if (pulse < 8) begin
+                check(data == VERSION_VALUE, $sformatf("VERSION reads %h just after rst_lnk_n", data));
+            end
+            wait_link_up();
+            wait_cycles(100);
+            fabric_keeps_all();
+            for (int port = 0; port < PORTS; port++) begin
+                control[port].expect_cut = 0;
+            end
+        end
+        drain();
+        check_no_error_state();
+        report_ports();
+    endtask
+
+    task automatic run_rst_fab();
+        logic [31:0] data;
+        logic [31:0] errors_before;
+        int          sent_before [PORTS];
+
+        // Give port 0 a count to keep across the resets
+        control[0].tx_errors_pending = 2;
+        all_traffic(1, 1);
+        wait_cycles(300);
+        read_register(reg_crc_errors(0), errors_before);
+        check(errors_before == 2, $sformatf("port 0: CRC_ERRORS %0d before the resets, 2 injected", errors_before));
+        for (int pulse = 0; pulse < 9; pulse++) begin
+            wait_cycles(200 + $urandom_range(150));
+            wait_fabric_word(pulse % PORTS, pulse % 8);
+            wait_sb_phase(pulse % 4);
+            fabric_may_lose_all();
+            for (int port = 0; port < PORTS; port++) begin
+                sent_before[port] = status[port].new_sent;
+            end
+            if (pulse == 4) begin
+                // Long reset: the link layer acknowledges and discards
+                fork
+                    pulse_reset(0, 1, 0, 3000);
+                    begin
+                        wait_cycles(1500);
+                        read_register(REG_VERSION, data);
+                        check(data == 0, $sformatf("VERSION reads %h during rst_fab_n, 0 expected", data));
+                    end
+                join
+                for (int port = 0; port < PORTS; port++) begin
+                    check(status[port].new_sent - sent_before[port] > 150,
+                          $sformatf("port %0d: partner sent only %0d flits during a long rst_fab_n", port,
+                                    status[port].new_sent - sent_before[port]));
+                end
+            end else begin
+                pulse_reset(0, 1, 0, pulse % 2 == 0 ? 16 : 16 + $urandom_range(80));
+            end
+
+            // An access in the first cycle after the reset
+            read_register(REG_VERSION, data);
+            check(data == 0, $sformatf("VERSION reads %h in the first cycle after rst_fab_n", data));
+            wait_cycles(12);
+            read_register(REG_VERSION, data);
+            check(data == VERSION_VALUE, $sformatf("VERSION reads %h after rst_fab_n", data));
+            wait_cycles(80);
+            fabric_keeps_all();
+        end
+        drain();
+        read_register(reg_crc_errors(0), data);
+        check(data == errors_before, $sformatf("port 0: CRC_ERRORS %0d after rst_fab_n, %0d before", data, errors_before));
+        check_no_error_state();
+        report_ports();
+    endtask
+
+    // Model case M1 at power-up: one end goes UP while the other is still
+    // in INIT, and a flit sent in that window must arrive exactly once.
+    task automatic early_up_case();
+        logic [31:0] data;
+        for (int port = 0; port < 4; port++) begin
+            control[port].sb_hold_own_seen = 1;
+            control[port].traffic          = 1;
+            control[port].tx_limit         = 1;
+        end
+        for (int port = 4; port < PORTS; port++) begin
+            control[port].hold_up     = 1;
+            control[port].fab_traffic = 1;
+            control[port].fab_limit   = 1;
+        end
+        power_up();
+        wait_cycles(800);
+        for (int port = 0; port < 4; port++) begin
+            check(status[port].state == LINK_UP && status[port].new_sent == 1,
+                  $sformatf("port %0d: partner not UP with a flit sent while the DUT waits", port));
+            check(status[port].fab_received == 0, $sformatf("port %0d: flit used while the link was in INIT", port));
+            control[port].sb_hold_own_seen = 0;
+        end
+        for (int port = 4; port < PORTS; port++) begin
+            check(status[port].state == LINK_INIT, $sformatf("port %0d: partner went UP while held", port));
+            control[port].hold_up = 0;
+        end
+        wait_link_up();
+        wait_cycles(2000);
+        for (int port = 0; port < PORTS; port++) begin
+            check(fabric_outstanding(port) == 0 && partner_outstanding(port) == 0,
+                  $sformatf("port %0d: flit sent while the other end was in INIT not delivered", port));
+            read_register(reg_crc_errors(port), data);
+            check(data == 0, $sformatf("port %0d: CRC_ERRORS %0d after an early link-up", port, data));
+            control[port].tx_limit = -1;
+        end
+    endtask
+
+    // Model case M4: a CREDIT lost just before rst_sb_n must not leave the
+    // DUT with a wrong credit base after the link comes back.
+    task automatic lost_credit_case();
+        drain();
+        for (int port = 0; port < PORTS; port++) begin
+            control[port].fab_limit           = 1;
+            control[port].fab_traffic         = 1;
+            control[port].sb_drop_next_credit = 1;
+        end
+        wait_cycles(60);
+        pulse_reset(0, 0, 1, 32);
+        wait_link_up();
+        for (int port = 0; port < PORTS; port++) begin
+            control[port].fab_limit = -1;
+        end
+        credit_probe();
+        drain();
+    endtask
+
+    task automatic run_rst_sb();
+        lost_credit_case();
+        all_traffic(1, 1);
+        for (int pulse = 0; pulse < 9; pulse++) begin
+            wait_cycles(250 + $urandom_range(150));
+            wait_fabric_word(pulse % PORTS, pulse % 8);
+            wait_sb_phase(pulse % 4);
+            pulse_reset(0, 0, 1, pulse % 2 == 0 ? 32 : 32 + $urandom_range(100));
+
+            // A sideband message in the first cycle after the reset
+            for (int port = 0; port < PORTS; port++) begin
+                control[port].sb_send_now       = 1;
+                control[port].expect_first_init = 1;
+            end
+            wait_link_up();
+            wait_cycles(100);
+        end
+        drain();
+        check_no_error_state();
+        report_ports();
+    endtask
+
+    // ========================================================================
+    // Run: clocks
+    // ========================================================================
+
+    task automatic run_clocks();
+        int starts;
+        all_traffic(1, 1);
+        starts = clock_starts;
+        for (int pulse = 0; pulse < 8; pulse++) begin
+            wait_cycles(60 + $urandom_range(40));
+            wait_sb_phase(pulse % 4);
+            for (int port = 0; port < PORTS; port++) begin
+                control[port].expect_cut        = 1;
+                control[port].freed_may_restart = 1;
+            end
+            pulse_reset(1, 0, 0, 8 + pulse);
+            wait_link_up();
+        end
+        check(clock_starts - starts == 8, $sformatf("%0d clock starts seen after 8 resets", clock_starts - starts));
+        drain();
+        $display("divided clock starts checked: %0d", clock_starts);
+    endtask
+
+    // ========================================================================
+    // Run: registers
+    // ========================================================================
+
+    task automatic run_registers();
+        logic [31:0] data;
+        longint      sent_at;
+        longint      replay_one [2];
+        longint      replay_two [2];
+        int          timeout_value [2];
+        int          fab_before;
+        int          rx_before;
+
+        for (int port = 0; port < PORTS; port++) begin
+            control[port].sb_hold_own_seen = 1;
+        end
+        power_up();
+        wait_cycles(100);
+
+        // Reset values
+        expect_register(REG_VERSION, VERSION_VALUE);
+        expect_register(REG_PORT_ENABLE, 32'hFF);
+        expect_register(REG_IRQ_STATUS, 0);
+        expect_register(REG_IRQ_ENABLE, 0);
+        expect_register(REG_REPLAY_TIMEOUT, 32'h400);
+        for (int port = 0; port < PORTS; port++) begin
+            expect_register(reg_port_ctrl(port), 7);
+            expect_register(reg_port_status(port), 0);
+            expect_register(reg_crc_errors(port), 0);
+            expect_register(reg_replays(port), 0);
+        end
+        expect_register(12'h014, 0);
+        expect_register(12'h0FC, 0);
+        expect_register(12'h180, 0);
+        expect_register(12'h7F0, 0);
+        expect_register(12'hFFC, 0);
+        check(irq == 0, "irq high after reset");
+
+        // Sizes other than 32 bits, address bits 1:0, idle data
+        u_ahb.read(REG_VERSION, data, 3'd0);
+        check(data == 0, $sformatf("byte read of VERSION gives %h", data));
+        u_ahb.read(REG_VERSION, data, 3'd1);
+        check(data == 0, $sformatf("halfword read of VERSION gives %h", data));
+        expect_register(REG_VERSION | 12'h3, VERSION_VALUE);
+        u_ahb.write(REG_PORT_ENABLE, 0, 3'd0);
+        expect_register(REG_PORT_ENABLE, 32'hFF);
+        u_ahb.idle_cycle();
+
+        // Read and write
+        write_register(REG_PORT_ENABLE, 32'hFFFF_FF5A);
+        expect_register(REG_PORT_ENABLE, 32'h5A);
+        write_register(REG_PORT_ENABLE, 32'hFF);
+        write_register(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+        expect_register(REG_IRQ_ENABLE, 32'hFF);
+        write_register(REG_IRQ_ENABLE, 0);
+        expect_register(REG_IRQ_ENABLE, 0);
+        write_register(REG_REPLAY_TIMEOUT, 32'hFFFF_1234);
+        expect_register(REG_REPLAY_TIMEOUT, 32'h1234);
+        write_register(REG_REPLAY_TIMEOUT, 32'h400);
+        for (int port = 0; port < PORTS; port++) begin
+            write_register(reg_port_ctrl(port), 32'hA5A5_A5A0 | port);
+        end
+        for (int port = 0; port < PORTS; port++) begin
+            expect_register(reg_port_ctrl(port), port);
+            write_register(reg_port_ctrl(port), 7);
+        end
+        u_ahb.write_read(reg_port_ctrl(3), 5, data);
+        check(data == 5, $sformatf("read in the data phase of a write gives %h, 5 expected", data));
+        write_register(reg_port_ctrl(3), 7);
+
+        // Read-only and cleared registers
+        write_register(REG_VERSION, 0);
+        expect_register(REG_VERSION, VERSION_VALUE);
+        write_register(reg_port_status(2), 32'hFFFF_FFFF);
+        expect_register(reg_port_status(2), 0);
+        write_register(REG_IRQ_STATUS, 32'hFF);
+        expect_register(REG_IRQ_STATUS, 0);
+        write_register(reg_crc_errors(2), 32'hFFFF_FFFF);
+        expect_register(reg_crc_errors(2), 0);
+
+        // Link-up
+        for (int port = 0; port < PORTS; port++) begin
+            control[port].sb_hold_own_seen = 0;
+        end
+        wait_link_up();
+        for (int port = 0; port < PORTS; port++) begin
+            expect_register(reg_port_status(port), 1);
+        end
+
+        // Port disable and enable with traffic running
+        all_traffic(1, 1);
+        wait_cycles(300);
+        write_register(REG_PORT_ENABLE, 32'hFF & ~32'h24);
+        wait_cycles(60);
+        fab_before = status[2].fab_sent + status[5].fab_sent;
+        rx_before  = status[2].fab_received + status[5].fab_received;
+        sent_at    = cycle;
+        wait_cycles(500);
+        check(status[2].fab_sent + status[5].fab_sent == fab_before, "a disabled port took a fabric flit");
+        check(status[2].dut_new_cycle < sent_at && status[5].dut_new_cycle < sent_at,
+              "a disabled port started a new data flit");
+        check(status[2].fab_received + status[5].fab_received > rx_before + 40,
+              "a disabled port stopped receiving");
+        expect_register(reg_port_status(2), 1, 32'h3);
+        expect_register(reg_port_status(5), 1, 32'h3);
+        write_register(REG_PORT_ENABLE, 32'hFF);
+        wait_cycles(300);
+        check(status[2].fab_sent + status[5].fab_sent > fab_before + 20, "an enabled port did not resume");
+        drain();
+
+        // Retry limit, error state and irq on port 4
+        write_register(reg_port_ctrl(4), 2);
+        write_register(REG_REPLAY_TIMEOUT, 600);
+        write_register(REG_IRQ_ENABLE, 32'h10);
+        control[4].rx_error_percent = 100;
+        control[4].fab_traffic      = 1;
+        control[4].fab_limit        = 1;
+        wait_cycles(2600);
+        read_register(reg_port_status(4), data);
+        check(data[1] == 1'b1, $sformatf("port 4: PORT_STATUS %h after the retry limit, error expected", data));
+        expect_register(reg_replays(4), 2);
+        check(status[4].dut_replays == 2, $sformatf("port 4: %0d replays seen before the error state, 2 expected",
+                                                    status[4].dut_replays));
+        expect_register(REG_IRQ_STATUS, 32'h10);
+        check(irq == 1, "irq low with port 4 in error and enabled");
+        sent_at = status[4].dut_new_cycle > status[4].dut_replay_cycle ? status[4].dut_new_cycle
+                                                                         : status[4].dut_replay_cycle;
+        wait_cycles(700);
+        check(status[4].dut_replay_cycle == sent_at || status[4].dut_new_cycle == sent_at,
+              "port 4 transmitted in its error state");
+        write_register(REG_IRQ_ENABLE, 0);
+        wait_cycles(6);
+        check(irq == 0, "irq high with IRQ_ENABLE cleared");
+        write_register(REG_IRQ_ENABLE, 32'h10);
+        wait_cycles(6);
+        check(irq == 1, "irq low with IRQ_ENABLE set again");
+        write_register(REG_IRQ_STATUS, 32'hEF);
+        expect_register(REG_IRQ_STATUS, 32'h10);
+        write_register(REG_IRQ_STATUS, 32'h10);
+        expect_register(REG_IRQ_STATUS, 0);
+        wait_cycles(6);
+        check(irq == 0, "irq high after IRQ_STATUS was cleared");
+
+        // rst_fab_n in the error state
+        fabric_may_lose_all();
+        pulse_reset(0, 1, 0, 16);
+        wait_cycles(16);
+        expect_register(REG_PORT_ENABLE, 32'hFF);
+        expect_register(reg_port_ctrl(4), 7);
+        read_register(reg_port_status(4), data);
+        check(data[1] == 1, "port 4 left its error state at rst_fab_n");
+        expect_register(REG_IRQ_STATUS, 32'h10);
+        check(irq == 0, "irq high with IRQ_ENABLE reset");
+        fabric_keeps_all();
+
+        // Leave the error state through PORT_ENABLE
+        control[4].rx_error_percent = 0;
+        partner_may_lose(4, -1);
+        write_register(REG_PORT_ENABLE, 32'hEF);
+        wait_cycles(20);
+        write_register(REG_PORT_ENABLE, 32'hFF);
+        wait_link_up();
+        read_register(reg_port_status(4), data);
+        check(data[1:0] == 2'b01, $sformatf("port 4: PORT_STATUS %h after leaving the error state", data));
+        write_register(REG_IRQ_STATUS, 32'h10);
+        all_traffic(1, 1);
+        wait_cycles(400);
+        drain();
+
+        // Replay timer on port 6, at two timeouts
+        timeout_value[0] = 700;
+        timeout_value[1] = 900;
+        for (int trial = 0; trial < 2; trial++) begin
+            write_register(REG_REPLAY_TIMEOUT, timeout_value[trial]);
+            control[6].freeze_acks = 1;
+            fab_before = status[6].dut_replays;
+            control[6].fab_traffic = 1;
+            control[6].fab_limit   = 1;
+            while (status[6].dut_replays < fab_before + 2) wait_cycles(1);
+            replay_one[trial] = status[6].dut_replay_cycle;
+            while (status[6].dut_replays < fab_before + 3) wait_cycles(1);
+            replay_two[trial] = status[6].dut_replay_cycle;
+            control[6].freeze_acks = 0;
+            sent_at = status[6].dut_new_cycle;
+            $display("replay timer %0d: replays %0d cycles apart", timeout_value[trial],
+                     replay_two[trial] - replay_one[trial]);
+            check(replay_two[trial] - replay_one[trial] >= timeout_value[trial]
+                  && replay_two[trial] - replay_one[trial] <= timeout_value[trial] + 24,
+                  $sformatf("replays %0d cycles apart with REPLAY_TIMEOUT %0d",
+                            replay_two[trial] - replay_one[trial], timeout_value[trial]));
+            drain();
+        end
+        check((replay_two[1] - replay_one[1]) - (replay_two[0] - replay_one[0]) == 200,
+              "the replay interval does not follow REPLAY_TIMEOUT cycle for cycle");
+        write_register(REG_REPLAY_TIMEOUT, 32'h400);
+        check_no_error_state();
+    endtask
+
+    // ========================================================================
+    // Self-test of the bench's own codes against the specification's values
+    // ========================================================================
+
+    task automatic check_codes();
+        flit_t flit;
+        flit = '0;
+        check(crc16(flit, 128, 126) == 16'h7ED1, "bench CRC-16 of a zero half is not 7ED1");
+        flit = with_header('0, TYPE_CONTROL, 0, 1, 0, 8'h05);
+        check(crc16(flit, 0, 126) == 16'hE626, "bench CRC-16 of a control half 0 is not E626");
+        flit = with_header('0, TYPE_CONTROL, 0, 1, 1, 8'h05);
+        check(crc16(flit, 0, 126) == 16'hC594, "bench CRC-16 of a Nak half 0 is not C594");
+        check(credit_message(8'd5, 4'd4) == 32'h2004050C, "bench CREDIT encoding differs from the specification");
+        check(init_message(8'd0, 4'd5, 1, 0, 1, 0, 2'd0, 2'd0) == 32'h405500CB,
+              "bench INIT encoding differs from the specification");
+    endtask
+
+    // ========================================================================
+    // Run selection
+    // ========================================================================
+
+    initial begin
+        for (int port = 0; port < PORTS; port++) begin
+            control_defaults(port);
+        end
+        if (!$value$plusargs("test=%s", test_name)) begin
+            test_name = "workload";
+        end
+        watchdog_cycles = 60000;
+        if (test_name == "errors" || test_name == "registers") begin
+            watchdog_cycles = 80000;
+        end
+        verbose = $test$plusargs("verbose");
+        void'($value$plusargs("shown=%d", failures_shown));
+        void'($value$plusargs("trace_port=%d", trace_port));
+        check_codes();
+        $display("run %s, clk_lnk period %.4f ns", test_name, period_ns);
+        if (test_name == "registers") begin
+            run_registers();
+        end else if (test_name == "rst_sb") begin
+            early_up_case();
+            run_rst_sb();
+        end else begin
+            power_up();
+            wait_link_up();
+            case (test_name)
+                "workload":  run_workload();
+                "errors":    run_errors();
+                "nak":       run_nak();
+                "counters":  run_counters();
+                "rst_lnk":   run_rst_lnk();
+                "rst_fab":   run_rst_fab();
+                "clocks":    run_clocks();
+                default:     fail($sformatf("unknown run %s", test_name));
+            endcase
+        end
+        finish_run();
+    end
+
+endmodule

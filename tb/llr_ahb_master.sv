@@ -1,0 +1,125 @@
+// ============================================================================
+// llr_ahb_master.sv : AHB-Lite master for the register port
+// ============================================================================
+
+`timescale 1ns/1ps
+
+// Inputs change at falling edges of clk_fab. Read data is sampled at the
+// last falling edge of clk_lnk before the rising clk_fab edge that ends the
+// data phase, which is as close to that edge as a race-free sample gets.
+
+module llr_ahb_master (
+    input  logic        clk_fab,
+    input  logic        clk_lnk,
+    output logic        hsel,
+    output logic [11:0] haddr,
+    output logic [1:0]  htrans,
+    output logic        hwrite,
+    output logic [2:0]  hsize,
+    output logic [31:0] hwdata,
+    input  logic [31:0] hrdata,
+    input  logic        hreadyout,
+    input  logic        hresp
+);
+
+    import llr_tb_pkg::*;
+
+    localparam logic [1:0] IDLE   = 2'b00;
+    localparam logic [1:0] NONSEQ = 2'b10;
+
+    int transfers;
+
+    initial begin
+        hsel   = 0;
+        haddr  = '0;
+        htrans = IDLE;
+        hwrite = 0;
+        hsize  = 3'd2;
+        hwdata = '0;
+    end
+
+    // ========================================================================
+    // Phases
+    // ========================================================================
+
+    task automatic address_phase(input bit write, input logic [11:0] address, input logic [2:0] size);
+        hsel   = 1;
+        htrans = NONSEQ;
+        hwrite = write;
+        haddr  = address;
+        hsize  = size;
+    endtask
+
+    task automatic idle_phase();
+        hsel   = 0;
+        htrans = IDLE;
+        hwrite = 0;
+        haddr  = $urandom;
+        hsize  = 3'd2;
+    endtask
+
+    // Ends at the falling clk_lnk edge just before the rising clk_fab edge
+    task automatic sample_data_phase(output logic [31:0] data);
+        @(negedge clk_lnk);
+        data = hrdata;
+        check(hreadyout === 1'b1, "ahb_hreadyout low: the register port inserted a wait state");
+        check(hresp === 1'b0, "ahb_hresp is not OKAY");
+        transfers++;
+    endtask
+
+    // ========================================================================
+    // Transfers
+    // ========================================================================
+
+    task automatic write(input logic [11:0] address, input logic [31:0] data, input logic [2:0] size = 3'd2);
+        logic [31:0] unused;
+        @(negedge clk_fab);
+        address_phase(1, address, size);
+        @(negedge clk_fab);
+        idle_phase();
+        hwdata = data;
+        sample_data_phase(unused);
+    endtask
+
+    task automatic read(input logic [11:0] address, output logic [31:0] data, input logic [2:0] size = 3'd2);
+        @(negedge clk_fab);
+        address_phase(0, address, size);
+        @(negedge clk_fab);
+        idle_phase();
+        hwdata = $urandom;
+        sample_data_phase(data);
+    endtask
+
+    // A write followed at once by a read, the read's address phase in the
+    // write's data phase
+    task automatic write_read(input logic [11:0] address, input logic [31:0] data, output logic [31:0] read_data);
+        logic [31:0] unused;
+        @(negedge clk_fab);
+        address_phase(1, address, 3'd2);
+        @(negedge clk_fab);
+        address_phase(0, address, 3'd2);
+        hwdata = data;
+        sample_data_phase(unused);
+        @(negedge clk_fab);
+        idle_phase();
+        hwdata = $urandom;
+        sample_data_phase(read_data);
+    endtask
+
+    // Checks hrdata in an idle cycle
+    task automatic idle_cycle();
+        logic [31:0] data;
+        @(negedge clk_fab);
+        idle_phase();
+        @(negedge clk_lnk);
+        check(hrdata == 0, $sformatf("ahb_hrdata is %h outside a read data phase", hrdata));
+    endtask
+
+    task automatic read_check(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask = '1);
+        logic [31:0] data;
+        read(address, data);
+        check((data & mask) == (expected & mask),
+              $sformatf("register %h reads %h, expected %h (mask %h)", address, data, expected, mask));
+    endtask
+
+endmodule

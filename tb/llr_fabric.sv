@@ -1,0 +1,165 @@
+// ============================================================================
+// llr_fabric.sv : fabric model, flit source and in-order sink
+// ============================================================================
+
+`timescale 1ns/1ps
+
+// The model acts at falling edges of clk_fab: it samples the outputs that
+// the design registered at the last rising edge and drives the inputs for
+// the next one. A word moved at a rising edge when the valid driven before
+// it and the ready sampled before it were both 1.
+
+module llr_fabric #(
+    parameter int PORT = 0
+) (
+    input  logic         clk_fab,
+    input  logic         rst_fab_n,
+    output logic [255:0] tx_data,
+    output logic         tx_valid,
+    input  logic         tx_ready,
+    input  logic [255:0] rx_data,
+    input  logic         rx_valid,
+    output logic         rx_ready
+);
+
+    import llr_tb_pkg::*;
+    import llr_scoreboard_pkg::*;
+
+    flit_t        tx_flit;
+    bit           tx_have;
+    int           tx_word;
+    bit           tx_ready_seen;
+    bit           tx_ready_dropped;
+    int           ready_drops;
+    int           flit_number;
+
+    flit_t        rx_flit;
+    int           rx_word;
+    bit           rx_valid_seen;
+    logic [255:0] rx_data_seen;
+
+    int           edges_since_release;
+    bit           started;
+
+    initial begin
+        tx_valid = 0;
+        tx_data  = '0;
+        rx_ready = 0;
+    end
+
+    always @(posedge rst_fab_n) begin
+        edges_since_release = 0;
+    end
+
+    // Nothing is judged before the power-up reset
+    always @(negedge rst_fab_n) begin
+        started = 1;
+    end
+
+    always @(posedge clk_fab) begin
+        if (rst_fab_n) begin
+            edges_since_release++;
+        end
+    end
+
+    always @(negedge clk_fab) begin
+        if (started) begin
+            fabric_cycle();
+        end
+    end
+
+    function automatic void fabric_cycle();
+        if (!rst_fab_n) begin
+            if (verbose && tx_have) begin
+                info($sformatf("port %0d: fabric flit %0d dropped by rst_fab_n after %0d words", PORT,
+                               flit_number - 1, tx_word));
+            end
+            tx_have       = 0;
+            tx_word       = 0;
+            tx_valid      = 0;
+            tx_ready_seen = 0;
+            rx_word       = 0;
+            rx_ready      = 0;
+            rx_valid_seen = 0;
+            status[PORT].fab_word     = 0;
+            status[PORT].fab_offering = 0;
+        end else begin
+
+            // Outputs stay quiet for four edges after the release
+            if (edges_since_release + 1 <= 4 && !control[PORT].fab_check_disabled) begin
+                check(!tx_ready, $sformatf("port %0d: fab_tx_ready at edge %0d after rst_fab_n",
+                                           PORT, edges_since_release + 1));
+                check(!rx_valid, $sformatf("port %0d: fab_rx_valid at edge %0d after rst_fab_n",
+                                           PORT, edges_since_release + 1));
+            end
+
+            // Transmit: the word that moved
+            if (tx_valid && tx_ready_seen) begin
+                tx_word++;
+                if (tx_word == 8) begin
+                    expect_at_partner(PORT, tx_flit, 0);
+                    status[PORT].fab_sent++;
+                    status[PORT].fab_sent_cycle = cycle;
+                    tx_word = 0;
+                    tx_have = 0;
+                end
+            end
+            if (tx_word != 0 && !tx_ready && !tx_ready_dropped) begin
+                tx_ready_dropped = 1;
+                ready_drops++;
+                if (ready_drops <= 2) begin
+                    fail($sformatf("port %0d: fab_tx_ready dropped after word %0d of a flit", PORT, tx_word - 1));
+                end else begin
+                    failures++;
+                end
+            end
+            if (tx_word == 0) begin
+                tx_ready_dropped = 0;
+            end
+            tx_ready_seen = tx_ready;
+
+            // Transmit: the next offer
+            if (!tx_have && control[PORT].fab_traffic && control[PORT].fab_limit != 0
+                    && cycle >= control[PORT].fab_start_cycle) begin
+                tx_flit = random_flit();
+                tx_flit[8 * 4 +: 8]  = 8'h80 | 8'(PORT);
+                tx_flit[8 * 5 +: 32] = flit_number;
+                flit_number++;
+                tx_have = 1;
+                if (control[PORT].fab_limit > 0) begin
+                    control[PORT].fab_limit--;
+                end
+            end
+            tx_valid = tx_have;
+            if (tx_have && control[PORT].fab_gap_percent > 0 && $urandom_range(99) < control[PORT].fab_gap_percent) begin
+                tx_valid = 0;
+            end
+            tx_data = tx_valid ? tx_flit[256 * tx_word +: 256] : {8{$urandom}};
+            status[PORT].fab_word     = tx_word;
+            status[PORT].fab_offering = tx_valid;
+
+            // Receive: the word that moved, or the one that must be held
+            if (rx_valid_seen && rx_ready) begin
+                rx_flit[256 * rx_word +: 256] = rx_data_seen;
+                rx_word++;
+                if (rx_word == 8) begin
+                    rx_word = 0;
+                    status[PORT].fab_received++;
+                    status[PORT].fab_received_cycle = cycle;
+                    delivered_at_fabric(PORT, rx_flit);
+                end
+            end else if (rx_valid_seen) begin
+                check(rx_valid && rx_data == rx_data_seen,
+                      $sformatf("port %0d: fab_rx word %0d withdrawn or changed before it moved", PORT, rx_word));
+            end
+            if (rx_word != 0 && !rx_valid) begin
+                fail($sformatf("port %0d: fab_rx_valid dropped after word %0d of a flit", PORT, rx_word - 1));
+            end
+            rx_valid_seen = rx_valid;
+            rx_data_seen  = rx_data;
+            rx_ready      = control[PORT].fab_ready_percent >= 100
+                            || $urandom_range(99) < control[PORT].fab_ready_percent;
+        end
+    endfunction
+
+endmodule

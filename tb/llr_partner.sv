@@ -1,0 +1,934 @@
+// ============================================================================
+// llr_partner.sv : link partner model with error injection
+// ============================================================================
+
+`timescale 1ns/1ps
+
+// Every process acts at falling clock edges: it samples what the design
+// registered at the last rising edge and drives what the design takes at the
+// next one, so no ordering within a time step can matter.
+
+module llr_partner #(
+    parameter int PORT = 0
+) (
+    input  logic         clk_lnk,
+    input  logic         clk_sb,
+    input  logic         rst_lnk_n,
+    input  logic [127:0] rx_data,
+    input  logic         rx_valid,
+    output logic [127:0] tx_data,
+    output logic         tx_valid,
+    input  logic [31:0]  sb_rx_msg,
+    input  logic         sb_rx_valid,
+    output logic [31:0]  sb_tx_msg,
+    output logic         sb_tx_valid
+);
+
+    import llr_tb_pkg::*;
+    import llr_scoreboard_pkg::*;
+
+    localparam int ACK_AGE     = 16;
+    localparam int RETRY_LIMIT = 12;
+    localparam int SB_REPEAT   = 8;
+
+    // ========================================================================
+    // Link state (sideband process)
+    // ========================================================================
+
+    link_state_t state;
+    bit   [1:0]  phase;
+    bit   [1:0]  echo;
+    bit   [1:0]  dut_phase;
+    bit   [1:0]  dut_up_phase;
+    bit          up_lost;
+    bit          base_pending;
+    bit          seq_lost;
+    bit          seen;
+    bit          sent_armed_seen;
+    bit          dut_armed_seen;
+    bit          dut_seq_lost;
+    bit   [7:0]  dut_expected;
+    bit   [7:0]  dut_freed;
+    int          dut_free_max;
+    bit          answer_due;
+    bit          credit_due;
+    int          init_timer;
+    int          idle_timer;
+    bit   [7:0]  credit_sent;
+    bit          sent_any_armed_seen;
+    bit          started;
+    bit   [31:0] last_armed_seen_message;
+    bit   [31:0] stale_message;
+    int          sb_since_release = -1;
+    int          stray_messages;
+
+    // ========================================================================
+    // Transmitter (lnk process)
+    // ========================================================================
+
+    bit          tx_active;
+    int          tx_beat;
+    flit_t       tx_flit;
+    int          tx_bad_beat;
+    int          tx_cut_beat;
+    bit          tx_is_nak;
+    longint      tx_start_cycle;
+    bit   [7:0]  next_sequence;
+    bit   [7:0]  ack_pointer;
+    flit_t       retry_buffer [RETRY_SLOTS];
+    bit          replay_pending;
+    bit   [7:0]  replay_pointer;
+    bit   [7:0]  sent_count;
+    bit   [7:0]  credit_base;
+    int          replay_timer;
+    int          gap_timer;
+    int          credit_bad_cycles;
+    int          flit_number;
+    int          errors_sent;
+    int          naks_counted;
+
+    // ========================================================================
+    // Receiver (lnk process)
+    // ========================================================================
+
+    bit          rx_armed;
+    int          rx_count;
+    flit_t       rx_flit;
+    bit          rx_corrupt;
+    bit   [7:0]  expected;
+    bit          received_any;
+    bit          nak_owed;
+    bit          nak_armed;
+    bit          ack_owed;
+    int          ack_age;
+    int          occupancy;
+    int          drain_timer;
+    bit   [7:0]  freed_count;
+    bit   [7:0]  frozen_ack;
+
+    // DUT sequence numbers as seen at the pins, before any injection
+    bit          dut_next_known;
+    bit   [7:0]  dut_next;
+    bit   [7:0]  dut_last_sequence;
+    bit          dut_in_replay;
+    longint      dut_last_end;
+    bit [1:0]    dut_current_type;
+    bit [7:0]    dut_current_sequence;
+    bit          dut_current_new;
+
+    // Nak loop measurement
+    bit          nak_waiting;
+    bit   [7:0]  nak_sequence;
+    longint      nak_beat0_cycle;
+    longint      nak_end_cycle;
+    bit          nak_dut_idle;
+    bit          nak_clean;
+
+    initial begin
+        tx_valid    = 0;
+        tx_data     = '0;
+        sb_tx_valid = 0;
+        sb_tx_msg   = '0;
+        state       = LINK_INIT;
+        seq_lost    = 1;
+        status[PORT].state = LINK_INIT;
+        init_timer  = SB_REPEAT;
+    end
+
+    // ========================================================================
+    // Helpers
+    // ========================================================================
+
+    function automatic logic [7:0] unacked();
+        return next_sequence - ack_pointer;
+    endfunction
+
+    function automatic logic [7:0] credits();
+        return dut_freed + credit_base - sent_count;
+    endfunction
+
+    function automatic logic [3:0] own_free_entries();
+        int free;
+        free = PARTNER_SLOTS - occupancy;
+        return 4'(free);
+    endfunction
+
+    function automatic bit armed_now();
+        return rx_armed && !tx_active;
+    endfunction
+
+    function automatic flit_t header(flit_t flit, logic [1:0] kind, logic [7:0] seq_number);
+        logic [7:0] ack_sequence;
+        ack_sequence = control[PORT].freeze_acks ? frozen_ack : expected - 8'd1;
+        flit = with_header(flit, kind, seq_number, received_any, nak_owed, ack_sequence);
+        return seal(flit);
+    endfunction
+
+    function automatic void restart_sequences();
+        fabric_may_lose(PORT, int'(unacked()));
+        next_sequence  = 0;
+        ack_pointer    = 0;
+        replay_pending = 0;
+        replay_timer   = 0;
+        expected       = 0;
+        received_any   = 0;
+        nak_owed       = 0;
+        nak_armed      = 1;
+        ack_owed       = 0;
+        ack_age        = 0;
+        status[PORT].consecutive_replays = 0;
+    endfunction
+
+    // ========================================================================
+    // Ack and Nak fields from the DUT
+    // ========================================================================
+
+    function automatic void use_ack(logic [7:0] ack_sequence, bit is_nak);
+        logic [7:0] distance;
+        logic [7:0] outstanding;
+        distance    = ack_sequence + 8'd1 - ack_pointer;
+        outstanding = unacked();
+        if (distance <= outstanding) begin
+            ack_pointer = ack_pointer + distance;
+            if (distance != 0) begin
+                replay_timer = 0;
+                status[PORT].consecutive_replays = 0;
+            end
+            if (is_nak) begin
+                status[PORT].naks_received++;
+                if (verbose) begin
+                    info($sformatf("port %0d: Nak for %0d from the DUT", PORT, ack_sequence));
+                end
+                // One Nak per error at most, so Naks never outnumber the errors
+                naks_counted++;
+                if (naks_counted > errors_sent && !control[PORT].expect_cut) begin
+                    fail($sformatf("port %0d: Nak for %0d from the DUT, %0d Naks for %0d errors sent to it",
+                                   PORT, ack_sequence, naks_counted, errors_sent));
+                    naks_counted = errors_sent;
+                end
+                if (ack_pointer != next_sequence) begin
+                    replay_pending = 1;
+                    replay_pointer = ack_pointer;
+                    replay_timer   = 0;
+                    status[PORT].partner_replays++;
+                    status[PORT].consecutive_replays++;
+                end
+            end
+        end else if (distance < 8'd128) begin
+            fail($sformatf("port %0d: DUT acknowledged %0d, beyond the next sequence number %0d",
+                           PORT, ack_sequence, next_sequence));
+        end
+    endfunction
+
+    // ========================================================================
+    // DUT sequence numbers at the pins
+    // ========================================================================
+
+    function automatic void observe_beat0(logic [127:0] beat);
+        logic [7:0] seq_number;
+        logic [7:0] behind;
+        bit   [1:0] flight_type;
+        bit   [7:0] flight_sequence;
+        bit         flight_new;
+        flight_type          = dut_current_type;
+        flight_sequence      = dut_current_sequence;
+        flight_new           = dut_current_new;
+        dut_current_type     = beat[1:0];
+        dut_current_sequence = beat[15:8];
+        dut_current_new      = beat[1:0] == TYPE_DATA && (!dut_next_known || beat[15:8] == dut_next);
+        if (beat[1:0] != TYPE_DATA) begin
+            return;
+        end
+        seq_number = beat[15:8];
+        if (!dut_next_known) begin
+            dut_next_known = 1;
+            dut_next       = seq_number + 8'd1;
+            dut_in_replay  = 0;
+            status[PORT].dut_new_cycle    = cycle;
+            status[PORT].dut_new_sequence = seq_number;
+        end else if (seq_number == dut_next) begin
+            dut_next      = dut_next + 8'd1;
+            dut_in_replay = 0;
+            status[PORT].dut_new_cycle    = cycle;
+            status[PORT].dut_new_sequence = seq_number;
+        end else begin
+            behind = dut_next - seq_number;
+            if (behind >= 8'd1 && behind <= 8'd32) begin
+                if (!(dut_in_replay && seq_number == dut_last_sequence + 8'd1)) begin
+                    status[PORT].dut_replays++;
+                    status[PORT].dut_replay_cycle    = cycle;
+                    status[PORT].dut_replay_sequence = seq_number;
+                end
+                dut_in_replay = 1;
+            end else begin
+                fail($sformatf("port %0d: DUT sent sequence %0d, next new one is %0d", PORT, seq_number, dut_next));
+                dut_next = seq_number + 8'd1;
+            end
+        end
+        dut_last_sequence = seq_number;
+
+        // First replayed beat after a Nak
+        if (nak_waiting && cycle > nak_end_cycle && seq_number == nak_sequence && dut_in_replay) begin
+            nak_waiting = 0;
+            status[PORT].nak_last_latency = int'(cycle - nak_end_cycle);
+            status[PORT].nak_last_idle    = nak_dut_idle;
+            if (nak_clean) begin
+                status[PORT].nak_samples++;
+                if (nak_dut_idle) begin
+                    status[PORT].nak_samples_idle++;
+                    if (status[PORT].nak_last_latency > status[PORT].nak_latency_max) begin
+                        status[PORT].nak_latency_max = status[PORT].nak_last_latency;
+                    end
+                    nak_loop_limit : assert (status[PORT].nak_last_latency <= 11)
+                    else fail($sformatf("port %0d: first replayed beat %0d cycles after the Nak flit, limit 11",
+                                        PORT, status[PORT].nak_last_latency));
+                    nak_loop_fixed : assert (status[PORT].nak_last_latency == 9)
+                    else fail($sformatf("port %0d: Nak loop of %0d cycles, the specification fixes 9",
+                                        PORT, status[PORT].nak_last_latency));
+                end else begin
+                    check_busy_replay(flight_type, flight_sequence, flight_new);
+                end
+            end
+        end
+    endfunction
+
+    // A flit in flight at the verdict: the replay follows it directly when
+    // its first flit lives in the other bank, or once the last write of a
+    // first transmission in the same bank has reached the SRAM (edge e + 2,
+    // so the earliest read gives its first beat at e + 6).
+    function automatic void check_busy_replay(bit [1:0] flight_type, bit [7:0] flight_sequence, bit flight_new);
+        longint earliest;
+        longint lower;
+        longint upper;
+        bit     same_bank;
+        earliest  = nak_end_cycle + 9;
+        same_bank = flight_type == TYPE_DATA && flight_new && flight_sequence[0] == nak_sequence[0];
+        if (same_bank) begin
+            lower = dut_last_end + 6 > earliest ? dut_last_end + 6 : earliest;
+            upper = lower + 1;
+            status[PORT].nak_samples_same_bank++;
+        end else begin
+            lower = dut_last_end + 1 > earliest ? dut_last_end + 1 : earliest;
+            upper = lower;
+            status[PORT].nak_samples_other_bank++;
+        end
+        nak_busy : assert (cycle >= lower && cycle <= upper)
+        else fail($sformatf("port %0d: replay after a Nak at cycle %0d with %s in flight (type %0d seq %0d, last beat %0d, Nak end %0d): expected %0d to %0d",
+                            PORT, cycle, same_bank ? "a same-bank flit" : "another flit", flight_type,
+                            flight_sequence, dut_last_end, nak_end_cycle, lower, upper));
+    endfunction
+
+    // ========================================================================
+    // Verdict on a flit from the DUT
+    // ========================================================================
+
+    function automatic void owe_nak();
+        if (nak_armed) begin
+            nak_owed  = 1;
+            nak_armed = 0;
+        end
+    endfunction
+
+    function automatic void verdict();
+        logic [7:0] byte0;
+        logic [7:0] seq_number;
+        logic [7:0] distance;
+        bit         good;
+        byte0 = flit_byte(rx_flit, 0);
+        good  = crc0_good(rx_flit) && crc1_good(rx_flit)
+                && (byte0[1:0] == TYPE_DATA || byte0[1:0] == TYPE_CONTROL);
+        if (PORT == trace_port) begin
+            info($sformatf("port %0d: verdict good %0d corrupted %0d byte0 %h seq %0d ack %0d", PORT, good,
+                           rx_corrupt, byte0, flit_byte(rx_flit, 1), flit_byte(rx_flit, 2)));
+        end
+        if (!good) begin
+            status[PORT].rx_bad++;
+            if (!rx_corrupt) begin
+                fail($sformatf("port %0d: DUT sent a bad flit (CRC0 %0d CRC1 %0d type %0d)", PORT,
+                               crc0_good(rx_flit), crc1_good(rx_flit), byte0[1:0]));
+            end
+            if (state == LINK_UP) begin
+                owe_nak();
+            end
+            return;
+        end
+        check(byte0[7:4] == 0 && flit_byte(rx_flit, 3) == 0,
+              $sformatf("port %0d: DUT header bytes 0 and 3 carry stray bits", PORT));
+        if (state != LINK_UP) begin
+            return;
+        end
+        if (byte0[2] || byte0[3]) begin
+            use_ack(flit_byte(rx_flit, 2), byte0[3]);
+        end
+        if (byte0[1:0] == TYPE_CONTROL) begin
+            status[PORT].rx_control++;
+            check(flit_byte(rx_flit, 1) == 0 && payload_zero(rx_flit),
+                  $sformatf("port %0d: DUT control flit with a sequence number or payload", PORT));
+            return;
+        end
+        seq_number = flit_byte(rx_flit, 1);
+        distance = seq_number - expected;
+        if (distance == 0) begin
+            if (occupancy >= PARTNER_SLOTS) begin
+                fail($sformatf("port %0d: DUT sent flit %0d with no credit", PORT, seq_number));
+                return;
+            end
+            occupancy++;
+            expected     = expected + 8'd1;
+            received_any = 1;
+            ack_owed     = 1;
+            nak_armed    = 1;
+            status[PORT].rx_new++;
+            status[PORT].rx_new_cycle = cycle;
+            delivered_at_partner(PORT, rx_flit);
+        end else if (distance >= 8'd128) begin
+            status[PORT].rx_duplicate++;
+            ack_owed     = 1;
+        end else begin
+            status[PORT].rx_ahead++;
+            owe_nak();
+        end
+    endfunction
+
+    // ========================================================================
+    // Receive path
+    // ========================================================================
+
+    function automatic void receive();
+        logic [127:0] beat;
+        int           bit_index;
+        if (!rx_armed) begin
+            rx_count = 0;
+            if (state == LINK_INIT && !rx_valid) begin
+                rx_armed = 1;
+            end
+            return;
+        end
+        if (!rx_valid) begin
+            if (rx_count != 0) begin
+                rx_count = 0;
+                status[PORT].rx_bad++;
+                check(control[PORT].expect_cut,
+                      $sformatf("port %0d: phy_tx_valid dropped within a flit", PORT));
+                if (state == LINK_UP) begin
+                    owe_nak();
+                end
+            end
+            return;
+        end
+        beat = rx_data;
+        if (rx_count == 0) begin
+            if (PORT == trace_port) begin
+                info($sformatf("port %0d: DUT flit type %0d seq %0d nak %0d ack %0d/%0d, partner state %0d", PORT,
+                               beat[1:0], beat[15:8], beat[3], beat[2], beat[23:16], state));
+            end
+            if (!sent_any_armed_seen) begin
+                fail($sformatf("port %0d: DUT sent a flit before it could be UP", PORT));
+            end
+            observe_beat0(beat);
+            rx_corrupt = 0;
+            if (state == LINK_UP && beat[1:0] == TYPE_DATA) begin
+                if (control[PORT].rx_errors_pending > 0) begin
+                    control[PORT].rx_errors_pending--;
+                    rx_corrupt = 1;
+                end else if (control[PORT].rx_error_percent > 0
+                             && $urandom_range(99) < control[PORT].rx_error_percent) begin
+                    rx_corrupt = 1;
+                end
+            end
+            if (rx_corrupt) begin
+                status[PORT].rx_injected++;
+            end
+        end
+        rx_flit[128 * rx_count +: 128] = beat;
+        rx_count++;
+        if (rx_count == 16) begin
+            rx_count     = 0;
+            dut_last_end = cycle;
+            if (rx_corrupt) begin
+                bit_index = $urandom_range(2047);
+                rx_flit[bit_index] = ~rx_flit[bit_index];
+            end
+            verdict();
+        end
+    endfunction
+
+    // ========================================================================
+    // Transmit path
+    // ========================================================================
+
+    function automatic void begin_flit(flit_t flit, bit inject);
+        tx_flit        = flit;
+        tx_active      = 1;
+        tx_beat        = 0;
+        tx_bad_beat    = -1;
+        tx_cut_beat    = -1;
+        tx_is_nak      = nak_owed;
+        tx_start_cycle = cycle;
+        if (PORT == trace_port) begin
+            info($sformatf("port %0d: partner starts flit type %0d seq %0d nak %0d ack %0d/%0d", PORT, flit[1:0],
+                           flit_byte(flit, 1), flit[3], flit[2], flit_byte(flit, 2)));
+        end
+        if (nak_owed) begin
+            status[PORT].naks_sent++;
+        end
+        nak_owed = 0;
+        ack_owed = 0;
+        ack_age  = 0;
+        if (inject) begin
+            if (control[PORT].tx_cuts_pending > 0) begin
+                control[PORT].tx_cuts_pending--;
+                tx_cut_beat = $urandom_range(1, 15);
+            end else if (control[PORT].tx_errors_pending > 0) begin
+                control[PORT].tx_errors_pending--;
+                tx_bad_beat = $urandom_range(15);
+            end else if (control[PORT].tx_error_percent > 0
+                         && $urandom_range(99) < control[PORT].tx_error_percent) begin
+                tx_bad_beat = $urandom_range(15);
+            end
+            if (tx_bad_beat >= 0 || tx_cut_beat >= 0) begin
+                status[PORT].tx_injected++;
+                errors_sent++;
+                if (verbose) begin
+                    info($sformatf("port %0d: flit type %0d seq %0d sent with beat %0d bad, cut at %0d, state %0d", PORT,
+                                   flit[1:0], flit_byte(flit, 1), tx_bad_beat, tx_cut_beat, state));
+                end
+            end
+        end
+    endfunction
+
+    function automatic void start_flit();
+        flit_t flit;
+        if (state != LINK_UP) begin
+            return;
+        end
+        if (replay_pending && !base_pending) begin
+            flit = header(retry_buffer[replay_pointer[4:0]], TYPE_DATA, replay_pointer);
+            replay_pointer = replay_pointer + 8'd1;
+            if (replay_pointer == next_sequence) begin
+                replay_pending = 0;
+            end
+            status[PORT].replayed_sent++;
+            begin_flit(flit, 1);
+            return;
+        end
+        if (control[PORT].traffic && control[PORT].tx_limit != 0 && gap_timer == 0 && !base_pending && unacked() < 8'd32
+                && credits() > 0 && credits() <= 8'(dut_free_max)) begin
+            flit = random_flit();
+            flit[8 * 4 +: 8]  = 8'(PORT);
+            flit[8 * 5 +: 32] = flit_number;
+            flit_number++;
+            flit = header(flit, TYPE_DATA, next_sequence);
+            retry_buffer[next_sequence[4:0]] = flit;
+            if (unacked() == 0) begin
+                replay_timer = 0;
+            end
+            next_sequence = next_sequence + 8'd1;
+            sent_count    = sent_count + 8'd1;
+            expect_at_fabric(PORT, flit, control[PORT].loss_allowed);
+            status[PORT].new_sent++;
+            if (control[PORT].tx_limit > 0) begin
+                control[PORT].tx_limit--;
+            end
+            gap_timer = control[PORT].gap_max > 0 ? $urandom_range(control[PORT].gap_max) : 0;
+            begin_flit(flit, 1);
+            return;
+        end
+        if ((nak_owed && cycle >= control[PORT].nak_hold_until)
+                || (ack_owed && ack_age >= ACK_AGE && !control[PORT].freeze_acks && !nak_owed)) begin
+            flit = header('0, TYPE_CONTROL, 8'd0);
+            status[PORT].control_sent++;
+            begin_flit(flit, 1);
+        end
+    endfunction
+
+    function automatic void transmit();
+        logic [127:0] beat;
+        int           bit_index;
+        if (!tx_active) begin
+            start_flit();
+        end
+        if (!tx_active) begin
+            tx_valid = 0;
+            tx_data  = {4{$urandom}};
+            return;
+        end
+        if (tx_beat == tx_cut_beat) begin
+            tx_active = 0;
+            tx_valid  = 0;
+            tx_data   = '0;
+            return;
+        end
+        beat = tx_flit[128 * tx_beat +: 128];
+        if (tx_beat == tx_bad_beat) begin
+            bit_index = $urandom_range(127);
+            beat[bit_index] = ~beat[bit_index];
+        end
+        if (tx_beat == 0 && tx_is_nak) begin
+            nak_beat0_cycle = cycle;
+        end
+        if (tx_beat == 15 && tx_is_nak && state == LINK_UP) begin
+            nak_waiting   = tx_bad_beat < 0 && tx_cut_beat < 0 && flit_byte(tx_flit, 2) + 8'd1 != dut_next;
+            nak_sequence  = flit_byte(tx_flit, 2) + 8'd1;
+            nak_end_cycle = cycle;
+            nak_clean     = !dut_in_replay;
+            status[PORT].nak_end_cycle = cycle;
+        end
+        tx_valid = 1;
+        tx_data  = beat;
+        tx_beat++;
+        if (tx_beat == 16) begin
+            tx_active = 0;
+        end
+    endfunction
+
+    // ========================================================================
+    // Timers and the receive buffer
+    // ========================================================================
+
+    function automatic void timers();
+        if (state != LINK_UP) begin
+            replay_timer = 0;
+            return;
+        end
+        if (unacked() != 0) begin
+            replay_timer++;
+        end else begin
+            replay_timer = 0;
+        end
+        if (replay_timer >= control[PORT].timeout && !replay_pending) begin
+            replay_pending = 1;
+            replay_pointer = ack_pointer;
+            replay_timer   = 0;
+            status[PORT].partner_replays++;
+            status[PORT].consecutive_replays++;
+            if (status[PORT].consecutive_replays > RETRY_LIMIT) begin
+                fail($sformatf("port %0d: partner reached its retry limit", PORT));
+                status[PORT].consecutive_replays = 0;
+            end
+        end
+        if (ack_owed) begin
+            ack_age++;
+        end
+        if (gap_timer > 0 && !tx_active) begin
+            gap_timer--;
+        end
+        if (!base_pending && credits() > 8'(dut_free_max)) begin
+            credit_bad_cycles++;
+            if (credit_bad_cycles == 2000) begin
+                fail($sformatf("port %0d: credits %0d stay above the %0d free entries the DUT reported",
+                               PORT, credits(), dut_free_max));
+            end
+        end else begin
+            credit_bad_cycles = 0;
+        end
+    endfunction
+
+    function automatic void drain();
+        if (occupancy == 0) begin
+            drain_timer = 0;
+            return;
+        end
+        drain_timer++;
+        if (state != LINK_UP || drain_timer > control[PORT].drain_cycles) begin
+            occupancy--;
+            freed_count = freed_count + 8'd1;
+            drain_timer = 0;
+        end
+    endfunction
+
+    // ========================================================================
+    // Link process
+    // ========================================================================
+
+    function automatic void link_cycle();
+        if (tx_is_nak && tx_active && cycle == nak_beat0_cycle + 1) begin
+            nak_dut_idle = !rx_valid;
+        end
+        receive();
+        drain();
+        timers();
+        transmit();
+        if (!control[PORT].freeze_acks) begin
+            frozen_ack = expected - 8'd1;
+        end
+        status[PORT].unacked  = int'(unacked());
+        status[PORT].credits  = int'(credits());
+        status[PORT].free_max = dut_free_max;
+        if (nak_waiting && cycle > nak_end_cycle + 400) begin
+            nak_waiting = 0;
+            if (!control[PORT].expect_cut) begin
+                fail($sformatf("port %0d: no replay of %0d within 400 cycles of a Nak", PORT, nak_sequence));
+            end
+        end
+    endfunction
+
+    always @(negedge clk_lnk) begin
+        if (started) begin
+            link_cycle();
+        end
+    end
+
+    // ========================================================================
+    // Link initialization
+    // ========================================================================
+
+    function automatic void enter_init();
+        state           = LINK_INIT;
+        phase           = phase + 2'd1;
+        seen            = 0;
+        sent_armed_seen = 0;
+        dut_armed_seen  = 0;
+        rx_armed        = 0;
+        rx_count        = 0;
+        init_timer      = SB_REPEAT;
+        credit_due      = 1;
+        nak_waiting     = 0;
+        dut_next_known  = 0;
+        sent_any_armed_seen = 0;
+        status[PORT].state = LINK_INIT;
+        status[PORT].restarts++;
+    endfunction
+
+    function automatic void go_up();
+        logic [7:0] distance;
+        up_lost      = seq_lost || dut_seq_lost;
+        dut_up_phase = dut_phase;
+        if (up_lost) begin
+            restart_sequences();
+        end else begin
+            distance = dut_expected - ack_pointer;
+            if (distance <= unacked()) begin
+                ack_pointer = dut_expected;
+            end else begin
+                fail($sformatf("port %0d: DUT expects %0d, outside %0d to %0d", PORT, dut_expected,
+                               ack_pointer, next_sequence));
+            end
+            if (ack_pointer != next_sequence) begin
+                replay_pending = 1;
+                replay_pointer = ack_pointer;
+            end
+            replay_timer = 0;
+        end
+        if (verbose) begin
+            info($sformatf("port %0d: partner UP, lost %0d, DUT expects %0d, partner expects %0d, ack pointer %0d, next %0d, replay %0d",
+                           PORT, up_lost, dut_expected, expected, ack_pointer, next_sequence, replay_pending));
+        end
+        // Flits sent before the DUT itself is UP are dropped there and Naked
+        errors_sent++;
+        base_pending       = 1;
+        credit_bad_cycles  = 0;
+        seq_lost           = 0;
+        state              = LINK_UP;
+        idle_timer         = 0;
+        status[PORT].state = LINK_UP;
+        status[PORT].link_ups++;
+    endfunction
+
+    // Only an INIT that echoes the partner's own phase counts for the
+    // handshake, and in UP only the phase of the message decides a restart.
+    function automatic void take_init(logic [31:0] message);
+        bit         armed_bit;
+        bit         seen_bit;
+        bit         lost_bit;
+        bit         answer_bit;
+        logic [1:0] phase_field;
+        logic [1:0] echo_field;
+        armed_bit   = message[20];
+        seen_bit    = message[21];
+        lost_bit    = message[22];
+        answer_bit  = message[23];
+        phase_field = message[25:24];
+        echo_field  = message[27:26];
+        status[PORT].init_messages++;
+        if (verbose) begin
+            info($sformatf("port %0d: INIT from the DUT phase %0d echo %0d armed %0d seen %0d lost %0d answer %0d expected %0d, partner phase %0d state %0d",
+                           PORT, phase_field, echo_field, armed_bit, seen_bit, lost_bit, answer_bit,
+                           message[15:8], phase, state));
+        end
+        if (state == LINK_UP) begin
+            if (phase_field == dut_up_phase) begin
+                if (seen_bit && !answer_bit) begin
+                    answer_due = 1;
+                end
+                return;
+            end
+            enter_init();
+        end
+        if (armed_bit) begin
+            seen = 1;
+            echo = phase_field;
+        end
+        if (echo_field != phase) begin
+            return;
+        end
+        if (armed_bit && seen_bit && control[PORT].sb_hold_dut_seen) begin
+            return;
+        end
+        dut_seq_lost   = lost_bit;
+        dut_expected   = message[15:8];
+        dut_phase      = phase_field;
+        dut_armed_seen = armed_bit && seen_bit;
+        if (dut_armed_seen && sent_armed_seen && !control[PORT].hold_up) begin
+            go_up();
+        end
+    endfunction
+
+    function automatic void take_message(logic [31:0] message, bit corrupted);
+        logic [7:0] step;
+        if (!message_good(message)) begin
+            status[PORT].sb_bad++;
+            check(corrupted, $sformatf("port %0d: sideband message %h from the DUT with a bad check",
+                                       PORT, message));
+            return;
+        end
+        status[PORT].sb_received++;
+        if (control[PORT].expect_first_init) begin
+            control[PORT].expect_first_init = 0;
+            check(message[31:29] == MSG_INIT,
+                  $sformatf("port %0d: first sideband message after reset is %h, not an INIT", PORT, message));
+        end
+        case (message[31:29])
+            MSG_CREDIT: begin
+                status[PORT].credit_messages++;
+                step = message[15:8] - dut_freed;
+                if (step > 8'd32 && !control[PORT].freed_may_restart) begin
+                    fail($sformatf("port %0d: DUT freed count went from %0d to %0d", PORT, dut_freed,
+                                   message[15:8]));
+                end
+                check(message[28:20] == 0, $sformatf("port %0d: CREDIT %h with unused bits set", PORT, message));
+                dut_freed = message[15:8];
+                if (int'(message[19:16]) > dut_free_max) begin
+                    dut_free_max = int'(message[19:16]);
+                end
+                if (state == LINK_UP && base_pending) begin
+                    credit_base  = message[19:16] + sent_count - unacked() - message[15:8];
+                    base_pending = 0;
+                end
+            end
+            MSG_INIT: begin
+                if (message[28] != 0) begin
+                    stray_messages++;
+                    if (stray_messages <= 2) begin
+                        fail($sformatf("port %0d: INIT %h with unused bits set", PORT, message));
+                    end else begin
+                        failures++;
+                    end
+                end
+                take_init(message);
+            end
+            default: begin
+                fail($sformatf("port %0d: sideband message %h of unknown type", PORT, message));
+            end
+        endcase
+    endfunction
+
+    // ========================================================================
+    // Sideband process
+    // ========================================================================
+
+    function automatic void send(logic [31:0] message);
+        bit drop;
+        int bit_index;
+        drop = control[PORT].sb_tx_drop_percent > 0 && $urandom_range(99) < control[PORT].sb_tx_drop_percent;
+        if (control[PORT].sb_hold_own_seen && message[31:29] == MSG_INIT && message[21]) begin
+            drop = 1;
+        end
+        if (control[PORT].sb_drop_next_credit && message[31:29] == MSG_CREDIT) begin
+            control[PORT].sb_drop_next_credit = 0;
+            drop = 1;
+        end
+        if (message[31:29] == MSG_INIT && message[20] && message[21]) begin
+            last_armed_seen_message = message;
+        end
+        if (control[PORT].sb_tx_corrupt_percent > 0 && $urandom_range(99) < control[PORT].sb_tx_corrupt_percent) begin
+            bit_index = $urandom_range(31);
+            message[bit_index] = ~message[bit_index];
+        end
+        status[PORT].sb_sent++;
+        if (verbose && message[31:29] == MSG_INIT) begin
+            info($sformatf("port %0d: partner sends INIT %h%s", PORT, message, drop ? ", dropped" : ""));
+        end
+        sb_tx_valid = !drop;
+        sb_tx_msg   = message;
+    endfunction
+
+    always @(negedge clk_sb) begin
+        if (started) begin
+            sideband_cycle();
+        end
+    end
+
+    function automatic void sideband_cycle();
+        logic [31:0] message;
+        bit          corrupted;
+        bit          armed_flag;
+        int          bit_index;
+
+        // Receive
+        if (sb_rx_valid) begin
+            message   = sb_rx_msg;
+            corrupted = 0;
+            if (control[PORT].sb_rx_corrupt_percent > 0 && $urandom_range(99) < control[PORT].sb_rx_corrupt_percent) begin
+                bit_index = $urandom_range(31);
+                message[bit_index] = ~message[bit_index];
+                corrupted = 1;
+            end
+            if (!(control[PORT].sb_rx_drop_percent > 0 && $urandom_range(99) < control[PORT].sb_rx_drop_percent)) begin
+                take_message(message, corrupted);
+            end
+        end
+
+        // Send
+        sb_tx_valid = 0;
+        init_timer++;
+        idle_timer++;
+        armed_flag = armed_now();
+        if (sb_since_release >= 0) begin
+            sb_since_release++;
+        end
+        if (control[PORT].resend_stale_init && sb_since_release == 3) begin
+            // Model case M3: an INIT of the phase before the DUT's reset
+            control[PORT].resend_stale_init = 0;
+            send(stale_message);
+        end else if (answer_due) begin
+            answer_due = 0;
+            send(init_message(expected, own_free_entries(), 1, 1, up_lost, 1, phase, dut_up_phase));
+            credit_sent = freed_count;
+            idle_timer  = 0;
+        end else if (freed_count != credit_sent || credit_due || control[PORT].sb_send_now) begin
+            credit_due  = 0;
+            control[PORT].sb_send_now = 0;
+            credit_sent = freed_count;
+            send(credit_message(freed_count, own_free_entries()));
+            idle_timer  = 0;
+        end else if (state == LINK_INIT && init_timer >= SB_REPEAT) begin
+            init_timer = 0;
+            send(init_message(expected, own_free_entries(), armed_flag, seen, seq_lost, 0, phase, echo));
+            if (armed_flag && seen) begin
+                sent_armed_seen     = 1;
+                sent_any_armed_seen = 1;
+                if (dut_armed_seen && !control[PORT].hold_up) begin
+                    go_up();
+                end
+            end
+        end else if (idle_timer >= SB_REPEAT) begin
+            credit_sent = freed_count;
+            send(credit_message(freed_count, own_free_entries()));
+            idle_timer = 0;
+        end
+    endfunction
+
+    // A reset of the DUT's link layer re-opens the check that no flit comes
+    // before the DUT could be UP. Nothing is judged before the power-up reset.
+    always @(negedge rst_lnk_n) begin
+        sent_any_armed_seen = 0;
+        started             = 1;
+        stale_message       = last_armed_seen_message;
+    end
+
+    always @(posedge rst_lnk_n) begin
+        sb_since_release = 0;
+    end
+
+endmodule
