@@ -1,0 +1,491 @@
+Protocol models of the link-layer retry port
+============================================
+
+The retry protocol of ``llr_port`` is checked by two Murphi models and a Python
+reference model, all in ``model/``. ``llr_protocol.m`` holds two link ends and the
+channels between them, one message at a time. ``llr_pipeline.m`` holds one port's
+retry pipeline, one clk_lnk edge at a time, from the arrival of a Nak to the first
+replayed beat. ``llr_ref.py`` is the byte-exact model of framing, CRCs and the Ack,
+Nak and replay rules that the testbench can use as a scoreboard. ``make model`` runs
+``model/run_models.sh``, which translates each model with rumur, compiles the
+verifier with ``cc -O2 -mcx16``, runs it on 4 threads with a limit of 5 minutes, and
+fails unless every run ends as expected. It is not part of CI. Build products go to
+``build/model/``.
+
+The models check the rules of the specification with the fixes of section 4, and
+each model keeps every earlier rule that failed behind a constant, so that
+``run_models.sh`` shows each counterexample again on every run (section 5).
+
+1. Protocol model
+-----------------
+
+1.1 Contents
+~~~~~~~~~~~~
+
+Each end contains the parts below. A flit is atomic. A flit cut by rst_lnk_n of its
+sender is delivered as a corrupted flit, and the receiver may be armed at any time
+in INIT, because between two atomic flits phy_rx_valid is always low.
+
+.. list-table:: State of one end in llr_protocol.m
+   :header-rows: 1
+   :widths: 20 80
+
+   * - part
+     - state and rules
+   * - transmitter
+     - next sequence, Ack pointer, retry slots (sequence mod window) with an owner
+       flag, replay pointer and retry count, replay ahead of a new flit ahead of a
+       control flit, current Ack fields in every header, nondeterministic replay
+       timeout
+   * - receiver
+     - expected sequence, one Nak per error, Ack and Nak owed, Ack and Nak taken from
+       good flits only, in-order, behind and ahead classes
+   * - FIFO and fabric
+     - entries of whole flits, fabric reads at any time, one-flit ingress filled at
+       any time, acknowledge-and-discard while the fabric side is in reset
+   * - credit unit
+     - freed count, sent count, base and the partner's freed count, CREDIT, INIT and
+       INIT answer messages, states DOWN, INIT and UP with armed, seen, seq_lost and
+       the INIT phase of section 4.2
+   * - channels
+     - one PHY channel and one sideband channel each way, in order, each with a
+       bounded number of items in flight
+   * - faults and resets
+     - loss or corruption of any flit, loss of any sideband message (a bad check is
+       a loss), rst_lnk_n, rst_sb_n and rst_fab_n of either end at any time, each
+       against its own budget
+
+The data check uses flit identities relative to the next identity that each fabric
+sink is due, so that steady traffic does not multiply the states. A loss is allowed
+only where the specification permits one: at a link-up with seq_lost (the
+discarded unacknowledged flits) and across rst_fab_n (the ingress flit, the FIFO
+contents and the flits discarded while the fabric side is in reset). Each such event
+allows the sink to skip over one run of identities.
+
+1.2 Properties
+~~~~~~~~~~~~~~
+
+The checks of the protocol model are listed below.
+
+.. list-table:: Checks of llr_protocol.m
+   :header-rows: 1
+   :widths: 35 65
+
+   * - check
+     - failing condition
+   * - order and data
+     - a fabric sink receives a duplicate, or skips an identity with no loss allowed
+   * - credits
+     - an in-order flit finds the FIFO full, or an UP end has more credits than the
+       FIFO has entries
+   * - ownership
+     - a retry slot is written while owned, replayed while free, or its owner flag
+       disagrees with the window
+   * - unexpected message
+     - an Ack or Nak beyond the next sequence number, or a partner's expected
+       number outside the unacknowledged range at UP
+   * - retry limit
+     - more consecutive replays than faults plus 2 (the limit of the model)
+   * - no deadlock
+     - a state from which no path leads to both ends UP with everything delivered,
+       acknowledged and credited back (rumur liveness, that is AG EF)
+   * - quiet link
+     - both ends quiet while a sent flit is neither delivered nor lost by a reset
+
+Deadlock detection of rumur itself is off, because the fabric rules keep some rule
+enabled in every state. The liveness property covers it.
+
+1.3 Sizes and runs
+~~~~~~~~~~~~~~~~~~
+
+The sizes below are the smallest at which flits, Acks, credits and INIT messages
+collide. Sequence numbers wrap every 8 flits with a window of 2, so duplicates,
+flits ahead and wrapped Acks all occur.
+
+.. list-table:: Sizes of llr_protocol.m
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - constant
+     - value
+     - meaning
+   * - SEQ_MOD, HALF
+     - 8, 4
+     - sequence numbers and the "behind" range (256 and 128 in the RTL)
+   * - WINDOW
+     - 2
+     - unacknowledged flits (32 in the RTL)
+   * - FIFO_SIZE
+     - 2
+     - receive FIFO entries
+   * - COUNT_MOD
+     - 4
+     - freed and sent counts (256 in the RTL)
+   * - PHY_DEPTH, SB_DEPTH
+     - 1, 1
+     - items in flight on one channel direction
+   * - ID_MAX
+     - 4
+     - fabric flits offered and not yet delivered
+   * - PHASE_MOD
+     - 4
+     - INIT phase number (2 bits)
+
+A single run with every fault and reset budget at 1 and data both ways exceeds 5
+minutes by far (38 million states after 5 minutes, unfinished), so the model is run
+in the cut-down configurations below. The defaults in the file are those of the
+first run.
+
+.. list-table:: Runs of llr_protocol.m
+   :header-rows: 1
+   :widths: 24 46 15 15
+
+   * - run
+     - settings
+     - states
+     - time
+   * - protocol_faults
+     - data one way, 2 faults
+     - 4,398,336
+     - 120 s
+   * - protocol_link_reset
+     - data one way, 1 rst_lnk_n
+     - 6,349,830
+     - 140 s
+   * - protocol_sb_reset
+     - data one way, 1 rst_sb_n
+     - 1,990,285
+     - 46 s
+   * - protocol_fab_reset
+     - data one way, 1 rst_fab_n
+     - 768,109
+     - 16 s
+   * - protocol_two_way
+     - data both ways, window 1, FIFO 1, sequence mod 4, 2 faults, no liveness
+     - 21,450,107
+     - 135 s
+
+In the one-way runs the second end sends only control flits and sideband messages.
+Every run ends with no error. Times are wall-clock times on 4 threads, and the whole
+of ``run_models.sh`` takes about 12 minutes. With 4 threads the first error found
+can differ from run to run, so a broken rule may be caught by another check than the
+one given in section 5.
+
+1.4 Left out
+~~~~~~~~~~~~
+
+The protocol model leaves out the following:
+
+- beats, the word-level ingress buffer, the receive beat counter and its
+  realignment (other than a cut flit, which is a corrupted one), and the timing of
+  the reset synchronizers
+- faults combined with a reset in one run, two kinds of reset in one run, and more
+  than one item in flight per channel, because each of these runs past 5 minutes
+- data both ways at window 2 (past 5 minutes), and the drain property with data
+  both ways
+- the Ack timer of 32 cycles (a control flit may go whenever an Ack is owed), and
+  CREDIT repeats that the partner already holds (left out to save states)
+- the error state and its clearing through cfg_enable, since the retry limit is an
+  assertion
+- CRC escapes (a corrupted flit always fails its CRC)
+
+2. Pipeline model
+-----------------
+
+2.1 Contents
+~~~~~~~~~~~~
+
+``llr_pipeline.m`` advances the port by one clk_lnk edge per rule. Each register of
+the Nak loop is a state variable, as listed below against the stage table of the
+architecture (section 2, Nak loop).
+
+.. list-table:: Nak-loop stages in llr_pipeline.m
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - cycle
+     - register
+     - model variable
+   * - 1
+     - phy_rx input register, beat 15
+     - stage1
+   * - 2
+     - verdict and Ack/Nak fields
+     - verdict
+   * - 3
+     - replay pointer rewound
+     - pending, pointer
+   * - 4
+     - bk_rd_addr
+     - rd_port
+   * - 5
+     - bank controller address register
+     - rd_bank
+   * - 6
+     - SRAM read
+     - rd_sram
+   * - 7
+     - bank read-data register after the even/odd mux
+     - rd_mux
+   * - 8
+     - bk_rd_data input register
+     - rd_data
+   * - 9
+     - phy_tx, first replayed beat
+     - tx_kind = REPLAY
+
+A first transmission writes each beat to bk_wr in the cycle it is registered at
+phy_tx, the bank controller registers it one cycle later, and the SRAM captures it
+two cycles after phy_tx. Slot s sits in bank s mod 2, and each bank is single-port.
+The environment may, at any edge, offer a whole fabric flit, owe an Ack (control
+flit), deliver the first beat of a Nak-carrying flit whose verdict will be good or
+bad, or expire the replay timer, and it chooses the replay target among the flits
+sent. One run has 4 first transmissions, 2 Naks and 1 timeout.
+
+The flit start decision follows the priority of the specification: a replay in
+progress, then the hold, then a new flit, then a control flit. A replay read may
+start when phy_tx is committed for 5 cycles or fewer. If the flit in flight is a
+first transmission to the bank of the replay target, the read waits until that
+flit's beat 15 is at phy_tx, so that its first SRAM access comes after the last
+write.
+
+2.2 Checks and results
+~~~~~~~~~~~~~~~~~~~~~~
+
+The checks of the pipeline model are listed below.
+
+.. list-table:: Checks of llr_pipeline.m
+   :header-rows: 1
+   :widths: 40 60
+
+   * - check
+     - failing condition
+   * - Nak loop
+     - with the transmitter between flits and no replay pending at cycle 1, the
+       first replayed beat is later than cycle 11, or is not at cycle 9
+   * - replay after a flit in flight
+     - the first replayed beat is later than the cycle after the last committed
+       beat (5 cycles more for the same bank), or later than cycle 9
+   * - stored data
+     - a replayed beat was read before its write reached the SRAM
+   * - order
+     - replayed beats or flits out of order, or the replay starts at another flit
+   * - single port
+     - a read and a write of one bank at one SRAM edge
+   * - egress
+     - a replayed beat collides with the flit in flight, or a flit starts in mid-flit
+   * - progress
+     - a rewound pointer is never followed by a replayed beat
+
+The pipeline model is checked in one run, whose result is given below.
+
+.. list-table:: Runs of llr_pipeline.m
+   :header-rows: 1
+   :widths: 30 40 15 15
+
+   * - run
+     - settings
+     - states
+     - time
+   * - pipeline
+     - rules of the specification
+     - 1,661,156
+     - 8 s
+
+2.3 Left out
+~~~~~~~~~~~~
+
+The pipeline model has no link partner, credits or Acks (an Ack frees nothing), no
+control of the window of 32, and a Nak target is any flit already sent. Reset and
+the bank controller's write priority are not modelled.
+
+3. Reference model
+------------------
+
+``llr_ref.py`` is a library with the flit format of the specification: the header
+of bytes 0 to 3, CRC0 and CRC1 (CRC-16/CCITT-FALSE), the CRC-8 of the sideband
+message, the receive rules, go-back-N replay from the Ack pointer, the egress
+rewrite with the CRC0 correction, and credits. The correction uses the linearity of
+the CRC: the change of CRC0 equals the CRC, with a zero initial value, of the header
+difference followed by 122 zero bytes. ``python3 model/llr_ref.py --self-test``
+checks the items below and exits 1 if any fails.
+
+.. list-table:: Self-test of llr_ref.py
+   :header-rows: 1
+   :widths: 50 50
+
+   * - check
+     - expected
+   * - CRC-16/CCITT-FALSE of "123456789"
+     - 0x29B1
+   * - CRC-8, poly 0x07, of "123456789"
+     - 0xF4
+   * - CRC0 correction against full recomputation
+     - equal for 2000 random headers and flits
+   * - corrupted flit, sideband check
+     - rejected
+   * - two-ended exchange, 40 flits each way, 10% of flits corrupted and 10% of
+       sideband messages damaged
+     - every flit delivered once and in order, no retry-limit trip
+
+With the initial value of the correction changed to 0xFFFF the self-test reports
+2000 of 2000 corrections wrong, the exchange stalls at the retry limit, and it exits
+with 1.
+
+4. Rules that the models settled
+--------------------------------
+
+4.1 Counterexamples and fixes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each counterexample below was found against the earlier rule, in the order of the
+table, and its fix is the rule that the models now check and that the specification
+must state. The switch restores the earlier rule.
+
+.. list-table:: Counterexamples
+   :header-rows: 1
+   :widths: 6 44 34 16
+
+   * - id
+     - failing trace
+     - fix
+     - switch
+   * - M1
+     - B, still in INIT, accepts A's first data flit. B's link-up then restarts
+       expected at 0, and the replay delivers the flit twice.
+     - In INIT the receiver only realigns and uses nothing from a flit.
+     - INIT_PROCESSES
+   * - M2
+     - A flit sent before a restart reaches the partner over the PHY after the INIT
+       exchange, and it is taken in the new numbering.
+     - The link must deliver a sideband message sent after a flit's last beat after
+       that beat (PHY not slower than the sideband).
+     - SB_OVERTAKES
+   * - M3
+     - After rst_lnk_n an end takes the partner's INIT(armed, seen) of an earlier
+       phase as its answer and goes UP with a restart that the partner never sees.
+     - INIT carries a phase number and an echo of the partner's phase. seen counts
+       only with the echo of the current phase, and a new phase in UP means a
+       restart.
+     - HANDSHAKE_OLD
+   * - M4
+     - The base at link-up mixes the free entries of INIT with a freed count of
+       another time, and credits exceed the FIFO.
+     - CREDIT carries the free entries too. After UP no data flit goes until the
+       first CREDIT, and the base is set from that CREDIT.
+     - CREDIT_BASE_OLD
+   * - M5
+     - The hold ends with the verdict, one cycle before the replay is pending. An
+       owed control flit starts, and the first replayed beat comes at cycle 25.
+     - A good-Nak verdict also holds new and control flits.
+     - HOLD_TO_VERDICT
+   * - M6
+     - A CREDIT(0) sent after rst_lnk_n reaches a partner that is still UP, and its
+       credits wrap.
+     - CREDIT is sent only in UP.
+     - CREDIT_ANY_STATE
+   * - M7
+     - An answer sent after a restart carries seq_lost = 0. The partner goes UP on it
+       without restarting.
+     - An answer carries the restart decision of the last link-up.
+     - ANSWER_LOST_OLD
+
+M5 is in the pipeline model, all others in the protocol model. With every other
+fix in place, each switch alone still fails, in the runs of section 5. M1 then shows
+after rst_lnk_n, where an end in INIT takes the Ack field of a flit sent before its
+reset. Its first trace, at power-up, is no longer reachable once M4 and M6 are
+fixed, because no data flit leaves before the partner is UP and has sent a CREDIT.
+M2 then shows as too many credits, because the credit snapshot of M4 also relies on
+the ordering. Each counterexample has a directed case in the testbench plan.
+
+4.2 INIT and CREDIT payloads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fixes change the sideband payloads as follows. Bits are those of the 21-bit
+payload, message bits [28:8].
+
+.. list-table:: Sideband payloads after the fixes
+   :header-rows: 1
+   :widths: 20 80
+
+   * - message
+     - payload
+   * - CREDIT
+     - [7:0] freed count, [11:8] free entries, same cycle
+   * - INIT
+     - [7:0] next expected sequence number, [11:8] unused (0), [12] armed, [13] seen,
+       [14] seq_lost, [15] answer, [17:16] phase, [19:18] echo of the partner's
+       phase
+
+4.3 Decisions taken in the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models rest on the decisions below, which the specification must state.
+
+- The Ack sequence field always carries expected - 1. A Nak is used whatever the
+  ack flag, while an Ack needs ack = 1.
+- The replay timer runs only in UP. An INIT phase and the partner's resets are
+  assumed shorter than the timeout, so the timer fires only when nothing in flight
+  can still bring an Ack. A partner held in rst_lnk_n for longer than the retry
+  limit times the timeout drives the port into its error state.
+- Replays started at link-up are not counted against the retry limit. The flits
+  discarded in INIT (M1) cost one timer replay, so the model's limit is the number
+  of faults plus 2, and cfg_retry_limit must be 2 or more.
+- rst_sb_n lasts longer than the sideband latency, so it empties the sideband both
+  ways and an answer owed to the reset end is dropped. The INIT phase counter is
+  reset by rst_sb_n only, and rst_lnk_n advances it.
+- The PHY and the sideband each keep order. A sideband message never overtakes a
+  flit sent before it (M2).
+- A second Nak during a replay restarts it after the flit at phy_tx. Reads already
+  made for a later flit are dropped, and the new replay's reads follow the last
+  read of the flit at phy_tx.
+- The 11-cycle Nak loop is promised when, at the cycle of the Nak flit's beat 15 in
+  the phy_rx register, the transmitter is between flits and no replay is pending or
+  running. Otherwise the replay follows the flit at phy_tx directly, or 5 cycles
+  after it when that flit is a first transmission to the same bank.
+
+5. Deliberately broken rules
+----------------------------
+
+``run_models.sh`` also runs the models with rules broken on purpose, and with each
+earlier rule of section 4.1, and passes only if every one of them is caught. The
+runs are listed below.
+
+.. list-table:: Broken-rule runs
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - run
+     - broken rule
+     - caught as
+   * - protocol_stored_header
+     - replayed flits carry their stored Ack fields (STORED_HEADER = 1), data both
+       ways with 2 faults
+     - retry limit exceeded (14 s)
+   * - pipeline_no_hold
+     - no verdict-window hold (NO_HOLD = 1)
+     - Nak loop over its limit
+   * - pipeline_no_bank_wait
+     - a replay of the bank being written starts early (NO_BANK_WAIT = 1)
+     - read and write of one bank in one cycle
+   * - protocol_m1_init_processes
+     - M1, one rst_lnk_n
+     - Ack beyond the next sequence number
+   * - protocol_m2_sb_overtakes
+     - M2, one rst_sb_n
+     - credits above the FIFO size
+   * - protocol_m3_handshake
+     - M3, one rst_lnk_n
+     - Ack beyond the next sequence number
+   * - protocol_m4_credit_base
+     - M4, one rst_sb_n
+     - credits above the FIFO size
+   * - pipeline_m5_hold
+     - M5
+     - Nak loop over its limit
+   * - protocol_m6_credit_in_init
+     - M6, one rst_lnk_n
+     - credits above the FIFO size
+   * - protocol_m7_answer_lost
+     - M7, one rst_lnk_n
+     - fabric flit lost, or partner expects a flit never sent

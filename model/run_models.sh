@@ -1,0 +1,118 @@
+#!/bin/sh
+# ============================================================================
+# run_models.sh : check the Murphi models of the retry protocol
+# ============================================================================
+
+# Each run is a model with some constants replaced. Runs under "pass" must end
+# with no error, runs under "fail" break one rule on purpose and must be caught.
+
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+work=${MODEL_BUILD:-$root/build/model}
+threads=${MODEL_THREADS:-4}
+limit=${MODEL_TIME_LIMIT:-300}
+mkdir -p "$work"
+
+status=0
+
+# ============================================================================
+# One run
+# ============================================================================
+
+run() {
+    expect=$1
+    name=$2
+    model=$3
+    shift 3
+
+    source="$work/$name.m"
+    cp "$root/model/$model" "$source"
+    for setting in "$@"; do
+        key=${setting%%=*}
+        value=${setting#*=}
+        if ! grep -Eq "^  $key *: *[0-9]+;" "$source"; then
+            echo "FAIL  $name: no constant $key in $model"
+            status=1
+            return
+        fi
+        sed -i -E "s/^(  $key *): *[0-9]+;/\1: $value;/" "$source"
+    done
+
+    if ! rumur --quiet --deadlock-detection off --pack-state off --threads "$threads" \
+            --output "$work/$name.c" "$source" > "$work/$name.rumur.log" 2>&1; then
+        echo "FAIL  $name: rumur could not translate the model"
+        status=1
+        return
+    fi
+    if ! cc -O2 -mcx16 -o "$work/$name" "$work/$name.c" -lpthread > "$work/$name.cc.log" 2>&1; then
+        echo "FAIL  $name: the verifier did not compile"
+        status=1
+        return
+    fi
+
+    start=$(date +%s)
+    timeout "$limit" "$work/$name" > "$work/$name.log" 2>&1
+    code=$?
+    seconds=$(( $(date +%s) - start ))
+    states=$(grep -Eo '^[[:space:]]*[0-9]+ states' "$work/$name.log" | tail -1 | awk '{print $1}')
+
+    if [ "$code" -eq 124 ]; then
+        echo "FAIL  $name: over ${limit} s"
+        status=1
+    elif grep -q "No error found" "$work/$name.log" && [ "$code" -eq 0 ]; then
+        if [ "$expect" = pass ]; then
+            echo "PASS  $name: no error, $states states, ${seconds} s"
+        else
+            echo "FAIL  $name: broken rule not caught, $states states, ${seconds} s"
+            status=1
+        fi
+    elif grep -q "error trace" "$work/$name.log"; then
+        reason=$(grep -A2 "error trace for" "$work/$name.log" | sed -n 3p \
+            | sed -e 's/^[[:space:]]*//' -e 's/^Assertion failed: [^ ]*: //')
+        if [ "$expect" = fail ]; then
+            echo "PASS  $name: caught ($reason), ${seconds} s"
+        else
+            echo "FAIL  $name: $reason (trace in $work/$name.log)"
+            status=1
+        fi
+    else
+        echo "FAIL  $name: verifier ended with code $code"
+        status=1
+    fi
+}
+
+# ============================================================================
+# Protocol model
+# ============================================================================
+
+oneway="SOURCES=1"
+twoway="SOURCES=2 FIFO_SIZE=1 WINDOW=1 SEQ_MOD=4 HALF=2 ID_MAX=3 FAULTS=2"
+
+run pass protocol_faults     llr_protocol.m $oneway FAULTS=2
+run pass protocol_link_reset llr_protocol.m $oneway FAULTS=0 LINK_RESETS=1
+run pass protocol_sb_reset   llr_protocol.m $oneway FAULTS=0 SB_RESETS=1
+run pass protocol_fab_reset  llr_protocol.m $oneway FAULTS=0 FAB_RESETS=1
+run pass protocol_two_way    llr_protocol.m $twoway CHECK_DRAIN=0
+
+run fail protocol_stored_header llr_protocol.m $twoway STORED_HEADER=1
+
+# earlier rules, each with its counterexample
+quiet="$oneway FAULTS=0"
+run fail protocol_m1_init_processes llr_protocol.m $quiet LINK_RESETS=1 INIT_PROCESSES=1
+run fail protocol_m2_sb_overtakes   llr_protocol.m $quiet SB_RESETS=1 SB_OVERTAKES=1
+run fail protocol_m3_handshake      llr_protocol.m $quiet LINK_RESETS=1 HANDSHAKE_OLD=1
+run fail protocol_m4_credit_base    llr_protocol.m $quiet SB_RESETS=1 CREDIT_BASE_OLD=1
+run fail protocol_m6_credit_in_init llr_protocol.m $quiet LINK_RESETS=1 CREDIT_ANY_STATE=1
+run fail protocol_m7_answer_lost    llr_protocol.m $quiet LINK_RESETS=1 ANSWER_LOST_OLD=1
+
+# ============================================================================
+# Pipeline model
+# ============================================================================
+
+run pass pipeline              llr_pipeline.m
+run fail pipeline_no_hold      llr_pipeline.m NO_HOLD=1
+run fail pipeline_no_bank_wait llr_pipeline.m NO_BANK_WAIT=1
+run fail pipeline_m5_hold       llr_pipeline.m HOLD_TO_VERDICT=1
+
+exit $status
