@@ -384,10 +384,12 @@ module llr_credit
     logic       send_credit;
     logic       sends_armed_seen;
 
+    // A CREDIT goes only in UP, because one sent after this end's rst_lnk_n
+    // would carry a freed count from zero to a partner that is still UP.
     assign answer_pending   = link_up && (answer_toggle != answer_done);
     assign send_answer      = answer_pending;
     assign send_init        = !send_answer && link_init && (init_timer == 3'd0);
-    assign send_credit      = !send_answer && !send_init && ((rxf_freed_count != last_freed) || (credit_timer == 3'd7));
+    assign send_credit      = link_up && !send_answer && !send_init && ((rxf_freed_count != last_freed) || (credit_timer == 3'd7));
     assign sends_armed_seen = send_init && init_armed && seen;
 
     logic [1:0]  echo_sent;
