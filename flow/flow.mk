@@ -101,3 +101,186 @@ layout-image: $(PORT_PLACED_DEF) $(TOP_FLOORPLAN_DEF)
 	    IMAGE_LEFS=$(PORT_ABSTRACT) \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) scripts/layout_image.tcl > $(TOP_FLOORPLAN_DIR)/image.log 2>&1
 	@ls -l $(PORT_PLACE_DIR)/llr_port.png $(TOP_FLOORPLAN_DIR)/cecina_llr.png
+
+# ============================================================================
+# Partition clock tree, routing, finishing and views
+# ============================================================================
+
+PORT_CTS_DIR        = $(BUILD)/llr_port/cts
+PORT_ROUTE_DIR      = $(BUILD)/llr_port/route
+PORT_FINAL_DIR      = $(BUILD)/llr_port/final
+PORT_VIEWS_DIR      = $(BUILD)/llr_port/views
+PORT_CTS_DEF        = $(PORT_CTS_DIR)/cts.def
+PORT_ROUTED_DEF     = $(PORT_ROUTE_DIR)/routed.def
+PORT_FINAL_GDS      = $(PORT_FINAL_DIR)/final.gds
+
+export LIB_FAST LIB_TYP PORT_SDC_SHIFT
+export PORT_CTS_DIR PORT_ROUTE_DIR PORT_FINAL_DIR PORT_VIEWS_DIR
+
+PORT_STAGE_COMMON   = flow/read_constraints.tcl flow/llr_port/flow_constraints.tcl \
+                      flow/llr_port/corners.tcl flow/llr_port/summary.tcl \
+                      flow/llr_port/finish_settings.tcl $(SEQ_LIBS)
+PORT_CTS_INPUTS     = flow/llr_port/cts.tcl $(PORT_STAGE_COMMON) $(STAMP_DIR)/place-port.stamp
+PORT_ROUTE_INPUTS   = flow/llr_port/route.tcl $(STAMP_DIR)/cts-port.stamp
+PORT_FINISH_INPUTS  = flow/llr_port/finish.tcl scripts/merge_gds.py $(STAMP_DIR)/route-port.stamp
+PORT_VIEWS_INPUTS   = flow/llr_port/views.tcl $(STAMP_DIR)/finish-port.stamp
+
+PORT_GDS_CELLS      = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+                      $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+PORT_GDS_LEFS       = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                      $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                      $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+PORT_VIEWS_SDC      = $(PORT_VIEWS_DIR)/llr_port_func.sdc
+PORT_VIEWS_LAST     = $(PORT_VIEWS_DIR)/llr_port_ff.lib
+
+$(STAMP_DIR)/cts-port.stamp: FORCE $(STAMP_DIR)/place-port.stamp $(SEQ_LIBS)
+	@$(STAMP) $@ $(PORT_CTS_INPUTS)
+
+$(STAMP_DIR)/route-port.stamp: FORCE $(STAMP_DIR)/cts-port.stamp
+	@$(STAMP) $@ $(PORT_ROUTE_INPUTS)
+
+$(STAMP_DIR)/finish-port.stamp: FORCE $(STAMP_DIR)/route-port.stamp
+	@$(STAMP) $@ $(PORT_FINISH_INPUTS)
+
+$(STAMP_DIR)/views-port.stamp: FORCE $(STAMP_DIR)/finish-port.stamp
+	@$(STAMP) $@ $(PORT_VIEWS_INPUTS)
+
+# Each stage starts from the database of the stage before
+$(PORT_CTS_DEF): $(STAMP_DIR)/cts-port.stamp $(PORT_PLACED_DEF)
+	@mkdir -p $(PORT_CTS_DIR)
+	$(PNR_RUN) flow/llr_port/cts.tcl > $(PORT_CTS_DIR)/cts.log 2>&1 \
+	    || { tail -20 $(PORT_CTS_DIR)/cts.log; rm -f $@; exit 1; }
+	@cat $(PORT_CTS_DIR)/cts_summary.txt
+
+$(PORT_ROUTED_DEF): $(STAMP_DIR)/route-port.stamp $(PORT_CTS_DEF)
+	@mkdir -p $(PORT_ROUTE_DIR)
+	$(PNR_RUN) flow/llr_port/route.tcl > $(PORT_ROUTE_DIR)/route.log 2>&1 \
+	    || { tail -20 $(PORT_ROUTE_DIR)/route.log; rm -f $@; exit 1; }
+	@cat $(PORT_ROUTE_DIR)/route_summary.txt
+
+# The GDS is streamed from the final DEF with the kit's cell layouts
+$(PORT_FINAL_GDS): $(STAMP_DIR)/finish-port.stamp $(PORT_ROUTED_DEF)
+	@mkdir -p $(PORT_FINAL_DIR)
+	$(PNR_RUN) flow/llr_port/finish.tcl > $(PORT_FINAL_DIR)/finish.log 2>&1 \
+	    || { tail -20 $(PORT_FINAL_DIR)/finish.log; rm -f $@; exit 1; }
+	klayout -zz -r scripts/merge_gds.py \
+	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lefs="$(PORT_GDS_LEFS)" \
+	    -rd in_def=$(PORT_FINAL_DIR)/final.def -rd cell_gds="$(PORT_GDS_CELLS)" \
+	    -rd top=llr_port -rd out_gds=$@ > $(PORT_FINAL_DIR)/gds.log 2>&1 \
+	    || { grep merge_gds $(PORT_FINAL_DIR)/gds.log; rm -f $@; exit 1; }
+	@grep merge_gds $(PORT_FINAL_DIR)/gds.log
+	@cat $(PORT_FINAL_DIR)/final_summary.txt
+
+# Views for the top, one corner a session. Their constraints lose the
+# driving cell, which else adds its delay to every arc of the view.
+$(PORT_VIEWS_LAST): $(STAMP_DIR)/views-port.stamp $(PORT_FINAL_GDS)
+	@mkdir -p $(PORT_VIEWS_DIR)
+	@grep -q '^set_driving_cell' $(PORT_SDC_FUNC) \
+	    || { echo "views: no set_driving_cell line in $(PORT_SDC_FUNC)"; exit 1; }
+	grep -v '^set_driving_cell' $(PORT_SDC_FUNC) > $(PORT_VIEWS_SDC)
+	VIEW_CORNER=ss VIEW_LIBS="$(LIB_SLOW)" VIEW_SDC=$(PORT_VIEWS_SDC) \
+	    $(PNR_RUN) flow/llr_port/views.tcl > $(PORT_VIEWS_DIR)/views_ss.log 2>&1 \
+	    || { tail -20 $(PORT_VIEWS_DIR)/views_ss.log; rm -f $@; exit 1; }
+	VIEW_CORNER=tt VIEW_LIBS="$(LIB_TYP)" VIEW_SDC=$(PORT_VIEWS_SDC) \
+	    $(PNR_RUN) flow/llr_port/views.tcl > $(PORT_VIEWS_DIR)/views_tt.log 2>&1 \
+	    || { tail -20 $(PORT_VIEWS_DIR)/views_tt.log; rm -f $@; exit 1; }
+	VIEW_CORNER=ff VIEW_LIBS="$(LIB_FAST)" VIEW_SDC=$(PORT_VIEWS_SDC) \
+	    $(PNR_RUN) flow/llr_port/views.tcl > $(PORT_VIEWS_DIR)/views_ff.log 2>&1 \
+	    || { tail -20 $(PORT_VIEWS_DIR)/views_ff.log; rm -f $@; exit 1; }
+	@cat $(PORT_VIEWS_DIR)/clock_slew_*.txt
+
+.PHONY: cts-port route-port finish-port views-port
+cts-port: $(PORT_CTS_DEF)
+route-port: $(PORT_ROUTED_DEF)
+finish-port: $(PORT_FINAL_GDS)
+views-port: $(PORT_VIEWS_LAST)
+
+# ============================================================================
+# Top placement, clock trunk, routing and finishing
+# ============================================================================
+
+TOP_PLACE_DIR       = $(BUILD)/cecina_llr/place
+TOP_CTS_DIR         = $(BUILD)/cecina_llr/cts
+TOP_ROUTE_DIR       = $(BUILD)/cecina_llr/route
+TOP_FINAL_DIR       = $(BUILD)/cecina_llr/final
+TOP_PLACED_DEF      = $(TOP_PLACE_DIR)/placed.def
+TOP_CTS_DEF         = $(TOP_CTS_DIR)/cts.def
+TOP_ROUTED_DEF      = $(TOP_ROUTE_DIR)/routed.def
+TOP_FINAL_GDS       = $(TOP_FINAL_DIR)/final.gds
+
+# The partition as the top sees it: its abstract and one view a corner
+PORT_VIEW_SLOW      = $(PORT_VIEWS_DIR)/llr_port_ss.lib
+PORT_VIEW_FAST      = $(PORT_VIEWS_DIR)/llr_port_ff.lib
+PORT_VIEW_TYP       = $(PORT_VIEWS_DIR)/llr_port_tt.lib
+PORT_VIEW_LEF       = $(PORT_VIEWS_DIR)/llr_port.lef
+
+export TOP_SDC_SHIFT TOP_PLACE_DIR TOP_CTS_DIR TOP_ROUTE_DIR TOP_FINAL_DIR PORT_VIEW_SLOW PORT_VIEW_FAST
+
+TOP_STAGE_COMMON    = flow/read_constraints.tcl flow/cecina_llr/settings.tcl flow/cecina_llr/summary.tcl \
+                      $(SEQ_LIBS)
+TOP_PLACE_INPUTS    = flow/cecina_llr/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(TOP_STAGE_COMMON) \
+                      $(PORT_VIEW_SLOW) $(STAMP_DIR)/floorplan-top.stamp
+TOP_CTS_INPUTS      = flow/cecina_llr/cts.tcl flow/cecina_llr/corners.tcl flow/cecina_llr/flow_constraints.tcl \
+                      $(TOP_SDC_SHIFT) $(PORT_VIEW_FAST) $(STAMP_DIR)/place-top.stamp
+TOP_ROUTE_INPUTS    = flow/cecina_llr/route.tcl $(STAMP_DIR)/cts-top.stamp
+TOP_FINISH_INPUTS   = flow/cecina_llr/finish.tcl scripts/merge_gds.py $(PORT_FINAL_GDS) \
+                      $(STAMP_DIR)/route-top.stamp
+
+TOP_GDS_CELLS       = $(PORT_GDS_CELLS) $(PORT_FINAL_GDS)
+TOP_GDS_LEFS        = $(PORT_GDS_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PORT_VIEW_LEF)
+
+# The layout runs keep to the project's thread count, whatever the
+# partition's stages use
+TOP_PNR_RUN         = LAYOUT_THREADS=$(THREADS) $(PNR_RUN)
+
+$(STAMP_DIR)/place-top.stamp: FORCE $(STAMP_DIR)/floorplan-top.stamp $(PORT_VIEWS_LAST)
+	@$(STAMP) $@ $(TOP_PLACE_INPUTS)
+
+$(STAMP_DIR)/cts-top.stamp: FORCE $(STAMP_DIR)/place-top.stamp
+	@$(STAMP) $@ $(TOP_CTS_INPUTS)
+
+$(STAMP_DIR)/route-top.stamp: FORCE $(STAMP_DIR)/cts-top.stamp
+	@$(STAMP) $@ $(TOP_ROUTE_INPUTS)
+
+$(STAMP_DIR)/finish-top.stamp: FORCE $(STAMP_DIR)/route-top.stamp $(PORT_FINAL_GDS)
+	@$(STAMP) $@ $(TOP_FINISH_INPUTS)
+
+# Each stage starts from the database of the stage before
+$(TOP_PLACED_DEF): $(STAMP_DIR)/place-top.stamp $(TOP_FLOORPLAN_DEF)
+	@mkdir -p $(TOP_PLACE_DIR)
+	$(TOP_PNR_RUN) flow/cecina_llr/place.tcl > $(TOP_PLACE_DIR)/place.log 2>&1 \
+	    || { tail -20 $(TOP_PLACE_DIR)/place.log; rm -f $@; exit 1; }
+	@cat $(TOP_PLACE_DIR)/place_summary.txt
+
+$(TOP_CTS_DEF): $(STAMP_DIR)/cts-top.stamp $(TOP_PLACED_DEF)
+	@mkdir -p $(TOP_CTS_DIR)
+	$(TOP_PNR_RUN) flow/cecina_llr/cts.tcl > $(TOP_CTS_DIR)/cts.log 2>&1 \
+	    || { tail -20 $(TOP_CTS_DIR)/cts.log; rm -f $@; exit 1; }
+	@cat $(TOP_CTS_DIR)/cts_summary.txt
+
+$(TOP_ROUTED_DEF): $(STAMP_DIR)/route-top.stamp $(TOP_CTS_DEF)
+	@mkdir -p $(TOP_ROUTE_DIR)
+	$(TOP_PNR_RUN) flow/cecina_llr/route.tcl > $(TOP_ROUTE_DIR)/route.log 2>&1 \
+	    || { tail -20 $(TOP_ROUTE_DIR)/route.log; rm -f $@; exit 1; }
+	@cat $(TOP_ROUTE_DIR)/route_summary.txt
+
+# The SRAMs stay empty in the GDS, as the kit ships no layout of them
+$(TOP_FINAL_GDS): $(STAMP_DIR)/finish-top.stamp $(TOP_ROUTED_DEF)
+	@mkdir -p $(TOP_FINAL_DIR)
+	$(TOP_PNR_RUN) flow/cecina_llr/finish.tcl > $(TOP_FINAL_DIR)/finish.log 2>&1 \
+	    || { tail -20 $(TOP_FINAL_DIR)/finish.log; rm -f $@; exit 1; }
+	klayout -zz -r scripts/merge_gds.py \
+	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lefs="$(TOP_GDS_LEFS)" \
+	    -rd in_def=$(TOP_FINAL_DIR)/final.def -rd cell_gds="$(TOP_GDS_CELLS)" \
+	    -rd top=cecina_llr -rd allow_empty=fakeram_256x128 -rd out_gds=$@ > $(TOP_FINAL_DIR)/gds.log 2>&1 \
+	    || { grep merge_gds $(TOP_FINAL_DIR)/gds.log; rm -f $@; exit 1; }
+	@grep merge_gds $(TOP_FINAL_DIR)/gds.log
+	@cat $(TOP_FINAL_DIR)/final_summary.txt
+
+.PHONY: place-top cts-top route-top finish-top
+place-top: $(TOP_PLACED_DEF)
+cts-top: $(TOP_CTS_DEF)
+route-top: $(TOP_ROUTED_DEF)
+finish-top: $(TOP_FINAL_GDS)

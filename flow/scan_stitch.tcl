@@ -3,7 +3,8 @@
 # ============================================================================
 
 # Expects scan_chain_count and scan_sync_first from the level's settings, and
-# a placed block whose scan flops still have SI open.
+# a placed block whose scan flops still have SI open. A level whose chains
+# follow others' on the same ports sets scan_chain_base.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -72,6 +73,9 @@ proc remove_dead_driver {inst} {
 
 set dbu        [$block getDbUnitsPerMicron]
 set bin_height [expr {round(2.16 * $dbu)}]
+if {![info exists scan_chain_base]} {
+    set scan_chain_base 0
+}
 
 # ============================================================================
 # Chains
@@ -115,7 +119,8 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         error "scan stitch: chain $chain would end on [[lindex $order end] getName]"
     }
 
-    set previous_net [port_net scan_in\[$chain\]]
+    set port_bit [expr {$scan_chain_base + $chain}]
+    set previous_net [port_net scan_in\[$port_bit\]]
     set index 0
     foreach inst $order {
         [$inst findITerm SI] connect $previous_net
@@ -129,7 +134,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     }
 
     # The RTL ties scan_out low; the port moves onto the last flop's output
-    set out_bterm [$block findBTerm scan_out\[$chain\]]
+    set out_bterm [$block findBTerm scan_out\[$port_bit\]]
     set out_net   [$out_bterm getNet]
     foreach iterm [$out_net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -143,7 +148,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     $out_bterm connect $previous_net
 
     puts [format "scan stitch: chain %d holds %d flops, from %s to %s" \
-        $chain $length [[lindex $order 0] getName] [[lindex $order end] getName]]
+        $port_bit $length [[lindex $order 0] getName] [[lindex $order end] getName]]
 }
 
 # ============================================================================

@@ -283,10 +283,16 @@ foreach name $west_names {
     set y [expr {$y + $west_pin_pitch}]
 }
 
-# Clocks at the north edge of the keep-out, where the PLL hands them over
+# Clocks at the north edge of the keep-out, where the PLL hands them over.
+# The pins stand on M5 tracks, since the router takes M5 on its grid only.
+set clock_grid [[$block findTrackGrid [[ord::get_db_tech] findLayer $clock_pin_layer]] getGridPatternX 0]
+lassign $clock_grid clock_track_origin clock_track_count clock_track_step
+set clock_track_origin [expr {double($clock_track_origin) / $dbu}]
+set clock_track_step   [expr {double($clock_track_step) / $dbu}]
 set clock_x [expr {$center_x - $clock_pin_spacing}]
 foreach name {clk_fab_out clk_lnk clk_sb_out} {
-    place_inner_pin [port_bterm $name] $clock_pin_layer [snap $clock_x 0.048] \
+    set track_x [expr {$clock_track_origin + [snap [expr {$clock_x - $clock_track_origin}] $clock_track_step]}]
+    place_inner_pin [port_bterm $name] $clock_pin_layer $track_x \
         [expr {$keepout_height + $pin_length / 2}] 0.024 $pin_length
     set clock_x [expr {$clock_x + $clock_pin_spacing}]
 }

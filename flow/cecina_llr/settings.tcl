@@ -1,5 +1,9 @@
 # ============================================================================
-# settings.tcl : die, bank column, keep-out, pin and grid settings
+# settings.tcl : top-level floorplan and layout stage settings
+# ============================================================================
+
+# ============================================================================
+# Floorplan
 # ============================================================================
 
 # Die across, west to east
@@ -8,8 +12,11 @@ set channel               6.0
 set column_width          135.0
 set partition_count       8
 set placement_grid        0.144
-set edge_margin_y         2.16
 set core_margin           1.08
+
+# The margin leaves eight rows above and below every strip, outside the rows
+# cut back by the halo, for the port buffers between pin and partition.
+set edge_margin_y         4.32
 
 # Bank column
 set sram_width            16.72
@@ -49,3 +56,71 @@ set max_route_layer       M7
 # Taps
 set tap_master            TAPCELL_ASAP7_75t_R
 set tap_distance          25
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+# Scan. The top's own chains follow the partitions' 32 on the scan ports.
+set scan_chain_count      4
+set scan_chain_base       32
+set scan_sync_pattern     {(^|[./])u_stage[12]$}
+set scan_sync_first       {(^|[./])u_stage1$}
+
+# Regions and density
+set place_density         0.60
+set gate_zone_height      16.2
+set regs_zone_height      120.0
+set root_zone_width       8.0
+set root_zone_height      3.24
+set port_buffer_cell      BUFx2_ASAP7_75t_R
+set place_setup_margin    0
+
+# ============================================================================
+# Clock trunk and trees
+# ============================================================================
+
+# Trunk, on M6 over the lower part of the strips
+set clock_wire_layer      M6
+set trunk_root_buffer     BUFx16f_ASAP7_75t_R
+set trunk_hub_buffer      BUFx16f_ASAP7_75t_R
+set trunk_leaf_buffer     BUFx12f_ASAP7_75t_R
+set trunk_y               12.0
+
+# Register trees. The slew aim is at SS, so that clock pins stay under 60 ps
+# at TT.
+set clock_buffers         {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer     BUFx12f_ASAP7_75t_R
+set clock_max_skew        15
+set clock_max_slew        70
+
+# Register tree padding
+set clock_pad_buffer      BUFx4_ASAP7_75t_L
+set clock_pad_scene       slow
+set clock_pad_limit       24
+set clock_pad_least       8
+set clock_pad_step        15
+set clock_pad_batch       4
+
+# SRAM clocks lead their bank's registers by this much at FF, and the
+# forwarded clocks lag them by this much at SS
+set sram_clock_lead       45
+set forward_clock_lag     25
+
+# Repair after the tree
+set setup_margin          10
+set hold_margin           15
+
+# ============================================================================
+# Routing and fill
+# ============================================================================
+
+# Global routes come near the extracted wires, so hold repair there takes a
+# small margin only.
+set route_adjustment      0.20
+set route_hold_margin     5
+set route_seed            1
+
+# Fill, one set for each threshold in the rows. Decap cells are left out,
+# since their metal placed after routing can break spacing to the wires.
+set fill_cells            {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}

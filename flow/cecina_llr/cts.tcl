@@ -1,0 +1,285 @@
+# ============================================================================
+# cts.tcl : top-level clock trunk, trees and repair after them
+# ============================================================================
+
+source flow/cecina_llr/corners.tcl
+source flow/read_constraints.tcl
+source flow/cecina_llr/settings.tcl
+source flow/cecina_llr/summary.tcl
+source flow/cecina_llr/flow_constraints.tcl
+source flow/cecina_llr/clock_pads.tcl
+
+set out_dir $::env(TOP_CTS_DIR)
+file mkdir $out_dir
+set_thread_count $::env(LAYOUT_THREADS)
+
+read_db $::env(TOP_PLACE_DIR)/placed.odb
+set_mode func
+read_constraints $::env(TOP_SDC_FUNC)
+
+source $platform_dir/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_wire_rc -clock -layer $clock_wire_layer
+
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ============================================================================
+# SRAM clock pins
+# ============================================================================
+
+# The tree builder would give the SRAMs a macro tree of their own, clocked
+# well before the bank controller's registers. Their clock pins are taken off
+# here and joined to the register tree of their bank once it is built.
+set sram_clocks {}
+for {set port 0} {$port < $partition_count} {incr port} {
+    foreach parity {even odd} {
+        set iterm [[find_inst u_bank${port}_${parity}.u_macro] findITerm clk]
+        lappend sram_clocks [list $port $iterm]
+        $iterm disconnect
+    }
+}
+
+# ============================================================================
+# Trunk
+# ============================================================================
+
+# The trunk is built by hand, because the tree builder balanced the gates
+# against the trees behind them and ran far over the latency budget. A root
+# buffer above the keep-out drives one hub in the middle channel of each
+# side. Each hub drives two leaf buffers in the channels beside it, and each
+# leaf drives the gate set beside it and the set one strip further out. Every
+# leaf carries one near and one far set, so the branches match by
+# construction. The banks, the register port, the reset gates and the phase
+# counter hang on two more buffers of the root.
+proc add_clock_buffer {name master location input_net} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net   [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm Y] connect $net
+    lassign $location x y
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    return $net
+}
+
+proc move_clock_pin {inst_name pin_name net} {
+    set iterm [[find_inst $inst_name] findITerm $pin_name]
+    $iterm disconnect
+    $iterm connect $net
+}
+
+proc channel_x {port} {
+    global partition_count channel
+    set box [[find_inst u_port$port] getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    if {$port < $partition_count / 2} {
+        return [expr {double([$box xMax]) / $dbu + $channel / 2}]
+    }
+    return [expr {double([$box xMin]) / $dbu - $channel / 2}]
+}
+
+set root_net [[[find_inst u_clk_gen.u_root_mux.u_mux] findITerm Y] getNet]
+lassign [[[find_inst u_clk_gen.u_root_mux.u_mux] findITerm Y] getAvgXY] found root_x root_y
+set root_x [expr {double($root_x) / $dbu}]
+set root_y [expr {double($root_y) / $dbu}]
+
+set trunk_net [add_clock_buffer clock_root $trunk_root_buffer [list $root_x [expr {$root_y + 1.0}]] $root_net]
+set half [expr {$partition_count / 2}]
+set quarter [expr {$partition_count / 4}]
+foreach side {west east} first [list 0 $half] {
+    # The hub stands in the channel between the two leaves of its side
+    set hub_port [expr {$first + $quarter - ($side eq "east" ? 1 : 0)}]
+    set hub_net [add_clock_buffer clock_hub_$side $trunk_hub_buffer \
+        [list [channel_x $hub_port] $trunk_y] $trunk_net]
+    foreach pair {0 1} {
+        # Leaf at the inner set of its pair, the outer set one strip away
+        set near [expr {$side eq "west" ? $first + 2 * $pair + 1 : $first + 2 * $pair}]
+        set far  [expr {$side eq "west" ? $near - 1 : $near + 1}]
+        set leaf_net [add_clock_buffer clock_leaf$near $trunk_leaf_buffer \
+            [list [channel_x $near] $trunk_y] $hub_net]
+        foreach port [list $near $far] {
+            foreach domain {lnk fab sb} {
+                move_clock_pin u_clk_gen.u_cg_port${port}_${domain}.u_icg CLK $leaf_net
+            }
+        }
+    }
+}
+
+# Feeds of the bank gates and of the slot's own gates and registers
+set bank_net [add_clock_buffer clock_banks $trunk_leaf_buffer [list $root_x [expr {$root_y + 3.0}]] $trunk_net]
+for {set port 0} {$port < $partition_count} {incr port} {
+    move_clock_pin u_clk_gen.u_cg_bank${port}_lnk.u_icg CLK $bank_net
+}
+set slot_net [add_clock_buffer clock_slot $trunk_leaf_buffer [list $root_x [expr {$root_y + 2.0}]] $trunk_net]
+foreach gate {u_cg_regs_fab u_cg_top_lnk u_cg_fab_out u_cg_sb_out} {
+    move_clock_pin u_clk_gen.${gate}.u_icg CLK $slot_net
+}
+foreach iterm [$root_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match u_clk_gen.* [$inst getName]] && [$inst getName] ne "clock_root"} {
+        $iterm disconnect
+        $iterm connect $slot_net
+    }
+}
+set loose {}
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend loose [[$iterm getInst] getName]
+    }
+}
+if {$loose ne "clock_root"} {
+    error "cts: the root net still drives $loose"
+}
+
+detailed_placement
+
+# ============================================================================
+# Register trees
+# ============================================================================
+
+set tree_nets [list [$bank_net getName]]
+for {set port 0} {$port < $partition_count} {incr port} {
+    lappend tree_nets [[gate_output u_cg_bank${port}_lnk] getName]
+}
+lappend tree_nets [[gate_output u_cg_regs_fab] getName] [[gate_output u_cg_top_lnk] getName]
+
+clock_tree_synthesis \
+    -clk_nets  $tree_nets \
+    -buf_list  $clock_buffers \
+    -root_buf  $clock_root_buffer \
+    -max_skew  $clock_max_skew \
+    -max_slew  $clock_max_slew \
+    -no_gate_clones \
+    -no_tree_balance \
+    -no_insertion_delay
+
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ============================================================================
+# Register tree padding
+# ============================================================================
+
+# The pads are measured on global routes, which time the long clock wires
+# closer to the router's than the placement estimate does
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
+global_route -allow_congestion
+estimate_parasitics -global_routing
+
+pad_trees global
+
+# ============================================================================
+# SRAM clocks
+# ============================================================================
+
+# Each SRAM joins the net of its bank's tree whose arrival at FF comes
+# nearest to a set lead on the bank's registers. The lead buys the hold that
+# the SRAM's inputs need, from the setup that its short paths do not.
+proc clock_nets_below {net} {
+    set found [list $net]
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set current [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$current getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
+                set output [[$iterm getInst] findITerm Y]
+                if {[$output getNet] ne "NULL"} {
+                    lappend found [$output getNet]
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc net_driver_pin {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    return ""
+}
+
+foreach entry $sram_clocks {
+    lassign $entry port iterm
+    set registers [mean_arrival [register_clock_pins "^u_bank_ctrl${port}\\."] fast]
+    set wanted [expr {$registers - $sram_clock_lead}]
+    set best ""
+    set best_error ""
+    foreach net [clock_nets_below [gate_output u_cg_bank${port}_lnk]] {
+        set time [rise_arrival [net_driver_pin $net] fast]
+        if {$time eq ""} {
+            continue
+        }
+        set error [expr {abs($time - $wanted)}]
+        if {$best eq "" || $error < $best_error} {
+            set best $net
+            set best_error $error
+            set best_time $time
+        }
+    }
+    $iterm connect $best
+    puts [format "sram clock: %s on %s, %.1f ps before its registers at FF" \
+        [[$iterm getInst] getName] [$best getName] [expr {$registers - $best_time}]]
+}
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+write_stage_summary $out_dir/tree_summary.txt
+
+# ============================================================================
+# Port budgets and repair
+# ============================================================================
+
+# Port budgets count from the mean arrival, which the tree has just set.
+# The repairs time on global routes, as the padding did.
+read_modes $::env(TOP_SDC_FUNC) $::env(TOP_SDC_SHIFT)
+apply_flow_constraints
+estimate_parasitics -global_routing
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+report_checks -path_delay min -group_path_count 5000 -scenes fast -format end -slack_max $hold_margin \
+    > $out_dir/cts_hold_ends.txt
+repair_timing -hold  -hold_margin  $hold_margin
+detailed_placement
+global_route -end_incremental
+global_connect
+
+check_placement -verbose
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+withdraw_flow_constraints $::env(TOP_SDC_FUNC) $::env(TOP_SDC_SHIFT)
+estimate_parasitics -global_routing
+
+write_stage_summary $out_dir/cts_summary.txt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -scenes slow \
+    -fields {slew cap fanout} -digits 1 > $out_dir/cts_setup_paths.txt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -scenes fast \
+    -fields {slew cap fanout} -digits 1 > $out_dir/cts_hold_paths.txt
+
+# ============================================================================
+# Results
+# ============================================================================
+
+write_db  $out_dir/cts.odb
+write_def $out_dir/cts.def
