@@ -5,14 +5,45 @@ Cecina-LLR Integration Notes
 1. Placement on the Die
 =======================
 
-Cecina-LLR is a hard block of 575.1 x 289.44 um in its first floorplan. It
-sits on an edge of the I/O die that faces a compute die. Its south edge carries the PHY and sideband
-pins of the eight ports and its north edge their fabric pins, in port order
-0 to 7 from west. The AHB-Lite port, ``irq``, the resets and the scan
-controls are on the west edge. The die outline is a first cut and follows
-the first synthesis (Cecina-LLR Specification, section 11.1). The ports and
-their budgets are listed in the Cecina-LLR Interface Specification,
-section 2.
+Cecina-LLR is a hard block of 575.136 x 278.64 um (run F1). It sits on an
+edge of the I/O die that faces a compute die. Its south edge carries the
+PHY and sideband pins of the eight ports and its north edge their fabric
+pins, in port order 0 to 7 from west. The ports and their budgets are
+listed in the Cecina-LLR Interface Specification, section 2, and the die is
+derived in the Cecina-LLR Specification, section 11.2.
+
+The partitions are 46.008 x 274.32 um strips placed at the positions below,
+each 2.16 um above the south edge. Positions are the lower-left corners of
+the instances.
+
+========  ===========  ===========
+Instance  x (um)       Orientation
+========  ===========  ===========
+u_port0   12.096       R0
+u_port1   64.080       R0
+u_port2   116.064      R0
+u_port3   168.048      R0
+u_port4   361.008      MY
+u_port5   413.136      MY
+u_port6   465.120      MY
+u_port7   517.104      MY
+========  ===========  ===========
+
+The block's pins stand as below.
+
+=====================================  ======================================================
+Pins                                   Position
+=====================================  ======================================================
+``phy_*`` of port p                    south edge, under partition p
+``sb_*`` of port p                     south edge, beside the PHY pins of port p, at its outer end
+``fab_*`` of port p                    north edge, over partition p
+``scan_in/out[4p+3:4p]``               south edge, in the channel on the column side of port p
+AHB-Lite, ``irq``, resets              west edge, centred, M4 at 0.48 um pitch
+``scan_mode``, ``scan_en``             west edge
+``scan_in/out[35:32]``, ``clk_scan``   west edge
+``clk_fab_out``, ``clk_lnk``,          inside the die on M5, at the north edge of the keep-out
+``clk_sb_out``                         (y = 35.12 um), at x = 285.564, 287.580 and 289.596 um
+=====================================  ======================================================
 
 2. Clocks
 =========
@@ -42,10 +73,9 @@ clk_lnk and 715 ps for the divided clocks inside the block.
 
 The three resets are active low and may be asserted at any time, with no
 relation to a clock. They are released inside the block through
-synchronizers, so their release needs no timing at the chip level. Power-up
-asserts all three. Each must then be held for the minimum below, counted in
-cycles of its own clock while that clock runs. ``rst_sb_n`` must in
-addition be held longer than the sideband latency of the link.
+synchronizers, so their release needs no timing at the chip level. Each
+must be held for the minimum below, counted in cycles of its own clock
+while that clock runs.
 
 =============  ======================  ===========================================
 Reset          Minimum                 After power-up
@@ -53,34 +83,48 @@ Reset          Minimum                 After power-up
 ``rst_lnk_n``  8 clk_lnk cycles        clk_lnk running
 ``rst_fab_n``  8 clk_fab cycles        released at least 22 clk_lnk cycles after
                                        ``rst_lnk_n``
-``rst_sb_n``   8 clk_sb cycles         released at least 38 clk_lnk cycles after
-                                       ``rst_lnk_n``
+``rst_sb_n``   8 clk_sb cycles, and    released at least 38 clk_lnk cycles after
+               longer than L_sb        ``rst_lnk_n``
 =============  ======================  ===========================================
 
-The divided clocks stop while ``rst_lnk_n`` is asserted, which is why the
-other two are held past its release. ``rst_fab_n`` must be the reset of the
-fabric clock domain on both sides of the fabric interface. A fabric that is
-not reset with the block keeps counting words of a flit that the block has
-dropped, and every later flit is misframed with valid CRCs. Each reset may
-also be used alone while the others run. ``rst_lnk_n`` alone loses the flits
-in flight and the unacknowledged flits, ``rst_fab_n`` alone loses the flits
-in the FIFO and an incomplete ingress flit, and ``rst_sb_n`` alone loses
-nothing. The scope of each is given in the Cecina-LLR Specification,
-section 9.
+At power-up all three are asserted with clk_lnk running, and ``rst_lnk_n``
+is released first. The divided clocks and the forwarded clocks start by the
+sixth clk_lnk edge after that release, which is why the other two are held
+past it. ``rst_fab_n`` and ``rst_sb_n`` may then be released in either
+order. Each port comes UP by itself once its partner has answered its INIT
+messages, and PORT_STATUS shows it. The fabric may offer flits at once,
+since ``fab_tx_ready`` rises only when the ingress can take them.
+
+``rst_fab_n`` must be the reset of the fabric clock domain on both sides of
+the fabric interface. A fabric that is not reset with the block keeps
+counting words of a flit that the block has dropped, and every later flit
+is misframed with valid CRCs. Each reset may also be used alone while the
+others run. ``rst_lnk_n`` alone loses the flits in flight and the
+unacknowledged flits, and both ends restart at sequence 0. ``rst_fab_n``
+alone loses the flits in the FIFO and an incomplete ingress flit, and
+``rst_sb_n`` alone loses nothing. Neither needs a reset of the partner. The
+scope of each is given in the Cecina-LLR Specification, section 9.
 
 4. Die-to-Die Link
 ==================
 
 The partner of each port must be a link layer with the flit format,
 sideband messages and link initialization of the Cecina-LLR Specification.
-The link must deliver a sideband message sent after a flit's last beat no
-earlier than that beat, so the PHY latency must not exceed the sideband
-latency, both measured pin to pin. ``rst_sb_n`` must outlast the sideband
-latency, which at the minimum reset length limits that latency to 8 clk_sb
-cycles (32 clk_lnk cycles). For full rate, the sum of the two
-latencies in clk_lnk cycles must not exceed 16 · ``RX_FIFO_FLITS`` − 43
-(section 7.4 of the specification), which is 21 cycles at 4 entries. That
-internal latency is a plan estimate until the RTL is measured.
+The PHY and the sideband must each deliver in order. A sideband message
+must never overtake a flit sent before it, that is, a message sent after
+the last beat of a flit must arrive after that beat. The PHY latency L_data
+must therefore not exceed the sideband latency L_sb, both measured from the
+register at one end's output pins to the register at the other end's input
+pins. Link initialization rests on this order, and without it a flit sent
+before a reset can be taken in the sequence numbering that follows it.
+
+``rst_sb_n`` empties the sideband in both directions only if it lasts
+longer than L_sb. At its minimum of 8 clk_sb cycles this limits L_sb to 32
+clk_lnk cycles, and a longer sideband needs a correspondingly longer
+``rst_sb_n``. For the full rate of one flit per 16 clk_lnk cycles with
+four FIFO entries, L_data + L_sb must not exceed 21 clk_lnk cycles
+(Cecina-LLR Specification, section 7.4). That figure rests on the plan's
+internal latencies and is an estimate until they are measured.
 
 5. PLL Keep-Out
 ===============

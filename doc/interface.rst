@@ -300,9 +300,9 @@ IRQ_STATUS bit                         set on the first clk_fab edge after ``sts
 ``irq``                                follows IRQ_STATUS & IRQ_ENABLE one clk_fab cycle later
 =====================================  ================================================================
 
-Counters saturate at 0xFFFF. REPLAY_TIMEOUT values below 512 are outside
-the specification, since a full replay takes 512 cycles. A new retry limit
-applies from the next replay start.
+Counters saturate at 0xFFFF. REPLAY_TIMEOUT values below 512 and retry
+limits below 2 are outside the specification (Cecina-LLR Specification,
+section 6.2). A new retry limit applies from the next replay start.
 
 6. Requests on One Resource
 ===========================
@@ -358,7 +358,7 @@ resource. Each gives the outcome, or states that the order is free.
        wins, the read is dropped and the bench assertion fails.
    * - A fabric flit offered in a Nak's verdict window
      - The ingress may take the flit as usual, but the framer starts nothing
-       until the verdict. A good verdict starts the replay first, 9 cycles
+       until the cycle after the verdict. A good verdict starts the replay first, 9 cycles
        after the last beat of the Nak flit, and the new flit follows the
        replay. A bad verdict ignores the Nak, and the new flit starts at
        once.
@@ -415,9 +415,16 @@ resource. Each gives the outcome, or states that the order is free.
    * - An INIT left over from an earlier phase, arriving after a reset
      - Its echo does not match the receiver's new phase, so it counts for
        nothing, and the handshake waits for a message of the new phase.
-   * - A data flit arriving while the link is in INIT
-     - Nothing is used from it and no error is counted. It is replayed by the
-       partner after UP.
+   * - A flit arriving while the link is in INIT
+     - Nothing is used from it, its Ack and Nak fields included, and no error
+       is counted. A data flit is replayed by the partner after UP.
+   * - ``rst_lnk_n`` at this end while the partner is UP
+     - This end sends no CREDIT until it is UP again, so the partner never
+       applies a freed count that restarted at 0. The partner's flits that
+       arrive during INIT are discarded without effect.
+   * - A replay at link-up, from the partner's next expected number
+     - It is counted in REPLAYS and in the consecutive count of the retry
+       limit, like the replay of a Nak.
    * - An INIT with seen = 0 while the port is in its error state
      - The link goes back to INIT and may come UP again, but the
        transmitter stays idle until the error is cleared.

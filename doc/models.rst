@@ -197,7 +197,7 @@ The protocol model leaves out the following:
 
 ``llr_pipeline.m`` advances the port by one clk_lnk edge per rule. Each register of
 the Nak loop is a state variable, as listed below against the stage table of the
-architecture (section 2, Nak loop).
+Cecina-LLR Specification (section 6.4).
 
 .. list-table:: Nak-loop stages in llr_pipeline.m
    :header-rows: 1

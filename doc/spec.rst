@@ -30,46 +30,47 @@ Top module                    ``cecina_llr``
 Partition module              ``llr_port``
 Partition instances           ``u_port0`` to ``u_port7``, written out one by one
 Modes                         ``func``, ``shift``
-Sizing parameter              ``RX_FIFO_FLITS`` of ``llr_port``, 4 to 7
+Sizing parameter              ``RX_FIFO_FLITS`` of ``llr_port``, 4 (legal 4 to 7)
 ============================  ==============================================
 
-``RX_FIFO_FLITS`` is never overridden at the instances. It is set in the
-partition's own source once the first synthesis has counted the cells
+``RX_FIFO_FLITS`` is never overridden at the instances. Its value of 4 is
+set in the partition's own source and was chosen from the first synthesis
 (section 11.1). The ports of both levels are given in the Cecina-LLR
 Interface Specification.
 
 1.1 Units
 ---------
 
-The partition contains the units below. The cell counts are the plan's
-estimates and have not been measured.
+The partition contains the units below. The cell counts are those of the
+first synthesis (run S1), made with five FIFO entries.
 
-====================  ========  ==========================================  ==============
-Unit                  Clocks    Function                                    Cells (est.)
-====================  ========  ==========================================  ==============
-``llr_tx_ingress``    fab, lnk  one-flit word buffer, 2:1 narrowing         4,550
-``llr_tx_framer``     lnk       header insertion, CRC-16 per half           1,800
-``llr_retry_ctrl``    lnk       pointers, replay, timer, bank requests      1,200
-``llr_tx_egress``     lnk       first or replayed beat to the PHY           600
-``llr_rx_check``      lnk       CRC and sequence check, Ack/Nak use         1,800
-``llr_rx_fifo``       lnk, fab  2:1 widening, ``RX_FIFO_FLITS`` entries     3,150 an entry
-``llr_credit``        sb, lnk   sideband, credits, link initialization      1,200
-====================  ========  ==========================================  ==============
+====================  ========  ==========================================  ========
+Unit                  Clocks    Function                                    Cells
+====================  ========  ==========================================  ========
+``llr_tx_ingress``    fab, lnk  ten-word flit buffer, 2:1 narrowing         4,182
+``llr_tx_framer``     lnk       start decision, header, CRC-16 per half     1,522
+``llr_retry_ctrl``    lnk       pointers, replay, timer, bank requests      643
+``llr_tx_egress``     lnk       first or replayed beat to the PHY           1,039
+``llr_rx_check``      lnk       CRC and sequence check, Ack/Nak use         1,265
+``llr_rx_fifo``       lnk, fab  2:1 widening, ``RX_FIFO_FLITS`` entries     16,827
+``llr_credit``        sb, lnk   sideband, credits, link initialization      729
+====================  ========  ==========================================  ========
 
-The ingress figure is 1,400 cells of narrowing logic and about 3,150 cells
-for the one-flit buffer. A partition is therefore about
-11,150 + 3,150 x ``RX_FIFO_FLITS`` cells.
+A FIFO entry costs about 2,900 cells (run S2), and the partition holds
+23,309 cells at the chosen depth of four entries.
 
-The top contains the units below, also as plan estimates.
+The top contains the units below. Its synthesis with the partitions as
+black boxes gave 9,085 cells including the sixteen SRAMs (run S1). The
+figures marked as estimates were not reported separately.
 
 ======================  ======  =======================================  ==============
-Unit                    Clock   Function                                 Cells (est.)
+Unit                    Clock   Function                                 Cells
 ======================  ======  =======================================  ==============
 ``llr_sram_256x128``    lnk     wrapper of ``fakeram_256x128``, 16 used  macro
-``llr_bank_ctrl``       lnk     one per port, SRAM request registers     8 x 900
-``llr_clk_gen``         lnk     root mux, phase counter, clock gates     150
-``llr_regs``            fab     AHB-Lite slave, enables, counters, irq   3,500
-reset synchronizers     each    ``llr_rst_sync`` and ``llr_sync``        50
+``llr_bank_ctrl``       lnk     one per port, SRAM request registers     8 x about 980
+``llr_clk_gen``         lnk     root mux, phase counter, clock gates     150 (est.)
+``llr_regs``            fab     AHB-Lite slave, enables, counters, irq   1,139
+reset synchronizers     each    ``llr_rst_sync`` and ``llr_sync``        50 (est.)
 ======================  ======  =======================================  ==============
 
 Clock gates, clock muxes, synchronizers and SRAMs are reached only through
@@ -108,7 +109,8 @@ While the top's synchronous lnk reset is asserted the phase counter is held
 at 0 and both enables are 0, so clk_fab and clk_sb stay low. After the
 release the first rising edges of clk_fab and clk_sb fall on the same
 clk_lnk edge. From then on clk_fab rises on every second and clk_sb on every
-fourth clk_lnk edge. A simulation of this start is one of the deliverables.
+fourth clk_lnk edge. The testbench checks this start after every
+``rst_lnk_n``.
 
 2.2 Modes
 ---------
@@ -200,24 +202,33 @@ reach the fabric.
 4.1 Ingress
 -----------
 
-The ingress collects a whole flit of eight words in a one-flit word buffer
-on the link side. The framer starts a flit only when all eight words are
-present. Words of the next fabric flit may be written into the slots that
-the framer has already drained, so back-to-back flits leave at one flit per
-16 clk_lnk cycles. At most two further words of staging may be added where
-the rate needs it.
+The ingress collects a whole flit of eight words before the framer may
+start it. It holds ten words: eight word slots on the link side and two
+capture registers on the fabric side. A word is captured at the clk_fab
+edge at which it moves and is written to its slot at the next clk_fab
+edge, once the slot is free. The flit is offered to the framer when its
+eighth word is in its slot, two clk_lnk cycles after that word was
+captured. The offer waits for the slot write on purpose, because by then
+``rst_fab_n`` has reached the ingress logic, so a word taken as
+``rst_fab_n`` is asserted never completes a flit. A slot is freed when the
+framer takes its even beat, so the words of the next flit fill the slots
+behind the framer and back-to-back flits leave at one flit per 16 clk_lnk
+cycles.
 
-``fab_tx_ready`` is high while the ingress can take one more word, on the
-condition that the framer starts a complete flit in the cycle it is
-complete. It therefore stays high through back-to-back flits. It falls
+``fab_tx_ready`` is a clk_fab register. It is high while the ingress has
+room for one more word out of its ten, on the condition that the framer
+starts a complete flit in the cycle it is offered. The second capture
+register holds word 1 of the next flit while the head flit waits for that
+start, so ``fab_tx_ready`` stays high through back-to-back flits. It falls
 between the words of a flit only while the link layer holds the complete
 flit ahead of it (no credit, 32 flits unacknowledged, a replay, a Nak
 verdict hold, link not UP or the error state), and rises again when the
 framer starts that flit. Holding it for all eight words at the full rate
 would need storage for two whole flits, about 2,700 cells more, and a pause
-is harmless because no flit is sent before it is whole. A fabric
-that drops ``fab_tx_valid`` within a flit delays only that flit, and Acks,
-Naks and replays go on. ``rst_fab_n`` discards every flit in the ingress,
+is harmless because no flit is sent before it is whole. A fabric that drops
+``fab_tx_valid`` within a flit delays only that flit, and Acks, Naks and
+replays go on. While ``cfg_enable`` is 0, ``fab_tx_ready`` is not raised
+for word 0 of a new flit. ``rst_fab_n`` discards every flit in the ingress,
 complete or not, except one that the framer has already started, which is
 sent whole. No flit starts while the fabric side is in reset.
 
@@ -231,8 +242,8 @@ idle. The first rule that applies wins.
    ``phy_tx_valid`` low. After UP and before the credit base is set (section
    8.5), only rule 5 may start a flit.
 2. A replay is pending: the next replayed flit.
-3. Nak-verdict hold: an arriving beat 0 showed its nak flag and the verdict
-   of that flit is not out yet: idle.
+3. Nak-verdict hold: from an arriving beat 0 with its nak flag to the cycle
+   after that flit's verdict: idle.
 4. A new data flit, when the ingress holds a whole flit, a credit is
    available, fewer than 32 flits are unacknowledged and ``cfg_enable`` is 1.
 5. A control flit, when a Nak is owed or an Ack has been owed for 32 or more
@@ -241,7 +252,9 @@ idle. The first rule that applies wins.
 
 Rule 3 keeps the Nak loop at its fixed latency. Without it a fabric flit or
 an owed Ack could start in the 16 cycles before a Nak's verdict and push the
-first replayed beat 16 cycles later.
+first replayed beat 16 cycles later. The hold lasts one cycle past the
+verdict because the replay of a good Nak is pending only from the cycle
+after its verdict (stage 3 of section 6.4).
 
 A flit is sent as 16 consecutive beats with ``phy_tx_valid`` high for 16
 cycles. Nothing interrupts it except ``rst_lnk_n``.
@@ -250,9 +263,10 @@ cycles. Nothing interrupts it except ``rst_lnk_n``.
 ------------------------------------
 
 Every transmitted flit (first transmission, replay or control flit) carries
-the current ack sequence in byte 2. Its ack flag is 1 once a data flit has
-been accepted in order since the sequence numbers last restarted (section
-8.4), and 0 before that. Its nak flag is 1 when a Nak is owed, and sending
+the current ack sequence in byte 2, which is always the expected sequence
+number less one (255 after a restart at sequence 0). Its ack flag is 1 once
+a data flit has been accepted in order since the sequence numbers last
+restarted (section 8.4), and 0 before that. Its nak flag is 1 when a Nak is owed, and sending
 the flit clears the owed Nak. An
 Ack becomes owed when a data flit is accepted or acknowledged, and any
 transmitted flit pays it. The Ack age counter starts when an Ack becomes
@@ -327,7 +341,9 @@ The receiver uses flits only while the link is UP. In INIT it is armed once
 it has seen ``phy_rx_valid`` low for at least one cycle. An armed receiver
 counts beats, checks CRCs and realigns, but it uses nothing from a flit. It
 writes no FIFO entry, does not advance the expected sequence number, owes no
-Ack or Nak, counts no error and ignores the header's Ack and Nak fields.
+Ack or Nak and ignores the header's Ack and Nak fields. A flit that fails
+its CRC check or is cut is still counted in ``CRC_ERRORS``, which tells of
+the link's condition and changes no protocol state.
 Data flits that arrive during INIT are replayed by the partner after UP.
 Before it is armed the receiver ignores ``phy_rx`` altogether.
 
@@ -394,6 +410,9 @@ A replay resends the unacknowledged flits from its start point in sequence
 order, beginning after the flit in flight ends. New data flits wait until
 the replay has sent the newest flit. A second Nak during a replay frees its
 flits and restarts the replay from its own A + 1 after the flit in flight.
+A replayed flit counts as in flight from the cycle in which its first read
+is issued, up to five cycles before its beat 0 reaches ``phy_tx``, and is
+then sent whole.
 An Ack that arrives during a replay frees flits but does not stop it. The
 receiver discards replayed flits that it already holds as duplicates, so
 whether a flit freed during the replay is still sent is left to the
@@ -402,8 +421,10 @@ implementation.
 6.2 Replay Timer and Retry Limit
 --------------------------------
 
-The replay timer counts clk_lnk cycles while flits are unacknowledged. It
-restarts on each Ack or Nak that frees a flit and at each replay start.
+The replay timer counts clk_lnk cycles while flits are unacknowledged, only
+in UP once the credit base is set (section 8.5) and never in the error
+state. It restarts on each Ack or Nak that frees a flit and at each replay
+start.
 When it has counted ``cfg_replay_timeout`` cycles (reset value 1024) since
 its last restart, a replay starts from the oldest unacknowledged flit within
 the next two cycles. An expiry during a replay acts as a
@@ -417,6 +438,13 @@ starts a replay therefore leaves the count at 1. The replay that would make
 the count exceed ``cfg_retry_limit`` (reset value 7) is not started. The
 port enters its error state instead, so a limit of 7 allows 7 consecutive
 replays. Each replay started increments ``sts_replays``.
+
+The replay from the partner's next expected number at a link-up without
+seq_lost (section 8.4) is started like a Nak's replay. It frees the flits
+before that number, increments the consecutive count and ``sts_replays``,
+and can reach the limit. Data flits that the partner discards in INIT
+(section 5.1) cost one timer replay besides the replays of a fault, so
+``cfg_retry_limit`` must be 2 or more.
 
 6.3 Error State
 ---------------
@@ -433,10 +461,10 @@ by itself, and it is left only through ``cfg_enable`` or ``rst_lnk_n``.
 6.4 Nak Loop
 ------------
 
-With the transmitter between flits, the latency from the last beat of a
-Nak-carrying flit at the phy_rx pins to the first replayed beat at the
-phy_tx pins is 9 clk_lnk cycles, against a limit of 11. The stages are
-counted from that last beat.
+The latency from the last beat of a Nak-carrying flit at the phy_rx pins
+to the first replayed beat at the phy_tx pins is 9 clk_lnk cycles, against
+a limit of 11, when at stage 1 the transmitter is between flits and no
+replay is pending or running. The stages are counted from that last beat.
 
 =====  =============================================  =========
 Cycle  Register stage                                 Level
@@ -461,18 +489,24 @@ cycle. Any change that spends a spare cycle changes this table and the
 pipeline model, and must pass the same review as the plan. The bench checks
 9 cycles, not 11, so that an unplanned stage shows at once.
 
+With a flit in flight, let T be the cycle of its beat 15 at ``phy_tx``. The
+first replayed beat then leaves at cycle 9 or at T + 1, whichever is later,
+and at T + 6 when the flit in flight is a first transmission to the bank of
+the first replayed flit (section 6.5).
+
 6.5 Bank Conflicts
 ------------------
 
-A write reaches the SRAM at most two cycles after its beat leaves the phy_tx
-pins. With the transmitter between flits no write is pending in either bank
-when the replay read starts. With a first transmission in flight, a replay
-whose first flit lives in the other bank starts its read early enough for
-the replayed flit to follow the flit in flight directly. A replay whose
-first flit lives in the same bank waits until the last write of the flit in
-flight has reached the SRAM. During a replay no first transmission starts,
-so replay reads meet no writes, and consecutive replayed flits alternate
-banks.
+A write reaches the SRAM two cycles after its beat is registered at
+``phy_tx``. The reads of a replayed flit may start once ``phy_tx`` is
+committed for five cycles or fewer, so for a flit whose beat 15 is at
+``phy_tx`` at cycle T the first read is registered at T − 4 and the
+replayed beat 0 follows at T + 1. When the flit in flight is a first
+transmission to the same bank, the first read is registered only at T + 1.
+Its SRAM read at T + 3 then comes after the last write at T + 2, and the
+replayed beat 0 leaves at T + 6. During a replay no first transmission
+starts, so replay reads meet no writes, and consecutive replayed flits
+alternate banks.
 
 7. Receive FIFO and Credits
 ===========================
@@ -482,8 +516,10 @@ banks.
 
 The receive FIFO has ``RX_FIFO_FLITS`` entries of one whole flit (eight
 256-bit words) in flip-flops, and one credit stands for one entry. Each
-word has its own clock gate (``llr_cg``) for its write. Entries are written
-on clk_lnk, two beats to a word, and read on clk_fab. An entry becomes
+word has its own clock gate (``llr_cg``) for its write. Beats are paired
+into words on clk_lnk, and each finished word is held for two clk_lnk
+cycles, so exactly one clk_fab edge writes it into its entry through that
+word's gate on clk_fab. Entries are read on clk_fab. An entry becomes
 readable at its good verdict. ``fab_rx_valid`` is held for the eight words
 of an entry, and a word moves at a clk_fab edge with ``fab_rx_valid`` and
 ``fab_rx_ready`` both 1.
@@ -550,7 +586,8 @@ full rate is therefore
 
     L_data + L_sb ≤ 16 · ``RX_FIFO_FLITS`` − 43
 
-which gives 21 cycles at 4 entries, 37 at 5, 53 at 6 and 69 at 7. A direct
+which gives 21 cycles at the chosen 4 entries (37 at 5, 53 at 6 and 69 at
+7), an estimate until the internal latencies are measured. A direct
 connection of two ports (L_data = 1, L_sb = 4) has a round trip of 48
 cycles. Section 8.4 also requires L_data ≤ L_sb. A slower fabric at the
 receiving end lowers the rate whatever the depth, and is outside this
@@ -601,10 +638,12 @@ INIT     [17:16]       phase of the sender
 INIT     [19:18]       echo: the last partner phase received with armed = 1
 =======  ============  ======================================================
 
-A CREDIT is sent when the freed count changes and repeated every 8 clk_sb
-cycles while the sideband is otherwise idle. Its freed count and free
+A CREDIT is sent only in UP, when the freed count changes and otherwise 8
+clk_sb cycles after the last CREDIT. A CREDIT sent after ``rst_lnk_n`` of
+its sender would carry a freed count that restarted at 0 to a partner that
+may still be UP, whose credits would then wrap. Its freed count and free
 entries are one snapshot, taken in one clk_lnk cycle. An INIT is sent every
-8 clk_sb cycles while the link initializes. When more than one message is
+8 clk_sb cycles in INIT, and in UP only as an answer. When more than one message is
 due in a cycle, one goes and the others follow in any order. Because a
 CREDIT carries the running count and not an increment, a lost CREDIT costs
 time only.
@@ -751,7 +790,8 @@ Reset          Minimum              Note
                                     ``rst_lnk_n``
 ``rst_sb_n``   8 clk_sb cycles      after power-up, held until at least 38
                                     clk_lnk cycles after the release of
-                                    ``rst_lnk_n``
+                                    ``rst_lnk_n``, and always longer than
+                                    L_sb (section 8.4)
 =============  ===================  ===========================================
 
 The divided clocks start by the sixth clk_lnk edge after ``rst_lnk_n`` is
@@ -761,9 +801,7 @@ edges.
 One edge clears all registers, because all resets in logic are
 synchronous, and one more lets the registered views of the reset in the
 other domains (``rxf_fab_in_reset`` on clk_lnk, and the phase counter hold)
-take effect. The remaining edges are margin. ``rst_sb_n`` must also be held
-longer than the sideband latency, so that it empties the sideband in both
-directions (section 8.4).
+take effect. The remaining edges are margin.
 
 10. Register Map
 ================
@@ -804,46 +842,44 @@ Interface Specification.
 11.1 Partition Size
 -------------------
 
-The partition core is sized from the first synthesis's cell area, with 8%
-added for the clock tree and repair, at 52% utilization. The outline is
-285.12 um tall, a whole number of rows, and the core sits 0.54 um inside it
-on each side, so the core is 284.04 um tall. For a synthesized cell area
-A the outline width is therefore
+The partition is a vertical strip of fixed width, 46.008 um (852 sites),
+and its height carries the area. The core sits 0.54 um inside the outline
+on each side, so it is 44.928 um (832 sites) wide. It is sized from the
+cell area A after the scan swap, with 8% added for the clock tree and
+repair, at 52% utilization, and is rounded up to whole rows of 0.27 um. The
+outline height is therefore
 
-    w = 1.08 · A / (0.52 · 284.04 um) + 1.08 um
+    h = 0.27 um · ⌈1.08 · A / (0.52 · 44.928 um · 0.27 um)⌉ + 1.08 um
 
-The plan counted about 6,870 um² after tree, repair and hold buffers, or
-27,000 cells at about 0.236 um² a cell after synthesis. Those cells were
-counted with 6 FIFO entries and no ingress buffer. The one-flit buffer of
-the ingress adds about 3,150 cells, one entry's worth, so the same area now
-holds 5 entries.
+``RX_FIFO_FLITS`` was set from the first synthesis (runs S1 and S2) to the
+legal depth nearest the planned 24,000 cells a partition. The counts after
+synthesis are given below.
 
-The first floorplan uses an outline of 46.008 x 285.12 um, on the placement
-grid. Its core of 44.928 x 284.04 um (12,761 um²) holds 6,636 um² of placed
-cells at 52%, about 26,100 cells. The plan's estimate for 5 entries would
-fill it to 53.6%.
+=========  ===============  ======================
+Entries    Partition cells  Distance from 24,000
+=========  ===============  ======================
+4          23,309           −691
+5          26,235           +2,235
+6          28,873           +4,873
+7          31,997           +7,997
+=========  ===============  ======================
 
-``RX_FIFO_FLITS`` is set after the first synthesis to the value nearest
-24,000 cells per partition, within 4 to 7. The estimate now points to 4,
-but the first synthesis decides. The outline and the die follow from the
-value chosen, as the estimates below show.
+Four entries were chosen. The block then holds 8 × 23,309 + 9,085 =
+195,557 cells after synthesis, before the clock tree, repair and hold
+buffers. Four entries sustain the full rate for a credit round trip of up
+to 64 cycles, which leaves L_data + L_sb ≤ 21 cycles (section 7.4).
 
-===============  =============  ==============  ==========  ===========
-RX_FIFO_FLITS    Cells (est.)   Placed (um²)    Width (um)  Die (um)
-===============  =============  ==============  ==========  ===========
-4                23,750         6,040           42.0        543
-5                26,900         6,850           47.4        586
-6                30,050         7,650           52.9        630
-7                33,200         8,450           58.3        673
-===============  =============  ==============  ==========  ===========
+The placed partition at four entries (run P2) has an outline of 46.008 x
+274.32 um and a core of 44.928 x 273.24 um (1,012 rows, 12,276 um²). It
+holds 6,281 um² of placed cells, 51.2% of the core.
 
 11.2 Die and Channels
 ---------------------
 
-The die of the first floorplan is 575.1 x 289.44 um, twice as wide as tall.
-The partitions are vertical strips that reach from the south pin row to the
+The die of run F1 is 575.136 x 278.64 um, about twice as wide as tall. The
+partitions are vertical strips that reach from the south pin row to the
 north pin row, with 2.16 um at each edge, so the die height is
-285.12 + 2 · 2.16 = 289.44 um. Ports 0 to 3 stand west of a central bank
+274.32 + 2 · 2.16 = 278.64 um. Ports 0 to 3 stand west of a central bank
 column in R0, and ports 4 to 7 east of it as mirrored (MY) copies, so each
 partition's bank-interface edge faces the column. The channels between
 partitions are 6 um wide, the channels between the column and ports 3 and
@@ -853,16 +889,17 @@ than 12 um and the column stays centred. The widths add up as below.
 =====================================  =========  ===========
 Item                                   Count      Width (um)
 =====================================  =========  ===========
-partitions, 46.008 um                  8          368.06
-bank column                            1          135.00
-channels beside partitions and column  8          48.00
-end channels                           2          24.00
-die, rounded up to the grid                       575.14
+partitions, 46.008 um                  8          368.064
+bank column                            1          135.000
+channels beside partitions and column  8          48.000
+end channels, 12 um                    2          24.000
+sum                                               575.064
+die, rounded up to 0.288 um                       575.136
 =====================================  =========  ===========
 
-The die width is therefore 8w + 207 um. The west end channel holds
-``llr_regs`` beside the AHB pins. The other channels hold the clock gate
-sets, trunk buffers and repeaters.
+The die width is therefore 8w + 207 um, rounded up to the grid. The west
+end channel holds ``llr_regs`` beside the AHB pins. The other channels hold
+the clock gate sets, trunk buffers and repeaters.
 
 11.3 Bank Column
 ----------------
@@ -873,8 +910,8 @@ signal pins on one long edge on M4. In each pair the even bank (MY) and the
 odd bank (R0) face each other across a 10 um channel that holds that port's
 ``llr_bank_ctrl``, so a pair is 16.72 + 10 + 16.72 = 43.44 um wide.
 
-The pairs stand in three tiers of 84 um, which leave 37.4 um of the
-289.44 um height for the gaps between tiers and the die edges. The
+The pairs stand in three tiers of 84 um, which leave 26.64 um of the
+278.64 um height for the two 10.8 um gaps between tiers and the die edges. The
 45 x 35 um PLL keep-out sits at the middle of the south edge, in the bottom tier, which
 splits the column into 45 + 45 + 45 um. The bottom tier therefore has one
 pair on each side of the keep-out, with 45 − 43.44 = 1.56 um to spare, and
@@ -1015,7 +1052,8 @@ The longest of these hops runs from ``llr_regs`` in the west channel to port
 7, about 560 um against 240 um for the bank paths. If it misses, a register
 stage in a channel is the repair, because the status samples and the clear
 toggles tolerate one more cycle. The sign-off command does not compare the
-levels' budgets, so the project's flat-timing script checks them.
+levels' budgets, so a flat timing run across the hierarchy is planned to
+check them.
 
 12.3 IR Drop and Threshold Voltages
 -----------------------------------
@@ -1043,16 +1081,18 @@ top. The top passes ``scan_in[4p+k]`` to ``u_portp.scan_in[k]`` and
 ``scan_out`` to 0, and the chains are stitched in the layout by location
 after the first global placement. A chain never ends on the first stage of
 a synchronizer. ICG test enables are driven by ``scan_mode``, and
-``scan_en`` gets a buffer tree. A scan shift simulation runs through each
-chain.
+``scan_en`` gets a buffer tree. A scan shift simulation through each chain
+is planned.
 
 14. Status
 ==========
 
-This specification was written ahead of the verification of the RTL. The
-protocol model of the two link ends has been run on it, and its four
-counterexamples are fixed in sections 5.1, 8.3, 8.4 and 8.5. The pipeline
-model, synthesis, layout and the testbench had not been run on the full
-design when it was written. Every cell count, area, latency of section 7.4
-and die size above is a plan estimate. Figures that rest on the SRAM's
-typical-only timing view remain estimates after sign-off.
+The RTL of both levels runs in the testbench, the protocol and pipeline
+models have been run on the rules above, and their seven counterexamples
+(M1 to M7) are fixed in sections 4.2, 5.1, 8.2, 8.3, 8.4 and 8.5. The
+partition has been synthesized and placed and the top floorplanned (runs
+S1, S2, P1, P2 and F1). No clock tree, routing or sign-off has been run.
+The latencies of section 7.4, the clock and port budgets of section 12 and
+the cell counts marked as estimates remain plan estimates. Figures that
+rest on the SRAM's typical-only timing view remain estimates after
+sign-off.

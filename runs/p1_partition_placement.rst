@@ -5,8 +5,8 @@ Runs P1, P2 and F1: Partition Placement and Floorplans
 1. Partition
 ============
 
-The partition outline is a vertical strip of 46.008 um (832 sites), the
-width of the plan, with its height derived from the cell area after scan
+The partition outline is a vertical strip of 46.008 um around a core of
+832 sites (44.928 um), the width of the plan, with its height derived from the cell area after scan
 swap, plus 8% for the tree and repair, at 52% utilization. Flops become scan
 flops after the floorplan, and four chains are stitched by location after
 the first global placement. Timing is from placement-estimated parasitics
