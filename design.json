@@ -73,13 +73,15 @@
       "+test=rst_fab",
       "+test=rst_sb",
       "+test=clocks",
-      "+test=registers"
+      "+test=registers",
+      "+test=restart"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "model/llr_ref.py",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "llr_port"
   ],
   "platform": "asap7",
   "flow": {

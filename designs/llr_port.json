@@ -79,7 +79,8 @@
       "+test=rst_fab",
       "+test=rst_sb",
       "+test=clocks",
-      "+test=registers"
+      "+test=registers",
+      "+test=restart"
     ]
   },
   "spec": "doc/spec.rst",

@@ -208,6 +208,9 @@ module cecina_llr_tb;
     endtask
 
     always @(negedge clk_lnk) begin
+        if (!rst_lnk_n || !rst_fab_n || !rst_sb_n) begin
+            last_reset_cycle = cycle;
+        end
         check_quiet_in_reset();
         if (powered_up) begin
             check(!$isunknown({phy_tx_valid, sb_tx_valid, fab_tx_ready, fab_rx_valid, ahb_hreadyout, ahb_hresp, irq}),
@@ -221,11 +224,21 @@ module cecina_llr_tb;
     end
 
     always @(negedge rst_fab_n) begin
+        fab_reset_start = cycle;
+        fab_in_reset    = 1;
         #0.01;
         check_quiet_in_reset();
     end
 
+    always @(posedge rst_fab_n) begin
+        fab_reset_end = cycle;
+        fab_in_reset  = 0;
+    end
+
     always @(negedge rst_sb_n) begin
+        for (int port = 0; port < PORTS; port++) begin
+            status[port].dut_phase_known = 0;
+        end
         #0.01;
         check_quiet_in_reset();
     end
@@ -342,6 +355,35 @@ module cecina_llr_tb;
             end else begin
                 check(lnk_edges - last_sb_edge < 4, "clk_sb_out missed a rising edge");
             end
+        end
+    end
+
+    // ========================================================================
+    // Sideband release
+    // ========================================================================
+
+    // The release reaches the logic at the fourth clk_sb edge after the
+    // pin, so no registered sideband output may change before the fifth.
+    localparam int SB_FIRST_EDGE = 5;
+
+    int sb_edges_since_release = -1;
+
+    always @(posedge rst_sb_n) begin
+        sb_edges_since_release = 0;
+    end
+
+    always @(posedge clk_sb_out) begin
+        if (sb_edges_since_release >= 0) begin
+            sb_edges_since_release++;
+        end
+    end
+
+    always @(negedge clk_sb_out) begin
+        if (sb_edges_since_release >= 0 && sb_tx_valid != 0) begin
+            check(sb_edges_since_release >= SB_FIRST_EDGE,
+                  $sformatf("sb_tx_valid %b at clk_sb edge %0d after rst_sb_n, before edge %0d", sb_tx_valid,
+                            sb_edges_since_release, SB_FIRST_EDGE));
+            sb_edges_since_release = -1;
         end
     end
 
@@ -494,7 +536,19 @@ module cecina_llr_tb;
     endtask
 
     task automatic finish_run();
+        int lag;
+        int holds;
         final_check();
+        lag   = 0;
+        holds = 0;
+        for (int port = 0; port < PORTS; port++) begin
+            holds += status[port].ready_holds;
+            if (status[port].ready_lag_max > lag) begin
+                lag = status[port].ready_lag_max;
+            end
+        end
+        $display("fab_tx_ready fell within a flit %0d times, low at most %0d cycles after the flit ahead began",
+                 holds, lag);
         $display("FIGURE cycles %0d", cycle);
         if (failures == 0) begin
             $display("BENCH PASS");
@@ -798,6 +852,9 @@ module cecina_llr_tb;
         for (int port = 0; port < PORTS; port++) begin
             check(status[port].tx_injected == 12, $sformatf("port %0d: %0d errors injected, 12 planned", port,
                                                             status[port].tx_injected));
+            check(status[port].naks_received == status[port].tx_injected,
+                  $sformatf("port %0d: %0d Naks for %0d errors, one each expected", port,
+                            status[port].naks_received, status[port].tx_injected));
             read_register(reg_crc_errors(port), data);
             check(data == status[port].tx_injected,
                   $sformatf("port %0d: CRC_ERRORS %0d, %0d errors injected", port, data, status[port].tx_injected));
@@ -967,6 +1024,42 @@ module cecina_llr_tb;
         report_ports();
     endtask
 
+    // ========================================================================
+    // Run: partner restart
+    // ========================================================================
+
+    // The partner's link layer restarts with seq_lost = 1, as after its own
+    // rst_lnk_n, while the DUT is UP with traffic in both directions. Both
+    // ends must drop their unacknowledged flits and start again at 0. The
+    // partner sends a CREDIT in every free sideband cycle around each
+    // link-up, so that one lands in the cycles where the DUT takes its
+    // credit base, and the base is then probed with the partner full.
+    task automatic run_restart();
+        for (int restart = 0; restart < 6; restart++) begin
+            all_traffic(1, 1);
+            wait_cycles(300 + $urandom_range(100));
+            for (int port = 0; port < PORTS; port++) begin
+                control[port].expect_cut      = 1;
+                control[port].restart_lost    = 1;
+                control[port].sb_credit_flood = 1;
+            end
+            wait_cycles(40);
+            wait_link_up();
+            wait_cycles(100);
+            for (int port = 0; port < PORTS; port++) begin
+                control[port].expect_cut      = 0;
+                control[port].sb_credit_flood = 0;
+                check(status[port].restarts == restart + 1,
+                      $sformatf("port %0d: %0d partner restarts, %0d made", port, status[port].restarts, restart + 1));
+            end
+            drain();
+            credit_probe();
+        end
+        drain();
+        check_no_error_state();
+        report_ports();
+    endtask
+
     task automatic run_rst_fab();
         logic [31:0] data;
         logic [31:0] errors_before;
@@ -1022,7 +1115,9 @@ module cecina_llr_tb;
     endtask
 
     // Model case M1 at power-up: one end goes UP while the other is still
-    // in INIT, and a flit sent in that window must arrive exactly once.
+    // in INIT. A DUT in INIT sends no CREDIT (model case M6), so a partner
+    // already UP has no credit base and sends no data flit until the DUT
+    // is UP. A flit that the DUT sends in that window must arrive once.
     task automatic early_up_case();
         logic [31:0] data;
         for (int port = 0; port < 4; port++) begin
@@ -1038,8 +1133,10 @@ module cecina_llr_tb;
         power_up();
         wait_cycles(800);
         for (int port = 0; port < 4; port++) begin
-            check(status[port].state == LINK_UP && status[port].new_sent == 1,
-                  $sformatf("port %0d: partner not UP with a flit sent while the DUT waits", port));
+            check(status[port].state == LINK_UP, $sformatf("port %0d: partner not UP while the DUT waits", port));
+            check(status[port].credit_messages == 0 && status[port].new_sent == 0,
+                  $sformatf("port %0d: %0d CREDIT messages from the DUT in INIT, %0d flits sent to it",
+                            port, status[port].credit_messages, status[port].new_sent));
             check(status[port].fab_received == 0, $sformatf("port %0d: flit used while the link was in INIT", port));
             control[port].sb_hold_own_seen = 0;
         end
@@ -1372,6 +1469,7 @@ module cecina_llr_tb;
                 "counters":  run_counters();
                 "rst_lnk":   run_rst_lnk();
                 "rst_fab":   run_rst_fab();
+                "restart":   run_restart();
                 "clocks":    run_clocks();
                 default:     fail($sformatf("unknown run %s", test_name));
             endcase

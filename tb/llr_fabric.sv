@@ -25,6 +25,19 @@ module llr_fabric #(
     import llr_tb_pkg::*;
     import llr_scoreboard_pkg::*;
 
+    // clk_lnk cycles from beat 0 of the flit ahead at phy_tx to the last
+    // fabric edge at which fab_tx_ready may still read 0. The framer starts
+    // the flit t_start = 2 cycles before beat 0, so ready is due back by
+    // then, and one clk_fab period is left for the two sampling processes.
+    localparam int READY_LAG = 2;
+
+    // A drop is judged against the partner's hold reasons from this many
+    // clk_lnk cycles before it to this many after it. Ready is registered
+    // and beat 0 follows the framer's start by 2 cycles, so the reason
+    // shows at the pins a few cycles either side of the sample.
+    localparam int CAUSE_BEFORE = 8;
+    localparam int CAUSE_AFTER  = 4;
+
     flit_t        tx_flit;
     bit           tx_have;
     int           tx_word;
@@ -32,6 +45,12 @@ module llr_fabric #(
     bit           tx_ready_dropped;
     int           ready_drops;
     int           flit_number;
+    int           tx_number;
+    int           ahead_number = -1;
+    longint       drop_cycle;
+    int           drop_word;
+    bit           drop_pending;
+    bit           drop_reported;
 
     flit_t        rx_flit;
     int           rx_word;
@@ -68,19 +87,73 @@ module llr_fabric #(
         end
     end
 
+    function automatic void ready_fail(string text);
+        ready_drops++;
+        if (ready_drops <= 2) begin
+            fail(text);
+        end else begin
+            failures++;
+        end
+    endfunction
+
+    // Within a flit fab_tx_ready may be 0 only while the DUT holds the
+    // whole flit ahead, which it has not started at phy_tx, for one of the
+    // reasons that the partner can see.
+    function automatic void check_ready_hold();
+        longint ahead_start;
+        longint lag;
+        if (tx_word != 0 && !tx_ready) begin
+            ahead_start = fabric_start_cycle(PORT, ahead_number);
+            lag         = ahead_start < 0 ? -1 : cycle - ahead_start;
+            if (lag > status[PORT].ready_lag_max) begin
+                status[PORT].ready_lag_max = int'(lag);
+            end
+            if (!tx_ready_dropped) begin
+                status[PORT].ready_holds++;
+                tx_ready_dropped = 1;
+                drop_cycle       = cycle;
+                drop_word        = tx_word - 1;
+                drop_pending     = 1;
+                if (ahead_number < 0) begin
+                    ready_fail($sformatf("port %0d: fab_tx_ready dropped after word %0d of flit %0d with no whole flit ahead",
+                                         PORT, tx_word - 1, tx_number));
+                end
+            end
+            if (lag > READY_LAG && !drop_reported) begin
+                ready_fail($sformatf("port %0d: fab_tx_ready still 0 after word %0d of flit %0d, %0d cycles after flit %0d began at phy_tx",
+                                     PORT, tx_word - 1, tx_number, lag, ahead_number));
+                drop_reported = 1;
+            end
+        end
+        if (tx_ready) begin
+            tx_ready_dropped = 0;
+            drop_reported    = 0;
+        end
+        if (drop_pending && cycle >= drop_cycle + CAUSE_AFTER) begin
+            drop_pending = 0;
+            if (status[PORT].hold_cause_cycle < drop_cycle - CAUSE_BEFORE) begin
+                ready_fail($sformatf("port %0d: fab_tx_ready dropped after word %0d at cycle %0d with the link UP, credit left, phy_tx idle and no Nak",
+                                     PORT, drop_word, drop_cycle));
+            end
+        end
+    endfunction
+
     function automatic void fabric_cycle();
         if (!rst_fab_n) begin
             if (verbose && tx_have) begin
                 info($sformatf("port %0d: fabric flit %0d dropped by rst_fab_n after %0d words", PORT,
                                flit_number - 1, tx_word));
             end
-            tx_have       = 0;
-            tx_word       = 0;
-            tx_valid      = 0;
-            tx_ready_seen = 0;
-            rx_word       = 0;
-            rx_ready      = 0;
-            rx_valid_seen = 0;
+            tx_have          = 0;
+            tx_word          = 0;
+            tx_valid         = 0;
+            tx_ready_seen    = 0;
+            tx_ready_dropped = 0;
+            ahead_number     = -1;
+            drop_pending     = 0;
+            rx_word          = 0;
+            rx_ready         = 0;
+            rx_valid_seen    = 0;
             status[PORT].fab_word     = 0;
             status[PORT].fab_offering = 0;
         end else begin
@@ -97,6 +170,7 @@ module llr_fabric #(
             if (tx_valid && tx_ready_seen) begin
                 tx_word++;
                 if (tx_word == 8) begin
+                    ahead_number = tx_number;
                     expect_at_partner(PORT, tx_flit, 0);
                     status[PORT].fab_sent++;
                     status[PORT].fab_sent_cycle = cycle;
@@ -104,18 +178,7 @@ module llr_fabric #(
                     tx_have = 0;
                 end
             end
-            if (tx_word != 0 && !tx_ready && !tx_ready_dropped) begin
-                tx_ready_dropped = 1;
-                ready_drops++;
-                if (ready_drops <= 2) begin
-                    fail($sformatf("port %0d: fab_tx_ready dropped after word %0d of a flit", PORT, tx_word - 1));
-                end else begin
-                    failures++;
-                end
-            end
-            if (tx_word == 0) begin
-                tx_ready_dropped = 0;
-            end
+            check_ready_hold();
             tx_ready_seen = tx_ready;
 
             // Transmit: the next offer
@@ -124,6 +187,7 @@ module llr_fabric #(
                 tx_flit = random_flit();
                 tx_flit[8 * 4 +: 8]  = 8'h80 | 8'(PORT);
                 tx_flit[8 * 5 +: 32] = flit_number;
+                tx_number = flit_number;
                 flit_number++;
                 tx_have = 1;
                 if (control[PORT].fab_limit > 0) begin
@@ -144,6 +208,9 @@ module llr_fabric #(
                 rx_word++;
                 if (rx_word == 8) begin
                     rx_word = 0;
+                    check(!is_reset_dropped(PORT, int'(rx_flit[8 * 5 +: 32])),
+                          $sformatf("port %0d: partner flit %0d reached the fabric, but it arrived while the FIFO was in reset",
+                                    PORT, rx_flit[8 * 5 +: 32]));
                     status[PORT].fab_received++;
                     status[PORT].fab_received_cycle = cycle;
                     delivered_at_fabric(PORT, rx_flit);

@@ -60,6 +60,8 @@ module llr_partner #(
     bit   [31:0] last_armed_seen_message;
     bit   [31:0] stale_message;
     int          sb_since_release = -1;
+    int          sb_quiet;
+    bit          reset_restart;
     int          stray_messages;
 
     // ========================================================================
@@ -123,6 +125,14 @@ module llr_partner #(
     longint      nak_end_cycle;
     bit          nak_dut_idle;
     bit          nak_clean;
+
+    // What the DUT can know of the partner's credit and acks
+    bit          dut_data_since_up;
+    bit   [7:0]  acked_next;
+    bit   [7:0]  freed_delivered;
+    bit   [7:0]  freed_in_flight;
+    longint      freed_sent_cycle;
+    longint      nak_flit_end_cycle = -1000;
 
     initial begin
         tx_valid    = 0;
@@ -238,6 +248,12 @@ module llr_partner #(
         dut_current_new      = beat[1:0] == TYPE_DATA && (!dut_next_known || beat[15:8] == dut_next);
         if (beat[1:0] != TYPE_DATA) begin
             return;
+        end
+        if (state == LINK_UP) begin
+            dut_data_since_up = 1;
+        end
+        if (beat[8 * 4 +: 8] == (8'h80 | 8'(PORT))) begin
+            note_fabric_start(PORT, int'(beat[8 * 5 +: 32]));
         end
         seq_number = beat[15:8];
         if (!dut_next_known) begin
@@ -457,6 +473,23 @@ module llr_partner #(
     // Transmit path
     // ========================================================================
 
+    // The assertion of rst_fab_n reaches the receive check at most 7 clk_lnk
+    // cycles after the pin (two clk_fab edges, one register) and the
+    // release no sooner than 6 (four clk_fab edges). A data flit with a beat
+    // inside that window must be acknowledged and discarded.
+    localparam int RESET_SEEN_AFTER = 8;
+    localparam int RESET_HELD_AFTER = 2;
+
+    function automatic void note_reset_overlap();
+        longint window_start;
+        longint window_end;
+        bit     overlap;
+        window_start = fab_reset_start + RESET_SEEN_AFTER;
+        window_end   = fab_in_reset ? cycle : fab_reset_end + RESET_HELD_AFTER;
+        overlap      = window_start <= window_end && window_start <= cycle && window_end >= tx_start_cycle;
+        mark_reset_dropped(PORT, int'(tx_flit[8 * 5 +: 32]), overlap);
+    endfunction
+
     function automatic void begin_flit(flit_t flit, bit inject);
         tx_flit        = flit;
         tx_active      = 1;
@@ -471,6 +504,9 @@ module llr_partner #(
         end
         if (nak_owed) begin
             status[PORT].naks_sent++;
+        end
+        if (flit[2]) begin
+            acked_next = flit_byte(flit, 2) + 8'd1;
         end
         nak_owed = 0;
         ack_owed = 0;
@@ -554,6 +590,9 @@ module llr_partner #(
             return;
         end
         if (tx_beat == tx_cut_beat) begin
+            if (tx_is_nak) begin
+                nak_flit_end_cycle = cycle;
+            end
             tx_active = 0;
             tx_valid  = 0;
             tx_data   = '0;
@@ -579,6 +618,12 @@ module llr_partner #(
         tx_beat++;
         if (tx_beat == 16) begin
             tx_active = 0;
+            if (tx_is_nak) begin
+                nak_flit_end_cycle = cycle;
+            end
+            if (tx_flit[1:0] == TYPE_DATA && tx_bad_beat < 0 && state == LINK_UP) begin
+                note_reset_overlap();
+            end
         end
     endfunction
 
@@ -638,17 +683,56 @@ module llr_partner #(
     endfunction
 
     // ========================================================================
+    // Reasons for the DUT to hold a whole fabric flit
+    // ========================================================================
+
+    // Each reason is judged from the pins with some slack, because the
+    // DUT learns of credits and acks through the sideband and the link
+    // with a delay of its own.
+    function automatic bit dut_may_hold();
+        int free_seen;
+        if (cycle - freed_sent_cycle >= 24) begin
+            freed_delivered = freed_in_flight;
+        end
+        free_seen = PARTNER_SLOTS - occupancy - int'(8'(freed_count - freed_delivered)) - (rx_count != 0 ? 1 : 0);
+        return state != LINK_UP || !dut_data_since_up
+               || cycle - last_reset_cycle < 64
+               || rx_valid
+               || (tx_active && tx_is_nak) || cycle - nak_flit_end_cycle <= 12
+               || free_seen <= 1
+               || control[PORT].freeze_acks || 8'(dut_next - acked_next) >= 8'd30;
+    endfunction
+
+    // ========================================================================
     // Link process
     // ========================================================================
+
+    // A reset of the partner's own link layer, as by its rst_lnk_n: the flit
+    // in flight is cut and the sideband stays quiet while the divided clocks
+    // are stopped, so the first INIT of the new phase follows the cut.
+    function automatic void partner_reset();
+        control[PORT].restart_lost = 0;
+        tx_active      = 0;
+        seq_lost       = 1;
+        sb_quiet       = 10;
+        reset_restart  = 1;
+        enter_init();
+    endfunction
 
     function automatic void link_cycle();
         if (tx_is_nak && tx_active && cycle == nak_beat0_cycle + 1) begin
             nak_dut_idle = !rx_valid;
         end
+        if (control[PORT].restart_lost && state == LINK_UP) begin
+            partner_reset();
+        end
         receive();
         drain();
         timers();
         transmit();
+        if (dut_may_hold()) begin
+            status[PORT].hold_cause_cycle = cycle;
+        end
         if (!control[PORT].freeze_acks) begin
             frozen_ack = expected - 8'd1;
         end
@@ -685,6 +769,7 @@ module llr_partner #(
         credit_due      = 1;
         nak_waiting     = 0;
         dut_next_known  = 0;
+        dut_data_since_up   = 0;
         sent_any_armed_seen = 0;
         status[PORT].state = LINK_INIT;
         status[PORT].restarts++;
@@ -694,6 +779,12 @@ module llr_partner #(
         logic [7:0] distance;
         up_lost      = seq_lost || dut_seq_lost;
         dut_up_phase = dut_phase;
+
+        // The DUT drops the flits it sent into the partner's reset
+        if (reset_restart) begin
+            reset_restart = 0;
+            partner_may_lose(PORT, -1);
+        end
         if (up_lost) begin
             restart_sequences();
         end else begin
@@ -717,6 +808,7 @@ module llr_partner #(
         // Flits sent before the DUT itself is UP are dropped there and Naked
         errors_sent++;
         base_pending       = 1;
+        dut_data_since_up  = 0;
         credit_bad_cycles  = 0;
         seq_lost           = 0;
         state              = LINK_UP;
@@ -726,7 +818,9 @@ module llr_partner #(
     endfunction
 
     // Only an INIT that echoes the partner's own phase counts for the
-    // handshake, and in UP only the phase of the message decides a restart.
+    // handshake. In UP an INIT with seen = 0 or of another phase than the
+    // one of the last UP is a restart, because after rst_sb_n the DUT's
+    // phase starts again from its reset value.
     function automatic void take_init(logic [31:0] message);
         bit         armed_bit;
         bit         seen_bit;
@@ -741,14 +835,28 @@ module llr_partner #(
         phase_field = message[25:24];
         echo_field  = message[27:26];
         status[PORT].init_messages++;
+
+        // The phase starts from 0 at rst_sb_n and steps by one at every entry to INIT
+        if (!answer_bit) begin
+            if (!status[PORT].dut_phase_known) begin
+                check(phase_field == 2'd1, $sformatf("port %0d: first DUT INIT after rst_sb_n has phase %0d, not 1",
+                                                     PORT, phase_field));
+            end else if (phase_field != status[PORT].dut_phase_last) begin
+                check(phase_field == status[PORT].dut_phase_last + 2'd1,
+                      $sformatf("port %0d: DUT phase went from %0d to %0d", PORT, status[PORT].dut_phase_last,
+                                phase_field));
+            end
+            status[PORT].dut_phase_known = 1;
+            status[PORT].dut_phase_last  = phase_field;
+        end
         if (verbose) begin
             info($sformatf("port %0d: INIT from the DUT phase %0d echo %0d armed %0d seen %0d lost %0d answer %0d expected %0d, partner phase %0d state %0d",
                            PORT, phase_field, echo_field, armed_bit, seen_bit, lost_bit, answer_bit,
                            message[15:8], phase, state));
         end
         if (state == LINK_UP) begin
-            if (phase_field == dut_up_phase) begin
-                if (seen_bit && !answer_bit) begin
+            if (seen_bit && phase_field == dut_up_phase) begin
+                if (!answer_bit) begin
                     answer_due = 1;
                 end
                 return;
@@ -846,6 +954,13 @@ module llr_partner #(
             message[bit_index] = ~message[bit_index];
         end
         status[PORT].sb_sent++;
+        if (!drop && message_good(message) && message[31:29] == MSG_CREDIT) begin
+            if (cycle - freed_sent_cycle >= 24) begin
+                freed_delivered = freed_in_flight;
+            end
+            freed_in_flight  = message[15:8];
+            freed_sent_cycle = cycle;
+        end
         if (verbose && message[31:29] == MSG_INIT) begin
             info($sformatf("port %0d: partner sends INIT %h%s", PORT, message, drop ? ", dropped" : ""));
         end
@@ -881,6 +996,10 @@ module llr_partner #(
 
         // Send
         sb_tx_valid = 0;
+        if (sb_quiet > 0) begin
+            sb_quiet--;
+            return;
+        end
         init_timer++;
         idle_timer++;
         armed_flag = armed_now();
@@ -912,7 +1031,7 @@ module llr_partner #(
                     go_up();
                 end
             end
-        end else if (idle_timer >= SB_REPEAT) begin
+        end else if (idle_timer >= SB_REPEAT || control[PORT].sb_credit_flood) begin
             credit_sent = freed_count;
             send(credit_message(freed_count, own_free_entries()));
             idle_timer = 0;

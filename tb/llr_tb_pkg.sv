@@ -253,6 +253,8 @@ package llr_tb_pkg;
         bit  resend_stale_init;
         bit  expect_first_init;
         bit  freed_may_restart;
+        bit  restart_lost;
+        bit  sb_credit_flood;
         // scoreboard
         bit  loss_allowed;
         // fabric model
@@ -319,10 +321,82 @@ package llr_tb_pkg;
         longint fab_received_cycle;
         int     fab_word;
         bit     fab_offering;
+        // reasons for the DUT to hold a whole fabric flit
+        longint hold_cause_cycle;
+        // DUT phase, from its INITs, forgotten at rst_sb_n
+        bit     dut_phase_known;
+        bit [1:0] dut_phase_last;
+        int     ready_holds;
+        int     ready_lag_max;
     } port_status_t;
 
     port_control_t control [PORTS];
     port_status_t  status  [PORTS];
+
+    // ========================================================================
+    // Fabric flits at phy_tx
+    // ========================================================================
+
+    // Cycle of the first beat 0 of each fabric flit, by its bench number
+    localparam int STARTED_SLOTS = 64;
+
+    int     fabric_started_number [PORTS][STARTED_SLOTS];
+    longint fabric_started_cycle  [PORTS][STARTED_SLOTS];
+    longint last_reset_cycle = -1000;
+
+    function automatic void note_fabric_start(int port, int number);
+        int slot;
+        slot = number % STARTED_SLOTS;
+        if (fabric_started_number[port][slot] != number || fabric_started_cycle[port][slot] == 0) begin
+            fabric_started_number[port][slot] = number;
+            fabric_started_cycle[port][slot]  = cycle;
+        end
+    endfunction
+
+    function automatic longint fabric_start_cycle(int port, int number);
+        int slot;
+        slot = number % STARTED_SLOTS;
+        if (number < 0 || fabric_started_number[port][slot] != number || fabric_started_cycle[port][slot] == 0) begin
+            return -1;
+        end
+        return fabric_started_cycle[port][slot];
+    endfunction
+
+    // ========================================================================
+    // Partner flits that arrive while the receive FIFO is in reset
+    // ========================================================================
+
+    // Cycles of the last rst_fab_n assertion and release at the pins
+    longint fab_reset_start = -1000;
+    longint fab_reset_end   = -1000;
+    bit     fab_in_reset;
+
+    // Bench numbers of partner flits whose last copy was sent in reset
+    int     reset_dropped [PORTS][$];
+
+    function automatic void mark_reset_dropped(int port, int number, bit dropped);
+        foreach (reset_dropped[port][index]) begin
+            if (reset_dropped[port][index] == number) begin
+                reset_dropped[port].delete(index);
+                break;
+            end
+        end
+        if (dropped) begin
+            reset_dropped[port].push_back(number);
+            if (reset_dropped[port].size() > 64) begin
+                void'(reset_dropped[port].pop_front());
+            end
+        end
+    endfunction
+
+    function automatic bit is_reset_dropped(int port, int number);
+        foreach (reset_dropped[port][index]) begin
+            if (reset_dropped[port][index] == number) begin
+                return 1;
+            end
+        end
+        return 0;
+    endfunction
 
     function automatic void control_defaults(int port);
         control[port] = '{default: 0};
