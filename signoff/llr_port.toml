@@ -62,3 +62,38 @@ input_ns = [0.0, 3.5]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# Scan chains are stitched in the layout
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added after synthesis; functional mode holds scan_en at 0"
+
+# Resets: asynchronous assertion, release through two flops of each domain
+[[crossing]]
+scheme = "reset"
+from   = ["rst_lnk_n"]
+to     = ["u_rst_lnk_async.u_stage1", "u_rst_lnk_async.u_stage2"]
+modes  = ["func"]
+reason = "outside reset pin, released by the clk_lnk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_fab_n"]
+to     = ["u_rst_fab_async.u_stage1", "u_rst_fab_async.u_stage2"]
+modes  = ["func"]
+reason = "outside reset pin, released by the clk_fab reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_sb_n"]
+to     = ["u_rst_sb_async.u_stage1", "u_rst_sb_async.u_stage2"]
+modes  = ["func"]
+reason = "outside reset pin, released by the clk_sb reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_lnk_n", "rst_fab_n", "rst_sb_n"]
+modes  = ["shift"]
+reason = "resets are held inactive while chains shift, and every register is clocked by clk_scan"
