@@ -92,28 +92,49 @@ if {$flop_count < $scan_chain_count} {
     error "scan stitch: $flop_count scan flops for $scan_chain_count chains"
 }
 
-# Columns of equal count from east to west, one chain each. A chain goes
-# up the east half of its column and comes down the west half, so that it
-# starts and ends near the scan pins at the south end.
-set by_x {}
+# Flops that share a clock net (a gate's branch or the root) follow each
+# other, because a hop between branches meets their skew and costs hold
+# buffers. The groups go from south to north by their centre, each one
+# walked as a serpentine, and the whole order is cut into equal chains.
+set groups {}
 foreach inst $scan_flops {
-    lappend by_x [list [lindex [inst_center $inst] 0] $inst]
+    set clock_net [[$inst findITerm CLK] getNet]
+    set key [expr {$clock_net eq "NULL" ? "" : [$clock_net getName]}]
+    dict lappend groups $key $inst
 }
-set by_x [lsort -integer -decreasing -index 0 $by_x]
-
-set first 0
-for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-    set length [expr {$flop_count / $scan_chain_count + ($chain < $flop_count % $scan_chain_count ? 1 : 0)}]
-    set column {}
-    foreach entry [lrange $by_x $first [expr {$first + $length - 1}]] {
-        lappend column [lindex $entry 1]
+set keyed {}
+dict for {key members} $groups {
+    set y_sum 0
+    foreach inst $members {
+        incr y_sum [lindex [inst_center $inst] 1]
     }
-    set first [expr {$first + $length}]
+    lappend keyed [list [expr {$y_sum / [llength $members]}] $key]
+}
+set flop_order {}
+foreach entry [lsort -integer -index 0 $keyed] {
+    lappend flop_order {*}[serpentine_order [dict get $groups [lindex $entry 1]] $bin_height up]
+}
+puts [format "scan stitch: %d flops on %d clock nets" $flop_count [dict size $groups]]
 
-    set half [expr {$length / 2}]
-    set order [concat \
-        [serpentine_order [lrange $column 0 [expr {$half - 1}]] $bin_height up] \
-        [serpentine_order [lrange $column $half end] $bin_height down]]
+# A chain that would end on a synchronizer's first stage takes one flop
+# more or less, within the tolerance on chain lengths
+set cuts {0}
+for {set chain 1} {$chain <= $scan_chain_count} {incr chain} {
+    set cut [expr {($flop_count * $chain) / $scan_chain_count}]
+    if {$chain < $scan_chain_count} {
+        foreach shift [list 0 1 -1] {
+            if {![regexp $scan_sync_first [[lindex $flop_order [expr {$cut + $shift - 1}]] getName]]} {
+                incr cut $shift
+                break
+            }
+        }
+    }
+    lappend cuts $cut
+}
+
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set order  [lrange $flop_order [lindex $cuts $chain] [expr {[lindex $cuts [expr {$chain + 1}]] - 1}]]
+    set length [llength $order]
 
     if {[regexp $scan_sync_first [[lindex $order end] getName]]} {
         error "scan stitch: chain $chain would end on [[lindex $order end] getName]"

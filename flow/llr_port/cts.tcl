@@ -7,6 +7,7 @@ source flow/read_constraints.tcl
 source flow/llr_port/settings.tcl
 source flow/llr_port/finish_settings.tcl
 source flow/llr_port/summary.tcl
+source flow/llr_port/clock_padding.tcl
 
 set out_dir $::env(PORT_CTS_DIR)
 file mkdir $out_dir
@@ -33,6 +34,23 @@ foreach port [get_ports {scan_in[*]}] {
     insert_buffer -buffer_cell $port_buffer_cell -net $net \
         -buffer_name scan_in_buffer -net_name scan_in_buffered
 }
+
+# ============================================================================
+# Clock gates
+# ============================================================================
+
+# Each gate of the RTL is an ICGx1 in RVT and drives a branch of up to 256
+# flops, which makes it the slowest stage of the tree. The stronger LVT gate
+# of the same function takes about 25 ps off the insertion delay at SS.
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+set gate_count 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [$inst getMaster] ne $gate_master} {
+        $inst swapMaster $gate_master
+        incr gate_count
+    }
+}
+puts "clock gates: $gate_count made $clock_gate_cell"
 detailed_placement
 
 estimate_parasitics -placement
@@ -57,32 +75,7 @@ estimate_parasitics -placement
 # Clock padding
 # ============================================================================
 
-# The top drives all three clock pins from gates on one branch, so every
-# tree is padded at its pin up to the latest one, and the crossings keep
-# their aligned edges. Each pass puts one buffer behind the pin.
-proc clock_pin_net {port_name} {
-    set bterm [[ord::get_db_block] findBTerm $port_name]
-    return [[$bterm getNet] getName]
-}
-
-set target 0.0
-foreach clock {clk_lnk clk_fab clk_sb} {
-    set target [expr {max($target, [mean_clock_arrival $clock slow])}]
-}
-foreach clock {clk_lnk clk_fab clk_sb} {
-    set padding 0
-    while {1} {
-        set latency [mean_clock_arrival $clock slow]
-        puts [format "pad %s: mean %.1f ps against %.1f ps, %d buffers" $clock $latency $target $padding]
-        if {$target - $latency < $clock_pad_step || $padding >= $clock_pad_limit} {
-            break
-        }
-        insert_buffer -buffer_cell $clock_pad_buffer -net [clock_pin_net $clock] \
-            -buffer_name ${clock}_pad -net_name ${clock}_pad
-        incr padding
-        estimate_parasitics -placement
-    }
-}
+pad_clock_pins {clk_lnk clk_fab clk_sb} -placement
 
 detailed_placement
 
@@ -99,6 +92,22 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  $hold_margin -max_buffer_percent $hold_buffer_percent
+
+# The gates' test enable is constant in both modes, and the flow reads its
+# slew far below sign-off's (190 against 340 ps at SS), so repair leaves it
+# over the 320 ps limit of SE. Its drivers are made strong LVT buffers.
+set enable_master [[ord::get_db] findMaster $gate_enable_buffer]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [[[$inst findITerm SE] getNet] getITerms] {
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
+            $driver swapMaster $enable_master
+        }
+    }
+}
 
 detailed_placement
 optimize_mirroring

@@ -9,6 +9,8 @@ set port_buffer_cell      BUFx3_ASAP7_75t_L
 # which the partition's share of the clk_lnk latency needs. The slew aim is
 # at SS, so that clock pins stay under 60 ps at TT.
 set clock_wire_layer      M5
+set clock_gate_cell       ICGx4_ASAP7_75t_L
+set gate_enable_buffer    BUFx12f_ASAP7_75t_L
 set clock_buffers         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer     BUFx16f_ASAP7_75t_L
 set clock_max_skew        40
