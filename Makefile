@@ -115,10 +115,10 @@ model:
 bench: bench-port bench-top
 
 bench-port:
-	signoff run signoff/llr_port.toml --only lock,design,bench --out $(BUILD)/signoff/llr_port.bench
+	signoff run signoff/llr_port.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/llr_port.bench
 
 bench-top:
-	signoff run signoff/cecina_llr.toml --only lock,design,bench --out $(BUILD)/signoff/cecina_llr.bench
+	signoff run signoff/cecina_llr.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/cecina_llr.bench
 
 early: early-port early-top
 
@@ -136,7 +136,8 @@ early-top: $(TOP_NETLIST)
 # The steps run in this order, each only after the one before has passed
 .PHONY: ci
 ci:
-	$(MAKE) bench
+	$(MAKE) -j2 bench-port bench-top
+	$(MAKE) xcheck
 	$(MAKE) synth-port synth-top
 	$(MAKE) eq-port
 	$(MAKE) place-port
