@@ -79,3 +79,25 @@ the figure was not measured in that run.
      - ``-``
      - ``-``
      - `placement <p1_partition_placement.rst>`_
+   * - R1
+     - llr_port
+     - 8005f75 RTL, e77bb36 flow
+     - GDS, views, whole sign-off
+     - +89.4
+     - 0
+     - +3.3 (FF)
+     - 0
+     - 0 router, LVS and DRC failed on the first merge
+     - 7,422
+     - `back end <r1_partition_back_end.rst>`_
+   * - R2
+     - llr_port
+     - a9175ad RTL, 16e6ec8 flow without the SE buffers
+     - GDS, views, whole sign-off
+     - +93.8 (sign-off)
+     - 0
+     - +4.8 (sign-off, shift FF)
+     - 0
+     - 0
+     - 6,472
+     - `back end <r1_partition_back_end.rst>`_
