@@ -190,6 +190,13 @@ module llr_port #(
     // Transmit path
     // ========================================================================
 
+    // No flit starts in the cycle of a sequence restart, because its header
+    // would still carry the Ack state and sequence number of the old
+    // numbering.
+    logic tx_link_up;
+
+    assign tx_link_up = link_up && !seq_reset;
+
     llr_tx_ingress u_tx_ingress (
         .clk_fab         (clk_fab),
         .clk_lnk         (clk_lnk),
@@ -210,7 +217,7 @@ module llr_port #(
     llr_tx_framer u_tx_framer (
         .clk_lnk            (clk_lnk),
         .rst_lnk_sync       (rst_lnk_sync),
-        .link_up            (link_up),
+        .link_up            (tx_link_up),
         .port_error         (port_error),
         .cfg_enable_lnk     (cfg_enable_lnk),
         .credit_fresh       (credit_fresh),

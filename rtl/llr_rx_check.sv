@@ -122,9 +122,11 @@ module llr_rx_check
     assign first_type_valid = first_type_data || (rx_data[HDR_TYPE_LSB +: 2] == FLIT_CONTROL);
 
     // Only flits that begin while the link is up are acted on. A flit that
-    // straddles a sequence reset belongs to the old numbering.
+    // straddles a sequence reset belongs to the old numbering. A flit still
+    // arriving when the link leaves UP is dropped, because its last beats
+    // are no longer written to the FIFO.
     always_ff @(posedge clk_lnk) begin
-        if (rst_lnk_sync || seq_reset) begin
+        if (rst_lnk_sync || seq_reset || disarm) begin
             accept <= 1'b0;
         end else if (beat_first) begin
             accept <= link_up;
