@@ -118,7 +118,7 @@ export LIB_FAST LIB_TYP PORT_SDC_SHIFT
 export PORT_CTS_DIR PORT_ROUTE_DIR PORT_FINAL_DIR PORT_VIEWS_DIR
 
 PORT_STAGE_COMMON   = flow/read_constraints.tcl flow/llr_port/flow_constraints.tcl \
-                      flow/llr_port/corners.tcl flow/llr_port/summary.tcl \
+                      flow/llr_port/corners.tcl flow/llr_port/summary.tcl flow/llr_port/clock_padding.tcl \
                       flow/llr_port/finish_settings.tcl $(SEQ_LIBS)
 PORT_CTS_INPUTS     = flow/llr_port/cts.tcl $(PORT_STAGE_COMMON) $(STAMP_DIR)/place-port.stamp
 PORT_ROUTE_INPUTS   = flow/llr_port/route.tcl $(STAMP_DIR)/cts-port.stamp
@@ -222,13 +222,16 @@ TOP_STAGE_COMMON    = flow/read_constraints.tcl flow/cecina_llr/settings.tcl flo
 TOP_PLACE_INPUTS    = flow/cecina_llr/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(TOP_STAGE_COMMON) \
                       $(PORT_VIEW_SLOW) $(STAMP_DIR)/floorplan-top.stamp
 TOP_CTS_INPUTS      = flow/cecina_llr/cts.tcl flow/cecina_llr/corners.tcl flow/cecina_llr/flow_constraints.tcl \
+                      flow/cecina_llr/clock_pads.tcl \
                       $(TOP_SDC_SHIFT) $(PORT_VIEW_FAST) $(STAMP_DIR)/place-top.stamp
 TOP_ROUTE_INPUTS    = flow/cecina_llr/route.tcl $(STAMP_DIR)/cts-top.stamp
 TOP_FINISH_INPUTS   = flow/cecina_llr/finish.tcl scripts/merge_gds.py $(PORT_FINAL_GDS) \
                       $(STAMP_DIR)/route-top.stamp
 
+# The GDS reader takes relative LEF paths from the DEF's folder, so the
+# partition's abstract is given in full
 TOP_GDS_CELLS       = $(PORT_GDS_CELLS) $(PORT_FINAL_GDS)
-TOP_GDS_LEFS        = $(PORT_GDS_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PORT_VIEW_LEF)
+TOP_GDS_LEFS        = $(PORT_GDS_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(abspath $(PORT_VIEW_LEF))
 
 # The layout runs keep to the project's thread count, whatever the
 # partition's stages use

@@ -89,7 +89,12 @@ lassign [[[find_inst u_clk_gen.u_root_mux.u_mux] findITerm Y] getAvgXY] found ro
 set root_x [expr {double($root_x) / $dbu}]
 set root_y [expr {double($root_y) / $dbu}]
 
-set trunk_net [add_clock_buffer clock_root $trunk_root_buffer [list $root_x [expr {$root_y + 1.0}]] $root_net]
+# The root buffer stands on the die's middle, so that both hubs are as far
+# from it. The buffers beside it keep to either side.
+set middle_x [expr {double([[$block getDieArea] xMax]) / $dbu / 2}]
+set root_width [expr {double([[[ord::get_db] findMaster $trunk_root_buffer] getWidth]) / $dbu}]
+set trunk_net [add_clock_buffer clock_root $trunk_root_buffer \
+    [list [expr {$middle_x - $root_width / 2}] [expr {$root_y + 1.0}]] $root_net]
 set half [expr {$partition_count / 2}]
 set quarter [expr {$partition_count / 4}]
 foreach side {west east} first [list 0 $half] {
@@ -112,11 +117,11 @@ foreach side {west east} first [list 0 $half] {
 }
 
 # Feeds of the bank gates and of the slot's own gates and registers
-set bank_net [add_clock_buffer clock_banks $trunk_leaf_buffer [list $root_x [expr {$root_y + 3.0}]] $trunk_net]
+set bank_net [add_clock_buffer clock_banks $trunk_leaf_buffer [list [expr {$middle_x + 3.0}] [expr {$root_y + 1.0}]] $trunk_net]
 for {set port 0} {$port < $partition_count} {incr port} {
     move_clock_pin u_clk_gen.u_cg_bank${port}_lnk.u_icg CLK $bank_net
 }
-set slot_net [add_clock_buffer clock_slot $trunk_leaf_buffer [list $root_x [expr {$root_y + 2.0}]] $trunk_net]
+set slot_net [add_clock_buffer clock_slot $trunk_leaf_buffer [list [expr {$middle_x - 5.0}] [expr {$root_y + 1.0}]] $trunk_net]
 foreach gate {u_cg_regs_fab u_cg_top_lnk u_cg_fab_out u_cg_sb_out} {
     move_clock_pin u_clk_gen.${gate}.u_icg CLK $slot_net
 }
@@ -136,6 +141,54 @@ foreach iterm [$root_net getITerms] {
 if {$loose ne "clock_root"} {
     error "cts: the root net still drives $loose"
 }
+
+# ============================================================================
+# Scan clock
+# ============================================================================
+
+# clk_scan runs from the west pins to the root mux. Its repair buffers from
+# placement are taken out, and a chain of clock buffers takes their place,
+# one in each channel of the way, so that the whole wire is a clock that
+# repair leaves alone.
+set scan_clock_net [[$block findBTerm clk_scan] getNet]
+while {1} {
+    set loads {}
+    foreach iterm [$scan_clock_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set buffer [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![string match BUF* [[$buffer getMaster] getName]]} {
+        break
+    }
+    set output_net [[$buffer findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $scan_clock_net
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+}
+
+set mux_input [[find_inst u_clk_gen.u_root_mux.u_mux] findITerm B1]
+$mux_input disconnect
+set pin_box [[lindex [[$block findBTerm clk_scan] getBPins] 0] getBBox]
+set pin_y [expr {double([$pin_box yMin]) / $dbu}]
+set chain_net $scan_clock_net
+set stops [list [list [expr {$core_margin + 2.0}] $pin_y] [list [expr {$core_margin + 2.0}] $scan_clock_y]]
+for {set port 0} {$port < $partition_count / 2} {incr port} {
+    lappend stops [list [channel_x $port] $scan_clock_y]
+}
+lappend stops [list [expr {$middle_x - $keepout_width / 4}] [expr {$root_y + 2.0}]]
+set index 0
+foreach stop $stops {
+    set chain_net [add_clock_buffer clock_scan$index $scan_clock_buffer $stop $chain_net]
+    incr index
+}
+$mux_input connect $chain_net
 
 detailed_placement
 

@@ -139,7 +139,12 @@ read_spef -corner fast $out_dir/trim.spef
 set trim_count [pad_trees trim]
 puts "register tree trim: $trim_count pad buffers"
 
-# The second pass runs whether or not pads were added, since extraction
+# Hold is repaired once more on the extracted wires, since the trim and the
+# extraction move the clock arrivals. The new nets are short and go
+# unannotated until the second pass routes them.
+repair_timing -hold -hold_margin $route_hold_margin
+
+# The second pass runs whether or not cells were added, since extraction
 # drops the router's patches
 global_route -start_incremental
 detailed_placement

@@ -86,6 +86,8 @@ set trunk_root_buffer     BUFx16f_ASAP7_75t_R
 set trunk_hub_buffer      BUFx16f_ASAP7_75t_R
 set trunk_leaf_buffer     BUFx12f_ASAP7_75t_R
 set trunk_y               12.0
+set scan_clock_buffer     BUFx8_ASAP7_75t_R
+set scan_clock_y          18.0
 
 # Register trees. The slew aim is at SS, so that clock pins stay under 60 ps
 # at TT.
