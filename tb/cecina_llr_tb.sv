@@ -388,6 +388,131 @@ module cecina_llr_tb;
     end
 
     // ========================================================================
+    // Transmitter after rst_lnk_n
+    // ========================================================================
+
+    // A port can be UP only after it has sent an INIT with armed = 1 and
+    // seen = 1, so no beat may leave before that after rst_lnk_n.
+    bit [PORTS-1:0] tx_quiet;
+
+    always @(negedge rst_lnk_n) begin
+        tx_quiet = '1;
+    end
+
+    always @(negedge clk_sb_out) begin
+        for (int port = 0; port < PORTS; port++) begin
+            logic [31:0] message;
+            message = sb_tx_msg[32 * port +: 32];
+            if (rst_lnk_n && sb_tx_valid[port] && message[31:29] == MSG_INIT && message[20] && message[21]) begin
+                tx_quiet[port] = 0;
+            end
+        end
+    end
+
+    always @(negedge clk_lnk) begin
+        for (int port = 0; port < PORTS; port++) begin
+            if (tx_quiet[port] && phy_tx_valid[port]) begin
+                fail($sformatf("port %0d: phy_tx_valid after rst_lnk_n before an INIT with armed and seen was sent",
+                               port));
+                tx_quiet[port] = 0;
+            end
+        end
+    end
+
+    // ========================================================================
+    // Fabric release
+    // ========================================================================
+
+    // The fabric logic is in reset up to the fourth clk_fab edge after the
+    // pin, so fab_tx_ready and fab_rx_valid, both registered, stay low
+    // until the fifth. A release in either half of clk_fab must meet this.
+    localparam int FAB_FIRST_EDGE = 5;
+
+    int fab_edges_since_release = -1;
+
+    always @(posedge rst_fab_n) begin
+        fab_edges_since_release = 0;
+    end
+
+    always @(negedge rst_fab_n) begin
+        fab_edges_since_release = -1;
+    end
+
+    always @(posedge clk_fab_out) begin
+        if (fab_edges_since_release >= 0) begin
+            fab_edges_since_release++;
+        end
+    end
+
+    // Discards at the release. The lnk view of the fabric reset trails the
+    // fabric logic by one edge and beat 0 is judged one edge after it is
+    // registered, so every data flit whose beat 0 is registered before the
+    // fourth clk_fab edge is discarded. Those of the last two edges are
+    // counted on their own, as they are the easiest to get wrong.
+    realtime     recent_taken     [PORTS][$];
+    logic [39:0] recent_marker    [PORTS][$];
+    realtime     beat0_time       [PORTS];
+    int          rx_beat          [PORTS];
+    int          release_discards [PORTS];
+    int          edge_discards    [PORTS];
+
+    always @(posedge clk_lnk) begin
+        for (int port = 0; port < PORTS; port++) begin
+            if (!phy_rx_valid[port]) begin
+                rx_beat[port] = 0;
+            end else begin
+                if (rx_beat[port] == 0 && phy_rx_data[128 * port +: 2] == TYPE_DATA) begin
+                    logic [39:0] marker;
+                    marker = phy_rx_data[128 * port + 32 +: 40];
+                    foreach (discard_due[port][index]) begin
+                        if (discard_due[port][index] == marker) begin
+                            discard_due[port].delete(index);
+                            break;
+                        end
+                    end
+                    recent_taken[port].push_back($realtime);
+                    recent_marker[port].push_back(marker);
+                    if (recent_taken[port].size() > 4) begin
+                        void'(recent_taken[port].pop_front());
+                        void'(recent_marker[port].pop_front());
+                    end
+                    beat0_time[port] = $realtime;
+                end
+                rx_beat[port] = (rx_beat[port] + 1) % 16;
+            end
+        end
+    end
+
+    task automatic note_release_discards(realtime fourth_edge);
+        for (int port = 0; port < PORTS; port++) begin
+            foreach (recent_taken[port][index]) begin
+                realtime lead;
+                lead = fourth_edge - recent_taken[port][index];
+                if (lead > period_ns / 2 && lead < period_ns * 6.5) begin
+                    discard_due[port].push_back(recent_marker[port][index]);
+                    release_discards[port]++;
+                    if (lead < period_ns * 2.5) begin
+                        edge_discards[port]++;
+                    end
+                end
+            end
+        end
+    endtask
+
+    always @(negedge clk_fab_out) begin
+        if (fab_edges_since_release == 4 && rst_lnk_n) begin
+            note_release_discards(fab_rise_time);
+        end
+        if (fab_edges_since_release >= 0 && fab_edges_since_release < FAB_FIRST_EDGE) begin
+            check(fab_tx_ready == 0 && fab_rx_valid == 0,
+                  $sformatf("fab_tx_ready %b fab_rx_valid %b at clk_fab edge %0d after rst_fab_n, before edge %0d",
+                            fab_tx_ready, fab_rx_valid, fab_edges_since_release, FAB_FIRST_EDGE));
+        end else if (fab_edges_since_release >= FAB_FIRST_EDGE) begin
+            fab_edges_since_release = -1;
+        end
+    end
+
+    // ========================================================================
     // Common steps
     // ========================================================================
 
@@ -967,6 +1092,18 @@ module cecina_llr_tb;
         end
     endtask
 
+    task automatic assert_fabric_reset();
+        fabric_may_lose_all();
+        between_edges();
+        rst_fab_n = 0;
+        wait_cycles(4);
+        for (int port = 0; port < PORTS; port++) begin
+            partner_may_lose(port, -1);
+            fabric_may_lose(port, -1);
+        end
+        wait_cycles(12);
+    endtask
+
     task automatic fabric_may_lose_all();
         for (int port = 0; port < PORTS; port++) begin
             fabric_may_lose(port, -1);
@@ -1017,6 +1154,29 @@ module cecina_llr_tb;
             fabric_keeps_all();
             for (int port = 0; port < PORTS; port++) begin
                 control[port].expect_cut = 0;
+            end
+        end
+
+        // Resets during replay reads. A Nak from the partner starts a replay
+        // of the flits in flight, and the reset is aimed at the reads of the
+        // second replayed flit.
+        for (int pulse = 0; pulse < 3 * PORTS; pulse++) begin
+            int port;
+            int replays;
+            port = pulse % PORTS;
+            wait_cycles(150 + $urandom_range(50));
+            replays = status[port].dut_replays;
+            control[port].rx_errors_pending = 1;
+            wait (status[port].dut_replays != replays);
+            wait_cycles(9 + 2 * (pulse / PORTS));
+            for (int other = 0; other < PORTS; other++) begin
+                control[other].expect_cut = 1;
+            end
+            pulse_reset(1, 0, 0, 8);
+            wait_link_up();
+            wait_cycles(100);
+            for (int other = 0; other < PORTS; other++) begin
+                control[other].expect_cut = 0;
             end
         end
         drain();
@@ -1107,7 +1267,41 @@ module cecina_llr_tb;
             wait_cycles(80);
             fabric_keeps_all();
         end
+
+        // Releases just after a clk_fab rising edge and just before one.
+        // pulse_reset releases after a clk_lnk falling edge, which always
+        // falls in the low half of clk_fab.
+        for (int half = 0; half < 2; half++) begin
+            wait_cycles(200);
+            assert_fabric_reset();
+            @(posedge clk_fab_out);
+            #(half == 0 ? high_time / 4 : period_ns + high_time + low_time * 3 / 4);
+            rst_fab_n = 1;
+            wait_cycles(80);
+            fabric_keeps_all();
+        end
+
+        // Releases aimed so that the fourth clk_fab edge falls one or two
+        // edges after the next beat 0 of one port, if its partner sends
+        // back to back
+        for (int pulse = 0; pulse < 2 * PORTS; pulse++) begin
+            realtime last_beat0;
+            wait_cycles(150 + $urandom_range(50));
+            assert_fabric_reset();
+            last_beat0 = beat0_time[pulse % PORTS];
+            wait (beat0_time[pulse % PORTS] != last_beat0);
+            wait_cycles(10);
+            between_edges();
+            rst_fab_n = 1;
+            wait_cycles(80);
+            fabric_keeps_all();
+        end
         drain();
+        for (int port = 0; port < PORTS; port++) begin
+            check(edge_discards[port] > 0,
+                  $sformatf("port %0d: no flit began in the last two edges of a fabric reset (%0d in its last six)",
+                            port, release_discards[port]));
+        end
         read_register(reg_crc_errors(0), data);
         check(data == errors_before, $sformatf("port 0: CRC_ERRORS %0d after rst_fab_n, %0d before", data, errors_before));
         check_no_error_state();

@@ -23,6 +23,9 @@ package llr_scoreboard_pkg;
     int    partner_delivered     [PORTS];
     int    partner_lost          [PORTS];
 
+    // Markers of flits that arrived while the fabric side was in reset
+    logic [39:0] discard_due     [PORTS][$];
+
     // ========================================================================
     // Expected flits
     // ========================================================================
@@ -119,6 +122,12 @@ package llr_scoreboard_pkg;
         end
         if (flit[1:0] != TYPE_DATA) begin
             fail($sformatf("port %0d: fab_rx flit of type %0d", port, flit[1:0]));
+        end
+        foreach (discard_due[port][index]) begin
+            if (discard_due[port][index] == flit[8 * 4 +: 40]) begin
+                fail($sformatf("port %0d: fab_rx flit %s arrived while the fabric side was in reset",
+                               port, describe(flit)));
+            end
         end
         while (to_fabric[port].size() > 0) begin
             if (fabric_match(to_fabric[port][0], flit)) begin
