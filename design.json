@@ -74,7 +74,8 @@
       "+test=rst_sb",
       "+test=clocks",
       "+test=registers",
-      "+test=restart"
+      "+test=restart",
+      "+test=restart +overlap"
     ]
   },
   "spec": "doc/spec.rst",

@@ -712,9 +712,18 @@ module llr_partner #(
     // are stopped, so the first INIT of the new phase follows the cut.
     function automatic void partner_reset();
         control[PORT].restart_lost = 0;
-        tx_active      = 0;
         seq_lost       = 1;
-        sb_quiet       = 10;
+
+        // With +overlap the restart INIT goes out at once while the flit in
+        // flight is finished, as a partner that enters INIT may do
+        if ($test$plusargs("overlap")) begin
+            if (tx_active) begin
+                info($sformatf("port %0d: restart INIT with flit seq %0d at beat %0d", PORT, flit_byte(tx_flit, 1), tx_beat));
+            end
+        end else begin
+            tx_active      = 0;
+            sb_quiet       = 10;
+        end
         reset_restart  = 1;
         enter_init();
     endfunction
