@@ -101,3 +101,14 @@ the figure was not measured in that run.
      - 0
      - 6,472
      - `back end <r1_partition_back_end.rst>`_
+   * - T1
+     - cecina_llr
+     - 23fed4a flow, R2 partition
+     - GDS, whole sign-off
+     - -37.6 (reset bounds)
+     - ``-``
+     - -79 at partition inputs (FF)
+     - 0
+     - 1,346 (M6.W.2, V7.M7.EN.1)
+     - 6,831 (own cells)
+     - `top <t1_top_first_pass.rst>`_
