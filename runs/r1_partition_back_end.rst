@@ -76,3 +76,25 @@ the partition. About half of it lies between the clock pin and the clock
 gates (five buffer levels) and half between each gate and its 256 flops.
 Cluster size, buffer distance and slew settings moved it by 2 ps at most.
 The top's share must therefore stay under about 305 ps for the 595 ps limit.
+
+4. Third Pass (R3)
+==================
+
+The partition was rebuilt from synthesis at commit 18a5dba, with the RTL
+fixes of the receive check and the framer's start and with the SE nets
+buffered, and sign-off was run whole with ``--record``
+(``build/signoff/llr_port``). It gave SIGNOFF PASS, 26 checks passed and the
+rest not applicable::
+
+    PASS  slack        36 of 36 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    SIGNOFF PASS llr_port: 26 passed
+
+Setup slack was +72.3 ps and hold slack +8.6 ps, clock latency 340 ps, skew
+27 ps, port skew 15 ps, clock slew 43.9 ps, IR drop 0.38%, power 11.9 mW,
+utilization 53.5%. The figures are kept in ``runs/signoff.csv``. The bench
+of that run had ten runs; the eleventh (``+test=restart +overlap``) was added
+afterwards and passes in CI.

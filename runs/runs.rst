@@ -112,3 +112,14 @@ the figure was not measured in that run.
      - 1,346 (M6.W.2, V7.M7.EN.1)
      - 6,831 (own cells)
      - `top <t1_top_first_pass.rst>`_
+   * - R3
+     - llr_port
+     - 18a5dba
+     - GDS, views, whole sign-off, SIGNOFF PASS
+     - +72.3 (sign-off)
+     - 0
+     - +8.6 (sign-off)
+     - 0
+     - 0
+     - 6,492
+     - `back end <r1_partition_back_end.rst>`_

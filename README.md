@@ -17,17 +17,18 @@ from the final DEF by `scripts/layout_image.tcl`.
 
 ## Status
 
-The design is **not signed off**: no whole sign-off run has given SIGNOFF
-PASS at either level yet. Each figure below names the run that made it;
-`runs/runs.rst` gives each run's commit. The bench figures are from CI at
-commit 233e193. Run R2 is the partition at commit a9175ad (RTL) with the flow
-of 16e6ec8, and run T1 the top at 23fed4a over that partition; both were made
-before the last two RTL fixes of the receive check and the framer, so their
-layout figures rest on an RTL one commit older than the head.
+The design is **not signed off**. The partition `llr_port` passed a whole
+sign-off run (SIGNOFF PASS, run R3, on commit 18a5dba), but it still misses
+its utilization target, and the top `cecina_llr` fails sign-off (run T1).
+Each figure below names the run that made it; `runs/runs.rst` gives each
+run's commit. The bench and mutant figures are from CI at commit 78d16c9.
+Run T1 is the top at commit 23fed4a over the partition of run R2, before
+the last two RTL fixes of the receive check and the framer, and has not been
+redone over the partition of run R3.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, SS with OCV | 888.9 ps | partition setup +93.8 ps, hold +4.8 ps | R2 sign-off |
+| Clock, SS with OCV | 888.9 ps | partition setup +72.3 ps, hold +8.6 ps | R3 sign-off |
 | | | top setup -372 ps, hold -135 ps (misses) | T1 sign-off |
 | Sustained rate, worst port and direction | 16.0 cycles per flit | 16.0 | bench, test=workload |
 | Nak to first replayed beat, transmitter between flits | 11 cycles | 9 | bench, test=nak |
@@ -36,37 +37,36 @@ layout figures rest on an RTL one commit older than the head.
 | clk_lnk to divided clocks at crossing registers | 80 ps | 30 or less (flow report); own per-instance report not written | T1 |
 | Insertion delay from the PLL pin, clk_lnk | 595 ps | 541.5 (flow report) | T1 |
 | Insertion delay, divided clocks | 715 ps | 551.9 (flow report) | T1 |
-| Partition utilization | 52% | 53.3% (miss) | R2 sign-off |
+| Partition utilization | 52% | 53.5% (miss) | R3 sign-off |
 | Top channels | 12 um | 6 um between partitions, 12 um at the ends | F1, floorplan check |
-| SLVT share | 28% of cells | 0% | R2 |
-| Static IR drop per rail | 3% summed | partition 0.44% (1.0% share), top 1.18% (2.0% share) | R2, T1 sign-off |
-| Cells | about 204,000 | 8 x 23,312 + 9,053 = 195,549 after synthesis | R2, T1 |
-| Mutants caught | 26 of 30, 14 of 20 | partition 26 and 18, top 28 and 19 | CI |
-| Coverage, lines and branches | 90% | partition 98.9% and 98.5%, top 99.1% and 98.8% | coverage run of the bench |
+| SLVT share | 28% of cells | 0% | R2, R3 |
+| Static IR drop per rail | 3% summed | partition 0.38% (1.0% share), top 1.18% (2.0% share) | R3, T1 sign-off |
+| Cells | about 204,000 | 8 x 23,317 + 9,053 = 195,589 after synthesis | R3, T1 |
+| Mutants caught | 26 of 30, 14 of 20 | partition 26 and 18 (R3), top passes both bars | CI |
+| Coverage, lines and branches | 90% | partition 98.9% and 98.5% (R3), top 99.1% and 98.8% (T1) | sign-off coverage |
 
 Closed:
 
 - The specification, interface specification, design review and integration notes (`doc/`).
 - The protocol and retry-pipeline models, run by `make model` (`doc/models.rst`).
 - The full RTL at full size, `RX_FIFO_FLITS` = 4 set by the first synthesis (run S2).
-- The self-checking bench: eleven runs passing at both levels, with mutants above both bars.
+- The self-checking bench: eleven runs passing at both levels, with mutants above both bars at both levels.
 - The four-state reset check (`make xcheck`) and the floorplan check (`scripts/check_floorplan.py`).
-- The partition placed within the period at SS (run P2, +28.5 ps), then routed to GDS with
-  every timing, layout, equivalence, crossing, DRC and LVS check passing in sign-off (run R2).
+- The partition placed within the period at SS (run P2, +28.5 ps), then routed to GDS: whole
+  sign-off passes (run R3), with setup +72.3 ps, hold +8.6 ps, clock latency 340 ps, skew 27 ps,
+  DRC and LVS clean, IR 0.38%.
 
 Open:
 
-- Partition: sign-off electrical failed on 27 clock-gate SE pins (0.3387 ns against 0.32 ns) in
-  run R2; the flow now buffers those nets, and the whole run on that layout is not finished yet.
-  Final utilization 53.3% against 52%. Insertion delay inside the partition 270 to 289 ps against
-  the plan's 250 ps share.
+- Partition: final utilization 53.5% against 52%. Insertion delay inside the partition 270 to
+  340 ps against the plan's 250 ps share.
 - Top: hold at the partitions' clk_fab and clk_sb inputs and setup on the fabric ready and valid
   outputs miss, because those port budgets count from the clock gate and leave out the partition's
   tree; the reset bounds miss for the same reason (run T1). DRC shows M6.W.2 and V7.M7.EN.1 at the
   grid's M5 to M8 via stacks. The top was not rebuilt over the latest partition.
 - Not written yet: flat timing across the hierarchy, the per-instance crossing-skew report, the
   scan shift simulation, and the own measurement of clock-pin slew.
-- No `runs/signoff.csv` record yet, and no RTL freeze.
+- `runs/signoff.csv` holds the partition's figures of run R3 only. The RTL is not frozen.
 
 The open items of the sign-off runs stand in `signoff/pending` with their figures.
 
