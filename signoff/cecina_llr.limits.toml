@@ -75,3 +75,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_lnk_cycles_per_flit"
 max = 16.0
+
+# Outline at RTL freeze: eight partition strips at 52% utilization, the bank
+# column and channels of 12 um or less (574.8 x 297.3 um as frozen)
+[[goal]]
+figure = "die_area_um2"
+max = 171500.0

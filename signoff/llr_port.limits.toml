@@ -34,3 +34,10 @@ name = "clk_scan"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# Outline at RTL freeze: the 46.008 um strip at the specification's 52%
+# partition utilization, about 12,900 um2, within 51.2% to 52.8%
+[[goal]]
+figure = "die_area_um2"
+min = 12700.0
+max = 13100.0
