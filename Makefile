@@ -41,6 +41,7 @@ include flow/cecina_llr.mk
 include scripts/targets.mk
 include tools/scan.mk
 include tools/timing.mk
+include tools/phase.mk
 
 # ============================================================================
 # Kit copies
@@ -143,7 +144,7 @@ early-top: $(TOP_NETLIST)
 # project's own checks follow. Every step runs even after a failure, and the
 # target fails at the end if any step failed.
 SIGNOFF_STEPS = signoff-port signoff-top handoff xcheck scan-shift-port scan-shift-top \
-                flat-timing clock-report layout-targets
+                flat-timing clock-report phase-report layout-targets
 
 .PHONY: signoff signoff-port signoff-top
 signoff:
@@ -186,9 +187,10 @@ help:
 	@echo "targets: synth-port synth-top eq-port model bench early ci clean"
 	@echo "         place-port floorplan-port floorplan-top floorplan-check layout-image"
 	@echo "         views-port finish-top views-top handoff signoff"
-	@echo "         xcheck scan-shift-port scan-shift-top flat-timing clock-report layout-targets"
-	@echo "         xcheck-fault scan-shift-fault flat-timing-fault clock-report-fault layout-targets-fault"
+	@echo "         xcheck scan-shift-port scan-shift-top flat-timing clock-report phase-report layout-targets"
+	@echo "         xcheck-fault scan-shift-fault flat-timing-fault clock-report-fault phase-report-fault"
+	@echo "         layout-targets-fault"
 
 clean:
 	rm -rf $(BUILD)/llr_port $(BUILD)/cecina_llr $(BUILD)/eq $(BUILD)/stamps $(BUILD)/kit $(BUILD)/signoff \
-	    $(BUILD)/scan $(BUILD)/flat $(BUILD)/targets $(BUILD)/handoff
+	    $(BUILD)/scan $(BUILD)/flat $(BUILD)/targets $(BUILD)/handoff $(BUILD)/phase
