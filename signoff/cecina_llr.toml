@@ -90,3 +90,22 @@ reason = "the slave never inserts wait states and always answers OKAY"
 what   = "unread_input"
 names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "only word accesses act, so the byte address is unused; NONSEQ and SEQ are treated alike; no register uses bits 31 to 16"
+
+# ============================================================================
+# Planted faults
+# ============================================================================
+
+[[fault]]
+patch   = "tests/faults/fabric_gate_late.patch"
+fails   = "bench:run/test=clocks"
+
+[[fault]]
+patch   = "tests/faults/bank5_halves_swapped.patch"
+fails   = "bench:run/test=nak"
+
+# The constraint check times every mode and corner again for this fault
+# (about 30 minutes), so it runs with the release bars only
+[[fault]]
+patch   = "tests/faults/top_fabric_clock_edges.patch"
+fails   = "sdc:period/func"
+release = true

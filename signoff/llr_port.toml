@@ -97,3 +97,18 @@ scheme = "other"
 from   = ["rst_lnk_n", "rst_fab_n", "rst_sb_n"]
 modes  = ["shift"]
 reason = "resets are held inactive while chains shift, and every register is clocked by clk_scan"
+
+# ============================================================================
+# Planted faults
+# ============================================================================
+
+[[fault]]
+patch   = "tests/faults/replay_ack_not_rewritten.patch"
+fails   = "bench:run/test=nak"
+
+# The constraint check times every mode and corner again for this fault
+# (about 30 minutes), so it runs with the release bars only
+[[fault]]
+patch   = "tests/faults/port_fabric_clock_edges.patch"
+fails   = "sdc:period/func"
+release = true
