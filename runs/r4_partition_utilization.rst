@@ -70,3 +70,31 @@ sign-off run again, with setup +32.7 ps, hold +7.2 ps, IR drop 0.31% (VDD)
 and 0.37% (VSS), 51.3% utilization and 11.86 mW. Setup fell by 22 ps
 against R5. The straps take about 4% more of M5, but the worst paths of
 the two runs were not compared, so that cause is not shown.
+
+4. Worst Paths of the Sign-Off Run (R6)
+=======================================
+
+The worst path of each clock group in the sign-off run of R6 is listed
+below, SS setup and FF hold in each mode.
+
+=====  ==========  ========  =====================================================  =============
+Mode   Check       Slack ps  Path                                                   Class
+=====  ==========  ========  =====================================================  =============
+func   setup, SS   +32.7     ``u_credit.rx_message[14]`` (clk_sb) to                crossing
+                             ``u_credit.echo[0]`` (clk_lnk)
+func   setup, SS   +89.4     ``u_rx_check.sts_crc_errors[10]`` (clk_lnk) to         register port
+                             ``sts_crc_errors[10]`` (clk_fab budget)
+func   setup, SS   +100.9    ``rst_sb_n`` to ``u_rst_sb_async.u_stage1``            port (reset)
+func   setup, SS   +239.1    ``u_credit.link_up`` (clk_lnk) to                      crossing
+                             ``u_credit.sb_tx_msg[0]`` (clk_sb)
+shift  setup, SS   +104.2    ``rst_lnk_n`` to ``u_rst_lnk_async.u_stage1``          port (reset)
+shift  setup, SS   +5269.3   ``scan_en`` to ``u_rx_fifo.g_word[19].store[25]``      port
+func   hold, FF    +7.2      ``phy_rx_data[81]`` to ``u_rx_check.rx_data[81]``      port
+                             (clk_lnk)
+func   hold, FF    +10.9     ``u_rx_fifo.g_word[26].store[99]`` to                  inside
+                             ``store[65]`` (clk_fab)                                ``llr_rx_fifo``
+func   hold, FF    +12.9     ``u_rst_sb_sync.u_stage1`` to ``u_stage2`` (clk_sb)     inside a
+                                                                                    synchronizer
+shift  hold, FF    +9.6      ``sb_rx_msg[25]`` to ``u_credit.rx_message[25]``       port
+                             (clk_scan)
+=====  ==========  ========  =====================================================  =============

@@ -211,3 +211,25 @@ the figure was not measured in that run.
      - 0
      - as R6 and T4
      - `top <t2_top_budgets.rst>`_
+   * - C1
+     - both
+     - copy of c17a652, clock pins at mid-height (not kept)
+     - GDS and views of both levels, clock report (fails port spread)
+     - +4.8 (top, flow)
+     - 0
+     - +50.1 (top, flow)
+     - 0
+     - ``-``
+     - 6,527 (partition, flow)
+     - `clock pins <c1_clock_pin_trial.rst>`_
+   * - L1
+     - cecina_llr
+     - copy of c17a652, register port nets on M6 and M7 (not kept)
+     - placement, stopped
+     - -115.7 (placement)
+     - -1,379.8
+     - +42.3 (placement)
+     - ``-``
+     - ``-``
+     - ``-``
+     - `clock pins <c1_clock_pin_trial.rst>`_

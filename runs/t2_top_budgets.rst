@@ -200,3 +200,47 @@ layout targets. It failed only the flat timing, with the same -9.56 ps at SS
 on the same five paths as run T4, so the rebuild reproduced T4. The fix of
 commit ba350b1 (run T5) came after it, and no such run has yet been made
 on that commit.
+
+8. Worst Paths of the Sign-Off Run (T5)
+=======================================
+
+The worst path of each clock group in the sign-off run of T5 is listed
+below, SS setup and FF hold in each mode. The class names the kind of hop:
+a register port hop between ``llr_regs`` and a partition's ``cfg_*`` or
+``sts_*`` pins, a bank hop between a bank controller and its SRAMs, a port
+path from or to the top's pins, and a path inside one unit.
+
+=====  ==========  ========  =====================================================  =============
+Mode   Check       Slack ps  Path                                                   Class
+=====  ==========  ========  =====================================================  =============
+func   setup, SS   +4.6      ``u_port6/sts_error`` (clk_lnk) to                     register port
+                             ``u_regs.read_data[6]`` (clk_fab)
+func   setup, SS   +33.0     ``u_regs.retry_limit[24]`` (clk_fab) to ``u_port6``    register port
+                             (clk_lnk)
+func   setup, SS   +461.6    ``rst_lnk_n`` to ``u_rst_lnk_async.u_stage1``          port (reset)
+func   setup, SS   +1394.2   ``u_port4`` to ``sb_tx_msg[144]`` (clk_sb4), the        port
+                             worst of the eight sideband clocks
+shift  setup, SS   +4554.5   ``scan_en`` to ``u_bank_ctrl7.write_data[108]``        port
+func   hold, FF    +14.9     ``u_bank_ctrl5.write_data[2]`` to                      bank hop
+                             ``u_bank5_odd.u_macro`` (clk_lnk)
+func   hold, FF    +15.0     ``u_regs.irq_enable[7]`` to                            inside
+                             ``u_regs.clear_errors[0]`` (clk_fab)                   ``llr_regs``
+func   hold, FF    +26.5     ``sb_rx_msg[51]`` to ``u_port1`` (clk_sb1), the         port
+                             worst of the eight
+shift  hold, FF    +14.9     ``u_bank_ctrl5.write_data[2]`` to                      bank hop
+                             ``u_bank5_odd.u_macro`` (clk_scan)
+=====  ==========  ========  =====================================================  =============
+
+The worst setup path is the longest register port hop of the floorplan.
+Launched at clk_lnk in port 6, it reaches the partition pin 234.7 ps after
+the edge, spends 505.8 ps in the partition's view up to ``sts_error`` (its
+tree, the register and the path to the pin), 423 ps on 16 repeaters across
+about 450 um from the partition's west edge to the west end channel, and
+156 ps in the read multiplexer of ``llr_regs``, of which 39 ps is a hold
+buffer. It is captured by clk_fab at ``llr_regs`` 490.4 ps after the edge,
+behind six pad buffers (138 ps) that bring the register port to the
+partitions' arrival. The reverse hop, from ``retry_limit`` to port 6, has
++33.0 ps. Both clock trials of run C1 and L1 (their own record) made these
+paths worse, so the aim of +20 ps at SS on the top is not met. The
+specification's repair for this hop, a register stage in a channel, needs an
+RTL change after the freeze and was not made.
