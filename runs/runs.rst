@@ -217,7 +217,7 @@ the figure was not measured in that run.
      - GDS and views of both levels, clock report (fails port spread)
      - +4.8 (top, flow)
      - 0
-     - +50.1 (top, flow)
+     - +13.8 (top, flow, FF)
      - 0
      - ``-``
      - 6,527 (partition, flow)
@@ -228,7 +228,7 @@ the figure was not measured in that run.
      - placement, stopped
      - -115.7 (placement)
      - -1,379.8
-     - +42.3 (placement)
+     - ``-``
      - ``-``
      - ``-``
      - ``-``
