@@ -2,182 +2,451 @@
 Cecina-LLR Integration Notes
 ============================
 
-1. Placement on the Die
-=======================
+1. Block
+========
 
-Cecina-LLR is a hard block of 575.136 x 278.64 um (run F1). It sits on an
-edge of the I/O die that faces a compute die. Its south edge carries the
-PHY and sideband pins of the eight ports and its north edge their fabric
-pins, in port order 0 to 7 from west. The ports and their budgets are
-listed in the Cecina-LLR Interface Specification, section 2, and the die is
-derived in the Cecina-LLR Specification, section 11.2.
+Cecina-LLR is a hard block in ASAP7 that serves eight die-to-die ports of
+an I/O die at a master clock of 1.125 GHz. It is placed on a die edge that
+faces a compute die, with its south edge toward the PHYs and its north edge
+toward the on-die fabric. The block has one supply, one ground and no pins
+on its east edge. It contains the eight ``llr_port`` partitions, sixteen
+SRAMs of the kit's ``fakeram_256x128`` and the clock dividers, and it
+forwards the divided clocks to the chip.
 
-The partitions are 46.008 x 274.32 um strips placed at the positions below,
-each 2.16 um above the south edge. Positions are the lower-left corners of
-the instances.
+The figures below come from the final layouts of runs R6 (partition) and
+T5 (top), whose sign-off runs both gave SIGNOFF PASS. No single ``make
+signoff`` run has yet covered both levels in this state (run M1 rebuilt the
+state of run T4). The function behind the pins is given in the Cecina-LLR
+Specification and the behaviour at the pins in the Cecina-LLR Interface
+Specification.
 
-========  ===========  ===========
-Instance  x (um)       Orientation
-========  ===========  ===========
-u_port0   12.096       R0
-u_port1   64.080       R0
-u_port2   116.064      R0
-u_port3   168.048      R0
-u_port4   361.008      MY
-u_port5   413.136      MY
-u_port6   465.120      MY
-u_port7   517.104      MY
-========  ===========  ===========
+2. Outline and Pins
+===================
 
-The block's pins stand as below.
+2.1 Outline
+-----------
 
-=====================================  ======================================================
-Pins                                   Position
-=====================================  ======================================================
-``phy_*`` of port p                    south edge, under partition p
-``sb_*`` of port p                     south edge, beside the PHY pins of port p, at its outer end
-``fab_*`` of port p                    north edge, over partition p
-``scan_in/out[4p+3:4p]``               south edge, in the channel on the column side of port p
-AHB-Lite, ``irq``, resets              west edge, centred, M4 at 0.48 um pitch
-``scan_mode``, ``scan_en``             west edge
-``scan_in/out[35:32]``, ``clk_scan``   west edge
-``clk_fab_out``, ``clk_lnk``,          inside the die on M5, at the north edge of the keep-out
-``clk_sb_out``                         (y = 35.12 um), at x = 285.564, 287.580 and 289.596 um
-=====================================  ======================================================
+The outline is a rectangle of 574.848 x 297.27 um with its origin at the
+lower-left corner (final DEF of run T5, the same in the LEF abstract). The
+abstract obstructs the whole outline on M1 to M9, so the chip routes no
+signal over the block on any layer. Every signal pin lies on the outline,
+0.24 um deep, except the three clock pins of section 3.
 
-2. Clocks
+2.2 Pin Map
+-----------
+
+The pin positions below are read from the PINS section of the final DEF of
+run T5 and were placed by the top's floorplan script
+(``flow/cecina_llr/floorplan.tcl``). A per-port bus of width w gives port p
+the bits [w·p+w−1 : w·p]. Coordinates are pin centres in um, along the
+edge.
+
+=========  =============  =============================  ======  ================
+Edge       Coordinate     Pins                           Count   Layers
+=========  =============  =============================  ======  ================
+south      y = 0          PHY, sideband, partition scan  2,656   M3, M5
+north      y = 297.27     fabric                         4,128   M3, M5
+west       x = 0          resets, scan control, top      101     M4
+                          scan, AHB-Lite, ``irq``
+east       x = 574.848    none                           0
+inside     y = 35.12      ``clk_fab_out``, ``clk_lnk``,  3       M5
+                          ``clk_sb_out``
+=========  =============  =============================  ======  ================
+
+The PHY, sideband and fabric pins stand straight below or above the
+partition pin that they feed and alternate between M3 (0.018 um wide) and
+M5 (0.024 um wide). Their pitch follows the partition pins and is at least
+0.144 um on one layer. The ports run from west to east in the order 0 to 7
+on both long edges. The south edge holds the groups below.
+
+====  ========================  ========================  ========================
+Port  ``sb_*`` x (um)           ``phy_*`` x (um)          ``scan_*`` x (um)
+====  ========================  ========================  ========================
+0     12.540 to 21.537          21.708 to 57.393          59.292 to 62.652
+1     64.524 to 73.521          73.692 to 109.377         111.276 to 114.636
+2     116.508 to 125.505        125.676 to 161.361        163.260 to 166.620
+3     168.492 to 177.489        177.660 to 213.345        215.244 to 218.604
+4     397.305 to 406.284        361.449 to 397.116        356.172 to 359.580
+5     449.433 to 458.412        413.577 to 449.244        408.348 to 411.708
+6     501.417 to 510.396        465.561 to 501.228        460.332 to 463.692
+7     553.401 to 562.380        517.545 to 553.212        512.316 to 515.676
+====  ========================  ========================  ========================
+
+The north edge holds the fabric pins of each port above its partition.
+
+====  ========================  ====  ========================
+Port  ``fab_*`` x (um)          Port  ``fab_*`` x (um)
+====  ========================  ====  ========================
+0     12.492 to 57.429          4     361.413 to 406.332
+1     64.476 to 109.413         5     413.541 to 458.460
+2     116.460 to 161.397        6     465.525 to 510.444
+3     168.444 to 213.381        7     517.509 to 562.428
+====  ========================  ====  ========================
+
+Within ports 0 to 3 the signals run from west to east in the order below,
+each bus from its lowest bit of the port. Ports 4 to 7 are mirrored copies
+and run in the reverse order, each bus from its highest bit.
+
+* South edge: ``sb_rx_msg``, ``sb_rx_valid``, ``sb_tx_msg``,
+  ``sb_tx_valid``, ``phy_rx_data``, ``phy_rx_valid``, ``phy_tx_data``,
+  ``phy_tx_valid``, then ``scan_in[4p+k]`` and ``scan_out[4p+k]`` in turn
+  for k = 0 to 3, on M5 at 0.48 um pitch.
+* North edge: ``fab_tx_data``, ``fab_tx_valid``, ``fab_tx_ready``,
+  ``fab_rx_data``, ``fab_rx_valid``, ``fab_rx_ready``.
+
+The sideband pins therefore stand at the outer end of each port and the
+scan pins in the channel on the bank-column side. The west edge carries 101
+pins on M4 (0.24 x 0.024 um) at 0.48 um pitch, centred on the edge, in the
+order below from south to north.
+
+=============================================  ==================
+Pins                                           y (um)
+=============================================  ==================
+``rst_lnk_n``, ``rst_fab_n``, ``rst_sb_n``     124.428 to 125.388
+``clk_scan``, ``scan_mode``, ``scan_en``       125.868 to 126.828
+``scan_in[32]``, ``scan_out[32]`` to [35]      127.308 to 130.668
+``ahb_hsel``, ``ahb_haddr[0]`` to [11]         131.148 to 136.908
+``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``  137.388 to 139.788
+``ahb_hwdata[0]`` to [31], ``ahb_hready``      140.268 to 155.628
+``ahb_hrdata[0]`` to [31]                      156.108 to 170.988
+``ahb_hreadyout``, ``ahb_hresp``, ``irq``      171.468 to 172.428
+=============================================  ==================
+
+3. PLL Keep-Out and Clock Entry
+===============================
+
+A keep-out of 45 x 35 um at the middle of the south edge, between ports 3
+and 4, is left for the PLL and its loop filter. It spans x = 264.924 to
+309.924 um and y = 0 to 35.0 um (BLOCKAGES of the final DEF). The block
+places no cell in it and routes no wire over it on M1 to M9. The M8 straps
+of the grid stop short of its sides and the M9 straps above it begin at
+y = 36.0 um. A scan of the final DEF finds no cell and no wire segment
+inside it.
+
+The PLL output joins the block at ``clk_lnk``, a pin on M5 just north of
+the keep-out, where the root clock mux sits. The forwarded clocks leave
+beside it. Each pin is 0.024 um wide and spans y = 35.00 to 35.24 um.
+
+===============  ===========  ====================
+Pin              Direction    Centre x (um)
+===============  ===========  ====================
+``clk_fab_out``  out          285.420
+``clk_lnk``      in           287.436
+``clk_sb_out``   out          289.452
+===============  ===========  ====================
+
+Note that the LEF abstract, as the views are built, obstructs the keep-out
+with the rest of the outline. The chip must open the keep-out in that
+obstruction, or take the area from the DEF, before it can place the PLL
+and route its output to ``clk_lnk``.
+
+4. Power
+========
+
+4.1 Grid
+--------
+
+The block's grid ends in an M8/M9 mesh that carries only power (grid
+section of ``flow/cecina_llr/floorplan.tcl``, values from
+``flow/cecina_llr/settings.tcl``). Its pins are the M9 straps, which run
+north to south over the whole height and which the chip must feed from its
+bumps. The straps are listed below, from the final DEF.
+
+======  =====  ==================================  ========  ======  =====================
+Net     Layer  Centres                             Width     Count   Extent
+======  =====  ==================================  ========  ======  =====================
+VSS     M9     x = 6.48 + 10.8·k um, k = 0 to 52   1.6 um    53      y = 1.071 to 296.199
+VDD     M9     x = 11.88 + 10.8·k um, k = 0 to 52  1.6 um    53      y = 1.071 to 296.199
+VSS     M8     y = 3.78 + 5.4·k um, k = 0 to 54    1.6 um    55      internal, horizontal
+VDD     M8     y = 6.48 + 5.4·k um, k = 0 to 53    1.6 um    54      internal, horizontal
+======  =====  ==================================  ========  ======  =====================
+
+VDD and VSS straps therefore alternate every 5.4 um on M9, and each net
+repeats every 10.8 um. The nine M9 straps over the keep-out start at
+y = 36.0 um. Any point over the block lies within 5.4 um across of a
+strap of each net, or within 6.8 um at the east and west ends, so the
+plan's bump array of 50 um pitch (Cecina-LLR Specification, section 11.6)
+can be tied down to the mesh at any offset. Every one of the 106 straps
+must be fed.
+
+4.2 IR Drop
+-----------
+
+The limit is 3% per rail (18.9 mV at 0.63 V), summed over both levels and
+shared out as 2.0% to the top and 1.0% to each partition
+(``signoff/cecina_llr.limits.toml``, ``signoff/llr_port.limits.toml``).
+The measured drops are given below. The top's figures come from the
+sign-off run of T5 and the partition's from R6, and ``make
+layout-targets`` adds them.
+
+======  =========  ========  ========  ======
+Rail    Partition  Top       Sum       Limit
+======  =========  ========  ========  ======
+VDD     0.31%      1.04%     1.35%     3%
+VSS     0.37%      0.89%     1.26%     3%
+======  =========  ========  ========  ======
+
+The analysis holds every M9 strap at the supply over its whole length, as
+the note of the sign-off run of T5 states (ideal supplies over the 53 pin
+shapes of each net on M9). The drop in the chip's bumps and redistribution,
+and along the M9 straps between the chip's feed points, is therefore not
+in these figures. It must stay within the chip's own budget, which leaves
+the block its 3%.
+The block draws 181.4 mW at the typical corner with the testbench's
+workload (run T5), of which the sixteen SRAMs are counted at the
+specification's 3.5 mW each. Both figures are estimates (section 11).
+
+5. Clocks
 =========
 
-The chip provides two clocks. The block makes and forwards two more.
+The chip provides ``clk_lnk`` in functional operation and ``clk_scan`` in
+shift. The block divides clk_lnk and forwards the two divided clocks. The
+constraints (``constraints/cecina_llr_func.sdc``,
+``constraints/cecina_llr_shift.sdc``) assume the waveforms below.
 
-==================  =========  ==================================================
-Clock               Direction  Notes
-==================  =========  ==================================================
-``clk_lnk``         in         1.125 GHz from the die PLL, at the keep-out
-``clk_scan``        in         100 MHz on the west edge, used only in shift
-``clk_fab_out``     out        clk_lnk / 2, 25% duty, at the keep-out
-``clk_sb_out``      out        clk_lnk / 4, 12.5% duty, at the keep-out
-==================  =========  ==================================================
+===============  ====  ===========  =====  ===============================================
+Clock            Dir   Period       Duty   Expected at the pin
+===============  ====  ===========  =====  ===============================================
+``clk_lnk``      in    888.889 ps   50%    die PLL, in ``func`` only, held at 0 in ``shift``
+``clk_scan``     in    10 ns        50%    tester, in ``shift`` only, held at 0 in ``func``
+``clk_fab_out``  out   1,777.8 ps   25%    rises with every second clk_lnk rising edge
+``clk_sb_out``   out   3,555.6 ps   12.5%  rises with every fourth clk_lnk rising edge
+===============  ====  ===========  =====  ===============================================
 
-The fabric logic of every port and the AHB-Lite master must run on
-``clk_fab_out``, and the sideband logic on ``clk_sb_out``, or on clocks of
-the same phase. The port budgets of the fabric, AHB and sideband pins are
-given against these clocks. The forwarded clocks are low while
-``rst_lnk_n`` is asserted, and they start on the same clk_lnk edge. Their
-duty is that of a gated clock, so the logic that they clock must not use the
-falling edge. The insertion delay from the PLL pin is at most 595 ps for
-clk_lnk and 715 ps for the divided clocks inside the block.
+The constraints define clk_lnk at its pin with no source latency, so the
+PLL's own delay is outside the block's figures. The PLL's jitter must fit
+in the setup uncertainty of 26.67 ps (3% of the period) and the hold
+uncertainty of 8 ps. Every input, clocks included, is timed as driven by a
+BUFx4_ASAP7_75t_R. The insertion delays measured from the clk_lnk pin are
+given below, from ``make clock-report`` on the layouts of runs R6 and T5
+(``build/flat/clocks_summary.txt``, and ``build/flat/clocks_ss/clocks.txt``
+with its FF twin for the mean arrivals).
 
-3. Resets
+==============================  ==========  ==========  ==========
+Figure                          SS          FF          Limit
+==============================  ==========  ==========  ==========
+insertion delay, clk_lnk        581.28 ps   322.41 ps   595 ps
+insertion delay, clk_fab        566.27 ps   336.63 ps   715 ps
+insertion delay, clk_sb         549.55 ps   322.09 ps   715 ps
+skew within clk_lnk             68.60 ps    46.98 ps    100 ps
+skew within clk_fab             37.96 ps    36.30 ps    100 ps
+skew within clk_sb              10.88 ps    9.10 ps     100 ps
+crossing skew, worst instance   45.00 ps    20.45 ps    80 ps
+mean arrival, clk_lnk ports     524.5 ps    306.7 ps
+mean arrival, clk_fab ports     545.5 ps    320.8 ps
+==============================  ==========  ==========  ==========
+
+The forwarded clocks are clock gates on the root branch, opened by the
+same phase counter as the block's own divided clocks. The tree to each pin
+is padded to the mean arrival of the partitions' clk_lnk registers
+(``forward_clock_lag`` of ``flow/cecina_llr/settings.tcl``), while the
+fabric and AHB-Lite budgets of section 6 count from the mean arrival of
+the clk_fab port registers and the sideband budgets from that of each
+port's clk_sb registers. The chip's logic on these interfaces must
+therefore run on ``clk_fab_out`` and ``clk_sb_out``, or on clocks of the
+same phase. No run reports the arrival at the forwarded clock pins in the
+final layout, so the offset between a pin and the mean that its budgets
+count from is not measured. The forwarded clocks are timed into the 4 fF
+load of every output, so the chip's tree must start at a buffer beside the
+pins. Their duty is that of a gated clock, and logic on them must not use
+the falling edge.
+
+The forwarded clocks are low while ``rst_lnk_n`` is asserted. They give no
+rising edge from the fourth clk_lnk edge after its assertion, and after
+its release their first rising edges fall together, by the sixth clk_lnk
+edge. The testbench checks this start edge by edge after every
+``rst_lnk_n`` (run ``test=clocks`` of the T5 sign-off, nine starts). In
+``shift`` the gates are forced on, so both forwarded clocks carry
+clk_scan.
+
+6. Interface Timing
+===================
+
+Each budget is an input or output delay against the mean clock arrival at
+the block's port registers, at SS and FF with 5% OCV, as
+``signoff/cecina_llr.limits.toml`` sets it and the SDCs apply it. The
+minimum delay of every budget is 0. An input budget of t leaves the chip t
+from the clock edge to the data at the pin, and an output budget of t
+leaves the chip t from the pin to its capture register, its setup time and
+its clock offset included. The functional budgets are given below.
+
+==============================================  =========  =========  =========  ===========
+Pins                                            Clock      Input      Output     Edge
+==============================================  =========  =========  =========  ===========
+``phy_tx_*``, ``phy_rx_*``                      clk_lnk    355 ps     355 ps     south
+``sb_tx_*``, ``sb_rx_*``                        clk_sb     1,420 ps   1,420 ps   south
+``fab_tx_*``, ``fab_rx_*``                      clk_fab    890 ps     890 ps     north
+``ahb_*``, ``irq``                              clk_fab    980 ps     980 ps     west
+``scan_out``                                    clk_lnk               100 ps     south, west
+``rst_lnk_n``, ``rst_fab_n``, ``rst_sb_n``      async                            west
+``scan_mode``, ``scan_en``, ``scan_in``         static 0                         south, west
+==============================================  =========  =========  =========  ===========
+
+Every input is timed as driven by a BUFx4_ASAP7_75t_R and every
+output into 4 fF, so any longer wire on the chip side needs a buffer at
+the pin. The Liberty views are built from the functional constraints
+without the driving cell.
+
+The resets are asynchronous and need no timing at the chip level. The
+block bounds its own path from each reset pin to every synchronizer at
+889 ps and releases each reset through its synchronizers. In functional
+operation the scan outputs show the last flop of each chain and carry no
+meaning, and their 100 ps budget only keeps them buffered. In ``shift``
+every data pin, scan pins included, takes 3.0 ns in and out against
+clk_scan (``constraints/cecina_llr_shift.sdc``).
+
+7. Resets
 =========
 
-The three resets are active low and may be asserted at any time, with no
-relation to a clock. They are released inside the block through
-synchronizers, so their release needs no timing at the chip level. Each
-must be held for the minimum below, counted in cycles of its own clock
-while that clock runs.
+The three resets are active low, asserted asynchronously and released
+inside the block through two-stage synchronizers of each domain, followed
+by two more flops (Cecina-LLR Specification, section 9.2). Each must be
+held for the minimum below, counted in cycles of its own clock while that
+clock runs (Cecina-LLR Specification, section 9.3).
 
-=============  ======================  ===========================================
-Reset          Minimum                 After power-up
-=============  ======================  ===========================================
-``rst_lnk_n``  8 clk_lnk cycles        clk_lnk running
-``rst_fab_n``  8 clk_fab cycles        released at least 22 clk_lnk cycles after
-                                       ``rst_lnk_n``
-``rst_sb_n``   8 clk_sb cycles, and    released at least 38 clk_lnk cycles after
-               longer than L_sb        ``rst_lnk_n``
-=============  ======================  ===========================================
+=============  =========================  ==================================================
+Reset          Minimum                    At power-up
+=============  =========================  ==================================================
+``rst_lnk_n``  8 clk_lnk cycles           asserted with clk_lnk running, released first
+``rst_fab_n``  8 clk_fab cycles           released at least 22 clk_lnk cycles after
+                                          ``rst_lnk_n``
+``rst_sb_n``   8 clk_sb cycles, and       released at least 38 clk_lnk cycles after
+               longer than L_sb           ``rst_lnk_n``
+=============  =========================  ==================================================
 
-At power-up all three are asserted with clk_lnk running, and ``rst_lnk_n``
-is released first. The divided clocks and the forwarded clocks start by the
-sixth clk_lnk edge after that release, which is why the other two are held
-past it. ``rst_fab_n`` and ``rst_sb_n`` may then be released in either
-order. Each port comes UP by itself once its partner has answered its INIT
-messages, and PORT_STATUS shows it. The fabric may offer flits at once,
-since ``fab_tx_ready`` rises only when the ingress can take them.
+The divided clocks stop while ``rst_lnk_n`` is asserted and start by the
+sixth clk_lnk edge after its release, which sets the two power-up figures
+(6 + 16 and 6 + 32). ``rst_fab_n`` and ``rst_sb_n`` may then be released in
+either order. Each port comes UP by itself once its partner has answered
+its INIT messages, and PORT_STATUS shows it. The fabric may offer flits at
+once, since ``fab_tx_ready`` rises only when the ingress can take them.
 
-``rst_fab_n`` must be the reset of the fabric clock domain on both sides of
-the fabric interface. A fabric that is not reset with the block keeps
-counting words of a flit that the block has dropped, and every later flit
-is misframed with valid CRCs. Each reset may also be used alone while the
-others run. ``rst_lnk_n`` alone loses the flits in flight and the
-unacknowledged flits, and both ends restart at sequence 0. ``rst_fab_n``
-alone loses the flits in the FIFO and an incomplete ingress flit, and
-``rst_sb_n`` alone loses nothing. Neither needs a reset of the partner. The
-scope of each is given in the Cecina-LLR Specification, section 9.
+``rst_fab_n`` must be the reset of the chip's fabric clock domain on both
+sides of the fabric interface, or a fabric that keeps counting words of a
+flit that the block has dropped misframes every later flit with valid
+CRCs. Each reset may also be used alone while the others run. ``rst_lnk_n``
+alone loses the flits in flight and the unacknowledged flits, and both
+ends restart at sequence 0. ``rst_fab_n`` alone loses the flits in the
+receive FIFO and an incomplete ingress flit, and ``rst_sb_n`` alone loses
+nothing. None of them needs a reset of the partner. The scope of each is
+given in the Cecina-LLR Specification, section 9.1.
 
-4. Die-to-Die Link
+8. Die-to-Die Link
 ==================
 
 The partner of each port must be a link layer with the flit format,
 sideband messages and link initialization of the Cecina-LLR Specification.
-The PHY and the sideband must each deliver in order. A sideband message
-must never overtake a flit sent before it, that is, a message sent after
-the last beat of a flit must arrive after that beat. The PHY latency L_data
-must therefore not exceed the sideband latency L_sb, both measured from the
-register at one end's output pins to the register at the other end's input
-pins. Link initialization rests on this order, and without it a flit sent
-before a reset can be taken in the sequence numbering that follows it.
+The PHY and the sideband must each deliver in order, and a sideband
+message sent after the last beat of a flit must arrive after that beat.
+The PHY latency L_data must therefore not exceed the sideband latency
+L_sb, both counted in clk_lnk cycles from the register at one end's output
+pins to the register at the other end's input pins.
 
 ``rst_sb_n`` empties the sideband in both directions only if it lasts
 longer than L_sb. At its minimum of 8 clk_sb cycles this limits L_sb to 32
-clk_lnk cycles, and a longer sideband needs a correspondingly longer
-``rst_sb_n``. For the full rate of one flit per 16 clk_lnk cycles with
-four FIFO entries, L_data + L_sb must not exceed 21 clk_lnk cycles
-(Cecina-LLR Specification, section 7.4). That figure rests on the plan's
-internal latencies and is an estimate until they are measured.
+clk_lnk cycles, and a longer sideband needs a longer ``rst_sb_n``. For the
+full rate of one flit per 16 clk_lnk cycles with the four FIFO entries,
+L_data + L_sb must not exceed 21 clk_lnk cycles (Cecina-LLR
+Specification, section 7.4). That bound rests on the plan's internal
+latencies and is an estimate until they are measured.
 
-5. PLL Keep-Out
-===============
-
-A 45 x 35 um keep-out sits at the middle of the south edge, between ports 3
-and 4, for the PLL and its loop filter. The block places no cells in it and
-routes no signal over it on any layer. The PLL output joins ``clk_lnk`` at
-the north edge of the keep-out, where the block's root clock mux sits, and
-the forwarded clocks leave beside it. The keep-out lies inside the block
-outline, and the chip places the PLL into it.
-
-6. Power
-========
-
-The block has one supply, VDD, and one ground, VSS. Its top-level grid is an
-M8/M9 mesh that the chip feeds from a bump array of 50 um pitch placed over
-the block. The block uses M8 and M9 for
-power only, so the chip may drop its bump vias anywhere on the mesh. The
-static IR drop limit is 3% per rail from the bumps, split 2.0% to the top
-grid and 1.0% to the partitions. The analysis counts each of the sixteen
-SRAMs at 3.5 mW, 56 mW in all. The SRAM's timing and power views are
-typical only, so that figure and every drop that rests on it are estimates.
-
-7. Scan
+9. Scan
 =======
 
-All functional registers are scan flops in 36 chains: four in each
-partition of about 3,500 flops and four in the top of about 1,100.
-``scan_in[4p+k]`` and ``scan_out[4p+k]`` serve chain k of port p and stand
-on the south edge beside that port. Bits 32 to 35 serve the top and stand on
-the west edge. For shift, the tester sets ``scan_mode`` = 1 and
-``scan_en`` = 1 and clocks ``clk_scan`` at up to 100 MHz. ``scan_mode``
-switches the root clock mux to clk_scan and forces every clock gate on, so
-the dividers are bypassed. Scan input and output budgets are 3.0 ns against
-clk_scan. In functional use both controls must be tied to 0. Only shift is
-timed, and no capture mode is part of the hand-off.
+All functional registers are scan flops, except the flops of the reset
+synchronizers. They form 36 chains, stitched by location after placement
+(``flow/scan_stitch.tcl``). ``scan_in[4p+k]`` and ``scan_out[4p+k]``
+serve chain k of port p on the south edge beside that port, and bits 32 to
+35 serve the top's chains on the west edge. The lengths below are those
+traced in the final netlists of runs R6 and T5 by ``make scan-shift-top``,
+which shifted a random stream through every chain and passed
+(``build/scan/cecina_llr/sim.log``).
 
-8. Hand-Off Views
-=================
+=======================  ============  ============  ===========
+Chains                   Flops each    Inverts       Count
+=======================  ============  ============  ===========
+4p and 4p+2, p = 0 to 7  3,218         no            16
+4p+1 and 4p+3            3,219         yes           16
+32                       663           yes           1
+33, 34, 35               664           no            3
+=======================  ============  ============  ===========
 
-The Makefile builds the views below from a clean checkout. Each is made for
-the top and for the partition, which is placed eight times.
+The scan flop has only an inverting output, so a chain of odd length
+inverts its data. For shift the tester holds ``scan_mode`` and ``scan_en``
+at 1, the three resets at 1 and clk_lnk at 0, and clocks ``clk_scan`` at
+up to 100 MHz. ``scan_mode`` switches the root clock mux to clk_scan and
+forces every clock gate on, so the dividers are bypassed and every
+register shifts on clk_scan. A bit is taken at a rising edge, and after L
+rising edges it shows at ``scan_out`` of a chain of length L. The shift
+constraints leave ``scan_en`` free, so capture cycles at clk_scan are
+timed too (flat timing of run T5, shift mode: setup +201.3 ps at SS, hold
++5.3 ps at FF). No test patterns are part of the hand-off. In functional
+operation ``scan_mode`` and ``scan_en`` must be tied to 0.
 
-===================  ==========================================================
-View                 Content
-===================  ==========================================================
-GDS                  merged layout of the block, partitions and SRAMs included
-LEF                  abstract with pins, blockages and the keep-out
-Liberty              timing views for each corner
-netlist              routed Verilog netlist
-SPEF                 parasitics for each corner
-SDC                  constraints for ``func`` and ``shift``
-===================  ==========================================================
+10. Registers
+=============
 
-No view has been built yet, and the block is not signed off. The results
-against the targets are kept in the runs table of the repository.
+The register port is one AHB-Lite slave on clk_fab with a 12-bit address,
+zero wait states and an OKAY response to every transfer. Only 32-bit
+transfers act. ``irq`` is an active-high level on clk_fab. The register map
+with offsets, access kinds and reset values is given in the Cecina-LLR
+Specification, section 10 (Register Map), and the bus behaviour, the
+timing of each register's effect and the outcome of colliding requests in
+the Cecina-LLR Interface Specification, sections 5 and 6.
+
+11. Estimates
+=============
+
+The kit's ``fakeram_256x128`` has a Liberty view at the typical corner
+only and no layout. The figures below rest on it and are estimates.
+
+* Slack of every path into or out of an SRAM, which carries a derate of
+  10% in place of 5%. None of these paths is among the worst ones of the
+  sign-off run of T5.
+* The IR drops of section 4.2, in which each SRAM counts at 3.5 mW.
+* The power of 181.4 mW.
+* DRC and LVS inside the SRAM outline, which the GDS leaves empty.
+
+12. Hand-Off Files
+==================
+
+``make handoff`` gathers the files below from the final layouts into the
+hand-off folder, with a folder ``cecina_llr`` for the top, a folder
+``llr_port`` with the same views of the partition, and a folder
+``reports``. The partition's views are needed for any hierarchical timing,
+because the top's netlist and SPEF instantiate it eight times.
+
+==================================  ==================================================
+File                                Content
+==================================  ==================================================
+``cecina_llr.gds``                  merged layout, the partition's layout included
+``cecina_llr.lef``                  abstract with pins, supply straps and obstruction
+``cecina_llr_ss.lib``, ``_tt``,     timing views at SS, TT and FF
+``_ff``
+``cecina_llr.v``                    routed netlist of the top
+``cecina_llr.spef``                 parasitics of the top, one set (ASAP7 has one)
+``cecina_llr_MODE_CORNER.sdc``      stand-alone constraints of ``func`` and ``shift``
+                                    at SS, TT and FF
+``reports/crossing_skew.txt``,      worst clk_lnk to divided-clock pair of every
+``.csv``                            instance at SS and FF, and every pair
+``reports/phase_report.txt``        start of both divided clocks after each reset,
+                                    simulated on the final netlists with their delays
+``reports/gds_check.txt``           the cells of both GDS files, checked
+``MANIFEST.txt``                    every file with its checksum, the commit and runs
+==================================  ==================================================
+
+The working constraints count the port budgets from the mean register
+arrival, which they find in the layout. The stand-alone constraints are
+written from them on the final netlist and parasitics with every port
+delay counted from its clock's edge, so they need no script and differ
+by corner. The phase-alignment report comes from ``make phase-report``,
+and ``make handoff`` notes when it is missing.
+
+The GDS draws every standard cell from the kit's layouts and leaves only
+the SRAM to the kit. Read with the layout viewer's Python module, the
+top's GDS of run T5 holds 190 cells, among them 143 standard cells and
+``llr_port``, each with its own shapes, and one empty cell,
+``fakeram_256x128``, which the top places sixteen times. The partition's
+GDS holds 135 cells, none empty and no SRAM. The chip merge must therefore
+put the SRAM's layout into ``fakeram_256x128`` and takes the standard
+cells as drawn.

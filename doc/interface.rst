@@ -149,6 +149,19 @@ The receive side takes every beat with ``phy_rx_valid`` = 1 and expects the
 same framing. When ``phy_rx_valid`` drops in mid-flit, the partial flit is
 discarded as a receive error and the next valid beat is taken as beat 0.
 
+The replay after a Nak is timed at the pins (Cecina-LLR Specification,
+section 6.4). Cycles are counted at the pins from the cycle in which the
+last beat of a good flit carrying the Nak is on ``phy_rx``. With the
+transmitter between flits and no replay pending or running, the first
+replayed beat is on ``phy_tx`` in cycle 9. With a flit in flight whose
+beat 15 is on ``phy_tx`` in cycle T, it follows in cycle 9 or T + 1,
+whichever is later, and in cycle 9 or T + 6 when the flit in flight is a
+first transmission to the bank of the first replayed flit. A replay
+started by the timer keeps the same bank rule. When it is pending by the
+time beat 10 of the flit in flight is on ``phy_tx``, its first beat is on
+``phy_tx`` in cycle T + 1, or T + 6 behind a first transmission to its own
+bank.
+
 4.2 Sideband
 ------------
 
@@ -156,7 +169,19 @@ A message moves at every clk_sb edge at which ``sb_tx_valid`` is 1, one
 message per cycle. Messages may be sent in consecutive cycles. The receive
 side takes every cycle with ``sb_rx_valid`` = 1, checks it and drops it when
 its check or type is bad. The format is given in the Cecina-LLR
-Specification, section 8.1.
+Specification, section 8.1, and the transmitter keeps to the rules below.
+
+* Every message sent has a good check, a known type and its unused payload
+  bits at 0.
+* A CREDIT is sent only in UP, at the first clk_sb edge at which the freed
+  count differs from the one last sent, and otherwise 8 clk_sb cycles after
+  the last CREDIT.
+* An INIT is sent every 8 clk_sb cycles in INIT, the first one at the first
+  clk_sb edge of the phase. In UP an INIT is sent only as the one answer to
+  an INIT of the phase of the last UP with seen = 1 and ack = 0.
+* The phase field is 0 after ``rst_sb_n`` and steps by one at every entry to
+  INIT, so the first INIT after ``rst_sb_n`` carries phase 1. ``rst_lnk_n``
+  keeps the phase.
 
 4.3 Fabric Transmit
 -------------------
@@ -170,13 +195,16 @@ framing signal, so both sides count words.
   1 through back-to-back flits at the full rate. It can fall between two
   words of a flit only while the link layer holds the complete flit ahead of
   it (Cecina-LLR Specification, section 4.1), and the fabric then holds its
-  word until ``fab_tx_ready`` returns.
+  word until ``fab_tx_ready`` returns. It returns at the first clk_fab edge
+  after the clk_lnk edge at which the framer takes beat 0 of the flit ahead,
+  which is no later than the edge that registers that beat at ``phy_tx``.
 * ``fab_tx_ready`` does not depend on ``fab_tx_valid`` in the same cycle.
 * The fabric may raise and drop ``fab_tx_valid`` at any edge. A word offered
   and withdrawn before it moves is not taken, and a pause in mid-flit delays
   only that flit.
 * ``fab_tx_ready`` is not raised for a new flit while ``cfg_enable`` is 0. A
-  flit whose first word has moved is completed.
+  flit whose first word has moved is completed, also when that word moves
+  at the first clk_fab edge after ``cfg_enable`` falls.
 
 4.4 Fabric Receive
 ------------------
@@ -210,9 +238,12 @@ These ports join the partition to its ``llr_bank_ctrl`` at the top.
 
 ``cfg_enable``, ``cfg_retry_limit`` and ``cfg_replay_timeout`` are levels
 from ``llr_regs``. ``cfg_clear_errors`` and ``cfg_clear_replays`` are
-toggles, and every change clears the counter once. The partition acts on a
-change at the first or second clk_lnk edge after the ``llr_regs`` register
-changes. ``sts_*`` are clk_lnk registers. A counter changes at most once
+toggles, and every change clears the counter once. The link layer registers
+a change of a level at the first clk_lnk edge after the ``llr_regs``
+register changes, and the ingress uses ``cfg_enable`` on clk_fab as it is.
+A change of a toggle clears its counter at the third clk_lnk edge after
+it. ``cfg_replay_timeout`` is loaded at the next restart of the replay
+timer. ``sts_*`` are clk_lnk registers. A counter changes at most once
 per received flit, by one or two (a credit overrun and an Ack beyond the
 next sequence number can come from one flit), so one clk_fab sample of it
 is whole.
@@ -220,20 +251,22 @@ is whole.
 4.7 Resets and the First Cycles After
 -------------------------------------
 
-Each port group follows the reset of its own domain as below. A domain's
-logic is in reset from the second edge after its reset pin is asserted to
-the fourth edge after it is released.
+Each port group follows the reset of its own domain as below. Edges are
+counted in the domain's own clock from the first edge after the pin
+changes. A domain's logic is in reset from the second edge after its reset
+pin is asserted to the fourth edge after it is released, so a registered
+output of the domain can change first at the fifth edge after the release.
 
 ==================================  ===================================  =====================================================
 Ports                               While the domain is in reset         After the release
 ==================================  ===================================  =====================================================
 ``phy_tx_valid``                    0 at once                            0 until the link is UP
 ``phy_rx_*``                        ignored                              ignored until the receiver is armed in INIT
-``sb_tx_valid``                     0 at once                            first INIT after the sideband side leaves reset
+``sb_tx_valid``                     0 at once                            first INIT, at the fifth clk_sb edge at the earliest
 ``sb_rx_*``                         ignored                              taken once the sideband side has left reset
-``fab_tx_ready``                    0 at once                            0 for at least four clk_fab edges
+``fab_tx_ready``                    0 at once                            0 through the fourth clk_fab edge
 ``fab_tx_valid``, ``fab_tx_data``   ignored                              a word offered at once waits for ``fab_tx_ready``
-``fab_rx_valid``                    0 at once                            0 for at least four clk_fab edges, FIFO empty
+``fab_rx_valid``                    0 at once                            0 through the fourth clk_fab edge, FIFO empty
 AHB transfers                       ignored, read 0, OKAY, no wait       act from the fifth clk_fab edge after the release
 ``irq``                             0 at once                            0 until an enabled status bit is set
 ``bk_wr_en``, ``bk_rd_en``          0                                    0 until the link is UP
@@ -244,8 +277,48 @@ The PHY, bank and status ports belong to ``rst_lnk_n``, the fabric ports
 and the AHB port to ``rst_fab_n``, and the sideband ports to ``rst_sb_n``.
 While ``rst_lnk_n`` is asserted clk_fab and clk_sb stop, and so do
 ``clk_fab_out`` and ``clk_sb_out``. No fabric, sideband or AHB transfer can
-happen then, and the fabric-side registers keep their values.
+happen then, and the fabric-side registers keep their values. Because
+``rst_lnk_n`` leaves ``llr_regs`` as it is, an AHB transfer in the first
+clk_fab cycle after the divided clocks restart acts as usual.
 ``hreadyout`` is 1 and ``hresp`` is OKAY at all times.
+
+``phy_tx_valid``, ``sb_tx_valid``, ``fab_tx_ready``, ``fab_rx_valid`` and
+``irq`` are forced to 0 from the instant their domain's reset is asserted,
+whatever the state before, and are registers with a known value at every
+edge after the release. No control output is therefore unknown once every
+reset has been asserted and released. The data outputs may be unknown
+while their valid is 0.
+
+The receive side sees ``rst_fab_n`` from the first clk_lnk edge after the
+second clk_fab edge after its assertion, and until the first clk_lnk edge
+after the fourth clk_fab edge after its release. A good data flit in order
+whose verdict falls in that window, or which has any beat registered at
+``phy_rx`` while it lasts, is acknowledged and discarded. A flit committed
+before it and not yet read is cleared from the FIFO. Both count in the
+freed count. A flit whose beat 0 is registered at ``phy_rx`` at or after the
+fourth clk_fab edge after the release is delivered to the fabric.
+
+``rst_sb_n`` alone takes the link DOWN within two clk_lnk cycles of the
+second clk_sb edge after its assertion and clears ``sts_link_up``. The
+transmitter finishes the flit in flight and starts no other, and a flit
+being received is dropped without a receive error. After the release the link initializes again with
+seq_lost = 0 and loses or repeats no flit (Cecina-LLR Specification,
+section 8.4).
+
+4.8 Forwarded Clocks
+--------------------
+
+``clk_fab_out`` and ``clk_sb_out`` are clock-gate outputs of the root
+clock. Each rising edge falls on a clk_lnk rising edge and each falling
+edge on the next clk_lnk falling edge. Once started, ``clk_fab_out`` rises
+at every second and ``clk_sb_out`` at every fourth clk_lnk rising edge,
+each rising edge of ``clk_sb_out`` with one of ``clk_fab_out``.
+
+* Neither rises from the fourth clk_lnk edge after ``rst_lnk_n`` is
+  asserted until it is released, and both stay low.
+* After the release their first rising edges fall on one clk_lnk edge, no
+  later than the sixth.
+* In ``shift`` both carry clk_scan.
 
 5. Register Port
 ================
@@ -264,8 +337,12 @@ given in the Cecina-LLR Specification, section 10.
   register holds the new value from that edge.
 * A read returns its data in the data phase. ``ahb_hrdata`` is 0 in every
   other cycle.
-* A read in the data phase of a write to the same control register returns
-  the new value.
+* A read in the data phase of a write to PORT_ENABLE, IRQ_STATUS,
+  IRQ_ENABLE, REPLAY_TIMEOUT or PORT_CTRL(p) returns the value that the
+  write leaves. A read of PORT_STATUS(p) or of a counter returns the last
+  clk_fab sample of the partition's value.
+* Each write acts at the end of its own data phase, so of two writes to one
+  register in consecutive transfers the second one stands.
 
 5.2 Access Kinds
 ----------------
@@ -292,17 +369,22 @@ Item                                   Bound
 =====================================  ================================================================
 PORT_ENABLE, PORT_CTRL in the port     used by the link layer within 2 clk_lnk cycles
 REPLAY_TIMEOUT in the port             used no later than the next restart of the replay timer
-counter clear                          acts at the first or second clk_lnk edge
+counter clear                          acts at the third clk_lnk edge
 PORT_STATUS and counter reads          show the state of at most 4 clk_lnk cycles before the read's
                                        address phase ends
-read after a clearing write            cleared value from the third clk_fab cycle after the write
+read after a clearing write            cleared value when the read's address phase ends at the
+                                       third clk_fab edge after the write or later
 IRQ_STATUS bit                         set on the first clk_fab edge after ``sts_error`` rises
 ``irq``                                follows IRQ_STATUS & IRQ_ENABLE one clk_fab cycle later
+timer replays, no Ack or Nak between   start REPLAY_TIMEOUT + 1 clk_lnk cycles apart
 =====================================  ================================================================
 
-Counters saturate at 0xFFFF. REPLAY_TIMEOUT values below 512 and retry
-limits below 2 are outside the specification (Cecina-LLR Specification,
-section 6.2). A new retry limit applies from the next replay start.
+Counters saturate at 0xFFFF. A new retry limit applies from the next
+replay start. Every value of REPLAY_TIMEOUT and of a retry limit is taken
+and behaves as above. Values of REPLAY_TIMEOUT below 512 or retry limits
+below 2 can make a sound link time out on its own replays or stop after a
+link-up replay (Cecina-LLR Specification, section 6.2), so they serve for
+test only.
 
 6. Requests on One Resource
 ===========================
@@ -316,10 +398,24 @@ resource. Each gives the outcome, or states that the order is free.
 
    * - Case
      - Outcome
-   * - An AHB write to a counter in the clk_lnk cycle in which the counter
-       counts an event
+   * - A clear that reaches a counter at the clk_lnk edge at which the
+       counter counts an event
      - The clear acts first and the event is counted, so the counter reads
-       1.
+       the events of that edge, 1, or 2 for CRC_ERRORS when a receive error
+       and an Ack beyond the next sequence number come from one flit.
+   * - A clearing write to CRC_ERRORS(p) and a bad or cut flit
+     - A receive error is counted at the third clk_lnk edge after the edge
+       that registers the flit's last beat at ``phy_rx`` (for a cut flit,
+       the edge that registers ``phy_rx_valid`` = 0), and the clear acts at
+       the third clk_lnk edge after the clk_fab edge that ends the write's
+       data phase. The error therefore survives the clear when that clk_fab
+       edge is no later than the edge that registers the last beat or the
+       drop, and is cleared otherwise.
+   * - A read of a counter in the data phase of its clearing write
+     - The read returns the count before the clear.
+   * - A read of IRQ_STATUS whose address phase ends at the clk_fab edge that
+       sets a bit
+     - The read shows the bit set.
    * - Two clearing writes to one counter in consecutive transfers
      - The toggle changes twice and the counter is cleared twice. Events
        between the two clears are lost to the second.
@@ -332,7 +428,8 @@ resource. Each gives the outcome, or states that the order is free.
    * - ``rst_fab_n`` alone, any counter value
      - CRC_ERRORS and REPLAYS keep their values, because the counters belong
        to the link layer. The reset of the clear toggles in ``llr_regs``
-       must not clear them.
+       does not clear them, and a clearing write whose data phase ended
+       before ``rst_fab_n`` was asserted takes effect.
    * - An Ack and a Nak for the same sequence number A, in one header or in
        two flits in either order
      - A header with nak = 1 is a Nak whatever its ack flag. The first of the
@@ -342,11 +439,17 @@ resource. Each gives the outcome, or states that the order is free.
    * - A Nak and a replay-timer expiry in the same cycle
      - One replay starts, from the Nak's A + 1, which is then the oldest
        unacknowledged flit. It is counted once.
+   * - An Ack, or a Nak that starts no replay, in the cycle of a replay-timer
+       expiry
+     - The Ack or Nak is used first. If it frees a flit the timer restarts
+       and no replay starts. Otherwise the timer's replay starts one cycle
+       later, from the oldest unacknowledged flit.
    * - Two Naks in one replay
      - The second Nak frees its flits and restarts the replay from its own
-       A + 1 after the flit in flight. REPLAYS counts both. The consecutive
-       count clears first if the second Nak freed a flit, then counts the
-       restart.
+       A + 1 after the flit in flight. A flit whose read is granted in the
+       cycle of the second Nak counts as in flight and is sent whole.
+       REPLAYS counts both. The consecutive count clears first if the second
+       Nak freed a flit, then counts the restart.
    * - An Ack during a replay
      - The Ack frees its flits and the replay goes on. Whether freed flits not
        yet replayed are still sent is free, since the receiver discards them
@@ -355,7 +458,9 @@ resource. Each gives the outcome, or states that the order is free.
      - Not issued by the partition. A replay whose first flit lives in the
        bank that the flit in flight is writing waits until the last write has
        reached the SRAM. If the bank controller ever sees both, the write
-       wins, the read is dropped and the bench assertion fails.
+       wins, the read is dropped and the bench assertion fails. A read and a
+       write to the two different banks of a port in one cycle both go
+       ahead.
    * - A fabric flit offered in a Nak's verdict window
      - The ingress may take the flit as usual, but the framer starts nothing
        until the cycle after the verdict. A good verdict starts the replay first, 9 cycles
@@ -364,14 +469,29 @@ resource. Each gives the outcome, or states that the order is free.
        once.
    * - Port disable (``cfg_enable`` = 0) with traffic running
      - The flit in flight and a fabric flit whose first word has moved are
-       completed. No new flit is taken from the fabric or started, and a
-       whole flit left in the ingress stays there until the port is enabled
-       again. Replays, Acks, Naks, receive and credits go on, and the link
+       completed, also one whose word 0 moves at the first clk_fab edge after
+       the write's data phase. No new flit is taken from the fabric or
+       started, and a whole flit left in the ingress stays there until the
+       port is enabled again. Replays, Acks, Naks, receive and credits go on, and the link
        stays UP.
    * - ``cfg_enable`` = 0 while the port is in its error state
      - The error clears, the port goes to DOWN and then INIT with
        seq_lost = 1, and both ends discard their unacknowledged flits at the
        next UP.
+   * - The retry limit reached while ``cfg_enable`` = 0
+     - The port is in its error state for one clk_lnk cycle and then leaves
+       it as above. Whether IRQ_STATUS and PORT_STATUS(p) show that cycle is
+       free, since ``llr_regs`` samples ``sts_error`` at clk_fab edges only.
+   * - An Ack or Nak received in the error state
+     - The receiver goes on, so an Ack frees its flits. The replay timer is
+       stopped and no flit is sent. With a retry limit of 1 or more, a Nak
+       that frees a flit rewinds the replay pointer, counts in REPLAYS and
+       sets PORT_STATUS(p) bit 2, and its replay is never sent, because
+       leaving the error state restarts the sequence numbers. A Nak that frees nothing reaches the retry
+       limit again and changes nothing.
+   * - A retry limit written below the current count of consecutive replays
+     - The next replay start reaches the limit, and the port enters its
+       error state.
    * - A credit return (CREDIT) arriving during link initialization or in
        the cycle of UP
      - It updates the partner freed count in every state but does not set
@@ -382,10 +502,22 @@ resource. Each gives the outcome, or states that the order is free.
      - Each is applied in its own cycle in arrival order. The credits after
        UP do not depend on the order, because the INIT's free entries are
        not used.
-   * - A CREDIT, an INIT and an answer due for sending in the same clk_sb
-       cycle
-     - One message goes per cycle and the others follow. The order is free,
-       and a CREDIT that waits carries the count of the cycle it is sent in.
+   * - A CREDIT and an answer due for sending in the same clk_sb cycle
+     - One message goes per cycle. The answer goes first and the CREDIT
+       follows, carrying the count of the cycle it is sent in. An INIT of
+       the INIT state is never due with either, since INIT messages other
+       than answers go only in INIT and CREDITs only in UP.
+   * - An Ack or Nak that becomes owed in the cycle in which a flit's header
+       is taken
+     - That flit carries the Ack and Nak state from before, and the next
+       flit carries the new one.
+   * - A receive FIFO entry freed by the fabric while an arriving flit claims
+       one
+     - The entry counts as free for the flit when word 7 of its last flit
+       moved at a clk_fab edge no later than one clk_lnk edge after the edge
+       that registers the flit's beat 0 at ``phy_rx``. Otherwise a flit that
+       finds no other entry is refused as an overrun, which only a partner
+       that overruns its credits can cause.
    * - ``rst_fab_n`` during a fabric read
      - ``fab_rx_valid`` drops at once and the flit is cut. Every committed
        entry is cleared and counted in the freed count. The fabric must be
@@ -428,3 +560,7 @@ resource. Each gives the outcome, or states that the order is free.
    * - An INIT with seen = 0 while the port is in its error state
      - The link goes back to INIT and may come UP again, but the
        transmitter stays idle until the error is cleared.
+   * - ``rst_sb_n`` alone during traffic
+     - As in section 4.7, the link goes DOWN, finishes the flit in flight,
+       drops a flit being received and comes UP again with seq_lost = 0. No
+       flit is lost or repeated at the fabric.
