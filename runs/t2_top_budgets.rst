@@ -145,8 +145,8 @@ SS, while the ``llr_regs`` registers on the AHB-Lite paths arrive from
 against the partition's mean register arrival, which the view session
 measures midway between early and late, so the pads come out short. That
 cause was found by reading the scripts and is not yet shown by a run. In
-laypnr the same paths read -24.8 ps, because it gives no reconvergence
-credit on paths with a reference pin, so the flat timing runs in OpenSTA.
+the place-and-route tool's timer the same paths read -24.8 ps, so the flat
+timing runs in OpenSTA (the tools page gives the reason).
 The miss stands in ``signoff/pending``.
 
 6. Midway Arrivals (T5)

@@ -19,13 +19,18 @@ which also draws the partition (`doc/images/llr_port_layout.png`).
 ## Status
 
 The design is **not signed off**, because no single `make signoff` run
-has yet completed on this commit. Every check that such a run makes has
-passed on the layouts of this commit, in runs of its own: the partition
+has yet completed on this commit. Every check that such a run makes passed
+on the layouts of commit ba350b1, in runs of their own: the partition
 `llr_port` gives SIGNOFF PASS in run R6 and the top `cecina_llr` in run T5,
 both recorded in `runs/signoff.csv`, and the project's own checks (flat
 timing, clock reports with the per-instance crossing-skew report, scan
-shift of every chain, four-state check and layout targets) pass on them.
-`signoff/pending` holds no open item.
+shift of every chain, four-state check, layout targets and the divided
+clock start report) pass on them. Since then the limits have gained the
+frozen outline as a goal of each level (R6: 13,080.5 um2 within 12,700 to
+13,100; T5: 170,885 um2 against at most 171,500, both from those runs'
+figures; the goals check has not yet run in a whole run), and the
+configurations have gained planted faults. `signoff/pending` lists one
+item: the bench does not catch a replay that keeps its stored Ack.
 
 The figures below come from the layouts built at commit ba350b1 (runs R6
 and T5); `runs/runs.rst` gives every run with its commit, and the bench and
@@ -40,6 +45,7 @@ commit 1de8848.
 | Sustained rate, worst port and direction | 16.0 cycles per flit | 16.0 | bench, test=workload |
 | Nak to first replayed beat, transmitter between flits | 11 cycles | 9 | bench, test=nak |
 | Divided clocks in phase after reset | checked edge by edge | holds | bench, test=clocks |
+| | | first edge on clk_lnk edge 6 after every release, at every gate and forwarded pin, no glitch | `make phase-report`, T5 netlists with SDF at SS and FF |
 | Skew within each domain, all levels | 100 ps | lnk 68.6, fab 38.0, sb 10.9 (SS) | T5 clock report |
 | clk_lnk to divided clocks at crossing registers, every instance | 80 ps | worst 45.0 (top, SS), 20.5 (FF) | T5 clock report |
 | Insertion delay from the PLL pin, clk_lnk | 595 ps | 581.3 (SS) | T5 clock report |
@@ -65,20 +71,33 @@ Closed:
 - The self-checking bench: eleven runs passing at both levels, mutants above both bars, coverage over 98%.
 - Both levels to GDS with whole SIGNOFF PASS runs (R6, T5), recorded.
 - The project's own checks, run by `make signoff`: four-state check, scan shift of every chain,
-  flat timing across the hierarchy, clock reports with the per-instance crossing-skew report, and
-  the layout targets, all passing on the layouts of runs R6 and T5.
+  flat timing across the hierarchy, clock reports with the per-instance crossing-skew report,
+  the divided clock start report (`make phase-report`) and the layout targets, all passing on the
+  layouts of runs R6 and T5.
+- Planted faults in both sign-off configurations (`tests/faults/`): a fabric gate that opens one
+  clk_lnk cycle late, swapped bank halves and divided clocks with wrong edges are caught.
+- The worst sign-off paths of runs R6 and T5 are named in their run records.
 - Hand-off views of both levels (`make handoff`): GDS, LEF, Liberty at SS, TT and FF, netlist,
   SPEF and the SDC of each mode.
 
 Open:
 
-- One whole `make signoff` run from a clean checkout of this commit. The run of commit dc84f85
-  (the layouts of run T4), run M1, rebuilt both levels, passed sign-off at both and every own
-  check but the flat timing (-9.6 ps at SS), which commit ba350b1 then closed (run T5).
-- Thin margins: top setup +4.6 ps at SS (sign-off), flat hold +5.3 ps at FF, and clk_lnk's
-  insertion delay 581.3 ps of 595 ps.
-- The flat timing runs in OpenSTA, because laypnr gives port paths with a reference pin no
-  reconvergence credit (see `tools/README.rst`).
+- One whole `make signoff` run from a clean checkout of this commit, and release 1.0. The run of
+  commit dc84f85 (the layouts of run T4), run M1, rebuilt both levels, passed sign-off at both and
+  every own check but the flat timing (-9.6 ps at SS), which commit ba350b1 then closed (run T5).
+- The fault of a replay that keeps its stored Ack is not caught: the bench does not compare a
+  replayed flit's Ack field with the current acknowledgement (`signoff/pending`).
+- Margins below the plan's aims, though within the specification's limits: top setup +4.6 ps at
+  SS against an aim of +20 ps, and clk_lnk's insertion delay 581.3 ps against an aim of 560 ps
+  (limit 595). The worst path is the register port hop from port 6 to `llr_regs` in the west
+  channel. Two trials did not help: clock pins at mid-height (run C1: 8.8 ps less insertion, but
+  more skew and a failed port-register spread) and the register port wires on M6 and M7 (run L1,
+  worse at placement). Flat hold at FF is +5.3 ps.
+- The hand-off SDCs source the sign-off command's helper script (`/opt/signoff/sdc.tcl`) for
+  their port budgets, so they do not yet read standalone.
+- The top's LEF abstract obstructs the whole outline on M1 to M9, the PLL keep-out included.
+- The flat timing runs in OpenSTA; `tools/README.rst` gives the reason.
+- Specification section 11 still gives an earlier outline of the top.
 
 ## Sign-off
 
@@ -88,7 +107,7 @@ rebuilds both levels from the checkout to GDS, runs the sign-off command on
 the partition and then on the top, builds the hand-off views and runs the
 project's own checks (`make xcheck`, `make scan-shift-port`,
 `make scan-shift-top`, `make flat-timing`, `make clock-report`,
-`make layout-targets`). It runs every step and fails at the end if any step
+`make phase-report`, `make layout-targets`). It runs every step and fails at the end if any step
 failed. Each own check has a fault target (`make help`) that must fail on a
 bad input kept in `tests/cases/`.
 
@@ -110,8 +129,7 @@ machine, version 1.6d), which is the project's sign-off: only its SIGNOFF PASS
 counts. Synthesis, place and route, simulation and equivalence run on the
 tools named in `tools/README.rst`, with the command lines in
 `tools/tools.mk` and the other make includes in `tools/`. The open tools used
-besides are OpenSTA (flat timing, where laypnr was seen to leave out
-reconvergence credit), Verilator, Yosys (cell models for the scan shift),
+besides are OpenSTA (flat timing, for the reason given in `tools/README.rst`), Verilator, Yosys (cell models for the scan shift),
 OpenROAD (pictures), KLayout and Python 3. The protocol models
 (`make model`, outside CI) need the Debian package `rumur`. The SDCs source
 the sign-off command's `sdc.tcl` (in `/opt/signoff`) for their port
