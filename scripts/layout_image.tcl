@@ -22,7 +22,8 @@ if {[info exists ::env(IMAGE_LEFS)]} {
 
 read_def $::env(IMAGE_DEF)
 
-# Cells, macros, pins and the grid; no signal wires
+# Cells, macros, pins and the clock wires; no signal or supply wires, and
+# no fill, so that the top's own cells and the clock trunk stand out
 set image_width 1200
 if {[info exists ::env(IMAGE_WIDTH)]} {
     set image_width $::env(IMAGE_WIDTH)
@@ -30,7 +31,8 @@ if {[info exists ::env(IMAGE_WIDTH)]} {
 save_image \
     -width $image_width \
     -display_option {Nets/Signal false} \
-    -display_option {Nets/Clock false} \
+    -display_option {Nets/Clock true} \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
+    -display_option {{Instances/Physical/Fill cell} false} \
     $::env(IMAGE_FILE)

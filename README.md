@@ -12,9 +12,11 @@ partition (`llr_port`). The specification is in `doc/`.
 
 The picture shows the routed top of run T5 (574.848 x 297.27 um): eight
 partition strips, the centred bank column with its three tiers of SRAM
-pairs, and the PLL keep-out at the middle of the south edge. It was drawn
-from the final DEF by `make layout-image-final` (`scripts/layout_image.tcl`),
-which also draws the partition (`doc/images/llr_port_layout.png`).
+pairs, the PLL keep-out at the middle of the south edge, the top's own cells
+in the channels and the clock wires (blue), with the trunk running round the
+keep-out to the port clock gates. It was drawn from the final DEF by
+`make layout-image-final` (`scripts/layout_image.tcl`), which also draws the
+partition (`doc/images/llr_port_layout.png`).
 
 ## Status
 
