@@ -876,6 +876,12 @@ holds 6,281 um² of placed cells, 51.2% of the core.
 11.2 Die and Channels
 ---------------------
 
+The frozen die of runs T4 and T5 is 574.848 x 297.27 um over partitions of
+46.008 x 284.31 um (runs R4 to R6), with 6.48 um margins at the north and
+south edges for the grid and end channels of 11.8 um. This outline is the
+goal of both levels' limits. It was derived from the first one below, of
+run F1, by the changes recorded with those runs.
+
 The die of run F1 is 575.136 x 278.64 um, about twice as wide as tall. The
 partitions are vertical strips that reach from the south pin row to the
 north pin row, with 2.16 um at each edge, so the die height is
