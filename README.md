@@ -99,7 +99,6 @@ Open:
   their port budgets, so they do not yet read standalone.
 - The top's LEF abstract obstructs the whole outline on M1 to M9, the PLL keep-out included.
 - The flat timing runs in OpenSTA; `tools/README.rst` gives the reason.
-- Specification section 11 still gives an earlier outline of the top.
 
 ## Sign-off
 
