@@ -42,6 +42,7 @@ include scripts/targets.mk
 include tools/scan.mk
 include tools/timing.mk
 include tools/phase.mk
+include flow/handoff.mk
 
 # ============================================================================
 # Kit copies
@@ -144,7 +145,7 @@ early-top: $(TOP_NETLIST)
 # project's own checks follow. Every step runs even after a failure, and the
 # target fails at the end if any step failed.
 SIGNOFF_STEPS = signoff-port signoff-top handoff xcheck scan-shift-port scan-shift-top \
-                flat-timing clock-report phase-report layout-targets
+                flat-timing clock-report phase-report layout-targets handoff-check
 
 .PHONY: signoff signoff-port signoff-top
 signoff:
@@ -186,11 +187,11 @@ ci:
 help:
 	@echo "targets: synth-port synth-top eq-port model bench early ci clean"
 	@echo "         place-port floorplan-port floorplan-top floorplan-check layout-image"
-	@echo "         views-port finish-top views-top handoff signoff"
+	@echo "         views-port finish-top views-top handoff handoff-sdc crossing-report handoff-check signoff"
 	@echo "         xcheck scan-shift-port scan-shift-top flat-timing clock-report phase-report layout-targets"
 	@echo "         xcheck-fault scan-shift-fault flat-timing-fault clock-report-fault phase-report-fault"
-	@echo "         layout-targets-fault"
+	@echo "         layout-targets-fault handoff-fault"
 
 clean:
 	rm -rf $(BUILD)/llr_port $(BUILD)/cecina_llr $(BUILD)/eq $(BUILD)/stamps $(BUILD)/kit $(BUILD)/signoff \
-	    $(BUILD)/scan $(BUILD)/flat $(BUILD)/targets $(BUILD)/handoff $(BUILD)/phase
+	    $(BUILD)/scan $(BUILD)/flat $(BUILD)/targets $(BUILD)/handoff $(BUILD)/handoff_work $(BUILD)/phase

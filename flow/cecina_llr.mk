@@ -137,28 +137,8 @@ $(TOP_VIEWS_LAST): $(STAMP_DIR)/views-top.stamp $(TOP_FINAL_GDS)
 	    $(TOP_PNR_RUN) flow/cecina_llr/views.tcl > $(TOP_VIEWS_DIR)/views_ff.log 2>&1 \
 	    || { tail -20 $(TOP_VIEWS_DIR)/views_ff.log; rm -f $@; exit 1; }
 
-.PHONY: views-top handoff
+.PHONY: views-top
 views-top: $(TOP_VIEWS_LAST)
-
-# Hand-off views of both levels: GDS, abstract, Liberty at SS, TT and FF,
-# netlist, parasitics and the constraints of each mode
-HANDOFF_DIR         = $(BUILD)/handoff
-
-handoff: $(PORT_VIEWS_LAST) $(TOP_VIEWS_LAST)
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/llr_port $(HANDOFF_DIR)/cecina_llr
-	cp $(PORT_FINAL_GDS) $(HANDOFF_DIR)/llr_port/llr_port.gds
-	cp $(PORT_VIEWS_DIR)/llr_port.lef $(PORT_VIEWS_DIR)/llr_port_ss.lib $(PORT_VIEWS_DIR)/llr_port_tt.lib \
-	    $(PORT_VIEWS_DIR)/llr_port_ff.lib $(PORT_VIEWS_DIR)/llr_port.v $(PORT_VIEWS_DIR)/llr_port.spef \
-	    $(HANDOFF_DIR)/llr_port/
-	cp $(PORT_SDC_FUNC) $(PORT_SDC_SHIFT) $(HANDOFF_DIR)/llr_port/
-	cp $(TOP_FINAL_GDS) $(HANDOFF_DIR)/cecina_llr/cecina_llr.gds
-	cp $(TOP_VIEWS_DIR)/cecina_llr.lef $(TOP_VIEWS_DIR)/cecina_llr_ss.lib $(TOP_VIEWS_DIR)/cecina_llr_tt.lib \
-	    $(TOP_VIEWS_DIR)/cecina_llr_ff.lib $(HANDOFF_DIR)/cecina_llr/
-	cp $(TOP_FINAL_DIR)/final.v $(HANDOFF_DIR)/cecina_llr/cecina_llr.v
-	cp $(TOP_FINAL_DIR)/final.spef $(HANDOFF_DIR)/cecina_llr/cecina_llr.spef
-	cp $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(HANDOFF_DIR)/cecina_llr/
-	@ls -l $(HANDOFF_DIR)/llr_port $(HANDOFF_DIR)/cecina_llr
 
 # ============================================================================
 # Pictures of the final layouts
