@@ -80,7 +80,11 @@ Closed:
   clk_lnk cycle late, swapped bank halves and divided clocks with wrong edges are caught.
 - The worst sign-off paths of runs R6 and T5 are named in their run records.
 - Hand-off views of both levels (`make handoff`): GDS, LEF, Liberty at SS, TT and FF, netlist,
-  SPEF and the SDC of each mode.
+  SPEF, a standalone SDC of each mode and corner with every port delay resolved to a number, the
+  per-instance crossing-skew report, the divided clock start report, a GDS check (the partitions'
+  layouts inside the top, the SRAM left as the empty cell `fakeram_256x128`) and a manifest.
+  `make handoff-check` times the partition's hand-off netlist, SPEF and SDC in a plain OpenSTA
+  session: setup WNS 25.207 ps against the flow timer's 24.493 ps, no unconstrained endpoint.
 
 Open:
 
@@ -95,8 +99,12 @@ Open:
   channel. Two trials did not help: clock pins at mid-height (run C1: 8.8 ps less insertion, but
   more skew and a failed port-register spread) and the register port wires on M6 and M7 (run L1,
   worse at placement). Flat hold at FF is +5.3 ps.
-- The hand-off SDCs source the sign-off command's helper script (`/opt/signoff/sdc.tcl`) for
-  their port budgets, so they do not yet read standalone.
+- The flow's stage summaries give the slack of the last path of a sorted list, which is a reset
+  recovery check, not the clock's worst path: the partition's final summary gives +108.4 ps for
+  clk_lnk at SS where its timer reads +24.5 ps. Sign-off and the hand-off check time it
+  themselves, so no figure of this README comes from those summaries.
+- `make handoff` has not yet run on this commit into its own folder; its rules and checks ran on
+  the layouts of runs R6 and T5 into a test folder.
 - The top's LEF abstract obstructs the whole outline on M1 to M9, the PLL keep-out included.
 - The flat timing runs in OpenSTA; `tools/README.rst` gives the reason.
 
@@ -130,11 +138,13 @@ machine, version 1.6d), which is the project's sign-off: only its SIGNOFF PASS
 counts. Synthesis, place and route, simulation and equivalence run on the
 tools named in `tools/README.rst`, with the command lines in
 `tools/tools.mk` and the other make includes in `tools/`. The open tools used
-besides are OpenSTA (flat timing, for the reason given in `tools/README.rst`), Verilator, Yosys (cell models for the scan shift),
-OpenROAD (pictures), KLayout and Python 3. The protocol models
-(`make model`, outside CI) need the Debian package `rumur`. The SDCs source
-the sign-off command's `sdc.tcl` (in `/opt/signoff`) for their port
-budgets, so the hand-off constraints need it too.
+besides are OpenSTA (flat timing, for the reason given in `tools/README.rst`,
+and the hand-off check), Verilator, Yosys (cell models for the scan shift),
+OpenROAD (pictures, hand-off SDCs), KLayout and Python 3. The protocol
+models (`make model`, outside CI) need the Debian package `rumur`. The
+working SDCs source the sign-off command's `sdc.tcl` (in `/opt/signoff`)
+for their port budgets; the hand-off SDCs are written out with every delay
+resolved and need nothing else.
 
 ## Layout of the repository
 
