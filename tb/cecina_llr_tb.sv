@@ -704,6 +704,7 @@ module cecina_llr_tb;
         for (int port = 0; port < PORTS; port++) begin
             first_count[0][port] = -1;
             first_count[1][port] = -1;
+            control[port].measure_round_trip = 1;
         end
         repeat (3200) begin
             @(negedge clk_lnk);
@@ -738,6 +739,9 @@ module cecina_llr_tb;
                 end
             end
         end
+        for (int port = 0; port < PORTS; port++) begin
+            control[port].measure_round_trip = 0;
+        end
         $display("FIGURE lnk_cycles_per_flit %.1f", worst);
         check($rtoi(worst * 10.0 + 0.5) <= 160, $sformatf("%.1f clk_lnk cycles per flit, limit 16.0", worst));
         drain();
@@ -746,6 +750,38 @@ module cecina_llr_tb;
             expect_register(reg_replays(port), 0);
         end
         check_no_error_state();
+    endtask
+
+    // ========================================================================
+    // Run: credit round trip
+    // ========================================================================
+
+    // The workload with the partner's own latency raised by +partner_delay
+    // clk_lnk cycles in both credit loops. The receive loop is measured at
+    // the partner, from the start of each flit to the cycle in which the
+    // credit it took can start a flit again.
+    task automatic run_round_trip();
+        int longest;
+        int receive_part;
+        $display("partner delay %0d clk_lnk cycles", partner_delay);
+        run_workload();
+        longest      = 0;
+        receive_part = 0;
+        for (int port = 0; port < PORTS; port++) begin
+            $display("port %0d receive loop: %0d credits back, round trip %0d clk_lnk cycles at most, %0d of them in the DUT",
+                     port, status[port].round_trip_samples, status[port].round_trip_max, status[port].receive_part_max);
+            check(status[port].round_trip_samples > 100,
+                  $sformatf("port %0d: only %0d credit round trips measured", port, status[port].round_trip_samples));
+            if (status[port].round_trip_max > longest) begin
+                longest = status[port].round_trip_max;
+            end
+            if (status[port].receive_part_max > receive_part) begin
+                receive_part = status[port].receive_part_max;
+            end
+        end
+        $display("DUT part of the receive loop: %0d clk_lnk cycles at most, beat 0 at phy_rx to the CREDIT at sb_tx",
+                 receive_part);
+        $display("FIGURE credit_round_trip_cycles %0d", longest);
     endtask
 
     // ========================================================================
@@ -1607,8 +1643,180 @@ module cecina_llr_tb;
         end
         check((replay_two[1] - replay_one[1]) - (replay_two[0] - replay_one[0]) == 200,
               "the replay interval does not follow REPLAY_TIMEOUT cycle for cycle");
+        timer_behind_flit_case();
+        error_timer_case();
         write_register(REG_REPLAY_TIMEOUT, 32'h400);
         check_no_error_state();
+    endtask
+
+    // ========================================================================
+    // Replay timer behind a flit in flight
+    // ========================================================================
+
+    // With Acks frozen the timer of flit A runs out while a stream of first
+    // transmissions follows it. The stream starts 4 cycles later on each
+    // port, so over the ports the expiry meets every beat of two flits, one
+    // of each bank. The partner judges the first replayed beat.
+    localparam int TIMER_CASE_TIMEOUT = 240;
+
+    int timer_ports_done;
+
+    task automatic timer_behind_port(int port, int round);
+        longint start_a;
+        int     replays;
+        longint limit;
+        replays = status[port].dut_replays;
+        control[port].freeze_acks = 1;
+        control[port].fab_limit   = 1;
+        control[port].fab_traffic = 1;
+        wait_dut_new_flit(port, start_a);
+        control[port].replay_due      = start_a + TIMER_CASE_TIMEOUT;
+        control[port].fab_start_cycle = start_a + 4 * port + 2 * round;
+        control[port].fab_limit       = 18;
+        limit = cycle + 2 * TIMER_CASE_TIMEOUT;
+        while (status[port].dut_replays == replays && cycle < limit) wait_cycles(1);
+        check(status[port].dut_replays > replays, $sformatf("port %0d: no timer replay with Acks frozen", port));
+        control[port].freeze_acks = 0;
+        while (control[port].fab_limit != 0 && cycle < limit + 600) wait_cycles(1);
+        control[port].fab_traffic     = 0;
+        control[port].fab_start_cycle = 0;
+        timer_ports_done++;
+    endtask
+
+    task automatic timer_behind_flit_case();
+        int same_bank  [2];
+        int other_bank [2];
+        write_register(REG_REPLAY_TIMEOUT, TIMER_CASE_TIMEOUT);
+        for (int round = 0; round < 2; round++) begin
+            timer_ports_done = 0;
+            for (int port = 0; port < PORTS; port++) begin
+                fork
+                    automatic int current = port;
+                    automatic int current_round = round;
+                    timer_behind_port(current, current_round);
+                join_none
+            end
+            while (timer_ports_done < PORTS) wait_cycles(16);
+            drain();
+
+            // One more flit on the odd ports turns their next flit A into the other bank
+            for (int port = 1; port < PORTS; port += 2) begin
+                control[port].fab_limit   = 1;
+                control[port].fab_traffic = 1;
+            end
+            drain();
+        end
+        same_bank  = '{0, 0};
+        other_bank = '{0, 0};
+        for (int port = 0; port < PORTS; port++) begin
+            for (int bank = 0; bank < 2; bank++) begin
+                same_bank[bank]  += status[port].timer_behind_same[bank];
+                other_bank[bank] += status[port].timer_behind_other[bank];
+            end
+        end
+        $display("timer replays judged behind a first transmission: same bank %0d even %0d odd, other bank %0d even %0d odd",
+                 same_bank[0], same_bank[1], other_bank[0], other_bank[1]);
+        check(same_bank[0] > 0 && same_bank[1] > 0 && other_bank[0] > 0 && other_bank[1] > 0,
+              "timer replays behind a first transmission do not cover both banks on both sides");
+    endtask
+
+    // ========================================================================
+    // Replay timer in the error state
+    // ========================================================================
+
+    // Each port enters its error state with flits A and B unacknowledged
+    // and then gets an Ack for A alone. The timer must stay stopped in the
+    // error state, so no replay is counted after it.
+    task automatic error_timer_case();
+        logic [31:0] data;
+        int          received [PORTS];
+        int          sent     [PORTS];
+        bit          frozen   [PORTS];
+        bit          all_done;
+        longint      start;
+
+        write_register(REG_REPLAY_TIMEOUT, 200);
+        for (int port = 0; port < PORTS; port++) begin
+            write_register(reg_port_ctrl(port), 1);
+            write_register(reg_replays(port), 0);
+        end
+
+        // Flit A, whose Ack the partner holds back
+        for (int port = 0; port < PORTS; port++) begin
+            received[port] = status[port].rx_new;
+            frozen[port]   = 0;
+            control[port].fab_limit   = 1;
+            control[port].fab_traffic = 1;
+        end
+        start = cycle;
+        do begin
+            wait_cycles(1);
+            all_done = 1;
+            for (int port = 0; port < PORTS; port++) begin
+                if (!frozen[port] && status[port].rx_new > received[port]) begin
+                    control[port].freeze_acks = 1;
+                    frozen[port] = 1;
+                end
+                all_done &= frozen[port];
+            end
+        end while (!all_done && cycle - start < 400);
+        check(all_done, "flit A not received on every port");
+
+        // Flit B, then two expiries: one replay and the retry limit
+        for (int port = 0; port < PORTS; port++) begin
+            control[port].fab_limit   = 1;
+            control[port].fab_traffic = 1;
+        end
+        start = cycle;
+        do begin
+            wait_cycles(16);
+            all_done = 1;
+            for (int port = 0; port < PORTS; port++) begin
+                read_register(reg_port_status(port), data);
+                all_done &= data[1];
+            end
+        end while (!all_done && cycle - start < 1500);
+        check(all_done, "not every port reached its error state with Acks frozen");
+        for (int port = 0; port < PORTS; port++) begin
+            control[port].fab_traffic = 0;
+            check(status[port].rx_new == received[port] + 2,
+                  $sformatf("port %0d: %0d flits received before the error state, 2 expected", port,
+                            status[port].rx_new - received[port]));
+            expect_register(reg_replays(port), 1);
+        end
+
+        // A partner flit carries the Ack of A, then twice the timeout passes
+        for (int port = 0; port < PORTS; port++) begin
+            sent[port] = status[port].new_sent;
+            control[port].tx_limit = 1;
+            control[port].traffic  = 1;
+        end
+        wait_cycles(450);
+        for (int port = 0; port < PORTS; port++) begin
+            check(status[port].new_sent == sent[port] + 1, $sformatf("port %0d: partner flit not sent", port));
+            expect_register(reg_replays(port), 1);
+            read_register(reg_port_status(port), data);
+            check(data[2:1] == 2'b01, $sformatf("port %0d: PORT_STATUS %h in the error state after an Ack, error and not replaying expected",
+                                                port, data));
+        end
+
+        // Leave the error state through PORT_ENABLE
+        for (int port = 0; port < PORTS; port++) begin
+            control[port].freeze_acks = 0;
+            control[port].traffic     = 0;
+            control[port].tx_limit    = -1;
+            partner_may_lose(port, -1);
+            write_register(reg_port_ctrl(port), 7);
+        end
+        write_register(REG_PORT_ENABLE, 0);
+        wait_cycles(20);
+        write_register(REG_PORT_ENABLE, 32'hFF);
+        wait_link_up();
+        write_register(REG_IRQ_STATUS, 32'hFF);
+        write_register(REG_REPLAY_TIMEOUT, 32'h400);
+        all_traffic(1, 1);
+        wait_cycles(400);
+        drain();
     endtask
 
     // ========================================================================
@@ -1644,6 +1852,7 @@ module cecina_llr_tb;
             watchdog_cycles = 80000;
         end
         verbose = $test$plusargs("verbose");
+        void'($value$plusargs("partner_delay=%d", partner_delay));
         void'($value$plusargs("shown=%d", failures_shown));
         void'($value$plusargs("trace_port=%d", trace_port));
         check_codes();
@@ -1657,15 +1866,16 @@ module cecina_llr_tb;
             power_up();
             wait_link_up();
             case (test_name)
-                "workload":  run_workload();
-                "errors":    run_errors();
-                "nak":       run_nak();
-                "counters":  run_counters();
-                "rst_lnk":   run_rst_lnk();
-                "rst_fab":   run_rst_fab();
-                "restart":   run_restart();
-                "clocks":    run_clocks();
-                default:     fail($sformatf("unknown run %s", test_name));
+                "workload":   run_workload();
+                "round_trip": run_round_trip();
+                "errors":     run_errors();
+                "nak":        run_nak();
+                "counters":   run_counters();
+                "rst_lnk":    run_rst_lnk();
+                "rst_fab":    run_rst_fab();
+                "restart":    run_restart();
+                "clocks":     run_clocks();
+                default:      fail($sformatf("unknown run %s", test_name));
             endcase
         end
         finish_run();

@@ -104,6 +104,7 @@ module llr_partner #(
     bit          ack_owed;
     int          ack_age;
     int          occupancy;
+    longint      entry_free_at [$];
     int          drain_timer;
     bit   [7:0]  freed_count;
     bit   [7:0]  frozen_ack;
@@ -133,6 +134,15 @@ module llr_partner #(
     bit   [7:0]  freed_in_flight;
     longint      freed_sent_cycle;
     longint      nak_flit_end_cycle = -1000;
+
+    // Partner delay: DUT messages waiting to be taken
+    logic [31:0] delayed_message   [$];
+    bit          delayed_corrupted [$];
+    longint      delayed_cycle     [$];
+
+    // Credit round trip of the DUT's receive FIFO: the start cycle of each
+    // new flit whose credit is still out, -1 for an entry taken by a replay
+    longint      credit_out [$];
 
     initial begin
         tx_valid    = 0;
@@ -274,6 +284,7 @@ module llr_partner #(
                     status[PORT].dut_replays++;
                     status[PORT].dut_replay_cycle    = cycle;
                     status[PORT].dut_replay_sequence = seq_number;
+                    check_replay_slot(flight_type, flight_sequence, flight_new, seq_number);
                 end
                 dut_in_replay = 1;
             end else begin
@@ -334,6 +345,43 @@ module llr_partner #(
                             flight_sequence, dut_last_end, nak_end_cycle, lower, upper));
     endfunction
 
+    // Any replay that follows a first transmission to its own bank leaves
+    // its first beat no sooner than T + 6, where T is the cycle of beat 15
+    // of that flit. When a timer replay was pending well before the earliest
+    // read, its first beat is due exactly then: T + 6 in the same bank and
+    // T + 1 in the other.
+    function automatic void check_replay_slot(bit [1:0] flight_type, bit [7:0] flight_sequence, bit flight_new,
+                                              bit [7:0] seq_number);
+        bit     behind_first;
+        bit     same_bank;
+        longint due;
+        longint expected;
+        due = control[PORT].replay_due;
+        control[PORT].replay_due = 0;
+        behind_first = flight_type == TYPE_DATA && flight_new && cycle - dut_last_end <= 40;
+        if (!behind_first) begin
+            return;
+        end
+        same_bank = flight_sequence[0] == seq_number[0];
+        if (same_bank) begin
+            replay_after_write : assert (cycle >= dut_last_end + 6)
+            else fail($sformatf("port %0d: replay of %0d at cycle %0d, %0d cycles after a first transmission to its bank ended, 6 at least",
+                                PORT, seq_number, cycle, cycle - dut_last_end));
+        end
+        if (due > 0 && due + 12 <= dut_last_end) begin
+            expected = dut_last_end + (same_bank ? 6 : 1);
+            timer_replay_slot : assert (cycle == expected)
+            else fail($sformatf("port %0d: timer replay of %0d behind %s flit %0d at cycle %0d, %0d expected",
+                                PORT, seq_number, same_bank ? "a same-bank" : "an other-bank", flight_sequence,
+                                cycle, expected));
+            if (same_bank) begin
+                status[PORT].timer_behind_same[seq_number[0]]++;
+            end else begin
+                status[PORT].timer_behind_other[seq_number[0]]++;
+            end
+        end
+    endfunction
+
     // ========================================================================
     // Verdict on a flit from the DUT
     // ========================================================================
@@ -390,6 +438,7 @@ module llr_partner #(
                 return;
             end
             occupancy++;
+            entry_free_at.push_back(cycle + partner_delay);
             expected     = expected + 8'd1;
             received_any = 1;
             ack_owed     = 1;
@@ -561,6 +610,7 @@ module llr_partner #(
             end
             next_sequence = next_sequence + 8'd1;
             sent_count    = sent_count + 8'd1;
+            credit_out.push_back(cycle);
             expect_at_fabric(PORT, flit, control[PORT].loss_allowed);
             status[PORT].new_sent++;
             if (control[PORT].tx_limit > 0) begin
@@ -675,8 +725,9 @@ module llr_partner #(
             return;
         end
         drain_timer++;
-        if (state != LINK_UP || drain_timer > control[PORT].drain_cycles) begin
+        if (state != LINK_UP || (drain_timer > control[PORT].drain_cycles && entry_free_at[0] <= cycle)) begin
             occupancy--;
+            void'(entry_free_at.pop_front());
             freed_count = freed_count + 8'd1;
             drain_timer = 0;
         end
@@ -728,7 +779,15 @@ module llr_partner #(
         enter_init();
     endfunction
 
+    // A message sampled at cycle c with no delay is used from cycle c + 1
+    function automatic void take_delayed_messages();
+        while (delayed_cycle.size() > 0 && delayed_cycle[0] + 1 + partner_delay <= cycle) begin
+            take_message(delayed_message.pop_front(), delayed_corrupted.pop_front(), delayed_cycle.pop_front());
+        end
+    endfunction
+
     function automatic void link_cycle();
+        take_delayed_messages();
         if (tx_is_nak && tx_active && cycle == nak_beat0_cycle + 1) begin
             nak_dut_idle = !rx_valid;
         end
@@ -891,7 +950,33 @@ module llr_partner #(
         end
     endfunction
 
-    function automatic void take_message(logic [31:0] message, bit corrupted);
+    // Each freed entry returns the credit of the oldest flit still out. The
+    // round trip runs from the start of that flit to the cycle in which its
+    // credit can start a flit again. The DUT's part runs from the edge that
+    // registered beat 0 at phy_rx to the edge that registered the CREDIT at
+    // sb_tx.
+    function automatic void credits_returned(int count, longint sent_at);
+        longint start;
+        longint usable;
+        usable = partner_delay == 0 ? cycle + 1 : cycle;
+        repeat (count) begin
+            if (credit_out.size() == 0) begin
+                return;
+            end
+            start = credit_out.pop_front();
+            if (start >= 0 && control[PORT].measure_round_trip) begin
+                status[PORT].round_trip_samples++;
+                if (int'(usable - start) > status[PORT].round_trip_max) begin
+                    status[PORT].round_trip_max = int'(usable - start);
+                end
+                if (int'(sent_at - start - 1) > status[PORT].receive_part_max) begin
+                    status[PORT].receive_part_max = int'(sent_at - start - 1);
+                end
+            end
+        end
+    endfunction
+
+    function automatic void take_message(logic [31:0] message, bit corrupted, longint sampled_cycle);
         logic [7:0] step;
         if (!message_good(message)) begin
             status[PORT].sb_bad++;
@@ -921,6 +1006,10 @@ module llr_partner #(
                 if (state == LINK_UP && base_pending) begin
                     credit_base  = message[19:16] + sent_count - unacked() - message[15:8];
                     base_pending = 0;
+                    credit_out.delete();
+                    repeat (int'(unacked())) credit_out.push_back(-1);
+                end else if (state == LINK_UP && step <= 8'd32) begin
+                    credits_returned(int'(step), sampled_cycle);
                 end
             end
             MSG_INIT: begin
@@ -999,7 +1088,13 @@ module llr_partner #(
                 corrupted = 1;
             end
             if (!(control[PORT].sb_rx_drop_percent > 0 && $urandom_range(99) < control[PORT].sb_rx_drop_percent)) begin
-                take_message(message, corrupted);
+                if (partner_delay == 0) begin
+                    take_message(message, corrupted, cycle);
+                end else begin
+                    delayed_message.push_back(message);
+                    delayed_corrupted.push_back(corrupted);
+                    delayed_cycle.push_back(cycle);
+                end
             end
         end
 

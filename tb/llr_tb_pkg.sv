@@ -60,6 +60,7 @@ package llr_tb_pkg;
     // ========================================================================
 
     longint cycle;
+    int     partner_delay;
     int     failures;
     int     failures_shown = 60;
     bit     verbose;
@@ -234,6 +235,8 @@ package llr_tb_pkg;
         int  tx_cuts_pending;
         bit  freeze_acks;
         longint nak_hold_until;
+        longint replay_due;
+        bit  measure_round_trip;
         int  timeout;
         // partner receiver
         int  rx_error_percent;
@@ -314,6 +317,13 @@ package llr_tb_pkg;
         longint nak_end_cycle;
         int     nak_last_latency;
         bit     nak_last_idle;
+        // credit round trip of the DUT's receive FIFO, clk_lnk cycles
+        int     round_trip_samples;
+        int     round_trip_max;
+        int     receive_part_max;
+        // timer replays behind a first transmission, by replay bank
+        int     timer_behind_same  [2];
+        int     timer_behind_other [2];
         // fabric model
         int     fab_sent;
         longint fab_sent_cycle;
