@@ -106,6 +106,13 @@ Open:
 - `make handoff` has not yet run on this commit into its own folder; its rules and checks ran on
   the layouts of runs R6 and T5 into a test folder.
 - The top's LEF abstract obstructs the whole outline on M1 to M9, the PLL keep-out included.
+- Verification gaps: surviving mutants (partition 94 and 97, a bank clash with an odd Nak'd
+  sequence number and `timer_running` with `port_error`; top 27 and 31, the latter argued
+  equivalent but not proved); the protocol models differ from the specification on second-Nak
+  read cancel and link-up replay counting, and combine no fault with a reset; the bench has a
+  credit round-trip run with a configurable partner delay (`+partner_delay`, FIGURE
+  `credit_round_trip_cycles`), which is not yet one of the sign-off runs, so the longest link
+  latency at which four FIFO entries sustain the rate is still the specification's estimate.
 - The flat timing runs in OpenSTA; `tools/README.rst` gives the reason.
 
 ## Sign-off
