@@ -397,3 +397,60 @@ each against a failing case found in the testbench.
        section 4.1).
      - Bench run test=rst_fab, with cuts after every word count and the
        scoreboard rejecting any flit that the fabric never offered.
+
+6. Closure Findings
+===================
+
+The findings below came from reading the hand-off, the documents and the
+sign-off reports of runs R6 and T5. Each held when it was worked through.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 31 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - H1
+     - The hand-off SDCs were the working constraints, which source the
+       sign-off command's helper script from its install folder, so an
+       integrator could not read them.
+     - high
+     - Each mode, level and corner is written out by the timer with every
+       port delay resolved to a number and no source line.
+     - ``make handoff-check`` (partition setup WNS 25.207 ps in a plain
+       timer against 24.493 ps), and its fault inputs.
+   * - H2
+     - The README and a run record named the place-and-route tool.
+     - low
+     - The sentences moved to the tools page.
+     - Reading; the name appears only in ``tools/``.
+   * - H3
+     - The layout picture showed the partitions and SRAMs as filled boxes,
+       with no clock trunk.
+     - low
+     - The picture is drawn with the clock wires and without fill.
+     - ``make layout-image-final``.
+   * - H4
+     - Margins rested on a few picoseconds: top setup +4.6 ps, clk_lnk
+       insertion 581.3 of 595 ps.
+     - medium
+     - Worst paths named. Clock pins at mid-height and register port
+       wires on M6 and M7 were tried and made them worse, so neither was
+       kept. Open.
+     - Runs C1 and L1, and the worst-path sections of the runs' records.
+   * - H5
+     - The sign-off configurations planted no fault special to the design.
+     - medium
+     - Five faults added. Four are caught; a replay that keeps its stored
+       Ack is not, since the bench never compares a replayed flit's Ack
+       with the current acknowledgement. Open, in the pending list.
+     - Faults runs of both levels.
+   * - H6
+     - The top's LEF abstract obstructs the whole outline on M1 to M9, the
+       PLL keep-out included.
+     - high
+     - None yet. The integration notes say so.
+     - Reading of the abstract.
