@@ -106,9 +106,11 @@ Open:
 - `make handoff` has not yet run on this commit into its own folder; its rules and checks ran on
   the layouts of runs R6 and T5 into a test folder.
 - The top's LEF abstract obstructs the whole outline on M1 to M9, the PLL keep-out included.
-- Verification gaps: surviving mutants (partition 94 and 97, a bank clash with an odd Nak'd
-  sequence number and `timer_running` with `port_error`; top 27 and 31, the latter argued
-  equivalent but not proved); the protocol models differ from the specification on second-Nak
+- Verification gaps: the bench's new cases (timer replays behind a first transmission in each
+  bank, the replay timer in the error state) catch mutants 23 and 94 of the partition and 97 of
+  the top, which survived before; in the CI run of commit 5db873f partition mutants 7, 20, 24
+  and 90 and top mutants 27 and 31 survive (31 argued equivalent, not proved), each still without
+  a better test; the protocol models differ from the specification on second-Nak
   read cancel and link-up replay counting, and combine no fault with a reset; the bench has a
   credit round-trip run with a configurable partner delay (`+partner_delay`, FIGURE
   `credit_round_trip_cycles`), which is not yet one of the sign-off runs, so the longest link
