@@ -8,13 +8,16 @@ retry pipeline, one clk_lnk edge at a time, from the arrival of a Nak to the fir
 replayed beat. ``llr_ref.py`` is the byte-exact model of framing, CRCs and the Ack,
 Nak and replay rules that the testbench can use as a scoreboard. ``make model`` runs
 ``model/run_models.sh``, which translates each model with rumur, compiles the
-verifier with ``cc -O2 -mcx16``, runs it on 4 threads with a limit of 5 minutes, and
+verifier with ``cc -O2 -mcx16``, runs it on 2 threads with a limit of 5 minutes, and
 fails unless every run ends as expected. It is not part of CI. Build products go to
-``build/model/``.
+``build/model/``, or to the folder given in ``MODEL_BUILD``.
 
-The models check the rules of the specification with the fixes of section 4, and
-each model keeps every earlier rule that failed behind a constant, so that
-``run_models.sh`` shows each counterexample again on every run (section 5).
+The models check the rules of the Cecina-LLR Specification and of the Cecina-LLR
+Interface Specification with the fixes of section 4. Each model keeps every earlier
+rule that failed behind a constant, so that ``run_models.sh`` shows each
+counterexample again on every run (section 5). The last full run found one
+counterexample on the rules of the specification (M8, section 4.4), so ``make
+model`` ends with an error until that rule or the specification is changed.
 
 1. Protocol model
 -----------------
@@ -37,6 +40,10 @@ in INIT, because between two atomic flits phy_rx_valid is always low.
        flag, replay pointer and retry count, replay ahead of a new flit ahead of a
        control flit, current Ack fields in every header, nondeterministic replay
        timeout
+   * - issued replay
+     - one replayed flit whose first read was issued before a Nak arrived. It is
+       sent whole before the new replay, also after the link has left UP, and INIT
+       carries armed = 1 only after it has gone
    * - receiver
      - expected sequence, one Nak per error, Ack and Nak owed, Ack and Nak taken from
        good flits only, in-order, behind and ahead classes
@@ -54,6 +61,12 @@ in INIT, because between two atomic flits phy_rx_valid is always low.
      - loss or corruption of any flit, loss of any sideband message (a bad check is
        a loss), rst_lnk_n, rst_sb_n and rst_fab_n of either end at any time, each
        against its own budget
+
+A Nak that arrives during a replay may find the read of the flit at the replay
+pointer already issued. The model chooses this case or the other one at each such
+Nak, so both orders are checked. The replay from the partner's expected number at a
+link-up without seq_lost is counted in the consecutive count like a Nak's replay,
+and the count is cleared at that link-up only if it frees a flit.
 
 The data check uses flit identities relative to the next identity that each fabric
 sink is due, so that steady traffic does not multiply the states. A loss is allowed
@@ -82,10 +95,10 @@ The checks of the protocol model are listed below.
      - a retry slot is written while owned, replayed while free, or its owner flag
        disagrees with the window
    * - unexpected message
-     - an Ack or Nak beyond the next sequence number, or a partner's expected
-       number outside the unacknowledged range at UP
+     - an Ack or Nak beyond the next sequence number, a partner's expected number
+       outside the unacknowledged range at UP, or an issued replay still unsent at UP
    * - retry limit
-     - more consecutive replays than faults plus 2 (the limit of the model)
+     - more consecutive replays than faults plus RETRY_MARGIN (1)
    * - no deadlock
      - a state from which no path leads to both ends UP with everything delivered,
        acknowledged and credited back (rumur liveness, that is AG EF)
@@ -94,6 +107,11 @@ The checks of the protocol model are listed below.
 
 Deadlock detection of rumur itself is off, because the fabric rules keep some rule
 enabled in every state. The liveness property covers it.
+
+The retry margin of 1 is the replay at link-up after rst_sb_n. Every run below
+passes with it, and the run with a margin of 0 fails at that replay (section 5).
+The specification asks for ``cfg_retry_limit`` of 2 or more, which covers one fault
+beside one link-up.
 
 1.3 Sizes and runs
 ~~~~~~~~~~~~~~~~~~
@@ -132,44 +150,55 @@ flits ahead and wrapped Acks all occur.
      - INIT phase number (2 bits)
 
 A single run with every fault and reset budget at 1 and data both ways exceeds 5
-minutes by far (38 million states after 5 minutes, unfinished), so the model is run
-in the cut-down configurations below. The defaults in the file are those of the
-first run.
+minutes by far, so the model is run in the cut-down configurations below. The
+defaults in the file are those of the first run. In the one-way runs the second end
+sends only control flits and sideband messages. protocol_fault_sb_reset is the run
+that combines a fault with a reset. It needs FIFO 1 and sequence numbers modulo 4 to
+stay within the limit (section 1.4).
+
+The results below are those of the last full ``make model``, on 2 threads of a
+machine shared with other jobs, and times of one run varied by up to a quarter
+between repeats. The whole of ``run_models.sh`` took 1029 s (about 17 minutes).
 
 .. list-table:: Runs of llr_protocol.m
    :header-rows: 1
-   :widths: 24 46 15 15
+   :widths: 24 40 13 10 13
 
    * - run
      - settings
      - states
      - time
+     - result
    * - protocol_faults
      - data one way, 2 faults
-     - 4,398,336
-     - 120 s
+     - 4,408,848
+     - 150 s
+     - no error
    * - protocol_link_reset
      - data one way, 1 rst_lnk_n
-     - 6,349,830
-     - 140 s
+     - 6,406,918
+     - 197 s
+     - no error
    * - protocol_sb_reset
      - data one way, 1 rst_sb_n
-     - 1,990,285
-     - 46 s
+     - 2,174,622
+     - 72 s
+     - no error
    * - protocol_fab_reset
      - data one way, 1 rst_fab_n
      - 768,109
-     - 16 s
+     - 28 s
+     - no error
    * - protocol_two_way
-     - data both ways, window 1, FIFO 1, sequence mod 4, 2 faults, no liveness
-     - 21,450,107
-     - 135 s
-
-In the one-way runs the second end sends only control flits and sideband messages.
-Every run ends with no error. Times are wall-clock times on 4 threads, and the whole
-of ``run_models.sh`` takes about 12 minutes. With 4 threads the first error found
-can differ from run to run, so a broken rule may be caught by another check than the
-one given in section 5.
+     - data both ways, window 1, FIFO 1, sequence mod 4, ID_MAX 3, 1 fault
+     - 4,153,180
+     - 144 s
+     - no error
+   * - protocol_fault_sb_reset
+     - data one way, 1 fault and 1 rst_sb_n, FIFO 1, sequence mod 4
+     - 4,314,658
+     - 132 s
+     - no error
 
 1.4 Left out
 ~~~~~~~~~~~~
@@ -179,12 +208,23 @@ The protocol model leaves out the following:
 - beats, the word-level ingress buffer, the receive beat counter and its
   realignment (other than a cut flit, which is a corrupted one), and the timing of
   the reset synchronizers
-- faults combined with a reset in one run, two kinds of reset in one run, and more
-  than one item in flight per channel, because each of these runs past 5 minutes
-- data both ways at window 2 (past 5 minutes), and the drain property with data
-  both ways
+- a fault combined with rst_lnk_n or rst_fab_n, two kinds of reset in one run, and
+  more than one item in flight per channel, because each of these runs past 5
+  minutes, and two resets of one kind in one run, which was not tried
+- in the combined run, a FIFO of 2 and sequence numbers modulo 8. With both, that
+  run has 23,984,445 states and took 277 s without the liveness property, and its
+  liveness property did not finish within 5 minutes. With FIFO 1 and modulo 8 it
+  has 8,084,026 states and took 227 s on a lightly loaded machine, too close to
+  the limit under load
+- in the combined run, a second fault
+- data both ways with 2 faults (21,450,107 states in 281 s to 305 s without the
+  liveness property, too close to the limit) and data both ways at window 2
 - the Ack timer of 32 cycles (a control flit may go whenever an Ack is owed), and
   CREDIT repeats that the partner already holds (left out to save states)
+- a replay timer expiry during a replay, because the timer fires only when nothing
+  in flight can still bring an Ack
+- an issued replay read at an Ack that moves the replay pointer. The RTL then sends
+  one more flit, which the receiver discards as a duplicate
 - the error state and its clearing through cfg_enable, since the retry limit is an
   assertion
 - CRC escapes (a corrupted flit always fails its CRC)
@@ -249,6 +289,16 @@ first transmission to the bank of the replay target, the read waits until that
 flit's beat 15 is at phy_tx, so that its first SRAM access comes after the last
 write.
 
+A rewind (a good Nak's verdict or a timer expiry) drops no read. A replayed flit
+whose first read has been issued, including one issued at the edge of the rewind,
+is read to its beat 15 and sent whole, and the new replay's first read follows its
+last read. Each rewind gets its own sequence number, so that reads left from an
+earlier rewind are never taken for the new replay's first beat.
+
+With TIMER_NEAR_NAK = 0 the environment does not expire the timer in a cycle in
+which stage 1 holds a Nak flit with a good verdict to come. That is the case of M8
+(section 4.4), and the switch only serves to show that nothing else fails.
+
 2.2 Checks and results
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -277,20 +327,28 @@ The checks of the pipeline model are listed below.
    * - progress
      - a rewound pointer is never followed by a replayed beat
 
-The pipeline model is checked in one run, whose result is given below.
+The pipeline model is checked in the two runs below, from the same ``make model``
+as section 1.3.
 
 .. list-table:: Runs of llr_pipeline.m
    :header-rows: 1
-   :widths: 30 40 15 15
+   :widths: 24 40 13 10 13
 
    * - run
      - settings
      - states
      - time
+     - result
    * - pipeline
      - rules of the specification
-     - 1,661,156
-     - 8 s
+     - 71,572
+     - 1 s
+     - counterexample M8 (Nak loop over its limit)
+   * - pipeline_timer_apart
+     - TIMER_NEAR_NAK = 0
+     - 2,151,618
+     - 19 s
+     - no error
 
 2.3 Left out
 ~~~~~~~~~~~~
@@ -420,7 +478,7 @@ payload, message bits [28:8].
 4.3 Decisions taken in the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The models rest on the decisions below, which the specification must state.
+The models rest on the decisions below.
 
 - The Ack sequence field always carries expected - 1. A Nak is used whatever the
   ack flag, while an Ack needs ack = 1.
@@ -428,64 +486,146 @@ The models rest on the decisions below, which the specification must state.
   assumed shorter than the timeout, so the timer fires only when nothing in flight
   can still bring an Ack. A partner held in rst_lnk_n for longer than the retry
   limit times the timeout drives the port into its error state.
-- Replays started at link-up are not counted against the retry limit. The flits
-  discarded in INIT (M1) cost one timer replay, so the model's limit is the number
-  of faults plus 2, and cfg_retry_limit must be 2 or more.
+- The replay from the partner's expected number at a link-up without seq_lost is
+  counted like a Nak's replay. The consecutive count is cleared at that link-up only
+  if the replay frees a flit, and by the restart at sequence 0 after seq_lost. In
+  the runs a reset without faults costs one counted replay, so the model's limit is
+  the number of faults plus 1.
 - rst_sb_n lasts longer than the sideband latency, so it empties the sideband both
   ways and an answer owed to the reset end is dropped. The INIT phase counter is
   reset by rst_sb_n only, and rst_lnk_n advances it.
 - The PHY and the sideband each keep order. A sideband message never overtakes a
   flit sent before it (M2).
-- A second Nak during a replay restarts it after the flit at phy_tx. Reads already
-  made for a later flit are dropped, and the new replay's reads follow the last
-  read of the flit at phy_tx.
+- A second Nak during a replay restarts it after the flits in flight. A replayed
+  flit whose first read is issued, also at the edge of the rewind, is read and sent
+  whole, and the new replay's first read follows its last read. INIT carries
+  armed = 1 only with the transmitter idle, so that flit leaves before the partner
+  can use the INIT.
 - The 11-cycle Nak loop is promised when, at the cycle of the Nak flit's beat 15 in
   the phy_rx register, the transmitter is between flits and no replay is pending or
   running. Otherwise the replay follows the flit at phy_tx directly, or 5 cycles
-  after it when that flit is a first transmission to the same bank.
+  after it when that flit is a first transmission to the same bank. M8 is a case
+  within this condition that misses the promise.
+
+4.4 Open counterexample M8
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pipeline run found the counterexample below on the rules of the specification.
+The models keep the rule as the specification and the RTL give it, so the pipeline
+run fails until the case is settled. The port is UP with the credit
+base set, flit n is the oldest unacknowledged flit, the transmitter is idle and no
+replay is pending. The replay timer expires in the cycle in which the phy_rx
+register holds beat 15 of a good flit with nak = 1 for n (ack sequence n - 1).
+Cycles are numbered as in the Cecina-LLR Specification, section 6.4, where cycle 0
+has that beat at the phy_rx pins.
+
+.. list-table:: Trace of M8
+   :header-rows: 1
+   :widths: 14 86
+
+   * - cycle
+     - event
+   * - 1
+     - beat 15 of the Nak flit is in the phy_rx register. The timer expires with no
+       Ack or Nak in this cycle, so a replay from the Ack pointer (n) starts and is
+       counted in REPLAYS
+   * - 2
+     - the verdict is good and the Nak starts a replay from n, counted again. The
+       timer's replay is pending and the transmitter is idle, so the read of flit n
+       is granted in this cycle
+   * - 3 to 18
+     - ``bk_rd_addr`` steps through beats 0 to 15 of slot n. The Nak's rewind at
+       the edge into cycle 3 does not stop them
+   * - 8
+     - beat 0 of flit n at ``phy_tx`` from the timer's replay, one cycle before the
+       9 that the testbench checks
+   * - 19
+     - first read of the Nak's replay in ``bk_rd_addr``
+   * - 24
+     - beat 0 of the Nak's replay at ``phy_tx``, against the limit of 11
+
+When the Nak also frees flits (ack sequence n or later), the flit sent from cycle 8
+is one that the Nak has freed, and the flit that the partner asks for leaves at
+cycle 24. An expiry in cycle 2 meets the Nak in one cycle and gives one replay
+with the loop of 9 cycles, and an expiry in cycle 0 makes the replay pending at
+cycle 1, which is outside the promise. With TIMER_NEAR_NAK = 0 the pipeline model
+finds no other error (pipeline_timer_apart).
 
 5. Deliberately broken rules
 ----------------------------
 
 ``run_models.sh`` also runs the models with rules broken on purpose, and with each
 earlier rule of section 4.1, and passes only if every one of them is caught. The
-runs are listed below.
+pipeline runs of this kind use TIMER_NEAR_NAK = 0, so that M8 cannot end them. The
+runs and their results in the ``make model`` of section 1.3 are listed below. With
+2 threads the first error found can differ from run to run, so a broken rule may
+be caught by another check than in an earlier run. protocol_m4_credit_base now
+stops at the retry limit, because the margin of 1 is reached before the credit
+overrun. With RETRY_MARGIN = 2 the same run still ends with credits above the FIFO
+size (52,661 states).
 
 .. list-table:: Broken-rule runs
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 26 34 22 10 8
 
    * - run
      - broken rule
      - caught as
+     - states
+     - time
    * - protocol_stored_header
-     - replayed flits carry their stored Ack fields (STORED_HEADER = 1), data both
-       ways with 2 faults
-     - retry limit exceeded (14 s)
-   * - pipeline_no_hold
-     - no verdict-window hold (NO_HOLD = 1)
-     - Nak loop over its limit
-   * - pipeline_no_bank_wait
-     - a replay of the bank being written starts early (NO_BANK_WAIT = 1)
-     - read and write of one bank in one cycle
+     - replayed flits carry their stored Ack fields (STORED_HEADER = 1), settings
+       of protocol_two_way
+     - retry limit exceeded with finite errors
+     - 309,363
+     - 3 s
+   * - protocol_no_margin
+     - retry margin 0 (RETRY_MARGIN = 0), one rst_sb_n
+     - retry limit exceeded with finite errors
+     - 33,338
+     - 0 s
    * - protocol_m1_init_processes
      - M1, one rst_lnk_n
      - Ack beyond the next sequence number
+     - 13,752
+     - 0 s
    * - protocol_m2_sb_overtakes
      - M2, one rst_sb_n
      - credits above the FIFO size
+     - 152,351
+     - 1 s
    * - protocol_m3_handshake
      - M3, one rst_lnk_n
      - Ack beyond the next sequence number
+     - 107,887
+     - 1 s
    * - protocol_m4_credit_base
      - M4, one rst_sb_n
-     - credits above the FIFO size
-   * - pipeline_m5_hold
-     - M5
-     - Nak loop over its limit
+     - retry limit exceeded with finite errors
+     - 19,876
+     - 0 s
    * - protocol_m6_credit_in_init
      - M6, one rst_lnk_n
      - credits above the FIFO size
+     - 635,191
+     - 6 s
    * - protocol_m7_answer_lost
      - M7, one rst_lnk_n
-     - fabric flit lost, or partner expects a flit never sent
+     - fabric flit lost without a reset
+     - 187,374
+     - 2 s
+   * - pipeline_no_hold
+     - no verdict-window hold (NO_HOLD = 1)
+     - Nak loop over its limit
+     - 445,708
+     - 3 s
+   * - pipeline_no_bank_wait
+     - a replay of the bank being written starts early (NO_BANK_WAIT = 1)
+     - read and write of one bank in one cycle
+     - 15,460
+     - 0 s
+   * - pipeline_m5_hold
+     - M5
+     - Nak loop over its limit
+     - 105,520
+     - 0 s

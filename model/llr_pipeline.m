@@ -17,6 +17,9 @@ const
   -- Rule switch. 0 is the rule of the specification, 1 the earlier rule that failed.
   HOLD_TO_VERDICT : 0;  -- hold ends with the verdict, one cycle before the rewind
 
+  -- Environment switch. 0 keeps a timer expiry out of the stage 1 cycle of a good Nak.
+  TIMER_NEAR_NAK  : 1;
+
   -- Deliberately broken rules, for seeing the checks fail.
   NO_HOLD         : 0;  -- no verdict-window hold at all
   NO_BANK_WAIT    : 0;  -- a replay of the bank being written also starts early
@@ -28,13 +31,14 @@ type
   kind_t  : enum { IDLE, NEW, CONTROL, REPLAY };
   input_t : enum { NONE, NAK_GOOD, NAK_BAD };
   age_t   : 0..2*BEATS+8;
+  gen_t   : 0..NAKS+TIMEOUTS;
 
   word_t : record
     flit  : flit_t;
     beat  : beat_t;
     good  : boolean;
     first : boolean;     -- first beat of a read sequence
-    gen   : 0..1;        -- rewind that started the sequence
+    gen   : gen_t;       -- rewind that started the sequence
   end;
 
 var
@@ -42,7 +46,6 @@ var
   tx_kind     : kind_t;
   tx_flit     : flit_t;
   tx_beat     : beat_t;
-  tx_gen      : 0..1;            -- read sequence of a replayed flit
   sent        : 0..FLITS;        -- first transmissions started
   fab_ready   : boolean;         -- ingress holds a whole flit
   ctl_owed    : boolean;
@@ -62,11 +65,11 @@ var
   -- retry control
   pending     : boolean;         -- rewound pointer, first read not yet made
   pointer     : flit_t;
-  gen         : 0..1;
+  gen         : gen_t;
   reading     : boolean;         -- read sequence running
   read_flit   : flit_t;
   read_beat   : beat_t;          -- next beat to read
-  read_gen    : 0..1;
+  read_gen    : gen_t;
   read_last   : boolean;         -- stop at the end of the flit being read
   last_out    : word_t;          -- last replayed beat at phy_tx
 
@@ -124,12 +127,6 @@ begin
   return n;
 end;
 
--- A rewind keeps only the reads of the flit already at phy_tx.
-function kept(w: word_t): boolean;
-begin
-  return valid(w) & tx_kind = REPLAY & w.flit = tx_flit & w.gen = tx_gen & w.beat > tx_beat;
-end;
-
 function replay_busy(): boolean;
 begin
   return pending | reading | valid(rd_port) | valid(rd_bank) | valid(rd_sram)
@@ -178,7 +175,6 @@ begin
   tx_kind := IDLE;
   undefine tx_flit;
   undefine tx_beat;
-  undefine tx_gen;
   sent := 0;
   fab_ready := false;
   ctl_owed := false;
@@ -225,7 +221,8 @@ ruleset arrive: input_t; offer: boolean; owe: boolean; expire: boolean; target: 
     (arrive = NONE | (rx_left = 0 & naks > 0))
     & (!offer | (!fab_ready & sent < FLITS))
     & (!owe | !ctl_owed)
-    & (!expire | (timeouts > 0 & sent > 0 & !verdict))
+    & (!expire | (timeouts > 0 & sent > 0 & !verdict
+                  & (TIMER_NEAR_NAK = 1 | stage1 != NAK_GOOD)))
     & ((((verdict & sent > 0) | expire) & target < sent)
        | (!(verdict & sent > 0) & !expire & target = 0))
   ==>
@@ -274,17 +271,14 @@ ruleset arrive: input_t; offer: boolean; owe: boolean; expire: boolean; target: 
       assert rd_data.beat = 0 "replayed flit starts in mid-flit";
       tx_kind := REPLAY;
       tx_flit := rd_data.flit;
-      tx_gen := rd_data.gen;
       tx_beat := 0;
     elsif start_new then
-      undefine tx_gen;
       tx_kind := NEW;
       tx_flit := sent;
       tx_beat := 0;
       sent := sent + 1;
       fab_ready := false;
     elsif start_control then
-      undefine tx_gen;
       tx_kind := CONTROL;
       undefine tx_flit;
       tx_beat := 0;
@@ -293,7 +287,6 @@ ruleset arrive: input_t; offer: boolean; owe: boolean; expire: boolean; target: 
       tx_kind := IDLE;
       undefine tx_flit;
       undefine tx_beat;
-      undefine tx_gen;
     endif;
 
     -- replayed beat checks
@@ -377,17 +370,14 @@ ruleset arrive: input_t; offer: boolean; owe: boolean; expire: boolean; target: 
     endif;
 
     -- stage 3: rewound pointer, replacing a sequence between its flits
+    -- A flit whose first read is issued is sent whole, so no read in the
+    -- pipeline is dropped. The read sequence ends after that flit.
     if rewind then
       pending := true;
       pointer := target;
-      gen := 1 - gen;
-      if !kept(rd_port) then undefine rd_port; endif;
-      if !kept(rd_bank) then undefine rd_bank; endif;
-      if !kept(rd_sram) then undefine rd_sram; endif;
-      if !kept(rd_mux) then undefine rd_mux; endif;
-      if !kept(rd_data) then undefine rd_data; endif;
+      gen := gen + 1;
       if reading then
-        if tx_kind = REPLAY & read_flit = tx_flit & read_gen = tx_gen & read_beat > 0 then
+        if read_beat > 0 then
           read_last := true;
         else
           reading := false;

@@ -24,7 +24,8 @@ const
   LINK_RESETS  : 0;     -- rst_lnk_n pulses
   SB_RESETS    : 0;     -- rst_sb_n pulses
   FAB_RESETS   : 0;     -- rst_fab_n assertions
-  RETRY_LIMIT  : FAULTS + 2;
+  RETRY_MARGIN : 1;     -- consecutive replays allowed beyond one per fault
+  RETRY_LIMIT  : FAULTS + RETRY_MARGIN;
 
   -- Rule switches. 0 is the rule of the specification, 1 the earlier rule that failed.
   STORED_HEADER   : 0;  -- replay sends the stored Ack fields (breaks R1)
@@ -115,6 +116,10 @@ type
     replay    : boolean;
     replay_ptr: seq_t;
     retries   : 0..RETRY_LIMIT+1;
+    issued    : boolean;        -- replayed flit whose first read is issued
+    issued_seq: seq_t;
+    issued_id : id_t;
+    issued_header: header_t;
 
     -- receiver
     expected  : seq_t;
@@ -212,6 +217,9 @@ begin
         p.slot[k] := shifted(p.slot[k], n);
       endif;
     endfor;
+    if p.issued then
+      p.issued_id := shifted(p.issued_id, n);
+    endif;
     for k: 0..PHY_DEPTH-1 do
       if k < phy[s].count & !phy[s].flit[k].bad & phy[s].flit[k].data then
         phy[s].flit[k].id := shifted(phy[s].flit[k].id, n);
@@ -323,8 +331,30 @@ begin
   endalias;
 end;
 
--- Ack or Nak with sequence a, from a flit whose verdict is good.
-procedure take_ack(s: side_t; a: seq_t; nak: boolean);
+-- The flit at the replay pointer is read out and will be sent whole.
+procedure issue_read(s: side_t);
+var
+  k: slot_t;
+begin
+  alias p: port[s] do
+    k := p.replay_ptr % WINDOW;
+    assert p.owned[k] "replay of a free slot";
+    p.issued := true;
+    p.issued_seq := p.replay_ptr;
+    p.issued_id := p.slot[k];
+    if STORED_HEADER = 1 then
+      p.issued_header := p.header[k];
+    endif;
+    p.replay_ptr := seq_add(p.replay_ptr, 1);
+    if p.replay_ptr = p.next_seq then
+      stop_replay(s);
+    endif;
+  endalias;
+end;
+
+-- Ack or Nak with sequence a, from a flit whose verdict is good. With early,
+-- a Nak meets the first read of the next replayed flit already issued.
+procedure take_ack(s: side_t; a: seq_t; nak: boolean; early: boolean);
 var
   target: seq_t;
   d: seq_t;
@@ -335,6 +365,9 @@ begin
     d := dist(p.ack_ptr, target);
     u := unacked(s);
     if d <= u then
+      if nak & early & p.replay & p.fresh & !p.issued then
+        issue_read(s);
+      endif;
       for k: 1..WINDOW do
         if k <= d then
           free_oldest(s);
@@ -377,9 +410,9 @@ end;
 procedure go_up(s: side_t);
 var
   lost: boolean;
-  k: seq_t;
 begin
   alias p: port[s] do
+    assert !p.issued "replayed flit still in flight at UP";
     lost := p.seq_lost | p.p_lost;
     if lost then
       for j: slot_t do
@@ -391,17 +424,24 @@ begin
       p.ack_ptr := 0;
       p.expected := 0;
       stop_replay(s);
-      k := 0;
+      p.retries := 0;
       if outstanding[s] > 0 & gaps[s] < GAP_MAX then
         gaps[s] := gaps[s] + 1;
       endif;
     else
+      -- The replay from the partner's expected number counts like a Nak's.
       assert dist(p.ack_ptr, p.p_expect) <= unacked(s) "partner expects a flit never sent";
+      if p.ack_ptr != p.p_expect then
+        p.retries := 0;
+      endif;
       while p.ack_ptr != p.p_expect do
         free_oldest(s);
       endwhile;
-      start_replay(s, p.p_expect, false);
-      k := unacked(s);
+      if p.p_expect = p.next_seq then
+        stop_replay(s);
+      else
+        start_replay(s, p.p_expect, true);
+      endif;
     endif;
 
     -- The fixed rule waits for a CREDIT sent after this INIT.
@@ -414,7 +454,6 @@ begin
 
     p.restarted := lost;
     p.seq_lost := false;
-    p.retries := 0;
     p.nak_armed := true;
     p.nak_owed := false;
     p.ack_owed := false;
@@ -512,7 +551,7 @@ begin
   endif;
 end;
 
-procedure receive_flit(s: side_t; f: flit_t);
+procedure receive_flit(s: side_t; f: flit_t; early: boolean);
 var
   d: seq_t;
 begin
@@ -542,9 +581,9 @@ begin
 
     p.received := true;
     if f.nak then
-      take_ack(s, f.aseq, true);
+      take_ack(s, f.aseq, true, early);
     elsif f.ack then
-      take_ack(s, f.aseq, false);
+      take_ack(s, f.aseq, false, false);
     endif;
   endalias;
 end;
@@ -565,7 +604,7 @@ end;
 
 function can_send(s: side_t): boolean;
 begin
-  return port[s].link = UP & phy[s].count < PHY_DEPTH;
+  return port[s].link = UP & phy[s].count < PHY_DEPTH & !port[s].issued;
 end;
 
 function new_ready(s: side_t): boolean;
@@ -626,6 +665,10 @@ begin
     endfor;
     stop_replay(s);
     p.retries := 0;
+    p.issued := false;
+    undefine p.issued_seq;
+    undefine p.issued_id;
+    undefine p.issued_header;
     p.expected := 0;
     p.nak_armed := true;
     p.nak_owed := false;
@@ -734,6 +777,20 @@ ruleset s: side_t do
     endalias;
   endrule;
 
+  -- The flit goes out even if the link has left UP since its read.
+  rule "send issued replay"
+    port[s].issued & port[s].link != DOWN & phy[s].count < PHY_DEPTH
+  ==>
+  begin
+    alias p: port[s] do
+      send_flit(s, true, p.issued_seq, p.issued_id, p.issued_header);
+      p.issued := false;
+      undefine p.issued_seq;
+      undefine p.issued_id;
+      undefine p.issued_header;
+    endalias;
+  endrule;
+
   rule "send new flit"
     can_send(s) & !port[s].replay & new_ready(s)
   ==>
@@ -772,7 +829,7 @@ ruleset s: side_t do
 
   -- The timer fires only when nothing can still bring an Ack.
   rule "replay timer expires"
-    port[s].link = UP & unacked(s) > 0 & !port[s].replay & port[s].fresh
+    port[s].link = UP & unacked(s) > 0 & !port[s].replay & !port[s].issued & port[s].fresh
     & port[other(s)].link = UP
     & phy[0].count = 0 & phy[1].count = 0 & sb[other(s)].count = 0
     & !port[other(s)].ack_owed & !port[other(s)].nak_owed
@@ -783,19 +840,24 @@ ruleset s: side_t do
 
   -- Receiver
 
-  rule "receive flit"
-    phy[other(s)].count > 0
-  ==>
-  var
-    f: flit_t;
-  begin
-    f := phy[other(s)].flit[0];
-    phy_pop(other(s));
-    receive_flit(s, f);
-  endrule;
+  ruleset early: boolean do
+    rule "receive flit"
+      phy[other(s)].count > 0
+      & (!early | (port[s].replay & port[s].fresh & !port[s].issued
+                   & !phy[other(s)].flit[0].bad & phy[other(s)].flit[0].nak))
+    ==>
+    var
+      f: flit_t;
+    begin
+      f := phy[other(s)].flit[0];
+      phy_pop(other(s));
+      receive_flit(s, f, early);
+    endrule;
+  endruleset;
 
+  -- INIT carries armed = 1 only once the transmitter is idle.
   rule "receiver armed"
-    port[s].link = INIT & !port[s].armed
+    port[s].link = INIT & !port[s].armed & !port[s].issued
   ==>
   begin
     port[s].armed := true;
@@ -1034,7 +1096,7 @@ invariant "slot ownership matches the window"
 function quiet(): boolean;
 begin
   return forall s: side_t do
-           port[s].link = UP & unacked(s) = 0 & !port[s].replay
+           port[s].link = UP & unacked(s) = 0 & !port[s].replay & !port[s].issued
            & port[s].fill = 0 & !port[s].ingress & !port[s].fab_reset
            & phy[s].count = 0 & !port[s].nak_owed & !port[s].ack_owed
            & available(s) = FIFO_SIZE

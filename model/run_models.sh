@@ -10,7 +10,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=${MODEL_BUILD:-$root/build/model}
-threads=${MODEL_THREADS:-4}
+threads=${MODEL_THREADS:-2}
 limit=${MODEL_TIME_LIMIT:-300}
 mkdir -p "$work"
 
@@ -71,9 +71,9 @@ run() {
         reason=$(grep -A2 "error trace for" "$work/$name.log" | sed -n 3p \
             | sed -e 's/^[[:space:]]*//' -e 's/^Assertion failed: [^ ]*: //')
         if [ "$expect" = fail ]; then
-            echo "PASS  $name: caught ($reason), ${seconds} s"
+            echo "PASS  $name: caught ($reason), $states states, ${seconds} s"
         else
-            echo "FAIL  $name: $reason (trace in $work/$name.log)"
+            echo "FAIL  $name: $reason, $states states, ${seconds} s (trace in $work/$name.log)"
             status=1
         fi
     else
@@ -87,15 +87,20 @@ run() {
 # ============================================================================
 
 oneway="SOURCES=1"
-twoway="SOURCES=2 FIFO_SIZE=1 WINDOW=1 SEQ_MOD=4 HALF=2 ID_MAX=3 FAULTS=2"
+twoway="SOURCES=2 FIFO_SIZE=1 WINDOW=1 SEQ_MOD=4 HALF=2 ID_MAX=3"
 
 run pass protocol_faults     llr_protocol.m $oneway FAULTS=2
 run pass protocol_link_reset llr_protocol.m $oneway FAULTS=0 LINK_RESETS=1
 run pass protocol_sb_reset   llr_protocol.m $oneway FAULTS=0 SB_RESETS=1
 run pass protocol_fab_reset  llr_protocol.m $oneway FAULTS=0 FAB_RESETS=1
-run pass protocol_two_way    llr_protocol.m $twoway CHECK_DRAIN=0
+run pass protocol_two_way    llr_protocol.m $twoway FAULTS=1
 
-run fail protocol_stored_header llr_protocol.m $twoway STORED_HEADER=1
+# fault and reset together, cut down to FIFO 1 and sequence mod 4
+run pass protocol_fault_sb_reset llr_protocol.m $oneway FAULTS=1 SB_RESETS=1 \
+    FIFO_SIZE=1 SEQ_MOD=4 HALF=2
+
+run fail protocol_stored_header llr_protocol.m $twoway FAULTS=1 STORED_HEADER=1
+run fail protocol_no_margin     llr_protocol.m $oneway FAULTS=0 SB_RESETS=1 RETRY_MARGIN=0
 
 # earlier rules, each with its counterexample
 quiet="$oneway FAULTS=0"
@@ -110,9 +115,14 @@ run fail protocol_m7_answer_lost    llr_protocol.m $quiet LINK_RESETS=1 ANSWER_L
 # Pipeline model
 # ============================================================================
 
+# The broken rules run without a timer expiry at a Nak's stage 1, so that
+# only their own fault can end the run.
+apart="TIMER_NEAR_NAK=0"
+
 run pass pipeline              llr_pipeline.m
-run fail pipeline_no_hold      llr_pipeline.m NO_HOLD=1
-run fail pipeline_no_bank_wait llr_pipeline.m NO_BANK_WAIT=1
-run fail pipeline_m5_hold       llr_pipeline.m HOLD_TO_VERDICT=1
+run pass pipeline_timer_apart  llr_pipeline.m $apart
+run fail pipeline_no_hold      llr_pipeline.m $apart NO_HOLD=1
+run fail pipeline_no_bank_wait llr_pipeline.m $apart NO_BANK_WAIT=1
+run fail pipeline_m5_hold      llr_pipeline.m $apart HOLD_TO_VERDICT=1
 
 exit $status

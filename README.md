@@ -110,11 +110,15 @@ Open:
   bank, the replay timer in the error state) catch mutants 23 and 94 of the partition and 97 of
   the top, which survived before; in the CI run of commit 5db873f partition mutants 7, 20, 24
   and 90 and top mutants 27 and 31 survive (31 argued equivalent, not proved), each still without
-  a better test; the protocol models differ from the specification on second-Nak
-  read cancel and link-up replay counting, and combine no fault with a reset; the bench has a
+  a better test; the protocol models now combine a fault with `rst_sb_n` only (not with
+  `rst_lnk_n` or `rst_fab_n`); the bench has a
   credit round-trip run with a configurable partner delay (`+partner_delay`, FIGURE
   `credit_round_trip_cycles`), which is not yet one of the sign-off runs, so the longest link
   latency at which four FIFO entries sustain the rate is still the specification's estimate.
+- The retry-pipeline model, now at the specification's rules, finds counterexample M8: a replay
+  timer expiry one cycle ahead of a good Nak sends a whole timer replay first, so the Nak's replay
+  starts at cycle 24 against 11 (`doc/models.rst`, section 4.4; `signoff/pending`). The frozen RTL
+  is unchanged and the case is not yet a bench test. `make model` fails on it.
 - The flat timing runs in OpenSTA; `tools/README.rst` gives the reason.
 
 ## Sign-off
