@@ -68,7 +68,7 @@ and are estimates. Each SRAM is counted at 3.5 mW for IR drop.
 Closed:
 
 - The specification, interface specification, design review and integration notes (`doc/`).
-- The protocol and retry-pipeline models, run by `make model` (`doc/models.rst`).
+- The protocol and retry-pipeline models, run by `make model` (`doc/models.rst`), at the specification's rules; the pipeline run fails on M8 (open, below).
 - The full RTL at full size, frozen; `RX_FIFO_FLITS` = 4 (run S2).
 - The self-checking bench: eleven runs passing at both levels, mutants above both bars, coverage over 98%.
 - Both levels to GDS with whole SIGNOFF PASS runs (R6, T5), recorded.
