@@ -587,7 +587,19 @@ full rate is therefore
     L_data + L_sb ≤ 16 · ``RX_FIFO_FLITS`` − 43
 
 which gives 21 cycles at the chosen 4 entries (37 at 5, 53 at 6 and 69 at
-7), an estimate until the internal latencies are measured. A direct
+7) with the plan's values. The testbench measures the receiving side of the
+RTL: at most 38 cycles from the edge that registers beat 0 at ``phy_rx`` to
+the edge that registers the CREDIT returning its entry at ``sb_tx``, where
+the table gives 39. Its run ``round_trip`` delays the partner by
+``+partner_delay`` clk_lnk cycles in both credit loops. With 25 cycles the
+receive loop measures 64 cycles and every port carries one flit per 16.0
+cycles in both directions; with 26 cycles the loop measures 66 and the
+receive direction falls to one flit per 20.0 cycles. The link and the
+partner's transmitter together may therefore take at most 26 cycles from
+the CREDIT at ``sb_tx`` to beat 0 at ``phy_rx``. The run is not yet one of
+the sign-off runs, and the transmitting side's share (t_credit + t_start)
+has not been measured in a kept run, so the bound on L_data + L_sb for two
+Cecina-LLR ports stays an estimate. A direct
 connection of two ports (L_data = 1, L_sb = 4) has a round trip of 48
 cycles. Section 8.4 also requires L_data ≤ L_sb. A slower fabric at the
 receiving end lowers the rate whatever the depth, and is outside this

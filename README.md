@@ -111,10 +111,11 @@ Open:
   the top, which survived before; in the CI run of commit 5db873f partition mutants 7, 20, 24
   and 90 and top mutants 27 and 31 survive (31 argued equivalent, not proved), each still without
   a better test; the protocol models now combine a fault with `rst_sb_n` only (not with
-  `rst_lnk_n` or `rst_fab_n`); the bench has a
-  credit round-trip run with a configurable partner delay (`+partner_delay`, FIGURE
-  `credit_round_trip_cycles`), which is not yet one of the sign-off runs, so the longest link
-  latency at which four FIFO entries sustain the rate is still the specification's estimate.
+  `rst_lnk_n` or `rst_fab_n`); the bench's credit round-trip run
+  (`+test=round_trip +partner_delay=25`, FIGURE `credit_round_trip_cycles`) holds the rate with
+  the partner 25 cycles slower and fails at 26 (specification section 7.4), but it is not yet one
+  of the sign-off runs; mutants 27 and 31 were given to the equivalence tool
+  (`tools/eq_mutant.mk`), which ended without an answer on every attempt.
 - The retry-pipeline model, now at the specification's rules, finds counterexample M8: a replay
   timer expiry one cycle ahead of a good Nak sends a whole timer replay first, so the Nak's replay
   starts at cycle 24 against 11 (`doc/models.rst`, section 4.4; `signoff/pending`). The frozen RTL
