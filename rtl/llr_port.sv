@@ -135,6 +135,7 @@ module llr_port #(
     logic [7:0]   unacked;
     logic         unacked_full;
     logic         replay_pending;
+    logic         replay_rewind;
     logic         replay_bank;
     logic         replay_tag_valid;
     logic [3:0]   replay_tag_beat;
@@ -226,6 +227,7 @@ module llr_port #(
         .next_seq           (next_seq),
         .unacked_full       (unacked_full),
         .replay_pending     (replay_pending),
+        .replay_rewind      (replay_rewind),
         .replay_bank        (replay_bank),
         .replay_grant       (replay_grant),
         .new_flit_start     (new_flit_start),
@@ -270,6 +272,7 @@ module llr_port #(
         .unacked            (unacked),
         .unacked_full       (unacked_full),
         .replay_pending     (replay_pending),
+        .replay_rewind      (replay_rewind),
         .replay_bank        (replay_bank),
         .bk_rd_en           (bk_rd_en_reg),
         .bk_rd_addr         (bk_rd_addr),

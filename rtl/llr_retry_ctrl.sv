@@ -30,6 +30,7 @@ module llr_retry_ctrl (
     output logic [7:0]   unacked,
     output logic         unacked_full,
     output logic         replay_pending,
+    output logic         replay_rewind,
     output logic         replay_bank,
 
     output logic         bk_rd_en,
@@ -183,8 +184,10 @@ module llr_retry_ctrl (
                 ack_ptr <= target;
             end
 
-            // A rewind wins over the read that starts in the same cycle:
-            // that flit goes out and the replay restarts behind it.
+            // A timer replay wins over the read that starts in the same
+            // cycle: that flit goes out and the replay restarts behind it.
+            // A Nak's rewind holds that read back (replay_rewind), so that a
+            // timer replay granted next to a Nak cannot delay the Nak loop.
             if (replay_accepted) begin
                 replay_ptr    <= replay_from;
                 replay_active <= 1'b1;
@@ -202,6 +205,7 @@ module llr_retry_ctrl (
     end
 
     assign replay_pending = replay_active;
+    assign replay_rewind  = nak_rewind;
     assign replay_bank    = replay_ptr[0];
     assign sts_replaying  = replay_active;
 

@@ -18,6 +18,7 @@ module llr_tx_framer
     input  logic [7:0]   next_seq,
     input  logic         unacked_full,
     input  logic         replay_pending,
+    input  logic         replay_rewind,
     input  logic         replay_bank,
     output logic         replay_grant,
     output logic         new_flit_start,
@@ -71,8 +72,10 @@ module llr_tx_framer
     assign bank_clash    = last_writes && (last_bank == replay_bank) && (busy != 5'd0);
     assign tx_allowed    = link_up && !port_error;
 
-    // No replay leaves after UP before the first CREDIT has set the base
-    assign replay_grant  = tx_allowed && replay_pending && credit_fresh && (busy <= REPLAY_LATENCY) && !bank_clash;
+    // No replay leaves after UP before the first CREDIT has set the base,
+    // and none in the cycle of a Nak's rewind, which restarts it next cycle
+    assign replay_grant  = tx_allowed && replay_pending && credit_fresh && (busy <= REPLAY_LATENCY) && !bank_clash
+                           && !replay_rewind;
 
     assign frame_allowed = tx_allowed && !replay_pending && !nak_hold && (busy <= FRAME_LATENCY);
     assign start_data    = frame_allowed && ing_valid && credit_ok && !unacked_full && cfg_enable_lnk;
