@@ -75,7 +75,8 @@
       "+test=clocks",
       "+test=registers",
       "+test=restart",
-      "+test=restart +overlap"
+      "+test=restart +overlap",
+      "+test=round_trip +partner_delay=25"
     ]
   },
   "spec": "doc/spec.rst",

@@ -104,6 +104,10 @@ reason = "resets are held inactive while chains shift, and every register is clo
 
 [[fault]]
 patch   = "tests/faults/replay_ack_not_rewritten.patch"
+fails   = "bench:run/test=errors"
+
+[[fault]]
+patch   = "tests/faults/nak_rewind_grant.patch"
 fails   = "bench:run/test=nak"
 
 # The constraint check times every mode and corner again for this fault

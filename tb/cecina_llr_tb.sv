@@ -430,8 +430,11 @@ module cecina_llr_tb;
 
     int fab_edges_since_release = -1;
 
+    // The rise at time 0 comes before the reset and is no release
     always @(posedge rst_fab_n) begin
-        fab_edges_since_release = 0;
+        if ($realtime > 0) begin
+            fab_edges_since_release = 0;
+        end
     end
 
     always @(negedge rst_fab_n) begin
@@ -950,6 +953,128 @@ module cecina_llr_tb;
               $sformatf("only %0d same-bank and %0d other-bank Nak loops behind a flit in flight", same_bank, other_bank));
         check(nak_window_samples >= 8, $sformatf("only %0d Nak loops with a fabric flit in the verdict window",
                                                   nak_window_samples));
+        drain();
+        check_no_error_state();
+        nak_timer_case();
+    endtask
+
+    // ========================================================================
+    // Run: Nak against the replay timer
+    // ========================================================================
+
+    // Flit A is received good and flit B corrupted while Acks are frozen, so
+    // the partner's Nak for B also frees A. Its last beat (cycle 0) is swept
+    // over the expiry of the timer of A, one offset for each port and round.
+    // A timer replay of A that leaves phy_tx at cycle 8 or later was not
+    // pending at cycle 1, so B is then due at cycle 9. Behind an earlier
+    // timer replay, B follows the replayed A directly.
+    localparam int NAK_TIMER_TIMEOUT = 240;
+    localparam int NAK_TIMER_ROUNDS  = 2;
+    localparam int NAK_TIMER_LEAD    = 15;
+
+    int nak_timer_ports_done;
+    int nak_timer_promised;
+    int nak_timer_behind;
+    int nak_timer_collisions;
+
+    task automatic nak_timer_sample(int port, int target);
+        longint start_a;
+        longint start_b;
+        longint nak_end;
+        longint timer_a;
+        longint limit;
+        int     sequence_a;
+        int     count_before;
+        int     bad_before;
+        int     replays_seen;
+        int     latency;
+        int     due;
+        wait_cycles(100 + $urandom_range(3));
+        control[port].freeze_acks = 1;
+
+        // Flit A, received good
+        count_before = status[port].rx_new;
+        control[port].fab_limit   = 1;
+        control[port].fab_traffic = 1;
+        wait_dut_new_flit(port, start_a);
+        sequence_a = status[port].dut_new_sequence;
+        while (status[port].rx_new == count_before) wait_cycles(1);
+
+        // Flit B, corrupted on receive, and the Nak held to its offset
+        bad_before = status[port].rx_bad;
+        control[port].rx_errors_pending = 1;
+        control[port].fab_limit         = 1;
+        control[port].nak_hold_until    = start_a + NAK_TIMER_TIMEOUT - NAK_TIMER_LEAD - target;
+        wait_dut_new_flit(port, start_b);
+        while (status[port].rx_bad == bad_before) wait_cycles(1);
+        control[port].freeze_acks = 0;
+
+        // Replay starts up to B's first replayed beat
+        status[port].nak_last_latency = -1;
+        replays_seen = status[port].dut_replays;
+        timer_a = 0;
+        limit   = cycle + 2 * NAK_TIMER_TIMEOUT;
+        while (status[port].nak_last_latency < 0 && cycle < limit) begin
+            wait_cycles(1);
+            if (status[port].dut_replays != replays_seen) begin
+                replays_seen = status[port].dut_replays;
+                if (status[port].dut_replay_sequence == sequence_a && timer_a == 0) begin
+                    timer_a = status[port].dut_replay_cycle;
+                end
+            end
+        end
+        if (status[port].nak_last_latency < 0) begin
+            fail($sformatf("port %0d: no replay of B after the Nak, offset %0d", port, target));
+        end else begin
+            nak_end = status[port].nak_end_cycle;
+            latency = status[port].nak_last_latency;
+            if (timer_a != 0 && timer_a - nak_end <= 7) begin
+                due = int'(timer_a - nak_end) + 16;
+                nak_timer_behind++;
+            end else begin
+                due = 9;
+                nak_timer_promised++;
+                if (timer_a != 0) begin
+                    nak_timer_collisions++;
+                end
+            end
+            $display("port %0d: Nak end %0d cycles after A, timer replay of A at %s, B at cycle %0d, due %0d",
+                     port, nak_end - start_a, timer_a == 0 ? "none" : $sformatf("cycle %0d", timer_a - nak_end),
+                     latency, due);
+            nak_timer_loop : assert (latency == due)
+            else fail($sformatf("port %0d: replay of B %0d cycles after the Nak, %0d due (timer replay of A %s)",
+                                port, latency, due,
+                                timer_a == 0 ? "none" : $sformatf("at cycle %0d", timer_a - nak_end)));
+        end
+        while (!quiet(port)) wait_cycles(1);
+        control[port].fab_traffic    = 0;
+        control[port].nak_hold_until = 0;
+    endtask
+
+    task automatic nak_timer_port(int port);
+        control[port].nak_judged_by_run = 1;
+        for (int round = 0; round < NAK_TIMER_ROUNDS; round++) begin
+            nak_timer_sample(port, port * NAK_TIMER_ROUNDS + round - 8);
+        end
+        control[port].nak_judged_by_run = 0;
+        nak_timer_ports_done++;
+    endtask
+
+    task automatic nak_timer_case();
+        write_register(REG_REPLAY_TIMEOUT, NAK_TIMER_TIMEOUT);
+        for (int port = 0; port < PORTS; port++) begin
+            fork
+                automatic int current = port;
+                nak_timer_port(current);
+            join_none
+        end
+        while (nak_timer_ports_done < PORTS) wait_cycles(16);
+        $display("Nak against the timer: %0d within the promise (%0d behind a timer replay of A), %0d behind an earlier timer replay",
+                 nak_timer_promised, nak_timer_collisions, nak_timer_behind);
+        check(nak_timer_promised >= 4 && nak_timer_behind >= 4,
+              $sformatf("the sweep gave %0d samples within the promise and %0d behind a timer replay",
+                        nak_timer_promised, nak_timer_behind));
+        write_register(REG_REPLAY_TIMEOUT, 32'h400);
         drain();
         check_no_error_state();
     endtask
@@ -1870,6 +1995,7 @@ module cecina_llr_tb;
                 "round_trip": run_round_trip();
                 "errors":     run_errors();
                 "nak":        run_nak();
+                "nak_timer":  nak_timer_case();
                 "counters":   run_counters();
                 "rst_lnk":    run_rst_lnk();
                 "rst_fab":    run_rst_fab();

@@ -237,6 +237,11 @@ module llr_partner #(
         end else if (distance < 8'd128) begin
             fail($sformatf("port %0d: DUT acknowledged %0d, beyond the next sequence number %0d",
                            PORT, ack_sequence, next_sequence));
+        end else begin
+            // Every flit, a replayed one too, carries the receiver's current
+            // Ack, so the field never falls behind one already taken
+            fail($sformatf("port %0d: DUT acknowledged %0d, behind its earlier acknowledgement of %0d",
+                           PORT, ack_sequence, ack_pointer - 8'd1));
         end
     endfunction
 
@@ -299,7 +304,7 @@ module llr_partner #(
             nak_waiting = 0;
             status[PORT].nak_last_latency = int'(cycle - nak_end_cycle);
             status[PORT].nak_last_idle    = nak_dut_idle;
-            if (nak_clean) begin
+            if (nak_clean && !control[PORT].nak_judged_by_run) begin
                 status[PORT].nak_samples++;
                 if (nak_dut_idle) begin
                     status[PORT].nak_samples_idle++;

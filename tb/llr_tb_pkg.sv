@@ -235,6 +235,7 @@ package llr_tb_pkg;
         int  tx_cuts_pending;
         bit  freeze_acks;
         longint nak_hold_until;
+        bit  nak_judged_by_run;
         longint replay_due;
         bit  measure_round_trip;
         int  timeout;
