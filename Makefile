@@ -157,11 +157,14 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
+# A release run gives SIGNOFF_FLAGS="--release --record"
+SIGNOFF_FLAGS ?=
+
 signoff-port: $(PORT_VIEWS_LAST)
-	signoff run signoff/llr_port.toml
+	signoff run signoff/llr_port.toml $(SIGNOFF_FLAGS)
 
 signoff-top: $(TOP_FINAL_GDS)
-	signoff run signoff/cecina_llr.toml
+	signoff run signoff/cecina_llr.toml $(SIGNOFF_FLAGS)
 
 # ============================================================================
 # Continuous integration

@@ -8,7 +8,10 @@ proc slack_figures {clock corner side} {
     set worst "none"
     foreach path [find_timing_paths -path_delay $side -to $clock -scenes $corner \
                       -group_path_count 1 -sort_by_slack] {
-        set worst [get_property $path slack]
+        set slack [get_property $path slack]
+        if {$worst eq "none" || $slack < $worst} {
+            set worst $slack
+        }
     }
     set total 0.0
     set failing [find_timing_paths -path_delay $side -to $clock -scenes $corner \
