@@ -241,7 +241,8 @@ idle. The first rule that applies wins.
 1. The link is not UP or the port is in its error state: idle, with
    ``phy_tx_valid`` low. After UP and before the credit base is set (section
    8.5), only rule 5 may start a flit.
-2. A replay is pending: the next replayed flit.
+2. A replay is pending: the next replayed flit, except in the cycle of a
+   Nak's rewind (section 6.4).
 3. Nak-verdict hold: from an arriving beat 0 with its nak flag to the cycle
    after that flit's verdict: idle.
 4. A new data flit, when the ingress holds a whole flit, a credit is
@@ -493,6 +494,14 @@ With a flit in flight, let T be the cycle of its beat 15 at ``phy_tx``. The
 first replayed beat then leaves at cycle 9 or at T + 1, whichever is later,
 and at T + 6 when the flit in flight is a first transmission to the bank of
 the first replayed flit (section 6.5).
+
+No replay read is issued in the cycle of a Nak's rewind (cycle 2). A timer
+expiry at cycle 1 makes a replay pending, and without this rule its first
+flit would be read at cycle 2 and sent whole ahead of the Nak's replay, which
+would then leave at cycle 24. With the rule the rewind replaces that replay,
+and the loop stays at 9 cycles. A replay that is already pending at cycle 1
+is outside the promise above, and the Nak's replay then follows its first
+flit directly.
 
 6.5 Bank Conflicts
 ------------------

@@ -16,6 +16,7 @@ const
 
   -- Rule switch. 0 is the rule of the specification, 1 the earlier rule that failed.
   HOLD_TO_VERDICT : 0;  -- hold ends with the verdict, one cycle before the rewind
+  READ_IN_REWIND  : 0;  -- a replay read may start in the cycle of a Nak's rewind
 
   -- Environment switch. 0 keeps a timer expiry out of the stage 1 cycle of a good Nak.
   TIMER_NEAR_NAK  : 1;
@@ -235,7 +236,7 @@ ruleset arrive: input_t; offer: boolean; owe: boolean; expire: boolean; target: 
     late: age_t;
   begin
     -- decisions from the registers of this cycle
-    start_read := may_start_read();
+    start_read := may_start_read() & (READ_IN_REWIND = 1 | !(verdict & sent > 0));
     start_new := false;
     start_control := false;
     if between_flits() & !replay_busy() & !hold() then
