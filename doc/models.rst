@@ -16,8 +16,9 @@ The models check the rules of the Cecina-LLR Specification and of the Cecina-LLR
 Interface Specification with the fixes of section 4. Each model keeps every earlier
 rule that failed behind a constant, so that ``run_models.sh`` shows each
 counterexample again on every run (section 5). The last full run found one
-counterexample on the rules of the specification (M8, section 4.4), so ``make
-model`` ends with an error until that rule or the specification is changed.
+counterexample on the rules of the specification (M8, section 4.4). The RTL and
+the specification now hold a replay read back in the cycle of a Nak's rewind, and
+with that rule every run passes.
 
 1. Protocol model
 -----------------
@@ -158,7 +159,7 @@ stay within the limit (section 1.4).
 
 The results below are those of the last full ``make model``, on 2 threads of a
 machine shared with other jobs, and times of one run varied by up to a quarter
-between repeats. The whole of ``run_models.sh`` took 1029 s (about 17 minutes).
+between repeats. The whole of ``run_models.sh`` took 930 s (about 16 minutes).
 
 .. list-table:: Runs of llr_protocol.m
    :header-rows: 1
@@ -172,32 +173,32 @@ between repeats. The whole of ``run_models.sh`` took 1029 s (about 17 minutes).
    * - protocol_faults
      - data one way, 2 faults
      - 4,408,848
-     - 150 s
+     - 151 s
      - no error
    * - protocol_link_reset
      - data one way, 1 rst_lnk_n
      - 6,406,918
-     - 197 s
+     - 189 s
      - no error
    * - protocol_sb_reset
      - data one way, 1 rst_sb_n
      - 2,174,622
-     - 72 s
+     - 65 s
      - no error
    * - protocol_fab_reset
      - data one way, 1 rst_fab_n
      - 768,109
-     - 28 s
+     - 25 s
      - no error
    * - protocol_two_way
      - data both ways, window 1, FIFO 1, sequence mod 4, ID_MAX 3, 1 fault
      - 4,153,180
-     - 144 s
+     - 126 s
      - no error
    * - protocol_fault_sb_reset
      - data one way, 1 fault and 1 rst_sb_n, FIFO 1, sequence mod 4
      - 4,314,658
-     - 132 s
+     - 112 s
      - no error
 
 1.4 Left out
@@ -295,9 +296,11 @@ is read to its beat 15 and sent whole, and the new replay's first read follows i
 last read. Each rewind gets its own sequence number, so that reads left from an
 earlier rewind are never taken for the new replay's first beat.
 
+No replay read is started at the edge of a Nak's rewind, so a timer replay that
+became pending one cycle earlier is replaced by the Nak's replay (M8, section 4.4).
 With TIMER_NEAR_NAK = 0 the environment does not expire the timer in a cycle in
-which stage 1 holds a Nak flit with a good verdict to come. That is the case of M8
-(section 4.4), and the switch only serves to show that nothing else fails.
+which stage 1 holds a Nak flit with a good verdict to come. The broken-rule runs
+use it, so that only their own fault can end them.
 
 2.2 Checks and results
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -341,13 +344,13 @@ as section 1.3.
      - result
    * - pipeline
      - rules of the specification
-     - 71,572
-     - 1 s
-     - counterexample M8 (Nak loop over its limit)
+     - 2,152,846
+     - 17 s
+     - no error
    * - pipeline_timer_apart
      - TIMER_NEAR_NAK = 0
-     - 2,151,618
-     - 19 s
+     - 2,150,154
+     - 17 s
      - no error
 
 2.3 Left out
@@ -447,8 +450,13 @@ must state. The switch restores the earlier rule.
        without restarting.
      - An answer carries the restart decision of the last link-up.
      - ANSWER_LOST_OLD
+   * - M8
+     - The timer expires at cycle 1 of a good Nak. The timer replay's first read is
+       granted at cycle 2 and sent whole, and the Nak's replay leaves at cycle 24.
+     - No replay read is granted in the cycle of a Nak's rewind (section 4.4).
+     - READ_IN_REWIND
 
-M5 is in the pipeline model, all others in the protocol model. With every other
+M5 and M8 are in the pipeline model, all others in the protocol model. With every other
 fix in place, each switch alone still fails, in the runs of section 5. M1 then shows
 after rst_lnk_n, where an end in INIT takes the Ack field of a flit sent before its
 reset. Its first trace, at power-up, is no longer reachable once M4 and M6 are
@@ -504,15 +512,16 @@ The models rest on the decisions below.
 - The 11-cycle Nak loop is promised when, at the cycle of the Nak flit's beat 15 in
   the phy_rx register, the transmitter is between flits and no replay is pending or
   running. Otherwise the replay follows the flit at phy_tx directly, or 5 cycles
-  after it when that flit is a first transmission to the same bank. M8 is a case
-  within this condition that misses the promise.
+  after it when that flit is a first transmission to the same bank. M8 was a case
+  within this condition that missed the promise, and the rule of section 4.4 closes
+  it.
 
-4.4 Open counterexample M8
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+4.4 Counterexample M8 and its fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The pipeline run found the counterexample below on the rules of the specification.
-The models keep the rule as the specification and the RTL give it, so the pipeline
-run fails until the case is settled. The port is UP with the credit
+The pipeline run found the counterexample below on the earlier rules of the
+specification, with which a replay read could start at the edge of a Nak's rewind.
+The port is UP with the credit
 base set, flit n is the oldest unacknowledged flit, the transmitter is idle and no
 replay is pending. The replay timer expires in the cycle in which the phy_rx
 register holds beat 15 of a good flit with nak = 1 for n (ack sequence n - 1).
@@ -549,14 +558,23 @@ is one that the Nak has freed, and the flit that the partner asks for leaves at
 cycle 24. An expiry in cycle 2 meets the Nak in one cycle and gives one replay
 with the loop of 9 cycles, and an expiry in cycle 0 makes the replay pending at
 cycle 1, which is outside the promise. With TIMER_NEAR_NAK = 0 the pipeline model
-finds no other error (pipeline_timer_apart).
+found no other error.
+
+The fix holds the replay read back in the cycle of a Nak's rewind (cycle 2 above):
+the framer grants no read while the retry controller rewinds, and the Nak's replay
+reads flit n from cycle 3, so its beat 0 leaves at cycle 9. The model checks it
+with READ_IN_REWIND = 0, and pipeline_m8_read_in_rewind restores the earlier rule
+and finds the trace again. The testbench's nak run sweeps the Nak's last beat over
+the timer expiry and judges every offset by the rule of section 4.3. On the RTL
+before the fix it reported the replay at cycle 24 at one offset, and the planted
+fault that removes the hold fails it again.
 
 5. Deliberately broken rules
 ----------------------------
 
 ``run_models.sh`` also runs the models with rules broken on purpose, and with each
 earlier rule of section 4.1, and passes only if every one of them is caught. The
-pipeline runs of this kind use TIMER_NEAR_NAK = 0, so that M8 cannot end them. The
+pipeline runs of this kind use TIMER_NEAR_NAK = 0, except the run of M8 itself. The
 runs and their results in the ``make model`` of section 1.3 are listed below. With
 2 threads the first error found can differ from run to run, so a broken rule may
 be caught by another check than in an earlier run. protocol_m4_credit_base now
@@ -577,55 +595,60 @@ size (52,661 states).
      - replayed flits carry their stored Ack fields (STORED_HEADER = 1), settings
        of protocol_two_way
      - retry limit exceeded with finite errors
-     - 309,363
-     - 3 s
+     - 680,030
+     - 7 s
    * - protocol_no_margin
      - retry margin 0 (RETRY_MARGIN = 0), one rst_sb_n
      - retry limit exceeded with finite errors
-     - 33,338
+     - 33,138
      - 0 s
    * - protocol_m1_init_processes
      - M1, one rst_lnk_n
      - Ack beyond the next sequence number
-     - 13,752
+     - 13,965
      - 0 s
    * - protocol_m2_sb_overtakes
      - M2, one rst_sb_n
-     - credits above the FIFO size
-     - 152,351
+     - invariant "credits never exceed the FIFO" failed
+     - 90,238
      - 1 s
    * - protocol_m3_handshake
      - M3, one rst_lnk_n
      - Ack beyond the next sequence number
-     - 107,887
+     - 107,594
      - 1 s
    * - protocol_m4_credit_base
      - M4, one rst_sb_n
      - retry limit exceeded with finite errors
-     - 19,876
+     - 14,371
      - 0 s
    * - protocol_m6_credit_in_init
      - M6, one rst_lnk_n
-     - credits above the FIFO size
-     - 635,191
-     - 6 s
+     - invariant "credits never exceed the FIFO" failed
+     - 353,825
+     - 4 s
    * - protocol_m7_answer_lost
      - M7, one rst_lnk_n
-     - fabric flit lost without a reset
-     - 187,374
+     - partner expects a flit never sent
+     - 182,492
      - 2 s
    * - pipeline_no_hold
      - no verdict-window hold (NO_HOLD = 1)
      - Nak loop over its limit
-     - 445,708
-     - 3 s
+     - 752,804
+     - 6 s
    * - pipeline_no_bank_wait
      - a replay of the bank being written starts early (NO_BANK_WAIT = 1)
      - read and write of one bank in one cycle
-     - 15,460
+     - 372
      - 0 s
    * - pipeline_m5_hold
      - M5
      - Nak loop over its limit
-     - 105,520
-     - 0 s
+     - 115,964
+     - 1 s
+   * - pipeline_m8_read_in_rewind
+     - M8 (READ_IN_REWIND = 1)
+     - Nak loop over its limit
+     - 194,664
+     - 1 s
