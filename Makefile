@@ -157,7 +157,8 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
-# A release run gives SIGNOFF_FLAGS="--release --record"
+# A release run gives SIGNOFF_FLAGS=--release. Its figures are compared with
+# runs/signoff.csv, which a run of its own writes with --record beforehand.
 SIGNOFF_FLAGS ?=
 
 signoff-port: $(PORT_VIEWS_LAST)
