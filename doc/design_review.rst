@@ -402,7 +402,9 @@ each against a failing case found in the testbench.
 ===================
 
 The findings below came from reading the hand-off, the documents and the
-sign-off reports of runs R6 and T5. Each held when it was worked through.
+sign-off reports of runs R6 and T5, and H7 and H8 from the pipeline model
+and from comparing the flow's summaries with the timer. Each held when it
+was worked through.
 
 .. list-table::
    :header-rows: 1
@@ -444,13 +446,30 @@ sign-off reports of runs R6 and T5. Each held when it was worked through.
    * - H5
      - The sign-off configurations planted no fault special to the design.
      - medium
-     - Five faults added. Four are caught; a replay that keeps its stored
-       Ack is not, since the bench never compares a replayed flit's Ack
-       with the current acknowledgement. Open, in the pending list.
-     - Faults runs of both levels.
+     - Six faults added, each caught. The partner now fails a flit whose
+       Ack falls behind one already taken, which catches the replay that
+       keeps its stored Ack (run errors).
+     - The faults check of the sign-off runs of both levels.
    * - H6
      - The top's LEF abstract obstructs the whole outline on M1 to M9, the
        PLL keep-out included.
      - high
-     - None yet. The integration notes say so.
-     - Reading of the abstract.
+     - The views step opens the keep-out in every layer's obstruction.
+     - The top's hand-off LEF; the views step stops if the keep-out or the
+       whole-outline obstruction is not found.
+   * - H7
+     - The retry-pipeline model at the specification's rules found M8: a
+       timer expiry at cycle 1 of a good Nak sent a whole timer replay
+       first, and the Nak's replay left at cycle 24 against 11.
+     - high
+     - The framer grants no replay read in the cycle of a Nak's rewind,
+       and the specification states the rule (sections 4.2 and 6.4).
+     - ``make model`` (pipeline and pipeline_m8_read_in_rewind), the
+       bench's nak run with its timer sweep, and the planted fault that
+       removes the hold.
+   * - H8
+     - The partition's stage summaries gave the slack of the last path of
+       a sorted list (a reset recovery check), not the least slack.
+     - low
+     - The summaries take the least slack over the path groups.
+     - The partition's final summary.

@@ -28,8 +28,8 @@ Specification.
 
 The outline is a rectangle of 574.848 x 297.27 um with its origin at the
 lower-left corner (final DEF of run T5, the same in the LEF abstract). The
-abstract obstructs the whole outline on M1 to M9, so the chip routes no
-signal over the block on any layer. Every signal pin lies on the outline,
+abstract obstructs the outline on M1 to M9 except the PLL keep-out
+(section 3), so the chip routes no signal over the block on any layer. Every signal pin lies on the outline,
 0.24 um deep, except the three clock pins of section 3.
 
 2.2 Pin Map
@@ -135,10 +135,10 @@ Pin              Direction    Centre x (um)
 ``clk_sb_out``   out          289.452
 ===============  ===========  ====================
 
-Note that the LEF abstract, as the views are built, obstructs the keep-out
-with the rest of the outline. The chip must open the keep-out in that
-obstruction, or take the area from the DEF, before it can place the PLL
-and route its output to ``clk_lnk``.
+The LEF abstract leaves the keep-out open on every layer. Each layer's
+obstruction is written as three rectangles: west of the keep-out, east of
+it, and above it from y = 35.0 um to the north edge. The chip can place the
+PLL there and route its output to ``clk_lnk`` without editing the abstract.
 
 4. Power
 ========
