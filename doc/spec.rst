@@ -1161,7 +1161,109 @@ The crossing-skew report lists every instance with its worst register pair
 at SS and FF. The SDCs set no maximum transition on clock paths, so clock
 pin slew is judged by the sign-off clock check alone (60 ps at TT).
 
-15. Status
+15. Verification
+================
+
+15.1 Testbench
+--------------
+
+One self-checking testbench (``tb/``) drives the whole top with a link
+partner model, a fabric model and an AHB-Lite master on every port. The
+partner checks each flit from the block (CRCs, header fields, sequence
+order, every Ack field against the last one taken, Nak and replay timing),
+and a scoreboard checks every fabric flit for data and order. The sign-off
+runs of both levels use the twelve runs below, and the partition is tested
+in place as each of the eight instances.
+
+==================================  ================================================
+Run                                 What it holds
+==================================  ================================================
+``workload``                        Full-rate traffic both ways on every port, one
+                                    flit per 16 clk_lnk cycles (FIGURE
+                                    ``lnk_cycles_per_flit``).
+``errors``                          Corrupted flits both ways and lost or damaged
+                                    sideband messages. Every flit delivered once
+                                    and in order, Acks never behind.
+``nak``                             The Nak loop of section 6.4 between flits, with
+                                    a fabric flit or an owed Ack in the verdict
+                                    window, behind a flit in flight of either
+                                    bank, and swept over a replay timer expiry.
+``counters``                        Error and replay counters, the error state, the
+                                    replay timer at two timeouts, behind a first
+                                    transmission and in the error state.
+``rst_lnk``, ``rst_fab``,           Each reset asserted during traffic, with the
+``rst_sb``                          losses that section 9 allows and no others.
+``clocks``                          clk_fab and clk_sb start in phase with clk_lnk
+                                    after every release.
+``registers``                       The register map of section 10, access rules
+                                    and the collisions of the interface
+                                    specification.
+``restart``,                        The partner's link restart with seq_lost, with
+``restart +overlap``                its flit in flight cut, or finished while its
+                                    INIT already goes out.
+``round_trip +partner_delay=25``    The workload with the partner 25 cycles slower,
+                                    the longest round trip of section 7.4 (FIGURE
+                                    ``credit_round_trip_cycles``).
+==================================  ================================================
+
+15.2 Mutants and Coverage
+-------------------------
+
+The sign-off command draws 30 mutants over all modules and 20 in control
+logic at each level. The partition's bench catches 27 and 19 of them and the
+top's 28 and 20, against bars of 26 and 14. The six survivors are listed
+below. Each was applied to a copy of the RTL by hand, passed all twelve runs,
+and was simulated beside the unmutated RTL with every output compared at
+every clk_lnk cycle. No output differed once reset had acted. The reasons are
+argued from the RTL and were not proved by a tool. Mutants 27 and 31 were
+given to the equivalence tool, which ended without an answer.
+
+=====  =========  =============================  ===================================
+Id     Level      Change                         Reason no run can catch it
+=====  =========  =============================  ===================================
+7      partition  ``u_tx_ingress.move`` stuck    The extra write to slot 7 meets a
+                  at 1 in the slot 7 enable      free slot, or the edge that reads
+                                                 beat 15 and still sees the old
+                                                 data, at the clock ratio of
+                                                 section 2.1.
+20     partition  ``u_rx_check.abandoned``       The FIFO's ``receiving`` stays set,
+                  stuck at 0                     and the next flit's beat 0 reloads
+                                                 ``entry_ok`` before it is read.
+24     partition  ``!sb_in_reset`` stuck at 1    Messages let through arrive only
+                  in ``u_credit.message_new``    while the link is forced down, and
+                                                 all they write is rewritten before
+                                                 the next UP.
+90     partition  ``u_rx_fifo.word_new`` stuck   The extra writes repeat the last
+                  at 1                           word into its own place. A word is
+                                                 lost only when ``rst_lnk_n`` cuts
+                                                 the offer, which also cancels the
+                                                 flit's commit.
+27     top        ``credit_margin[6]`` forced    The first CREDIT after UP comes in
+                  to 1 without a CREDIT,         UP cycle 2 at the earliest, so the
+                  port 0                         base is taken before the bit is
+                                                 forced.
+31     top        ``u_rx_check.flit_data``       The verdict of a whole flit reads
+                  inverted, port 7               the true value 16 cycles after
+                                                 beat 0. Only a cut flit reads it
+                                                 inverted, which moves a drop pulse
+                                                 as in mutant 20.
+=====  =========  =============================  ===================================
+
+Coverage over both levels' runs is above 99% of lines and branches.
+
+15.3 Planted Faults and Models
+------------------------------
+
+Each sign-off configuration plants faults that this design can have, and
+each must turn a passing item into a failing one: a fabric gate that opens
+one clk_lnk cycle late (run ``clocks``), the bank halves swapped in one bank
+controller (``nak``), a replay that keeps its stored Ack (``errors``), a
+replay read granted in the cycle of a Nak's rewind (``nak``), and clk_fab
+given the edges of clk_sb at each level (constraint check, release runs
+only). The protocol and retry-pipeline models and their runs are described
+in Protocol Models of the Link-Layer Retry Port.
+
+16. Status
 ==========
 
 The RTL is frozen at commit 1de8848. The run record RTL Changes and RTL
