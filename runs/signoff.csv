@@ -1,33 +1,35 @@
 name,figure,value
+cecina_llr,bench_credit_round_trip_cycles,64
 cecina_llr,bench_cycles,4284
 cecina_llr,bench_lnk_cycles_per_flit,16
 cecina_llr,bench_nak_loop_cycles,9
-cecina_llr,cell_area_um2,6205.23
-cecina_llr,core_area_um2,169001
-cecina_llr,die_area_um2,170885
+cecina_llr,cell_area_um2,6483.97
+cecina_llr,core_area_um2,169155
+cecina_llr,die_area_um2,171040
 cecina_llr,excepted_endpoints,208
 cecina_llr,exceptions,14
-cecina_llr,hold_slack_ns,0.014937
+cecina_llr,hold_slack_ns,0.013117
 cecina_llr,max_delays_ns,0.889
 cecina_llr,period_ns,0.888889
-cecina_llr,power_mw,181.364
-cecina_llr,setup_slack_ns,0.004615
+cecina_llr,power_mw,183.205
+cecina_llr,setup_slack_ns,0.020684
 cecina_llr,synth_cells,9061
 cecina_llr,timed_endpoints,33767
-cecina_llr,wire_length_um,834743
+cecina_llr,wire_length_um,839242
+llr_port,bench_credit_round_trip_cycles,64
 llr_port,bench_cycles,4284
 llr_port,bench_lnk_cycles_per_flit,16
 llr_port,bench_nak_loop_cycles,9
-llr_port,cell_area_um2,6448.63
-llr_port,core_area_um2,12725
-llr_port,die_area_um2,13080.5
+llr_port,cell_area_um2,6504.94
+llr_port,core_area_um2,12737.1
+llr_port,die_area_um2,13093
 llr_port,excepted_endpoints,24
 llr_port,exceptions,8
-llr_port,hold_slack_ns,0.007183
+llr_port,hold_slack_ns,0.006345
 llr_port,max_delays_ns,0.444
 llr_port,period_ns,0.888889
-llr_port,power_mw,11.8561
-llr_port,setup_slack_ns,0.032692
-llr_port,synth_cells,23323
+llr_port,power_mw,11.9934
+llr_port,setup_slack_ns,0.069059
+llr_port,synth_cells,23365
 llr_port,timed_endpoints,65696
-llr_port,wire_length_um,344290
+llr_port,wire_length_um,341829
