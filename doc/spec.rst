@@ -897,10 +897,14 @@ holds 6,281 um² of placed cells, 51.2% of the core.
 11.2 Die and Channels
 ---------------------
 
-The frozen die of runs T4 and T5 is 574.848 x 297.27 um over partitions of
-46.008 x 284.31 um (runs R4 to R6), with 6.48 um margins at the north and
-south edges for the grid and end channels of 11.8 um. This outline is the
-goal of both levels' limits. It was derived from the first one below, of
+The die of the release run V1 is 574.848 x 297.54 um over partitions of
+46.008 x 284.58 um, with 6.48 um margins at the north and south edges for
+the grid and end channels of 11.8 um. The partition's height follows its
+synthesized area at 52% of the core, so the read hold of section 6.4 added
+one row of 0.27 um to the 284.31 um of runs R4 to R6 and moved the top's
+die from 297.27 um by the same amount. Both outlines lie inside the goals
+of the levels' limits (partition 12,700 to 13,100 um², now 13,093.0 um²;
+top at most 171,500 um², now 171,040 um²). It was derived from the first one below, of
 run F1, by the changes recorded with those runs.
 
 The die of run F1 is 575.136 x 278.64 um, about twice as wide as tall. The
@@ -1266,11 +1270,12 @@ in Protocol Models of the Link-Layer Retry Port.
 16. Status
 ==========
 
-The RTL is frozen at commit 1de8848. The run record RTL Changes and RTL
-Freeze lists the changes of the first full pass and their reasons. Both levels have been
-taken to GDS and through whole sign-off runs, and the project's checks of
-section 14 have run on the final layouts. The run records of runs R5, R6
-and T2 to T5 give the figures, and the README's targets table the current
-ones with their runs. The latencies of section 7.4 and the cell counts
+The RTL was frozen at commit 1de8848 and changed once after that, at
+commit a3e61f6, for the read hold of section 6.4 (counterexample M8 of the
+pipeline model). The run record RTL Changes and RTL Freeze lists the changes
+of the first full pass and their reasons. Both levels were rebuilt from
+that RTL and signed off in runs R7 and T6, and the release run V1 repeats
+the whole of ``make signoff`` from a clean checkout. The run record of V1
+and the README's targets table give the current figures with their runs. The latencies of section 7.4 and the cell counts
 marked as estimates remain plan estimates. Figures that rest on the SRAM's
 typical-only timing view remain estimates after sign-off.

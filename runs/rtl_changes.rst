@@ -33,10 +33,18 @@ listed below, each with the run, model case or test that called for it.
        assertions fired from random start states before the reset
        synchronizers had loaded, in all 20 runs. The synthesized netlists are
        unchanged by it.
+   * - a3e61f6
+     - No replay read is granted in the cycle of a Nak's rewind
+       (``replay_rewind`` from the retry controller to the framer).
+     - Pipeline model counterexample M8, reproduced by the bench's timer
+       sweep in the nak run: a timer expiry at cycle 1 of a good Nak sent
+       a whole timer replay first, and the Nak's replay left at cycle 24
+       against the limit of 11. The change came after the freeze, so both
+       levels were rebuilt and signed off again (runs R7, T6 and V1).
 
 2. Freeze
 =========
 
-The RTL is frozen at commit 1de8848. From then on the bench runs in CI
+The RTL was frozen at commit 1de8848. From then on the bench runs in CI
 include coverage, and an RTL change needs a reason from a report, a review
 or a failing test, entered in the table above with its commit.
