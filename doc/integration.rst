@@ -13,12 +13,12 @@ on its east edge. It contains the eight ``llr_port`` partitions, sixteen
 SRAMs of the kit's ``fakeram_256x128`` and the clock dividers, and it
 forwards the divided clocks to the chip.
 
-The figures below come from the final layouts of runs R6 (partition) and
-T5 (top), whose sign-off runs both gave SIGNOFF PASS. No single ``make
-signoff`` run has yet covered both levels in this state (run M1 rebuilt the
-state of run T4). The function behind the pins is given in the Cecina-LLR
-Specification and the behaviour at the pins in the Cecina-LLR Interface
-Specification.
+The figures below are those of the release run V1. They were read from
+the build of commit addcc68 that sign-off runs R7 (partition) and T6 (top)
+judged, both with SIGNOFF PASS. V1 repeats that build at commit cf4a8d8,
+which adds only the recorded figures, and the flow is deterministic. The
+function behind the pins is given in the Cecina-LLR Specification and the
+behaviour at the pins in the Cecina-LLR Interface Specification.
 
 2. Outline and Pins
 ===================
@@ -26,17 +26,18 @@ Specification.
 2.1 Outline
 -----------
 
-The outline is a rectangle of 574.848 x 297.27 um with its origin at the
-lower-left corner (final DEF of run T5, the same in the LEF abstract). The
-abstract obstructs the outline on M1 to M9 except the PLL keep-out
-(section 3), so the chip routes no signal over the block on any layer. Every signal pin lies on the outline,
-0.24 um deep, except the three clock pins of section 3.
+The outline is a rectangle of 574.848 x 297.54 um with its origin at the
+lower-left corner (final DEF, the same in the LEF abstract). The
+abstract obstructs the outline on M1 to M9 and on the kit's four
+threshold-voltage layers, except the PLL keep-out (section 3), so the chip
+routes no signal over the block on any layer. Every signal pin lies on the
+outline, 0.24 um deep, except the three clock pins of section 3.
 
 2.2 Pin Map
 -----------
 
-The pin positions below are read from the PINS section of the final DEF of
-run T5 and were placed by the top's floorplan script
+The pin positions below are read from the PINS section of the final DEF
+and were placed by the top's floorplan script
 (``flow/cecina_llr/floorplan.tcl``). A per-port bus of width w gives port p
 the bits [w·p+w−1 : w·p]. Coordinates are pin centres in um, along the
 edge.
@@ -45,7 +46,7 @@ edge.
 Edge       Coordinate     Pins                           Count   Layers
 =========  =============  =============================  ======  ================
 south      y = 0          PHY, sideband, partition scan  2,656   M3, M5
-north      y = 297.27     fabric                         4,128   M3, M5
+north      y = 297.54     fabric                         4,128   M3, M5
 west       x = 0          resets, scan control, top      101     M4
                           scan, AHB-Lite, ``irq``
 east       x = 574.848    none                           0
@@ -85,12 +86,14 @@ Port  ``fab_*`` x (um)          Port  ``fab_*`` x (um)
 
 Within ports 0 to 3 the signals run from west to east in the order below,
 each bus from its lowest bit of the port. Ports 4 to 7 are mirrored copies
-and run in the reverse order, each bus from its highest bit.
+and run in the reverse order, each bus from its highest bit, except that
+their scan pins keep the order of ports 0 to 3.
 
 * South edge: ``sb_rx_msg``, ``sb_rx_valid``, ``sb_tx_msg``,
   ``sb_tx_valid``, ``phy_rx_data``, ``phy_rx_valid``, ``phy_tx_data``,
   ``phy_tx_valid``, then ``scan_in[4p+k]`` and ``scan_out[4p+k]`` in turn
-  for k = 0 to 3, on M5 at 0.48 um pitch.
+  for k = 0 to 3, on M5 at 0.48 um pitch (0.528 um between the first two
+  pins of port 4).
 * North edge: ``fab_tx_data``, ``fab_tx_valid``, ``fab_tx_ready``,
   ``fab_rx_data``, ``fab_rx_valid``, ``fab_rx_ready``.
 
@@ -102,14 +105,14 @@ order below from south to north.
 =============================================  ==================
 Pins                                           y (um)
 =============================================  ==================
-``rst_lnk_n``, ``rst_fab_n``, ``rst_sb_n``     124.428 to 125.388
-``clk_scan``, ``scan_mode``, ``scan_en``       125.868 to 126.828
-``scan_in[32]``, ``scan_out[32]`` to [35]      127.308 to 130.668
-``ahb_hsel``, ``ahb_haddr[0]`` to [11]         131.148 to 136.908
-``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``  137.388 to 139.788
-``ahb_hwdata[0]`` to [31], ``ahb_hready``      140.268 to 155.628
-``ahb_hrdata[0]`` to [31]                      156.108 to 170.988
-``ahb_hreadyout``, ``ahb_hresp``, ``irq``      171.468 to 172.428
+``rst_lnk_n``, ``rst_fab_n``, ``rst_sb_n``     124.524 to 125.484
+``clk_scan``, ``scan_mode``, ``scan_en``       125.964 to 126.924
+``scan_in[32]``, ``scan_out[32]`` to [35]      127.404 to 130.764
+``ahb_hsel``, ``ahb_haddr[0]`` to [11]         131.244 to 137.004
+``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``  137.484 to 139.884
+``ahb_hwdata[0]`` to [31], ``ahb_hready``      140.364 to 155.724
+``ahb_hrdata[0]`` to [31]                      156.204 to 171.084
+``ahb_hreadyout``, ``ahb_hresp``, ``irq``      171.564 to 172.524
 =============================================  ==================
 
 3. PLL Keep-Out and Clock Entry
@@ -155,8 +158,8 @@ bumps. The straps are listed below, from the final DEF.
 ======  =====  ==================================  ========  ======  =====================
 Net     Layer  Centres                             Width     Count   Extent
 ======  =====  ==================================  ========  ======  =====================
-VSS     M9     x = 6.48 + 10.8·k um, k = 0 to 52   1.6 um    53      y = 1.071 to 296.199
-VDD     M9     x = 11.88 + 10.8·k um, k = 0 to 52  1.6 um    53      y = 1.071 to 296.199
+VSS     M9     x = 6.48 + 10.8·k um, k = 0 to 52   1.6 um    53      y = 1.071 to 296.469
+VDD     M9     x = 11.88 + 10.8·k um, k = 0 to 52  1.6 um    53      y = 1.071 to 296.469
 VSS     M8     y = 3.78 + 5.4·k um, k = 0 to 54    1.6 um    55      internal, horizontal
 VDD     M8     y = 6.48 + 5.4·k um, k = 0 to 53    1.6 um    54      internal, horizontal
 ======  =====  ==================================  ========  ======  =====================
@@ -164,10 +167,11 @@ VDD     M8     y = 6.48 + 5.4·k um, k = 0 to 53    1.6 um    54      internal, 
 VDD and VSS straps therefore alternate every 5.4 um on M9, and each net
 repeats every 10.8 um. The nine M9 straps over the keep-out start at
 y = 36.0 um. Any point over the block lies within 5.4 um across of a
-strap of each net, or within 6.8 um at the east and west ends, so the
-plan's bump array of 50 um pitch (Cecina-LLR Specification, section 11.6)
-can be tied down to the mesh at any offset. Every one of the 106 straps
-must be fed.
+strap of each net, except near the ends, where the first VDD strap is
+11.88 um from the west edge and the last VSS strap 6.77 um from the east
+edge. The plan's bump array of 50 um pitch (Cecina-LLR Specification,
+section 11.6) can therefore be tied down to the mesh at any offset. Every
+one of the 106 straps must be fed.
 
 4.2 IR Drop
 -----------
@@ -175,25 +179,26 @@ must be fed.
 The limit is 3% per rail (18.9 mV at 0.63 V), summed over both levels and
 shared out as 2.0% to the top and 1.0% to each partition
 (``signoff/cecina_llr.limits.toml``, ``signoff/llr_port.limits.toml``).
-The measured drops are given below. The top's figures come from the
-sign-off run of T5 and the partition's from R6, and ``make
-layout-targets`` adds them.
+The measured drops are given below. The top's figures come from sign-off
+run T6 and the partition's from R7. ``make layout-targets`` adds them, but
+in the ``make signoff`` run of commit addcc68 it found no sign-off report
+yet, so the sums below were added from the two reports.
 
 ======  =========  ========  ========  ======
 Rail    Partition  Top       Sum       Limit
 ======  =========  ========  ========  ======
-VDD     0.31%      1.04%     1.35%     3%
-VSS     0.37%      0.89%     1.26%     3%
+VDD     0.43%      1.07%     1.50%     3%
+VSS     0.41%      0.87%     1.28%     3%
 ======  =========  ========  ========  ======
 
 The analysis holds every M9 strap at the supply over its whole length, as
-the note of the sign-off run of T5 states (ideal supplies over the 53 pin
+the note of sign-off run T6 states (ideal supplies over the 53 pin
 shapes of each net on M9). The drop in the chip's bumps and redistribution,
 and along the M9 straps between the chip's feed points, is therefore not
 in these figures. It must stay within the chip's own budget, which leaves
 the block its 3%.
-The block draws 181.4 mW at the typical corner with the testbench's
-workload (run T5), of which the sixteen SRAMs are counted at the
+The block draws 183.2 mW at the typical corner with the testbench's
+workload (sign-off run T6), of which the sixteen SRAMs are counted at the
 specification's 3.5 mW each. Both figures are estimates (section 11).
 
 5. Clocks
@@ -218,22 +223,23 @@ PLL's own delay is outside the block's figures. The PLL's jitter must fit
 in the setup uncertainty of 26.67 ps (3% of the period) and the hold
 uncertainty of 8 ps. Every input, clocks included, is timed as driven by a
 BUFx4_ASAP7_75t_R. The insertion delays measured from the clk_lnk pin are
-given below, from ``make clock-report`` on the layouts of runs R6 and T5
-(``build/flat/clocks_summary.txt``, and ``build/flat/clocks_ss/clocks.txt``
-with its FF twin for the mean arrivals).
+given below, from ``make clock-report`` on the layouts of the release
+run V1 (``build/flat/clocks_summary.txt``, and
+``build/flat/clocks_ss/clocks.txt`` with its FF twin for the mean
+arrivals).
 
 ==============================  ==========  ==========  ==========
 Figure                          SS          FF          Limit
 ==============================  ==========  ==========  ==========
-insertion delay, clk_lnk        581.28 ps   322.41 ps   595 ps
-insertion delay, clk_fab        566.27 ps   336.63 ps   715 ps
-insertion delay, clk_sb         549.55 ps   322.09 ps   715 ps
-skew within clk_lnk             68.60 ps    46.98 ps    100 ps
-skew within clk_fab             37.96 ps    36.30 ps    100 ps
-skew within clk_sb              10.88 ps    9.10 ps     100 ps
-crossing skew, worst instance   45.00 ps    20.45 ps    80 ps
-mean arrival, clk_lnk ports     524.5 ps    306.7 ps
-mean arrival, clk_fab ports     545.5 ps    320.8 ps
+insertion delay, clk_lnk        564.70 ps   326.48 ps   595 ps
+insertion delay, clk_fab        561.47 ps   339.55 ps   715 ps
+insertion delay, clk_sb         550.77 ps   322.83 ps   715 ps
+skew within clk_lnk             65.20 ps    60.41 ps    100 ps
+skew within clk_fab             41.39 ps    44.35 ps    100 ps
+skew within clk_sb              14.53 ps    11.76 ps    100 ps
+crossing skew, worst instance   27.66 ps    17.28 ps    80 ps
+mean arrival, clk_lnk ports     526.4 ps    308.4 ps
+mean arrival, clk_fab ports     538.6 ps    318.3 ps
 ==============================  ==========  ==========  ==========
 
 The forwarded clocks are clock gates on the root branch, opened by the
@@ -244,18 +250,23 @@ fabric and AHB-Lite budgets of section 6 count from the mean arrival of
 the clk_fab port registers and the sideband budgets from that of each
 port's clk_sb registers. The chip's logic on these interfaces must
 therefore run on ``clk_fab_out`` and ``clk_sb_out``, or on clocks of the
-same phase. No run reports the arrival at the forwarded clock pins in the
-final layout, so the offset between a pin and the mean that its budgets
-count from is not measured. The forwarded clocks are timed into the 4 fF
-load of every output, so the chip's tree must start at a buffer beside the
-pins. Their duty is that of a gated clock, and logic on them must not use
-the falling edge.
+same phase. Static timing does not report the arrival at the forwarded
+clock pins. The phase-alignment report of section 12, which simulates the
+final netlists with their delays, puts the first rise at ``clk_fab_out``
+542.3 ps (SS) and 289.7 ps (FF) after the clk_lnk pin, and at
+``clk_sb_out`` 541.2 ps and 289.5 ps. Compared with the mean arrival of
+the clk_fab port registers, clk_fab_out is 3.7 ps late at SS and 28.6 ps
+early at FF. The two figures come from different analyses, so this offset
+is an estimate. The forwarded clocks are timed into the 4 fF load of every
+output, so the chip's tree must start at a buffer beside the pins. Their
+duty is that of a gated clock, and logic on them must not use the falling
+edge.
 
 The forwarded clocks are low while ``rst_lnk_n`` is asserted. They give no
 rising edge from the fourth clk_lnk edge after its assertion, and after
 its release their first rising edges fall together, by the sixth clk_lnk
 edge. The testbench checks this start edge by edge after every
-``rst_lnk_n`` (run ``test=clocks`` of the T5 sign-off, nine starts). In
+``rst_lnk_n`` (run ``test=clocks`` of sign-off run T6, nine starts). In
 ``shift`` the gates are forced on, so both forwarded clocks carry
 clk_scan.
 
@@ -358,9 +369,9 @@ synchronizers. They form 36 chains, stitched by location after placement
 (``flow/scan_stitch.tcl``). ``scan_in[4p+k]`` and ``scan_out[4p+k]``
 serve chain k of port p on the south edge beside that port, and bits 32 to
 35 serve the top's chains on the west edge. The lengths below are those
-traced in the final netlists of runs R6 and T5 by ``make scan-shift-top``,
-which shifted a random stream through every chain and passed
-(``build/scan/cecina_llr/sim.log``).
+traced in the final netlists of the release run V1 by ``make
+scan-shift-top``, which shifted a random stream through every chain and
+passed (``build/scan/cecina_llr/sim.log``).
 
 =======================  ============  ============  ===========
 Chains                   Flops each    Inverts       Count
@@ -379,9 +390,19 @@ forces every clock gate on, so the dividers are bypassed and every
 register shifts on clk_scan. A bit is taken at a rising edge, and after L
 rising edges it shows at ``scan_out`` of a chain of length L. The shift
 constraints leave ``scan_en`` free, so capture cycles at clk_scan are
-timed too (flat timing of run T5, shift mode: setup +201.3 ps at SS, hold
-+5.3 ps at FF). No test patterns are part of the hand-off. In functional
-operation ``scan_mode`` and ``scan_en`` must be tied to 0.
+timed too (flat timing of the release run V1, shift mode: setup +184.9 ps
+at SS, hold -4.3 ps at FF).
+
+The hold miss at FF is an open item. The project's flat timing
+(``build/flat/shift_ff/summary.txt``) finds 3 failing ends, with a total of
+-6.4 ps, all from a top-level ``scan_in`` pin into the first flop of a
+port's chain: ``scan_in[0]`` (-4.3 ps), ``scan_in[8]`` (-1.1 ps) and
+``scan_in[20]`` (-1.0 ps), chain 0 of ports 0, 2 and 5. The sign-off of
+each level passes on its own, shift mode at FF included, and the top's
+sign-off times each partition by its Liberty view rather than flat.
+
+No test patterns are part of the hand-off. In functional operation
+``scan_mode`` and ``scan_en`` must be tied to 0.
 
 10. Registers
 =============
@@ -401,10 +422,11 @@ The kit's ``fakeram_256x128`` has a Liberty view at the typical corner
 only and no layout. The figures below rest on it and are estimates.
 
 * Slack of every path into or out of an SRAM, which carries a derate of
-  10% in place of 5%. None of these paths is among the worst ones of the
-  sign-off run of T5.
+  10% in place of 5%. No such path is among the worst setup paths of
+  sign-off run T6, but its worst hold path at FF (+13.1 ps) ends at the
+  write data of an SRAM (``u_bank5_odd``).
 * The IR drops of section 4.2, in which each SRAM counts at 3.5 mW.
-* The power of 181.4 mW.
+* The power of 183.2 mW.
 * DRC and LVS inside the SRAM outline, which the GDS leaves empty.
 
 12. Hand-Off Files
@@ -444,9 +466,9 @@ and ``make handoff`` notes when it is missing.
 
 The GDS draws every standard cell from the kit's layouts and leaves only
 the SRAM to the kit. Read with the layout viewer's Python module, the
-top's GDS of run T5 holds 190 cells, among them 143 standard cells and
-``llr_port``, each with its own shapes, and one empty cell,
+top's GDS of the release run V1 holds 193 cells, among them 146 standard
+cells and ``llr_port``, each with its own shapes, and one empty cell,
 ``fakeram_256x128``, which the top places sixteen times. The partition's
-GDS holds 135 cells, none empty and no SRAM. The chip merge must therefore
+GDS holds 141 cells, none empty and no SRAM. The chip merge must therefore
 put the SRAM's layout into ``fakeram_256x128`` and takes the standard
 cells as drawn.
