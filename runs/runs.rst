@@ -233,3 +233,36 @@ the figure was not measured in that run.
      - ``-``
      - ``-``
      - `clock pins <c1_clock_pin_trial.rst>`_
+   * - R7
+     - llr_port
+     - addcc68, read hold (M8)
+     - GDS, views, whole sign-off with --record, SIGNOFF PASS
+     - +69.1 (sign-off)
+     - 0
+     - +6.3 (sign-off, FF)
+     - 0
+     - 0
+     - 6,504.9
+     - `release <v1_release.rst>`__
+   * - T6
+     - cecina_llr
+     - addcc68, R7 partition
+     - GDS, ECO, views, whole sign-off with --record, SIGNOFF PASS
+     - +20.7 (sign-off)
+     - 0
+     - +13.1 (sign-off, FF)
+     - 0
+     - 0
+     - 6,484.0 (own cells)
+     - `release <v1_release.rst>`__
+   * - V1
+     - both
+     - cf4a8d8 (release 1.0)
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone
+     - +20.7 (top sign-off)
+     - 0
+     - +6.3 (partition sign-off, FF)
+     - 0
+     - 0
+     - as R7 and T6
+     - `release <v1_release.rst>`__

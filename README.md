@@ -10,116 +10,117 @@ partition (`llr_port`). The specification is in `doc/`.
 
 ![Top-level layout](doc/images/cecina_llr_layout.png)
 
-The picture shows the routed top of run T5 (574.848 x 297.27 um): eight
-partition strips, the centred bank column with its three tiers of SRAM
-pairs, the PLL keep-out at the middle of the south edge, the top's own cells
-in the channels and the clock wires (blue), with the trunk running round the
-keep-out to the port clock gates. It was drawn from the final DEF by
-`make layout-image-final` (`scripts/layout_image.tcl`), which also draws the
-partition (`doc/images/llr_port_layout.png`).
+The picture shows the routed top of the release run V1 (574.848 x 297.54
+um): eight partition strips, the centred bank column with its three tiers
+of SRAM pairs, the PLL keep-out at the middle of the south edge, the top's
+own cells in the channels and the clock wires (blue), with the trunk
+running round the keep-out to the port clock gates. It was drawn from the
+final DEF by `make layout-image-final` (`scripts/layout_image.tcl`), which
+also draws the partition (`doc/images/llr_port_layout.png`).
 
 ## Status
 
-The design is **not signed off**, because no single `make signoff` run
-has yet completed on this commit. Every check that such a run makes passed
-on the layouts of commit ba350b1, in runs of their own: the partition
-`llr_port` gives SIGNOFF PASS in run R6 and the top `cecina_llr` in run T5,
-both recorded in `runs/signoff.csv`, and the project's own checks (flat
-timing, clock reports with the per-instance crossing-skew report, scan
-shift of every chain, four-state check, layout targets and the divided
-clock start report) pass on them. Since then the limits have gained the
-frozen outline as a goal of each level (R6: 13,080.5 um2 within 12,700 to
-13,100; T5: 170,885 um2 against at most 171,500, both from those runs'
-figures; the goals check has not yet run in a whole run), and the
-configurations have gained planted faults. `signoff/pending` lists one
-item: the bench does not catch a replay that keeps its stored Ack.
+Release 1.0 is commit cf4a8d8; the commits after it change only documents,
+run records and the pictures. The release run V1 ran
+`make signoff SIGNOFF_FLAGS=--release` on a clean clone of it with an empty
+build folder (`runs/v1_release.rst`). Both levels gave SIGNOFF PASS under the release
+bars, with the lock, the outline goals, every planted fault and the record
+of runs R7 and T6 compared. The design is nevertheless **not signed off**:
+two of the project's own checks in the same `make signoff` failed (flat
+timing in the shift mode at FF, and the hand-off timing check), so the run
+ended with `make signoff: failed: flat-timing handoff-check`. Each is listed
+under Open with its figure and cause. `signoff/pending` is empty, since
+neither is an item of the sign-off command.
 
-The figures below come from the layouts built at commit ba350b1 (runs R6
-and T5); `runs/runs.rst` gives every run with its commit, and the bench and
-mutant figures are from the sign-off runs R6 and T5. The RTL is frozen at
-commit 1de8848.
+The figures below come from run V1 (commit cf4a8d8) unless a row names
+another run. `runs/runs.rst` lists every run with its commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, SS with OCV | 888.9 ps period | partition setup +32.7 ps, hold +7.2 ps | R6 sign-off |
-| | | top setup +4.6 ps, hold +14.9 ps | T5 sign-off |
-| | | flat, both levels and modes: setup +11.6 ps at SS, hold +5.3 ps at FF | T5 flat timing |
+| Clock, SS with OCV | 888.9 ps period | partition setup +69.1 ps, hold +6.3 ps (FF) | V1 sign-off |
+| | | top setup +20.7 ps, hold +13.1 ps (FF) | V1 sign-off |
+| | | flat, functional: setup +7.5 ps at SS, hold +7.5 ps at FF | V1 flat timing |
+| | | flat, shift: setup +184.9 ps at SS, hold **-4.3 ps** at FF (3 ends, open) | V1 flat timing |
 | Sustained rate, worst port and direction | 16.0 cycles per flit | 16.0 | bench, test=workload |
-| Nak to first replayed beat, transmitter between flits | 11 cycles | 9 | bench, test=nak |
+| Nak to first replayed beat, transmitter between flits | 11 cycles | 9, also at each of 16 offsets of a Nak across a replay timer expiry | bench, test=nak |
+| Credit round trip with four FIFO entries | full rate at the specification's longest link latency | 16.0 cycles per flit with the partner 25 cycles slower (loop 64 cycles) | bench, test=round_trip |
 | Divided clocks in phase after reset | checked edge by edge | holds | bench, test=clocks |
-| | | first edge on clk_lnk edge 6 after every release, at every gate and forwarded pin, no glitch | `make phase-report`, T5 netlists with SDF at SS and FF |
-| Skew within each domain, all levels | 100 ps | lnk 68.6, fab 38.0, sb 10.9 (SS) | T5 clock report |
-| clk_lnk to divided clocks at crossing registers, every instance | 80 ps | worst 45.0 (top, SS), 20.5 (FF) | T5 clock report |
-| Insertion delay from the PLL pin, clk_lnk | 595 ps | 581.3 (SS) | T5 clock report |
-| Insertion delay, divided clocks | 715 ps | fab 566.3, sb 549.6 (SS) | T5 clock report |
-| Port registers about their mean | 5% of the period | clk_lnk 26.5 of 44.4 ps, clk_fab 20.0 of 88.9 ps | T5 clock report |
-| Partition utilization | 52% | 51.3% | R6, layout targets |
-| Top channels | 12 um | widest 11.95 um (end channels) | T5, layout targets |
-| SLVT share | 28% of cells | 0% | R6, T5, layout targets |
-| Static IR drop per rail, levels summed | 3% | VDD 0.31 + 1.04 = 1.35%, VSS 0.37 + 0.89 = 1.26% | R6, T5 sign-off |
-| Cells | about 204,000 | 8 x 23,317 + 9,053 = 195,589 logic cells | R6, T5 sign-off |
-| Mutants caught | 26 of 30, 14 of 20 | partition 26 and 18, top 28 and 19 | R6, T5 sign-off |
-| Coverage, lines and branches | 90% | partition 98.9% and 98.6%, top 99.1% and 98.8% | R6, T5 sign-off |
-| Scan chains shifted | every chain | 4 of 4 (partition), 36 of 36 (top) | R6, T5 scan shift |
+| | | first edge on clk_lnk edge 6 after every release, at every gate and forwarded pin, no glitch | `make phase-report`, V1 netlists with SDF at SS and FF |
+| Skew within each domain, all levels | 100 ps | lnk 65.2, fab 41.4, sb 14.5 (SS) | V1 clock report |
+| clk_lnk to divided clocks at crossing registers, every instance | 80 ps | worst 27.7 (u_port5, SS), 17.3 (FF) | V1 clock report |
+| Insertion delay from the PLL pin, clk_lnk | 595 ps | 564.7 (SS) | V1 clock report |
+| Insertion delay, divided clocks | 715 ps | fab 561.5, sb 550.8 (SS) | V1 clock report |
+| Port registers about their mean | 5% of the period | clk_lnk 27.0 of 44.4 ps (FF), clk_fab 22.5 of 88.9 ps (FF) | V1 clock report |
+| Partition utilization | 52% | 51.67% | V1 layout targets |
+| Outline goals | partition 12,700 to 13,100 um2, top at most 171,500 um2 | 13,093.0 and 171,040 um2 | V1 sign-off goals |
+| Top channels | 12 um | widest 11.95 um (end channels) | V1 layout targets |
+| SLVT share | 28% of cells | 0% | V1 layout targets |
+| Static IR drop per rail, levels summed | 3% | VDD 0.43 + 1.07 = 1.50%, VSS 0.41 + 0.87 = 1.28% | V1 sign-off and layout targets |
+| Cells | about 204,000 | 8 x 23,359 + 9,053 = 195,925 logic cells | V1 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 | partition 27 and 19, top 28 and 20 | V1 sign-off |
+| Coverage, lines and branches | 90% | partition 99.7% and 99.3%, top 99.7% and 99.4% | V1 sign-off |
+| Scan chains shifted | every chain | 4 of 4 (partition), 36 of 36 (top) | V1 scan shift |
 
 The figures of the SRAM paths rest on the SRAM's typical-only timing view
 and are estimates. Each SRAM is counted at 3.5 mW for IR drop.
 
 Closed:
 
-- The specification, interface specification, design review and integration notes (`doc/`).
-- The protocol and retry-pipeline models, run by `make model` (`doc/models.rst`), at the specification's rules; the pipeline run fails on M8 (open, below).
-- The full RTL at full size, frozen; `RX_FIFO_FLITS` = 4 (run S2).
-- The self-checking bench: eleven runs passing at both levels, mutants above both bars, coverage over 98%.
-- Both levels to GDS with whole SIGNOFF PASS runs (R6, T5), recorded.
-- The project's own checks, run by `make signoff`: four-state check, scan shift of every chain,
-  flat timing across the hierarchy, clock reports with the per-instance crossing-skew report,
-  the divided clock start report (`make phase-report`) and the layout targets, all passing on the
-  layouts of runs R6 and T5.
-- Planted faults in both sign-off configurations (`tests/faults/`): a fabric gate that opens one
-  clk_lnk cycle late, swapped bank halves and divided clocks with wrong edges are caught.
-- The worst sign-off paths of runs R6 and T5 are named in their run records.
-- Hand-off views of both levels (`make handoff`): GDS, LEF, Liberty at SS, TT and FF, netlist,
-  SPEF, a standalone SDC of each mode and corner with every port delay resolved to a number, the
-  per-instance crossing-skew report, the divided clock start report, a GDS check (the partitions'
-  layouts inside the top, the SRAM left as the empty cell `fakeram_256x128`) and a manifest.
-  `make handoff-check` times the partition's hand-off netlist, SPEF and SDC in a plain OpenSTA
-  session: setup WNS 25.207 ps against the flow timer's 24.493 ps, no unconstrained endpoint.
+- The specification, interface specification, design review and integration notes (`doc/`),
+  with a verification section that lists the bench runs, the surviving mutants and their
+  reasons, and the planted faults.
+- The protocol and retry-pipeline models (`make model`, `doc/models.rst`), at the
+  specification's rules; every run passes (930 s), and each earlier rule, counterexample
+  M8 included, is shown failing again.
+- The full RTL at full size; `RX_FIFO_FLITS` = 4 (run S2). After the freeze it changed once
+  (commit a3e61f6): no replay read is granted in the cycle of a Nak's rewind, which closes
+  counterexample M8 (a timer expiry next to a Nak had delayed the Nak's replay to cycle 24).
+- The self-checking bench: twelve runs at both levels, among them the credit round trip at a
+  partner delay of 25 cycles and a sweep of a Nak over the replay timer's expiry; the partner
+  fails any Ack field that falls behind. Mutants above both bars, coverage over 99%.
+- Both levels to GDS with SIGNOFF PASS in runs R7 and T6, whose figures `runs/signoff.csv`
+  records, and in the release run V1, which compared its figures with that record.
+- Planted faults in both configurations (`tests/faults/`), each caught: a fabric gate one
+  clk_lnk cycle late, swapped bank halves, a replay that keeps its stored Ack, a replay read
+  granted in a Nak's rewind cycle, and clk_fab with clk_sb's edges (release runs).
+- The worst sign-off paths of each level, clock group and mode (`runs/v1_release.rst`).
+- Hand-off views of both levels (`make handoff`): GDS, LEF (the PLL keep-out left open),
+  Liberty at SS, TT and FF, netlist, SPEF, a standalone SDC of each mode and corner with every
+  port delay resolved to a number, the per-instance crossing-skew report, the divided clock
+  start report, a GDS check and a manifest naming commit and run.
+- The project's own checks in `make signoff`: four-state check, scan shift of every chain,
+  clock reports, the divided clock start report and the layout targets pass on V1.
+- The plan's aim for the top's setup margin (+20 ps) is met: +20.7 ps.
 
 Open:
 
-- One whole `make signoff` run from a clean checkout of this commit, and release 1.0. The run of
-  commit dc84f85 (the layouts of run T4), run M1, rebuilt both levels, passed sign-off at both and
-  every own check but the flat timing (-9.6 ps at SS), which commit ba350b1 then closed (run T5).
-- The fault of a replay that keeps its stored Ack is not caught: the bench does not compare a
-  replayed flit's Ack field with the current acknowledgement (`signoff/pending`).
-- Margins below the plan's aims, though within the specification's limits: top setup +4.6 ps at
-  SS against an aim of +20 ps, and clk_lnk's insertion delay 581.3 ps against an aim of 560 ps
-  (limit 595). The worst path is the register port hop from port 6 to `llr_regs` in the west
-  channel. Two trials did not help: clock pins at mid-height (run C1: 8.8 ps less insertion, but
-  more skew and a failed port-register spread) and the register port wires on M6 and M7 (run L1,
-  worse at placement). Flat hold at FF is +5.3 ps.
-- The flow's stage summaries give the slack of the last path of a sorted list, which is a reset
-  recovery check, not the clock's worst path: the partition's final summary gives +108.4 ps for
-  clk_lnk at SS where its timer reads +24.5 ps. Sign-off and the hand-off check time it
-  themselves, so no figure of this README comes from those summaries.
-- `make handoff` has not yet run on this commit into its own folder; its rules and checks ran on
-  the layouts of runs R6 and T5 into a test folder.
-- The top's LEF abstract obstructs the whole outline on M1 to M9, the PLL keep-out included.
-- Verification gaps: the bench's new cases (timer replays behind a first transmission in each
-  bank, the replay timer in the error state) catch mutants 23 and 94 of the partition and 97 of
-  the top, which survived before; in the CI run of commit 5db873f partition mutants 7, 20, 24
-  and 90 and top mutants 27 and 31 survive (31 argued equivalent, not proved), each still without
-  a better test; the protocol models now combine a fault with `rst_sb_n` only (not with
-  `rst_lnk_n` or `rst_fab_n`); the bench's credit round-trip run
-  (`+test=round_trip +partner_delay=25`, FIGURE `credit_round_trip_cycles`) holds the rate with
-  the partner 25 cycles slower and fails at 26 (specification section 7.4), but it is not yet one
-  of the sign-off runs; mutants 27 and 31 were given to the equivalence tool
-  (`tools/eq_mutant.mk`), which ended without an answer on every attempt.
-- The retry-pipeline model, now at the specification's rules, finds counterexample M8: a replay
-  timer expiry one cycle ahead of a good Nak sends a whole timer replay first, so the Nak's replay
-  starts at cycle 24 against 11 (`doc/models.rst`, section 4.4; `signoff/pending`). The frozen RTL
-  is unchanged and the case is not yet a bench test. `make model` fails on it.
+- Flat timing, shift mode at FF: hold -4.3 ps at 3 ends (`scan_in[0]`, `[8]` and `[20]` into
+  the first flop of chain 0 of ports 0, 2 and 5). The top's input budget counts from a fabric
+  register, and that first flop is clocked from the sideband gate about 67 ps later. The
+  partition's sign-off and the top's (which times each partition by its functional-mode view)
+  both pass and do not see the pair. A hold margin on the partitions' scan inputs in the shift
+  mode, or a delay on the top's scan input nets by ECO, would close it; neither is in the
+  release (`runs/v1_release.rst`, section 4).
+- Hand-off timing check (`make handoff-check`): the partition's hand-off netlist, SPEF and SDC
+  give a setup WNS of 63.02 ps in a plain OpenSTA session, against 52.28 ps in the flow's final
+  session, 10.74 ps apart against a bound of 1 ps. Endpoint by endpoint the hand-off and working
+  SDCs agree within 0.001 ps in the plain timer; the flow's session times the clk_fab output
+  budget of `sts_crc_errors[3]` against a reference register 49 ps earlier than the mean
+  arrival that the plain timer takes. The cause inside the router's timer is not settled. The
+  bound was met on the layouts of run R6 (25.207 against 24.493 ps), and sign-off reads
+  +69.1 ps.
+- clk_lnk insertion delay 564.7 ps at SS, within the 595 ps limit but 4.7 ps over the plan's
+  aim of 560 ps.
+- Six mutants survive (partition 7, 20, 24 and 90, top 27 and 31). Each was applied by hand,
+  passed all twelve runs and matched the unmutated RTL at every output after reset; the
+  reasons (specification, section 15.2) are argued, not proved by a tool. The equivalence
+  tool gave no answer on mutants 27 and 31.
+- The LEF abstract covers the three clock pins on M5 (y = 35.00 to 35.24 um), which are then
+  reachable only from their south edge, facing the keep-out.
+- The IR figures hold every M9 strap at the supply, so the drop of a bump pattern is not
+  modelled. The forwarded clocks' arrival is given in the integration notes as an estimate
+  (clk_fab_out 28.6 ps ahead of the clk_fab port mean at FF), not checked against a budget.
+- The protocol models combine a fault with `rst_sb_n` only, not with `rst_lnk_n` or `rst_fab_n`.
 - The flat timing runs in OpenSTA; `tools/README.rst` gives the reason.
 
 ## Sign-off
@@ -130,9 +131,12 @@ rebuilds both levels from the checkout to GDS, runs the sign-off command on
 the partition and then on the top, builds the hand-off views and runs the
 project's own checks (`make xcheck`, `make scan-shift-port`,
 `make scan-shift-top`, `make flat-timing`, `make clock-report`,
-`make phase-report`, `make layout-targets`). It runs every step and fails at the end if any step
-failed. Each own check has a fault target (`make help`) that must fail on a
-bad input kept in `tests/cases/`.
+`make phase-report`, `make layout-targets`, `make handoff-check`). It runs
+every step and fails at the end if any step failed. Each own check has a
+fault target (`make help`) that must fail on a bad input kept in
+`tests/cases/`. A release run gives `SIGNOFF_FLAGS=--release`; the sign-off
+command then compares its figures with `runs/signoff.csv`, which a run of
+its own writes beforehand with `signoff run CONFIG --record`.
 
 ## Test command
 
