@@ -402,8 +402,9 @@ each against a failing case found in the testbench.
 ===================
 
 The findings below came from reading the hand-off, the documents and the
-sign-off reports of runs R6 and T5, and H7 and H8 from the pipeline model
-and from comparing the flow's summaries with the timer. Each held when it
+sign-off reports of runs R6 and T5, H7 and H8 from the pipeline model and
+from comparing the flow's summaries with the timer, and H9 and H10 from the
+own checks of the release run V1. Each held when it
 was worked through.
 
 .. list-table::
@@ -473,3 +474,22 @@ was worked through.
      - low
      - The summaries take the least slack over the path groups.
      - The partition's final summary.
+   * - H9
+     - Flat timing of the release run's layouts misses hold in the shift
+       mode at FF by 4.3 ps at three ends, top scan inputs into the first
+       chain flop of ports 0, 2 and 5, which the sideband gate clocks about
+       67 ps after the fabric register that the top's budget counts from.
+     - medium
+     - None in the release. A hold margin on the partitions' scan inputs in
+       the shift mode, or a delay on the top's scan input nets by ECO.
+       Open, in the pending list.
+     - ``make flat-timing`` of run V1.
+   * - H10
+     - The hand-off check's plain-timer WNS differs from the flow's final
+       session by 10.74 ps on the release run's partition, where it agreed
+       within 1 ps on run R6. The flow's session times a clk_fab output
+       budget against a register 49 ps ahead of the mean arrival.
+     - low
+     - None; the hand-off SDCs agree with the working SDCs within 0.001 ps
+       at every endpoint in the plain timer. Open, in the pending list.
+     - ``make handoff-check`` of run V1.

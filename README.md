@@ -29,8 +29,9 @@ of runs R7 and T6 compared. The design is nevertheless **not signed off**:
 two of the project's own checks in the same `make signoff` failed (flat
 timing in the shift mode at FF, and the hand-off timing check), so the run
 ended with `make signoff: failed: flat-timing handoff-check`. Each is listed
-under Open with its figure and cause. `signoff/pending` is empty, since
-neither is an item of the sign-off command.
+under Open with its figure and cause, and `signoff/pending` holds a row
+for each. Neither is an item of the sign-off command, and V1 ran with the
+list empty.
 
 The figures below come from run V1 (commit cf4a8d8) unless a row names
 another run. `runs/runs.rst` lists every run with its commit.
