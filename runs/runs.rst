@@ -255,6 +255,17 @@ the figure was not measured in that run.
      - 0
      - 6,484.0 (own cells)
      - `release <v1_release.rst>`__
+   * - E1
+     - cecina_llr
+     - copy of addcc68, a buffer ahead of each partition scan input (not in the release)
+     - ECO, GDS, views, flat timing (passes)
+     - +20.7 (V1, unchanged)
+     - 0
+     - +7.5 (flat, shift, FF)
+     - 0
+     - ``-``
+     - ``-``
+     - `scan input trial <e1_scan_hold_trial.rst>`__
    * - V1
      - both
      - cf4a8d8 (release 1.0)

@@ -100,8 +100,10 @@ Open:
   register, and that first flop is clocked from the sideband gate about 67 ps later. The
   partition's sign-off and the top's (which times each partition by its functional-mode view)
   both pass and do not see the pair. A hold margin on the partitions' scan inputs in the shift
-  mode, or a delay on the top's scan input nets by ECO, would close it; neither is in the
-  release (`runs/v1_release.rst`, section 4).
+  mode, or a delay on the top's scan input nets by ECO, would close it. Trial E1 put one
+  buffer ahead of each partition scan input in the top's ECO stage and gave +7.5 ps with the
+  other flat figures unchanged (`runs/e1_scan_hold_trial.rst`); it ran through no sign-off
+  and is not in the release.
 - Hand-off timing check (`make handoff-check`): the partition's hand-off netlist, SPEF and SDC
   give a setup WNS of 63.02 ps in a plain OpenSTA session, against 52.28 ps in the flow's final
   session, 10.74 ps apart against a bound of 1 ps. Endpoint by endpoint the hand-off and working
