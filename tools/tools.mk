@@ -14,6 +14,9 @@ SIM_RUN       = poppy sim
 EQ_RUN        = eqcheck
 EQ_WALL_S    ?= 1800
 
+# Settings of a router session that is compared with the plain timer
+PNR_PLAIN_TIMER = tools/plain_timer.tcl
+
 # ============================================================================
 # Synthesis
 # ============================================================================
