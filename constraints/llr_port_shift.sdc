@@ -59,9 +59,15 @@ set_load 4 [all_outputs]
 
 set scan [at_mean_arrival clk_scan]
 
-# Scan ports
+# Scan ports. The top's scan budget counts from the mean of all its
+# registers, but the first flop of a chain may sit behind another of the
+# three gates that feed this partition's clock pins. At FF that pair leads
+# the capture by up to 40.3 ps more than this partition sees (run V1), most
+# of it the 5% derates on the top's own 290 ps of tree, which a port budget
+# gets no reconvergence credit for. The early arrival is stated here, 45 ps
+# ahead of the mean, so that the partition pads its own scan inputs.
 set_input_delay  {*}$scan -max 3025 [get_ports {scan_in[*]}]
-set_input_delay  {*}$scan -min 0    [get_ports {scan_in[*]}]
+set_input_delay  {*}$scan -min -45  [get_ports {scan_in[*]}]
 set_output_delay {*}$scan -max 3025 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan -min 0    [get_ports {scan_out[*]}]
 set_input_delay  {*}$scan -max 3500 [get_ports scan_en]

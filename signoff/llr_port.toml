@@ -47,6 +47,12 @@ name = ["cfg_*", "sts_*"]
 input_ns = [0.0, 0.55]
 output_ns = [0.0, 0.55]
 
+# The top's scan inputs can lead this partition's capture by 45 ps in shift
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [-0.045, 3.025]
+
 [[timing.port]]
 name = ["scan_in*", "scan_out*", "phy_tx_*", "phy_rx_*", "sb_tx_*", "sb_rx_*", "fab_tx_*", "fab_rx_*"]
 modes = ["shift"]
