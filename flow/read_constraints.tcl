@@ -35,4 +35,36 @@ proc read_constraints {sdc_file} {
         error "[llength $::constraint_misses] constraint queries in $sdc_file match nothing"
     }
     puts "constraints: $sdc_file read, every query matched"
+    report_constraint_references
+}
+
+# Each budget that counts from a register names it as a reference pin, and
+# the register is chosen from the arrivals that the session has when the
+# file is read. The choice and that register's arrival are printed, so that
+# sessions can be compared.
+proc report_constraint_references {} {
+    close [file tempfile copy .sdc]
+    write_sdc $copy
+    set channel [open $copy]
+    set uses {}
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} \
+                 $line -> direction clock pin]} {
+            dict incr uses [list $clock $pin $direction]
+        }
+    }
+    close $channel
+    file delete $copy
+    dict for {key count} $uses {
+        lassign $key clock pin direction
+        set reference [get_pins -quiet $pin]
+        if {[llength $reference] != 1} {
+            error "constraints: reference pin $pin of $clock is not found"
+        }
+        puts [format "constraints: %s budgets of %s count from %s (%d delays), arrival %.2f to %.2f ps" \
+            $direction $clock $pin $count [get_property $reference arrival_min_rise] [get_property $reference arrival_max_rise]]
+    }
+    if {[dict size $uses] == 0} {
+        puts "constraints: no budget counts from a register"
+    }
 }

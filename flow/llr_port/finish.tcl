@@ -14,11 +14,6 @@ set_thread_count $::env(LAYOUT_THREADS)
 
 read_db $::env(PORT_ROUTE_DIR)/routed.odb
 
-set ::clock_tree_built 1
-read_constraints $::env(PORT_SDC_FUNC)
-source flow/llr_port/flow_constraints.tcl
-set_propagated_clock [all_clocks]
-
 # ============================================================================
 # Checks
 # ============================================================================
@@ -48,5 +43,11 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/final.spef
 read_spef -corner slow $out_dir/final.spef
 read_spef -corner fast $out_dir/final.spef
+
+# The budgets' reference registers are chosen on the final parasitics
+set ::clock_tree_built 1
+read_constraints $::env(PORT_SDC_FUNC)
+source flow/llr_port/flow_constraints.tcl
+set_propagated_clock [all_clocks]
 
 write_stage_summary $out_dir/final_summary.txt

@@ -14,12 +14,6 @@ set_thread_count $::env(LAYOUT_THREADS)
 
 read_db $::env(PORT_CTS_DIR)/cts.odb
 
-# Port budgets count from the mean arrival at the registers of the tree
-set ::clock_tree_built 1
-read_constraints $::env(PORT_SDC_FUNC)
-source flow/llr_port/flow_constraints.tcl
-set_propagated_clock [all_clocks]
-
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $::env(DONT_USE_CELLS)
@@ -38,6 +32,13 @@ global_route \
     -verbose
 
 estimate_parasitics -global_routing
+
+# Port budgets count from the register nearest the mean arrival, which is
+# chosen when the constraints are read, so they are read on the routes' wires
+set ::clock_tree_built 1
+read_constraints $::env(PORT_SDC_FUNC)
+source flow/llr_port/flow_constraints.tcl
+set_propagated_clock [all_clocks]
 write_stage_summary $out_dir/global_route_summary.txt
 
 # ============================================================================

@@ -22,12 +22,13 @@ foreach library $::env(VIEW_LIBS) {
 }
 read_db $::env(PORT_FINAL_DIR)/final.odb
 
+read_spef $::env(PORT_FINAL_DIR)/final.spef
+
 # The copy of the constraints has no driving cell on the ports, which would
 # else be counted into every arc of the view
 set ::clock_tree_built 1
 read_constraints $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(PORT_FINAL_DIR)/final.spef
 
 # ============================================================================
 # Timing view
