@@ -2,10 +2,12 @@
 # handoff_reference.tcl : partition's final timing as the flow sees it
 # ============================================================================
 
-# The session is the timing part of flow/llr_port/finish.tcl: the final
-# database with both corners, the working constraints and the layout's own
-# additions, and the final parasitics. The worst slack of every path group
-# is kept, and the least of them is the WNS.
+# The session is the timing part of flow/llr_port/finish.tcl, in the flow's
+# own timer: the final database with both corners and the final parasitics.
+# It reads the hand-off constraints, whose port delays are numbers, and the
+# settings that time a gate's inputs as the plain timer does, since the two
+# timers differ there by design (tools/README.rst). The worst slack of every
+# path group is kept, and the least of them is the WNS.
 
 foreach name {REFERENCE_DB REFERENCE_SPEF REFERENCE_SDC REFERENCE_OUT} {
     if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
@@ -24,14 +26,17 @@ source flow/llr_port/corners.tcl
 source flow/read_constraints.tcl
 
 read_db $::env(REFERENCE_DB)
+read_spef -corner slow $::env(REFERENCE_SPEF)
+read_spef -corner fast $::env(REFERENCE_SPEF)
 
 set ::clock_tree_built 1
 read_constraints $::env(REFERENCE_SDC)
-source flow/llr_port/flow_constraints.tcl
 set_propagated_clock [all_clocks]
 
-read_spef -corner slow $::env(REFERENCE_SPEF)
-read_spef -corner fast $::env(REFERENCE_SPEF)
+if {![info exists ::env(REFERENCE_SETTINGS)] || ![file isfile $::env(REFERENCE_SETTINGS)]} {
+    error "handoff reference: no timer settings file in REFERENCE_SETTINGS"
+}
+source $::env(REFERENCE_SETTINGS)
 
 # ============================================================================
 # Worst slack at SS
