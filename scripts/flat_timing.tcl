@@ -85,6 +85,54 @@ foreach group [lsort [dict keys $group_rows]] {
 }
 
 # ============================================================================
+# Chain hand-overs
+# ============================================================================
+
+# Each partition chain starts at a top scan input and ends at a top scan
+# output, so the top's budget counts from one clock tree and the partition's
+# register from another. The worst slack through every partition scan pin
+# is listed with the register at its far end.
+proc slack_text {slack} {
+    return [expr {$slack eq "none" ? "none" : [format %.2f $slack]}]
+}
+
+if {$mode eq "shift"} {
+    set listing [open $out_dir/chain_handover.txt w]
+    puts $listing "Worst slack through each partition scan pin, mode $mode, corner $corner (ps)"
+    puts $listing ""
+    puts $listing [format "%-20s %9s %9s  %s" pin setup hold "register at the far end (hold path)"]
+    set handover_pins [get_pins -quiet [concat {*}[lmap instance $::env(FLAT_INSTANCES) {list $instance/scan_in\[*\] $instance/scan_out\[*\]}]]]
+    set handover_worst ""
+    foreach pin [lsort -dictionary [lmap found $handover_pins {get_full_name $found}]] {
+        set row {}
+        foreach side {max min} {
+            set path_end [find_timing_paths -through [get_pins $pin] -path_delay $side]
+            if {[llength $path_end] == 0} {
+                lappend failures "no $side path through $pin"
+                lappend row none none
+                continue
+            }
+            set far [expr {[string match */scan_in* $pin] ? "endpoint" : "startpoint"}]
+            lappend row [get_property $path_end slack] [get_full_name [get_property $path_end $far]]
+        }
+        lassign $row setup_slack setup_far hold_slack hold_far
+        puts $listing [format "%-20s %9s %9s  %s" $pin [slack_text $setup_slack] [slack_text $hold_slack] $hold_far]
+        if {$hold_slack ne "none" && ($handover_worst eq "" || $hold_slack < $handover_worst)} {
+            set handover_worst $hold_slack
+        }
+    }
+    close $listing
+    if {[llength $handover_pins] == 0 || $handover_worst eq ""} {
+        lappend failures "no hold path through a partition scan pin"
+    } else {
+        puts $figures [format "%s,%s,handover_hold_slack_ps,%.2f" $mode $corner $handover_worst]
+        puts $summary ""
+        puts $summary [format "Chain hand-overs: %d partition scan pins, worst hold %.1f ps (chain_handover.txt)" \
+            [llength $handover_pins] $handover_worst]
+    }
+}
+
+# ============================================================================
 # Pulse width and period
 # ============================================================================
 
