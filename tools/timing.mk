@@ -106,7 +106,7 @@ flat_fault = mkdir -p $(FLAT_FAULT_DIR) && \
     echo "fault $(1): caught"
 
 FLAT_TIMING_FAULTS = late_gates stopped_clock dropped_net absent_netlist
-FLAT_CLOCK_FAULTS  = late_gate_clocks no_link_clock
+FLAT_CLOCK_FAULTS  = late_gate_clocks no_link_clock late_sram_clock stray_sram_clock
 
 .PHONY: flat-timing-fault clock-report-fault $(addprefix flat-fault-,$(FLAT_TIMING_FAULTS) $(FLAT_CLOCK_FAULTS))
 
@@ -130,6 +130,13 @@ flat-fault-absent_netlist:
 flat-fault-late_gate_clocks:
 	@$(call flat_fault,$(patsubst flat-fault-%,%,$@),flat-session-clocks_ss,$(FLAT_CLOCK_FAULT_PATTERNS),FLAT_SDC_func=tests/cases/flat_late_gates.sdc)
 
+# At FF, where every figure of the clean layout passes
+flat-fault-late_sram_clock:
+	@$(call flat_fault,$(patsubst flat-fault-%,%,$@),flat-session-clocks_ff,$(FLAT_LATE_SRAM_PATTERNS),FLAT_SDC_func=tests/cases/flat_late_sram_clock.sdc)
+
+flat-fault-stray_sram_clock:
+	@$(call flat_fault,$(patsubst flat-fault-%,%,$@),flat-session-clocks_ss,$(FLAT_STRAY_SRAM_PATTERNS),FLAT_SDC_func=tests/cases/flat_stray_sram_clock.sdc)
+
 # The shift mode's constraints have no clk_lnk and no divided clock, so no
 # functional figure can be computed, and each must fail as such
 flat-fault-no_link_clock:
@@ -139,9 +146,15 @@ FLAT_NO_LINK_PATTERNS = $(foreach level,$(FLAT_INSTANCES) top,'crossing skew $(l
                         $(foreach domain,lnk fab sb,'domain $(domain): no register found' \
                                                     'port spread $(domain): no port register found')
 
+# The late SRAM pin must fail its own line and the figures of lnk
+FLAT_LATE_SRAM_PATTERNS = 'sram_insertion,lnk,.*FAIL' 'sram_skew,lnk,.*FAIL' ',insertion,lnk,.*FAIL' \
+                          ',domain_skew,lnk,.*FAIL' 'u_bank5_odd\.u_macro/clk \(clk_lnk\)'
+
+FLAT_STRAY_SRAM_PATTERNS = 'sram_pins,lnk,15,16,FAIL' 'SRAM clock pins: 15 of 16 found'
+
 # Every clock figure of the slowed branches must fail at SS
 FLAT_CLOCK_FAULT_PATTERNS = $(foreach key,u_port3 u_port5 u_port6,'crossing_skew,$(key),.*FAIL') \
-                            $(foreach key,lnk fab sb,'insertion,$(key),.*FAIL' 'domain_skew,$(key),.*FAIL') \
+                            $(foreach key,lnk fab sb,',insertion,$(key),.*FAIL' ',domain_skew,$(key),.*FAIL') \
                             'port_spread,clk_lnk,.*FAIL' 'port_spread,clk_fab,.*FAIL'
 
 flat-timing-fault: $(SEQ_LIBS)
