@@ -14,6 +14,7 @@ set domain_skew_limit      100
 set crossing_skew_limit    80
 set port_spread_percent    5
 set port_spread_floor      30
+set sram_pin_count         16
 
 proc clock_domain {name} {
     switch -glob -- $name {
@@ -47,6 +48,28 @@ foreach clock [all_clocks] {
 }
 puts "clocks: [dict size $registers] registers, divided clocks [lmap clock $divided_clocks {get_name $clock}]"
 
+# SRAM clock pins
+set blocks {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[$master isBlock]} {
+            lappend blocks [$master getName]
+        }
+    }
+}
+set sram_rows {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property [$pin instance] ref_name] ni $blocks} {
+        continue
+    }
+    set arrivals [rise_arrivals $pin]
+    if {[dict exists $arrivals clk_lnk]} {
+        lappend sram_rows [list [dict get $arrivals clk_lnk] [get_full_name $pin] clk_lnk]
+    }
+}
+set sram_rows [lsort -real -index 0 $sram_rows]
+puts "clocks: [llength $sram_rows] SRAM clock pins on clk_lnk"
+
 # Rows of {arrival register clock} for each domain, every level
 set domain_rows {}
 dict for {instance entry} $registers {
@@ -56,6 +79,9 @@ dict for {instance entry} $registers {
             dict lappend domain_rows $domain [list $arrival $instance $clock]
         }
     }
+}
+foreach row $sram_rows {
+    dict lappend domain_rows lnk $row
 }
 
 # ============================================================================
@@ -197,7 +223,9 @@ set report [open $out_dir/clocks.txt w]
 puts $report "Clock figures of cecina_llr, functional mode, corner $corner (times in ps)"
 puts $report ""
 puts $report "Arrival is the rising-edge arrival at a flip-flop's clock pin, midway between early and late,"
-puts $report "from the clk_lnk port. Each domain counts every level."
+puts $report "from the clk_lnk port. Each domain counts every level, and lnk counts the SRAM clock pins too."
+puts $report "The sram line gives those pins alone, under the limits of lnk. Its skew is the largest distance"
+puts $report "between an SRAM pin and any sink of lnk."
 puts $report ""
 puts $report [format "%-6s %7s %8s %8s %8s %8s %8s %8s  %-6s %s" domain sinks "min" "mean" "max" "limit" "skew" "limit" result "latest register"]
 foreach domain {lnk fab sb} {
@@ -221,6 +249,33 @@ foreach domain {lnk fab sb} {
     puts $report [format "%-6s %7d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f  %-6s %s (%s)" $domain [llength $rows] \
         $low $mean $high $limit [expr {$high - $low}] $domain_skew_limit $result \
         [lindex $rows end 1] [lindex $rows end 2]]
+}
+
+if {[llength $sram_rows] != $sram_pin_count} {
+    lappend failures "SRAM clock pins: [llength $sram_rows] of $sram_pin_count found on clk_lnk"
+}
+puts $figures [format "%s,sram_pins,lnk,%d,%d,%s" $corner [llength $sram_rows] $sram_pin_count \
+    [expr {[llength $sram_rows] == $sram_pin_count ? "PASS" : "FAIL"}]]
+if {[llength $sram_rows] == 0} {
+    puts $report [format "%-6s %7d  no SRAM clock pin found on clk_lnk" sram 0]
+} else {
+    set low [lindex $sram_rows 0 0]
+    set high [lindex $sram_rows end 0]
+    set total 0.0
+    foreach row $sram_rows {
+        set total [expr {$total + [lindex $row 0]}]
+    }
+    set mean [expr {$total / [llength $sram_rows]}]
+    set lnk_rows [lsort -real -index 0 [dict get $domain_rows lnk]]
+    set skew [expr {max($high - [lindex $lnk_rows 0 0], [lindex $lnk_rows end 0] - $low)}]
+    set limit [dict get $insertion_limit lnk]
+    record sram_insertion lnk $high $limit
+    record sram_skew lnk $skew $domain_skew_limit
+    set result [expr {$high <= $limit && $skew <= $domain_skew_limit && [llength $sram_rows] == $sram_pin_count \
+                      ? "PASS" : "FAIL"}]
+    puts $report [format "%-6s %7s %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f  %-6s %s (clk_lnk)" sram \
+        "[llength $sram_rows]/$sram_pin_count" $low $mean $high $limit $skew $domain_skew_limit $result \
+        [lindex $sram_rows end 1]]
 }
 
 # ============================================================================
@@ -315,6 +370,83 @@ foreach domain {lnk fab sb} {
     if {!$found} {
         puts $report [format "%-10s  no port register found" $domain]
         lappend failures "port spread $domain: no port register found"
+    }
+}
+
+# ============================================================================
+# Forwarded clocks
+# ============================================================================
+
+# Early and late rising-edge latency at a pin, less the edge's ideal time
+proc rise_range {pin clock} {
+    sta::with_output_to_variable text { report_arrival -digits 3 $pin }
+    set pattern [format {\(%s \^\) r ([-\d.]+):([-\d.]+)} $clock]
+    if {![regexp $pattern $text -> early late]} {
+        return {}
+    }
+    set rise [dict get $::clock_rise $clock]
+    return [list [expr {$early - $rise}] [expr {$late - $rise}]]
+}
+
+# Each forwarded clock against the mean arrival that its data's budgets count
+# from. clk_sb_out serves the sideband of every partition, and each
+# partition's budgets count from its own clk_sb.
+set budget_clocks [dict create clk_fab_out {} clk_sb_out {}]
+foreach clock [all_clocks] {
+    switch -glob -- [get_name $clock] {
+        clk_fab     { dict lappend budget_clocks clk_fab_out clk_fab }
+        clk_sb[0-9] { dict lappend budget_clocks clk_sb_out [get_name $clock] }
+    }
+}
+
+puts $report ""
+puts $report "Latency is the rising-edge arrival at a forwarded clock's pin, early and late, from the clk_lnk"
+puts $report "port. Offset is the latency less the mean arrival of the registers of the clock that the pin's"
+puts $report "data budgets count from (mean_clock_arrival), and the reference is the register that"
+puts $report "at_mean_arrival gives those budgets."
+puts $report ""
+puts $report [format "%-12s %17s  %-8s %8s %17s" "" "latency" "budget" "" "offset"]
+puts $report [format "%-12s %8s %8s  %-8s %8s %8s %8s  %s" pin early late clock mean early late \
+    "reference register (arrival)"]
+dict for {port clocks} $budget_clocks {
+    set latency {}
+    if {[llength [get_clocks -quiet $port]] == 1} {
+        set latency [rise_range [get_ports $port] $port]
+    }
+    if {[llength $latency] == 0} {
+        puts $report [format "%-12s  no rising arrival at the pin" $port]
+        lappend failures "forwarded $port: no rising arrival at the pin"
+        continue
+    }
+    if {[llength $clocks] == 0} {
+        puts $report [format "%-12s  no clock that its budgets count from" $port]
+        lappend failures "forwarded $port: no clock that its budgets count from"
+        continue
+    }
+    lassign $latency early late
+    set offsets {}
+    set means {}
+    foreach clock $clocks {
+        set reference [lindex [at_mean_arrival $clock] 3]
+        if {$reference eq ""} {
+            puts $report [format "%-12s %8.1f %8.1f  %-8s  reaches no register" $port $early $late $clock]
+            lappend failures "forwarded $port: $clock reaches no register"
+            continue
+        }
+        set mean [mean_clock_arrival $clock]
+        set reference_text [format "%s (%.1f)" [get_full_name $reference] [dict get [rise_arrivals $reference] $clock]]
+        lappend means $mean
+        lappend offsets [expr {$early - $mean}] [expr {$late - $mean}]
+        puts $report [format "%-12s %8.1f %8.1f  %-8s %8.1f %8.1f %8.1f  %s" $port $early $late $clock $mean \
+            [expr {$early - $mean}] [expr {$late - $mean}] $reference_text]
+    }
+    if {[llength $means] == 0} {
+        continue
+    }
+    foreach {key value} [list latency_early $early latency_late $late \
+                             mean_low [tcl::mathfunc::min {*}$means] mean_high [tcl::mathfunc::max {*}$means] \
+                             offset_early [tcl::mathfunc::min {*}$offsets] offset_late [tcl::mathfunc::max {*}$offsets]] {
+        puts $figures [format "%s,forwarded,%s.%s,%.2f,-,-" $corner $port $key $value]
     }
 }
 

@@ -65,9 +65,13 @@ def clock_summary(folder, runs):
     lines = ["Clock figures of cecina_llr, functional mode (times in ps).", ""]
     lines.append("%-14s %-10s" % ("figure", "key") + "".join(" %9s" % corner for corner in corners)
                  + " %9s  %s" % ("limit", "result"))
+    measured = []
     for (figure, key), by_corner in table.items():
         if figure == "session":
             lines.append("%-14s %-10s  no figures" % (figure, key))
+            continue
+        if any(row and row["result"] == "-" for row in by_corner.values()):
+            measured.append((key, by_corner))
             continue
         values = "".join(" %9s" % (by_corner[c]["value"] if by_corner.get(c) else "-") for c in corners)
         limit = next(row["limit"] for row in by_corner.values() if row)
@@ -75,6 +79,15 @@ def clock_summary(folder, runs):
         if len([row for row in by_corner.values() if row]) < len(corners):
             verdict = "FAIL"
         lines.append("%-14s %-10s%s %9s  %s" % (figure, key, values, limit, verdict))
+
+    # Forwarded clocks have no limit of their own
+    if measured:
+        lines += ["", "Forwarded clocks: latency at the pin, the mean arrival that the budgets of its data count",
+                  "from, and the offset between them, early and late (times in ps).", ""]
+        lines.append("%-30s" % "figure" + "".join(" %9s" % corner for corner in corners))
+        for key, by_corner in measured:
+            lines.append("%-30s" % key + "".join(
+                " %9s" % (by_corner[c]["value"] if by_corner.get(c) else "-") for c in corners))
     return lines, failed
 
 
