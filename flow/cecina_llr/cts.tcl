@@ -233,9 +233,11 @@ pad_trees global
 # SRAM clocks
 # ============================================================================
 
-# Each SRAM joins the net of its bank's tree whose arrival at FF comes
-# nearest to a set lead on the bank's registers. The lead buys the hold that
-# the SRAM's inputs need, from the setup that its short paths do not.
+# Each SRAM joins the net of its bank's tree whose arrival at FF, with the
+# SRAM's own buffer, comes nearest to a set lead on the bank's registers.
+# The lead buys some of the hold that the SRAM's inputs need, from the setup
+# that its short paths do not. The buffer stands beside the macro's clock
+# pin, whose load on a leaf net would else slow that leaf's registers.
 proc clock_nets_below {net} {
     set found [list $net]
     set pending [list $net]
@@ -268,10 +270,13 @@ proc net_driver_pin {net} {
 foreach entry $sram_clocks {
     lassign $entry port iterm
     set registers [mean_arrival [register_clock_pins "^u_bank_ctrl${port}\\."] fast]
-    set wanted [expr {$registers - $sram_clock_lead}]
+    set wanted [expr {$registers - $sram_clock_lead - $sram_clock_buffer_delay}]
     set best ""
     set best_error ""
     foreach net [clock_nets_below [gate_output u_cg_bank${port}_lnk]] {
+        if {[string match clock_sram_* [$net getName]]} {
+            continue
+        }
         set time [rise_arrival [net_driver_pin $net] fast]
         if {$time eq ""} {
             continue
@@ -283,9 +288,19 @@ foreach entry $sram_clocks {
             set best_time $time
         }
     }
-    $iterm connect $best
-    puts [format "sram clock: %s on %s, %.1f ps before its registers at FF" \
-        [[$iterm getInst] getName] [$best getName] [expr {$registers - $best_time}]]
+    set macro [$iterm getInst]
+    set pin_box [$iterm getBBox]
+    set macro_box [$macro getBBox]
+    if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+        set buffer_x [expr {double([$macro_box xMin]) / $dbu - $sram_clock_buffer_offset}]
+    } else {
+        set buffer_x [expr {double([$macro_box xMax]) / $dbu + $sram_clock_buffer_offset}]
+    }
+    set location [list $buffer_x [expr {double([$pin_box yMin]) / $dbu}]]
+    set name clock_sram_[string map {. _} [$macro getName]]
+    $iterm connect [add_clock_buffer $name $sram_clock_buffer $location $best]
+    puts [format "sram clock: %s on %s through %s, %.1f ps before its registers at FF" \
+        [$macro getName] [$best getName] $name [expr {$registers - $best_time - $sram_clock_buffer_delay}]]
 }
 
 global_route -start_incremental

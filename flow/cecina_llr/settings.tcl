@@ -113,11 +113,20 @@ set clock_pad_least       8
 set clock_pad_step        15
 set clock_pad_batch       4
 
-# SRAM clocks lead their bank's registers by this much at FF. The forwarded
-# clocks leave with the registers' mean, against which the port budgets
-# count.
-set sram_clock_lead       45
+# SRAM clocks lead their bank's registers by this much at FF. The SRAM pins
+# are sinks of the clk_lnk domain, whose skew limit they share, and at SS a
+# tap chosen at FF leads by about 1.75 times as much. A lead of 45 ps put
+# the earliest SRAM 133 ps before the latest register at SS, so the lead is
+# kept small and hold into the SRAMs is left to repair. The forwarded clocks
+# leave with the registers' mean, against which the port budgets count.
+set sram_clock_lead       10
 set forward_clock_lag     0
+
+# Each SRAM clock pin has a buffer of its own, about 15 ps at FF with the
+# pin's 25 fF, placed this far outside the macro's edge beside the pin
+set sram_clock_buffer         BUFx8_ASAP7_75t_R
+set sram_clock_buffer_delay   15
+set sram_clock_buffer_offset  2.0
 
 # Repair after the tree
 set setup_margin          10
