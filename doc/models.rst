@@ -15,10 +15,11 @@ fails unless every run ends as expected. It is not part of CI. Build products go
 The models check the rules of the Cecina-LLR Specification and of the Cecina-LLR
 Interface Specification with the fixes of section 4. Each model keeps every earlier
 rule that failed behind a constant, so that ``run_models.sh`` shows each
-counterexample again on every run (section 5). The last full run found one
+counterexample again on every run (section 5). An earlier full run found one
 counterexample on the rules of the specification (M8, section 4.4). The RTL and
 the specification now hold a replay read back in the cycle of a Nak's rewind, and
-with that rule every run passes.
+with that rule every run passes, including the runs that combine a fault with
+rst_lnk_n or rst_fab_n.
 
 1. Protocol model
 -----------------
@@ -60,8 +61,8 @@ in INIT, because between two atomic flits phy_rx_valid is always low.
        bounded number of items in flight
    * - faults and resets
      - loss or corruption of any flit, loss of any sideband message (a bad check is
-       a loss), rst_lnk_n, rst_sb_n and rst_fab_n of either end at any time, each
-       against its own budget
+       a loss), rst_lnk_n, rst_sb_n and rst_fab_n of either end (or of the end
+       given by RESET_SIDE) at any time, each against its own budget
 
 A Nak that arrives during a replay may find the read of the flit at the replay
 pointer already issued. The model chooses this case or the other one at each such
@@ -75,6 +76,38 @@ only where the specification permits one: at a link-up with seq_lost (the
 discarded unacknowledged flits) and across rst_fab_n (the ingress flit, the FIFO
 contents and the flits discarded while the fabric side is in reset). Each such event
 allows the sink to skip over one run of identities.
+
+Each reset is asserted in one step and released in another, and its effect follows
+section 9.1 of the Cecina-LLR Specification as listed below.
+
+.. list-table:: Resets in llr_protocol.m
+   :header-rows: 1
+   :widths: 12 36 30 22
+
+   * - reset
+     - the reset end
+     - the partner
+     - loss allowed
+   * - rst_lnk_n
+     - goes DOWN and clears sequence numbers, retry slots, the issued replay, the
+       receive state and the freed, sent and base counts, and sets seq_lost. It
+       keeps the FIFO, the ingress flit and the INIT phase. At the release it
+       enters INIT with the next phase
+     - may receive the reset end's last flit in flight cut, as a corrupted flit,
+       loses every message sent to the reset end while it is DOWN, then takes
+       INITs with seen = 0, a new phase and seq_lost = 1
+     - the unacknowledged flits of both directions, at the link-up with seq_lost
+   * - rst_fab_n
+     - empties the FIFO, adds its entries to the freed count and drops an ingress
+       flit that has not started. Until the release, in-order flits are
+       acknowledged, discarded and added to the freed count
+     - stays UP and sees only the Acks and CREDITs of the discarded flits
+     - the ingress flit, the FIFO contents and the discarded flits
+   * - rst_sb_n
+     - empties the sideband both ways, restarts the INIT phase at 0 and enters
+       INIT with seq_lost = 0
+     - drops an answer owed to the reset end and takes INITs with seen = 0
+     - none
 
 1.2 Properties
 ~~~~~~~~~~~~~~
@@ -149,17 +182,24 @@ flits ahead and wrapped Acks all occur.
    * - PHASE_MOD
      - 4
      - INIT phase number (2 bits)
+   * - RESET_SIDE
+     - 2
+     - end that the resets may hit, 2 for either end
 
 A single run with every fault and reset budget at 1 and data both ways exceeds 5
 minutes by far, so the model is run in the cut-down configurations below. The
 defaults in the file are those of the first run. In the one-way runs the second end
-sends only control flits and sideband messages. protocol_fault_sb_reset is the run
-that combines a fault with a reset. It needs FIFO 1 and sequence numbers modulo 4 to
-stay within the limit (section 1.4).
+sends only control flits and sideband messages. protocol_fault_sb_reset and the
+runs of rst_lnk_n and rst_fab_n with a fault each combine one fault with one reset.
+Each needs sequence numbers modulo 4, and all but one need FIFO 1, to stay within
+the limit (section 1.4). RESET_SIDE
+confines the resets to one end (0 the end whose fabric sends, 1 the receiving end,
+2 either end). A run holds one reset, so the two runs of rst_lnk_n, one for each end,
+cover together every trace of one run with RESET_SIDE = 2.
 
 The results below are those of the last full ``make model``, on 2 threads of a
 machine shared with other jobs, and times of one run varied by up to a quarter
-between repeats. The whole of ``run_models.sh`` took 930 s (about 16 minutes).
+between repeats. The whole of ``run_models.sh`` took 1,314 s (about 22 minutes).
 
 .. list-table:: Runs of llr_protocol.m
    :header-rows: 1
@@ -173,32 +213,56 @@ between repeats. The whole of ``run_models.sh`` took 930 s (about 16 minutes).
    * - protocol_faults
      - data one way, 2 faults
      - 4,408,848
-     - 151 s
+     - 126 s
      - no error
    * - protocol_link_reset
      - data one way, 1 rst_lnk_n
      - 6,406,918
-     - 189 s
+     - 170 s
      - no error
    * - protocol_sb_reset
      - data one way, 1 rst_sb_n
      - 2,174,622
-     - 65 s
+     - 60 s
      - no error
    * - protocol_fab_reset
      - data one way, 1 rst_fab_n
      - 768,109
-     - 25 s
+     - 22 s
      - no error
    * - protocol_two_way
      - data both ways, window 1, FIFO 1, sequence mod 4, ID_MAX 3, 1 fault
      - 4,153,180
-     - 126 s
+     - 107 s
      - no error
    * - protocol_fault_sb_reset
      - data one way, 1 fault and 1 rst_sb_n, FIFO 1, sequence mod 4
      - 4,314,658
-     - 112 s
+     - 99 s
+     - no error
+   * - protocol_fault_link_reset_tx
+     - data one way, 1 fault and 1 rst_lnk_n of the sending end, FIFO 1,
+       sequence mod 4
+     - 4,244,738
+     - 101 s
+     - no error
+   * - protocol_fault_link_reset_rx
+     - data one way, 1 fault and 1 rst_lnk_n of the receiving end, FIFO 1,
+       sequence mod 4
+     - 4,440,527
+     - 101 s
+     - no error
+   * - protocol_fault_fab_reset
+     - data one way, 1 fault and 1 rst_fab_n of either end, FIFO 1, sequence
+       mod 4
+     - 1,796,688
+     - 51 s
+     - no error
+   * - protocol_fault_fab_reset_fifo2
+     - data one way, 1 fault and 1 rst_fab_n of the receiving end, FIFO 2,
+       sequence mod 4
+     - 3,608,029
+     - 105 s
      - no error
 
 1.4 Left out
@@ -209,15 +273,25 @@ The protocol model leaves out the following:
 - beats, the word-level ingress buffer, the receive beat counter and its
   realignment (other than a cut flit, which is a corrupted one), and the timing of
   the reset synchronizers
-- a fault combined with rst_lnk_n or rst_fab_n, two kinds of reset in one run, and
-  more than one item in flight per channel, because each of these runs past 5
-  minutes, and two resets of one kind in one run, which was not tried
-- in the combined run, a FIFO of 2 and sequence numbers modulo 8. With both, that
-  run has 23,984,445 states and took 277 s without the liveness property, and its
-  liveness property did not finish within 5 minutes. With FIFO 1 and modulo 8 it
-  has 8,084,026 states and took 227 s on a lightly loaded machine, too close to
-  the limit under load
-- in the combined run, a second fault
+- two kinds of reset in one run and more than one item in flight per channel,
+  because each of these runs past 5 minutes, and two resets of one kind in one run,
+  which was not tried
+- in the run of a fault with rst_sb_n, a FIFO of 2 and sequence numbers modulo 8.
+  With both, that run has 23,984,445 states and took 277 s without the liveness
+  property, and its liveness property did not finish within 5 minutes. With FIFO 1
+  and modulo 8 it has 8,084,026 states and took 227 s on a lightly loaded machine,
+  too close to the limit under load
+- in the runs of a fault with rst_lnk_n, a FIFO of 2 and sequence numbers modulo 8.
+  With FIFO 1, modulo 4 and the reset at either end, one run has 8,016,713 states
+  and took 251 s, so it is split into one run for each end. ID_MAX of 3 instead of
+  the split saved too little (still over 7,140,000 states)
+- in the runs of a fault with rst_fab_n, sequence numbers modulo 8, and a FIFO of 2
+  with rst_fab_n at the sending end. With FIFO 2 and the reset at either end the run
+  has 4,908,102 states and took 187 s, too close to the limit under load. With FIFO
+  2 and modulo 8 it was stopped after 156 s on one thread, with 5,360,000 states
+  explored and the search still going. In the one-way runs the FIFO of the sending end
+  stays empty, so its rst_fab_n clears only the ingress flit
+- in every run of a fault with a reset, a second fault
 - data both ways with 2 faults (21,450,107 states in 281 s to 305 s without the
   liveness property, too close to the limit) and data both ways at window 2
 - the Ack timer of 32 cycles (a control flit may go whenever an Ack is owed), and
@@ -345,20 +419,25 @@ as section 1.3.
    * - pipeline
      - rules of the specification
      - 2,152,846
-     - 17 s
+     - 16 s
      - no error
    * - pipeline_timer_apart
      - TIMER_NEAR_NAK = 0
      - 2,150,154
-     - 17 s
+     - 16 s
      - no error
 
 2.3 Left out
 ~~~~~~~~~~~~
 
 The pipeline model has no link partner, credits or Acks (an Ack frees nothing), no
-control of the window of 32, and a Nak target is any flit already sent. Reset and
-the bank controller's write priority are not modelled.
+control of the window of 32, and a Nak target is any flit already sent. The bank
+controller's write priority is not modelled, and neither are the resets.
+rst_lnk_n returns every register of the Nak loop to its reset value and the
+sequence numbers to 0, so the trace after it is one from the start state.
+rst_fab_n only withdraws an ingress offer that has not started, and the state after
+that is one that the model reaches without the offer. rst_sb_n reaches the pipeline
+only through the link state, which the model takes as UP throughout.
 
 3. Reference model
 ------------------
@@ -502,6 +581,20 @@ The models rest on the decisions below.
 - rst_sb_n lasts longer than the sideband latency, so it empties the sideband both
   ways and an answer owed to the reset end is dropped. The INIT phase counter is
   reset by rst_sb_n only, and rst_lnk_n advances it.
+- rst_lnk_n cuts at most the last flit on the reset end's PHY, which arrives as a
+  corrupted flit, and the flits ahead of it arrive whole. Messages that the reset
+  end sent before the reset stay in the sideband and are delivered, because
+  rst_lnk_n leaves the sideband side of ``llr_credit`` as it is. An end in DOWN takes
+  nothing from the PHY or the sideband, since its clk_sb stops, so every message
+  that reaches it then is lost.
+- The fabric of an end in DOWN may still read and offer flits in the model,
+  although clk_fab stops during rst_lnk_n. This only adds traces.
+- rst_fab_n acts in one step at its assertion. The specification discards a flit
+  when any of its beats falls in the reset window, and the model, whose flits are
+  atomic, discards every in-order flit that arrives between the assertion and the
+  release.
+- rst_fab_n also resets ``llr_regs``. The model has no registers, so it takes the
+  configuration at its reset values, which rst_fab_n leaves unchanged.
 - The PHY and the sideband each keep order. A sideband message never overtakes a
   flit sent before it (M2).
 - A second Nak during a replay restarts it after the flits in flight. A replayed
@@ -582,6 +675,32 @@ stops at the retry limit, because the margin of 1 is reached before the credit
 overrun. With RETRY_MARGIN = 2 the same run still ends with credits above the FIFO
 size (52,661 states).
 
+Each run of a fault with rst_lnk_n or rst_fab_n has a broken-rule run on its own
+settings, with one of the switches below.
+
+.. list-table:: Switches of the broken reset rules
+   :header-rows: 1
+   :widths: 30 70
+
+   * - switch
+     - broken rule
+   * - LINK_RESET_SEQ_KEPT
+     - rst_lnk_n leaves seq_lost at 0, so the link-up after it resumes from the
+       partner's expected number instead of restarting at sequence 0
+   * - FAB_CLEAR_UNCOUNTED
+     - the FIFO entries that rst_fab_n clears are not added to the freed count, so
+       their credits never return
+   * - FAB_RESET_REFUSES
+     - an in-order flit that arrives while the fabric side is in reset is refused
+       like an overrun instead of acknowledged and discarded
+
+FAB_CLEAR_UNCOUNTED is caught only by the liveness property. rumur then reports the
+property as violated, with a trace to a state from which no quiet UP state can be
+reached, and ``run_models.sh`` counts it like an error trace. With FIFO 2 the same
+switch had 4,800,000 states, and its liveness search had nearly stopped with about
+2,400,000 states unproven when the run was ended after 255 s. The FIFO 2 run is
+therefore shown failing with FAB_RESET_REFUSES.
+
 .. list-table:: Broken-rule runs
    :header-rows: 1
    :widths: 26 34 22 10 8
@@ -595,60 +714,85 @@ size (52,661 states).
      - replayed flits carry their stored Ack fields (STORED_HEADER = 1), settings
        of protocol_two_way
      - retry limit exceeded with finite errors
-     - 680,030
-     - 7 s
+     - 595,679
+     - 5 s
    * - protocol_no_margin
      - retry margin 0 (RETRY_MARGIN = 0), one rst_sb_n
      - retry limit exceeded with finite errors
-     - 33,138
+     - 20,156
+     - 0 s
+   * - protocol_link_reset_seq_kept_tx
+     - seq_lost kept at 0 (LINK_RESET_SEQ_KEPT = 1), settings of
+       protocol_fault_link_reset_tx
+     - partner expects a flit never sent
+     - 63,086
+     - 0 s
+   * - protocol_link_reset_seq_kept_rx
+     - seq_lost kept at 0 (LINK_RESET_SEQ_KEPT = 1), settings of
+       protocol_fault_link_reset_rx
+     - partner expects a flit never sent
+     - 34,580
+     - 1 s
+   * - protocol_fab_reset_uncounted
+     - cleared entries not freed (FAB_CLEAR_UNCOUNTED = 1), settings of
+       protocol_fault_fab_reset
+     - liveness property "the link can always drain to a quiet UP state"
+       violated
+     - 1,885,960
+     - 55 s
+   * - protocol_fab_reset_refuses_fifo2
+     - flits refused in reset (FAB_RESET_REFUSES = 1), settings of
+       protocol_fault_fab_reset_fifo2
+     - retry limit exceeded with finite errors
+     - 4,816
      - 0 s
    * - protocol_m1_init_processes
      - M1, one rst_lnk_n
      - Ack beyond the next sequence number
-     - 13,965
+     - 12,634
      - 0 s
    * - protocol_m2_sb_overtakes
      - M2, one rst_sb_n
      - invariant "credits never exceed the FIFO" failed
-     - 90,238
+     - 157,792
      - 1 s
    * - protocol_m3_handshake
      - M3, one rst_lnk_n
      - Ack beyond the next sequence number
-     - 107,594
+     - 106,715
      - 1 s
    * - protocol_m4_credit_base
      - M4, one rst_sb_n
      - retry limit exceeded with finite errors
-     - 14,371
+     - 23,714
      - 0 s
    * - protocol_m6_credit_in_init
      - M6, one rst_lnk_n
      - invariant "credits never exceed the FIFO" failed
-     - 353,825
-     - 4 s
+     - 632,059
+     - 5 s
    * - protocol_m7_answer_lost
      - M7, one rst_lnk_n
      - partner expects a flit never sent
-     - 182,492
-     - 2 s
+     - 181,478
+     - 1 s
    * - pipeline_no_hold
      - no verdict-window hold (NO_HOLD = 1)
      - Nak loop over its limit
-     - 752,804
-     - 6 s
+     - 203,736
+     - 1 s
    * - pipeline_no_bank_wait
      - a replay of the bank being written starts early (NO_BANK_WAIT = 1)
      - read and write of one bank in one cycle
-     - 372
+     - 488
      - 0 s
    * - pipeline_m5_hold
      - M5
      - Nak loop over its limit
-     - 115,964
-     - 1 s
+     - 298,072
+     - 2 s
    * - pipeline_m8_read_in_rewind
      - M8 (READ_IN_REWIND = 1)
      - Nak loop over its limit
-     - 194,664
-     - 1 s
+     - 71,501
+     - 0 s

@@ -24,6 +24,7 @@ const
   LINK_RESETS  : 0;     -- rst_lnk_n pulses
   SB_RESETS    : 0;     -- rst_sb_n pulses
   FAB_RESETS   : 0;     -- rst_fab_n assertions
+  RESET_SIDE   : 2;     -- side that the resets may hit, 2 for either
   RETRY_MARGIN : 1;     -- consecutive replays allowed beyond one per fault
   RETRY_LIMIT  : FAULTS + RETRY_MARGIN;
 
@@ -38,6 +39,11 @@ const
 
   -- Link switch. 1 lets a sideband message overtake flits sent before it.
   SB_OVERTAKES    : 0;
+
+  -- Deliberately broken rules, for seeing the checks fail.
+  LINK_RESET_SEQ_KEPT : 0;  -- rst_lnk_n leaves seq_lost at 0
+  FAB_CLEAR_UNCOUNTED : 0;  -- entries cleared by rst_fab_n are not freed
+  FAB_RESET_REFUSES   : 0;  -- flits in order during rst_fab_n are refused
 
 type
   side_t  : 0..1;
@@ -526,6 +532,9 @@ end;
 procedure accept_data(s: side_t; f: flit_t);
 begin
   alias p: port[s] do
+    if p.fab_reset & FAB_RESET_REFUSES = 1 then
+      return;
+    endif;
     if p.fab_reset then
       p.freed := cnt_add(p.freed, 1);
       if !p.fab_gap & gaps[other(s)] < GAP_MAX then
@@ -1001,7 +1010,8 @@ ruleset s: side_t do
 
   ruleset cut: boolean do
     rule "rst_lnk_n asserted"
-      lresets > 0 & (!cut | (phy[s].count > 0 & !phy[s].flit[phy[s].count-1].bad))
+      lresets > 0 & (RESET_SIDE = 2 | s = RESET_SIDE)
+      & (!cut | (phy[s].count > 0 & !phy[s].flit[phy[s].count-1].bad))
     ==>
     begin
       if cut then
@@ -1009,6 +1019,9 @@ ruleset s: side_t do
         phy[s].flit[phy[s].count-1].bad := true;
       endif;
       reset_link(s);
+      if LINK_RESET_SEQ_KEPT = 1 then
+        port[s].seq_lost := false;
+      endif;
       lresets := lresets - 1;
     endrule;
   endruleset;
@@ -1021,7 +1034,7 @@ ruleset s: side_t do
   endrule;
 
   rule "rst_sb_n pulse"
-    sresets > 0 & port[s].link != DOWN
+    sresets > 0 & port[s].link != DOWN & (RESET_SIDE = 2 | s = RESET_SIDE)
   ==>
   begin
     -- Eight clk_sb cycles outlast the sideband latency, so nothing survives.
@@ -1038,12 +1051,14 @@ ruleset s: side_t do
   endrule;
 
   rule "rst_fab_n asserted"
-    fresets > 0 & !port[s].fab_reset
+    fresets > 0 & !port[s].fab_reset & (RESET_SIDE = 2 | s = RESET_SIDE)
   ==>
   begin
     alias p: port[s] do
       p.fab_reset := true;
-      p.freed := cnt_add(p.freed, p.fill);
+      if FAB_CLEAR_UNCOUNTED = 0 then
+        p.freed := cnt_add(p.freed, p.fill);
+      endif;
       for k: 0..FIFO_SIZE-1 do
         undefine p.fifo[k];
       endfor;

@@ -67,9 +67,13 @@ run() {
             echo "FAIL  $name: broken rule not caught, $states states, ${seconds} s"
             status=1
         fi
-    elif grep -q "error trace" "$work/$name.log"; then
-        reason=$(grep -A2 "error trace for" "$work/$name.log" | sed -n 3p \
-            | sed -e 's/^[[:space:]]*//' -e 's/^Assertion failed: [^ ]*: //')
+    elif grep -Eq "error trace|liveness property .* violated" "$work/$name.log"; then
+        if grep -q "error trace" "$work/$name.log"; then
+            reason=$(grep -A2 "error trace for" "$work/$name.log" | sed -n 3p \
+                | sed -e 's/^[[:space:]]*//' -e 's/^Assertion failed: [^ ]*: //')
+        else
+            reason=$(grep -Eo 'liveness property .* violated' "$work/$name.log" | head -1)
+        fi
         if [ "$expect" = fail ]; then
             echo "PASS  $name: caught ($reason), $states states, ${seconds} s"
         else
@@ -99,8 +103,22 @@ run pass protocol_two_way    llr_protocol.m $twoway FAULTS=1
 run pass protocol_fault_sb_reset llr_protocol.m $oneway FAULTS=1 SB_RESETS=1 \
     FIFO_SIZE=1 SEQ_MOD=4 HALF=2
 
+# a fault with rst_lnk_n, one run for each end that is reset
+link_cut="$oneway FAULTS=1 LINK_RESETS=1 FIFO_SIZE=1 SEQ_MOD=4 HALF=2"
+run pass protocol_fault_link_reset_tx llr_protocol.m $link_cut RESET_SIDE=0
+run pass protocol_fault_link_reset_rx llr_protocol.m $link_cut RESET_SIDE=1
+
+# a fault with rst_fab_n, at either end with FIFO 1, at the receiver with FIFO 2
+fab_cut="$oneway FAULTS=1 FAB_RESETS=1 SEQ_MOD=4 HALF=2"
+run pass protocol_fault_fab_reset       llr_protocol.m $fab_cut FIFO_SIZE=1
+run pass protocol_fault_fab_reset_fifo2 llr_protocol.m $fab_cut RESET_SIDE=1
+
 run fail protocol_stored_header llr_protocol.m $twoway FAULTS=1 STORED_HEADER=1
 run fail protocol_no_margin     llr_protocol.m $oneway FAULTS=0 SB_RESETS=1 RETRY_MARGIN=0
+run fail protocol_link_reset_seq_kept_tx llr_protocol.m $link_cut RESET_SIDE=0 LINK_RESET_SEQ_KEPT=1
+run fail protocol_link_reset_seq_kept_rx llr_protocol.m $link_cut RESET_SIDE=1 LINK_RESET_SEQ_KEPT=1
+run fail protocol_fab_reset_uncounted       llr_protocol.m $fab_cut FIFO_SIZE=1 FAB_CLEAR_UNCOUNTED=1
+run fail protocol_fab_reset_refuses_fifo2   llr_protocol.m $fab_cut RESET_SIDE=1 FAB_RESET_REFUSES=1
 
 # earlier rules, each with its counterexample
 quiet="$oneway FAULTS=0"
