@@ -43,6 +43,7 @@ include tools/scan.mk
 include tools/timing.mk
 include tools/phase.mk
 include flow/handoff.mk
+include tests/mutant_proof/mutant_proof.mk
 
 # ============================================================================
 # Kit copies
@@ -195,6 +196,7 @@ help:
 	@echo "         xcheck scan-shift-port scan-shift-top flat-timing clock-report phase-report layout-targets"
 	@echo "         xcheck-fault scan-shift-fault flat-timing-fault clock-report-fault phase-report-fault"
 	@echo "         layout-targets-fault handoff-fault"
+	@echo "         mutant-proofs mutant-proofs-fault (miter proofs of the surviving mutants, outside CI)"
 
 clean:
 	rm -rf $(BUILD)/llr_port $(BUILD)/cecina_llr $(BUILD)/eq $(BUILD)/stamps $(BUILD)/kit $(BUILD)/signoff \

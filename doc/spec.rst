@@ -1218,40 +1218,57 @@ logic at each level. The partition's bench catches 27 and 19 of them and the
 top's 28 and 20, against bars of 26 and 14. The six survivors are listed
 below. Each was applied to a copy of the RTL by hand, passed all twelve runs,
 and was simulated beside the unmutated RTL with every output compared at
-every clk_lnk cycle. No output differed once reset had acted. The reasons are
-argued from the RTL and were not proved by a tool. Mutants 27 and 31 were
-given to the equivalence tool, which ended without an answer.
+every clk_lnk cycle. No output differed once reset had acted.
 
-=====  =========  =============================  ===================================
-Id     Level      Change                         Reason no run can catch it
-=====  =========  =============================  ===================================
-7      partition  ``u_tx_ingress.move`` stuck    The extra write to slot 7 meets a
-                  at 1 in the slot 7 enable      free slot, or the edge that reads
-                                                 beat 15 and still sees the old
-                                                 data, at the clock ratio of
-                                                 section 2.1.
-20     partition  ``u_rx_check.abandoned``       The FIFO's ``receiving`` stays set,
-                  stuck at 0                     and the next flit's beat 0 reloads
-                                                 ``entry_ok`` before it is read.
-24     partition  ``!sb_in_reset`` stuck at 1    Messages let through arrive only
-                  in ``u_credit.message_new``    while the link is forced down, and
-                                                 all they write is rewritten before
-                                                 the next UP.
-90     partition  ``u_rx_fifo.word_new`` stuck   The extra writes repeat the last
-                  at 1                           word into its own place. A word is
-                                                 lost only when ``rst_lnk_n`` cuts
-                                                 the offer, which also cancels the
-                                                 flit's commit.
-27     top        ``credit_margin[6]`` forced    The first CREDIT after UP comes in
-                  to 1 without a CREDIT,         UP cycle 2 at the earliest, so the
-                  port 0                         base is taken before the bit is
-                                                 forced.
-31     top        ``u_rx_check.flit_data``       The verdict of a whole flit reads
-                  inverted, port 7               the true value 16 cycles after
-                                                 beat 0. Only a cut flit reads it
-                                                 inverted, which moves a drop pulse
-                                                 as in mutant 20.
-=====  =========  =============================  ===================================
+The reasons in the table are argued from the RTL, and none of them is
+proved. Two attempts were made. The equivalence tool was given mutants 27
+and 31 and ended without an answer. Run M2 (``make mutant-proofs``, run
+record ``runs/m2_mutant_proofs.rst``) gave all six to SymbiYosys as a miter
+of the unit that holds the mutant against the unmutated unit, from the
+release of the first reset of every domain and with every output of the
+unit compared (``fab_rx_data`` and ``resync_seq`` only where they are read).
+Each job ran ``abc pdr`` until its time limit without an
+answer, so each survivor stays undecided. The same miter refutes the caught
+partition mutant 3 within 100 s. The counterexamples that earlier versions
+of the miters gave were each traced to a state or an input that the chip
+cannot reach, as the run record describes.
+
+=====  =========  ========================  =============================  =========================
+Id     Level      Change                    Reason no run can catch it     Attempts
+=====  =========  ========================  =============================  =========================
+7      partition  ``u_tx_ingress.move``     The extra write to slot 7      M2: undecided (ingress,
+                  stuck at 1 in the slot 7  meets a free slot, or the      1,500 s, PDR frame 40)
+                  enable                    edge that reads beat 15 and
+                                            still sees the old data, at
+                                            the clock ratio of section
+                                            2.1.
+20     partition  ``u_rx_check.abandoned``  The FIFO's ``receiving``       M2: undecided (receive
+                  stuck at 0                stays set, and the next        path, 1,200 s, PDR frame
+                                            flit's beat 0 reloads          10)
+                                            ``entry_ok`` before it is
+                                            read.
+24     partition  ``!sb_in_reset`` stuck    Messages let through arrive    M2: undecided (credit
+                  at 1 in                   only while the link is forced  unit, 1,200 s, PDR frame
+                  ``u_credit.message_new``  down, and all they write is    24)
+                                            rewritten before the next UP.
+90     partition  ``u_rx_fifo.word_new``    The extra writes repeat the    M2: undecided (receive
+                  stuck at 1                last word into its own place.  path, 1,200 s, PDR frame
+                                            A word is lost only when       43)
+                                            ``rst_lnk_n`` cuts the offer,
+                                            which also cancels the flit's
+                                            commit.
+27     top        ``credit_margin[6]``      The first CREDIT after UP      Equivalence tool: no
+                  forced to 1 without a     comes in UP cycle 2 at the     answer. M2: undecided
+                  CREDIT, port 0            earliest, so the base is       (credit unit, 1,200 s,
+                                            taken before the bit is        PDR frame 54)
+                                            forced.
+31     top        ``u_rx_check.flit_data``  The verdict of a whole flit    Equivalence tool: no
+                  inverted, port 7          reads the true value 16        answer. M2: undecided
+                                            cycles after beat 0. Only a    (receive path, 1,200 s,
+                                            cut flit reads it inverted,    PDR frame 23)
+                                            which moves a drop pulse as
+                                            in mutant 20.
+=====  =========  ========================  =============================  =========================
 
 Coverage over both levels' runs is above 99% of lines and branches.
 
