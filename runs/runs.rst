@@ -277,3 +277,47 @@ the figure was not measured in that run.
      - 0
      - as R7 and T6
      - `release <v1_release.rst>`__
+   * - W1
+     - both
+     - working copy, committed as 2d5488d to a1bd10f (scan budget, constraint order, hand-off check)
+     - GDS and views of both levels, flat timing, hand-off check, partition sign-off slack
+     - +69.2 (partition sign-off)
+     - 0
+     - +5.3 (flat, shift, FF)
+     - 0
+     - ``-``
+     - 6,595.8 (partition, flow)
+     - `scan budget and hand-off <w1_scan_budget_and_handoff.rst>`__
+   * - W2
+     - cecina_llr
+     - copy of W1, SRAM lead 10 ps without own buffers (not kept)
+     - GDS, clock report, top sign-off slack and clocks (clock slew fails)
+     - +31.5 (top sign-off)
+     - 0
+     - +12.6 (top sign-off, FF)
+     - ``-``
+     - ``-``
+     - 7,724.1 (top, flow)
+     - `SRAM clock pins <w2_sram_clock_pins.rst>`__
+   * - W3
+     - cecina_llr
+     - working copy, committed as d51deeb (SRAM lead 10 ps, own buffers)
+     - GDS, views, clock report, flat timing, top sign-off slack, clocks and electrical
+     - +29.9 (top sign-off)
+     - 0
+     - +12.3 (top sign-off, FF)
+     - ``-``
+     - 6 markers (flow)
+     - 7,799.5 (top, flow)
+     - `SRAM clock pins <w2_sram_clock_pins.rst>`__
+   * - M2
+     - both
+     - bfeba67 (miter proofs of the surviving mutants)
+     - six proofs undecided, the fault case refuted
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - `mutant proofs <m2_mutant_proofs.rst>`__

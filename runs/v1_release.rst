@@ -52,7 +52,7 @@ The verdict lines of the two runs were:
     SIGNOFF PASS llr_port: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, record
     SIGNOFF PASS cecina_llr: 29 passed; not applicable: lock, frozen, antenna, rebuilt, record
 
-Both ran in a clone under ``/var/cache``, where the lock has nothing to
+Both ran in a clone outside the working copy, where the lock has nothing to
 compare with (N/A). The release run V1 ran from a clone beside the
 project's working copy and compared the lock (section 3).
 
