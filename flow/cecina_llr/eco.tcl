@@ -14,9 +14,6 @@ set_thread_count $::env(LAYOUT_THREADS)
 
 read_db $::env(TOP_ROUTE_DIR)/routed.odb
 
-set ::clock_tree_built 1
-read_modes $::env(TOP_SDC_FUNC) $::env(TOP_SDC_SHIFT)
-
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $::env(DONT_USE_CELLS)
@@ -31,6 +28,10 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/before.spef
 read_spef -corner slow $out_dir/before.spef
 read_spef -corner fast $out_dir/before.spef
+
+# The budgets' reference registers are chosen on the extracted wires
+set ::clock_tree_built 1
+read_modes $::env(TOP_SDC_FUNC) $::env(TOP_SDC_SHIFT)
 
 write_stage_summary $out_dir/before_summary.txt
 

@@ -13,10 +13,6 @@ set_thread_count $::env(LAYOUT_THREADS)
 
 read_db $::env(TOP_ECO_DIR)/eco.odb
 
-set ::clock_tree_built 1
-source flow/cecina_llr/flow_constraints.tcl
-read_modes $::env(TOP_SDC_FUNC) $::env(TOP_SDC_SHIFT)
-
 # ============================================================================
 # Checks
 # ============================================================================
@@ -57,6 +53,11 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/final.spef
 read_spef -corner slow $out_dir/final.spef
 read_spef -corner fast $out_dir/final.spef
+
+# The budgets' reference registers are chosen on the final parasitics
+set ::clock_tree_built 1
+source flow/cecina_llr/flow_constraints.tcl
+read_modes $::env(TOP_SDC_FUNC) $::env(TOP_SDC_SHIFT)
 
 write_stage_summary $out_dir/final_summary.txt
 set report [open $out_dir/final_summary.txt a]

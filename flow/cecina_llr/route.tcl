@@ -15,9 +15,6 @@ set_thread_count $::env(LAYOUT_THREADS)
 
 read_db $::env(TOP_CTS_DIR)/cts.odb
 
-set ::clock_tree_built 1
-read_modes $::env(TOP_SDC_FUNC) $::env(TOP_SDC_SHIFT)
-
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $::env(DONT_USE_CELLS)
@@ -86,6 +83,12 @@ global_route \
     -guide_file              $out_dir/route.guide \
     -congestion_report_file  $out_dir/congestion.rpt
 
+# Port budgets count from the register nearest the mean arrival, which is
+# chosen when the constraints are read, so they are read on the routes'
+# wires. The shift scenes that they define take the estimate once more.
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_modes $::env(TOP_SDC_FUNC) $::env(TOP_SDC_SHIFT)
 estimate_parasitics -global_routing
 
 # ============================================================================
