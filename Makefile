@@ -196,7 +196,8 @@ help:
 	@echo "         xcheck scan-shift-port scan-shift-top flat-timing clock-report phase-report layout-targets"
 	@echo "         xcheck-fault scan-shift-fault flat-timing-fault clock-report-fault phase-report-fault"
 	@echo "         layout-targets-fault handoff-fault"
-	@echo "         mutant-proofs mutant-proofs-fault (miter proofs of the surviving mutants, outside CI)"
+	@echo "         mutant-proofs mutant-proofs-fault mutant-induction mutant-induction-fault"
+	@echo "         (miter proofs of the surviving mutants, outside CI)"
 
 clean:
 	rm -rf $(BUILD)/llr_port $(BUILD)/cecina_llr $(BUILD)/eq $(BUILD)/stamps $(BUILD)/kit $(BUILD)/signoff \

@@ -11,7 +11,10 @@ The jobs are the targets of ``tests/mutant_proof/mutant_proof.mk`` (``make
 mutant-proofs``), run on the working tree of commit 0e71677 with the build
 folder ``/var/cache/h_mut``. The patches are ``tests/eq_mutant/mutant_N.patch``,
 and the four new ones were checked against the mutation sites in the
-partition's mutated netlist of V1.
+partition's mutated netlist of V1. A second attempt on the working tree of
+commit bfeba67 (section 5, ``make mutant-induction``, build folder
+``/var/cache/h_mut2``) strengthened the miters for k-induction and proved
+mutants 24, 27, 31 and 20.
 
 1. Model
 ========
@@ -170,15 +173,14 @@ bench test was added.
 4. What Remains Open
 ====================
 
-No survivor is proved, so the reasons of section 15.2 of the specification
-stay argued. The weaknesses of the attempt are listed below.
+The first attempt proved no survivor. Its weaknesses are listed below, and
+section 5 gives the second attempt and what it left open.
 
 * PDR did not converge in 1,200 to 1,800 s on any survivor. The receive
   path miter has 1,334 latches and 10,597 AND nodes after the reductions,
   and its invariant must relate the two copies (for example, an entry that
-  was never committed may hold different words). Strengthening the miter
-  with asserted equalities of the registers that the mutant cannot reach,
-  then k-induction with ``smtbmc z3``, is the next step.
+  was never committed may hold different words). Section 5 gives the
+  strengthened k-induction that followed.
 * The units are proved with the inputs from their neighbours free, which
   allows more than the partition does (link state for the receive path,
   sideband messages and counts for the credit unit). A proof here would hold
@@ -196,7 +198,198 @@ stay argued. The weaknesses of the attempt are listed below.
   found no difference up to depths of 49 and 45 steps (steps of half a clk_lnk
   period). This is evidence, not a proof.
 
-5. Commands
+5. Second Attempt: k-Induction
+==============================
+
+5.1 Method
+----------
+
+The second attempt keeps the miters, clocks and input assumptions of
+section 1 and gives each survivor to k-induction (``smtbmc z3``, prove
+mode). The induction is strengthened with relational invariants that are
+asserted, so each is proved in the same job as part of the inductive
+property. The jobs are the targets ``mutant-induction-N`` of the same make
+include, with the build folder ``/var/cache/h_mut2``.
+
+* Every register pair of the two copies is asserted equal at every step,
+  except the registers that the mutation can reach. ``tie_start.py
+  --equal-except`` adds these assertions to the flattened netlist.
+* For each excepted register, ``strength_N.sv`` states when it may differ
+  and why the difference cannot be read then. Its ports are connected to
+  the nets of both copies by ``probe_map.py`` (``ref__a__b`` is
+  ``u_ref.a.b``). The miters instantiate ``mutant_strength`` only when
+  ``MUTANT_STRENGTH`` is defined, so the PDR jobs of section 2 are
+  unchanged.
+
+The credit unit keeps the start of section 1.2: the copies are tied at
+power-up and every equality holds from step 0. The receive path and the
+ingress cannot, because their copies run apart from the power-up state
+before the first reset acts (the check stage turns power-up contents into
+verdicts, and the mutant of 7 writes slot 7 from a power-up count). For
+these units the copies are tied a second time in the step at which the lnk
+reset first acts (receive path), or at which a fab reset has acted after it
+with no flit in progress (ingress), and the equalities hold from that step.
+The power-up run before it is dropped. It starts from an arbitrary state in
+both copies, every later reset of any domain is still free and covered, and
+section 3 already traced each difference that it made to a state that the
+chip cannot reach. No unit was reduced further than in section 1.3.
+
+5.2 Invariants
+--------------
+
+The invariants that were added are listed below. A register not listed is
+asserted equal in both copies. The rows of 90 and 7 were asserted but not
+proved.
+
+======  =========================================  ==================================================
+Mutant  Registers that may differ                  Asserted condition
+======  =========================================  ==================================================
+24      ``credit_since_up``, ``partner_phase``,    equal while ``link_up`` (the answer pair as its
+        ``answer_toggle`` with ``answer_done``     exclusive-or)
+24      ``credit_margin``, ``partner_freed``       equal while ``link_up`` and ``credit_since_up``,
+                                                   ``partner_freed`` also while ``link_up`` and
+                                                   ``fresh``
+24      ``limit``                                  equal while ``fresh_settled``
+24      ``echo``                                   equal while ``seen``
+24      ``partner_lost``                           equal while ``link_init``
+24      ``partner_phase``, ``partner_expected``    equal while ``got_done``
+27      ``credit_margin`` bit 6                    equal in a cycle with ``link_up``,
+                                                   ``credit_since_up`` and not ``fresh``, and
+                                                   ``up_age`` is 3 in that cycle
+27      ``base``, ``credit_ok``, ``limit``         equal from the first lnk reset, ``limit`` while
+                                                   ``fresh_settled``
+31      ``flit_data``                              differs exactly when ``beat_count`` is odd while
+                                                   it is not 0, and never at the verdict of a whole
+                                                   flit with a good CRC
+31, 20  ``rxf_drop``, FIFO ``receiving`` and       differ only while nothing but a beat 0 can reach
+        ``entry_ok``                               the FIFO: no later beat in the write stage,
+                                                   ``writing`` only with beat 0 in that stage, no
+                                                   ``rxf_commit``, and no good verdict of an
+                                                   accepted data flit
+20      ``verdict_drop``                           as the row above
+31, 20  none (single copy)                         an accepted data flit in progress is written
+                                                   (``writing``)
+90      FIFO stores, their clock-gate latches,     ``fab_rx_data`` equal while ``out_valid``
+        ``word_old``, ``fab_rx_data``
+7       slot 7 and its clock-gate latch            differs only while slot 7 holds no word and
+                                                   beat 15 is not next, with the single-copy
+                                                   invariants ``in_flit`` equal to the framer's
+                                                   busy flag, ``beat_select`` on the framer's next
+                                                   beat, at most 8 words held and 2 captured
+======  =========================================  ==================================================
+
+The job of mutant 24 confirms the argument of the specification. Every
+message that the mutant lets through in ``sb_in_reset`` takes the link down
+in the same edge, and each register that it writes is reset or rewritten
+before the link state reads it again. Mutant 27 needs no assumption on when
+the partner's CREDIT arrives. A message is decoded at most once per clk_sb
+period (four clk_lnk cycles), and UP follows the decode of the INIT answer
+by two cycles, so the first CREDIT of UP meets ``up_age`` 2 or later and the
+base is taken before bit 6 is forced. A first version assumed this arrival
+rule, and the same job without the assumption passed as well. Mutants 31
+and 20 confirm the FIFO argument: a missing or extra drop pulse only leaves
+``receiving`` and ``entry_ok`` apart until the next beat 0 reloads them, and
+nothing reads them before that.
+
+5.3 Results
+-----------
+
+The jobs ran on one core each, at most four at a time, on a shared machine.
+The depth is given in solver steps of half a clk_lnk period.
+
+=========  ============  ======  =====  ========  ==================================
+Mutant     Unit          Engine  Depth  Time (s)  Result
+=========  ============  ======  =====  ========  ==================================
+24         credit unit   smtbmc  12     2         PROVED
+27         credit unit   smtbmc  12     4         PROVED
+31         receive path  smtbmc  8      380       PROVED
+31         receive path  PDR     --     166       PROVED
+20         receive path  smtbmc  8      1,466     PROVED
+20         receive path  PDR     --     206       PROVED
+90         receive path  smtbmc  8      51        UNDECIDED, induction fails
+90         receive path  PDR     --     1,502     UNDECIDED, PDR frame 22 at limit
+7          ingress       smtbmc  8      1         UNDECIDED, basecase fails
+3 (fault)  receive path  smtbmc  24     4         COUNTEREXAMPLE, step 3
+=========  ============  ======  =====  ========  ==================================
+
+A PROVED row passed both the basecase and the induction (smtbmc), or ended
+with PASS from PDR on the same strengthened property. The summary lines
+were:
+
+::
+
+    mutant 24: PROVED (smtbmc z3, depth 12, 2 s, sby PASS)
+    mutant 27: PROVED (smtbmc z3, depth 12, 4 s, sby PASS)
+    mutant 31: PROVED (smtbmc z3, depth 8, 380 s, sby PASS)
+    mutant 31: PROVED (abc pdr, depth 12, 166 s, sby PASS)
+    mutant 20: PROVED (smtbmc z3, depth 8, 1466 s, sby PASS)
+    mutant 20: PROVED (abc pdr, depth 8, 206 s, sby PASS)
+    mutant 90: UNDECIDED (smtbmc z3, depth 8, 51 s, sby UNKNOWN)
+    mutant 90: UNDECIDED (abc pdr, depth 8, 1502 s, sby TIMEOUT)
+    mutant 7: COUNTEREXAMPLE (smtbmc z3, depth 8, 1 s, sby FAIL)
+    mutant 3: COUNTEREXAMPLE (smtbmc z3, depth 24, 4 s, sby FAIL)
+
+A job of mutant 31 at depth 12 ran into its limit of 1,200 s with the
+induction still at its last step, on an earlier form of the receive model
+that tied the copies only at power-up. At depth 8, and with the second tie,
+it passed.
+
+Before the final runs, a job of mutant 24 with ``partner_expected`` taken
+out of the exceptions failed its basecase at step 1 on that register, so the
+added equalities are checked and not vacuous. The fault case runs the
+strengthening of mutant 31 on the caught mutant 3 (``make
+mutant-induction-fault``). It fails at step 3 on the equality of
+``verdict_end``, the first register that the mutant changes after the lnk
+reset, and the PDR miter of section 2 shows the output difference that
+follows.
+
+The basecase of mutant 7 ends with FAIL, which the make rule reports as a
+counterexample. It is a failed check of the reset model (section 5.4), not
+an output difference, so the mutant stays undecided.
+
+5.4 Open Survivors
+------------------
+
+Mutant 90. The basecase passed to depth 8, but the induction fails on
+``loaded_equal``: with the stores free, a committed entry may hold a word
+that differs between the copies. PDR on the same property reached frame 22
+in 1,500 s. The missing invariant states that a word
+may differ only in the entry being written, while ``stored_entries`` is
+below 4, and only in a slot that the current flit has not yet written. It
+needs a record of the slots written since beat 0 and the link between the
+check stage's verdict and the last word's offer, which were not written.
+
+Mutant 7. The first strengthened job tied the copies once both resets had
+been seen, and its basecase failed at step 3 on ``words_held``, before any
+output was compared. In the trace the power-up value of the fab reset
+synchronizer resets the ingress at the first clk_fab edge while the
+power-up ``in_flit`` is 1. The fill and slot counts restart from 0, but
+``release_count`` keeps its power-up value 2, so ``held_words`` is 14. The
+lnk reset then clears ``in_flit`` but not ``release_count``, and clk_fab
+stops in the top's lnk reset. In the chip the fab reset acts again once
+clk_fab resumes, because its asynchronous stage still holds, and it clears
+``release_count`` with ``in_flit`` at 0. The final job therefore ties the
+copies only after a fab reset edge with ``in_flit`` at 0. Its basecase
+fails at step 2 on ``reset_before_check``: the comparison of section 1.2
+starts as soon as each domain has had one edge in reset, which here is
+before that clean fab reset. The start of the comparison must wait for it
+before the slot 7 invariant can be tried, which changes the model of the
+first attempt and was not done.
+
+The weaknesses of the second attempt are listed below.
+
+* The proofs of 31 and 20 drop the power-up run of the receive path before
+  the first lnk reset (section 5.1). A difference that the mutant makes in
+  that run and that outlives the reset is not covered.
+* The smtbmc job of mutant 20 needed 1,466 s against a limit of 1,800 s on
+  a shared machine. PDR proves the same property in 206 s
+  (``MUTANT_INDUCTION_ENGINE="abc pdr"``).
+* The fault case fails on an added equality, not on an output. The PDR
+  miter of section 2 shows the output difference of mutant 3.
+* Everything in section 4 about free neighbour inputs, the narrowed
+  comparisons and the data slice still applies to the proofs above.
+
+6. Commands
 ===========
 
 The lead's Makefile takes the include by one line. With it, the jobs run as
@@ -207,3 +400,13 @@ below, four at a time, each limited by ``MUTANT_PROOF_TIMEOUT`` (seconds).
     make -j4 mutant-proofs MUTANT_PROOF_TIMEOUT=1200
     make mutant-proofs-fault
     make mutant-proof-7
+
+The k-induction jobs of section 5 run as below, each limited by
+``MUTANT_INDUCTION_TIMEOUT`` (seconds).
+
+::
+
+    make -j4 mutant-induction MUTANT_INDUCTION_TIMEOUT=1800
+    make mutant-induction-fault
+    make mutant-induction-31
+    make mutant-induction-20 MUTANT_INDUCTION_ENGINE="abc pdr"

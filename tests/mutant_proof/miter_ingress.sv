@@ -130,4 +130,12 @@ module mutant_miter (
         end
     end
 
+    // ========================================================================
+    // Strengthening for k-induction
+    // ========================================================================
+
+`ifdef MUTANT_STRENGTH
+    mutant_strength u_strength ();
+`endif
+
 endmodule

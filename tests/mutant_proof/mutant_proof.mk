@@ -137,3 +137,127 @@ mutant-proofs-fault: $(MUTANT_PROOF_DIR)/3/result.txt
 	@cat $<
 	@grep -q ': COUNTEREXAMPLE ' $< || { echo "mutant-proofs-fault: the caught mutant 3 was not refuted"; exit 1; }
 	@echo "mutant-proofs-fault: the miter refutes the caught mutant 3, as it must"
+
+# ============================================================================
+# k-induction with strengthening
+# ============================================================================
+
+# Each job reads the invariants of strength_N.sv into the miter, asserts
+# every register pair equal except those matched by MUTANT_N_UNEQUAL, and
+# runs k-induction to MUTANT_N_DEPTH steps of half a clk_lnk period.
+# MUTANT_INDUCTION_ENGINE="abc pdr" runs the same property with PDR.
+MUTANT_INDUCTION_TIMEOUT ?= 1800
+MUTANT_INDUCTION_ENGINE  ?= smtbmc z3
+MUTANTS_INDUCTION        = 24 27 31 20 90 7
+
+MUTANT_24_DEPTH ?= 12
+MUTANT_27_DEPTH ?= 12
+MUTANT_31_DEPTH ?= 8
+MUTANT_20_DEPTH ?= 8
+MUTANT_90_DEPTH ?= 8
+MUTANT_7_DEPTH  ?= 8
+MUTANT_3_DEPTH  ?= 24
+
+MUTANT_24_STRENGTH = $(MUTANT_PROOF_SRC)/strength_24.sv
+MUTANT_27_STRENGTH = $(MUTANT_PROOF_SRC)/strength_27.sv
+MUTANT_31_STRENGTH = $(MUTANT_PROOF_SRC)/strength_31.sv
+MUTANT_20_STRENGTH = $(MUTANT_PROOF_SRC)/strength_20.sv
+MUTANT_90_STRENGTH = $(MUTANT_PROOF_SRC)/strength_90.sv
+MUTANT_7_STRENGTH  = $(MUTANT_PROOF_SRC)/strength_7.sv
+MUTANT_3_STRENGTH  = $(MUTANT_PROOF_SRC)/strength_31.sv
+
+MUTANT_24_UNEQUAL = 'credit_since_up|credit_margin|partner_freed|limit|echo|partner_lost|partner_phase|partner_expected|answer_toggle|answer_done'
+MUTANT_27_UNEQUAL = 'credit_margin|base|limit|credit_ok'
+MUTANT_31_UNEQUAL = 'u_rx_check.flit_data|u_rx_check.rxf_drop|u_rx_fifo.receiving|u_rx_fifo.entry_ok'
+MUTANT_20_UNEQUAL = 'u_rx_check.verdict_drop|u_rx_check.rxf_drop|u_rx_fifo.receiving|u_rx_fifo.entry_ok'
+MUTANT_90_UNEQUAL = 'u_rx_fifo.g_word\[[0-9]+\].store' 'u_rx_fifo.g_word\[[0-9]+\].u_store_cg.u_icg.enable_latched' \
+                    'u_rx_fifo.word_old|u_rx_fifo.fab_rx_data'
+MUTANT_7_UNEQUAL  = 'g_slot\[7\].slot_word|g_slot\[7\].u_slot_cg.u_icg.enable_latched'
+MUTANT_3_UNEQUAL  = $(MUTANT_31_UNEQUAL)
+
+# The receive path and the ingress run from their power-up state until
+# their resets first act, which can leave the copies apart, so they are tied
+# again there and compared from then on.
+MUTANT_31_TIE_WHEN   = \u_strength.tie_now
+MUTANT_20_TIE_WHEN   = \u_strength.tie_now
+MUTANT_90_TIE_WHEN   = \u_strength.tie_now
+MUTANT_7_TIE_WHEN    = \u_strength.tie_now
+MUTANT_3_TIE_WHEN    = \u_strength.tie_now
+MUTANT_31_EQUAL_WHEN = \u_clocks.lnk_reset_seen
+MUTANT_20_EQUAL_WHEN = \u_clocks.lnk_reset_seen
+MUTANT_90_EQUAL_WHEN = \u_clocks.lnk_reset_seen
+MUTANT_7_EQUAL_WHEN  = \u_strength.reset_seen
+MUTANT_3_EQUAL_WHEN  = \u_clocks.lnk_reset_seen
+
+define mutant_induction_rule
+$(MUTANT_PROOF_DIR)/induction_$(1)/result.txt: $(MUTANT_$(1)_PATCH) $(MUTANT_PROOF_SHARED) $(MUTANT_PROOF_WRAPPER) \
+        $($(MUTANT_$(1)_UNIT)_RTL) $(MUTANT_PROOF_SRC)/miter_$(call mutant_proof_lower,$(MUTANT_$(1)_UNIT)).sv \
+        $(MUTANT_$(1)_STRENGTH) $(MUTANT_PROOF_SRC)/probe_map.py
+	rm -rf $(MUTANT_PROOF_DIR)/induction_$(1) && mkdir -p $(MUTANT_PROOF_DIR)/induction_$(1)/copy
+	cp --parents $($(MUTANT_$(1)_UNIT)_COPY) $(MUTANT_PROOF_DIR)/induction_$(1)/copy/
+	patch -s -d $(MUTANT_PROOF_DIR)/induction_$(1)/copy -p1 --no-backup-if-mismatch < $(MUTANT_$(1)_PATCH)
+	sed -E -i 's/\b(llr_[a-z0-9_]+|proof_receive_path)\b/\1_mut/g' \
+	    $(addprefix $(MUTANT_PROOF_DIR)/induction_$(1)/copy/,$($(MUTANT_$(1)_UNIT)_COPY))
+	python3 $(MUTANT_PROOF_SRC)/probe_map.py $(MUTANT_$(1)_STRENGTH) $(MUTANT_PROOF_DIR)/induction_$(1)/probes.ys
+	$(MUTANT_PROOF_YOSYS) -q -l $(MUTANT_PROOF_DIR)/induction_$(1)/read.log -p "\
+	    read_verilog -sv tb/models/asap7_cells.sv; \
+	    read_slang -D SYNTHESIS --single-unit --empty-blackboxes \
+	        --top $($(MUTANT_$(1)_UNIT)_TOP) --top $($(MUTANT_$(1)_UNIT)_TOP)_mut \
+	        --top llr_clk_gen --top llr_rst_sync --top llr_sync \
+	        $(MUTANT_PROOF_SRC)/proof_cell_boxes.sv $(MUTANT_PROOF_WRAPPER) $($(MUTANT_$(1)_UNIT)_RTL) \
+	        $(addprefix $(MUTANT_PROOF_DIR)/induction_$(1)/copy/,$($(MUTANT_$(1)_UNIT)_COPY)); \
+	    read_verilog -sv -formal -D MUTANT_STRENGTH $(MUTANT_PROOF_SRC)/proof_clocks.sv \
+	        $(MUTANT_PROOF_SRC)/miter_$(call mutant_proof_lower,$(MUTANT_$(1)_UNIT)).sv $(MUTANT_$(1)_STRENGTH); \
+	    prep -flatten -top mutant_miter; \
+	    script $(MUTANT_PROOF_DIR)/induction_$(1)/probes.ys; \
+	    memory_map; \
+	    opt -full; \
+	    opt_clean; \
+	    write_rtlil $(MUTANT_PROOF_DIR)/induction_$(1)/miter.il"
+	python3 $(MUTANT_PROOF_SRC)/tie_start.py $(MUTANT_PROOF_DIR)/induction_$(1)/miter.il \
+	    $(MUTANT_PROOF_DIR)/induction_$(1)/tied.il mutant_miter --equal-except $(MUTANT_$(1)_UNEQUAL) \
+	    $(if $(MUTANT_$(1)_EQUAL_WHEN),--equal-when '$(MUTANT_$(1)_EQUAL_WHEN)') \
+	    $(if $(MUTANT_$(1)_TIE_WHEN),--tie-when '$(MUTANT_$(1)_TIE_WHEN)') \
+	    > $(MUTANT_PROOF_DIR)/induction_$(1)/tie.log
+	{ echo "[options]"; \
+	  echo "mode prove"; \
+	  echo "depth $(MUTANT_$(1)_DEPTH)"; \
+	  echo "multiclock on"; \
+	  echo "aigsmt z3"; \
+	  echo "timeout $(MUTANT_INDUCTION_TIMEOUT)"; \
+	  echo "[engines]"; \
+	  echo "$(MUTANT_INDUCTION_ENGINE)"; \
+	  echo "[script]"; \
+	  echo "read_rtlil tied.il"; \
+	  echo "prep -top mutant_miter"; \
+	  echo "[files]"; \
+	  echo "tied.il"; } > $(MUTANT_PROOF_DIR)/induction_$(1)/proof.sby
+	start=$$$$(date +%s); \
+	    (cd $(MUTANT_PROOF_DIR)/induction_$(1) && $(MUTANT_PROOF_SBY) -f proof.sby > sby.log 2>&1); \
+	    seconds=$$$$(( $$$$(date +%s) - start )); \
+	    status=$$$$(cat $(MUTANT_PROOF_DIR)/induction_$(1)/proof/status 2>/dev/null | cut -d' ' -f1); \
+	    case "$$$$status" in \
+	        PASS) verdict=PROVED ;; \
+	        FAIL) verdict=COUNTEREXAMPLE ;; \
+	        *)    verdict=UNDECIDED ;; \
+	    esac; \
+	    echo "mutant $(1): $$$$verdict ($(MUTANT_INDUCTION_ENGINE), depth $(MUTANT_$(1)_DEPTH), $$$${seconds} s, sby $$$${status:-none})" \
+	        | tee $(MUTANT_PROOF_DIR)/induction_$(1)/result.txt
+
+.PHONY: mutant-induction-$(1)
+mutant-induction-$(1): $(MUTANT_PROOF_DIR)/induction_$(1)/result.txt
+	@grep -q ': PROVED ' $$<
+endef
+
+$(foreach number,$(MUTANTS_INDUCTION) 3,$(eval $(call mutant_induction_rule,$(number))))
+
+.PHONY: mutant-induction mutant-induction-fault
+
+mutant-induction: $(foreach number,$(MUTANTS_INDUCTION),$(MUTANT_PROOF_DIR)/induction_$(number)/result.txt)
+	@cat $^ | tee $(MUTANT_PROOF_DIR)/induction_summary.txt
+	@! grep -v -q ': PROVED ' $(MUTANT_PROOF_DIR)/induction_summary.txt
+
+mutant-induction-fault: $(MUTANT_PROOF_DIR)/induction_3/result.txt
+	@cat $<
+	@grep -q ': COUNTEREXAMPLE ' $< || { echo "mutant-induction-fault: the caught mutant 3 was not refuted"; exit 1; }
+	@echo "mutant-induction-fault: the strengthened miter refutes the caught mutant 3, as it must"

@@ -1,17 +1,36 @@
 #!/usr/bin/env python3
 # ============================================================================
-# tie_start.py : same power-up state in both copies of a miter
+# tie_start.py : same start state in both copies of a miter
 # ============================================================================
 
+import argparse
 import re
-import sys
 
 STATE_CELLS = {
     "$dff", "$dffe", "$adff", "$adffe", "$sdff", "$sdffe", "$sdffce", "$dffsr", "$dffsre",
     "$aldff", "$aldffe", "$dlatch", "$adlatch", "$dlatchsr", "$ff", "$sr",
 }
 
-source, target, top = sys.argv[1], sys.argv[2], sys.argv[3]
+# With --tie-when, the pairs are also tied at every step at which that net is
+# 1. With --equal-except, every tied pair is also asserted equal at every
+# step at which the net given by --equal-when is 1 (always without it),
+# except the registers of the reference whose whole names match one of the
+# patterns.
+parser = argparse.ArgumentParser()
+parser.add_argument("source")
+parser.add_argument("target")
+parser.add_argument("top")
+parser.add_argument("--equal-except", nargs="+")
+parser.add_argument("--equal-when", default="1'1")
+parser.add_argument("--tie-when")
+arguments = parser.parse_args()
+
+source, target, top = arguments.source, arguments.target, arguments.top
+equal_when = arguments.equal_when
+equal_except = None
+if arguments.equal_except is not None:
+    equal_except = [re.compile(pattern) for pattern in arguments.equal_except]
+
 lines = open(source).read().split("\n")
 
 # Module bounds
@@ -44,8 +63,25 @@ for line in lines[start:end]:
 
 # A register of the reference without a twin in the mutant stays free
 added = ["  wire $tie$init", "  cell $initstate $tie$initstate", "    connect \\Y $tie$init", "  end"]
+tie_enable = "$tie$init"
+if arguments.tie_when is not None:
+    tie_enable = "$tie$enable"
+    added += [
+        "  wire $tie$enable",
+        "  cell $or $tie$or",
+        "    parameter \\A_SIGNED 0",
+        "    parameter \\B_SIGNED 0",
+        "    parameter \\A_WIDTH 1",
+        "    parameter \\B_WIDTH 1",
+        "    parameter \\Y_WIDTH 1",
+        "    connect \\A $tie$init",
+        f"    connect \\B {arguments.tie_when}",
+        "    connect \\Y $tie$enable",
+        "  end",
+    ]
 tied = 0
 free = []
+unequal = []
 
 for ref_signal, mut_signal, width in pairs:
     names = re.findall(r"[\\$][^\s{}]+", mut_signal)
@@ -68,7 +104,20 @@ for ref_signal, mut_signal, width in pairs:
         "  attribute \\keep 1",
         f"  cell $assume $tie$assume{tied}",
         f"    connect \\A $tie$eq{tied}",
-        "    connect \\EN $tie$init",
+        f"    connect \\EN {tie_enable}",
+        "  end",
+    ]
+    if equal_except is None:
+        continue
+    label = re.sub(r"[^\w.\[\]]", "", re.findall(r"[\\$][^\s{}]+", ref_signal)[0].replace("\\u_ref.", ""))
+    if any(pattern.fullmatch(label) for pattern in equal_except):
+        unequal.append(ref_signal)
+        continue
+    added += [
+        "  attribute \\keep 1",
+        f"  cell $assert \\equal.{label}.{tied}",
+        f"    connect \\A $tie$eq{tied}",
+        f"    connect \\EN {equal_when}",
         "  end",
     ]
 
@@ -76,3 +125,7 @@ open(target, "w").write("\n".join(lines[:end] + added + lines[end:]))
 print(f"tie_start: {tied} registers tied, {len(free)} left free")
 for signal in free:
     print(f"tie_start: free {signal}")
+if equal_except is not None:
+    print(f"tie_start: {tied - len(unequal)} pairs asserted equal, {len(unequal)} excepted")
+    for signal in unequal:
+        print(f"tie_start: excepted {signal}")

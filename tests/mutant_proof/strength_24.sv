@@ -1,0 +1,65 @@
+// ============================================================================
+// strength_24.sv : relational invariants for credit mutant 24
+// ============================================================================
+
+module mutant_strength (
+    input  logic       ref__link_up,
+    input  logic       ref__link_init,
+    input  logic       ref__seen,
+    input  logic       ref__got_done,
+    input  logic       ref__fresh,
+    input  logic       ref__fresh_settled,
+
+    input  logic       ref__credit_since_up,
+    input  logic       mut__credit_since_up,
+    input  logic [7:0] ref__credit_margin,
+    input  logic [7:0] mut__credit_margin,
+    input  logic [7:0] ref__partner_freed,
+    input  logic [7:0] mut__partner_freed,
+    input  logic [7:0] ref__limit,
+    input  logic [7:0] mut__limit,
+    input  logic [1:0] ref__echo,
+    input  logic [1:0] mut__echo,
+    input  logic       ref__partner_lost,
+    input  logic       mut__partner_lost,
+    input  logic [1:0] ref__partner_phase,
+    input  logic [1:0] mut__partner_phase,
+    input  logic [7:0] ref__partner_expected,
+    input  logic [7:0] mut__partner_expected,
+    input  logic       ref__answer_toggle,
+    input  logic       mut__answer_toggle,
+    input  logic       ref__answer_done,
+    input  logic       mut__answer_done
+);
+
+    // Messages let through in sb_in_reset take the link down with them, so
+    // what they write is equal again wherever the link state reads it
+    always @* begin
+        if (ref__link_up) begin
+            credit_seen_equal  : assert (ref__credit_since_up == mut__credit_since_up);
+            phase_up_equal     : assert (ref__partner_phase == mut__partner_phase);
+            answer_equal       : assert ((ref__answer_toggle ^ ref__answer_done) == (mut__answer_toggle ^ mut__answer_done));
+        end
+        if (ref__link_up && ref__credit_since_up) begin
+            margin_equal       : assert (ref__credit_margin == mut__credit_margin);
+            freed_equal        : assert (ref__partner_freed == mut__partner_freed);
+        end
+        if (ref__link_up && ref__fresh) begin
+            freed_fresh_equal  : assert (ref__partner_freed == mut__partner_freed);
+        end
+        if (ref__fresh_settled) begin
+            limit_equal        : assert (ref__limit == mut__limit);
+        end
+        if (ref__seen) begin
+            echo_equal         : assert (ref__echo == mut__echo);
+        end
+        if (ref__link_init) begin
+            lost_equal         : assert (ref__partner_lost == mut__partner_lost);
+        end
+        if (ref__got_done) begin
+            phase_done_equal   : assert (ref__partner_phase == mut__partner_phase);
+            expected_equal     : assert (ref__partner_expected == mut__partner_expected);
+        end
+    end
+
+endmodule
