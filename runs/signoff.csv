@@ -3,33 +3,33 @@ cecina_llr,bench_credit_round_trip_cycles,64
 cecina_llr,bench_cycles,4284
 cecina_llr,bench_lnk_cycles_per_flit,16
 cecina_llr,bench_nak_loop_cycles,9
-cecina_llr,cell_area_um2,6483.97
+cecina_llr,cell_area_um2,7107.06
 cecina_llr,core_area_um2,169155
 cecina_llr,die_area_um2,171040
 cecina_llr,excepted_endpoints,208
 cecina_llr,exceptions,14
-cecina_llr,hold_slack_ns,0.013117
+cecina_llr,hold_slack_ns,0.011706
 cecina_llr,max_delays_ns,0.889
 cecina_llr,period_ns,0.888889
-cecina_llr,power_mw,183.205
-cecina_llr,setup_slack_ns,0.020684
+cecina_llr,power_mw,186.623
+cecina_llr,setup_slack_ns,0.032351
 cecina_llr,synth_cells,9061
 cecina_llr,timed_endpoints,33767
-cecina_llr,wire_length_um,839242
+cecina_llr,wire_length_um,854940
 llr_port,bench_credit_round_trip_cycles,64
 llr_port,bench_cycles,4284
 llr_port,bench_lnk_cycles_per_flit,16
 llr_port,bench_nak_loop_cycles,9
-llr_port,cell_area_um2,6504.94
+llr_port,cell_area_um2,6519.2
 llr_port,core_area_um2,12737.1
 llr_port,die_area_um2,13093
 llr_port,excepted_endpoints,24
 llr_port,exceptions,8
-llr_port,hold_slack_ns,0.006345
+llr_port,hold_slack_ns,0.004305
 llr_port,max_delays_ns,0.444
 llr_port,period_ns,0.888889
-llr_port,power_mw,11.9934
-llr_port,setup_slack_ns,0.069059
+llr_port,power_mw,12.0459
+llr_port,setup_slack_ns,0.069172
 llr_port,synth_cells,23365
 llr_port,timed_endpoints,65696
-llr_port,wire_length_um,341829
+llr_port,wire_length_um,342386
