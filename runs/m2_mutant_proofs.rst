@@ -14,7 +14,8 @@ and the four new ones were checked against the mutation sites in the
 partition's mutated netlist of V1. A second attempt on the working tree of
 commit bfeba67 (section 5, ``make mutant-induction``, build folder
 ``/var/cache/h_mut2``) strengthened the miters for k-induction and proved
-mutants 24, 27, 31 and 20.
+mutants 24, 27, 31 and 20. A third attempt on the working tree of commit
+570ca99 (section 6, build folder ``/var/cache/h_mut3``) proved mutant 7 and left mutant 90 undecided.
 
 1. Model
 ========
@@ -389,7 +390,197 @@ The weaknesses of the second attempt are listed below.
 * Everything in section 4 about free neighbour inputs, the narrowed
   comparisons and the data slice still applies to the proofs above.
 
-6. Commands
+6. Third Attempt: Clean Start and Slot Tracking
+===============================================
+
+The third attempt took up the two survivors of section 5.4 on the working
+tree of commit 570ca99, with the build folder ``/var/cache/h_mut3``. The
+jobs are the same targets ``mutant-induction-7`` and
+``mutant-induction-90``, and every invariant is again asserted and proved
+in the job that uses it.
+
+6.1 Start of the Ingress Comparison
+-----------------------------------
+
+The ingress miter alone counts a fab reset edge only once the lnk reset has
+acted (parameter ``FAB_AFTER_LNK`` of ``proof_clocks.sv``). A fab reset
+that acts while a power-up ``in_flit`` is 1 restarts the fill and slot
+counts at a flit boundary but keeps the power-up ``release_count``, which
+leaves ``held_words`` at a value that no reset sequence of the chip
+produces (14 in the trace of section 5.4). In the chip the fab reset acts
+again after the lnk reset, because clk_fab stops in the top's lnk reset
+while the asynchronous stage of the fab synchronizer still holds. After the
+lnk reset ``in_flit`` is 0 and no flit starts before the comparison, so the
+fab reset that the comparison now waits for always clears
+``release_count``, and the copies are tied again in that step. The receive
+path and the credit unit keep the start of section 1.2. Their netlists
+differ from those of the second attempt only in source line numbers.
+
+6.2 Invariants of Mutant 7
+--------------------------
+
+The slot 7 condition of section 5.2 is kept. The counts needed to make it
+inductive are listed below. They are waived while a fab reset with no flit
+in progress is under way, because that reset clears ``release_count`` at
+clk_lnk edges and the slot counts at clk_fab edges, and the clk_fab edge
+that ends it clears both.
+
+========================  ======================================================
+Invariant                 Asserted condition
+========================  ======================================================
+``release_tracked``       ``release_count`` is ``{head_parity, 3'b000}`` plus the
+                          slots given back in the flit, (``framer_next`` + 1) / 2
+                          while the framer is busy
+``flit_in_slots``         while the framer is busy, held words plus given-back
+                          slots are at least 8
+``words_in_unit_ok``      ``fill_count`` - ``release_count`` is at most 10, and
+``ready_room``            at most 9 while ``ready_q`` is 1
+``slot_7_late``           with all eight slots held and slot 7 next to write, the
+                          framer is at beat 14 and the last clk_fab edge took
+                          beat 13
+``idle_before_fab``       no flit between the lnk reset and the clean fab reset
+========================  ======================================================
+
+``slot_7_late`` is the argument of the specification. Slot 6 of the next
+flit can be written only after beat 12 gives slot 6 back, so the clk_fab
+edge that writes it takes beat 13 at the earliest. The next clk_fab edge,
+at which the mutant writes slot 7, then takes beat 15 from the value before
+that edge.
+
+6.3 Invariants of Mutant 90
+---------------------------
+
+The mutant writes the widening register into the place named by
+``word_entry`` and ``word_slot`` at every clk_fab edge, and the reference
+only at the one clk_fab edge of the word's two-cycle offer. Both write the
+same word, so a stored word can differ only where the reference's write did
+not happen, which is a word from power-up or an offer cut by the lnk reset.
+``words_apart`` asserts that the guarded words are equal in both copies.
+They are every word of an entry between the read and the commit counts, and
+every slot that the flit being written has already given to its entry. The
+slots given are kept per slot in ``issued``, which beat 0 clears. The one
+exception is the word on offer while its clk_fab edge is still due, which
+is known from ``word_new``, ``word_old`` and ``phase[0]`` of the clock
+generator. The invariants written to make this inductive are grouped
+below.
+
+===================  ============================================================
+Group                Asserted conditions
+===================  ============================================================
+Word on offer        once it has landed in a guarded place, the reference holds
+                     ``word_data`` there (``landed_word``). After a commit the
+                     last word can still be on offer, and the read side is then
+                     at slot 0 of that entry or in another entry
+                     (``landing_unread``). Offers are never back to back.
+Flit in progress     at write beat b the slots below b/2 are issued. A commit
+                     with space meets a followed flit with all eight slots
+                     issued, the last word just offered (``commit_whole``).
+Check stage link     the write stage holds ``beat_count`` - 1. A writing flit is
+                     an accepted data flit, its beats from 1 on are in the
+                     FIFO's receiving flit, and from beat 3 both hold the same
+                     space answer. The good verdict of an accepted data flit
+                     meets beat 15 in the write stage. A verdict meets a
+                     writing flit only at its beat 0.
+FIFO counts          ``write_entry`` is ``commit_count`` modulo 4, at most four
+                     entries are held and fewer while ``entry_ok`` is 1,
+                     ``read_entry_select`` follows ``done_count`` and
+                     ``out_last``, and the entry of a shown or partly read word
+                     is still counted.
+Reset sequence       the FIFO is followed from the clk_lnk edge after a clk_fab
+                     edge in fab reset that comes after the lnk reset. From
+                     power-up the lnk reset acts by the third clk_lnk edge,
+                     while the fab synchronizer holds for at least four clk_fab
+                     edges. A comparison before the FIFO is followed therefore
+                     finds it in fab reset, just out of it, or with all stored
+                     words still equal.
+===================  ============================================================
+
+Before the first followed fab reset the check stage may still commit
+power-up flits. The stale place in the widening register may then lie in a
+counted entry, and the mutant writes it at the next clk_fab edge. In every
+reset sequence of the model that edge either raises ``rst_fab_sync`` or
+loads from stores that are still equal, and the fab reset that follows
+clears the counts before the next load.
+
+6.4 Results
+-----------
+
+The jobs ran on a shared machine. An smtbmc job runs its basecase and its
+induction as two processes, and for part of this attempt up to six solver
+processes ran at once. The proved jobs of the second attempt were run again at the end on the same
+include. The smtbmc jobs of 31 and 20 ran into their limit of 1,800 s while
+the machine was loaded, with netlists that differ from those of section 5.3
+only in source line numbers, and the same jobs with PDR passed. The job of
+mutant 90 now runs at depth 4 (``MUTANT_90_DEPTH``), which kept each of its
+earlier versions to a few minutes.
+
+=========  ============  ======  =====  ========  ==================================
+Mutant     Unit          Engine  Depth  Time (s)  Result
+=========  ============  ======  =====  ========  ==================================
+7          ingress       smtbmc  8      5         PROVED
+90         receive path  smtbmc  4      1,801     UNDECIDED, induction step 1 at limit
+90         receive path  PDR     --     1,802     UNDECIDED, 93 of 97 assertions
+24         credit unit   smtbmc  12     5         PROVED
+27         credit unit   smtbmc  12     5         PROVED
+31         receive path  smtbmc  8      1,802     UNDECIDED, limit on a loaded machine
+31         receive path  PDR     --     330       PROVED
+20         receive path  smtbmc  8      1,802     UNDECIDED, limit on a loaded machine
+20         receive path  PDR     --     314       PROVED
+3 (fault)  receive path  smtbmc  24     4         COUNTEREXAMPLE, step 3
+3 (fault)  receive path  PDR     --     25        COUNTEREXAMPLE (section 2 miter)
+=========  ============  ======  =====  ========  ==================================
+
+The summary lines were:
+
+::
+
+    mutant 7: PROVED (smtbmc z3, depth 8, 5 s, sby PASS)
+    mutant 90: UNDECIDED (smtbmc z3, depth 4, 1801 s, sby TIMEOUT)
+    mutant 90: UNDECIDED (abc pdr, depth 4, 1802 s, sby TIMEOUT)
+    mutant 90: UNDECIDED (smtbmc z3, depth 3, 1802 s, sby TIMEOUT)
+    mutant 24: PROVED (smtbmc z3, depth 12, 5 s, sby PASS)
+    mutant 27: PROVED (smtbmc z3, depth 12, 5 s, sby PASS)
+    mutant 31: UNDECIDED (smtbmc z3, depth 8, 1802 s, sby TIMEOUT)
+    mutant 20: UNDECIDED (smtbmc z3, depth 8, 1802 s, sby TIMEOUT)
+    mutant 31: PROVED (abc pdr, depth 8, 330 s, sby PASS)
+    mutant 20: PROVED (abc pdr, depth 8, 314 s, sby PASS)
+    mutant 3: COUNTEREXAMPLE (smtbmc z3, depth 24, 4 s, sby FAIL)
+    mutant 3: COUNTEREXAMPLE (abc pdr, 25 s, sby FAIL)
+
+Mutant 90 stays undecided. Its basecase passed to depth 4, and the
+induction from step 1 gave neither a counterexample nor a proof within
+1,800 s. PDR on the same property proved 93 of its 97 assertions one by
+one, among them every single-copy invariant of section 6.3 except
+``landed_word``, so the counts, the check stage link and the reset sequence
+hold from power-up. It did not close ``landed_word``, ``words_apart``,
+``loaded_equal`` and the miter's ``data_equal``. Every earlier version of the job failed its
+induction on a state that no run reaches, and each was read and answered by
+an invariant of section 6.3. The last two were back-to-back offers and a
+read pointer inside an entry of an empty FIFO. The gap may therefore be one
+more invariant or only solver time, and neither was shown. A job at depth 3
+(``MUTANT_90_DEPTH=3``) also reached its limit of 1,800 s in its induction.
+
+6.5 Open Points
+---------------
+
+The weaknesses of the third attempt are listed below.
+
+* The ingress is compared only after a fab reset that follows the lnk
+  reset. A sequence in which rst_fab_n never acts again after rst_lnk_n is
+  not compared, a case that section 6.1 argues no reset sequence of the
+  chip produces.
+* Mutant 90 stays undecided. The four assertions that PDR did not close may
+  be false as well as short of an invariant, since no counterexample and no
+  proof was found for them.
+* A bounded cover of the mutant 7 job, meant to show a whole flit sent
+  under comparison, was stopped at step 49 without reaching it. A whole
+  flit needs about 80 steps from power-up, so no trace of this attempt shows
+  one, and the job is only as strong as the model of section 1.
+* Everything in sections 4 and 5.4 about free neighbour inputs, the
+  narrowed comparisons, the data slice and the dropped power-up run still
+  applies.
+
+7. Commands
 ===========
 
 The lead's Makefile takes the include by one line. With it, the jobs run as
@@ -410,3 +601,14 @@ The k-induction jobs of section 5 run as below, each limited by
     make mutant-induction-fault
     make mutant-induction-31
     make mutant-induction-20 MUTANT_INDUCTION_ENGINE="abc pdr"
+
+The jobs of section 6 run as below. A result file that is newer than its
+sources is kept, so a job is run again with another engine only after its
+folder ``induction_N`` has been removed.
+
+::
+
+    make mutant-induction-7
+    make mutant-induction-90
+    make mutant-induction-90 MUTANT_INDUCTION_ENGINE="abc pdr"
+    make -j2 mutant-induction-31 mutant-induction-20 MUTANT_INDUCTION_ENGINE="abc pdr"

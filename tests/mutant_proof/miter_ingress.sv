@@ -24,7 +24,9 @@ module mutant_miter (
     logic rst_sb_async_n;
     logic checking;
 
-    proof_clocks u_clocks (
+    proof_clocks #(
+        .FAB_AFTER_LNK (1'b1)
+    ) u_clocks (
         .rst_lnk_n       (rst_lnk_n),
         .rst_fab_n       (rst_fab_n),
         .rst_sb_n        (rst_sb_n),

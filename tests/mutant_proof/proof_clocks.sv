@@ -3,8 +3,9 @@
 // ============================================================================
 
 module proof_clocks #(
-    parameter bit FAB_USED = 1'b1,
-    parameter bit SB_USED  = 1'b0
+    parameter bit FAB_USED      = 1'b1,
+    parameter bit SB_USED       = 1'b0,
+    parameter bit FAB_AFTER_LNK = 1'b0
 ) (
     input  logic rst_lnk_n,
     input  logic rst_fab_n,
@@ -151,7 +152,10 @@ module proof_clocks #(
 
     // Outputs are compared from the first step at which every domain that
     // the unit uses has had a clock edge with its synchronized reset
-    // asserted, and all of them have been released since.
+    // asserted, and all of them have been released since. With
+    // FAB_AFTER_LNK the fab reset edge counts only once the lnk reset has
+    // acted. A fab reset during a power-up flit keeps the power-up slot
+    // counts of the ingress, which no reset sequence of the chip leaves.
     logic lnk_reset_seen = 1'b0;
     logic fab_reset_seen = 1'b0;
     logic sb_reset_seen  = 1'b0;
@@ -162,7 +166,7 @@ module proof_clocks #(
     end
 
     always_ff @(posedge clk_fab) begin
-        fab_reset_seen <= fab_reset_seen || rst_fab_sync;
+        fab_reset_seen <= fab_reset_seen || (rst_fab_sync && (lnk_reset_seen || !FAB_AFTER_LNK));
     end
 
     always_ff @(posedge clk_sb) begin
