@@ -480,9 +480,7 @@ was worked through.
        chain flop of ports 0, 2 and 5, which the sideband gate clocks about
        67 ps after the fabric register that the top's budget counts from.
      - medium
-     - None in the release. A hold margin on the partitions' scan inputs in
-       the shift mode, or a delay on the top's scan input nets by ECO.
-       Open, in the pending list.
+     - None in release 1.0. Fixed in release 1.1 (row H11).
      - ``make flat-timing`` of run V1.
    * - H10
      - The hand-off check's plain-timer WNS differs from the flow's final
@@ -490,6 +488,68 @@ was worked through.
        within 1 ps on run R6. The flow's session times a clk_fab output
        budget against a register 49 ps ahead of the mean arrival.
      - low
-     - None; the hand-off SDCs agree with the working SDCs within 0.001 ps
-       at every endpoint in the plain timer. Open, in the pending list.
+     - None in release 1.0. The cause was found and the check corrected
+       in release 1.1 (row H12).
      - ``make handoff-check`` of run V1.
+   * - H11
+     - The top delivers a scan input to a partition 40.3 ps earlier
+       against the capture clock than the partition's shift-mode budget
+       assumed, because the top's budget counts from its own mean register
+       and the 5% derates on 290 ps of its tree get no reconvergence
+       credit. Only chain 0, whose first flop is on the sideband gate, came
+       below zero.
+     - medium
+     - The partition's scan inputs take a shift-mode hold budget 45 ps
+       ahead of the mean arrival, in its constraints, its flow and its
+       sign-off configuration, so each partition pads its own inputs. Flat
+       timing lists every partition scan pin.
+     - ``make flat-timing`` (``chain_handover.txt``), runs W1 and V2.
+   * - H12
+     - The hand-off check compared two timers rather than the hand-off
+       files. The router's timer reads an output budget's reference
+       register from its early side for setup and times joint gate inputs
+       together, and OpenSTA does neither, which made 10.7 ps on V1. The
+       flow's late sessions also chose reference registers before their
+       parasitics were read (up to 1.4 ps off the mean).
+     - low
+     - The check times the same stand-alone constraints in both timers,
+       with joint inputs off in the router, at the same 1 ps bound. The
+       partition's sessions read the constraints after their parasitics
+       and print every chosen register. Both timer differences are shown
+       on small cases in the tools notes.
+     - ``make handoff-check`` and ``make handoff-fault``, runs W1 and V2.
+   * - H13
+     - The six surviving mutants had reasons argued from the RTL and no
+       proof; the equivalence tool gave no answer on two of them.
+     - low
+     - Miters of each mutated unit against the unmutated one from reset,
+       run by PDR and by k-induction strengthened with proved relational
+       invariants. Mutants 24, 27, 31, 20 and 7 are proved equivalent at
+       their unit's outputs (7 without a check that the proof is not
+       vacuous). Mutant 90 stays undecided after three attempts and listed
+       with every attempt (specification, section 15.2).
+     - ``make mutant-induction`` and ``make mutant-proofs``, run M2.
+   * - H14
+     - The protocol models combined a fault with rst_sb_n only.
+     - low
+     - Four runs combine a fault with rst_lnk_n (each end) and with
+       rst_fab_n (FIFO of one and two entries), each under five minutes and
+       each with a broken-rule run that fails. No counterexample.
+     - ``make model``.
+   * - H15
+     - The forwarded clocks' arrival was an estimate from two analyses.
+     - low
+     - The clock report measures each forwarded clock at its pin, early and
+       late at SS and FF, against the mean that its budgets count from, and
+       the integration notes give the windows that the chip must allow.
+     - ``make clock-report``, run V2.
+   * - H16
+     - With the sixteen SRAM clock pins counted as clk_lnk sinks, the skew
+       of clk_lnk was 132.8 ps at SS on V1, over the 100 ps limit. The SRAM
+       taps, chosen for a 45 ps lead at FF, led by about 1.75 times as much
+       at SS.
+     - high
+     - The lead is 10 ps and each SRAM clock pin has a buffer of its own,
+       which keeps the pin's load off the register leaves (a trial without
+       it broke the 60 ps clock slew at TT). Skew 53.9 ps at SS.
+     - ``make clock-report`` and its faults, runs W2, W3 and V2.

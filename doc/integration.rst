@@ -13,10 +13,14 @@ on its east edge. It contains the eight ``llr_port`` partitions, sixteen
 SRAMs of the kit's ``fakeram_256x128`` and the clock dividers, and it
 forwards the divided clocks to the chip.
 
-The figures below are those of the release run V1. They were read from
-the build of commit addcc68 that sign-off runs R7 (partition) and T6 (top)
-judged, both with SIGNOFF PASS. V1 repeats that build at commit cf4a8d8,
-which adds only the recorded figures, and the flow is deterministic. The
+The figures below are those of release 1.1 and its release run V2, which
+repeats ``make signoff`` from a clean clone of commit 570ca99. Figures from
+the sign-off reports are those of sign-off runs R8 (partition) and T7
+(top), both with SIGNOFF PASS. V2 repeats them on the same layouts, since
+the flow is deterministic. Release 1.1 keeps the outline, pins and grid of
+release 1.0. It gives the partition's scan inputs a hold budget in shift
+(section 9) and each SRAM clock pin a buffer of its own (section 5), and
+its layout stages read the constraints once the parasitics are in. The
 function behind the pins is given in the Cecina-LLR Specification and the
 behaviour at the pins in the Cecina-LLR Interface Specification.
 
@@ -142,6 +146,10 @@ The LEF abstract leaves the keep-out open on every layer. Each layer's
 obstruction is written as three rectangles: west of the keep-out, east of
 it, and above it from y = 35.0 um to the north edge. The chip can place the
 PLL there and route its output to ``clk_lnk`` without editing the abstract.
+The three clock pins are therefore reached only from their south edge,
+which is the intended access: the PLL in the keep-out drives ``clk_lnk``,
+and the chip takes the forwarded clocks at the same place, where its own
+fabric and sideband trees start beside the PLL.
 
 4. Power
 ========
@@ -176,29 +184,29 @@ one of the 106 straps must be fed.
 4.2 IR Drop
 -----------
 
-The limit is 3% per rail (18.9 mV at 0.63 V), summed over both levels and
+The limit is 3% per rail of the 0.7 V supply at which the sign-off command
+reads the drop (21 mV), summed over both levels and
 shared out as 2.0% to the top and 1.0% to each partition
 (``signoff/cecina_llr.limits.toml``, ``signoff/llr_port.limits.toml``).
-The measured drops are given below. The top's figures come from sign-off
-run T6 and the partition's from R7. ``make layout-targets`` adds them, but
-in the ``make signoff`` run of commit addcc68 it found no sign-off report
-yet, so the sums below were added from the two reports.
+The measured drops are given below, the partition's from sign-off run R8
+and the top's from T7. Each sum adds the two levels, as ``make
+layout-targets`` does once both sign-off reports are in the build.
 
 ======  =========  ========  ========  ======
 Rail    Partition  Top       Sum       Limit
 ======  =========  ========  ========  ======
-VDD     0.43%      1.07%     1.50%     3%
+VDD     0.43%      1.08%     1.51%     3%
 VSS     0.41%      0.87%     1.28%     3%
 ======  =========  ========  ========  ======
 
 The analysis holds every M9 strap at the supply over its whole length, as
-the note of sign-off run T6 states (ideal supplies over the 53 pin
+the note of sign-off run T7 states (ideal supplies over the 53 pin
 shapes of each net on M9). The drop in the chip's bumps and redistribution,
 and along the M9 straps between the chip's feed points, is therefore not
 in these figures. It must stay within the chip's own budget, which leaves
 the block its 3%.
-The block draws 183.2 mW at the typical corner with the testbench's
-workload (sign-off run T6), of which the sixteen SRAMs are counted at the
+The block draws 186.6 mW at the typical corner with the testbench's
+workload (sign-off run T7), of which the sixteen SRAMs are counted at the
 specification's 3.5 mW each. Both figures are estimates (section 11).
 
 5. Clocks
@@ -224,49 +232,95 @@ in the setup uncertainty of 26.67 ps (3% of the period) and the hold
 uncertainty of 8 ps. Every input, clocks included, is timed as driven by a
 BUFx4_ASAP7_75t_R. The insertion delays measured from the clk_lnk pin are
 given below, from ``make clock-report`` on the layouts of the release
-run V1 (``build/flat/clocks_summary.txt``, and
+run V2 (``build/flat/clocks_summary.txt``, and
 ``build/flat/clocks_ss/clocks.txt`` with its FF twin for the mean
-arrivals).
+arrivals). The clk_lnk figures count the sixteen SRAM clock pins as sinks
+with the registers, and the SRAM line gives them alone.
 
 ==============================  ==========  ==========  ==========
 Figure                          SS          FF          Limit
 ==============================  ==========  ==========  ==========
-insertion delay, clk_lnk        564.70 ps   326.48 ps   595 ps
-insertion delay, clk_fab        561.47 ps   339.55 ps   715 ps
-insertion delay, clk_sb         550.77 ps   322.83 ps   715 ps
-skew within clk_lnk             65.20 ps    60.41 ps    100 ps
-skew within clk_fab             41.39 ps    44.35 ps    100 ps
-skew within clk_sb              14.53 ps    11.76 ps    100 ps
-crossing skew, worst instance   27.66 ps    17.28 ps    80 ps
-mean arrival, clk_lnk ports     526.4 ps    308.4 ps
-mean arrival, clk_fab ports     538.6 ps    318.3 ps
+insertion delay, clk_lnk        568.07 ps   328.45 ps   595 ps
+insertion delay, clk_fab        565.24 ps   342.15 ps   715 ps
+insertion delay, clk_sb         556.49 ps   327.74 ps   715 ps
+skew within clk_lnk             70.82 ps    58.62 ps    100 ps
+skew within clk_fab             38.94 ps    42.30 ps    100 ps
+skew within clk_sb              13.03 ps    12.39 ps    100 ps
+SRAM clock pins, earliest       537.7 ps    285.0 ps
+SRAM clock pins, latest         568.1 ps    303.9 ps    595 ps
+crossing skew, worst instance   26.00 ps    31.49 ps    80 ps
+mean arrival, clk_lnk ports     530.6 ps    310.8 ps
+mean arrival, clk_fab ports     541.9 ps    320.3 ps
 ==============================  ==========  ==========  ==========
+
+Each SRAM is clocked from its bank's register tree through a buffer of its
+own beside the macro, tapped for a lead of 10 ps on the bank's registers
+at FF. At FF the SRAM pins arrive 285.0 to 303.9 ps, ahead of the clk_lnk
+mean of 308.3 ps. At SS they arrive 537.7 to 568.1 ps, so the latest
+clk_lnk sink at SS is an SRAM pin.
 
 The forwarded clocks are clock gates on the root branch, opened by the
 same phase counter as the block's own divided clocks. The tree to each pin
 is padded to the mean arrival of the partitions' clk_lnk registers
-(``forward_clock_lag`` of ``flow/cecina_llr/settings.tcl``), while the
-fabric and AHB-Lite budgets of section 6 count from the mean arrival of
-the clk_fab port registers and the sideband budgets from that of each
-port's clk_sb registers. The chip's logic on these interfaces must
-therefore run on ``clk_fab_out`` and ``clk_sb_out``, or on clocks of the
-same phase. Static timing does not report the arrival at the forwarded
-clock pins. The phase-alignment report of section 12, which simulates the
-final netlists with their delays, puts the first rise at ``clk_fab_out``
-542.3 ps (SS) and 289.7 ps (FF) after the clk_lnk pin, and at
-``clk_sb_out`` 541.2 ps and 289.5 ps. Compared with the mean arrival of
-the clk_fab port registers, clk_fab_out is 3.7 ps late at SS and 28.6 ps
-early at FF. The two figures come from different analyses, so this offset
-is an estimate. The forwarded clocks are timed into the 4 fF load of every
-output, so the chip's tree must start at a buffer beside the pins. Their
-duty is that of a gated clock, and logic on them must not use the falling
-edge.
+(``forward_clock_lag`` of ``flow/cecina_llr/settings.tcl``). The fabric
+and AHB-Lite budgets of section 6 count from the mean arrival of all
+clk_fab registers, and the sideband budgets of port p from that of the
+clk_sb registers of partition p, as ``at_mean_arrival`` of the constraints
+finds them. The chip's logic on these interfaces must therefore run on
+``clk_fab_out`` and ``clk_sb_out``, or on clocks of the same phase, and
+must allow for the offset of each pin from that mean.
+
+The offsets below were measured by static timing with ``make
+clock-report`` on the final netlists and parasitics of the release run V2,
+in ``build/flat/clocks_ss/clocks.txt`` and its FF twin.
+The latency is that of the rising edge at the pin from the clk_lnk pin,
+early and late under the 5% derates. The offset is the latency less the
+mean, and for ``clk_sb_out`` it spans the means of the eight partitions.
+
+===============  ======  ====================  ==================  ===================
+Pin              Corner  Latency at the pin    Mean                Offset
+===============  ======  ====================  ==================  ===================
+``clk_fab_out``  SS      494.9 to 562.7 ps     546.7 ps            −51.8 to +15.9 ps
+``clk_fab_out``  FF      272.8 to 308.1 ps     324.6 ps            −51.8 to −16.5 ps
+``clk_sb_out``   SS      507.2 to 577.4 ps     545.1 to 555.3 ps   −48.1 to +32.3 ps
+``clk_sb_out``   FF      277.0 to 313.4 ps     317.3 to 326.7 ps   −49.7 to −3.9 ps
+===============  ======  ====================  ==================  ===================
+
+Over both corners the chip must therefore allow ``clk_fab_out`` to lead
+the mean by up to 51.8 ps and to trail it by up to 15.9 ps, and
+``clk_sb_out`` to lead by up to 49.7 ps and to trail by up to 32.3 ps. The
+simulation of section 12 puts the first rise of each forwarded clock within
+7 ps of the middle of its latency.
+
+For a budget B of section 6 and an offset from d_min to d_max, a receiver
+on the forwarded clock sees the windows below at the pins, counted from the
+forwarded clock's rising edge at its pin. An input must reach its pin no
+earlier than −d_min and no later than B − d_max after the edge that
+launches it, the chip's tree and clock-to-output delay included. An output
+has settled B + d_min before the edge that captures it and holds until
+−d_max after that edge, so a negative hold means that it may change before
+the edge. The chip's own tree, setup and hold come out of these windows.
+
+=============================  ======  ====================  ==============  ===========
+Pins (budget)                  Corner  Input after launch    Output settled  Output held
+=============================  ======  ====================  ==============  ===========
+``fab_*`` (890 ps)             SS      51.8 to 874.1 ps      838.2 ps        −15.9 ps
+``fab_*`` (890 ps)             FF      51.8 to 906.5 ps      838.2 ps        +16.5 ps
+``ahb_*``, ``irq`` (980 ps)    SS      51.8 to 964.1 ps      928.2 ps        −15.9 ps
+``ahb_*``, ``irq`` (980 ps)    FF      51.8 to 996.5 ps      928.2 ps        +16.5 ps
+``sb_*`` (1,420 ps)            SS      48.1 to 1,387.7 ps    1,371.9 ps      −32.3 ps
+``sb_*`` (1,420 ps)            FF      49.7 to 1,423.9 ps    1,370.3 ps      +3.9 ps
+=============================  ======  ====================  ==============  ===========
+
+The forwarded clocks are timed into the 4 fF load of every output, so the
+chip's tree must start at a buffer beside the pins. Their duty is that of a
+gated clock, and logic on them must not use the falling edge.
 
 The forwarded clocks are low while ``rst_lnk_n`` is asserted. They give no
 rising edge from the fourth clk_lnk edge after its assertion, and after
 its release their first rising edges fall together, by the sixth clk_lnk
 edge. The testbench checks this start edge by edge after every
-``rst_lnk_n`` (run ``test=clocks`` of sign-off run T6, nine starts). In
+``rst_lnk_n`` (run ``test=clocks`` of sign-off run T7, nine starts). In
 ``shift`` the gates are forced on, so both forwarded clocks carry
 clk_scan.
 
@@ -274,7 +328,8 @@ clk_scan.
 ===================
 
 Each budget is an input or output delay against the mean clock arrival at
-the block's port registers, at SS and FF with 5% OCV, as
+the registers of its clock (the register nearest that mean, as
+``at_mean_arrival`` chooses it), at SS and FF with 5% OCV, as
 ``signoff/cecina_llr.limits.toml`` sets it and the SDCs apply it. The
 minimum delay of every budget is 0. An input budget of t leaves the chip t
 from the clock edge to the data at the pin, and an output budget of t
@@ -369,7 +424,7 @@ synchronizers. They form 36 chains, stitched by location after placement
 (``flow/scan_stitch.tcl``). ``scan_in[4p+k]`` and ``scan_out[4p+k]``
 serve chain k of port p on the south edge beside that port, and bits 32 to
 35 serve the top's chains on the west edge. The lengths below are those
-traced in the final netlists of the release run V1 by ``make
+traced in the final netlists of the release run V2 by ``make
 scan-shift-top``, which shifted a random stream through every chain and
 passed (``build/scan/cecina_llr/sim.log``).
 
@@ -390,16 +445,17 @@ forces every clock gate on, so the dividers are bypassed and every
 register shifts on clk_scan. A bit is taken at a rising edge, and after L
 rising edges it shows at ``scan_out`` of a chain of length L. The shift
 constraints leave ``scan_en`` free, so capture cycles at clk_scan are
-timed too (flat timing of the release run V1, shift mode: setup +184.9 ps
-at SS, hold -4.3 ps at FF).
+timed too (flat timing of the release run V2, shift mode: setup +232.3 ps
+at SS, hold +5.3 ps at FF).
 
-The hold miss at FF is an open item. The project's flat timing
-(``build/flat/shift_ff/summary.txt``) finds 3 failing ends, with a total of
--6.4 ps, all from a top-level ``scan_in`` pin into the first flop of a
-port's chain: ``scan_in[0]`` (-4.3 ps), ``scan_in[8]`` (-1.1 ps) and
-``scan_in[20]`` (-1.0 ps), chain 0 of ports 0, 2 and 5. The sign-off of
-each level passes on its own, shift mode at FF included, and the top's
-sign-off times each partition by its Liberty view rather than flat.
+The partition's shift-mode constraints let its scan inputs arrive up to
+45 ps before its mean clock arrival, which covers the 40 ps by which the
+top's scan input can lead the clock of a chain's first flop, and the
+partition pads them itself. Flat timing, which alone sees this hand-over
+because the top's sign-off times each partition by its Liberty view, finds
+at least +32.3 ps of hold at FF through every partition scan pin
+(``build/flat/shift_ff/chain_handover.txt``), as the run record Scan Input
+Budget and the Hand-Off Timing Check details.
 
 No test patterns are part of the hand-off. In functional operation
 ``scan_mode`` and ``scan_en`` must be tied to 0.
@@ -422,11 +478,12 @@ The kit's ``fakeram_256x128`` has a Liberty view at the typical corner
 only and no layout. The figures below rest on it and are estimates.
 
 * Slack of every path into or out of an SRAM, which carries a derate of
-  10% in place of 5%. No such path is among the worst setup paths of
-  sign-off run T6, but its worst hold path at FF (+13.1 ps) ends at the
-  write data of an SRAM (``u_bank5_odd``).
+  10% in place of 5%. No such path is among the five worst setup and hold
+  paths of each clock in sign-off run T7. Its worst hold path at FF
+  (+11.7 ps) runs along the scan chain between two read-data registers of
+  ``u_bank_ctrl7``.
 * The IR drops of section 4.2, in which each SRAM counts at 3.5 mW.
-* The power of 183.2 mW.
+* The power of 186.6 mW.
 * DRC and LVS inside the SRAM outline, which the GDS leaves empty.
 
 12. Hand-Off Files
@@ -466,7 +523,7 @@ and ``make handoff`` notes when it is missing.
 
 The GDS draws every standard cell from the kit's layouts and leaves only
 the SRAM to the kit. Read with the layout viewer's Python module, the
-top's GDS of the release run V1 holds 193 cells, among them 146 standard
+top's GDS of the release run V2 holds 193 cells, among them 146 standard
 cells and ``llr_port``, each with its own shapes, and one empty cell,
 ``fakeram_256x128``, which the top places sixteen times. The partition's
 GDS holds 141 cells, none empty and no SRAM. The chip merge must therefore

@@ -897,15 +897,16 @@ holds 6,281 um² of placed cells, 51.2% of the core.
 11.2 Die and Channels
 ---------------------
 
-The die of the release run V1 is 574.848 x 297.54 um over partitions of
+The die of the release run V2 is 574.848 x 297.54 um over partitions of
 46.008 x 284.58 um, with 6.48 um margins at the north and south edges for
-the grid and end channels of 11.8 um. The partition's height follows its
-synthesized area at 52% of the core, so the read hold of section 6.4 added
-one row of 0.27 um to the 284.31 um of runs R4 to R6 and moved the top's
-die from 297.27 um by the same amount. Both outlines lie inside the goals
-of the levels' limits (partition 12,700 to 13,100 um², now 13,093.0 um²;
-top at most 171,500 um², now 171,040 um²). It was derived from the first one below, of
-run F1, by the changes recorded with those runs.
+the grid and end channels of 11.95 um (west) and 11.88 um (east). The
+partition's height follows its synthesized area at 52% of the core, so the
+read hold of section 6.4 added one row of 0.27 um to the 284.31 um of runs
+R4 to R6 and moved the top's die from 297.27 um by the same amount. Both
+outlines lie inside the goals of the levels' limits (partition 12,700 to
+13,100 um², now 13,093.0 um²; top at most 171,500 um², now 171,040 um²).
+It was derived from the first one below, of run F1, by the changes recorded
+with those runs.
 
 The die of run F1 is 575.136 x 278.64 um, about twice as wide as tall. The
 partitions are vertical strips that reach from the south pin row to the
@@ -1052,6 +1053,13 @@ tree, so the clk_fab and clk_sb trees are built after the clk_lnk tree to
 its latency within 30 ps, padded at their pins. The setup uncertainty is 3%
 of each period (26.7, 53.3 and 106.7 ps) and the hold uncertainty 8 ps.
 
+The sixteen SRAM clock pins are sinks of clk_lnk and count in its insertion
+delay and skew. Each is driven by a buffer of its own beside the macro,
+tapped from its bank's register tree 10 ps ahead of the bank's registers at
+FF. A tap's lead grows about 1.75 times from FF to SS, so a larger lead
+would put the earliest SRAM pin more than 100 ps before the latest register
+at SS. Hold into the SRAMs is bought by hold repair instead.
+
 12.2 Port Budgets of the Partition
 ----------------------------------
 
@@ -1065,6 +1073,14 @@ top register (or back) is budgeted at 400 ps of the 889 ps cycle, and the
 skew between the two registers at the 90 ps domain budget. Those pins get
 400 + 90 = 490 ps, which leaves 889 − 27 − 490 = 372 ps inside the
 partition.
+
+In the shift mode the top's scan budget counts from the mean of all its
+registers, and the first flop of a chain may sit behind another gate than
+that register. The 5% derates on the top's 290 ps of tree, for which a port
+budget gets no reconvergence credit, let the scan input lead the capture
+clock by up to 40 ps more than the partition sees. The partition's scan
+inputs therefore take a minimum input delay of −45 ps in the shift mode,
+and the partition pads them itself.
 
 ==============================  =========  ===========  ==============
 Pins                            Clock      Top budget   Partition
@@ -1108,7 +1124,8 @@ parasitics and times the budgets from the partitions' own registers.
 12.3 IR Drop and Threshold Voltages
 -----------------------------------
 
-The limit is 3% per rail (18.9 mV at 0.63 V). Because the partition grid
+The limit is 3% per rail of the 0.7 V supply at which the sign-off command
+reads the drop (21 mV). Because the partition grid
 hangs from the top grid, their drops add, and the limit is split 1.0% to the
 partition and 2.0% to the top. The top takes the larger share, since its
 mesh carries the current of all eight partitions and the sixteen SRAMs from
@@ -1220,55 +1237,74 @@ below. Each was applied to a copy of the RTL by hand, passed all twelve runs,
 and was simulated beside the unmutated RTL with every output compared at
 every clk_lnk cycle. No output differed once reset had acted.
 
-The reasons in the table are argued from the RTL, and none of them is
-proved. Two attempts were made. The equivalence tool was given mutants 27
-and 31 and ended without an answer. Run M2 (``make mutant-proofs``, run
-record ``runs/m2_mutant_proofs.rst``) gave all six to SymbiYosys as a miter
-of the unit that holds the mutant against the unmutated unit, from the
-release of the first reset of every domain and with every output of the
-unit compared (``fab_rx_data`` and ``resync_seq`` only where they are read).
-Each job ran ``abc pdr`` until its time limit without an
-answer, so each survivor stays undecided. The same miter refutes the caught
-partition mutant 3 within 100 s. The counterexamples that earlier versions
-of the miters gave were each traced to a state or an input that the chip
-cannot reach, as the run record describes.
+The reasons in the table are argued from the RTL. The equivalence tool was
+given mutants 27 and 31 and ended without an answer. Run M2 (run record
+Miter Proofs of the Surviving Mutants) gave all six to SymbiYosys as a miter of the
+unit that holds the mutant against the unmutated unit, with every output of
+the unit compared (``fab_rx_data`` and ``resync_seq`` only where they are
+read). Its first attempt (``make mutant-proofs``) ran ``abc pdr`` on each
+until its time limit without an answer. Its second attempt (``make
+mutant-induction``) strengthened the same miters with relational
+invariants, each proved in the same job, and proved mutants 24, 27, 31 and
+20. Its third attempt proved mutant 7, with the ingress compared only from
+a fab reset that follows the lnk reset, because a fab reset during a
+power-up flit leaves slot counts that no reset sequence of the chip leaves.
+A bounded cover run of that job did not reach a whole flit through slot 7
+under comparison within 49 steps, so the proof of mutant 7 is not shown to
+be free of vacuity. In the third attempt's reruns under load, k-induction
+on mutants 31 and 20 reached its 1,800 s limit and PDR on the same
+strengthened property proved both (330 s and 314 s).
+A proved mutant is equivalent to the RTL at the unit's outputs, with the
+unit's inputs free as the run record lists. Mutant 90 stays undecided, and
+its reason stays argued. For the receive path and the ingress the second
+attempt ties the copies again when the first reset has acted, because their
+power-up run before it is no behaviour of the chip. Every attempt refutes
+the caught partition mutant 3.
 
-=====  =========  ========================  =============================  =========================
+The survivors are listed below with each attempt. The job of a proved
+mutant is the make target ``mutant-induction-N``.
+
+=====  =========  ========================  =============================  =============================
 Id     Level      Change                    Reason no run can catch it     Attempts
-=====  =========  ========================  =============================  =========================
-7      partition  ``u_tx_ingress.move``     The extra write to slot 7      M2: undecided (ingress,
-                  stuck at 1 in the slot 7  meets a free slot, or the      1,500 s, PDR frame 40)
-                  enable                    edge that reads beat 15 and
-                                            still sees the old data, at
-                                            the clock ratio of section
-                                            2.1.
-20     partition  ``u_rx_check.abandoned``  The FIFO's ``receiving``       M2: undecided (receive
-                  stuck at 0                stays set, and the next        path, 1,200 s, PDR frame
-                                            flit's beat 0 reloads          10)
+=====  =========  ========================  =============================  =============================
+7      partition  ``u_tx_ingress.move``     The extra write to slot 7      M2 PDR: undecided (1,500 s).
+                  stuck at 1 in the slot 7  meets a free slot, or the      M2 k-induction: undecided,
+                  enable                    edge that reads beat 15 and    the comparison starts before
+                                            still sees the old data, at    a clean fab reset.
+                                            the clock ratio of section     M2 third attempt: proved by
+                                            2.1.                           k-induction from a clean fab
+                                                                           reset, depth 8, 5 s.
+20     partition  ``u_rx_check.abandoned``  The FIFO's ``receiving``       M2 PDR: undecided (1,200 s).
+                  stuck at 0                stays set, and the next        Proved by k-induction, depth
+                                            flit's beat 0 reloads          8, 1,466 s.
                                             ``entry_ok`` before it is
                                             read.
-24     partition  ``!sb_in_reset`` stuck    Messages let through arrive    M2: undecided (credit
-                  at 1 in                   only while the link is forced  unit, 1,200 s, PDR frame
-                  ``u_credit.message_new``  down, and all they write is    24)
+24     partition  ``!sb_in_reset`` stuck    Messages let through arrive    M2 PDR: undecided (1,200 s).
+                  at 1 in                   only while the link is forced  Proved by k-induction, depth
+                  ``u_credit.message_new``  down, and all they write is    12, 2 s.
                                             rewritten before the next UP.
-90     partition  ``u_rx_fifo.word_new``    The extra writes repeat the    M2: undecided (receive
-                  stuck at 1                last word into its own place.  path, 1,200 s, PDR frame
-                                            A word is lost only when       43)
-                                            ``rst_lnk_n`` cuts the offer,
-                                            which also cancels the flit's
-                                            commit.
-27     top        ``credit_margin[6]``      The first CREDIT after UP      Equivalence tool: no
-                  forced to 1 without a     comes in UP cycle 2 at the     answer. M2: undecided
-                  CREDIT, port 0            earliest, so the base is       (credit unit, 1,200 s,
-                                            taken before the bit is        PDR frame 54)
+90     partition  ``u_rx_fifo.word_new``    The extra writes repeat the    M2 PDR: undecided (1,200 s).
+                  stuck at 1                last word into its own place.  M2 k-induction: undecided,
+                                            A word is lost only when       the induction fails on the
+                                            ``rst_lnk_n`` cuts the offer,  stored words, and PDR on it
+                                            which also cancels the flit's  reached frame 22 in 1,500 s.
+                                            commit.                        M2 third attempt, slots
+                                                                           followed per flit: undecided,
+                                                                           k-induction at its limit
+                                                                           (1,800 s), PDR proved 93 of
+                                                                           97 assertions.
+27     top        ``credit_margin[6]``      The first CREDIT after UP      Equivalence tool: no answer.
+                  forced to 1 without a     comes in UP cycle 2 at the     M2 PDR: undecided (1,200 s).
+                  CREDIT, port 0            earliest, so the base is       Proved by k-induction, depth
+                                            taken before the bit is        12, 4 s.
                                             forced.
-31     top        ``u_rx_check.flit_data``  The verdict of a whole flit    Equivalence tool: no
-                  inverted, port 7          reads the true value 16        answer. M2: undecided
-                                            cycles after beat 0. Only a    (receive path, 1,200 s,
-                                            cut flit reads it inverted,    PDR frame 23)
+31     top        ``u_rx_check.flit_data``  The verdict of a whole flit    Equivalence tool: no answer.
+                  inverted, port 7          reads the true value 16        M2 PDR: undecided (1,200 s).
+                                            cycles after beat 0. Only a    Proved by k-induction, depth
+                                            cut flit reads it inverted,    8, 380 s.
                                             which moves a drop pulse as
                                             in mutant 20.
-=====  =========  ========================  =============================  =========================
+=====  =========  ========================  =============================  =============================
 
 Coverage over both levels' runs is above 99% of lines and branches.
 
@@ -1291,8 +1327,13 @@ The RTL was frozen at commit 1de8848 and changed once after that, at
 commit a3e61f6, for the read hold of section 6.4 (counterexample M8 of the
 pipeline model). The run record RTL Changes and RTL Freeze lists the changes
 of the first full pass and their reasons. Both levels were rebuilt from
-that RTL and signed off in runs R7 and T6, and the release run V1 repeats
-the whole of ``make signoff`` from a clean checkout. The run record of V1
-and the README's targets table give the current figures with their runs. The latencies of section 7.4 and the cell counts
+that RTL and signed off in runs R7 and T6, and the release run V1 repeated
+the whole of ``make signoff`` from a clean checkout. Release 1.1 changed
+the layout only: the partition's shift-mode scan budget (section 12.2), the
+order in which the layout stages read the constraints, and the SRAM clock
+taps (section 12.1). Runs R8 and T7 recorded its figures and the release
+run V2 repeated ``make signoff`` from a clean checkout. The run record of V2
+and the README's targets table give the current figures with their runs.
+The latencies of section 7.4 and the cell counts
 marked as estimates remain plan estimates. Figures that rest on the SRAM's
 typical-only timing view remain estimates after sign-off.

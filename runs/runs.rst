@@ -321,3 +321,36 @@ the figure was not measured in that run.
      - ``-``
      - ``-``
      - `mutant proofs <m2_mutant_proofs.rst>`__
+   * - R8
+     - llr_port
+     - clean clone of bfeba67 (scan budget, constraint order)
+     - GDS, views, whole sign-off with --record, SIGNOFF PASS, 32 minutes with the build
+     - +69.2 (sign-off)
+     - 0
+     - +4.3 (sign-off, FF)
+     - 0
+     - 0
+     - 6,519.2
+     - `release 1.1 <v2_release.rst>`__
+   * - T7
+     - cecina_llr
+     - the clone of R8 brought to e4cc321 (top constraint order), R8 partition
+     - GDS, ECO, views, whole sign-off with --record, SIGNOFF PASS, 43 minutes with the top's rebuild
+     - +32.4 (sign-off)
+     - 0
+     - +11.7 (sign-off, FF)
+     - 0
+     - 0
+     - 7,107.1 (own cells)
+     - `release 1.1 <v2_release.rst>`__
+   * - V2
+     - both
+     - 570ca99 (release 1.1)
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone, every step passed
+     - +32.4 (top sign-off)
+     - 0
+     - +4.3 (partition sign-off, FF)
+     - 0
+     - 0
+     - as R8 and T7
+     - `release 1.1 <v2_release.rst>`__

@@ -151,6 +151,16 @@ Final, SS                    60.0, 52.3         59.5, 76.9
 Final, hold at FF            4.5, 9.8           5.3, 8.5
 ===========================  =================  =================
 
+The top's routing, ECO and final sessions read both modes' constraints
+before their parasitics too. On the W3 layout its final session's clk_lnk
+register stood 6.9 ps before the final mean (``u_bank_ctrl7.bk_rd_data[0]``),
+and its routing session's 12.9 ps after it. The top's sessions now read
+them after the global-route estimate (routing) or the extracted SPEF (ECO
+and final). The shift scenes share the corners' parasitics, so reading the
+SPEF first left every shift figure of the final session unchanged, and on
+the rebuilt top (W4) the ECO and final register for clk_lnk stands 0.8 ps
+from the mean and the clk_fab one 0.2 ps.
+
 2.2 Cause of the 10.74 ps
 -------------------------
 
