@@ -26,3 +26,7 @@ $(REVB_NETLIST): $(REVB_SYNTH_STAMP)
 
 .PHONY: synth-revb
 synth-revb: $(REVB_NETLIST)
+
+# The ECO's patch stage reads this netlist. It is named here, since eco.mk
+# is read before this file and would see the name empty.
+$(STAMP_DIR)/revb-patch.stamp: $(REVB_NETLIST)
