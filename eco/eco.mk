@@ -50,7 +50,8 @@ REVB_HOLD_MARGIN = 40
 REVB_FILL        = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 REVB_LEFS        = $(PORT_GDS_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PORT_VIEW_LEF)
 
-$(STAMP_DIR)/revb-patch.stamp: FORCE $(REVB_NETLIST) $(TOP_FINAL_GDS)
+# The revised netlist is a prerequisite in tools/revb.mk
+$(STAMP_DIR)/revb-patch.stamp: FORCE $(TOP_FINAL_GDS)
 	@$(STAMP) $@ eco/revb_patch.py eco/revb_gates.py scripts/scan_chains.py eco/eco.mk eco/revb_start.sha256 \
 	    $(REVB_NETLIST) \
 	    $(REVB_START_DIR)/final.v $(REVB_START_DIR)/final.def
