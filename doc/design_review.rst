@@ -646,7 +646,10 @@ when it was worked through. Runs B1 to B10 are those of the runs table.
      - low
      - Interface section 7.1 words the rule as a fall of the clk_fab sample
        and lists the retry-limit case; section 7.2 gives it a row.
-     - The one-cycle UP and the retry-limit case are not in the bench.
+     - Bench errors: the retry limit reached on port 3 while it is disabled
+       with its link UP, and twelve UPs cut one clk_lnk cycle apart, from
+       one that no clk_fab sample sees to one seen four times. Bench
+       rst_sb: the set edge against the first PORT_STATUS read of 0.
    * - E9
      - The row for ``rst_fab_n`` with links UP said IRQ_STATUS reads 0,
        against revision A's case of a port that stays in error.

@@ -1388,6 +1388,16 @@ The RTL change, the reference model's change and the new bench cases are
 patches in ``eco/`` that ``make`` applies to a copy of the sources in the
 build folder. The released sources are not edited.
 
+The new cases join the released runs of section 15.1, after their own
+steps, so that the workload's figures stay as they are. Among them, the
+``errors`` run reaches a retry limit on a disabled port whose link is UP,
+and cuts twelve UPs one clk_lnk cycle apart by ``rst_lnk_n``. In the bench a
+link comes UP at a clk_fab edge, so an UP of one clk_lnk cycle is never
+sampled and sets no bit, and every two cycles more add one sample. The
+``rst_sb`` run reads PORT_STATUS(p) and IRQ_STATUS on alternate clk_fab
+edges across a drop and checks that the bit is set one edge before the
+first read of 0.
+
 17.2 Gate-Level Change
 ----------------------
 

@@ -175,9 +175,11 @@ Open (none of them a miss of a specification limit):
   in one run (`doc/models.rst`).
 - The flat timing runs in OpenSTA; `tools/README.rst` gives the reason.
 - Revision B: the slack comparison's 2 ps target, the record run and the release
-  run (see Status). The bench has no case for an UP shorter than one clk_fab
-  cycle or for the retry limit reached while a port is disabled (review
-  finding E8). The hand-off timing check compares the partition's
+  run (see Status). An UP that a clk_fab sample sees exactly once within
+  one clk_lnk cycle cannot be made at the pins, so the bench shows the
+  unseen short UP and longer ones only. A disable that masked the event
+  only while no error sample is 1 would pass the bench, since the
+  retry-limit case always shows its error cycle. The hand-off timing check compares the partition's
   stand-alone constraints only, as in release 1.1, so it says nothing of
   revision B's top.
 
