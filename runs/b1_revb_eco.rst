@@ -184,13 +184,36 @@ shift  FF      18,070    185       12                      3.3 ps; enable pins 2
 The worst path runs from ``u_regs.clear_replays[1]`` through three
 released buffers whose nets pass beside new wires in the channel.
 
-The check stays a miss. Its cause is the coupling of new wires onto
-released wires of the channel, which the router places at the minimum
-spacing, and the three approaches tried (the plain change in B2, twice the
-spacing for every new net in B3, and buffers that keep the released nets'
-loads in B4 to B10) did not bring it under 2 ps. Routing the new nets that
-run beside the worst paths' nets with a wider spacing, chosen from this
-comparison, was not tried.
+Path reports of the 34 endpoints over 2 ps, read stage by stage in both
+layouts at SS in the shift mode (same netlists, views and parasitics as
+the comparison), split the losses into three parts:
+
+- Clock. The new clk_fab leaf buffer hangs on ``clknet_4_0__f_03540_``,
+  whose load rises from 6.11 to 7.06 fF. The 23 registers of
+  ``clkbuf_leaf_0`` (the ``read_data`` registers among them) are clocked
+  1.9 to 2.1 ps later, and the other registers of that branch 0.6 to
+  0.9 ps later. Paths from them into the partitions, to the outputs and
+  along chain 33 lose that much before their data moves.
+- Scan enable. The new enable buffer adds 0.43 fF to the net of
+  ``load_slew36250`` (BUFx5), which delays the enable at eight flops by
+  2.0 to 2.4 ps in the shift mode.
+- Coupling. Released nets on the worst paths gain 0.3 to 0.7 fF from the
+  tapped nets, which the incremental router reroutes whole, and from new
+  nets beside them. On the worst path ``net11143`` gains 0.81 fF of
+  coupling to the tapped net ``net37968`` and ``net29822`` 0.68 fF to
+  ``revb_enable_next10_y``. With the slower slews behind them, that gives
+  6.2 of its 7.1 ps, and the launch clock 0.8 ps.
+
+The check stays a miss. Its causes are the loads on the two trees and the
+coupling of new and rerouted wires onto released wires of the channel,
+which the router places at the minimum spacing. The three approaches tried
+(the plain change in B2, twice the spacing for every new net in B3, and
+buffers that keep the released nets' loads in B4 to B10) did not bring it
+under 2 ps. The clock and enable parts alone reach 1.9 to 2.4 ps, since
+each fF added on those trees costs their sinks 2 to 5 ps. Routing the new
+nets that run beside the worst paths' nets with a wider spacing, hanging
+the new leaf buffer below a leaf, and keeping the tapped nets' released
+wires were not tried.
 
 7. Not run
 ==========
