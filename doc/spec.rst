@@ -1353,7 +1353,7 @@ typical-only timing view remain estimates after sign-off.
 
 Revision B (section 17) is built by the ECO stage on the rebuilt top of
 release 1.1 and judged by its own sign-off configuration. The run record
-of runs B1 to B10 gives its trials and figures, and the README the current
+of runs B1 to B11 gives its trials and figures, and the README the current
 state. Its endpoint slack comparison misses the 2 ps target by coupling of
 the new wires onto released wires, which ``signoff/pending`` lists.
 

@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ============================================
-Runs B1 to B10: Revision B by Functional ECO
+Runs B1 to B11: Revision B by Functional ECO
 ============================================
 
 Revision B adds the link-down interrupt of the Cecina-LLR Specification,
@@ -215,9 +215,42 @@ nets that run beside the worst paths' nets with a wider spacing, hanging
 the new leaf buffer below a leaf, and keeping the tapped nets' released
 wires were not tried.
 
-7. Not run
+7. Record Run B11
+=================
+
+B11 ran ``make signoff-port THREADS=4`` and then ``make signoff-revb
+SIGNOFF_FLAGS=--record THREADS=4`` in a clean clone of commit 59b4af4 with
+an empty build folder. It took 64 minutes (3,843 s): 28 for the
+partition's build and sign-off run, whose report the levels check of
+revision B reads, and 36 for the top's rebuild, the ECO and the sign-off
+run of revision B. The partition gave SIGNOFF PASS, and revision B gave:
+
+::
+
+    PASS  frozen       7 of 7 items passed, 271 s
+    PASS  slack        42 of 42 items passed, 472 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 250 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS cecina_llr_eco: 31 passed; not applicable: antenna, rebuilt, record
+
+The rebuilt top's DEF equals V2's (d52aceab...0a3c), and revision B's DEF
+equals B10's (4a57bdcc...9cb0), so the figures of B10 hold for B11 (cells
+added 187, removed 0, resized 5, moved 0, nets rerouted 267; setup
++12.9 ps at SS, hold +11.7 ps at FF, 186.6 mW). Its bench already held the
+cases of review finding E8. The later change to the disable-in-error case
+(commit 976ae39) leaves every bench figure as it was.
+
+Two earlier attempts gave no record. The first clean build stopped before
+the ECO's patch stage, because ``eco/eco.mk`` named the revised netlist as a
+prerequisite before ``tools/revb.mk`` defined it (fixed in f01b3f2). The
+second judged revision B with no sign-off run of the partition in its
+build folder, so its levels check failed and its power figure (90.3 mW)
+left the partitions out. Its rows were not kept.
+
+8. Not Run
 ==========
 
-The ``--record`` run of ``cecina_llr_eco`` from a clean clone and the
-release run of release 1.2 were not made, so the record check of the
-configuration fails and revision B has no release run.
+The release run of release 1.2 (``make signoff SIGNOFF_FLAGS=--release``
+from a clean clone, both revisions) has not been made.

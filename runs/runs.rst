@@ -464,3 +464,14 @@ the figure was not measured in that run.
      - 0
      - 7,127.9 (own cells)
      - `revision B <b1_revb_eco.rst>`__
+   * - B11
+     - cecina_llr_eco
+     - 59b4af4
+     - record run from a clean clone, after the partition's sign-off run: SIGNOFF PASS, figures written to runs/signoff.csv
+     - +12.9 (sign-off)
+     - 0
+     - +11.7 (sign-off, FF)
+     - 0
+     - 0
+     - 7,127.9 (own cells)
+     - `revision B <b1_revb_eco.rst>`__

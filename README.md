@@ -20,7 +20,9 @@ also draws the partition (`doc/images/llr_port_layout.png`).
 
 ## Status
 
-**Release 1.1, signed off. Revision B built by ECO on it, not signed off.**
+**Release 1.1, signed off. Revision B built by ECO on it and passes its
+sign-off run, but is not signed off: one own target is missed, and release
+1.2 has not been made.**
 
 Release 1.1 is commit 570ca99. The release run
 V2 ran `make signoff SIGNOFF_FLAGS=--release` on a clean clone of it with an
@@ -35,22 +37,25 @@ Revision B adds a link-down interrupt (IRQ_STATUS and IRQ_ENABLE bits 15:8,
 VERSION 0x4C4C5202) as an ECO on the routed top that `make` rebuilds from
 release 1.1's scripts, with the RTL, reference-model and bench changes as
 patches in `eco/` (specification, section 17; interface specification,
-section 7). Its stage and sign-off configuration `cecina_llr_eco` are at
-commit 006d77a (run B10, `runs/b1_revb_eco.rst`). The commits after 570ca99
-leave release 1.1's RTL, constraints and layout scripts as they are, so
-`make` still rebuilds its databases, and the ECO stage checks that the
-rebuilt top's DEF equals the one of V2 before it starts. Revision B is not
-signed off, and release 1.2 was not made:
+section 7). The commits after 570ca99 leave release 1.1's RTL, constraints
+and layout scripts as they are, so `make` still rebuilds its databases, and
+the ECO stage checks that the rebuilt top's DEF equals the one of V2 before
+it starts. The record run B11 (commit 59b4af4, a clean clone with an empty
+build folder, `runs/b1_revb_eco.rst`) gave SIGNOFF PASS for the partition
+and for revision B's configuration `cecina_llr_eco`, and wrote revision B's
+row of `runs/signoff.csv`. Its layout is byte-identical to that of run B10
+(commit 006d77a), on which the own checks were run. Revision B is not
+signed off:
 
 - The endpoint slack comparison (`make slack-compare`) misses its 2 ps
   target. In run B10, 24 endpoints at SS lose more than 2 ps in the
-  functional mode (worst 7.1 ps) and 3 at FF (worst 3.3 ps). The losses
-  come from coupling of the new wires onto released wires beside them.
-  Three approaches were tried (runs B2 to B10), and the miss stands in
+  functional mode (worst 7.1 ps) and 3 at FF (worst 3.3 ps). Path reports
+  split the losses into the load of the new clock leaf buffer on its
+  parent net (1.9 to 2.1 ps at 23 registers), the new scan-enable tap
+  (2.0 to 2.4 ps at eight enable pins in the shift mode) and coupling of
+  new and rerouted wires onto released wires beside them. Three
+  approaches were tried (runs B2 to B10), and the miss stands in
   `signoff/pending`.
-- The `--record` run of `cecina_llr_eco` from a clean clone was not
-  completed, so `runs/signoff.csv` has no row of revision B and the
-  configuration's record check stands open (listed in `signoff/pending`).
 - The release run of release 1.2 (`make signoff SIGNOFF_FLAGS=--release`
   from a clean clone, both revisions) has not been made.
 
@@ -84,20 +89,20 @@ another run. `runs/runs.rst` lists every run with its commit.
 | Coverage, lines and branches | 90% | partition 99.7% and 99.3%, top 99.7% and 99.4% | V2 sign-off |
 | Scan chains shifted | every chain | 4 of 4 (partition), 36 of 36 (top) | V2 scan shift |
 
-Revision B's figures differ from revision A's as below. They come from run
-B10 at commit 006d77a: the sign-off run of `cecina_llr_eco` in the working
-build folder (31 checks passed, the record check failed for want of its
-row) and the own checks on its layout.
+Revision B's figures differ from revision A's as below. The sign-off
+figures come from the record run B11 (commit 59b4af4, SIGNOFF PASS), whose
+layout equals that of run B10 (commit 006d77a); the own checks' figures
+(flat timing, clock report, chains, slack comparison) come from B10.
 
 | Figure | Target | Revision A (V2) | Revision B (B10) |
 |---|---|---|---|
-| Top setup, SS with OCV (sign-off) | 0 | +32.4 ps | +12.9 ps |
-| Top hold, FF (sign-off) | 0 | +11.7 ps | +11.7 ps, shift mode included |
+| Top setup, SS with OCV (sign-off) | 0 | +32.4 ps | +12.9 ps (B11) |
+| Top hold, FF (sign-off) | 0 | +11.7 ps | +11.7 ps, shift mode included (B11) |
 | Flat functional setup, SS | 0 | +18.5 ps | +6.5 ps (`ahb_haddr[4]` to `read_data[0]`) |
 | Flat hold, FF, both modes | 0 | +5.3 ps | +5.3 ps |
 | Flat shift setup, SS | 0 | +232.3 ps | +232.0 ps |
-| Cells added, removed, resized, moved | at most 240, 0, none set, 0 | | 187, 0, 5, 0 |
-| Nets rerouted | at most 300 | | 267 |
+| Cells added, removed, resized, moved | at most 240, 0, none set, 0 | | 187, 0, 5, 0 (B11) |
+| Nets rerouted | at most 300 | | 267 (B11) |
 | Endpoints outside the change losing over 2 ps | none | | 24 at SS (worst 7.1 ps), 3 at FF (3.3 ps), functional mode |
 | Top logic cells, cell area | | 9,053, 7,107.1 um2 | 9,122, 7,127.9 um2 |
 | Power, IR drop of the top (VDD) | 3% summed | 186.6 mW, 1.08% | 186.6 mW, 1.08% (summed 1.51%) |
@@ -156,9 +161,13 @@ Closed:
   (ports, pins, pin order, outline, placement and clock tree) and the
   estimate's goals. The bench covers each new bit, each reset alone in mid
   traffic and the first access after it, and the cases of section 7.2; a
-  planted fault in the RTL patch fails it. Its own checks pass on the
-  revision B layout but for the slack comparison, and its abstract equals
-  revision A's.
+  planted fault in the RTL patch fails it. The cases of review finding E8
+  (the retry limit reached on a disabled port, UPs shorter than a clk_fab
+  cycle, and the link-down bit against the first PORT_STATUS read of 0) are
+  in the bench. Its own checks pass on the revision B layout but for the
+  slack comparison, and its abstract equals revision A's. The record run
+  B11 from a clean clone gave SIGNOFF PASS and wrote the configuration's
+  row of `runs/signoff.csv`.
 
 Open (none of them a miss of a specification limit):
 
@@ -174,14 +183,14 @@ Open (none of them a miss of a specification limit):
 - The protocol models combine one fault with one reset per run, and never two kinds of reset
   in one run (`doc/models.rst`).
 - The flat timing runs in OpenSTA; `tools/README.rst` gives the reason.
-- Revision B: the slack comparison's 2 ps target, the record run and the release
-  run (see Status). An UP that a clk_fab sample sees exactly once within
-  one clk_lnk cycle cannot be made at the pins, so the bench shows the
-  unseen short UP and longer ones only. A disable that masked the event
-  only while no error sample is 1 would pass the bench, since the
-  retry-limit case always shows its error cycle. The hand-off timing check compares the partition's
-  stand-alone constraints only, as in release 1.1, so it says nothing of
-  revision B's top.
+- Revision B: the slack comparison's 2 ps target and the release run (see
+  Status). In the bench a link comes UP at a clk_fab edge, so an UP of one
+  clk_lnk cycle is never sampled; the bench shows that one and longer ones,
+  and no shorter UP that a sample sees can be made at the pins. A disable
+  that masked the event only while no error sample is 1 would pass the
+  bench, since the retry-limit case always shows its error cycle. The
+  hand-off timing check compares the partition's stand-alone constraints
+  only, as in release 1.1, so it says nothing of revision B's top.
 
 ## Sign-off
 
