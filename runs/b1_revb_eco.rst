@@ -249,8 +249,8 @@ second judged revision B with no sign-off run of the partition in its
 build folder, so its levels check failed and its power figure (90.3 mW)
 left the partitions out. Its rows were not kept.
 
-8. Not Run
-==========
+8. Release Run
+==============
 
-The release run of release 1.2 (``make signoff SIGNOFF_FLAGS=--release``
-from a clean clone, both revisions) has not been made.
+The release run V3 of release 1.2 (run record Run V3) followed B11 in the
+same clone and build folder on commit 9680b2c.

@@ -475,3 +475,14 @@ the figure was not measured in that run.
      - 0
      - 7,127.9 (own cells)
      - `revision B <b1_revb_eco.rst>`__
+   * - V3
+     - all, both revisions
+     - 9680b2c
+     - release run of release 1.2: SIGNOFF PASS at all three configurations under the release bars; own checks pass but the slack comparison
+     - +12.9 (revision B sign-off)
+     - 0
+     - +11.7 (sign-off, FF)
+     - 0
+     - 0
+     - 7,127.9 (own cells)
+     - `release 1.2 <v3_release.rst>`__

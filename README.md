@@ -20,9 +20,8 @@ also draws the partition (`doc/images/llr_port_layout.png`).
 
 ## Status
 
-**Release 1.1, signed off. Revision B built by ECO on it and passes its
-sign-off run, but is not signed off: one own target is missed, and release
-1.2 has not been made.**
+**Release 1.2 (revision B), made by run V3, not signed off: one own target
+is missed. Release 1.1 (revision A), signed off.**
 
 Release 1.1 is commit 570ca99. The release run
 V2 ran `make signoff SIGNOFF_FLAGS=--release` on a clean clone of it with an
@@ -43,21 +42,27 @@ the ECO stage checks that the rebuilt top's DEF equals the one of V2 before
 it starts. The record run B11 (commit 59b4af4, a clean clone with an empty
 build folder, `runs/b1_revb_eco.rst`) gave SIGNOFF PASS for the partition
 and for revision B's configuration `cecina_llr_eco`, and wrote revision B's
-row of `runs/signoff.csv`. Its layout is byte-identical to that of run B10
-(commit 006d77a), on which the own checks were run. Revision B is not
-signed off:
+row of `runs/signoff.csv`.
+
+Release 1.2 is commit 9680b2c. Its release run V3 (`runs/v3_release.rst`)
+ran `make signoff SIGNOFF_FLAGS=--release` with four threads in B11's clone,
+brought to that commit, whose build folder B11 had filled from empty; it
+rebuilt revision B's patched sources and no layout, and ran every sign-off
+run and own check again (169 minutes). The partition, the released top and
+revision B each gave SIGNOFF PASS under the release bars, with the lock,
+the goals, the frozen table, every planted fault and the record compared,
+and every own check of both revisions passed but one. Revision B is
+therefore not signed off:
 
 - The endpoint slack comparison (`make slack-compare`) misses its 2 ps
-  target. In run B10, 24 endpoints at SS lose more than 2 ps in the
-  functional mode (worst 7.1 ps) and 3 at FF (worst 3.3 ps). Path reports
-  split the losses into the load of the new clock leaf buffer on its
-  parent net (1.9 to 2.1 ps at 23 registers), the new scan-enable tap
+  target. In run V3, as in B10, 24 endpoints at SS lose more than 2 ps in
+  the functional mode (worst 7.1 ps) and 3 at FF (worst 3.3 ps). Path
+  reports split the losses into the load of the new clock leaf buffer on
+  its parent net (1.9 to 2.1 ps at 23 registers), the new scan-enable tap
   (2.0 to 2.4 ps at eight enable pins in the shift mode) and coupling of
   new and rerouted wires onto released wires beside them. Three
   approaches were tried (runs B2 to B10), and the miss stands in
-  `signoff/pending`.
-- The release run of release 1.2 (`make signoff SIGNOFF_FLAGS=--release`
-  from a clean clone, both revisions) has not been made.
+  `signoff/pending`, which lists nothing else.
 
 The figures below come from run V2 (commit 570ca99) unless a row names
 another run. `runs/runs.rst` lists every run with its commit.
@@ -89,20 +94,19 @@ another run. `runs/runs.rst` lists every run with its commit.
 | Coverage, lines and branches | 90% | partition 99.7% and 99.3%, top 99.7% and 99.4% | V2 sign-off |
 | Scan chains shifted | every chain | 4 of 4 (partition), 36 of 36 (top) | V2 scan shift |
 
-Revision B's figures differ from revision A's as below. The sign-off
-figures come from the record run B11 (commit 59b4af4, SIGNOFF PASS), whose
-layout equals that of run B10 (commit 006d77a); the own checks' figures
-(flat timing, clock report, chains, slack comparison) come from B10.
+Revision B's figures differ from revision A's as below. They come from the
+release run V3 (commit 9680b2c), whose layout is byte-identical to those of
+B10 (commit 006d77a) and B11, and whose figures equal theirs.
 
-| Figure | Target | Revision A (V2) | Revision B (B10) |
+| Figure | Target | Revision A (V2) | Revision B (V3) |
 |---|---|---|---|
-| Top setup, SS with OCV (sign-off) | 0 | +32.4 ps | +12.9 ps (B11) |
-| Top hold, FF (sign-off) | 0 | +11.7 ps | +11.7 ps, shift mode included (B11) |
+| Top setup, SS with OCV (sign-off) | 0 | +32.4 ps | +12.9 ps |
+| Top hold, FF (sign-off) | 0 | +11.7 ps | +11.7 ps, shift mode included |
 | Flat functional setup, SS | 0 | +18.5 ps | +6.5 ps (`ahb_haddr[4]` to `read_data[0]`) |
 | Flat hold, FF, both modes | 0 | +5.3 ps | +5.3 ps |
 | Flat shift setup, SS | 0 | +232.3 ps | +232.0 ps |
-| Cells added, removed, resized, moved | at most 240, 0, none set, 0 | | 187, 0, 5, 0 (B11) |
-| Nets rerouted | at most 300 | | 267 (B11) |
+| Cells added, removed, resized, moved | at most 240, 0, none set, 0 | | 187, 0, 5, 0 |
+| Nets rerouted | at most 300 | | 267 |
 | Endpoints outside the change losing over 2 ps | none | | 24 at SS (worst 7.1 ps), 3 at FF (3.3 ps), functional mode |
 | Top logic cells, cell area | | 9,053, 7,107.1 um2 | 9,122, 7,127.9 um2 |
 | Power, IR drop of the top (VDD) | 3% summed | 186.6 mW, 1.08% | 186.6 mW, 1.08% (summed 1.51%) |
@@ -183,8 +187,7 @@ Open (none of them a miss of a specification limit):
 - The protocol models combine one fault with one reset per run, and never two kinds of reset
   in one run (`doc/models.rst`).
 - The flat timing runs in OpenSTA; `tools/README.rst` gives the reason.
-- Revision B: the slack comparison's 2 ps target and the release run (see
-  Status). In the bench a link comes UP at a clk_fab edge, so an UP of one
+- Revision B: the slack comparison's 2 ps target (see Status). In the bench a link comes UP at a clk_fab edge, so an UP of one
   clk_lnk cycle is never sampled; the bench shows that one and longer ones,
   and no shorter UP that a sample sees can be made at the pins. A disable
   that masked the event only while no error sample is 1 would pass the
@@ -220,9 +223,9 @@ levels, the four-state reset check, the partition flow through placement
 with its checks, the equivalence proof of the placed partition netlist
 against the RTL, the early sign-off checks of both levels and the floorplan
 check, and the lock, design and bench checks of revision B's configuration
-on its patched copy. `.ci/run` on a clean clone of commit 006d77a with an
-empty HOME passed in 1,140 s (19 minutes, against the 20-minute aim), on a
-machine that ran a sign-off run of revision B beside it.
+on its patched copy. `.ci/run` on a clean clone of commit 9680b2c with an
+empty HOME passed in 791 s (13 minutes, against the 20-minute aim), beside
+the release run V3.
 
 ## Tools
 
