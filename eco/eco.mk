@@ -41,7 +41,12 @@ REVB_PATCH_TCL   = $(REVB_ECO_DIR)/patch.tcl
 REVB_ECO_ODB     = $(REVB_ECO_DIR)/eco.odb
 REVB_FINAL_GDS   = $(REVB_FINAL_DIR)/final.gds
 REVB_VIEWS_LAST  = $(REVB_VIEWS_DIR)/cecina_llr_ff.lib
-REVB_REGION      = 0.0 80.0 11.8 220.0
+# New cells stand in the register block's channel (x1 y1 x2 y2, um), 1 um
+# from the core's west edge, where a cell had no pin access in a trial. Those
+# that load new cells only keep to the near-empty rows above the block
+# (y1 y2, um), where their wires pass few released ones (trials B20 to B25).
+REVB_REGION       = 1.0 80.0 11.8 220.0
+REVB_CLUSTER_ROWS = 137.0 160.0
 
 # Released nets with less setup slack than this (ps) keep their loads, and
 # new paths are repaired to this hold margin (ps)
@@ -77,7 +82,8 @@ $(STAMP_DIR)/revb-eco.stamp: FORCE $(REVB_PATCH_TCL)
 $(REVB_ECO_ODB): $(STAMP_DIR)/revb-eco.stamp
 	@mkdir -p $(REVB_ECO_DIR)
 	REVB_START_DIR=$(REVB_START_DIR) REVB_ECO_DIR=$(REVB_ECO_DIR) REVB_PATCH=$(REVB_PATCH_TCL) \
-	REVB_REGION="$(REVB_REGION)" REVB_TAP_SLACK=$(REVB_TAP_SLACK) REVB_HOLD_MARGIN=$(REVB_HOLD_MARGIN) \
+	REVB_REGION="$(REVB_REGION)" REVB_CLUSTER_ROWS="$(REVB_CLUSTER_ROWS)" \
+	REVB_TAP_SLACK=$(REVB_TAP_SLACK) REVB_HOLD_MARGIN=$(REVB_HOLD_MARGIN) \
 	    $(TOP_PNR_RUN) eco/revb_layout.tcl > $(REVB_ECO_DIR)/eco.log 2>&1 \
 	    || { tail -20 $(REVB_ECO_DIR)/eco.log; rm -f $@; exit 1; }
 	@grep '^revb:' $(REVB_ECO_DIR)/eco.log

@@ -87,12 +87,18 @@ def build(p):
     read_version = p.conjunction('read_version', read_terms + p.literals(haddr, INDEX_VERSION), READ.format(0))
     enable_hold = p.gate('write_enable_n', 'INVx1_ASAP7_75t_R', block, A=write_enable)
 
-    # Clock leaf of the new flops, beside the leaf of IRQ_STATUS[7:0] and on
-    # its input net
+    # Clock leaf of the new flops, a copy of the leaf of IRQ_STATUS[7:0],
+    # fed from that leaf's input net through a small buffer beside the net's
+    # driver. The released net then carries 0.51 fF of new input instead of
+    # the leaf's 0.80 fF, which clocked the released leaf's registers 1.85 ps
+    # later in trial B21 and 1.45 ps later with the small buffer (B25).
     leaf_net = p.layout.cells[block][1]['CLK'][0]
     leaf_buffer = p.old.driver[leaf_net][0]
     leaf_master, leaf_pins = p.layout.cells[leaf_buffer]
-    p.gate('clkbuf_leaf', leaf_master, leaf_buffer, A=leaf_pins['A'][0])
+    parent_net = leaf_pins['A'][0]
+    parent_driver = p.old.driver[parent_net][0]
+    leaf_feed = p.gate('clkbuf_pre', 'BUFx2_ASAP7_75t_R', parent_driver, A=parent_net)
+    p.gate('clkbuf_leaf', leaf_master, leaf_buffer, A=leaf_feed)
 
     # Per port: link-down event, IRQ_STATUS and IRQ_ENABLE bit 8+p
     request_terms = []

@@ -2,7 +2,7 @@
 # revb_layout.tcl : revision B patched into the routed top
 # ============================================================================
 
-foreach name {REVB_START_DIR REVB_ECO_DIR REVB_PATCH REVB_REGION REVB_TAP_SLACK REVB_HOLD_MARGIN LIB_SLOW LIB_FAST PORT_VIEW_SLOW PORT_VIEW_FAST
+foreach name {REVB_START_DIR REVB_ECO_DIR REVB_PATCH REVB_REGION REVB_CLUSTER_ROWS REVB_TAP_SLACK REVB_HOLD_MARGIN LIB_SLOW LIB_FAST PORT_VIEW_SLOW PORT_VIEW_FAST
               TOP_SDC_FUNC TOP_SDC_SHIFT DONT_USE_CELLS LAYOUT_THREADS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "environment variable $name is not set"
@@ -219,6 +219,127 @@ foreach name [lsort -unique $touched_nets] {
 }
 
 # ============================================================================
+# Targets of the new cells
+# ============================================================================
+
+# Each new cell's target is the centroid of the pins on its nets, each net
+# weighted by one over its pin count, found in 30 rounds with the released
+# cells fixed. A cell whose outputs load new cells only then keeps to the
+# near-empty rows above the register block (REVB_CLUSTER_ROWS), where its
+# wires pass few released ones; a cell that drives a released cell stays at
+# its centroid, beside that cell, so that the released paths it joins keep
+# their length. A new buffer on a released clock net stays beside that net's
+# driver, so that the net gains as little wire as it can. New cells keep
+# REVB_REGION's distance from the core's west edge, where a cell had no pin
+# access in a trial. Trials B12 to B25 of the run record led to this.
+proc pin_point {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+set movable [concat $new_flops $new_cells]
+set is_new [dict create]
+foreach inst $movable {
+    dict set is_new $inst 1
+}
+set drives_released [dict create]
+set clock_fixed [dict create]
+foreach inst $movable {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        if {[$iterm isOutputSignal]} {
+            foreach other [$net getITerms] {
+                if {[$other isInputSignal] && ![dict exists $is_new [$other getInst]]} {
+                    dict set drives_released $inst 1
+                }
+            }
+        } elseif {[$iterm isInputSignal] && [$net getSigType] eq "CLOCK" && ![string match revb_* [$net getName]]} {
+            set driver [driver_of $net]
+            if {$driver eq "NULL"} {
+                error "revb: clock net [$net getName] has no driver"
+            }
+            lassign [[$driver getInst] getLocation] x y
+            place_new $inst $x $y R0
+            dict set clock_fixed $inst 1
+        }
+    }
+}
+puts "revb: [dict size $drives_released] new cells drive released cells, [dict size $clock_fixed] stand beside a clock driver"
+
+set first_row [lindex [$block getRows] 0]
+set site_w [[$first_row getSite] getWidth]
+set site_h [[$first_row getSite] getHeight]
+lassign $::env(REVB_REGION) clamp_x1 clamp_y1 clamp_x2 clamp_y2
+lassign $::env(REVB_CLUSTER_ROWS) cluster_y1 cluster_y2
+set cluster_low  [expr {int($cluster_y1 * $dbu) / $site_h * $site_h}]
+set cluster_high [expr {int($cluster_y2 * $dbu) / $site_h * $site_h}]
+for {set round 0} {$round < 30} {incr round} {
+    set moved 0.0
+    foreach inst $movable {
+        if {[dict exists $clock_fixed $inst]} {
+            continue
+        }
+        set sum_x 0.0
+        set sum_y 0.0
+        set weight 0.0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set others {}
+            foreach other [$net getITerms] {
+                if {[$other getInst] ne $inst} {
+                    lappend others [pin_point $other]
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                lassign [$bterm getFirstPinLocation] ok bx by
+                if {$ok} {
+                    lappend others [list $bx $by]
+                }
+            }
+            if {[llength $others] == 0} {
+                continue
+            }
+            set net_x 0.0
+            set net_y 0.0
+            foreach point $others {
+                set net_x [expr {$net_x + [lindex $point 0]}]
+                set net_y [expr {$net_y + [lindex $point 1]}]
+            }
+            set count [llength $others]
+            set net_weight [expr {1.0 / $count}]
+            set sum_x [expr {$sum_x + $net_x / $count * $net_weight}]
+            set sum_y [expr {$sum_y + $net_y / $count * $net_weight}]
+            set weight [expr {$weight + $net_weight}]
+        }
+        if {$weight == 0} {
+            continue
+        }
+        set box [$inst getBBox]
+        set half_w [expr {([$box xMax] - [$box xMin]) / 2.0}]
+        set half_h [expr {([$box yMax] - [$box yMin]) / 2.0}]
+        set x [expr {round(($sum_x / $weight - $half_w) / double($site_w)) * $site_w}]
+        set y [expr {round(($sum_y / $weight - $half_h) / double($site_h)) * $site_h}]
+        set x [expr {max(round($clamp_x1 * $dbu / double($site_w)) * $site_w,
+                         min($x, round(($clamp_x2 * $dbu - 2 * $half_w) / double($site_w) - 1) * $site_w))}]
+        set y [expr {max(round($clamp_y1 * $dbu / double($site_h) + 1) * $site_h,
+                         min($y, round($clamp_y2 * $dbu / double($site_h) - 1) * $site_h))}]
+        if {![dict exists $drives_released $inst]} {
+            set y [expr {max($cluster_low, min($y, $cluster_high))}]
+        }
+        lassign [$inst getLocation] old_x old_y
+        set moved [expr {$moved + abs($x - $old_x) + abs($y - $old_y)}]
+        $inst setLocation $x $y
+    }
+    puts [format "revb: placement round %d moved %.1f um in all" $round [expr {$moved / double($dbu)}]]
+}
+
+# ============================================================================
 # Free sites
 # ============================================================================
 
@@ -241,7 +362,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set width [[$inst getMaster] getWidth]
-    if {$x + $width < $region_x1} {
+    if {$x + $width < $region_x1 || [dict exists $is_new $inst]} {
         continue
     }
     set is_fill [expr {[lsearch -exact $fill_cells [[$inst getMaster] getName]] >= 0}]
@@ -315,6 +436,11 @@ proc place_in_fill {inst} {
     $inst setLocation $x1 $y
     $inst setPlacementStatus PLACED
     dict set inst_row $inst $y
+}
+
+# The new cells go from their targets into the nearest free sites
+foreach inst $movable {
+    place_in_fill $inst
 }
 
 # ============================================================================

@@ -104,7 +104,7 @@ start  = "build/cecina_llr/final/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["revb_*", "u_regs.irq_status[8]*", "u_regs.irq_status[9]*", "u_regs.irq_status[1*",
           "u_regs.irq_enable[8]*", "u_regs.irq_enable[9]*", "u_regs.irq_enable[1*"]
-reason = "revb_* are the ECO's own gates, buffers, clock leaf buffer and scan enable buffer; the sixteen IRQ_STATUS and IRQ_ENABLE flops of bits 15 to 8 are the new registers and the new sinks of the clk_fab tree"
+reason = "revb_* are the ECO's own gates, buffers, clock leaf buffer with the small buffer that feeds it, and scan enable buffer; the sixteen IRQ_STATUS and IRQ_ENABLE flops of bits 15 to 8 are the new registers and the new sinks of the clk_fab tree"
 
 # ============================================================================
 # Targets of the ECO
