@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ============================================
-Runs B1 to B23: Revision B by Functional ECO
+Runs B1 to B30: Revision B by Functional ECO
 ============================================
 
 Revision B adds the link-down interrupt of the Cecina-LLR Specification,
@@ -255,8 +255,9 @@ sign-off run.
 * B20 kept the centroid targets but held every new cell to the near-empty
   rows just above the register block (y = 137 to 160 um). B21 did the same
   but for the 11 gates that drive released cells (the read-data and
-  request gates), which stay at their centroid. ``runs/b21_trial_layout.patch``
-  holds B21's change to the stage.
+  request gates), which stay at their centroid. B21's change to the stage,
+  kept as a patch that ``make`` did not apply, went into the stage itself
+  with B25's in commit 2ae66fb.
 * B22 added to B21 a BUFx4 leaf buffer (0.51 fF of input against 0.80) and
   kept the repair from sizing it or the enable buffer. B23 hung that
   buffer on ``clknet_leaf_0`` below the released leaf.
@@ -329,12 +330,96 @@ shifted the port budgets, which count from a register of the clk_fab
 tree, so that 4,156 partition inputs lost 2.41 ps each; a leaf below a
 leaf is therefore ruled out.
 
-No trial brings the comparison under 2 ps, and the stage's script stays as
-in B10. The remaining parts are the leaf tap on ``clknet_4_0__f`` (up to
-1.9 ps at the 23 registers of leaf 0), the wires of tapped nets, which the
-incremental router rebuilds whole, and the coupling of new wires at
-minimum spacing beside released ones. B21's placement, with the leaf
-tap's load taken off leaf 0's registers, is the start for a next attempt.
+No trial of B12 to B23 brings the comparison under 2 ps. The remaining
+parts were the leaf tap on ``clknet_4_0__f`` (up to 1.9 ps at the 23
+registers of leaf 0), the wires of tapped nets, which the incremental router
+rebuilds whole, and the coupling of new wires at minimum spacing beside
+released ones.
+
+Trials B24 to B28 and Run B29
+-----------------------------
+
+The next trials started from B21 and worked on the leaf tap first. Path
+reports of B21's ``ahb_hrdata[4]`` in both layouts split its 1.85 ps of
+launch clock into the driver of ``clknet_4_0__f`` (+0.70 ps, its load up
+from 6.11 to 7.13 fF: the leaf's input pin of 0.80 fF and 0.23 fF of wire),
+leaf 0 itself (+0.91 ps, 0.42 fF more coupling on its net and a slower
+input slew) and the register's slower clock slew (+0.28 ps).
+
+* B24 fed the new leaf from ``clknet_3_0_0`` through a BUFx2 beside that
+  net's driver, a level higher in the tree.
+* B25 fed it from ``clknet_4_0__f`` through a BUFx2 beside that net's
+  driver (0.51 fF of input against 0.80).
+* B26 added to B25 the link-down gates at their two released inputs (the
+  QN and D nets of ``link_up_sample[p]``), out of the rows above the block.
+* B27 moved B25's rows above the block to y = 140 to 163 um, 3 um clear of
+  leaf 0's wires.
+* B28 added to B27 a band clear of the clock trunks, x = 3.6 to 7.0 um.
+
+Each ran as the trials before, on a scratch copy of the stage's script and
+patch, and none had a sign-off run. The last column is revision B's worst
+setup slack in the comparison's own session; B24 and B26 to B28 were not
+measured, since their databases were deleted for disk space before it was
+read.
+
+=====  ======================  ==========  ===========  ===========  ===============  ==========
+Run    Over 2 ps, func SS      func FF     shift SS     shift FF     Over 1.5 ps,     Top setup
+                                                                     func SS, shift   SS, alone
+=====  ======================  ==========  ===========  ===========  ===============  ==========
+B21    6 (2.85 ps)             0 (1.8)     6 (2.8)      0 (1.8)      16, 30           +11.2
+B24    9 (4.01 ps)             0 (1.9)     10 (4.1)     0 (1.9)      18, 18           ``-``
+B25    7 (2.56 ps)             0 (1.1)     7 (3.0)      0 (1.5)      12, 13           +11.7
+B26    8 (5.05 ps)             2 (2.3)     8 (5.0)      2 (2.3)      14, 16           ``-``
+B27    6 (5.40 ps)             2 (2.4)     11 (5.4)     2 (2.4)      14, 37           ``-``
+B28    10 (3.26 ps)            0 (1.3)     11 (4.0)     0 (1.7)      14, 31           ``-``
+B29    6 (2.65 ps)             0 (1.1)     7 (3.0)      0 (1.4)      11, 13           +12.3
+=====  ======================  ==========  ===========  ===========  ===============  ==========
+
+B25's small buffer moved leaf 0's registers by 1.45 ps where B21's leaf
+moved them by 1.85 ps. B24 moved them by 1.48 ps too, since most of the
+shift comes from coupling on the leaf's own net, and moved 153 registers of
+the whole ``clknet_3_0_0`` branch by over 1 ps. B26 halved the growth of
+the tapped released nets (913 to 460 um of wire), but the new link-down
+nets ran the same way up the channel (new wire 1,107 to 1,341 um), and
+``u_port1/cfg_clear_replays`` and ``u_regs.replay_timeout[14]/SI`` lost
+4.7 to 5.0 ps. Neither B27 nor B28 lowered the coupling on leaf 0's net
+(its registers moved by 1.67 and 1.70 ps), and both lost more elsewhere.
+
+B25's change was then written into the stage itself (commit 2ae66fb): the
+targets and the rows above the block in ``eco/revb_layout.tcl``, the small
+buffer in ``eco/revb_gates.py``, and the channel's region 1 um from the
+west edge for the patch's first placement as well. B29 is that stage as
+``make`` runs it (``make revb-finish slack-compare THREADS=4`` in the
+working build folder, 1.5 and 0.7 minutes). Its placement rounds match
+B25's, and its patch, whose first placement now keeps to the same region,
+takes 605 fillers where B25's took 602, so its route differs a little.
+
+In B29 the registers of leaf 0 are clocked 1.48 ps later and those of the
+``clknet_4_2__f`` branch 0.37 to 0.47 ps later. Each of the six endpoints
+over 2 ps at SS has one released net on its path with 0.28 to 0.59 fF more
+coupling, from a tapped or new net on the next track or the one after:
+
+=================================  =====  =================  =======  ===============================================
+Endpoint                           Loss   Launch clock (ps)  Net      Neighbour that is new beside it
+                                   (ps)                      (fF)
+=================================  =====  =================  =======  ===============================================
+``u_port2/cfg_retry_limit[0]``     2.65   0.37               +0.59    ``revb_tap_1`` (M5, 4.7 um)
+``ahb_hrdata[4]``                  2.44   1.48               +0.15    leaf 0's net +0.51 fF (``revb_version_n_y``)
+``u_port1/cfg_clear_replays``      2.43   0.47               +0.28    ``revb_read_d9_y`` (M7, 4.7 um), a tapped net
+``u_port0/cfg_retry_limit[1]``     2.35   0.37               +0.42    the tapped D and QN nets of ``link_up_sample[7:6]``
+``u_regs.read_data[8]/SI``         2.18   0.47               +0.36    the tapped ``ahb_hwdata[9]`` net, ``revb_read_term9_y``
+``u_regs.replay_timeout[14]/SI``   2.15   0.10               +0.55    the tapped D net of ``link_up_sample[6]`` (M7, 19 um)
+=================================  =====  =================  =======  ===============================================
+
+The taps of ``link_up_sample[7:5]``, whose registers stand at y = 90 to
+100 um, 40 um below the new gates, are the largest single group: their D
+and QN nets grow by 34 to 50 um each and run on M7 beside released nets of
+the block. In B29 the top's budgets count from ``replays_sample[55]``
+instead of ``replays_sample[113]``, since the new sinks moved the mean
+arrival of clk_fab that the sign-off command's ``at_mean_arrival`` reads;
+the reference's early arrival is 1.12 ps later, so the 2,048
+``fab_rx_data`` outputs lose 1.12 ps of hold, and its late arrival 0.76 ps
+later, which the outputs' setup gains.
 
 7. Record Run B11
 =================
@@ -370,8 +455,64 @@ second judged revision B with no sign-off run of the partition in its
 build folder, so its levels check failed and its power figure (90.3 mW)
 left the partitions out. Its rows were not kept.
 
-8. Release Run
-==============
+8. Record Run B30
+=================
+
+B30 ran ``make signoff-port THREADS=4`` and then ``make signoff-revb
+SIGNOFF_FLAGS=--record THREADS=4`` in a clean clone of commit 2ae66fb with
+an empty build folder. It took 56 minutes (3,334 s): 21 for the
+partition's build and sign-off run and 35 for the top's rebuild, the ECO
+and revision B's sign-off run. The partition gave SIGNOFF PASS, and
+revision B gave:
+
+::
+
+    PASS  frozen       7 of 7 items passed, 294 s
+    PASS  slack        42 of 42 items passed, 474 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 294 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS cecina_llr_eco: 31 passed; not applicable: antenna, rebuilt, record
+
+The rebuilt top's DEF equals V2's (d52aceab...0a3c), and revision B's DEF
+equals B29's (7191d43a...010a), so B29's comparison holds for B30. The
+frozen check's figures against the estimate, with B10's beside them:
+
+=============  ========  ======  ====================================  ====================================
+Figure         Estimate  Goal    B10                                   B30
+=============  ========  ======  ====================================  ====================================
+cells added    120       240     187 (16 flops, 121 gates, 50 repair)  189 (16 flops, 122 gates, 51 repair)
+cells removed  15        0       0                                     0
+cells resized  ``-``     ``-``   5 (hold buffers sized in place)       2 (hold buffers sized in place)
+cells moved    0         0       0                                     0
+nets rerouted  150       300     267                                   255
+=============  ========  ======  ====================================  ====================================
+
+The 122 gates hold the 120 of the patch, the scan-enable buffer and one
+clone of a released driver. The sign-off figures of B30 against B10's:
+
+==========================================  ===============  ===============
+Figure                                      B10, B11         B30
+==========================================  ===============  ===============
+Setup, SS, functional (sign-off)            +12.9 ps         +12.4 ps
+Hold, worst mode and corner (sign-off)      +11.7 ps (FF)    +1.3 ps (FF, shift)
+Hold, FF, functional (sign-off)             +11.7 ps         +11.7 ps
+Power, TT                                   186.644 mW       186.642 mW
+Cell area of the top's own cells            7,127.9 um2      7,128.5 um2
+Wire length                                 856,998 um       856,970 um
+==========================================  ===============  ===============
+
+The worst setup path is revision B's own, ``u_port7/sts_link_up`` to
+``u_regs.read_data[15]``, in both. The worst hold path of B30 is also
+revision B's own, ``ahb_hwrite`` to ``u_regs.read_data[8]`` through the
+new read gates, in the shift mode at FF (+1.3 ps), where the session of
+the stage repaired it to its 40 ps margin; in B10 it was the released bank
+controller path that sets the functional FF figure. It meets the bar, but
+by less than in B10.
+
+9. Release Runs
+===============
 
 The release run V3 of release 1.2 (run record Run V3) followed B11 in the
 same clone and build folder on commit 9680b2c.

@@ -588,7 +588,7 @@ the figure was not measured in that run.
    * - B21
      - cecina_llr_eco
      - 770c4fa
-     - trial as B20, the 11 gates that drive released cells at their centroid (runs/b21_trial_layout.patch); 6 over 2 ps at SS (worst 2.9), none at FF, no sign-off run
+     - trial as B20, the 11 gates that drive released cells at their centroid (in the stage since commit 2ae66fb); 6 over 2 ps at SS (worst 2.9), none at FF, no sign-off run
      - +11.2 (top alone)
      - ``-``
      - ``-``
@@ -617,6 +617,83 @@ the figure was not measured in that run.
      - ``-``
      - ``-``
      - ``-``
+     - `revision B <b1_revb_eco.rst>`__
+   * - B24
+     - cecina_llr_eco
+     - 293bc44
+     - trial as B21, the new leaf fed by a BUFx2 beside the driver of clknet_3_0_0; 9 over 2 ps at SS (worst 4.0), no sign-off run
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - `revision B <b1_revb_eco.rst>`__
+   * - B25
+     - cecina_llr_eco
+     - 293bc44
+     - trial as B21, the new leaf fed by a BUFx2 beside the driver of clknet_4_0__f; 7 over 2 ps at SS (worst 2.6), none at FF, no sign-off run
+     - +11.7 (top alone)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - `revision B <b1_revb_eco.rst>`__
+   * - B26
+     - cecina_llr_eco
+     - 293bc44
+     - trial as B25, the link-down gates at their released inputs; 8 over 2 ps at SS (worst 5.0), 2 at FF, no sign-off run
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - `revision B <b1_revb_eco.rst>`__
+   * - B27
+     - cecina_llr_eco
+     - 293bc44
+     - trial as B25, the rows above the block moved to y = 140 to 163 um; 6 over 2 ps at SS (worst 5.4), 2 at FF, no sign-off run
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - `revision B <b1_revb_eco.rst>`__
+   * - B28
+     - cecina_llr_eco
+     - 293bc44
+     - trial as B27, clear of the clock trunks; 10 over 2 ps at SS (worst 3.3), none at FF, no sign-off run
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - `revision B <b1_revb_eco.rst>`__
+   * - B29
+     - cecina_llr_eco
+     - 2ae66fb
+     - B25 in the ECO stage, as make runs it; slack comparison 6 over 2 ps at func SS (worst 2.65), 7 at shift SS, none at FF
+     - +12.3 (top alone)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - `revision B <b1_revb_eco.rst>`__
+   * - B30
+     - cecina_llr_eco
+     - 2ae66fb
+     - record run from a clean clone, after the partition's sign-off run: SIGNOFF PASS, figures written to runs/signoff.csv; layout equal to B29's
+     - +12.4 (sign-off)
+     - 0
+     - +1.3 (sign-off, FF, shift)
+     - 0
+     - 0
+     - 7,128.5 (own cells)
      - `revision B <b1_revb_eco.rst>`__
    * - H1
      - both levels, both revisions

@@ -20,19 +20,19 @@ cecina_llr_eco,bench_credit_round_trip_cycles,64
 cecina_llr_eco,bench_cycles,4284
 cecina_llr_eco,bench_lnk_cycles_per_flit,16
 cecina_llr_eco,bench_nak_loop_cycles,9
-cecina_llr_eco,cell_area_um2,7127.94
+cecina_llr_eco,cell_area_um2,7128.53
 cecina_llr_eco,core_area_um2,169155
 cecina_llr_eco,die_area_um2,171040
 cecina_llr_eco,excepted_endpoints,208
 cecina_llr_eco,exceptions,14
-cecina_llr_eco,hold_slack_ns,0.011706
+cecina_llr_eco,hold_slack_ns,0.001318
 cecina_llr_eco,max_delays_ns,0.889
 cecina_llr_eco,period_ns,0.888889
-cecina_llr_eco,power_mw,186.644
-cecina_llr_eco,setup_slack_ns,0.012858
+cecina_llr_eco,power_mw,186.642
+cecina_llr_eco,setup_slack_ns,0.012376
 cecina_llr_eco,synth_cells,9130
 cecina_llr_eco,timed_endpoints,33847
-cecina_llr_eco,wire_length_um,856998
+cecina_llr_eco,wire_length_um,856970
 llr_port,bench_credit_round_trip_cycles,64
 llr_port,bench_cycles,4284
 llr_port,bench_lnk_cycles_per_flit,16
