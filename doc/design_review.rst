@@ -602,8 +602,13 @@ when it was worked through. Runs B1 to B10 are those of the runs table.
        of micrometres from the released net it taps, and a 15 to 30 um stub
        moves every other clk_fab sink of that net by more than 2 ps.
      - medium
-     - The leaf buffer is placed beside the released leaf on the same
-       input net. The released sinks then move by under 1 ps.
+     - The leaf buffer was placed beside the released leaf on the same
+       input net, yet that leaf's 23 registers still moved by 1.9 to
+       2.1 ps (run B10), from the leaf's input pin of 0.80 fF and the
+       coupling of new wires. The leaf is now fed by a BUFx2 beside the
+       input net's driver (0.51 fF), and they move by 1.48 ps (run B29).
+       The finding stays partly open: see the slack comparison's row of
+       the pending list.
      - The clock report of revision B and the slack comparison.
    * - E4
      - The timing plan left out the deepest new path, ``sts_link_up`` of

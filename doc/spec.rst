@@ -1358,16 +1358,19 @@ typical-only timing view remain estimates after sign-off.
 
 Revision B (section 17) is built by the ECO stage on the rebuilt top of
 release 1.1 and judged by its own sign-off configuration. The run record
-of runs B1 to B23 gives its trials and figures, and the README the current
-state. Release 1.2 (run V3) carries it. Its endpoint slack comparison
-misses the 2 ps target by the loads of the new clock leaf and scan-enable
-taps and by coupling of new wires onto released wires, which
-``signoff/pending`` lists.
+of runs B1 to B30 gives its trials and figures, and the README the current
+state. Release 1.2 was first made by run V3 with the layout of run B10;
+the stage has since placed the new cells as section 17.3 says (record run
+B30). Its endpoint slack comparison misses the 2 ps target at six
+endpoints at SS (worst 2.65 ps, none at FF), by coupling of new and
+tapped wires onto released wires and by the later launch clock of the
+registers beside the new clock leaf, which ``signoff/pending`` lists.
 
 The hand-off check times the top's files of both revisions as well as the
 partition's since release 1.2 (run H1). At both tops every endpoint equals
 the working constraints, but the setup WNS differs from the router's timer
-by 13.16 ps (revision A) and 2.45 ps (revision B), because the router's
+by 13.16 ps (revision A) and 2.45 ps (revision B; 6.13 ps with the
+layout of B29), because the router's
 timer gives the ``clk_fab`` port paths no reconvergence credit, with the
 hand-off constraints and with the working ones alike. The tools page shows
 it on the paths, and ``signoff/pending`` lists the miss.
@@ -1457,26 +1460,36 @@ against the patched RTL.
 ------------------------------
 
 The register block sits in the west channel, x = 1.2 to 10.6 um and y =
-89 to 208 um. New cells are placed in free sites of that channel, each as
-near its anchor as a free run of sites allows: the flops beside the flops
-of the same field for bits 7:0, and the gates beside the register that they
-feed. Only filler cells are taken from under them. Released cells are held
-in place while the new paths are repaired, and no released cell moves.
+89 to 208 um. Each new cell's target is the centroid of the pins on its
+nets (each net weighted by one over its pin count, 30 rounds, released
+cells fixed). A cell that drives a released cell (the read-data, VERSION
+and request gates) stays at its target, beside the register that it feeds.
+Every other new cell keeps to the near-empty rows just above the register
+block, y = 137 to 160 um, where its wires pass few released ones. New cells
+keep 1 um from the core's west edge. Each then takes the nearest run of
+filler sites; only filler cells are taken from under them. Released cells
+are held in place while the new paths are repaired, and no released cell
+moves. *Revision B addition:* this placement replaced the first one, in
+which each cell stood at the free site nearest its anchor (the flops beside
+the flops of the same field for bits 7:0, the gates beside the register
+that they feed); the run record's trials B12 to B25 give the reasons.
 
 The new flops are scan flops (SDFH) clocked from the clk_fab tree of the
 register block. They get a leaf buffer of their own, of the master of the
-leaf that clocks ``u_regs.irq_status[7:0]``, placed beside that leaf and
-driven from its input net. The released tree then gains one input pin and
-a wire of a few micrometres. The new leaf drives 16 clock pins, against 23
-on the released leaf beside it, and the clock report gives the arrival of
-the new sinks.
+leaf that clocks ``u_regs.irq_status[7:0]``, fed through a BUFx2 that
+stands beside the driver of that leaf's input net. The released tree then
+gains one input pin of 0.51 fF and a wire of about a micrometre, where the
+leaf buffer itself would add 0.80 fF. The new leaf drives 16 clock pins,
+against 23 on the released leaf of bits 7:0, and the clock report gives
+the arrival of the new sinks.
 
 The flops are placed first and then join the top chain at the released flop
 nearest to their centre, in order of distance from it. The chain grows by
 16 flops, an even number, so its inversion is as before. Their scan enable
-comes from a buffer of their own beside the released scan-enable buffer of
-that flop, on that buffer's input net, so that no released enable net gains
-a load.
+comes from a buffer of their own beside the anchor flop, on the anchor's
+own enable net, which gains one pin: a tap higher in the enable tree
+slowed every enable pin below it by 2 ps (Cecina-LLR Design Review,
+finding E2).
 
 17.4 Timing of the New Paths
 ----------------------------

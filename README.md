@@ -22,7 +22,9 @@ also draws the partition (`doc/images/llr_port_layout.png`).
 
 **Release 1.2 (revision B), made by run V3, not signed off: the slack
 comparison misses its target, and the top's hand-off timing check, added
-since V3, misses its bound. Release 1.1 (revision A), signed off.**
+since V3, misses its bound. Revision B's layout has changed since V3 and
+has a record run (B30) but no release run yet. Release 1.1 (revision A),
+signed off.**
 
 Release 1.1 is commit 570ca99. The release run
 V2 ran `make signoff SIGNOFF_FLAGS=--release` on a clean clone of it with an
@@ -40,52 +42,45 @@ patches in `eco/` (specification, section 17; interface specification,
 section 7). The commits after 570ca99 leave release 1.1's RTL, constraints
 and layout scripts as they are, so `make` still rebuilds its databases, and
 the ECO stage checks that the rebuilt top's DEF equals the one of V2 before
-it starts. The record run B11 (commit 59b4af4, a clean clone with an empty
-build folder, `runs/b1_revb_eco.rst`) gave SIGNOFF PASS for the partition
-and for revision B's configuration `cecina_llr_eco`, and wrote revision B's
-row of `runs/signoff.csv`.
+it starts.
 
 Release 1.2 is commit 9680b2c. Its release run V3 (`runs/v3_release.rst`)
-ran `make signoff SIGNOFF_FLAGS=--release` with four threads in B11's clone,
-brought to that commit, whose build folder B11 had filled from empty; it
-rebuilt revision B's patched sources and no layout, and ran every sign-off
-run and own check again (169 minutes). The partition, the released top and
-revision B each gave SIGNOFF PASS under the release bars, with the lock,
-the goals, the frozen table, every planted fault and the record compared,
-and every own check of both revisions passed but one. Revision B is
-therefore not signed off:
+ran `make signoff SIGNOFF_FLAGS=--release` with four threads in the clone
+of record run B11; the partition, the released top and revision B each
+gave SIGNOFF PASS under the release bars, and every own check of both
+revisions passed but the endpoint slack comparison, where 24 endpoints at
+SS and 3 at FF lost more than 2 ps (worst 7.1 ps).
+
+Since then the ECO stage places the new cells at the centroid of their
+pins, keeps those that load new cells only to the near-empty rows above
+the register block, and feeds the new clock leaf through a small buffer
+beside its parent net's driver (commit 2ae66fb; specification, section
+17.3). Trials B12 to B28 led there (`runs/b1_revb_eco.rst`). The record
+run B30 (a clean clone of 2ae66fb with an empty build folder) gave SIGNOFF
+PASS for the partition and for revision B's configuration `cecina_llr_eco`
+and wrote revision B's rows of `runs/signoff.csv`; its layout equals that
+of run B29, which ran the own checks of revision B in the working build
+folder. Two items stay open in `signoff/pending`:
 
 - The endpoint slack comparison (`make slack-compare`) misses its 2 ps
-  target. In run V3, as in B10, 24 endpoints at SS lose more than 2 ps in
-  the functional mode (worst 7.1 ps) and 3 at FF (worst 3.3 ps). Path
-  reports split the losses into the load of the new clock leaf buffer on
-  its parent net (1.9 to 2.1 ps at 23 registers), the new scan-enable tap
-  (2.0 to 2.4 ps at eight enable pins in the shift mode) and coupling of
-  new and rerouted wires onto released wires beside them. Three
-  approaches were tried (runs B2 to B10), and twelve later trials
-  (B12 to B23) moved the new cells. The best, B21, puts them in the
-  near-empty rows above the register block, with the gates that drive
-  released cells beside those cells: the new wire falls from about 1,650
-  to 1,100 um and six endpoints at SS stay over 2 ps (worst 2.9 ps), none
-  at FF, with revision B's own setup met by 11.2 ps in the comparison's
-  session. Keeping the new nets
-  to the upper layers, giving them twice the spacing or holding the
-  released wires fixed made it worse. B21 had no sign-off run, and its
-  change (`runs/b21_trial_layout.patch`) is not applied by `make`. The
-  miss stands in `signoff/pending`.
-
-Since V3 the hand-off timing check also times the top's files of both
-revisions (run H1, commit 974e8b2, on V3's build folder). Every top
-endpoint equals the working constraints within 0.001 ps and no path is
-unconstrained, but the setup WNS in OpenSTA is 13.16 ps (revision A) and
-2.45 ps (revision B) above the router's timer, against a 1 ps bound. The
-router's timer gives the top's `clk_fab` port paths no reconvergence
-credit, with the working constraints as with the hand-off ones
-(`tools/README.rst`), while OpenSTA does, and the sign-off command's setup
-slack of the released top (32.35 ps) lies near OpenSTA's figure. This is
-a second row of `signoff/pending`, so `make signoff` now fails the
-hand-off check of both revisions as well; release 1.1's signed-off state
-rests on its own commit, whose check timed the partition only.
+  target. In B29, 6 endpoints at SS lose more than 2 ps in the functional
+  mode (worst 2.65 ps) and 7 in the shift mode (worst 3.0 ps), none at FF.
+  On each path one released net gains 0.28 to 0.59 fF of coupling from a
+  tapped or new wire beside it, the taps of `link_up_sample[7:5]` the
+  largest group, and the registers of the leaf beside the new one are
+  clocked 1.48 ps later.
+- The top's hand-off timing check (run H1, commit 974e8b2, on V3's build
+  folder; again on B29's layout) misses its 1 ps bound: every top endpoint
+  equals the working constraints within 0.001 ps and no path is
+  unconstrained, but the setup WNS in OpenSTA is 13.16 ps (revision A) and
+  2.45 ps (revision B; 6.13 ps with B29's layout) above the router's timer.
+  The router's timer gives the top's `clk_fab` port paths no reconvergence
+  credit, with the working constraints as with the hand-off ones
+  (`tools/README.rst`), while OpenSTA does, and the sign-off command's
+  setup slack of the released top (32.35 ps) lies near OpenSTA's figure.
+  This row starts with 'tool:'. `make signoff` therefore fails the hand-off
+  check of both revisions; release 1.1's signed-off state rests on its own
+  commit, whose check timed the partition only.
 
 The figures below come from run V2 (commit 570ca99) unless a row names
 another run. `runs/runs.rst` lists every run with its commit.
@@ -117,29 +112,30 @@ another run. `runs/runs.rst` lists every run with its commit.
 | Coverage, lines and branches | 90% | partition 99.7% and 99.3%, top 99.7% and 99.4% | V2 sign-off |
 | Scan chains shifted | every chain | 4 of 4 (partition), 36 of 36 (top) | V2 scan shift |
 
-Revision B's figures differ from revision A's as below. They come from the
-release run V3 (commit 9680b2c), whose layout is byte-identical to those of
-B10 (commit 006d77a) and B11, and whose figures equal theirs.
+Revision B's figures differ from revision A's as below. They come from
+the record run B30 (commit 2ae66fb, sign-off rows) and from run B29, whose
+layout is byte-identical to B30's (own checks in the working build folder
+at 2ae66fb); the column of release 1.2 as V3 made it gives B10's layout.
 
-| Figure | Target | Revision A (V2) | Revision B (V3) |
-|---|---|---|---|
-| Top setup, SS with OCV (sign-off) | 0 | +32.4 ps | +12.9 ps |
-| Top hold, FF (sign-off) | 0 | +11.7 ps | +11.7 ps, shift mode included |
-| Flat functional setup, SS | 0 | +18.5 ps | +6.5 ps (`ahb_haddr[4]` to `read_data[0]`) |
-| Flat hold, FF, both modes | 0 | +5.3 ps | +5.3 ps |
-| Flat shift setup, SS | 0 | +232.3 ps | +232.0 ps |
-| Cells added, removed, resized, moved | at most 240, 0, none set, 0 | | 187, 0, 5, 0 |
-| Nets rerouted | at most 300 | | 267 |
-| Endpoints outside the change losing over 2 ps | none | | 24 at SS (worst 7.1 ps), 3 at FF (3.3 ps), functional mode |
-| Top logic cells, cell area | | 9,053, 7,107.1 um2 | 9,122, 7,127.9 um2 |
-| Power, IR drop of the top (VDD) | 3% summed | 186.6 mW, 1.08% | 186.6 mW, 1.08% (summed 1.51%) |
-| clk_fab sinks, skew (SS, FF) | 100 ps | 88,728; 38.9, 41.7 ps | 88,744; 38.9, 41.7 ps |
-| Crossing skew, worst instance | 80 ps | 26.0 (u_port4, SS), 31.5 (top, FF) | 26.0 (u_port4, SS), 31.6 (top, FF) |
-| Top chain 33 | every chain shifted | 664 flops | 680 flops, 36 of 36 chains shifted |
-| VERSION | | 0x4C4C5201 | 0x4C4C5202 |
-| Abstract (LEF) | unchanged | | byte-identical (`make revb-lef-check`) |
-| Top hand-off check, setup WNS in OpenSTA against the router's timer | 1 ps | 13.16 ps (run H1) | 2.45 ps (run H1) |
-| Mutants, coverage (revision B bench) | 26 of 30, 14 of 20; 90% | 28 and 20; 99.7%, 99.4% | 28 and 20; 99.7%, 99.4% |
+| Figure | Target | Revision A (V2) | Revision B, V3 (B10 layout) | Revision B, B29 and B30 |
+|---|---|---|---|---|
+| Top setup, SS with OCV (sign-off) | 0 | +32.4 ps | +12.9 ps | +12.4 ps (`u_port7/sts_link_up` to `read_data[15]`) |
+| Top hold, FF (sign-off) | 0 | +11.7 ps | +11.7 ps, shift mode included | +11.7 ps functional, +1.3 ps shift (`ahb_hwrite` to `read_data[8]`) |
+| Flat functional setup, SS | 0 | +18.5 ps | +6.5 ps (`ahb_haddr[4]` to `read_data[0]`) | +5.7 ps (the same path) |
+| Flat hold, FF, both modes | 0 | +5.3 ps | +5.3 ps | +5.3 ps |
+| Flat shift setup, SS | 0 | +232.3 ps | +232.0 ps | +232.2 ps |
+| Cells added, removed, resized, moved | at most 240, 0, none set, 0 | | 187, 0, 5, 0 | 189, 0, 2, 0 |
+| Nets rerouted | at most 300 | | 267 | 255 |
+| Endpoints outside the change losing over 2 ps | none | | 24 at SS (worst 7.1 ps), 3 at FF (3.3 ps), functional mode | 6 at SS (worst 2.65 ps), none at FF, functional mode; 7 at SS in the shift mode |
+| Top logic cells, cell area | | 9,053, 7,107.1 um2 | 9,122, 7,127.9 um2 | 9,122, 7,128.5 um2 |
+| Power, IR drop of the top (VDD) | 3% summed | 186.6 mW, 1.08% | 186.6 mW, 1.08% (summed 1.51%) | 186.6 mW, 1.08% (summed 1.51%) |
+| clk_fab sinks, skew (SS, FF) | 100 ps | 88,728; 38.9, 41.7 ps | 88,744; 38.9, 41.7 ps | 88,744; 38.9, 41.8 ps |
+| Crossing skew, worst instance | 80 ps | 26.0 (u_port4, SS), 31.5 (top, FF) | 26.0 (u_port4, SS), 31.6 (top, FF) | 26.0 (u_port4, SS), 31.5 (top, FF) |
+| Top chain 33 | every chain shifted | 664 flops | 680 flops, 36 of 36 chains shifted | 680 flops, 36 of 36 chains shifted |
+| VERSION | | 0x4C4C5201 | 0x4C4C5202 | 0x4C4C5202 |
+| Abstract (LEF) | unchanged | | byte-identical (`make revb-lef-check`) | byte-identical (`make revb-lef-check`) |
+| Top hand-off check, setup WNS in OpenSTA against the router's timer | 1 ps | 13.16 ps (run H1) | 2.45 ps (run H1) | 6.13 ps (B29) |
+| Mutants, coverage (revision B bench) | 26 of 30, 14 of 20; 90% | 28 and 20; 99.7%, 99.4% | 28 and 20; 99.7%, 99.4% | 28 and 20; 99.7%, 99.4% (B30) |
 
 The figures of the SRAM paths rest on the SRAM's typical-only timing view
 and are estimates. Each SRAM is counted at 3.5 mW for IR drop.
@@ -195,10 +191,10 @@ Closed:
   in the bench, and so are drops by `rst_sb_n`, a partner restart and
   `rst_lnk_n` on ports disabled with their links UP and no error (rst_sb
   run, commit fbdfd22; the sign-off figures of the bench are unchanged).
-  Its own checks pass on the revision B layout but for the
-  slack comparison, and its abstract equals revision A's. The record run
-  B11 from a clean clone gave SIGNOFF PASS and wrote the configuration's
-  row of `runs/signoff.csv`.
+  Its own checks pass on the revision B layout (run B29) but for the
+  slack comparison and the top's hand-off check, and its abstract equals
+  revision A's. The record run B30 from a clean clone gave SIGNOFF PASS and
+  wrote the configuration's rows of `runs/signoff.csv`.
 
 Open (none of them a miss of a specification limit):
 
@@ -248,8 +244,8 @@ levels, the four-state reset check, the partition flow through placement
 with its checks, the equivalence proof of the placed partition netlist
 against the RTL, the early sign-off checks of both levels and the floorplan
 check, and the lock, design and bench checks of revision B's configuration
-on its patched copy. `.ci/run` on a clean clone of commit 5e60fc9 with an
-empty HOME passed in 680 s (11 minutes, against the 20-minute aim).
+on its patched copy. `.ci/run` on a clean clone of commit 2ae66fb with an
+empty HOME passed in 798 s (13 minutes, against the 20-minute aim).
 
 ## Tools
 
