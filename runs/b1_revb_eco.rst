@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ============================================
-Runs B1 to B30: Revision B by Functional ECO
+Runs B1 to B31: Revision B by Functional ECO
 ============================================
 
 Revision B adds the link-down interrupt of the Cecina-LLR Specification,
@@ -420,6 +420,16 @@ arrival of clk_fab that the sign-off command's ``at_mean_arrival`` reads;
 the reference's early arrival is 1.12 ps later, so the 2,048
 ``fab_rx_data`` outputs lose 1.12 ps of hold, and its late arrival 0.76 ps
 later, which the outputs' setup gains.
+
+B31, a trial after B30 on the stage of commit 2ae66fb, put the link-down
+gates of ports 5 to 7 alone at their released inputs, to shorten the
+largest group of tapped wires. A scratch copy of the unchanged stage (run
+as a control in the same way) gave B29's DEF byte for byte. B31 left 6
+endpoints over 2 ps in the functional mode at SS, 1 at FF and 7 in the
+shift mode at SS, and its worst rose to 5.72 ps at ``ahb_hrdata[5]``,
+whose ``net27605`` gained 0.98 fF beside 10.2 um of a hold buffer's new
+net on the next M5 track. It had no sign-off run and changed nothing in
+the stage.
 
 7. Record Run B11
 =================

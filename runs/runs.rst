@@ -695,6 +695,17 @@ the figure was not measured in that run.
      - 0
      - 7,128.5 (own cells)
      - `revision B <b1_revb_eco.rst>`__
+   * - B31
+     - cecina_llr_eco
+     - 410ea27
+     - trial as B29, the link-down gates of ports 5 to 7 at their released inputs; 6 over 2 ps at SS (worst 5.7), 1 at FF, no sign-off run
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - `revision B <b1_revb_eco.rst>`__
    * - H1
      - both levels, both revisions
      - 974e8b2
