@@ -556,7 +556,18 @@ given in the Cecina-LLR Interface Specification, section 7.
 The abstract of revision B is byte-identical to revision A's (``make
 revb-lef-check``; both SHA-256 20895c75...0f859e). Its timing views, netlist,
 parasitics and stand-alone constraints are written from its own layout and
-must replace revision A's in chip timing. The sixteen new flops join top
+must replace revision A's in chip timing. Their port budgets are revision
+A's, but each counts from the register nearest the mean arrival of its
+clock, and the new sinks move the mean of clk_fab. In revision B that
+register is ``u_regs.replays_sample[55]`` (early 498.78 ps, late 577.49 ps
+at SS), where revision A's is ``u_regs.replays_sample[113]`` (497.66 and
+576.73 ps), so the stand-alone constraints of revision B place every
+clk_fab port delay 1.12 ps later on the early side and 0.76 ps later on
+the late side (run B29's hand-off set; in release 1.2 as run V3 made it
+the register was ``u_regs.crc_errors_sample[29]``, 0.53 and 0.50 ps
+later). The clk_lnk budgets count from the same register as in revision
+A, and the clk_sb budgets from their clock gates, as before. The sixteen
+new flops join top
 chain 33, which grows from 664 to 680 flops and still does not invert. The
 other 35 chains are as in section 9.
 
