@@ -1361,7 +1361,7 @@ release 1.1 and judged by its own sign-off configuration. The run record
 of runs B1 to B31 gives its trials and figures, and the README the current
 state. Release 1.2 was first made by run V3 with the layout of run B10;
 the stage has since placed the new cells as section 17.3 says (record run
-B30). Its endpoint slack comparison misses the 2 ps target at six
+B30), and the release run V4 made release 1.2 again with that layout. Its endpoint slack comparison misses the 2 ps target at six
 endpoints at SS (worst 2.65 ps, none at FF), by coupling of new and
 tapped wires onto released wires and by the later launch clock of the
 registers beside the new clock leaf, which ``signoff/pending`` lists.

@@ -521,8 +521,25 @@ the stage repaired it to its 40 ps margin; in B10 it was the released bank
 controller path that sets the functional FF figure. It meets the bar, but
 by less than in B10.
 
+The picture below shows B30's layout, which is B29's and V4's: the whole
+top on the left, with the close-up's area outlined at its west edge, and
+the register block's channel (x = 0 to 16 um, y = 85 to 215 um) on the
+right, with the 189 cells of revision B in red. The cluster above the
+register block and the read-data and VERSION gates beside their registers
+can be seen. ``make revb-picture`` (``eco/revb_picture.py``) drew it from
+revision B's final DEF at commit 410ea27.
+
+.. image:: ../doc/images/cecina_llr_revb.png
+   :alt: Revision B: the whole top and the register block's channel, new cells in red
+
 9. Release Runs
 ===============
 
 The release run V3 of release 1.2 (run record Run V3) followed B11 in the
 same clone and build folder on commit 9680b2c.
+
+The release run V4 (run record Run V4) followed B30 in the same clone and
+build folder on commit 410ea27, with the layout of B29 and B30. All three
+configurations gave SIGNOFF PASS under the release bars; the slack
+comparison gave B29's figures, and the top's hand-off check failed for both
+revisions as in run H1.

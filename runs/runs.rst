@@ -706,6 +706,17 @@ the figure was not measured in that run.
      - ``-``
      - ``-``
      - `revision B <b1_revb_eco.rst>`__
+   * - V4
+     - all, both revisions
+     - 410ea27
+     - release run of release 1.2 with revision B's layout of B30: SIGNOFF PASS at all three configurations under the release bars; own checks pass but the slack comparison (6 over 2 ps at SS, none at FF) and the top's hand-off check of both revisions
+     - +12.4 (revision B sign-off)
+     - 0
+     - +1.3 (sign-off, FF, shift)
+     - 0
+     - 0
+     - 7,128.5 (own cells)
+     - `release 1.2 <v4_release.rst>`__
    * - H1
      - both levels, both revisions
      - 974e8b2

@@ -20,11 +20,10 @@ also draws the partition (`doc/images/llr_port_layout.png`).
 
 ## Status
 
-**Release 1.2 (revision B), made by run V3, not signed off: the slack
-comparison misses its target, and the top's hand-off timing check, added
-since V3, misses its bound. Revision B's layout has changed since V3 and
-has a record run (B30) but no release run yet. Release 1.1 (revision A),
-signed off.**
+**Release 1.2 (revision B), made by run V4 on commit 410ea27, not signed
+off: the slack comparison misses its 2 ps target (6 endpoints at SS, none at
+FF), and the top's hand-off timing check misses its 1 ps bound for both
+revisions. Release 1.1 (revision A), signed off.**
 
 Release 1.1 is commit 570ca99. The release run
 V2 ran `make signoff SIGNOFF_FLAGS=--release` on a clean clone of it with an
@@ -44,43 +43,53 @@ and layout scripts as they are, so `make` still rebuilds its databases, and
 the ECO stage checks that the rebuilt top's DEF equals the one of V2 before
 it starts.
 
-Release 1.2 is commit 9680b2c. Its release run V3 (`runs/v3_release.rst`)
-ran `make signoff SIGNOFF_FLAGS=--release` with four threads in the clone
-of record run B11; the partition, the released top and revision B each
-gave SIGNOFF PASS under the release bars, and every own check of both
-revisions passed but the endpoint slack comparison, where 24 endpoints at
-SS and 3 at FF lost more than 2 ps (worst 7.1 ps).
+Release 1.2 was first made by run V3 (commit 9680b2c, `runs/v3_release.rst`)
+with the layout of run B10, where 24 endpoints at SS and 3 at FF lost more
+than 2 ps in the slack comparison (worst 7.1 ps). Since then the ECO stage
+places the new cells at the centroid of their pins, keeps those that load
+new cells only to the near-empty rows above the register block, and feeds
+the new clock leaf through a small buffer beside its parent net's driver
+(commit 2ae66fb; specification, section 17.3). Trials B12 to B28 led
+there, and B31 after it changed nothing (`runs/b1_revb_eco.rst`). The
+record run B30 (a clean clone of 2ae66fb with an empty build folder) gave
+SIGNOFF PASS for the partition and for revision B's configuration
+`cecina_llr_eco` and wrote revision B's rows of `runs/signoff.csv`; its
+layout equals that of run B29, which first ran the own checks of revision
+B in the working build folder.
 
-Since then the ECO stage places the new cells at the centroid of their
-pins, keeps those that load new cells only to the near-empty rows above
-the register block, and feeds the new clock leaf through a small buffer
-beside its parent net's driver (commit 2ae66fb; specification, section
-17.3). Trials B12 to B28 led there (`runs/b1_revb_eco.rst`). The record
-run B30 (a clean clone of 2ae66fb with an empty build folder) gave SIGNOFF
-PASS for the partition and for revision B's configuration `cecina_llr_eco`
-and wrote revision B's rows of `runs/signoff.csv`; its layout equals that
-of run B29, which ran the own checks of revision B in the working build
-folder. Two items stay open in `signoff/pending`:
+Release 1.2 is now commit 410ea27. Its release run V4
+(`runs/v4_release.rst`) ran `make signoff SIGNOFF_FLAGS=--release` with
+four threads in B30's clone, brought to that commit; it rebuilt no layout
+and ran every sign-off run and own check again (158 minutes). The
+partition, the released top and revision B each gave SIGNOFF PASS under
+the release bars, with the lock, the goals, the frozen table, every
+planted fault and the record compared, and every own check of both
+revisions passed but three steps, the slack comparison and the top's
+hand-off check of each revision, whose two items stay open in
+`signoff/pending`:
 
 - The endpoint slack comparison (`make slack-compare`) misses its 2 ps
-  target. In B29, 6 endpoints at SS lose more than 2 ps in the functional
-  mode (worst 2.65 ps) and 7 in the shift mode (worst 3.0 ps), none at FF.
+  target. In V4, as in B29, 6 endpoints at SS lose more than 2 ps in the
+  functional mode (worst 2.65 ps) and 7 in the shift mode (worst 2.95 ps),
+  none at FF.
   On each path one released net gains 0.28 to 0.59 fF of coupling from a
   tapped or new wire beside it, the taps of `link_up_sample[7:5]` the
   largest group, and the registers of the leaf beside the new one are
   clocked 1.48 ps later.
-- The top's hand-off timing check (run H1, commit 974e8b2, on V3's build
-  folder; again on B29's layout) misses its 1 ps bound: every top endpoint
-  equals the working constraints within 0.001 ps and no path is
-  unconstrained, but the setup WNS in OpenSTA is 13.16 ps (revision A) and
-  2.45 ps (revision B; 6.13 ps with B29's layout) above the router's timer.
+- The top's hand-off timing check (`handoff-check` and
+  `revb-handoff-check`; first run H1, commit 974e8b2, on V3's build folder)
+  misses its 1 ps bound: every top endpoint equals the working constraints
+  within 0.001 ps and no path is unconstrained, but in V4 the setup WNS in
+  OpenSTA is 13.16 ps (revision A) and 6.13 ps (revision B; 2.45 ps with
+  V3's layout) above the router's timer.
   The router's timer gives the top's `clk_fab` port paths no reconvergence
   credit, with the working constraints as with the hand-off ones
   (`tools/README.rst`), while OpenSTA does, and the sign-off command's
   setup slack of the released top (32.35 ps) lies near OpenSTA's figure.
   This row starts with 'tool:'. `make signoff` therefore fails the hand-off
-  check of both revisions; release 1.1's signed-off state rests on its own
-  commit, whose check timed the partition only.
+  check of both revisions (the partition's passes); release 1.1's
+  signed-off state rests on its own commit, whose check timed the partition
+  only.
 
 The figures below come from run V2 (commit 570ca99) unless a row names
 another run. `runs/runs.rst` lists every run with its commit.
@@ -112,12 +121,20 @@ another run. `runs/runs.rst` lists every run with its commit.
 | Coverage, lines and branches | 90% | partition 99.7% and 99.3%, top 99.7% and 99.4% | V2 sign-off |
 | Scan chains shifted | every chain | 4 of 4 (partition), 36 of 36 (top) | V2 scan shift |
 
-Revision B's figures differ from revision A's as below. They come from
-the record run B30 (commit 2ae66fb, sign-off rows) and from run B29, whose
-layout is byte-identical to B30's (own checks in the working build folder
-at 2ae66fb); the column of release 1.2 as V3 made it gives B10's layout.
+![Revision B: the whole top and the register block's channel](doc/images/cecina_llr_revb.png)
 
-| Figure | Target | Revision A (V2) | Revision B, V3 (B10 layout) | Revision B, B29 and B30 |
+The picture shows revision B's layout of run V4 (byte-identical to B29's
+and B30's): the whole top, and the register block's channel at its west
+edge close up, with the 189 cells of revision B in red, most in the rows
+just above the register block. `make revb-picture` drew it from the final
+DEF.
+
+Revision B's figures differ from revision A's as below. The last column
+comes from the release run V4 (commit 410ea27), whose layout is
+byte-identical to those of B29 and B30 and whose figures equal theirs; the
+column before it gives release 1.2 as V3 made it, with B10's layout.
+
+| Figure | Target | Revision A (V2) | Revision B, V3 (B10 layout) | Revision B, V4 |
 |---|---|---|---|---|
 | Top setup, SS with OCV (sign-off) | 0 | +32.4 ps | +12.9 ps | +12.4 ps (`u_port7/sts_link_up` to `read_data[15]`) |
 | Top hold, FF (sign-off) | 0 | +11.7 ps | +11.7 ps, shift mode included | +11.7 ps functional, +1.3 ps shift (`ahb_hwrite` to `read_data[8]`) |
@@ -134,8 +151,8 @@ at 2ae66fb); the column of release 1.2 as V3 made it gives B10's layout.
 | Top chain 33 | every chain shifted | 664 flops | 680 flops, 36 of 36 chains shifted | 680 flops, 36 of 36 chains shifted |
 | VERSION | | 0x4C4C5201 | 0x4C4C5202 | 0x4C4C5202 |
 | Abstract (LEF) | unchanged | | byte-identical (`make revb-lef-check`) | byte-identical (`make revb-lef-check`) |
-| Top hand-off check, setup WNS in OpenSTA against the router's timer | 1 ps | 13.16 ps (run H1) | 2.45 ps (run H1) | 6.13 ps (B29) |
-| Mutants, coverage (revision B bench) | 26 of 30, 14 of 20; 90% | 28 and 20; 99.7%, 99.4% | 28 and 20; 99.7%, 99.4% | 28 and 20; 99.7%, 99.4% (B30) |
+| Top hand-off check, setup WNS in OpenSTA against the router's timer | 1 ps | 13.16 ps (runs H1 and V4) | 2.45 ps (run H1) | 6.13 ps (V4) |
+| Mutants, coverage (revision B bench) | 26 of 30, 14 of 20; 90% | 28 and 20; 99.7%, 99.4% | 28 and 20; 99.7%, 99.4% | 28 and 20; 99.7%, 99.4% |
 
 The figures of the SRAM paths rest on the SRAM's typical-only timing view
 and are estimates. Each SRAM is counted at 3.5 mW for IR drop.
@@ -191,10 +208,11 @@ Closed:
   in the bench, and so are drops by `rst_sb_n`, a partner restart and
   `rst_lnk_n` on ports disabled with their links UP and no error (rst_sb
   run, commit fbdfd22; the sign-off figures of the bench are unchanged).
-  Its own checks pass on the revision B layout (run B29) but for the
+  Its own checks pass on the revision B layout (run V4) but for the
   slack comparison and the top's hand-off check, and its abstract equals
   revision A's. The record run B30 from a clean clone gave SIGNOFF PASS and
-  wrote the configuration's rows of `runs/signoff.csv`.
+  wrote the configuration's rows of `runs/signoff.csv`, and the release run
+  V4 gave SIGNOFF PASS for all three configurations under the release bars.
 
 Open (none of them a miss of a specification limit):
 
@@ -210,11 +228,14 @@ Open (none of them a miss of a specification limit):
 - The protocol models combine one fault with one reset per run, and never two kinds of reset
   in one run (`doc/models.rst`).
 - The flat timing runs in OpenSTA; `tools/README.rst` gives the reason.
-- Revision B: the slack comparison's 2 ps target (see Status). In the bench a link comes UP
+- Revision B: the slack comparison's 2 ps target, 6 endpoints over it at SS (see Status).
+  Revision B's own hold path `ahb_hwrite` to `read_data[8]` meets the shift mode at FF by
+  1.3 ps only (V4 sign-off), where the stage's session repaired it to 40 ps. In the bench a link comes UP
   at a clk_fab edge, so an UP of one clk_lnk cycle is never sampled; the bench shows that one
   and longer ones, and no shorter UP that a sample sees can be made at the pins.
 - The top's hand-off timing check, both revisions: its WNS comparison with the router's timer
-  misses the 1 ps bound by a timer difference (see Status, run H1). The partition's passes.
+  misses the 1 ps bound by a timer difference (see Status, runs H1 and V4). The partition's
+  passes.
 
 ## Sign-off
 
