@@ -265,8 +265,8 @@ levels, the four-state reset check, the partition flow through placement
 with its checks, the equivalence proof of the placed partition netlist
 against the RTL, the early sign-off checks of both levels and the floorplan
 check, and the lock, design and bench checks of revision B's configuration
-on its patched copy. `.ci/run` on a clean clone of commit 2ae66fb with an
-empty HOME passed in 798 s (13 minutes, against the 20-minute aim).
+on its patched copy. `.ci/run` on a clean clone of commit a668c08 with an
+empty HOME passed in 683 s (11 minutes, against the 20-minute aim).
 
 ## Tools
 
