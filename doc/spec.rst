@@ -1358,7 +1358,7 @@ typical-only timing view remain estimates after sign-off.
 
 Revision B (section 17) is built by the ECO stage on the rebuilt top of
 release 1.1 and judged by its own sign-off configuration. The run record
-of runs B1 to B31 gives its trials and figures, and the README the current
+of runs B1 to B33 gives its trials and figures, and the README the current
 state. Release 1.2 was first made by run V3 with the layout of run B10;
 the stage has since placed the new cells as section 17.3 says (record run
 B30), and the release run V4 made release 1.2 again with that layout. Its endpoint slack comparison misses the 2 ps target at six

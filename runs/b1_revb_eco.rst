@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ============================================
-Runs B1 to B31: Revision B by Functional ECO
+Runs B1 to B33: Revision B by Functional ECO
 ============================================
 
 Revision B adds the link-down interrupt of the Cecina-LLR Specification,
@@ -430,6 +430,68 @@ shift mode at SS, and its worst rose to 5.72 ps at ``ahb_hrdata[5]``,
 whose ``net27605`` gained 0.98 fF beside 10.2 um of a hold buffer's new
 net on the next M5 track. It had no sign-off run and changed nothing in
 the stage.
+
+Trials B32 and B33
+------------------
+
+Two later trials started from B29's layout, which is V4's.
+
+B32 asked whether the victims could be mended on the routed database
+without new wires, by giving one released cell of each victim's path the
+low threshold of the same footprint. Such a swap keeps the cell's place,
+pins and wires, so no net is routed again. A scratch script in OpenSTA, on
+B29's netlist and parasitics timed as the comparison times them, took each
+endpoint outside the change's fan-out that lost more than 1.5 ps of setup
+at SS. It tried every high-threshold gate and buffer of the worst data path
+at the low threshold, and kept the swap with the smallest gain that brought
+the loss to 1 ps. A second session at FF took back any swap on the worst
+path of an endpoint that then lost more than 1.5 ps, the last one first,
+until no such path held one. Of 11 swaps chosen in the two modes, 6 stood:
+five INVx1 and one BUFx2, on the paths of ``u_port2/cfg_retry_limit[0]``,
+``u_port0/cfg_retry_limit[1]``, ``u_port1/cfg_clear_replays`` and
+``ahb_hrdata[4]``, ``[5]`` and ``[7]``. No layout was made. The tables below were
+timed on B29's parasitics with those six cells' masters replaced in the
+netlist, which is what a layout with the swaps would read, since no wire
+changes.
+
+The smallest gain of any candidate was 5.3 ps at SS (an INVx1), and 11 to
+13 ps for a BUFx2. The comparison judges hold at SS too, and a path whose
+setup loses 2.2 to 2.7 ps to coupling gains about as much hold there, so
+it stays within 2 ps only if a fix gains at most about 4 ps. Each swap
+therefore turned a setup loss into a hold loss at SS on the same path:
+
+=================================  ===================  ===================
+Endpoint, functional mode, SS      Setup loss (ps),     Hold loss (ps),
+                                   B29 to B32           B29 to B32
+=================================  ===================  ===================
+``u_port2/cfg_retry_limit[0]``     2.65 to -3.23        -2.20 to 4.03
+``ahb_hrdata[4]``                  2.44 to -3.15        -1.53 to 2.29
+``u_port1/cfg_clear_replays``      2.43 to -3.82        -2.23 to 2.79
+``u_port0/cfg_retry_limit[1]``     2.35 to -4.05        -1.81 to 4.81
+``ahb_hrdata[5]``                  1.61 to -3.72        -0.73 to 3.07
+``u_regs.read_data[8]/SI``         2.18 (no swap)       -1.57
+``u_regs.replay_timeout[14]/SI``   2.15 (no swap)       -1.39
+=================================  ===================  ===================
+
+B32 left 8 checks over 2 ps in the functional mode at SS and 6 in the
+shift mode (worst 4.81 ps, hold of ``u_port0/cfg_retry_limit[1]``) and
+none at FF. The two scan-input victims had no swap that held: their only
+high-threshold buffer cost 2.2 to 2.6 ps of hold at FF, and
+``replay_timeout[14]``'s path had none left. A change of threshold is thus
+too coarse for losses of this size, and the stage was left as it was.
+
+B33 gave twice the spacing (a non-default rule) to the ten nets that ran
+beside the victims' nets in B29: ``revb_read_d9_y``, ``revb_read_term9_y``,
+``revb_version_n_y``, the tap clone's net ``revb_tap_1`` and the D and QN
+nets of ``link_up_sample[7:5]``. It ran as B24 to B28, on a scratch copy
+of the stage's script with B29's patch (eco, final stage and comparison in
+74 s). It left 7 checks over 2 ps in the functional mode at SS, 1 at FF, 8
+in the shift mode at SS and 1 at FF. The worst was 6.57 ps at
+``u_port1/cfg_clear_replays``, which lost 3.0 ps at FF too. Its path
+reports were not read. The rule moves the spaced nets and their neighbours
+to other tracks, as B16 and B17 did with it on every new net, so the
+victims changed rather than went. It had no sign-off run and changed
+nothing in the stage.
 
 7. Record Run B11
 =================

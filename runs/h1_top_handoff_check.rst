@@ -2,9 +2,9 @@
 .. h1_top_handoff_check.rst : hand-off timing check of both tops
 .. ============================================================================
 
-==========================================
-Run H1: Hand-Off Timing Check of Both Tops
-==========================================
+===================================================
+Runs H1 and H2: Hand-Off Timing Check of Both Tops
+===================================================
 
 1. Run
 ======
@@ -80,3 +80,26 @@ caught every case:
 
 No lost-derate case was added for the top, since its WNS comparison
 already fails and such a case would be caught for the wrong reason.
+
+5. Run H2: One Corner in the Router's Session
+=============================================
+
+The flow's figure of the check comes from a session of the router's timer
+that loads the slow and fast corners together, as the finish stage does.
+With several corners in one session, a generated clock's latency can mix
+them, so H2 timed the same final databases with the slow corner alone: a
+scratch copy of the check's reference session, with a corner file that
+defines the slow corner only and without the fast parasitics, on the final
+databases and SS hand-off constraints of both tops in the build folder of
+the release run V4 (commit 410ea27). No layout or check of the project
+changed.
+
+=============  ========================  ========================  ===========
+Top            Two corners (V4)          Slow corner alone (H2)    OpenSTA
+=============  ========================  ========================  ===========
+Revision A     20.018 ps, read_data[2]   20.018 ps, read_data[2]   33.182 ps
+Revision B     6.156 ps, read_data[0]    6.156 ps, read_data[0]    12.284 ps
+=============  ========================  ========================  ===========
+
+The figures are the same to the last digit, so the mixing of corners is not
+the cause, and the miss stays as section 3 gives it.

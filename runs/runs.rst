@@ -706,6 +706,28 @@ the figure was not measured in that run.
      - ``-``
      - ``-``
      - `revision B <b1_revb_eco.rst>`__
+   * - B32
+     - cecina_llr_eco
+     - 8172c86
+     - timing trial on B29's parasitics, six released cells of victim paths at the low threshold; 8 over 2 ps at SS (worst 4.8, hold at SS), none at FF; no layout
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - `revision B <b1_revb_eco.rst>`__
+   * - B33
+     - cecina_llr_eco
+     - 8172c86
+     - trial as B29, twice the spacing on ten new and tapped nets beside the victims; 7 over 2 ps at SS (worst 6.6), 1 at FF, no sign-off run
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - `revision B <b1_revb_eco.rst>`__
    * - V4
      - all, both revisions
      - 410ea27
@@ -721,6 +743,17 @@ the figure was not measured in that run.
      - both levels, both revisions
      - 974e8b2
      - hand-off timing check of both tops on V3's build folder: partition passes, top WNS 13.16 ps (A) and 2.45 ps (B) from the router's timer; faults caught
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - `top hand-off check <h1_top_handoff_check.rst>`__
+   * - H2
+     - cecina_llr, both revisions
+     - 8172c86
+     - the check's flow figure with the slow corner alone in the router's session, on V4's databases: 20.018 ps (A) and 6.156 ps (B), as with two corners
      - ``-``
      - ``-``
      - ``-``

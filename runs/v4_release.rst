@@ -97,6 +97,6 @@ release bars with the partition and the released top, and its abstract and
 pins are those of revision A. It is not signed off, because the slack
 comparison misses its 2 ps target and the top's hand-off check misses its
 1 ps bound, which ``signoff/pending`` lists with their causes and attempts
-(run record Runs B1 to B31). Against V3, the slack comparison went from
+(run record Runs B1 to B33). Against V3, the slack comparison went from
 24, 3, 32 and 12 checks over 2 ps (worst 7.1 ps) to 6, 0, 7 and 0 (worst
 2.65 ps at SS in the functional mode, 2.95 ps in the shift mode).

@@ -50,7 +50,11 @@ places the new cells at the centroid of their pins, keeps those that load
 new cells only to the near-empty rows above the register block, and feeds
 the new clock leaf through a small buffer beside its parent net's driver
 (commit 2ae66fb; specification, section 17.3). Trials B12 to B28 led
-there, and B31 after it changed nothing (`runs/b1_revb_eco.rst`). The
+there, and B31 to B33 after it changed nothing (`runs/b1_revb_eco.rst`):
+B33 gave the new and tapped nets beside the victims twice the spacing and
+lost more elsewhere, and B32, timed on B29's wires, found that the low
+threshold for one cell of each victim path gains at least 5.3 ps at SS, so
+that each setup loss became a hold loss at SS on the same path. The
 record run B30 (a clean clone of 2ae66fb with an empty build folder) gave
 SIGNOFF PASS for the partition and for revision B's configuration
 `cecina_llr_eco` and wrote revision B's rows of `runs/signoff.csv`; its
@@ -81,7 +85,8 @@ hand-off check of each revision, whose two items stay open in
   misses its 1 ps bound: every top endpoint equals the working constraints
   within 0.001 ps and no path is unconstrained, but in V4 the setup WNS in
   OpenSTA is 13.16 ps (revision A) and 6.13 ps (revision B; 2.45 ps with
-  V3's layout) above the router's timer.
+  V3's layout) above the router's timer, with the slow corner alone in
+  the router's session as with both (run H2).
   The router's timer gives the top's `clk_fab` port paths no reconvergence
   credit, with the working constraints as with the hand-off ones
   (`tools/README.rst`), while OpenSTA does, and the sign-off command's
