@@ -270,8 +270,8 @@ levels, the four-state reset check, the partition flow through placement
 with its checks, the equivalence proof of the placed partition netlist
 against the RTL, the early sign-off checks of both levels and the floorplan
 check, and the lock, design and bench checks of revision B's configuration
-on its patched copy. `.ci/run` on a clean clone of commit a668c08 with an
-empty HOME passed in 683 s (11 minutes, against the 20-minute aim).
+on its patched copy. `.ci/run` on a clean clone of commit 083e65e with an
+empty HOME passed in 656 s (11 minutes, against the 20-minute aim).
 
 ## Tools
 
