@@ -455,10 +455,11 @@ netlist, which is what a layout with the swaps would read, since no wire
 changes.
 
 The smallest gain of any candidate was 5.3 ps at SS (an INVx1), and 11 to
-13 ps for a BUFx2. The comparison judges hold at SS too, and a path whose
-setup loses 2.2 to 2.7 ps to coupling gains about as much hold there, so
-it stays within 2 ps only if a fix gains at most about 4 ps. Each swap
-therefore turned a setup loss into a hold loss at SS on the same path:
+13 ps for a BUFx2. The comparison judges hold at SS too, and on these
+paths a setup loss of 2.35 to 2.65 ps came with a hold gain of 1.5 to
+2.2 ps at SS, so the hold stays within 2 ps only if a fix gains at most
+3.5 to 4.2 ps. Each swap therefore turned a setup loss into a hold loss at
+SS on the same path:
 
 =================================  ===================  ===================
 Endpoint, functional mode, SS      Setup loss (ps),     Hold loss (ps),
