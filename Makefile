@@ -44,11 +44,6 @@ include tools/timing.mk
 include tools/phase.mk
 include flow/handoff.mk
 include tests/mutant_proof/mutant_proof.mk
-include eco/eco.mk
-include tools/revb.mk
-include scripts/slack.mk
-include tools/revb_checks.mk
-include eco/revb_outputs.mk
 
 # ============================================================================
 # Kit copies
@@ -119,7 +114,7 @@ $(TOP_SYNTH_DIR)/constraints.log: $(STAMP_DIR)/constraints-top.stamp
 # Models and sign-off runs
 # ============================================================================
 
-.PHONY: model bench bench-port bench-top bench-revb early early-port early-top
+.PHONY: model bench bench-port bench-top early early-port early-top
 
 model:
 	sh model/run_models.sh
@@ -132,10 +127,6 @@ bench-port:
 
 bench-top:
 	signoff run signoff/cecina_llr.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/cecina_llr.bench
-
-# Revision B's sources are the patched copy under the build folder
-bench-revb: $(REVB_DESIGN)
-	signoff run signoff/cecina_llr_eco.toml --only lock,design,bench --out $(BUILD)/signoff/cecina_llr_eco.bench
 
 early: early-port early-top
 
@@ -151,16 +142,13 @@ early-top: $(TOP_NETLIST)
 # ============================================================================
 
 # Both levels are rebuilt to GDS and judged whole by the sign-off command,
-# the partition first, since the top's run needs its passing run, and then
-# revision B, the ECO on the rebuilt top. The project's own checks of both
-# revisions follow. Every step runs even after a failure, and the
+# the partition first, since the top's run needs its passing run. The
+# project's own checks follow. Every step runs even after a failure, and the
 # target fails at the end if any step failed.
-SIGNOFF_STEPS = signoff-port signoff-top signoff-revb handoff xcheck scan-shift-port scan-shift-top \
-                flat-timing clock-report phase-report layout-targets handoff-check \
-                revb-xcheck revb-scan-shift-top revb-flat-timing revb-clock-report revb-phase-report \
-                revb-layout-targets revb-handoff revb-handoff-check revb-lef-check slack-compare
+SIGNOFF_STEPS = signoff-port signoff-top handoff xcheck scan-shift-port scan-shift-top \
+                flat-timing clock-report phase-report layout-targets handoff-check
 
-.PHONY: signoff signoff-port signoff-top signoff-revb
+.PHONY: signoff signoff-port signoff-top
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -180,10 +168,6 @@ signoff-port: $(PORT_VIEWS_LAST)
 signoff-top: $(TOP_FINAL_GDS)
 	signoff run signoff/cecina_llr.toml $(SIGNOFF_FLAGS)
 
-# Revision B, the ECO on the released top, after both released levels
-signoff-revb: $(REVB_FINAL_GDS) $(REVB_DESIGN)
-	signoff run signoff/cecina_llr_eco.toml $(SIGNOFF_FLAGS)
-
 # ============================================================================
 # Continuous integration
 # ============================================================================
@@ -192,7 +176,6 @@ signoff-revb: $(REVB_FINAL_GDS) $(REVB_DESIGN)
 .PHONY: ci
 ci:
 	$(MAKE) -j2 bench-port bench-top
-	$(MAKE) bench-revb
 	$(MAKE) xcheck
 	$(MAKE) synth-port synth-top
 	$(MAKE) eq-port
@@ -215,12 +198,7 @@ help:
 	@echo "         layout-targets-fault handoff-fault"
 	@echo "         mutant-proofs mutant-proofs-fault mutant-induction mutant-induction-fault"
 	@echo "         (miter proofs of the surviving mutants, outside CI)"
-	@echo "revision B: revb-src synth-revb revb-patch revb-eco revb-finish bench-revb signoff-revb revb-picture"
-	@echo "         revb-xcheck revb-scan-shift-top revb-flat-timing revb-clock-report revb-phase-report"
-	@echo "         revb-layout-targets revb-views revb-handoff revb-handoff-check revb-lef-check slack-compare"
-	@echo "         and each check's -fault target, slack-compare-fault"
 
 clean:
 	rm -rf $(BUILD)/llr_port $(BUILD)/cecina_llr $(BUILD)/eq $(BUILD)/stamps $(BUILD)/kit $(BUILD)/signoff \
-	    $(BUILD)/scan $(BUILD)/flat $(BUILD)/targets $(BUILD)/handoff $(BUILD)/handoff_work $(BUILD)/phase \
-	    $(BUILD)/revb $(BUILD)/slack
+	    $(BUILD)/scan $(BUILD)/flat $(BUILD)/targets $(BUILD)/handoff $(BUILD)/handoff_work $(BUILD)/phase

@@ -103,6 +103,10 @@ fails   = "bench:run/test=clocks"
 patch   = "tests/faults/bank5_halves_swapped.patch"
 fails   = "bench:run/test=nak"
 
+[[fault]]
+patch   = "tests/faults/clear_wins.patch"
+fails   = "bench:run/test=registers"
+
 # The constraint check times every mode and corner again for this fault
 # (about 30 minutes), so it runs with the release bars only
 [[fault]]

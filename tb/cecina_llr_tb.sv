@@ -135,7 +135,8 @@ module cecina_llr_tb;
         .hwdata    (ahb_hwdata),
         .hrdata    (ahb_hrdata),
         .hreadyout (ahb_hreadyout),
-        .hresp     (ahb_hresp)
+        .hresp     (ahb_hresp),
+        .irq       (irq)
     );
 
     // One slave on the bus, so its ready is the bus ready
@@ -516,6 +517,75 @@ module cecina_llr_tb;
     end
 
     // ========================================================================
+    // Link-down bookkeeping
+    // ========================================================================
+
+    // Ports last seen UP through PORT_STATUS, and the link-down bits that
+    // IRQ_STATUS must hold for the drops the bench has caused
+    bit [7:0] dut_up        = '0;
+    bit [7:0] link_down_due = '0;
+
+    // clk_fab edges as the register master counts them
+    longint restart_edge     = -1;
+    longint fab_release_edge = -1;
+    int     sb_assert_rises  = -1;
+    longint sb_second_edge   = -1;
+    bit     irq_held_low     = 0;
+
+    always @(posedge rst_lnk_n) begin
+        restart_edge = u_ahb.edges + 1;
+    end
+
+    always @(posedge rst_fab_n) begin
+        fab_release_edge = u_ahb.edges;
+    end
+
+    always @(negedge rst_sb_n) begin
+        sb_assert_rises = sb_rises;
+        sb_second_edge  = -1;
+    end
+
+    always @(negedge clk_sb_out) begin
+        if (sb_second_edge < 0 && sb_assert_rises >= 0 && sb_rises == sb_assert_rises + 2) begin
+            sb_second_edge = u_ahb.edges;
+        end
+    end
+
+    always @(negedge clk_lnk) begin
+        if (irq_held_low) begin
+            check(irq == 0, "irq high across rst_lnk_n and rst_fab_n together");
+        end
+    end
+
+    // clk_lnk edge that takes each port's first INIT with armed and seen
+    // after the partners stop holding it back. The partner drives it after a
+    // falling clk_sb edge, and the DUT takes it at the next rising one.
+    longint up_message_edge [PORTS];
+    bit     up_message_watch;
+    longint fab_edge_lnk [longint];
+
+    always @(negedge clk_fab_out) begin
+        if (up_message_watch) begin
+            fab_edge_lnk[u_ahb.edges] = lnk_edges;
+        end
+    end
+
+    always @(negedge clk_lnk) begin
+        logic [31:0] message;
+        #0.01;
+        if (up_message_watch) begin
+            for (int port = 0; port < PORTS; port++) begin
+                message = sb_rx_msg[32 * port +: 32];
+                if (up_message_edge[port] < 0 && sb_rx_valid[port] && message[31:29] == MSG_INIT
+                        && message[20] && message[21]) begin
+                    check(last_sb_edge == lnk_edges, $sformatf("port %0d: INIT driven away from a clk_sb edge", port));
+                    up_message_edge[port] = lnk_edges + 4;
+                end
+            end
+        end
+    end
+
+    // ========================================================================
     // Common steps
     // ========================================================================
 
@@ -555,6 +625,9 @@ module cecina_llr_tb;
 
     task automatic write_register(logic [11:0] address, logic [31:0] data);
         u_ahb.write(address, data);
+        if (address == REG_IRQ_STATUS) begin
+            link_down_due &= ~data[15:8];
+        end
     endtask
 
     task automatic expect_register(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = '1);
@@ -579,6 +652,9 @@ module cecina_llr_tb;
             end while (data[0] !== 1'b1 && cycle - start < limit);
         end
         check(cycle - start < limit, $sformatf("link not up on every port after %0d cycles", limit));
+        if (cycle - start < limit) begin
+            dut_up = '1;
+        end
     endtask
 
     function automatic void all_traffic(bit partner_side, bit fabric_side);
@@ -650,7 +726,7 @@ module cecina_llr_tb;
             check(data[1] == 0, $sformatf("port %0d in its error state", port));
             check(data[0] == 1, $sformatf("port %0d link not up", port));
         end
-        expect_register(REG_IRQ_STATUS, 0);
+        expect_register(REG_IRQ_STATUS, {16'h0, link_down_due, 8'h00});
     endtask
 
     task automatic report_ports();
@@ -685,6 +761,456 @@ module cecina_llr_tb;
             $error("BENCH FAIL");
         end
         $finish;
+    endtask
+
+    // ========================================================================
+    // Link-down interrupt
+    // ========================================================================
+
+    function automatic void queue_read(logic [11:0] address);
+        ahb_transfer_t transfer;
+        transfer         = '{default: '0};
+        transfer.address = address;
+        u_ahb.queued.push_back(transfer);
+    endfunction
+
+    function automatic void queue_write(logic [11:0] address, logic [31:0] data);
+        ahb_transfer_t transfer;
+        transfer         = '{default: '0};
+        transfer.write   = 1;
+        transfer.address = address;
+        transfer.data    = data;
+        u_ahb.queued.push_back(transfer);
+    endfunction
+
+    function automatic int queued_at(longint fab_edge);
+        foreach (u_ahb.queued[index]) begin
+            if (u_ahb.queued[index].address_edge == fab_edge) begin
+                return index;
+            end
+        end
+        return -1;
+    endfunction
+
+    // Edge of the first queued read of IRQ_STATUS that shows the bit
+    function automatic longint first_set_edge(int bit_index);
+        foreach (u_ahb.queued[index]) begin
+            if (!u_ahb.queued[index].write && u_ahb.queued[index].address == REG_IRQ_STATUS
+                    && u_ahb.queued[index].read_data[bit_index] === 1'b1) begin
+                return u_ahb.queued[index].address_edge;
+            end
+        end
+        return -1;
+    endfunction
+
+    // Replays the queued transfers on the interrupt registers, edge by edge.
+    // Bit b is set at edge set_edge[b] (never if -1). A write acts at the
+    // end of its data phase, and a bit set at that edge stays set. A read
+    // and the irq of its data phase show the state after the edge that ends
+    // its address phase, irq being the OR of IRQ_STATUS & IRQ_ENABLE after
+    // the edge before. Edges are reported from the reference edge. Returns
+    // IRQ_STATUS after the last transfer.
+    function automatic logic [15:0] check_queued(string name, logic [15:0] status, logic [15:0] enable,
+                                                 longint set_edge [16], longint reference);
+        ahb_transfer_t transfer;
+        logic [15:0]   state;
+        logic [15:0]   enabled;
+        logic          irq_due;
+        longint        first;
+        longint        last;
+        int            index;
+        state   = status;
+        enabled = enable;
+        irq_due = |(status & enable);
+        first   = u_ahb.queued[0].address_edge;
+        last    = u_ahb.queued[u_ahb.queued.size() - 1].address_edge + 1;
+        for (longint fab_edge = first; fab_edge <= last; fab_edge++) begin
+            index = queued_at(fab_edge - 1);
+            if (index >= 0 && u_ahb.queued[index].write) begin
+                transfer = u_ahb.queued[index];
+                if (transfer.address == REG_IRQ_STATUS) begin
+                    state &= ~transfer.data[15:0];
+                end else if (transfer.address == REG_IRQ_ENABLE) begin
+                    enabled = transfer.data[15:0];
+                end
+            end
+            for (int bit_index = 0; bit_index < 16; bit_index++) begin
+                if (set_edge[bit_index] == fab_edge) begin
+                    state[bit_index] = 1'b1;
+                end
+            end
+            index = queued_at(fab_edge);
+            if (index >= 0) begin
+                transfer = u_ahb.queued[index];
+                check(transfer.irq === irq_due,
+                      $sformatf("%s: irq %b after clk_fab edge %0d, %b expected (IRQ_STATUS %h, IRQ_ENABLE %h before)",
+                                name, transfer.irq, fab_edge - reference, irq_due, state, enabled));
+                if (!transfer.write && transfer.address == REG_IRQ_STATUS) begin
+                    check(transfer.read_data === {16'h0, state},
+                          $sformatf("%s: IRQ_STATUS reads %h at clk_fab edge %0d, %h expected", name,
+                                    transfer.read_data, fab_edge - reference, state));
+                end else if (!transfer.write && transfer.address == REG_IRQ_ENABLE) begin
+                    check(transfer.read_data === {16'h0, enabled},
+                          $sformatf("%s: IRQ_ENABLE reads %h at clk_fab edge %0d, %h expected", name,
+                                    transfer.read_data, fab_edge - reference, enabled));
+                end
+            end
+            irq_due = |(state & enabled);
+        end
+        return state;
+    endfunction
+
+    function automatic void no_set_edges(output longint set_edge [16]);
+        for (int bit_index = 0; bit_index < 16; bit_index++) begin
+            set_edge[bit_index] = -1;
+        end
+    endfunction
+
+    // Transfers at the clk_fab edges after a release of rst_fab_n, from
+    // edge 2. They are ignored up to edge 4 and act from edge 5, where
+    // IRQ_STATUS and IRQ_ENABLE come out of reset at 0. Variant 0 reads at
+    // edges 4 and 5, variant 1 writes at edge 4 and variant 2 at edge 5.
+    task automatic fabric_release_reads(int variant, int port, bit link_up);
+        logic [15:0]   enabled;
+        longint        fab_edge;
+        ahb_transfer_t transfer;
+
+        // Called at the release, before the monitor has counted it
+        #0.01;
+        u_ahb.queued.delete();
+        queue_read(REG_VERSION);
+        queue_read(REG_VERSION);
+        case (variant)
+            0: begin
+                queue_read(REG_VERSION);
+                queue_read(REG_VERSION);
+            end
+            1: begin
+                queue_write(REG_IRQ_ENABLE, 32'h0000_0FF0);
+                queue_read(REG_IRQ_ENABLE);
+            end
+            default: begin
+                queue_read(REG_VERSION);
+                queue_write(REG_IRQ_ENABLE, 32'hFFFF_F00F);
+            end
+        endcase
+        queue_read(REG_IRQ_ENABLE);
+        queue_read(REG_IRQ_STATUS);
+        queue_read(reg_port_status(port));
+        queue_read(REG_IRQ_STATUS);
+        u_ahb.run_queued(fab_release_edge + 2);
+        check(u_ahb.queued[0].address_edge == fab_release_edge + 2,
+              $sformatf("rst_fab_n release: first transfer at clk_fab edge %0d, not 2",
+                        u_ahb.queued[0].address_edge - fab_release_edge));
+        enabled = 0;
+        foreach (u_ahb.queued[index]) begin
+            transfer = u_ahb.queued[index];
+            fab_edge     = transfer.address_edge - fab_release_edge;
+            check(transfer.irq === 1'b0, $sformatf("rst_fab_n release: irq high at clk_fab edge %0d", fab_edge));
+            if (transfer.write) begin
+                if (fab_edge >= 5 && transfer.address == REG_IRQ_ENABLE) begin
+                    enabled = transfer.data[15:0];
+                end
+            end else if (fab_edge <= 4) begin
+                check(transfer.read_data === 0,
+                      $sformatf("rst_fab_n release: register %h reads %h at clk_fab edge %0d, in reset",
+                                transfer.address, transfer.read_data, fab_edge));
+            end else begin
+                case (transfer.address)
+                    REG_VERSION:    check(transfer.read_data === VERSION_VALUE,
+                                          $sformatf("rst_fab_n release: VERSION reads %h at clk_fab edge %0d",
+                                                    transfer.read_data, fab_edge));
+                    REG_IRQ_ENABLE: check(transfer.read_data === {16'h0, enabled},
+                                          $sformatf("rst_fab_n release: IRQ_ENABLE reads %h at clk_fab edge %0d, %h expected",
+                                                    transfer.read_data, fab_edge, enabled));
+                    REG_IRQ_STATUS: check(transfer.read_data === 0,
+                                          $sformatf("rst_fab_n release: IRQ_STATUS reads %h at clk_fab edge %0d",
+                                                    transfer.read_data, fab_edge));
+                    default:        check(transfer.read_data[0] === link_up,
+                                          $sformatf("rst_fab_n release: port %0d PORT_STATUS %h at clk_fab edge %0d, link %s",
+                                                    port, transfer.read_data, fab_edge, link_up ? "UP" : "down"));
+                endcase
+            end
+        end
+    endtask
+
+    function automatic void queue_status_reads(int count);
+        u_ahb.queued.delete();
+        repeat (count) queue_read(REG_IRQ_STATUS);
+    endfunction
+
+    // The link-down bits are clear before the pulse. The divided clocks stop
+    // before any clk_fab edge sees sts_link_up fall, so each port that was UP
+    // sets its bit at the first edge after the restart, once, and the others
+    // set nothing.
+    task automatic check_link_reset_reads(logic [15:0] enable, bit [7:0] up);
+        longint      set_edge [16];
+        logic [15:0] state;
+        no_set_edges(set_edge);
+        for (int port = 0; port < PORTS; port++) begin
+            if (up[port]) begin
+                set_edge[8 + port] = restart_edge;
+            end
+        end
+        check(queued_at(restart_edge) > 0 && queued_at(restart_edge + 3) > 0,
+              "IRQ_STATUS reads do not span the restart after rst_lnk_n");
+        state = check_queued("rst_lnk_n", 16'h0, enable, set_edge, restart_edge);
+    endtask
+
+    // rst_sb_n takes the link DOWN within two clk_lnk cycles of the second
+    // clk_sb edge after the assertion, so the bits are set at the first or
+    // second clk_fab edge after that clk_sb edge.
+    task automatic check_sideband_reset_reads(logic [15:0] enable, bit [7:0] up);
+        longint      set_edge [16];
+        longint      fab_edge;
+        logic [15:0] state;
+        no_set_edges(set_edge);
+        check(queued_at(sb_second_edge) >= 0 && queued_at(sb_second_edge + 2) >= 0,
+              "IRQ_STATUS reads do not span the drop after rst_sb_n");
+        for (int port = 0; port < PORTS; port++) begin
+            if (up[port]) begin
+                fab_edge = first_set_edge(8 + port);
+                check(fab_edge == sb_second_edge + 1 || fab_edge == sb_second_edge + 2,
+                      fab_edge < 0 ? $sformatf("port %0d: link-down bit not set after rst_sb_n", port)
+                      : $sformatf("port %0d: link-down bit set %0d clk_fab edges after the second clk_sb edge of rst_sb_n, 1 or 2 expected",
+                                  port, fab_edge - sb_second_edge));
+                set_edge[8 + port] = fab_edge;
+            end
+        end
+        if (up[0]) begin
+            $display("rst_sb_n: port 0 link-down bit set %0d clk_fab edges after the second clk_sb edge",
+                     set_edge[8] - sb_second_edge);
+        end
+        state = check_queued("rst_sb_n", 16'h0, enable, set_edge, sb_second_edge);
+    endtask
+
+    // A port disable in the error state takes the link DOWN within two
+    // clk_lnk cycles of the edge that ends the write, so the bit is set at
+    // the first or second clk_fab edge after it. With a status port the
+    // reads alternate with its PORT_STATUS, whose bit 0 is the sample that
+    // the event comes from, and irq tells the edge between two reads.
+    task automatic disable_in_error(logic [31:0] enable_value, bit [7:0] ports, logic [15:0] status,
+                                    logic [15:0] irq_enable, int status_port);
+        longint      set_edge [16];
+        longint      write_edge;
+        longint      fab_edge;
+        int          index;
+        logic [15:0] state;
+        write_register(REG_IRQ_ENABLE, {16'h0, irq_enable});
+        expect_register(REG_IRQ_STATUS, {16'h0, status});
+        u_ahb.queued.delete();
+        queue_write(REG_PORT_ENABLE, enable_value);
+        repeat (4) begin
+            queue_read(REG_IRQ_STATUS);
+            queue_read(status_port >= 0 ? reg_port_status(status_port) : REG_IRQ_STATUS);
+        end
+        u_ahb.run_queued();
+        write_edge = u_ahb.queued[0].address_edge + 1;
+        no_set_edges(set_edge);
+        for (int port = 0; port < PORTS; port++) begin
+            if (ports[port] && !status[8 + port]) begin
+                if (port == status_port) begin
+                    // IRQ_STATUS is read at every second edge only. While this bit
+                    // alone is enabled, the irq of the first read that shows it
+                    // tells whether the edge before had set it.
+                    fab_edge = first_set_edge(8 + port);
+                    index    = queued_at(fab_edge);
+                    if (index > 0 && irq_enable == 16'h0100 << port && u_ahb.queued[index].irq === 1'b1) begin
+                        fab_edge--;
+                    end
+                    check(fab_edge == write_edge + 1 || fab_edge == write_edge + 2,
+                          fab_edge < 0 ? $sformatf("port %0d: link-down bit not set after the disable in the error state", port)
+                          : $sformatf("port %0d: link-down bit set %0d clk_fab edges after the disable in the error state, 1 or 2 expected",
+                                      port, fab_edge - write_edge));
+
+                    // PORT_STATUS against the set edge
+                    for (index = 0; index < u_ahb.queued.size(); index++) begin
+                        if (!u_ahb.queued[index].write && u_ahb.queued[index].address == reg_port_status(port)) begin
+                            check(u_ahb.queued[index].read_data[0] === (u_ahb.queued[index].address_edge <= fab_edge),
+                                  $sformatf("port %0d: PORT_STATUS %h %0d clk_fab edges after the disable in the error state, link-down bit set at edge %0d",
+                                            port, u_ahb.queued[index].read_data, u_ahb.queued[index].address_edge - write_edge,
+                                            fab_edge - write_edge));
+                        end
+                    end
+                end else begin
+                    fab_edge = first_set_edge(8 + port);
+                    check(fab_edge == write_edge + 1 || fab_edge == write_edge + 2,
+                          fab_edge < 0 ? $sformatf("port %0d: link-down bit not set after the disable in the error state", port)
+                          : $sformatf("port %0d: link-down bit set %0d clk_fab edges after the disable in the error state, 1 or 2 expected",
+                                      port, fab_edge - write_edge));
+                end
+                $display("port %0d: disabled in the error state, link-down bit set %0d clk_fab edges after the write",
+                         port, fab_edge - write_edge);
+                set_edge[8 + port] = fab_edge;
+            end
+        end
+        state = check_queued("port disable in the error state", status, irq_enable, set_edge, write_edge);
+        link_down_due = state[15:8];
+        dut_up &= ~ports;
+    endtask
+
+    function automatic int lowest_port(bit [7:0] ports);
+        for (int port = 0; port < PORTS; port++) begin
+            if (ports[port]) begin
+                return port;
+            end
+        end
+        return 0;
+    endfunction
+
+    task automatic wait_ports_up(bit [7:0] ports, int limit = 4000);
+        logic [31:0] data;
+        longint      start;
+        start = cycle;
+        for (int port = 0; port < PORTS; port++) begin
+            if (ports[port]) begin
+                do begin
+                    read_register(reg_port_status(port), data);
+                end while (data[0] !== 1'b1 && cycle - start < limit);
+            end
+        end
+        check(cycle - start < limit, $sformatf("ports %b not up after %0d cycles", ports, limit));
+        dut_up |= ports;
+    endtask
+
+    // A partner restart with seq_lost takes the links of the given ports out
+    // of UP. Held ports stay in INIT, because their partners drop every INIT
+    // with seen = 1, and the others come UP again. The link-down bits latch,
+    // so they show the drop however short it was.
+    task automatic partner_restart(bit [7:0] ports, bit [7:0] held);
+        logic [31:0] data;
+        longint      start;
+        for (int port = 0; port < PORTS; port++) begin
+            if (ports[port]) begin
+                control[port].expect_cut   = 1;
+                control[port].restart_lost = 1;
+            end
+            control[port].sb_hold_own_seen = held[port];
+        end
+        link_down_due |= dut_up & ports;
+        dut_up &= ~ports;
+        start = cycle;
+        do begin
+            read_register(REG_IRQ_STATUS, data);
+        end while ((data[15:8] & ports) != ports && cycle - start < 2000);
+        check((data[15:8] & ports) == ports,
+              $sformatf("IRQ_STATUS %h after a partner restart of ports %b", data, ports));
+        wait_ports_up(ports & ~held);
+        for (int port = 0; port < PORTS; port++) begin
+            if (held[port]) begin
+                expect_register(reg_port_status(port), 0, 32'h1);
+            end
+        end
+    endtask
+
+    // Each group of ports is held out of UP in turn while every link-down
+    // bit is set. A write of 1s to IRQ_STATUS is aimed at the first clk_fab
+    // edge after a restart from rst_lnk_n, where the other ports have their
+    // events, and the read behind it lies in its data phase. Where the write
+    // lands depends on the clk_lnk edge at which the divided clocks stop, so
+    // two aims alternate and each attempt is judged by the edges it got.
+    task automatic clear_against_event(int attempt, bit [7:0] held, inout int collisions);
+        longint      set_edge [16];
+        longint      first;
+        logic [15:0] enable;
+        logic [15:0] state;
+        bit [7:0]    up;
+        up = ~held;
+        partner_restart(8'hFF, held);
+        expect_register(REG_IRQ_STATUS, IRQ_LINK_BITS);
+        enable = 16'h0100 << (attempt % 2 == 0 ? lowest_port(held) : lowest_port(up));
+        write_register(REG_IRQ_ENABLE, {16'h0, enable});
+        u_ahb.queued.delete();
+        queue_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+        repeat (12) queue_read(REG_IRQ_STATUS);
+        first = u_ahb.edges + 3;
+        fork
+            u_ahb.run_queued(first);
+            begin
+                wait (u_ahb.edges == first - 1);
+                if (attempt % 2 == 1) begin
+                    @(negedge clk_fab_out);
+                end
+                pulse_reset(1, 0, 0, 8);
+            end
+        join
+        no_set_edges(set_edge);
+        for (int port = 0; port < PORTS; port++) begin
+            if (up[port]) begin
+                set_edge[8 + port] = restart_edge;
+            end
+        end
+        if (u_ahb.queued[0].address_edge + 1 == restart_edge) begin
+            collisions++;
+        end
+        $display("clearing write against the restart of ports %b: data phase ends %0d clk_fab edges from the restart",
+                 up, u_ahb.queued[0].address_edge + 1 - restart_edge);
+        state = check_queued("clearing write against link-down events", IRQ_LINK_BITS[15:0], enable, set_edge,
+                             restart_edge);
+        link_down_due = state[15:8];
+        wait_ports_up(up);
+        for (int port = 0; port < PORTS; port++) begin
+            control[port].sb_hold_own_seen = 0;
+        end
+        wait_link_up();
+        wait_cycles(100);
+        for (int port = 0; port < PORTS; port++) begin
+            control[port].expect_cut = 0;
+        end
+
+        // The new UP clears nothing
+        expect_register(REG_IRQ_STATUS, {16'h0, link_down_due, 8'h00});
+    endtask
+
+    // Every link-down bit set by one restart, then each alone into irq and
+    // cleared alone
+    task automatic link_down_bits_alone();
+        longint      set_edge [16];
+        logic [15:0] state;
+        write_register(REG_IRQ_ENABLE, 0);
+        partner_restart(8'hFF, 8'h00);
+        wait_link_up();
+        wait_cycles(100);
+        for (int port = 0; port < PORTS; port++) begin
+            control[port].expect_cut = 0;
+        end
+        expect_register(REG_IRQ_STATUS, IRQ_LINK_BITS);
+        u_ahb.queued.delete();
+        queue_write(REG_IRQ_ENABLE, IRQ_ERROR_BITS);
+        queue_read(REG_IRQ_STATUS);
+        queue_read(REG_IRQ_ENABLE);
+        for (int port = 0; port < PORTS; port++) begin
+            queue_write(REG_IRQ_ENABLE, 32'hFFFF_0100 << port);
+            queue_read(REG_IRQ_ENABLE);
+            queue_read(REG_IRQ_STATUS);
+            queue_write(REG_IRQ_STATUS, 32'h0100 << port);
+            queue_read(REG_IRQ_STATUS);
+            queue_read(REG_IRQ_STATUS);
+        end
+        u_ahb.run_queued();
+        no_set_edges(set_edge);
+        state = check_queued("link-down bits alone", IRQ_LINK_BITS[15:0], 16'h0, set_edge,
+                             u_ahb.queued[0].address_edge);
+        link_down_due = state[15:8];
+        check(state == 0, $sformatf("IRQ_STATUS %h after each link-down bit was cleared", state));
+        write_register(REG_IRQ_ENABLE, 0);
+    endtask
+
+    task automatic link_down_cases();
+        int collisions;
+        collisions = 0;
+        for (int port = 0; port < PORTS; port++) begin
+            control[port].freed_may_restart = 1;
+        end
+        clear_against_event(0, 8'hF0, collisions);
+        clear_against_event(1, 8'h0F, collisions);
+        clear_against_event(2, 8'hAA, collisions);
+        clear_against_event(3, 8'h55, collisions);
+        check(collisions > 0, "no clearing write met the link-down events of a restart");
+        link_down_bits_alone();
+        for (int port = 0; port < PORTS; port++) begin
+            control[port].freed_may_restart = 0;
+        end
     endtask
 
     // ========================================================================
@@ -837,6 +1363,9 @@ module cecina_llr_tb;
         end
         check_no_error_state();
         report_ports();
+        retry_limit_while_disabled(3);
+        short_up_sweep();
+        check_no_error_state();
     endtask
 
     // ========================================================================
@@ -1227,6 +1756,13 @@ module cecina_llr_tb;
         if (link) rst_lnk_n = 0;
         if (fabric) rst_fab_n = 0;
         if (sideband) rst_sb_n = 0;
+        if (link || sideband) begin
+            link_down_due |= dut_up;
+            dut_up = '0;
+        end
+        if (fabric) begin
+            link_down_due = '0;
+        end
         wait_cycles(4);
         for (int port = 0; port < PORTS; port++) begin
             if (link || fabric) begin
@@ -1257,6 +1793,7 @@ module cecina_llr_tb;
         fabric_may_lose_all();
         between_edges();
         rst_fab_n = 0;
+        link_down_due = '0;
         wait_cycles(4);
         for (int port = 0; port < PORTS; port++) begin
             partner_may_lose(port, -1);
@@ -1286,32 +1823,81 @@ module cecina_llr_tb;
 
     task automatic run_rst_lnk();
         logic [31:0] data;
+        logic [15:0] irq_enable;
+        bit [7:0]    up;
+        bit          both;
+        int          alone;
+        longint      start;
         for (int port = 0; port < PORTS; port++) begin
             control[port].freed_may_restart = 1;
         end
         all_traffic(1, 1);
-        for (int pulse = 0; pulse < 10; pulse++) begin
+        alone = 0;
+        for (int pulse = 0; pulse < 11; pulse++) begin
             wait_cycles(250 + $urandom_range(150));
-            wait_fabric_word(pulse % PORTS, pulse % 8);
-            wait_sb_phase(pulse % 4);
-            for (int port = 0; port < PORTS; port++) begin
-                control[port].expect_cut        = 1;
-                control[port].resend_stale_init = pulse % 3 == 1;
-            end
-            if (pulse >= 8) begin
-                fabric_may_lose_all();
-                pulse_reset(1, 1, 1, 8);
+            both = pulse == 4 || pulse == 7 || pulse == 9;
+
+            // Link-down bits cleared and one enabled before rst_lnk_n alone,
+            // left set and all enabled before the resets together
+            if (!both) begin
+                irq_enable = alone == 5 ? IRQ_ERROR_BITS[15:0] : 16'h0100 << alone;
+                alone++;
+                write_register(REG_IRQ_STATUS, IRQ_LINK_BITS);
+                expect_register(REG_IRQ_STATUS, 0);
+                write_register(REG_IRQ_ENABLE, {16'h0, irq_enable});
             end else begin
-                pulse_reset(1, 0, 0, pulse % 2 == 0 ? 8 : 8 + $urandom_range(60));
+                write_register(REG_IRQ_ENABLE, IRQ_LINK_BITS);
+                expect_register(REG_IRQ_STATUS, IRQ_LINK_BITS);
+                check(irq == 1, "irq low with the link-down bits set and enabled");
+            end
+            wait_fabric_word(pulse % PORTS, pulse % 8);
+            if (both) begin
+                wait_sb_phase(pulse % 4);
+                for (int port = 0; port < PORTS; port++) begin
+                    control[port].expect_cut        = 1;
+                    control[port].resend_stale_init = pulse % 3 == 1;
+                end
+                fabric_may_lose_all();
+                fork
+                    pulse_reset(1, 1, pulse != 7, 8);
+                    begin
+                        wait (!rst_fab_n);
+                        #0.02;
+                        irq_held_low = 1;
+                    end
+                join
+            end else begin
+                up = dut_up;
+                queue_status_reads(16);
+                start = u_ahb.edges;
+                fork
+                    u_ahb.run_queued();
+                    begin
+                        wait (u_ahb.edges >= start + 2);
+                        wait_sb_phase(pulse % 4);
+                        for (int port = 0; port < PORTS; port++) begin
+                            control[port].expect_cut        = 1;
+                            control[port].resend_stale_init = pulse % 3 == 1;
+                        end
+                        pulse_reset(1, 0, 0, pulse % 2 == 0 ? 8 : 8 + $urandom_range(60));
+                    end
+                join
+                check_link_reset_reads(irq_enable, up);
             end
 
             // An access in the first cycle after the reset
             read_register(REG_VERSION, data);
-            if (pulse < 8) begin
+            if (!both) begin
                 check(data == VERSION_VALUE, $sformatf("VERSION reads %h just after rst_lnk_n", data));
             end
             wait_link_up();
             wait_cycles(100);
+            if (both) begin
+                // The event at the restart falls in the fabric reset or is cleared by it
+                expect_register(REG_IRQ_STATUS, 0);
+                expect_register(REG_IRQ_ENABLE, 0);
+                irq_held_low = 0;
+            end
             fabric_keeps_all();
             for (int port = 0; port < PORTS; port++) begin
                 control[port].expect_cut = 0;
@@ -1357,6 +1943,9 @@ module cecina_llr_tb;
     // credit base, and the base is then probed with the partner full.
     task automatic run_restart();
         for (int restart = 0; restart < 6; restart++) begin
+            write_register(REG_IRQ_STATUS, IRQ_LINK_BITS);
+            write_register(REG_IRQ_ENABLE, 32'h0100 << restart);
+            expect_register(REG_IRQ_STATUS, 0);
             all_traffic(1, 1);
             wait_cycles(300 + $urandom_range(100));
             for (int port = 0; port < PORTS; port++) begin
@@ -1364,6 +1953,8 @@ module cecina_llr_tb;
                 control[port].restart_lost    = 1;
                 control[port].sb_credit_flood = 1;
             end
+            link_down_due |= dut_up;
+            dut_up = '0;
             wait_cycles(40);
             wait_link_up();
             wait_cycles(100);
@@ -1373,6 +1964,10 @@ module cecina_llr_tb;
                 check(status[port].restarts == restart + 1,
                       $sformatf("port %0d: %0d partner restarts, %0d made", port, status[port].restarts, restart + 1));
             end
+
+            // Each restart sets every link-down bit once, and the new UP leaves it set
+            expect_register(REG_IRQ_STATUS, IRQ_LINK_BITS);
+            check(irq == 1, $sformatf("irq low after a partner restart with IRQ_ENABLE %h", 32'h0100 << restart));
             drain();
             credit_probe();
         end
@@ -1386,6 +1981,10 @@ module cecina_llr_tb;
         logic [31:0] errors_before;
         int          sent_before [PORTS];
 
+        // Link-down bits for the first reset to clear
+        partner_restart(8'hFF, 8'h00);
+        expect_register(REG_IRQ_STATUS, IRQ_LINK_BITS);
+
         // Give port 0 a count to keep across the resets
         control[0].tx_errors_pending = 2;
         all_traffic(1, 1);
@@ -1394,6 +1993,7 @@ module cecina_llr_tb;
         check(errors_before == 2, $sformatf("port 0: CRC_ERRORS %0d before the resets, 2 injected", errors_before));
         for (int pulse = 0; pulse < 9; pulse++) begin
             wait_cycles(200 + $urandom_range(150));
+            write_register(REG_IRQ_ENABLE, 32'hFFFF);
             wait_fabric_word(pulse % PORTS, pulse % 8);
             wait_sb_phase(pulse % 4);
             fabric_may_lose_all();
@@ -1419,9 +2019,8 @@ module cecina_llr_tb;
                 pulse_reset(0, 1, 0, pulse % 2 == 0 ? 16 : 16 + $urandom_range(80));
             end
 
-            // An access in the first cycle after the reset
-            read_register(REG_VERSION, data);
-            check(data == 0, $sformatf("VERSION reads %h in the first cycle after rst_fab_n", data));
+            // Accesses in the first cycles after the reset
+            fabric_release_reads(pulse % 3, pulse % PORTS, 1);
             wait_cycles(12);
             read_register(REG_VERSION, data);
             check(data == VERSION_VALUE, $sformatf("VERSION reads %h after rst_fab_n", data));
@@ -1438,6 +2037,7 @@ module cecina_llr_tb;
             @(posedge clk_fab_out);
             #(half == 0 ? high_time / 4 : period_ns + high_time + low_time * 3 / 4);
             rst_fab_n = 1;
+            fabric_release_reads(half, half, 1);
             wait_cycles(80);
             fabric_keeps_all();
         end
@@ -1465,8 +2065,88 @@ module cecina_llr_tb;
         end
         read_register(reg_crc_errors(0), data);
         check(data == errors_before, $sformatf("port 0: CRC_ERRORS %0d after rst_fab_n, %0d before", data, errors_before));
+        drop_in_fabric_reset();
+        drop_at_fabric_release();
         check_no_error_state();
         report_ports();
+    endtask
+
+    // A drop while llr_regs is in reset is lost, and the link-up sample
+    // follows sts_link_up through the reset, so a link still down at the
+    // release gives no event either.
+    task automatic drop_in_fabric_reset();
+        write_register(REG_IRQ_ENABLE, 32'hFFFF);
+        fabric_may_lose_all();
+        between_edges();
+        rst_fab_n = 0;
+        link_down_due = '0;
+        wait_cycles(8);
+        between_edges();
+        rst_sb_n = 0;
+        dut_up   = '0;
+        wait_cycles(24);
+        between_edges();
+        rst_fab_n = 1;
+        fabric_release_reads(0, 3, 0);
+        wait_cycles(16);
+        between_edges();
+        rst_sb_n = 1;
+        wait_link_up();
+        write_register(REG_IRQ_ENABLE, 32'hFFFF);
+        expect_register(REG_IRQ_STATUS, 0);
+        check(irq == 0, "irq high after a drop in rst_fab_n");
+        fabric_keeps_all();
+    endtask
+
+    // rst_lnk_n just after a release of rst_fab_n places the link-down
+    // event at the first clk_fab edge after the restart, so the release
+    // counts the edge. It is lost up to edge 4 and sets the bits from edge 5.
+    task automatic drop_at_fabric_release();
+        logic [31:0] data;
+        int          fab_edge;
+        int          lost;
+        int          kept;
+        lost = 0;
+        kept = 0;
+        for (int port = 0; port < PORTS; port++) begin
+            control[port].freed_may_restart = 1;
+        end
+        for (int trial = 0; trial < 4; trial++) begin
+            fabric_may_lose_all();
+            pulse_reset(0, 1, 0, 16);
+            #0.01;
+            wait (u_ahb.edges >= fab_release_edge + 1 + trial);
+            for (int port = 0; port < PORTS; port++) begin
+                control[port].expect_cut = 1;
+            end
+            pulse_reset(1, 0, 0, 8);
+            #0.01;
+            fab_edge = int'(restart_edge - fab_release_edge);
+            wait_link_up();
+            read_register(REG_IRQ_STATUS, data);
+            $display("link-down event at clk_fab edge %0d after rst_fab_n: IRQ_STATUS %h", fab_edge, data);
+            if (fab_edge <= 4) begin
+                check(data == 0, $sformatf("link-down event at clk_fab edge %0d after rst_fab_n set IRQ_STATUS %h",
+                                           fab_edge, data));
+                link_down_due = '0;
+                lost++;
+            end else begin
+                check(data == IRQ_LINK_BITS,
+                      $sformatf("link-down event at clk_fab edge %0d after rst_fab_n gave IRQ_STATUS %h", fab_edge, data));
+                kept++;
+            end
+            write_register(REG_IRQ_STATUS, IRQ_LINK_BITS);
+            wait_cycles(100);
+            fabric_keeps_all();
+            for (int port = 0; port < PORTS; port++) begin
+                control[port].expect_cut = 0;
+            end
+        end
+        for (int port = 0; port < PORTS; port++) begin
+            control[port].freed_may_restart = 0;
+        end
+        check(lost > 0 && kept > 0, $sformatf("link-down events after rst_fab_n: %0d lost and %0d kept, both expected",
+                                              lost, kept));
     endtask
 
     // Model case M1 at power-up: one end goes UP while the other is still
@@ -1530,25 +2210,371 @@ module cecina_llr_tb;
     endtask
 
     task automatic run_rst_sb();
+        logic [15:0] irq_enable;
+        bit [7:0]    up;
+        longint      start;
         lost_credit_case();
         all_traffic(1, 1);
         for (int pulse = 0; pulse < 9; pulse++) begin
             wait_cycles(250 + $urandom_range(150));
+            irq_enable = pulse == 3 ? IRQ_ERROR_BITS[15:0] : 16'h0100 << (pulse % PORTS);
+            write_register(REG_IRQ_STATUS, IRQ_LINK_BITS);
+            write_register(REG_IRQ_ENABLE, {16'h0, irq_enable});
+            expect_register(REG_IRQ_STATUS, 0);
             wait_fabric_word(pulse % PORTS, pulse % 8);
-            wait_sb_phase(pulse % 4);
-            pulse_reset(0, 0, 1, pulse % 2 == 0 ? 32 : 32 + $urandom_range(100));
+            up = dut_up;
+            queue_status_reads(20);
+            start = u_ahb.edges;
+            fork
+                u_ahb.run_queued();
+                begin
+                    wait (u_ahb.edges >= start + 2);
+                    wait_sb_phase(pulse % 4);
+                    pulse_reset(0, 0, 1, pulse % 2 == 0 ? 32 : 32 + $urandom_range(100));
 
-            // A sideband message in the first cycle after the reset
-            for (int port = 0; port < PORTS; port++) begin
-                control[port].sb_send_now       = 1;
-                control[port].expect_first_init = 1;
-            end
+                    // A sideband message in the first cycle after the reset
+                    for (int port = 0; port < PORTS; port++) begin
+                        control[port].sb_send_now       = 1;
+                        control[port].expect_first_init = 1;
+                    end
+                end
+            join
+            check_sideband_reset_reads(irq_enable, up);
+
+            // A register access just after the reset, and the bits kept at the new UP
+            expect_register(REG_IRQ_STATUS, {16'h0, link_down_due, 8'h00});
             wait_link_up();
+            expect_register(REG_IRQ_STATUS, {16'h0, link_down_due, 8'h00});
             wait_cycles(100);
         end
         drain();
+        status_against_link_down();
+        disabled_port_drops();
         check_no_error_state();
         report_ports();
+    endtask
+
+    // PORT_STATUS and IRQ_STATUS alternate at every clk_fab edge across a
+    // drop from rst_sb_n, and irq, with only the port's bit enabled, shows
+    // that bit one edge late in every transfer. The bit must be set one
+    // clk_fab edge before the first PORT_STATUS read of 0. The reads start
+    // one edge later in every second trial, so each register is read at the
+    // edge that sets the bit in some trial.
+    task automatic status_against_link_down();
+        longint      set_edge;
+        longint      first_down;
+        longint      fab_edge;
+        logic [31:0] data;
+        int          port;
+        int          status_at_set;
+        int          irq_at_set;
+        status_at_set = 0;
+        irq_at_set    = 0;
+        for (int trial = 0; trial < 4; trial++) begin
+            port = (2 * trial + 1) % PORTS;
+            write_register(REG_IRQ_STATUS, IRQ_LINK_BITS);
+            write_register(REG_IRQ_ENABLE, 32'h0100 << port);
+            expect_register(REG_IRQ_STATUS, 0);
+            u_ahb.queued.delete();
+            repeat (12) begin
+                queue_read(reg_port_status(port));
+                queue_read(REG_IRQ_STATUS);
+            end
+            wait_sb_phase(0);
+            fork
+                u_ahb.run_queued(u_ahb.edges + 2 + trial % 2);
+                begin
+                    wait_cycles(2);
+                    pulse_reset(0, 0, 1, 32);
+                    for (int other = 0; other < PORTS; other++) begin
+                        control[other].sb_send_now       = 1;
+                        control[other].expect_first_init = 1;
+                    end
+                end
+            join
+
+            // The set edge from irq, then every read against it
+            set_edge   = -1;
+            first_down = -1;
+            foreach (u_ahb.queued[index]) begin
+                if (set_edge < 0 && u_ahb.queued[index].irq === 1'b1) begin
+                    set_edge = u_ahb.queued[index].address_edge - 1;
+                end
+            end
+            check(set_edge > u_ahb.queued[0].address_edge,
+                  $sformatf("port %0d: no link-down event inside the reads after rst_sb_n", port));
+            foreach (u_ahb.queued[index]) begin
+                fab_edge = u_ahb.queued[index].address_edge;
+                data     = u_ahb.queued[index].read_data;
+                check(u_ahb.queued[index].irq === (fab_edge > set_edge),
+                      $sformatf("port %0d: irq %b at clk_fab edge %0d from the link-down bit", port,
+                                u_ahb.queued[index].irq, fab_edge - set_edge));
+                if (u_ahb.queued[index].address == REG_IRQ_STATUS) begin
+                    check((data & ~IRQ_LINK_BITS | data & 32'h0100 << port) === (fab_edge >= set_edge ? 32'h0100 << port : 32'h0),
+                          $sformatf("port %0d: IRQ_STATUS %h at clk_fab edge %0d from the link-down bit", port, data,
+                                    fab_edge - set_edge));
+                    if (fab_edge == set_edge) irq_at_set++;
+                end else begin
+                    check(data[0] === (fab_edge <= set_edge),
+                          $sformatf("port %0d: PORT_STATUS %h at clk_fab edge %0d from the link-down bit, %0d expected",
+                                    port, data, fab_edge - set_edge, fab_edge <= set_edge));
+                    if (first_down < 0 && data[0] === 1'b0) first_down = fab_edge;
+                    if (fab_edge == set_edge) status_at_set++;
+                end
+            end
+            $display("port %0d: link-down bit set at clk_fab edge %0d, PORT_STATUS first reads 0 at edge %0d", port,
+                     set_edge - u_ahb.queued[0].address_edge, first_down - u_ahb.queued[0].address_edge);
+            wait_link_up();
+            write_register(REG_IRQ_STATUS, IRQ_LINK_BITS);
+            write_register(REG_IRQ_ENABLE, 0);
+        end
+        check(status_at_set > 0 && irq_at_set > 0,
+              "PORT_STATUS and IRQ_STATUS were not each read at the edge that set the bit");
+    endtask
+
+    // ========================================================================
+    // Link-down events on disabled ports
+    // ========================================================================
+
+    // clk_fab edge that takes the first INIT with seen = 0 of a watched port.
+    // The partner drives it after a falling clk_sb edge and the DUT takes it
+    // at the next rising one.
+    bit     restart_watch     [PORTS] = '{default: 0};
+    longint restart_init_edge [PORTS] = '{default: -1};
+
+    always @(negedge clk_sb_out) begin
+        logic [31:0] message;
+        #0.01;
+        for (int port = 0; port < PORTS; port++) begin
+            message = sb_rx_msg[32 * port +: 32];
+            if (restart_watch[port] && restart_init_edge[port] < 0 && sb_rx_valid[port]
+                    && message[31:29] == MSG_INIT && !message[21]) begin
+                restart_init_edge[port] = u_ahb.edges + 1;
+            end
+        end
+    end
+
+    function automatic void queue_drop_reads(int port, int pairs);
+        u_ahb.queued.delete();
+        repeat (pairs) begin
+            queue_read(reg_port_status(port));
+            queue_read(REG_IRQ_STATUS);
+        end
+    endfunction
+
+    // PORT_STATUS(p) and IRQ_STATUS read on alternate clk_fab edges across
+    // one drop, with only bit 8+p enabled. The set edge is taken from irq,
+    // and every read and irq is judged against it. IRQ_STATUS bits outside
+    // judged are left to the caller.
+    task automatic judge_drop_reads(string cause, int port, logic [31:0] judged, output longint set_edge,
+                                    inout int status_at_set, inout int irq_at_set);
+        longint      first;
+        longint      fab_edge;
+        logic [31:0] data;
+        logic [31:0] link_bit;
+        link_bit = 32'h0100 << port;
+        first    = u_ahb.queued[0].address_edge;
+        set_edge = -1;
+        foreach (u_ahb.queued[index]) begin
+            if (set_edge < 0 && u_ahb.queued[index].irq === 1'b1) begin
+                set_edge = u_ahb.queued[index].address_edge - 1;
+            end
+        end
+        check(set_edge > first, $sformatf("port %0d: no link-down event inside the reads after %s", port, cause));
+        if (set_edge <= first) begin
+            set_edge = -1;
+            return;
+        end
+        foreach (u_ahb.queued[index]) begin
+            fab_edge = u_ahb.queued[index].address_edge;
+            data     = u_ahb.queued[index].read_data;
+            check(u_ahb.queued[index].irq === (fab_edge > set_edge),
+                  $sformatf("port %0d: irq %b at clk_fab edge %0d from the link-down bit, after %s", port,
+                            u_ahb.queued[index].irq, fab_edge - set_edge, cause));
+            if (u_ahb.queued[index].address == REG_IRQ_STATUS) begin
+                check((data & judged) === (fab_edge >= set_edge ? link_bit : 32'h0),
+                      $sformatf("port %0d: IRQ_STATUS %h at clk_fab edge %0d from the link-down bit, after %s", port,
+                                data, fab_edge - set_edge, cause));
+                if (fab_edge == set_edge) irq_at_set++;
+            end else begin
+                check(data[1:0] === {1'b0, fab_edge <= set_edge},
+                      $sformatf("port %0d: PORT_STATUS %h at clk_fab edge %0d from the link-down bit, after %s", port,
+                                data, fab_edge - set_edge, cause));
+                if (fab_edge == set_edge) status_at_set++;
+            end
+        end
+    endtask
+
+    // Ports 2 and 7 are disabled with their links UP and no error, which
+    // leaves the links UP and sets nothing. While they stay disabled, their
+    // links are taken down by rst_sb_n, by partner restarts and by rst_lnk_n,
+    // and every drop must set the bit as on an enabled port. Port 3, enabled,
+    // gives the delay from a restart INIT to the event.
+    task automatic disabled_port_drops();
+        int          disabled [2];
+        int          restarted [3];
+        int          restart_delay [3];
+        bit [7:0]    disabled_mask;
+        bit [7:0]    port_mask;
+        longint      set_edge [16];
+        longint      write_edge;
+        longint      drop_edge;
+        longint      start;
+        logic [31:0] data;
+        logic [15:0] state;
+        int          port;
+        int          status_at_set;
+        int          irq_at_set;
+        string       kind;
+        disabled      = '{2, 7};
+        restarted     = '{3, 2, 7};
+        disabled_mask = 8'h01 << disabled[0] | 8'h01 << disabled[1];
+        status_at_set = 0;
+        irq_at_set    = 0;
+
+        // Disable with the links UP, every edge judged
+        write_register(REG_IRQ_STATUS, IRQ_LINK_BITS);
+        write_register(REG_IRQ_ENABLE, {16'h0, disabled_mask, 8'h00});
+        expect_register(REG_IRQ_STATUS, 0);
+        u_ahb.queued.delete();
+        queue_write(REG_PORT_ENABLE, 32'hFF & ~disabled_mask);
+        repeat (6) begin
+            foreach (disabled[index]) begin
+                queue_read(reg_port_status(disabled[index]));
+                queue_read(REG_IRQ_STATUS);
+            end
+        end
+        u_ahb.run_queued();
+        write_edge = u_ahb.queued[0].address_edge + 1;
+        no_set_edges(set_edge);
+        state = check_queued("port disable with the link UP", 16'h0, {disabled_mask, 8'h00}, set_edge, write_edge);
+        foreach (u_ahb.queued[index]) begin
+            if (!u_ahb.queued[index].write && u_ahb.queued[index].address != REG_IRQ_STATUS) begin
+                check(u_ahb.queued[index].read_data[1:0] === 2'b01,
+                      $sformatf("PORT_STATUS at %h reads %h %0d clk_fab edges after the port disable, UP without error expected",
+                                u_ahb.queued[index].address, u_ahb.queued[index].read_data,
+                                u_ahb.queued[index].address_edge - write_edge));
+            end
+        end
+        wait_cycles(100);
+        expect_register(REG_IRQ_STATUS, 0);
+        check(irq == 0, "irq high after a port disable with the link UP");
+
+        // rst_sb_n
+        for (int trial = 0; trial < 2; trial++) begin
+            port = disabled[trial];
+            write_register(REG_IRQ_ENABLE, 32'h0100 << port);
+            queue_drop_reads(port, 12);
+            wait_sb_phase(0);
+            fork
+                u_ahb.run_queued(u_ahb.edges + 2 + trial);
+                begin
+                    wait_cycles(2);
+                    pulse_reset(0, 0, 1, 32);
+                end
+            join
+            judge_drop_reads("rst_sb_n on the disabled port", port, ~IRQ_LINK_BITS | 32'h0100 << port, drop_edge,
+                             status_at_set, irq_at_set);
+            if (drop_edge >= 0) begin
+                check(drop_edge == sb_second_edge + 1 || drop_edge == sb_second_edge + 2,
+                      $sformatf("port %0d: link-down bit set %0d clk_fab edges after the second clk_sb edge of rst_sb_n on the disabled port, 1 or 2 expected",
+                                port, drop_edge - sb_second_edge));
+                $display("rst_sb_n on disabled port %0d: link-down bit set %0d clk_fab edges after the second clk_sb edge",
+                         port, drop_edge - sb_second_edge);
+            end
+            wait_link_up();
+            expect_register(REG_IRQ_STATUS, {16'h0, link_down_due, 8'h00});
+            write_register(REG_IRQ_STATUS, IRQ_LINK_BITS);
+        end
+
+        // Partner restarts, held in INIT across the reads
+        for (int trial = 0; trial < 3; trial++) begin
+            port      = restarted[trial];
+            port_mask = 8'h01 << port;
+            kind      = disabled_mask[port] ? "disabled" : "enabled";
+            write_register(REG_IRQ_ENABLE, 32'h0100 << port);
+            expect_register(REG_IRQ_STATUS, 0);
+            control[port].expect_cut       = 1;
+            control[port].sb_hold_own_seen = 1;
+            restart_init_edge[port]        = -1;
+            restart_watch[port]            = 1;
+            queue_drop_reads(port, 32);
+            start = u_ahb.edges;
+            fork
+                u_ahb.run_queued(start + 2 + trial % 2);
+                begin
+                    wait (u_ahb.edges >= start + 4);
+                    control[port].restart_lost = 1;
+                    link_down_due |= dut_up & port_mask;
+                    dut_up &= ~port_mask;
+                end
+            join
+            restart_watch[port] = 0;
+            judge_drop_reads({"a partner restart on the ", kind, " port"}, port, 32'hFFFF_FFFF, drop_edge,
+                             status_at_set, irq_at_set);
+            check(restart_init_edge[port] > u_ahb.queued[0].address_edge,
+                  $sformatf("port %0d: no restart INIT inside the reads", port));
+            restart_delay[trial] = drop_edge < 0 ? -1 : int'(drop_edge - restart_init_edge[port]);
+            if (drop_edge >= 0) begin
+                $display("partner restart on %s port %0d: link-down bit set %0d clk_fab edges after the restart INIT",
+                         kind, port, restart_delay[trial]);
+            end
+            if (trial > 0 && drop_edge >= 0) begin
+                check(restart_delay[trial] == restart_delay[0],
+                      $sformatf("port %0d: link-down bit set %0d clk_fab edges after the restart INIT on the disabled port, %0d on enabled port %0d",
+                                port, restart_delay[trial], restart_delay[0], restarted[0]));
+            end
+            control[port].sb_hold_own_seen = 0;
+            wait_ports_up(port_mask);
+            wait_cycles(100);
+            control[port].expect_cut = 0;
+            read_register(reg_port_status(port), data);
+            check(data[1:0] == 2'b01, $sformatf("port %0d: PORT_STATUS %h after the partner restart", port, data));
+            expect_register(REG_IRQ_STATUS, {16'h0, link_down_due, 8'h00});
+            write_register(REG_IRQ_STATUS, IRQ_LINK_BITS);
+        end
+
+        // rst_lnk_n alone, the bit set at the first clk_fab edge after the restart
+        port = disabled[1];
+        for (int other = 0; other < PORTS; other++) begin
+            control[other].freed_may_restart = 1;
+        end
+        write_register(REG_IRQ_ENABLE, 32'h0100 << port);
+        queue_drop_reads(port, 8);
+        start = u_ahb.edges;
+        fork
+            u_ahb.run_queued();
+            begin
+                wait (u_ahb.edges >= start + 2);
+                pulse_reset(1, 0, 0, 8);
+            end
+        join
+        judge_drop_reads("rst_lnk_n on the disabled port", port, ~IRQ_LINK_BITS | 32'h0100 << port, drop_edge,
+                         status_at_set, irq_at_set);
+        if (drop_edge >= 0) begin
+            check(drop_edge == restart_edge,
+                  $sformatf("port %0d: link-down bit set %0d clk_fab edges after the restart from rst_lnk_n on the disabled port, 0 expected",
+                            port, drop_edge - restart_edge));
+            $display("rst_lnk_n on disabled port %0d: link-down bit set %0d clk_fab edges after the restart", port,
+                     drop_edge - restart_edge);
+        end
+        wait_link_up();
+        wait_cycles(100);
+        for (int other = 0; other < PORTS; other++) begin
+            control[other].freed_may_restart = 0;
+        end
+        expect_register(REG_IRQ_STATUS, {16'h0, link_down_due, 8'h00});
+        expect_register(REG_PORT_ENABLE, 32'hFF & ~disabled_mask);
+        check(status_at_set > 0 && irq_at_set > 0,
+              "PORT_STATUS and IRQ_STATUS were not each read at the edge that set the bit of a disabled port");
+
+        // Enabled again, with traffic
+        write_register(REG_IRQ_ENABLE, 0);
+        write_register(REG_IRQ_STATUS, IRQ_LINK_BITS);
+        write_register(REG_PORT_ENABLE, 32'hFF);
+        all_traffic(1, 1);
+        wait_cycles(300);
+        drain();
     endtask
 
     // ========================================================================
@@ -1570,8 +2596,179 @@ module cecina_llr_tb;
             wait_link_up();
         end
         check(clock_starts - starts == 8, $sformatf("%0d clock starts seen after 8 resets", clock_starts - starts));
+        expect_register(REG_IRQ_STATUS, {16'h0, link_down_due, 8'h00});
         drain();
         $display("divided clock starts checked: %0d", clock_starts);
+    endtask
+
+    // ========================================================================
+    // UP shorter than one clk_fab cycle
+    // ========================================================================
+
+    // Every link is held in INIT by its partner, then let go, and rst_lnk_n
+    // is asserted at a clk_lnk offset from the edge that takes the INIT
+    // completing the handshake. sts_link_up falls at the third clk_lnk edge
+    // after the assertion and the divided clocks stop from the fourth, so
+    // each step of the offset lengthens the UP by one clk_lnk cycle. The
+    // observed port's PORT_STATUS is read at every clk_fab edge, and the
+    // link-down bits must be set exactly when those reads show the UP, at
+    // the first clk_fab edge after the restart.
+    localparam int SHORT_UP_TRIALS = 12;
+
+    task automatic hold_links_in_init();
+        for (int port = 0; port < PORTS; port++) begin
+            control[port].sb_hold_own_seen = 1;
+            control[port].expect_cut       = 1;
+        end
+        pulse_reset(1, 0, 0, 8);
+        wait_cycles(300);
+        for (int port = 0; port < PORTS; port++) begin
+            expect_register(reg_port_status(port), 0, 32'h3);
+        end
+        write_register(REG_IRQ_STATUS, IRQ_LINK_BITS);
+        expect_register(REG_IRQ_STATUS, 0);
+    endtask
+
+    task automatic release_links(int port);
+        for (int other = 0; other < PORTS; other++) begin
+            up_message_edge[other] = -1;
+        end
+        fab_edge_lnk.delete();
+        up_message_watch = 1;
+        for (int other = 0; other < PORTS; other++) begin
+            control[other].sb_hold_own_seen = 0;
+        end
+        wait (up_message_edge[port] >= 0);
+    endtask
+
+    task automatic links_up_again();
+        up_message_watch = 0;
+        wait_link_up();
+        for (int port = 0; port < PORTS; port++) begin
+            control[port].expect_cut = 0;
+        end
+        write_register(REG_IRQ_STATUS, IRQ_LINK_BITS);
+        write_register(REG_IRQ_ENABLE, 0);
+    endtask
+
+    // The clk_lnk edge of the first PORT_STATUS read that shows an UP left
+    // alone, from the edge that takes the INIT
+    task automatic short_up_calibration(int port, output int first_read);
+        hold_links_in_init();
+        release_links(port);
+        u_ahb.queued.delete();
+        repeat (40) queue_read(reg_port_status(port));
+        u_ahb.run_queued();
+        first_read = -1;
+        foreach (u_ahb.queued[index]) begin
+            if (first_read < 0 && u_ahb.queued[index].read_data[0] === 1'b1) begin
+                first_read = int'(fab_edge_lnk[u_ahb.queued[index].address_edge] - up_message_edge[port]);
+            end
+        end
+        check(first_read > 0, $sformatf("port %0d: PORT_STATUS not UP within 40 clk_fab cycles of the INIT", port));
+        $display("port %0d: PORT_STATUS first shows UP at clk_lnk edge %0d from the INIT", port, first_read);
+        links_up_again();
+    endtask
+
+    task automatic short_up_trial(int cut, int port, output int seen);
+        longint      set_edge [16];
+        longint      fall_edge;
+        logic [15:0] enable;
+        logic [15:0] state;
+        logic [31:0] data;
+
+        hold_links_in_init();
+        enable = 16'h0100 << port;
+        write_register(REG_IRQ_ENABLE, {16'h0, enable});
+        release_links(port);
+        u_ahb.queued.delete();
+        repeat (14) queue_read(reg_port_status(port));
+        repeat (3) queue_read(REG_IRQ_STATUS);
+        fall_edge = up_message_edge[port] + cut;
+        fork
+            begin
+                while (lnk_edges < fall_edge - 12) @(negedge clk_lnk);
+                u_ahb.run_queued();
+            end
+            begin
+                while (lnk_edges < fall_edge - 3) @(negedge clk_lnk);
+                #(low_time / 2);
+                rst_lnk_n = 0;
+                link_down_due = '0;
+                dut_up        = '0;
+                wait_cycles(4);
+                for (int other = 0; other < PORTS; other++) begin
+                    partner_may_lose(other, -1);
+                end
+                wait_cycles(4);
+                between_edges();
+                rst_lnk_n = 1;
+            end
+        join
+
+        // The link comes UP again many clk_fab cycles after the restart
+        seen = 0;
+        foreach (u_ahb.queued[index]) begin
+            if (u_ahb.queued[index].address == reg_port_status(port)
+                    && u_ahb.queued[index].address_edge <= restart_edge + 2) begin
+                data = u_ahb.queued[index].read_data;
+                check(data[1] === 1'b0, $sformatf("port %0d: PORT_STATUS %h in a short UP", port, data));
+                if (data[0] === 1'b1) begin
+                    seen++;
+                end
+            end
+        end
+        check(queued_at(restart_edge - 2) >= 0 && queued_at(restart_edge + 2) >= 0,
+              "PORT_STATUS reads do not span the restart after rst_lnk_n");
+
+        // Ports whose INIT came at the same edge have the same UP
+        no_set_edges(set_edge);
+        if (seen > 0) begin
+            for (int other = 0; other < PORTS; other++) begin
+                if (up_message_edge[other] == up_message_edge[port]) begin
+                    set_edge[8 + other] = restart_edge;
+                end
+            end
+        end
+        state = check_queued($sformatf("UP cut at clk_lnk edge %0d from the INIT", cut), 16'h0, enable, set_edge,
+                             restart_edge);
+        $display("UP cut at clk_lnk edge %0d from the INIT on port %0d: %0d clk_fab samples saw it, IRQ_STATUS %h",
+                 cut, port, seen, state);
+        link_down_due = state[15:8];
+        links_up_again();
+    endtask
+
+    // A fall one clk_lnk edge later adds a clk_fab sample every second step
+    task automatic short_up_sweep();
+        int seen [SHORT_UP_TRIALS];
+        int first_read;
+        int first_cut;
+        int unseen_trials;
+        int once_trials;
+        for (int port = 0; port < PORTS; port++) begin
+            control[port].freed_may_restart = 1;
+        end
+        short_up_calibration(0, first_read);
+        first_cut     = first_read - 6;
+        unseen_trials = 0;
+        once_trials   = 0;
+        for (int step = 0; step < SHORT_UP_TRIALS; step++) begin
+            short_up_trial(first_cut + step, step % PORTS, seen[step]);
+            if (seen[step] == 0) unseen_trials++;
+            if (seen[step] == 1) once_trials++;
+            if (step > 0) begin
+                check(seen[step] == seen[step - 1] || seen[step] == seen[step - 1] + 1,
+                      $sformatf("UP one clk_lnk cycle longer seen by %0d clk_fab samples after %0d", seen[step],
+                                seen[step - 1]));
+            end
+            if (step > 1 && seen[step - 2] > 0) begin
+                check(seen[step] == seen[step - 2] + 1,
+                      $sformatf("UP two clk_lnk cycles longer seen by %0d clk_fab samples after %0d", seen[step],
+                                seen[step - 2]));
+            end
+        end
+        check(unseen_trials > 0 && once_trials > 0 && seen[SHORT_UP_TRIALS - 1] >= 2,
+              "the short UP sweep does not reach from an unseen UP to one seen twice");
     endtask
 
     // ========================================================================
@@ -1586,6 +2783,7 @@ module cecina_llr_tb;
         int          timeout_value [2];
         int          fab_before;
         int          rx_before;
+        longint      start_edge;
 
         for (int port = 0; port < PORTS; port++) begin
             control[port].sb_hold_own_seen = 1;
@@ -1627,7 +2825,11 @@ module cecina_llr_tb;
         expect_register(REG_PORT_ENABLE, 32'h5A);
         write_register(REG_PORT_ENABLE, 32'hFF);
         write_register(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
-        expect_register(REG_IRQ_ENABLE, 32'hFF);
+        expect_register(REG_IRQ_ENABLE, 32'hFFFF);
+        for (int port = 0; port < PORTS; port++) begin
+            write_register(REG_IRQ_ENABLE, 32'h0100 << port);
+            expect_register(REG_IRQ_ENABLE, 32'h0100 << port);
+        end
         write_register(REG_IRQ_ENABLE, 0);
         expect_register(REG_IRQ_ENABLE, 0);
         write_register(REG_REPLAY_TIMEOUT, 32'hFFFF_1234);
@@ -1651,8 +2853,32 @@ module cecina_llr_tb;
         expect_register(reg_port_status(2), 0);
         write_register(REG_IRQ_STATUS, 32'hFF);
         expect_register(REG_IRQ_STATUS, 0);
+        write_register(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+        expect_register(REG_IRQ_STATUS, 0);
         write_register(reg_crc_errors(2), 32'hFFFF_FFFF);
         expect_register(reg_crc_errors(2), 0);
+
+        // rst_fab_n and rst_lnk_n alone with every link held out of UP
+        write_register(REG_IRQ_ENABLE, 32'hFFFF);
+        fabric_may_lose_all();
+        pulse_reset(0, 1, 0, 16);
+        fabric_release_reads(2, 0, 0);
+        fabric_keeps_all();
+        write_register(REG_IRQ_ENABLE, 32'hFFFF);
+        queue_status_reads(16);
+        start_edge = u_ahb.edges;
+        fork
+            u_ahb.run_queued();
+            begin
+                wait (u_ahb.edges >= start_edge + 2);
+                pulse_reset(1, 0, 0, 8);
+            end
+        join
+        check_link_reset_reads(16'hFFFF, 8'h00);
+        wait_cycles(100);
+        expect_register(REG_IRQ_STATUS, 0);
+        check(irq == 0, "irq high with every link held out of UP");
+        write_register(REG_IRQ_ENABLE, 0);
 
         // Link-up
         for (int port = 0; port < PORTS; port++) begin
@@ -1666,6 +2892,8 @@ module cecina_llr_tb;
         // Port disable and enable with traffic running
         all_traffic(1, 1);
         wait_cycles(300);
+        write_register(REG_IRQ_ENABLE, IRQ_LINK_BITS);
+        expect_register(REG_IRQ_STATUS, 0);
         write_register(REG_PORT_ENABLE, 32'hFF & ~32'h24);
         wait_cycles(60);
         fab_before = status[2].fab_sent + status[5].fab_sent;
@@ -1679,10 +2907,16 @@ module cecina_llr_tb;
               "a disabled port stopped receiving");
         expect_register(reg_port_status(2), 1, 32'h3);
         expect_register(reg_port_status(5), 1, 32'h3);
+        expect_register(REG_IRQ_STATUS, 0);
+        check(irq == 0, "irq high after a port disable with the link UP");
         write_register(REG_PORT_ENABLE, 32'hFF);
         wait_cycles(300);
         check(status[2].fab_sent + status[5].fab_sent > fab_before + 20, "an enabled port did not resume");
         drain();
+        write_register(REG_IRQ_ENABLE, 0);
+
+        // Link-down events against clearing writes, and each bit alone
+        link_down_cases();
 
         // Retry limit, error state and irq on port 4
         write_register(reg_port_ctrl(4), 2);
@@ -1732,12 +2966,16 @@ module cecina_llr_tb;
         // Leave the error state through PORT_ENABLE
         control[4].rx_error_percent = 0;
         partner_may_lose(4, -1);
-        write_register(REG_PORT_ENABLE, 32'hEF);
+        disable_in_error(32'hEF, 8'h10, 16'h0010, 16'h1000, 4);
         wait_cycles(20);
         write_register(REG_PORT_ENABLE, 32'hFF);
         wait_link_up();
         read_register(reg_port_status(4), data);
         check(data[1:0] == 2'b01, $sformatf("port 4: PORT_STATUS %h after leaving the error state", data));
+
+        // The new UP leaves the link-down bit set
+        expect_register(REG_IRQ_STATUS, 32'h1010);
+        write_register(REG_IRQ_ENABLE, 0);
         write_register(REG_IRQ_STATUS, 32'h10);
         all_traffic(1, 1);
         wait_cycles(400);
@@ -1772,6 +3010,82 @@ module cecina_llr_tb;
         error_timer_case();
         write_register(REG_REPLAY_TIMEOUT, 32'h400);
         check_no_error_state();
+    endtask
+
+    // ========================================================================
+    // Retry limit reached while the port is disabled
+    // ========================================================================
+
+    // With a retry limit of 1 and Acks frozen, the second timer expiry of one
+    // flit reaches the limit after the port was disabled with its link UP.
+    // The port is in its error state for one clk_lnk cycle and goes DOWN, so
+    // its link-down bit is set and no other. Whether bit p is set is free.
+    task automatic retry_limit_while_disabled(int port);
+        logic [31:0] data;
+        longint      start;
+        longint      sent_at;
+        int          received;
+        int          replays;
+        write_register(REG_REPLAY_TIMEOUT, 200);
+        write_register(reg_port_ctrl(port), 1);
+        write_register(reg_replays(port), 0);
+        write_register(REG_IRQ_STATUS, 32'hFFFF);
+        write_register(REG_IRQ_ENABLE, 32'h0100 << port);
+        expect_register(REG_IRQ_STATUS, 0);
+
+        // One flit whose Ack the partner holds back, then the disable
+        received = status[port].rx_new;
+        control[port].fab_limit   = 1;
+        control[port].fab_traffic = 1;
+        start = cycle;
+        while (status[port].rx_new == received && cycle - start < 400) wait_cycles(1);
+        control[port].freeze_acks = 1;
+        check(status[port].rx_new == received + 1, $sformatf("port %0d: flit not received before the disable", port));
+        write_register(REG_PORT_ENABLE, 32'hFF & ~(32'h1 << port));
+        read_register(reg_port_status(port), data);
+        check(data[1:0] == 2'b01, $sformatf("port %0d: PORT_STATUS %h after the disable, UP without error expected",
+                                            port, data));
+        replays = status[port].dut_replays;
+        partner_may_lose(port, -1);
+        control[port].expect_cut = 1;
+        sent_at = cycle;
+
+        // The drop after the limit
+        start = cycle;
+        do begin
+            read_register(REG_IRQ_STATUS, data);
+        end while (data[8 + port] !== 1'b1 && cycle - start < 1500);
+        $display("port %0d: retry limit while disabled, IRQ_STATUS %h read %0d cycles after the disable", port, data,
+                 cycle - sent_at);
+        check(data[15:8] == 8'h01 << port,
+              $sformatf("port %0d: IRQ_STATUS %h after the retry limit while disabled, link-down bit %0d alone expected",
+                        port, data, 8 + port));
+        check((data[7:0] & ~(8'h01 << port)) == 0 && data[31:16] == 0,
+              $sformatf("port %0d: IRQ_STATUS %h after the retry limit while disabled", port, data));
+        check(status[port].dut_replays == replays + 1,
+              $sformatf("port %0d: %0d replays before the retry limit of 1, 1 expected", port,
+                        status[port].dut_replays - replays));
+        wait_cycles(4);
+        check(irq == 1, $sformatf("irq low with the link-down bit of port %0d set and enabled", port));
+        dut_up &= ~(8'h01 << port);
+
+        // Out of the error state, and UP again while still disabled
+        wait_ports_up(8'h01 << port);
+        read_register(reg_port_status(port), data);
+        check(data[1:0] == 2'b01, $sformatf("port %0d: PORT_STATUS %h after the retry limit while disabled", port, data));
+        expect_register(reg_replays(port), 1);
+        expect_register(REG_IRQ_STATUS, 32'h0100 << port, 32'hFF00);
+
+        control[port].freeze_acks = 0;
+        control[port].expect_cut  = 0;
+        write_register(REG_PORT_ENABLE, 32'hFF);
+        write_register(reg_port_ctrl(port), 7);
+        write_register(REG_REPLAY_TIMEOUT, 32'h400);
+        write_register(REG_IRQ_ENABLE, 0);
+        write_register(REG_IRQ_STATUS, 32'hFFFF);
+        all_traffic(1, 1);
+        wait_cycles(400);
+        drain();
     endtask
 
     // ========================================================================
@@ -1933,7 +3247,9 @@ module cecina_llr_tb;
             partner_may_lose(port, -1);
             write_register(reg_port_ctrl(port), 7);
         end
-        write_register(REG_PORT_ENABLE, 0);
+        write_register(REG_IRQ_STATUS, IRQ_LINK_BITS);
+        disable_in_error(0, 8'hFF, 16'h00FF, 16'h8000, -1);
+        write_register(REG_IRQ_ENABLE, 0);
         wait_cycles(20);
         write_register(REG_PORT_ENABLE, 32'hFF);
         wait_link_up();

@@ -19,7 +19,8 @@ module llr_ahb_master (
     output logic [31:0] hwdata,
     input  logic [31:0] hrdata,
     input  logic        hreadyout,
-    input  logic        hresp
+    input  logic        hresp,
+    input  logic        irq
 );
 
     import llr_tb_pkg::*;
@@ -28,6 +29,13 @@ module llr_ahb_master (
     localparam logic [1:0] NONSEQ = 2'b10;
 
     int transfers;
+
+    // Rising clk_fab edges since time 0, so that runs can name an edge
+    longint edges = 0;
+
+    always @(posedge clk_fab) begin
+        edges++;
+    end
 
     initial begin
         hsel   = 0;
@@ -104,6 +112,43 @@ module llr_ahb_master (
         idle_phase();
         hwdata = $urandom;
         sample_data_phase(read_data);
+    endtask
+
+    // ========================================================================
+    // Back-to-back transfers
+    // ========================================================================
+
+    ahb_transfer_t queued [$];
+
+    // One address phase in every clk_fab cycle, the first ending at edge
+    // first_edge or at the next edge if that one is past. Each transfer
+    // records the edge that ends its address phase. A stop of clk_fab only
+    // stretches the phases that span it.
+    task automatic run_queued(input longint first_edge = 0);
+        logic [31:0] data;
+        int          count;
+        count = queued.size();
+        @(negedge clk_fab);
+        while (edges < first_edge - 1) begin
+            @(negedge clk_fab);
+        end
+        for (int index = 0; index <= count; index++) begin
+            if (index > 0) begin
+                @(negedge clk_fab);
+            end
+            if (index < count) begin
+                address_phase(queued[index].write, queued[index].address, 3'd2);
+                queued[index].address_edge = edges + 1;
+            end else begin
+                idle_phase();
+            end
+            if (index > 0) begin
+                hwdata = queued[index - 1].write ? queued[index - 1].data : $urandom;
+                sample_data_phase(data);
+                queued[index - 1].read_data = data;
+                queued[index - 1].irq       = irq;
+            end
+        end
     endtask
 
     // Checks hrdata in an idle cycle

@@ -37,7 +37,9 @@ package llr_tb_pkg;
     localparam logic [11:0] REG_IRQ_STATUS     = 12'h008;
     localparam logic [11:0] REG_IRQ_ENABLE     = 12'h00C;
     localparam logic [11:0] REG_REPLAY_TIMEOUT = 12'h010;
-    localparam logic [31:0] VERSION_VALUE      = 32'h4C4C5201;
+    localparam logic [31:0] VERSION_VALUE      = 32'h4C4C5202;
+    localparam logic [31:0] IRQ_ERROR_BITS     = 32'h0000_00FF;
+    localparam logic [31:0] IRQ_LINK_BITS      = 32'h0000_FF00;
 
     function automatic logic [11:0] reg_port_ctrl(int port);
         return 12'h100 + 12'(16 * port);
@@ -54,6 +56,18 @@ package llr_tb_pkg;
     function automatic logic [11:0] reg_replays(int port);
         return 12'h10C + 12'(16 * port);
     endfunction
+
+    // One transfer of a back-to-back sequence. The read data and irq are
+    // those of its data phase, so both show the state after the edge that
+    // ends its address phase.
+    typedef struct {
+        bit          write;
+        logic [11:0] address;
+        logic [31:0] data;
+        longint      address_edge;
+        logic [31:0] read_data;
+        logic        irq;
+    } ahb_transfer_t;
 
     // ========================================================================
     // Run state and verdict
