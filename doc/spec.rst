@@ -247,8 +247,8 @@ idle. The first rule that applies wins.
    after that flit's verdict: idle.
 4. A new data flit, when the ingress holds a whole flit, a credit is
    available, fewer than 32 flits are unacknowledged and ``cfg_enable`` is 1.
-5. A control flit, when a Nak is owed or an Ack has been owed for 32 or more
-   cycles.
+5. A control flit, when a Nak is owed or the age of an owed Ack has reached
+   32 cycles (section 4.3).
 6. Idle.
 
 Rule 3 keeps the Nak loop at its fixed latency. Without it a fabric flit or
@@ -270,10 +270,16 @@ a data flit has been accepted in order since the sequence numbers last
 restarted (section 8.4), and 0 before that. Its nak flag is 1 when a Nak is owed, and sending
 the flit clears the owed Nak. An
 Ack becomes owed when a data flit is accepted or acknowledged, and any
-transmitted flit pays it. The Ack age counter starts when an Ack becomes
-owed and clears when a flit starts. At 32 cycles a control flit is sent if
-no data flit is ready, so a quiet port returns Acks within 32 cycles plus
-the flit in flight.
+transmitted flit pays it.
+
+Cycles are numbered as in section 6.4, with the last beat of the received
+flit on ``phy_rx`` in cycle 0 and its verdict in cycle 2. An Ack or Nak
+becomes owed in cycle 4, two cycles after the verdict, so a flit whose
+header is taken before then carries the state from before. The Ack age
+counter starts when an Ack becomes owed and clears when a flit starts. At
+an age of 32 cycles a control flit is started if no data flit is ready.
+A quiet port therefore registers the control flit's start in cycle 37 and
+puts its beat 0 on ``phy_tx`` in cycle 39, or after the flit in flight.
 
 4.4 Retry Buffer
 ----------------
@@ -548,6 +554,10 @@ from three sources:
 Each sequence number takes one credit at its first transmission and returns
 it once, through one of these sources, after it has been accepted. Bad,
 ahead, duplicate and overrun flits return nothing.
+
+After power-up the count can start at any value, because ``rst_fab_n`` then
+adds the committed entries of a FIFO of unknown state. The partner uses only
+its differences from the base (section 8.5).
 
 7.3 Credit Arithmetic
 ---------------------
