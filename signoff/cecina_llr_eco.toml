@@ -102,8 +102,11 @@ reason = "only word accesses act, so the byte address is unused; NONSEQ and SEQ 
 [frozen]
 start  = "build/cecina_llr/final/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["revb_*", "u_regs.irq_status[8]*", "u_regs.irq_status[9]*", "u_regs.irq_status[1*",
-          "u_regs.irq_enable[8]*", "u_regs.irq_enable[9]*", "u_regs.irq_enable[1*"]
+except = ["revb_*",
+          "u_regs.irq_status[8]*",  "u_regs.irq_status[9]*",  "u_regs.irq_status[10]*", "u_regs.irq_status[11]*",
+          "u_regs.irq_status[12]*", "u_regs.irq_status[13]*", "u_regs.irq_status[14]*", "u_regs.irq_status[15]*",
+          "u_regs.irq_enable[8]*",  "u_regs.irq_enable[9]*",  "u_regs.irq_enable[10]*", "u_regs.irq_enable[11]*",
+          "u_regs.irq_enable[12]*", "u_regs.irq_enable[13]*", "u_regs.irq_enable[14]*", "u_regs.irq_enable[15]*"]
 reason = "revb_* are the ECO's own gates, buffers, clock leaf buffer with the small buffer that feeds it, and scan enable buffer; the sixteen IRQ_STATUS and IRQ_ENABLE flops of bits 15 to 8 are the new registers and the new sinks of the clk_fab tree"
 
 # ============================================================================
