@@ -1197,8 +1197,11 @@ Check                       What it holds
 ==========================  ====================================================
 
 The crossing-skew report lists every instance with its worst register pair
-at SS and FF. The SDCs set no maximum transition on clock paths, so clock
-pin slew is judged by the sign-off clock check alone (60 ps at TT).
+at SS and FF. It fails on any pair over the limit, on an instance without a
+pair and on a table that it cannot read, and ``make handoff`` stops on such a
+failure as on a failing clock report. The SDCs set no maximum transition on
+clock paths, so clock pin slew is judged by the sign-off clock check alone
+(60 ps at TT).
 
 15. Verification
 ================

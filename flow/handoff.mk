@@ -83,7 +83,10 @@ handoff-sdc: $(HANDOFF_SDCS)
 
 # The table is drawn from the clock reports of both corners. Reports that
 # are missing, or ran on other netlists or parasitics, are made again first.
+# A failing clock report, a pair over the limit or a table that cannot be
+# read stops the hand-off, and the previous table is removed.
 HANDOFF_CROSSING = $(HANDOFF_WORK_DIR)/crossing_skew.txt
+HANDOFF_CROSSING_LIMIT = 80
 HANDOFF_CLOCK_SESSIONS = $(addprefix $(FLAT_DIR)/,$(FLAT_CLOCK_RUNS))
 
 $(HANDOFF_CROSSING): FORCE scripts/crossing_report.py
@@ -94,11 +97,15 @@ $(HANDOFF_CROSSING): FORCE scripts/crossing_report.py
 	done; \
 	if [ -n "$$stale" ]; then \
 	    echo "handoff: clock reports missing or out of date:$$stale"; \
-	    $(MAKE) --no-print-directory clock-report || true; \
+	    $(MAKE) --no-print-directory clock-report || { echo "handoff: the clock report fails"; exit 1; }; \
+	else \
+	    python3 scripts/flat_summary.py clocks --folder $(FLAT_DIR) --runs $(FLAT_CLOCK_RUNS) > $(@D)/clock_summary.log \
+	        || { cat $(@D)/clock_summary.log; echo "handoff: the clock report fails"; exit 1; }; \
 	fi
 	python3 scripts/crossing_report.py --folder $(FLAT_DIR) --corners $(subst clocks_,,$(FLAT_CLOCK_RUNS)) \
-	    --levels $(FLAT_INSTANCES) top --limit 80 --text $@.new --csv $(@:.txt=.csv).new > $(@:.txt=.log) 2>&1 \
-	    || { cat $(@:.txt=.log); rm -f $@.new $(@:.txt=.csv).new; exit 1; }
+	    --levels $(FLAT_INSTANCES) top --limit $(HANDOFF_CROSSING_LIMIT) --text $@.new --csv $(@:.txt=.csv).new \
+	    > $(@:.txt=.log) 2>&1 \
+	    || { cat $(@:.txt=.log); rm -f $@ $(@:.txt=.csv) $@.new $(@:.txt=.csv).new; exit 1; }
 	@cmp -s $@.new $@ && cmp -s $(@:.txt=.csv).new $(@:.txt=.csv) && rm -f $@.new $(@:.txt=.csv).new \
 	    || { mv -f $@.new $@; mv -f $(@:.txt=.csv).new $(@:.txt=.csv); }
 

@@ -6,7 +6,9 @@
 import argparse
 import csv
 import hashlib
+import math
 import os
+import re
 import sys
 
 COLUMNS = ["corner", "capture_level", "launch_level", "launch_register", "launch_clock", "launch_arrival_ps",
@@ -15,11 +17,16 @@ COLUMNS = ["corner", "capture_level", "launch_level", "launch_register", "launch
 
 def stale_inputs(folder):
     """Inputs of a clock session whose content has changed since it ran."""
+    listing_path = os.path.join(folder, "inputs.sha256")
     changed = []
-    with open(os.path.join(folder, "inputs.sha256")) as listing:
-        for line in listing:
-            digest, path = line.rstrip("\n").split(None, 1)
-            path = path.lstrip("*")
+    inputs = 0
+    with open(listing_path) as listing:
+        for number, line in enumerate(listing, start=1):
+            fields = line.rstrip("\n").split(None, 1)
+            if len(fields) != 2 or not re.fullmatch(r"[0-9a-f]{64}", fields[0]):
+                raise ValueError(f"{listing_path} line {number}: '{line.strip()}' is no checksum line")
+            digest, path = fields[0], fields[1].lstrip("*")
+            inputs += 1
             if not os.path.isfile(path):
                 changed.append(f"{path} (missing)")
                 continue
@@ -29,7 +36,20 @@ def stale_inputs(folder):
                     hasher.update(block)
             if hasher.hexdigest() != digest:
                 changed.append(path)
+    if not inputs:
+        raise ValueError(f"{listing_path} names no input")
     return changed
+
+
+def number(text, where):
+    """A finite number of a table, or ValueError naming its place."""
+    try:
+        value = float(text)
+    except (TypeError, ValueError):
+        raise ValueError(f"{where}: '{text}' is no number") from None
+    if not math.isfinite(value):
+        raise ValueError(f"{where}: '{text}' is no finite number")
+    return value
 
 
 def read_pairs(path, corner):
@@ -39,13 +59,14 @@ def read_pairs(path, corner):
         reader = csv.DictReader(table)
         if reader.fieldnames != COLUMNS:
             raise ValueError(f"{path}: columns {reader.fieldnames}, expected {COLUMNS}")
-        for number, row in enumerate(reader, start=2):
+        for line, row in enumerate(reader, start=2):
+            if None in row or None in row.values():
+                raise ValueError(f"{path} line {line}: not {len(COLUMNS)} fields")
             if row["corner"] != corner:
-                raise ValueError(f"{path} line {number}: corner {row['corner']}, expected {corner}")
-            try:
-                row["skew"] = float(row["skew_ps"])
-            except ValueError:
-                raise ValueError(f"{path} line {number}: skew '{row['skew_ps']}' is no number") from None
+                raise ValueError(f"{path} line {line}: corner {row['corner']}, expected {corner}")
+            if not row["capture_level"] or not row["launch_register"] or not row["capture_register"]:
+                raise ValueError(f"{path} line {line}: a level or register is empty")
+            row["skew"] = number(row["skew_ps"], f"{path} line {line}, skew")
             pair = (row["launch_register"], row["capture_register"])
             levels.setdefault(row["capture_level"], {})[pair] = row
     return levels
@@ -55,9 +76,13 @@ def read_figures(path, corner):
     """{level: skew} as the clock session judged it."""
     figures = {}
     with open(path, newline="") as table:
-        for row in csv.DictReader(table):
+        reader = csv.DictReader(table)
+        missing = [name for name in ("corner", "figure", "key", "value") if name not in (reader.fieldnames or [])]
+        if missing:
+            raise ValueError(f"{path}: no column {', '.join(missing)}")
+        for line, row in enumerate(reader, start=2):
             if row["corner"] == corner and row["figure"] == "crossing_skew":
-                figures[row["key"]] = float(row["value"])
+                figures[row["key"]] = number(row["value"], f"{path} line {line}, value")
     return figures
 
 
@@ -79,6 +104,8 @@ def main():
     parser.add_argument("--text", required=True)
     parser.add_argument("--csv", required=True)
     options = parser.parse_args()
+    if not math.isfinite(options.limit) or options.limit <= 0:
+        parser.error(f"limit {options.limit} ps is no positive number")
 
     # Every session must have run on the layouts of this checkout
     pairs = {}
@@ -100,6 +127,10 @@ def main():
         print("crossing report: FAIL, run make clock-report")
         return 1
 
+    for corner in options.corners:
+        for level in sorted(set(pairs[corner]) - set(options.levels)):
+            problems.append(f"{level} at {corner}: pairs under a level that is not listed")
+
     # The worst pair of an instance is the one of largest skew at either
     # corner, and its skew is given at both
     rows = []
@@ -111,8 +142,10 @@ def main():
                 continue
             skew = abs(worst(found[corner])["skew"])
             session = figures[corner].get(level)
-            if session is None or abs(session - skew) > 0.01:
-                problems.append(f"{level} at {corner}: {skew:.2f} ps from the pairs, {session} ps in figures.csv")
+            if session is None:
+                problems.append(f"{level} at {corner}: no crossing_skew figure in figures.csv")
+            elif abs(session - skew) > 0.01:
+                problems.append(f"{level} at {corner}: {skew:.2f} ps from the pairs, {session:.2f} ps in figures.csv")
         if any(not found[corner] for corner in options.corners):
             continue
         candidates = [(abs(row["skew"]), corner, pair) for corner in options.corners
@@ -120,7 +153,9 @@ def main():
         _, corner, pair = max(candidates)
         skews = {name: found[name][pair]["skew"] if pair in found[name] else None for name in options.corners}
         corner_worst = {name: abs(worst(found[name])["skew"]) for name in options.corners}
-        result = "PASS" if max(corner_worst.values()) <= options.limit else "FAIL"
+        over = {name: [row for row in found[name].values() if abs(row["skew"]) > options.limit]
+                for name in options.corners}
+        result = "FAIL" if any(over.values()) else "PASS"
         first = found[corner][pair]
         rows.append({
             "instance": level,
@@ -131,6 +166,8 @@ def main():
             "capture_clock": first["capture_clock"],
             "skews": skews,
             "corner_worst": corner_worst,
+            "over": over,
+            "total": {name: len(found[name]) for name in options.corners},
             "result": result,
         })
     if problems:
@@ -179,6 +216,19 @@ def main():
                             + [f"{options.limit:g}", row["result"]])
 
     print("\n".join(lines))
+
+    # Every pair over the limit fails the report
+    if verdict == "FAIL":
+        for row in rows:
+            for corner in corners:
+                if row["over"][corner]:
+                    pair = max(row["over"][corner], key=lambda item: abs(item["skew"]))
+                    print(f"crossing report: {row['instance']} at {corner}: {len(row['over'][corner])} of "
+                          f"{row['total'][corner]} pairs over the limit of {options.limit:g} ps, worst "
+                          f"{pair['skew']:.2f} ps ({register(pair['launch_register'])} -> "
+                          f"{register(pair['capture_register'])})")
+        print("crossing report: FAIL")
+        return 1
     return 0
 
 
