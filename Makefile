@@ -195,7 +195,8 @@ help:
 	@echo "         views-port finish-top views-top handoff handoff-sdc crossing-report handoff-check signoff"
 	@echo "         xcheck scan-shift-port scan-shift-top flat-timing clock-report phase-report layout-targets"
 	@echo "         xcheck-fault scan-shift-fault flat-timing-fault clock-report-fault phase-report-fault"
-	@echo "         layout-targets-fault handoff-fault"
+	@echo "         layout-targets-fault handoff-fault handoff-fault-crossing"
+	@echo "         (HANDOFF_CROSSING_SOURCE=tests/cases/handoff_crossing runs the last without a layout)"
 	@echo "         mutant-proofs mutant-proofs-fault mutant-induction mutant-induction-fault"
 	@echo "         (miter proofs of the surviving mutants, outside CI)"
 

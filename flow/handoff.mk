@@ -313,13 +313,47 @@ handoff-fault-gds:
 	status=$$?; $(call handoff_caught,gds_partition,$$status,$(HANDOFF_FAULT_DIR)/gds.log,'llr_port .* is empty') && \
 	$(call handoff_caught,gds_sram_name,$$status,$(HANDOFF_FAULT_DIR)/gds.log,'holds no cell fakeram_256x128')
 
-# One instance's pairs left out of the SS clock report
+# Each fault is planted in a copy of the clock sessions: u_port3's pairs
+# left out at SS, and one pair of u_port5 at FF moved just over the limit.
+# The unchanged copy must pass, so that each fault fails for its own reason.
+# Without a layout, HANDOFF_CROSSING_SOURCE=tests/cases/handoff_crossing
+# runs them on a small case whose sessions list their own tables as inputs
+# and hold one pair at exactly the limit.
+HANDOFF_CROSSING_SOURCE ?= $(FLAT_DIR)
+HANDOFF_CROSSING_FAULT_DIR = $(HANDOFF_FAULT_DIR)/crossing
+HANDOFF_CROSSING_OVER = -v level=u_port5 -v skew=$(HANDOFF_CROSSING_LIMIT).01 -f tests/cases/handoff_crossing_over.awk
+HANDOFF_PATTERN_crossing_missing = 'u_port3: no crossing pair at ss'
+HANDOFF_PATTERN_crossing_over    = 'u_port5 at ff: 1 of [0-9]+ pairs over the limit of $(HANDOFF_CROSSING_LIMIT) ps, worst $(HANDOFF_CROSSING_LIMIT)\.01 ps'
+
+# handoff_crossing_case NAME: the report on one copy, its exit status in status
+handoff_crossing_case = python3 scripts/crossing_report.py --folder $(HANDOFF_CROSSING_FAULT_DIR)/$(1) \
+    --corners $(subst clocks_,,$(FLAT_CLOCK_RUNS)) --levels $(FLAT_INSTANCES) top --limit $(HANDOFF_CROSSING_LIMIT) \
+    --text $(HANDOFF_CROSSING_FAULT_DIR)/$(1).txt --csv $(HANDOFF_CROSSING_FAULT_DIR)/$(1).csv \
+    > $(HANDOFF_CROSSING_FAULT_DIR)/$(1).log 2>&1; status=$$?
+
 handoff-fault-crossing:
-	@rm -rf $(HANDOFF_FAULT_DIR)/flat && mkdir -p $(HANDOFF_FAULT_DIR)/flat
-	@cp -r $(HANDOFF_CLOCK_SESSIONS) $(HANDOFF_FAULT_DIR)/flat/
-	@awk -f tests/cases/handoff_crossing_missing.awk $(FLAT_DIR)/clocks_ss/crossing_pairs.csv \
-	    > $(HANDOFF_FAULT_DIR)/flat/clocks_ss/crossing_pairs.csv
-	@python3 scripts/crossing_report.py --folder $(HANDOFF_FAULT_DIR)/flat --corners $(subst clocks_,,$(FLAT_CLOCK_RUNS)) \
-	    --levels $(FLAT_INSTANCES) top --limit 80 --text $(HANDOFF_FAULT_DIR)/crossing.txt \
-	    --csv $(HANDOFF_FAULT_DIR)/crossing.csv > $(HANDOFF_FAULT_DIR)/crossing.log 2>&1; \
-	status=$$?; $(call handoff_caught,crossing,$$status,$(HANDOFF_FAULT_DIR)/crossing.log,'u_port3: no crossing pair at ss')
+	@rm -rf $(HANDOFF_CROSSING_FAULT_DIR)
+	@for name in clean missing over; do \
+	    mkdir -p $(HANDOFF_CROSSING_FAULT_DIR)/$$name && \
+	    cp -r $(addprefix $(HANDOFF_CROSSING_SOURCE)/,$(FLAT_CLOCK_RUNS)) $(HANDOFF_CROSSING_FAULT_DIR)/$$name/ || exit 1; \
+	done
+
+	@awk -f tests/cases/handoff_crossing_missing.awk $(HANDOFF_CROSSING_SOURCE)/clocks_ss/crossing_pairs.csv \
+	    > $(HANDOFF_CROSSING_FAULT_DIR)/missing/clocks_ss/crossing_pairs.csv
+	@for table in crossing_pairs figures; do \
+	    awk $(HANDOFF_CROSSING_OVER) $(HANDOFF_CROSSING_SOURCE)/clocks_ff/$$table.csv \
+	        > $(HANDOFF_CROSSING_FAULT_DIR)/over/clocks_ff/$$table.csv || exit 1; \
+	done
+	@for name in missing/clocks_ss over/clocks_ff; do \
+	    ! diff -rq $(HANDOFF_CROSSING_FAULT_DIR)/clean/$${name#*/} $(HANDOFF_CROSSING_FAULT_DIR)/$$name > /dev/null \
+	        || { echo "fault crossing_$${name%%/*}: the case changed nothing"; exit 1; }; \
+	done
+
+	@$(call handoff_crossing_case,clean); \
+	if [ $$status -ne 0 ]; then cat $(HANDOFF_CROSSING_FAULT_DIR)/clean.log; \
+	    echo "fault crossing: the unchanged sessions fail"; exit 1; fi; \
+	echo "fault crossing: the unchanged sessions pass"
+	@$(call handoff_crossing_case,missing); \
+	$(call handoff_caught,crossing_missing,$$status,$(HANDOFF_CROSSING_FAULT_DIR)/missing.log,$(HANDOFF_PATTERN_crossing_missing))
+	@$(call handoff_crossing_case,over); \
+	$(call handoff_caught,crossing_over,$$status,$(HANDOFF_CROSSING_FAULT_DIR)/over.log,$(HANDOFF_PATTERN_crossing_over))
