@@ -177,6 +177,7 @@ signoff-top: $(TOP_FINAL_GDS)
 ci:
 	$(MAKE) -j2 bench-port bench-top
 	$(MAKE) xcheck
+	$(MAKE) handoff-fault-crossing HANDOFF_CROSSING_SOURCE=tests/cases/handoff_crossing
 	$(MAKE) synth-port synth-top
 	$(MAKE) eq-port
 	$(MAKE) place-port
