@@ -44,6 +44,7 @@ include tools/timing.mk
 include tools/phase.mk
 include flow/handoff.mk
 include tests/mutant_proof/mutant_proof.mk
+include tb/bench_port.mk
 
 # ============================================================================
 # Kit copies
@@ -176,6 +177,7 @@ signoff-top: $(TOP_FINAL_GDS)
 .PHONY: ci
 ci:
 	$(MAKE) -j2 bench-port bench-top
+	$(MAKE) bench-skew
 	$(MAKE) xcheck
 	$(MAKE) synth-port synth-top
 	$(MAKE) eq-port
@@ -190,7 +192,7 @@ ci:
 
 .PHONY: help clean
 help:
-	@echo "targets: synth-port synth-top eq-port model bench early ci clean"
+	@echo "targets: synth-port synth-top eq-port model bench bench-skew early ci clean"
 	@echo "         place-port floorplan-port floorplan-top floorplan-check layout-image"
 	@echo "         views-port finish-top views-top handoff handoff-sdc crossing-report handoff-check signoff"
 	@echo "         xcheck scan-shift-port scan-shift-top flat-timing clock-report phase-report layout-targets"
