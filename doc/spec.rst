@@ -1245,6 +1245,17 @@ Run                                 What it holds
                                     ``credit_round_trip_cycles``).
 ==================================  ================================================
 
+A second bench, ``tb/llr_port_tb.sv`` (``make bench-skew``), places one
+partition among the top's clock generator, lnk reset synchronizer and bank
+controller, and gives that synchronizer and the partition separate
+``rst_lnk_n`` wires, one of them one clk_lnk cycle later in either order.
+It asserts the reset for its minimum length just after and just before
+each edge from two edges before to five after the one that registers beat
+15 of a received data flit, at each clk_sb phase and with the fabric not
+reading, and checks that after the next UP the flits delivered both ways
+are flits sent, in order and once, that traffic resumes and that the
+status counters agree with what the partner saw.
+
 15.2 Mutants and Coverage
 -------------------------
 

@@ -266,11 +266,12 @@ its own writes beforehand with `signoff run CONFIG --record`.
 
 CI runs `.ci/run`, which calls this command on a clean checkout. It runs the
 testbench, the mutants, coverage and the design checks of sign-off at both
-levels, the four-state reset check, the partition flow through placement
-with its checks, the equivalence proof of the placed partition netlist
-against the RTL, the early sign-off checks of both levels and the floorplan
-check, and the lock, design and bench checks of revision B's configuration
-on its patched copy. `.ci/run` on a clean clone of commit 083e65e with an
+levels, the partition bench with skewed lnk resets, the four-state reset
+check, the partition flow through placement with its checks, the
+equivalence proof of the placed partition netlist against the RTL, the
+early sign-off checks of both levels and the floorplan check, and the
+lock, design and bench checks of revision B's configuration on its patched
+copy. `.ci/run` on a clean clone of commit 083e65e with an
 empty HOME passed in 656 s (11 minutes, against the 20-minute aim).
 
 ## Tools
@@ -295,7 +296,7 @@ resolved and need nothing else.
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | self-checking top-level testbench, simulation models of kit cells |
+| `tb/` | self-checking testbenches of the top and of one partition, simulation models of kit cells |
 | `model/` | protocol and pipeline models, reference model |
 | `doc/` | specification, interface, design review, integration notes |
 | `constraints/` | SDC of each level and mode |
