@@ -24,7 +24,7 @@ bench-skew:
 	@rm -rf $(SKEW_BENCH_DIR) && mkdir -p $(SKEW_BENCH_DIR)
 	verilator $(SKEW_BENCH_FLAGS) --Mdir $(SKEW_BENCH_DIR)/obj -o llr_port_tb $(SKEW_BENCH_FILES) \
 	    > $(SKEW_BENCH_DIR)/build.log 2>&1 || { tail -20 $(SKEW_BENCH_DIR)/build.log; exit 1; }
-	$(SKEW_BENCH_DIR)/obj/llr_port_tb $(SKEW_BENCH_ARGS) > $(SKEW_BENCH_DIR)/run.log 2>&1; \
+	@$(SKEW_BENCH_DIR)/obj/llr_port_tb $(SKEW_BENCH_ARGS) > $(SKEW_BENCH_DIR)/run.log 2>&1; \
 	    status=$$?; \
 	    grep -E '^(CASE FAILED|CHECK FAILED|rst_lnk_n after|  skew|BENCH)' $(SKEW_BENCH_DIR)/run.log | head -40; \
 	    [ $$status -eq 0 ] && ! grep -q '%Error' $(SKEW_BENCH_DIR)/run.log && \
