@@ -54,8 +54,8 @@ module llr_rx_fifo #(
     logic [255:0] word_data;
     logic [2:0]   word_slot;
     logic [2:0]   word_entry;
-    logic         word_new;
-    logic         word_old;
+    logic         word_toggle;
+    logic         store_toggle;
     logic         word_offer;
 
     assign beat_low  = rxf_wr_en && !rxf_wr_beat[0] && !rst_lnk_sync;
@@ -85,19 +85,23 @@ module llr_rx_fifo #(
         word_entry <= write_entry;
     end
 
-    // Each word is offered for exactly two clk_lnk cycles, so exactly one
-    // clk_fab edge writes it into its entry.
+    // A word stays offered until a clk_fab edge has written it, and
+    // rst_lnk_n leaves the offer alone. The top can stop the divided clocks
+    // one clk_lnk edge before this partition's reset acts, with the last
+    // word of a committed flit still unwritten.
     always_ff @(posedge clk_lnk) begin
-        if (rst_lnk_sync) begin
-            word_new <= 1'b0;
-            word_old <= 1'b0;
-        end else begin
-            word_new <= beat_high;
-            word_old <= word_new;
+        if (fab_in_reset) begin
+            word_toggle <= 1'b0;
+        end else if (beat_high) begin
+            word_toggle <= !word_toggle;
         end
     end
 
-    assign word_offer = word_new || word_old;
+    always_ff @(posedge clk_fab) begin
+        store_toggle <= word_toggle;
+    end
+
+    assign word_offer = word_toggle != store_toggle;
 
     // ========================================================================
     // Commit and free accounting (clk_lnk)
