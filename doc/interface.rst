@@ -324,6 +324,14 @@ each rising edge of ``clk_sb_out`` with one of ``clk_fab_out``.
   later than the sixth.
 * In ``shift`` both carry clk_scan.
 
+These edges are counted from the pin as the top's lnk synchronizer sees it.
+A partition's lnk synchronizer can see the same assertion or release one
+clk_lnk edge earlier or later (Cecina-LLR Specification, section 9.2), so
+the partition's link layer can enter and leave its reset one edge before
+or after the edges that the top's count implies. The partitions' clk_fab
+and clk_sb stop and start at the same edges as ``clk_fab_out`` and
+``clk_sb_out``.
+
 5. Register Port
 ================
 
@@ -629,17 +637,18 @@ The cases below add to those of section 6 for revision B.
      - Outcome
    * - ``rst_lnk_n`` alone while links are UP
      - ``llr_regs`` is not reset. Each port whose link was UP sets its bit
-       8+p once. When every clk_lnk synchronizer sees the assertion at the
-       same edge, ``sts_link_up`` falls at the third clk_lnk edge after it
-       and the divided clocks stop from the fourth (section 4.8), so the
-       link-up sample keeps 1 while they are stopped and the bit is set at
-       the first clk_fab edge after they restart. An assertion close to a
-       clk_lnk edge can reach a partition's synchronizer one edge before the
-       top's, and the bit is then set at the last clk_fab edge before the
-       stop. Either way a read whose address phase ends at the first clk_fab
-       edge after the restart shows the bits, and ``irq`` is 1 by the second
-       clk_fab edge after the restart where enabled. Ports that were not UP
-       set nothing.
+       8+p once. ``sts_link_up`` falls at the third clk_lnk edge after the
+       pin as the partition's synchronizer sees it, and the divided clocks
+       stop from the fourth edge after the pin as the top's sees it
+       (section 4.8). The two can see the pin one clk_lnk edge apart in
+       either order. When the top's synchronizer sees it at the same edge
+       or first, the link-up sample keeps 1 while the clocks are stopped and
+       the bit is set at the first clk_fab edge after they restart. When
+       the partition's sees it first, the last clk_fab edge before the stop
+       can follow the fall, and the bit is then set at that edge. Either way
+       a read whose address phase ends at the first clk_fab edge after the
+       restart shows the bits, and ``irq`` is 1 by the second clk_fab edge
+       after the restart where enabled. Ports that were not UP set nothing.
    * - ``rst_fab_n`` alone, links UP
      - ``llr_regs`` is reset, so bits 15:8 of IRQ_STATUS and all of
        IRQ_ENABLE read 0 from the fifth clk_fab edge after the release. The

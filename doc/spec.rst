@@ -127,8 +127,9 @@ All paths between clk_lnk, clk_fab and clk_sb are timed as a synchronous
 path. No synchronizer, false path or clock group is placed between them. A
 launch on clk_lnk captured on clk_fab gets one clk_lnk period in the worst
 phase. Any signal that goes from a faster clock to a slower one is held for
-a whole period of the slower clock, because a one-cycle clk_lnk pulse falls
-between two clk_fab edges half of the time.
+a whole period of the slower clock, or until an edge of the slower clock
+has taken it, because a one-cycle clk_lnk pulse falls between two clk_fab
+edges half of the time.
 
 3. Flit Format
 ==============
@@ -526,9 +527,12 @@ alternate banks.
 The receive FIFO has ``RX_FIFO_FLITS`` entries of one whole flit (eight
 256-bit words) in flip-flops, and one credit stands for one entry. Each
 word has its own clock gate (``llr_cg``) for its write. Beats are paired
-into words on clk_lnk, and each finished word is held for two clk_lnk
-cycles, so exactly one clk_fab edge writes it into its entry through that
-word's gate on clk_fab. Entries are read on clk_fab. An entry becomes
+into words on clk_lnk, and each finished word is offered until the next
+clk_fab edge has written it into its entry through that word's gate on
+clk_fab. A toggle on clk_lnk flips with each word and a clk_fab copy of it
+ends the offer, so a word still offered when the divided clocks stop is
+written at the first clk_fab edge after they restart. ``rst_fab_n`` clears
+the offer with the FIFO. Entries are read on clk_fab. An entry becomes
 readable at its good verdict. ``fab_rx_valid`` is held for the eight words
 of an entry, and a word moves at a clk_fab edge with ``fab_rx_valid`` and
 ``fab_rx_ready`` both 1.
@@ -795,6 +799,20 @@ The assertion reaches the logic two edges after the pin, and the release
 four edges after the pin. The extra two flops keep an asynchronous
 assertion from reaching running logic between edges, and all functional
 register can be a scan flop with synchronous reset.
+
+``rst_lnk_n`` reaches the top's lnk synchronizer and that of each
+partition by separate wires, which are bounded only at 889 ps
+(Cecina-LLR Integration Notes, section 6). An assertion or a release near
+a clk_lnk edge can therefore reach the top's synchronizer one clk_lnk edge
+before or after a partition's, and the order at the release need not be
+that of the assertion. Seen from the partition's own reset, the divided
+clocks then stop and restart up to one clk_lnk edge earlier or later than
+with both synchronizers at the same edge. Every hand-off between clk_lnk
+and the divided clocks gives a result under this skew that equal
+synchronizers also give at some phase of the divided clocks, so a received
+flit reaches the fabric whole or not at all. The one exception is the edge
+at which IRQ_STATUS records a link drop (Cecina-LLR Interface
+Specification, section 7.2).
 
 9.3 Minimum Lengths
 -------------------
