@@ -1245,6 +1245,12 @@ Run                                 What it holds
                                     ``credit_round_trip_cycles``).
 ==================================  ================================================
 
+The ``nak`` run also holds three flits unacknowledged until the replay timer
+expires and sweeps the timer's first replay read from cycle −3 to cycle 6 of
+the Nak loop of section 6.4, with a Nak that frees the oldest flit or none,
+and checks the cycle and sequence number of the first replayed flit and the
+REPLAYS count.
+
 15.2 Mutants and Coverage
 -------------------------
 

@@ -1485,6 +1485,7 @@ module cecina_llr_tb;
         drain();
         check_no_error_state();
         nak_timer_case();
+        nak_expiry_case();
     endtask
 
     // ========================================================================
@@ -1494,9 +1495,10 @@ module cecina_llr_tb;
     // Flit A is received good and flit B corrupted while Acks are frozen, so
     // the partner's Nak for B also frees A. Its last beat (cycle 0) is swept
     // over the expiry of the timer of A, one offset for each port and round.
-    // A timer replay of A that leaves phy_tx at cycle 8 or later was not
-    // pending at cycle 1, so B is then due at cycle 9. Behind an earlier
-    // timer replay, B follows the replayed A directly.
+    // A timer replay of A whose first read falls due in cycle 2 or later
+    // (beat 0 at phy_tx in cycle 7 or later) was not pending at cycle 1, so
+    // B is then due at cycle 9. Behind an earlier timer replay, B follows
+    // the replayed A directly.
     localparam int NAK_TIMER_TIMEOUT = 240;
     localparam int NAK_TIMER_ROUNDS  = 2;
     localparam int NAK_TIMER_LEAD    = 15;
@@ -1557,7 +1559,7 @@ module cecina_llr_tb;
         end else begin
             nak_end = status[port].nak_end_cycle;
             latency = status[port].nak_last_latency;
-            if (timer_a != 0 && timer_a - nak_end <= 7) begin
+            if (timer_a != 0 && timer_a - nak_end <= 6) begin
                 due = int'(timer_a - nak_end) + 16;
                 nak_timer_behind++;
             end else begin
@@ -1603,6 +1605,235 @@ module cecina_llr_tb;
         check(nak_timer_promised >= 4 && nak_timer_behind >= 4,
               $sformatf("the sweep gave %0d samples within the promise and %0d behind a timer replay",
                         nak_timer_promised, nak_timer_behind));
+        write_register(REG_REPLAY_TIMEOUT, 32'h400);
+        drain();
+        check_no_error_state();
+    endtask
+
+    // ========================================================================
+    // Flit starts at phy_tx
+    // ========================================================================
+
+    typedef struct {
+        longint      cycle;
+        logic [1:0]  kind;
+        logic [7:0]  seq_number;
+        logic [7:0]  marker;
+    } flit_start_t;
+
+    bit          start_watch [PORTS];
+    int          start_beat  [PORTS];
+    flit_start_t flit_starts [PORTS][$];
+
+    always @(negedge clk_lnk) begin
+        for (int port = 0; port < PORTS; port++) begin
+            logic [127:0] beat;
+            flit_start_t  start;
+            beat = phy_tx_data[128 * port +: 128];
+            if (!phy_tx_valid[port]) begin
+                start_beat[port] = 0;
+            end else begin
+                if (start_beat[port] == 0 && start_watch[port]) begin
+                    start.cycle      = cycle;
+                    start.kind       = beat[1:0];
+                    start.seq_number = beat[15:8];
+                    start.marker     = beat[39:32];
+                    flit_starts[port].push_back(start);
+                end
+                start_beat[port] = (start_beat[port] + 1) % 16;
+            end
+        end
+    end
+
+    // Up to count flit starts after cycle first, in cycles from origin
+    function automatic string describe_starts(int port, longint origin, longint first, int count);
+        string text;
+        string kind;
+        text = "";
+        foreach (flit_starts[port][index]) begin
+            if (flit_starts[port][index].cycle > first && count > 0) begin
+                kind = flit_starts[port][index].kind == TYPE_DATA ? "flit" : "control flit";
+                text = {text, $sformatf(" %s %0d in cycle %0d", kind, flit_starts[port][index].seq_number,
+                                        flit_starts[port][index].cycle - origin)};
+                count--;
+            end
+        end
+        if (text == "") begin
+            text = " nothing";
+        end
+        return text;
+    endfunction
+
+    // ========================================================================
+    // Run: Nak beside a replay-timer expiry
+    // ========================================================================
+
+    // Three flits P, P+1 and P+2 stay unacknowledged until the replay timer
+    // expires, with the transmitter idle. A good control flit with nak = 1
+    // and ack P (P+1 corrupted) or P - 1 (P corrupted) has its last beat in
+    // cycle 0, swept so that the timer's first replay read falls due at
+    // bk_rd_addr from cycle -3 to cycle 6. A read due in cycle 2 or later
+    // belongs to an expiry that was not pending in cycle 1, so the rewind
+    // replaces it, the Nak's replay leaves in cycle 9 and REPLAYS counts
+    // one. An earlier read sends P whole from the cycle of the read plus 5,
+    // the Nak's replay follows it directly and REPLAYS counts two.
+    localparam int EXPIRY_TIMEOUT = 299;
+    localparam int EXPIRY_FIRST   = -3;
+    localparam int EXPIRY_LAST    = 6;
+    localparam int EXPIRY_SAMPLES = 2 * (EXPIRY_LAST - EXPIRY_FIRST + 1);
+
+    int expiry_offset [PORTS];
+    int expiry_ports_done;
+    int expiry_samples;
+    bit register_port_busy;
+
+    // The ports run in parallel and share the one bus master
+    task automatic read_register_shared(logic [11:0] address, output logic [31:0] data);
+        while (register_port_busy) wait_cycles(1);
+        register_port_busy = 1;
+        read_register(address, data);
+        register_port_busy = 0;
+    endtask
+
+    // Cycles from beat 0 of P to beat 0 of its timer replay, with nothing
+    // acknowledged in between
+    task automatic expiry_calibrate(int port);
+        logic [31:0] count_before;
+        logic [31:0] count_after;
+        logic [7:0]  head;
+        longint      start;
+        int          replays;
+        wait_cycles(100 + $urandom_range(3));
+        read_register_shared(reg_replays(port), count_before);
+        control[port].freeze_acks = 1;
+        control[port].fab_limit   = 3;
+        control[port].fab_traffic = 1;
+        wait_dut_new_flit(port, start);
+        head    = status[port].dut_new_sequence;
+        replays = status[port].dut_replays;
+        while (status[port].dut_replays == replays && cycle < start + 2 * EXPIRY_TIMEOUT) wait_cycles(1);
+        control[port].freeze_acks = 0;
+        if (status[port].dut_replays == replays || status[port].dut_replay_sequence != head) begin
+            fail($sformatf("port %0d: no timer replay of flit %0d within %0d cycles", port, head, 2 * EXPIRY_TIMEOUT));
+            expiry_offset[port] = EXPIRY_TIMEOUT;
+        end else begin
+            expiry_offset[port] = int'(status[port].dut_replay_cycle - start);
+        end
+        while (!quiet(port)) wait_cycles(1);
+        wait_cycles(100);
+        read_register_shared(reg_replays(port), count_after);
+        check(count_after - count_before == 1, $sformatf("port %0d: REPLAYS advanced by %0d for one timer replay", port,
+                                             count_after - count_before));
+        control[port].fab_traffic = 0;
+    endtask
+
+    function automatic string expiry_name(int port, int due, bit frees_head);
+        string ack;
+        ack = frees_head ? "P" : "P-1";
+        return $sformatf("port %0d: Nak with ack %s, timer read due in cycle %0d:", port, ack, due);
+    endfunction
+
+    task automatic expiry_sample(int port, int due, bit frees_head);
+        logic [31:0] count_before;
+        logic [31:0] count_after;
+        logic [7:0]  head;
+        logic [7:0]  replay_head;
+        longint      start;
+        longint      nak_end;
+        longint      expected_cycle [$];
+        logic [7:0]  expected_flit  [$];
+        flit_start_t seen [$];
+        int          accepted;
+        int          replays_due;
+        wait_cycles(100 + $urandom_range(3));
+        read_register_shared(reg_replays(port), count_before);
+
+        // P, P+1 and P+2 with P or P+1 corrupted, the Nak held back
+        control[port].nak_hold_until    = cycle + 100000;
+        control[port].freeze_acks       = !frees_head;
+        control[port].rx_errors_pending = frees_head ? 0 : 1;
+        accepted = status[port].rx_new;
+        flit_starts[port].delete();
+        start_watch[port] = 1;
+        control[port].fab_limit   = 3;
+        control[port].fab_traffic = 1;
+        wait_dut_new_flit(port, start);
+        head    = status[port].dut_new_sequence;
+        nak_end = start + expiry_offset[port] - 5 - due;
+        control[port].nak_hold_until = nak_end - 15;
+        if (frees_head) begin
+            control[port].rx_errors_pending = 1;
+            while (status[port].rx_new == accepted) wait_cycles(1);
+            control[port].freeze_acks = 1;
+        end
+
+        // The Nak, then the replays
+        while (cycle <= nak_end) wait_cycles(1);
+        control[port].freeze_acks = 0;
+        check(status[port].nak_end_cycle == nak_end,
+              $sformatf("%s the Nak ended in cycle %0d, not as planned", expiry_name(port, due, frees_head),
+                        status[port].nak_end_cycle - nak_end));
+        while (cycle <= nak_end + 60) wait_cycles(1);
+        start_watch[port] = 0;
+
+        replay_head = frees_head ? head + 8'd1 : head;
+        if (due <= 1) begin
+            expected_cycle.push_back(nak_end + due + 5);
+            expected_flit.push_back(head);
+            expected_cycle.push_back(nak_end + due + 21);
+            expected_flit.push_back(replay_head);
+            replays_due = 2;
+        end else begin
+            expected_cycle.push_back(nak_end + 9);
+            expected_flit.push_back(replay_head);
+            replays_due = 1;
+        end
+        foreach (flit_starts[port][index]) begin
+            if (flit_starts[port][index].cycle > nak_end - 16) begin
+                seen.push_back(flit_starts[port][index]);
+            end
+        end
+        foreach (expected_cycle[index]) begin
+            nak_expiry_flit : assert (index < seen.size() && seen[index].cycle == expected_cycle[index]
+                                      && seen[index].kind == TYPE_DATA && seen[index].seq_number == expected_flit[index])
+            else fail($sformatf("%s flit %0d due in cycle %0d, seen%s", expiry_name(port, due, frees_head), expected_flit[index],
+                                expected_cycle[index] - nak_end, describe_starts(port, nak_end, nak_end - 16, 3)));
+        end
+
+        while (!quiet(port)) wait_cycles(1);
+        wait_cycles(100);
+        read_register_shared(reg_replays(port), count_after);
+        nak_expiry_count : assert (count_after - count_before == replays_due)
+        else fail($sformatf("%s REPLAYS advanced by %0d, %0d expected", expiry_name(port, due, frees_head),
+                            count_after - count_before, replays_due));
+        control[port].fab_traffic    = 0;
+        control[port].nak_hold_until = 0;
+        expiry_samples++;
+    endtask
+
+    task automatic expiry_port(int port);
+        control[port].nak_judged_by_run = 1;
+        expiry_calibrate(port);
+        for (int sample = port; sample < EXPIRY_SAMPLES; sample += PORTS) begin
+            expiry_sample(port, EXPIRY_FIRST + sample % (EXPIRY_SAMPLES / 2), sample >= EXPIRY_SAMPLES / 2);
+        end
+        control[port].nak_judged_by_run = 0;
+        expiry_ports_done++;
+    endtask
+
+    task automatic nak_expiry_case();
+        write_register(REG_REPLAY_TIMEOUT, EXPIRY_TIMEOUT);
+        for (int port = 0; port < PORTS; port++) begin
+            fork
+                automatic int current = port;
+                expiry_port(current);
+            join_none
+        end
+        while (expiry_ports_done < PORTS) wait_cycles(16);
+        $display("Nak beside a timer expiry: %0d samples, timer replay %0d cycles after its flit on port 0",
+                 expiry_samples, expiry_offset[0]);
+        check(expiry_samples == EXPIRY_SAMPLES, $sformatf("%0d of %0d samples of a Nak beside a timer expiry ran",
+                                                          expiry_samples, EXPIRY_SAMPLES));
         write_register(REG_REPLAY_TIMEOUT, 32'h400);
         drain();
         check_no_error_state();
