@@ -1250,6 +1250,11 @@ expires and sweeps the timer's first replay read from cycle −3 to cycle 6 of
 the Nak loop of section 6.4, with a Nak that frees the oldest flit or none,
 and checks the cycle and sequence number of the first replayed flit and the
 REPLAYS count.
+The ``registers`` run clears PORT_ENABLE while every partner entry is full,
+a whole flit waits in the ingress and the fabric has moved words 0 and 1 of
+the next, and checks that both flits reach the partner while the port is
+disabled and that word 7 of the second moves within 12 clk_lnk cycles of
+beat 0 of the first at ``phy_tx``.
 
 15.2 Mutants and Coverage
 -------------------------

@@ -1840,6 +1840,121 @@ module cecina_llr_tb;
     endtask
 
     // ========================================================================
+    // Port disable with a whole flit held
+    // ========================================================================
+
+    // Every partner entry is full, so the ingress holds a whole flit and the
+    // fabric has moved words 0 and 1 of the next when PORT_ENABLE is cleared.
+    // Once credits return, the held flit must leave while the port is
+    // disabled. fab_tx_ready is back by the edge that registers its beat 0 at
+    // phy_tx (cycle T), so words 2 to 7 of the begun flit move at one clk_fab
+    // edge each and word 7 by T + 12. Both flits reach the partner before the
+    // port is enabled again, and no word of a third flit moves until then.
+    localparam int HELD_WORD_BOUND = 12;
+
+    task automatic disable_with_flit_held();
+        int     fab_before [PORTS];
+        int     rx_before  [PORTS];
+        longint start;
+        longint held_start;
+        bit     held;
+        bit     waiting;
+        int     count;
+        int     word_lag;
+        int     word_lag_max;
+        for (int port = 0; port < PORTS; port++) begin
+            fab_before[port] = status[port].fab_sent;
+            control[port].drain_cycles = 1000000;
+            control[port].fab_limit    = PARTNER_SLOTS + 3;
+            control[port].fab_traffic  = 1;
+        end
+        start = cycle;
+        do begin
+            wait_cycles(4);
+            held = 1;
+            for (int port = 0; port < PORTS; port++) begin
+                held &= status[port].fab_sent == fab_before[port] + PARTNER_SLOTS + 1 && status[port].fab_word == 2
+                        && !fab_tx_ready[port];
+            end
+        end while (!held && cycle - start < 1000);
+        check(held, "port disable: not every port holds a whole flit with the fabric at word 2");
+        wait_cycles(20);
+
+        // Disable, then let the partner drain
+        for (int port = 0; port < PORTS; port++) begin
+            fab_before[port] = status[port].fab_sent;
+            rx_before[port]  = status[port].rx_new;
+            flit_starts[port].delete();
+            start_watch[port] = 1;
+        end
+        write_register(REG_PORT_ENABLE, 0);
+        wait_cycles(100);
+        for (int port = 0; port < PORTS; port++) begin
+            check(status[port].fab_word == 2 && status[port].rx_new == rx_before[port],
+                  $sformatf("port %0d: disabled with no credit, yet the fabric went to word %0d and %0d flits left",
+                            port, status[port].fab_word, status[port].rx_new - rx_before[port]));
+            control[port].drain_cycles = 0;
+        end
+        wait_cycles(400);
+
+        word_lag_max = -1;
+        for (int port = 0; port < PORTS; port++) begin
+            count = 0;
+            held_start = -1;
+            foreach (flit_starts[port][index]) begin
+                if (flit_starts[port][index].kind == TYPE_DATA && flit_starts[port][index].marker == (8'h80 | 8'(port))) begin
+                    if (held_start < 0) begin
+                        held_start = flit_starts[port][index].cycle;
+                    end
+                    count++;
+                end
+            end
+            start_watch[port] = 0;
+            held_flit_sent : assert (held_start >= 0)
+            else fail($sformatf("port %0d: the whole flit held at the disable did not leave in 400 cycles with credits back",
+                                port));
+            begun_flit_done : assert (status[port].fab_sent == fab_before[port] + 1)
+            else fail($sformatf("port %0d: the fabric flit begun before the disable stays at word %0d with the port disabled",
+                                port, status[port].fab_word));
+            if (held_start >= 0 && status[port].fab_sent == fab_before[port] + 1) begin
+                word_lag = int'(status[port].fab_sent_cycle - held_start);
+                word_lag_max = word_lag > word_lag_max ? word_lag : word_lag_max;
+                check(word_lag <= HELD_WORD_BOUND,
+                      $sformatf("port %0d: word 7 of the begun flit moved %0d cycles after the held flit began at phy_tx, %0d at most",
+                                port, word_lag, HELD_WORD_BOUND));
+            end
+            check(status[port].rx_new - rx_before[port] == 2 && count == 2,
+                  $sformatf("port %0d: %0d flits reached the partner and %0d fabric flits began at phy_tx with the port disabled, 2 begun before",
+                            port, status[port].rx_new - rx_before[port], count));
+            if (status[port].fab_sent == fab_before[port] + 1) begin
+                check(status[port].fab_word == 0,
+                      $sformatf("port %0d: a fabric flit begun after the disable reached word %0d", port,
+                                status[port].fab_word));
+            end
+        end
+        $display("port disable with a whole flit held: word 7 of the begun flit at most %0d cycles after the held flit left",
+                 word_lag_max);
+
+        // Enable again: the third flit goes, and every flit arrives once
+        write_register(REG_PORT_ENABLE, 32'hFF);
+        start = cycle;
+        do begin
+            wait_cycles(4);
+            waiting = 0;
+            for (int port = 0; port < PORTS; port++) begin
+                waiting |= status[port].fab_sent != fab_before[port] + 2;
+            end
+        end while (waiting && cycle - start < 400);
+        drain();
+        for (int port = 0; port < PORTS; port++) begin
+            check(status[port].rx_new - rx_before[port] == 3,
+                  $sformatf("port %0d: %0d flits reached the partner across the disable, 3 expected", port,
+                            status[port].rx_new - rx_before[port]));
+            control[port].fab_limit = -1;
+        end
+    endtask
+
+    // ========================================================================
     // Run: counters
     // ========================================================================
 
@@ -3145,6 +3260,7 @@ module cecina_llr_tb;
         check(status[2].fab_sent + status[5].fab_sent > fab_before + 20, "an enabled port did not resume");
         drain();
         write_register(REG_IRQ_ENABLE, 0);
+        disable_with_flit_held();
 
         // Link-down events against clearing writes, and each bit alone
         link_down_cases();
