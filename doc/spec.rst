@@ -1254,7 +1254,10 @@ The ``registers`` run clears PORT_ENABLE while every partner entry is full,
 a whole flit waits in the ingress and the fabric has moved words 0 and 1 of
 the next, and checks that both flits reach the partner while the port is
 disabled and that word 7 of the second moves within 12 clk_lnk cycles of
-beat 0 of the first at ``phy_tx``.
+beat 0 of the first at ``phy_tx``. It also places a write of IRQ_ENABLE and a
+read of VERSION at each of the first four clk_fab edges after a release of
+``rst_fab_n`` and checks that every such transfer acts, and every run checks
+that ``ahb_hreadyout`` is 1 with OKAY while ``rst_fab_n`` is asserted.
 
 15.2 Mutants and Coverage
 -------------------------

@@ -866,10 +866,11 @@ module cecina_llr_tb;
         end
     endfunction
 
-    // Transfers at the clk_fab edges after a release of rst_fab_n, from
-    // edge 2. They are ignored up to edge 4 and act from edge 5, where
-    // IRQ_STATUS and IRQ_ENABLE come out of reset at 0. Variant 0 reads at
-    // edges 4 and 5, variant 1 writes at edge 4 and variant 2 at edge 5.
+    // Back-to-back transfers from clk_fab edge 2 after a release of
+    // rst_fab_n. Those accepted while llr_regs is still in reset wait for
+    // it, every transfer acts, and IRQ_STATUS and IRQ_ENABLE come out of
+    // reset at 0. Variant 0 only reads, variant 1 writes IRQ_ENABLE third
+    // and variant 2 fourth.
     task automatic fabric_release_reads(int variant, int port, bit link_up);
         logic [15:0]   enabled;
         longint        fab_edge;
@@ -908,13 +909,9 @@ module cecina_llr_tb;
             fab_edge     = transfer.address_edge - fab_release_edge;
             check(transfer.irq === 1'b0, $sformatf("rst_fab_n release: irq high at clk_fab edge %0d", fab_edge));
             if (transfer.write) begin
-                if (fab_edge >= 5 && transfer.address == REG_IRQ_ENABLE) begin
+                if (transfer.address == REG_IRQ_ENABLE) begin
                     enabled = transfer.data[15:0];
                 end
-            end else if (fab_edge <= 4) begin
-                check(transfer.read_data === 0,
-                      $sformatf("rst_fab_n release: register %h reads %h at clk_fab edge %0d, in reset",
-                                transfer.address, transfer.read_data, fab_edge));
             end else begin
                 case (transfer.address)
                     REG_VERSION:    check(transfer.read_data === VERSION_VALUE,
@@ -1951,6 +1948,92 @@ module cecina_llr_tb;
                   $sformatf("port %0d: %0d flits reached the partner across the disable, 3 expected", port,
                             status[port].rx_new - rx_before[port]));
             control[port].fab_limit = -1;
+        end
+    endtask
+
+    // ========================================================================
+    // Register port after rst_fab_n
+    // ========================================================================
+
+    // While rst_fab_n is asserted the register port answers OKAY with no
+    // wait state. After the release a transfer accepted while llr_regs is
+    // still in its synchronous reset, which lasts to the fourth clk_fab edge,
+    // waits for it and then acts, so every data phase ends by the sixth edge.
+    localparam int AHB_LAST_DATA_EDGE = 6;
+
+    bit reset_response_seen;
+    bit late_wait_seen;
+
+    always @(negedge rst_fab_n) begin
+        reset_response_seen = 0;
+        late_wait_seen      = 0;
+    end
+
+    always @(negedge clk_lnk) begin
+        if (powered_up && !rst_fab_n && !(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0) && !reset_response_seen) begin
+            fail($sformatf("ahb_hreadyout %b ahb_hresp %b during rst_fab_n, 1 and OKAY expected", ahb_hreadyout,
+                           ahb_hresp));
+            reset_response_seen = 1;
+        end
+        if (powered_up && rst_fab_n && ahb_hreadyout !== 1'b1
+                && u_ahb.edges + 2 - fab_release_edge > AHB_LAST_DATA_EDGE && !late_wait_seen) begin
+            fail($sformatf("ahb_hreadyout %b before clk_fab edge %0d after rst_fab_n, wait states end by edge %0d",
+                           ahb_hreadyout, u_ahb.edges + 1 - fab_release_edge, AHB_LAST_DATA_EDGE));
+            late_wait_seen = 1;
+        end
+    end
+
+    // rst_fab_n for 8 clk_fab cycles, released just after a clk_fab edge,
+    // then a write of IRQ_ENABLE or a read of VERSION whose address phase
+    // ends at edge 1, 2, 3 or 4 after the release
+    task automatic access_after_fabric_reset();
+        ahb_transfer_t transfer;
+        logic [31:0]   data;
+        bit            write;
+        int            address_edge;
+        string         kind;
+        for (int trial = 0; trial < 8; trial++) begin
+            write        = trial % 2;
+            address_edge = trial / 2 + 1;
+            kind         = write ? "write" : "read";
+            fabric_may_lose_all();
+            between_edges();
+            rst_fab_n = 0;
+            link_down_due = '0;
+            repeat (8) @(posedge clk_fab_out);
+            #(high_time / 4);
+            rst_fab_n = 1;
+            #0.01;
+            u_ahb.queued.delete();
+            if (write) begin
+                queue_write(REG_IRQ_ENABLE, 32'h5A10);
+            end else begin
+                queue_read(REG_VERSION);
+            end
+            u_ahb.run_queued(fab_release_edge + address_edge);
+            transfer = u_ahb.queued[0];
+            check(transfer.address_edge == fab_release_edge + address_edge,
+                  $sformatf("rst_fab_n release: address phase ended at clk_fab edge %0d, not %0d",
+                            transfer.address_edge - fab_release_edge, address_edge));
+            $display("rst_fab_n release: %s with its address phase at clk_fab edge %0d ends its data phase at edge %0d",
+                     kind, address_edge, transfer.data_edge - fab_release_edge);
+            check(transfer.data_edge - fab_release_edge <= AHB_LAST_DATA_EDGE,
+                  $sformatf("rst_fab_n release: data phase of the transfer at clk_fab edge %0d ended at edge %0d",
+                            address_edge, transfer.data_edge - fab_release_edge));
+            if (!write) begin
+                release_read : assert (transfer.read_data === VERSION_VALUE)
+                else fail($sformatf("rst_fab_n release: VERSION read with its address phase at clk_fab edge %0d returned %h",
+                                    address_edge, transfer.read_data));
+            end
+            wait_cycles(16);
+            if (write) begin
+                read_register(REG_IRQ_ENABLE, data);
+                release_write : assert (data === 32'h5A10)
+                else fail($sformatf("rst_fab_n release: IRQ_ENABLE reads %h after a write of 5A10 with its address phase at clk_fab edge %0d",
+                                    data, address_edge));
+                write_register(REG_IRQ_ENABLE, 0);
+            end
+            fabric_keeps_all();
         end
     endtask
 
@@ -3225,6 +3308,7 @@ module cecina_llr_tb;
         expect_register(REG_IRQ_STATUS, 0);
         check(irq == 0, "irq high with every link held out of UP");
         write_register(REG_IRQ_ENABLE, 0);
+        access_after_fabric_reset();
 
         // Link-up
         for (int port = 0; port < PORTS; port++) begin

@@ -4,9 +4,11 @@
 
 `timescale 1ns/1ps
 
-// Inputs change at falling edges of clk_fab. Read data is sampled at the
-// last falling edge of clk_lnk before the rising clk_fab edge that ends the
-// data phase, which is as close to that edge as a race-free sample gets.
+// Inputs change at falling edges of clk_fab. Read data and hreadyout are
+// sampled at the last falling edge of clk_lnk before a rising clk_fab edge,
+// which is as close to that edge as a race-free sample gets. A phase ends
+// at the first rising edge with hreadyout high, and everything driven for
+// it is held until then.
 
 module llr_ahb_master (
     input  logic        clk_fab,
@@ -27,6 +29,10 @@ module llr_ahb_master (
 
     localparam logic [1:0] IDLE   = 2'b00;
     localparam logic [1:0] NONSEQ = 2'b10;
+
+    // A longer stall is reported and the phase is ended, so that a run
+    // cannot hang on the bus
+    localparam int WAIT_LIMIT = 16;
 
     int transfers;
 
@@ -66,11 +72,23 @@ module llr_ahb_master (
         hsize  = 3'd2;
     endtask
 
-    // Ends at the falling clk_lnk edge just before the rising clk_fab edge
-    task automatic sample_data_phase(output logic [31:0] data);
+    // Returns at the falling clk_lnk edge just before the rising clk_fab edge
+    // that ends the current phase
+    task automatic wait_ready();
+        int waits;
+        waits = 0;
         @(negedge clk_lnk);
+        while (hreadyout !== 1'b1 && waits < WAIT_LIMIT) begin
+            waits++;
+            @(negedge clk_fab);
+            @(negedge clk_lnk);
+        end
+        check(hreadyout === 1'b1, $sformatf("ahb_hreadyout still low after %0d wait states", waits));
+    endtask
+
+    task automatic sample_data_phase(output logic [31:0] data);
+        wait_ready();
         data = hrdata;
-        check(hreadyout === 1'b1, "ahb_hreadyout low: the register port inserted a wait state");
         check(hresp === 1'b0, "ahb_hresp is not OKAY");
         transfers++;
     endtask
@@ -83,6 +101,7 @@ module llr_ahb_master (
         logic [31:0] unused;
         @(negedge clk_fab);
         address_phase(1, address, size);
+        wait_ready();
         @(negedge clk_fab);
         idle_phase();
         hwdata = data;
@@ -92,6 +111,7 @@ module llr_ahb_master (
     task automatic read(input logic [11:0] address, output logic [31:0] data, input logic [2:0] size = 3'd2);
         @(negedge clk_fab);
         address_phase(0, address, size);
+        wait_ready();
         @(negedge clk_fab);
         idle_phase();
         hwdata = $urandom;
@@ -104,6 +124,7 @@ module llr_ahb_master (
         logic [31:0] unused;
         @(negedge clk_fab);
         address_phase(1, address, 3'd2);
+        wait_ready();
         @(negedge clk_fab);
         address_phase(0, address, 3'd2);
         hwdata = data;
@@ -120,13 +141,12 @@ module llr_ahb_master (
 
     ahb_transfer_t queued [$];
 
-    // One address phase in every clk_fab cycle, the first ending at edge
-    // first_edge or at the next edge if that one is past. Each transfer
-    // records the edge that ends its address phase. A stop of clk_fab only
-    // stretches the phases that span it.
+    // One address phase in every clk_fab cycle without wait states, the
+    // first ending at edge first_edge or at the next edge if that one is
+    // past. Each transfer records the edges that end its address and data
+    // phases. A stop of clk_fab only stretches the phases that span it.
     task automatic run_queued(input longint first_edge = 0);
-        logic [31:0] data;
-        int          count;
+        int count;
         count = queued.size();
         @(negedge clk_fab);
         while (edges < first_edge - 1) begin
@@ -138,15 +158,22 @@ module llr_ahb_master (
             end
             if (index < count) begin
                 address_phase(queued[index].write, queued[index].address, 3'd2);
-                queued[index].address_edge = edges + 1;
             end else begin
                 idle_phase();
             end
             if (index > 0) begin
                 hwdata = queued[index - 1].write ? queued[index - 1].data : $urandom;
-                sample_data_phase(data);
-                queued[index - 1].read_data = data;
+            end
+            wait_ready();
+            if (index < count) begin
+                queued[index].address_edge = edges + 1;
+            end
+            if (index > 0) begin
+                queued[index - 1].read_data = hrdata;
                 queued[index - 1].irq       = irq;
+                queued[index - 1].data_edge = edges + 1;
+                check(hresp === 1'b0, "ahb_hresp is not OKAY");
+                transfers++;
             end
         end
     endtask

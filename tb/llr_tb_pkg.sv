@@ -65,6 +65,7 @@ package llr_tb_pkg;
         logic [11:0] address;
         logic [31:0] data;
         longint      address_edge;
+        longint      data_edge;
         logic [31:0] read_data;
         logic        irq;
     } ahb_transfer_t;
