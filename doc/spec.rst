@@ -1276,6 +1276,20 @@ Run                                 What it holds
                                     ``credit_round_trip_cycles``).
 ==================================  ================================================
 
+The ``nak`` run also holds three flits unacknowledged until the replay timer
+expires and sweeps the timer's first replay read from cycle −3 to cycle 6 of
+the Nak loop of section 6.4, with a Nak that frees the oldest flit or none,
+and checks the cycle and sequence number of the first replayed flit and the
+REPLAYS count.
+The ``registers`` run clears PORT_ENABLE while every partner entry is full,
+a whole flit waits in the ingress and the fabric has moved words 0 and 1 of
+the next, and checks that both flits reach the partner while the port is
+disabled and that word 7 of the second moves within 12 clk_lnk cycles of
+beat 0 of the first at ``phy_tx``. It also places a write of IRQ_ENABLE and a
+read of VERSION at each of the first four clk_fab edges after a release of
+``rst_fab_n`` and checks that every such transfer acts, and every run checks
+that ``ahb_hreadyout`` is 1 with OKAY while ``rst_fab_n`` is asserted.
+
 A second bench, ``tb/llr_port_tb.sv`` (``make bench-skew``), places one
 partition among the top's clock generator, lnk reset synchronizer and bank
 controller, and gives that synchronizer and the partition separate

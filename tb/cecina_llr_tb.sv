@@ -866,10 +866,11 @@ module cecina_llr_tb;
         end
     endfunction
 
-    // Transfers at the clk_fab edges after a release of rst_fab_n, from
-    // edge 2. They are ignored up to edge 4 and act from edge 5, where
-    // IRQ_STATUS and IRQ_ENABLE come out of reset at 0. Variant 0 reads at
-    // edges 4 and 5, variant 1 writes at edge 4 and variant 2 at edge 5.
+    // Back-to-back transfers from clk_fab edge 2 after a release of
+    // rst_fab_n. Those accepted while llr_regs is still in reset wait for
+    // it, every transfer acts, and IRQ_STATUS and IRQ_ENABLE come out of
+    // reset at 0. Variant 0 only reads, variant 1 writes IRQ_ENABLE third
+    // and variant 2 fourth.
     task automatic fabric_release_reads(int variant, int port, bit link_up);
         logic [15:0]   enabled;
         longint        fab_edge;
@@ -908,13 +909,9 @@ module cecina_llr_tb;
             fab_edge     = transfer.address_edge - fab_release_edge;
             check(transfer.irq === 1'b0, $sformatf("rst_fab_n release: irq high at clk_fab edge %0d", fab_edge));
             if (transfer.write) begin
-                if (fab_edge >= 5 && transfer.address == REG_IRQ_ENABLE) begin
+                if (transfer.address == REG_IRQ_ENABLE) begin
                     enabled = transfer.data[15:0];
                 end
-            end else if (fab_edge <= 4) begin
-                check(transfer.read_data === 0,
-                      $sformatf("rst_fab_n release: register %h reads %h at clk_fab edge %0d, in reset",
-                                transfer.address, transfer.read_data, fab_edge));
             end else begin
                 case (transfer.address)
                     REG_VERSION:    check(transfer.read_data === VERSION_VALUE,
@@ -1485,6 +1482,7 @@ module cecina_llr_tb;
         drain();
         check_no_error_state();
         nak_timer_case();
+        nak_expiry_case();
     endtask
 
     // ========================================================================
@@ -1494,9 +1492,10 @@ module cecina_llr_tb;
     // Flit A is received good and flit B corrupted while Acks are frozen, so
     // the partner's Nak for B also frees A. Its last beat (cycle 0) is swept
     // over the expiry of the timer of A, one offset for each port and round.
-    // A timer replay of A that leaves phy_tx at cycle 8 or later was not
-    // pending at cycle 1, so B is then due at cycle 9. Behind an earlier
-    // timer replay, B follows the replayed A directly.
+    // A timer replay of A whose first read falls due in cycle 2 or later
+    // (beat 0 at phy_tx in cycle 7 or later) was not pending at cycle 1, so
+    // B is then due at cycle 9. Behind an earlier timer replay, B follows
+    // the replayed A directly.
     localparam int NAK_TIMER_TIMEOUT = 240;
     localparam int NAK_TIMER_ROUNDS  = 2;
     localparam int NAK_TIMER_LEAD    = 15;
@@ -1557,7 +1556,7 @@ module cecina_llr_tb;
         end else begin
             nak_end = status[port].nak_end_cycle;
             latency = status[port].nak_last_latency;
-            if (timer_a != 0 && timer_a - nak_end <= 7) begin
+            if (timer_a != 0 && timer_a - nak_end <= 6) begin
                 due = int'(timer_a - nak_end) + 16;
                 nak_timer_behind++;
             end else begin
@@ -1606,6 +1605,436 @@ module cecina_llr_tb;
         write_register(REG_REPLAY_TIMEOUT, 32'h400);
         drain();
         check_no_error_state();
+    endtask
+
+    // ========================================================================
+    // Flit starts at phy_tx
+    // ========================================================================
+
+    typedef struct {
+        longint      cycle;
+        logic [1:0]  kind;
+        logic [7:0]  seq_number;
+        logic [7:0]  marker;
+    } flit_start_t;
+
+    bit          start_watch [PORTS];
+    int          start_beat  [PORTS];
+    flit_start_t flit_starts [PORTS][$];
+
+    always @(negedge clk_lnk) begin
+        for (int port = 0; port < PORTS; port++) begin
+            logic [127:0] beat;
+            flit_start_t  start;
+            beat = phy_tx_data[128 * port +: 128];
+            if (!phy_tx_valid[port]) begin
+                start_beat[port] = 0;
+            end else begin
+                if (start_beat[port] == 0 && start_watch[port]) begin
+                    start.cycle      = cycle;
+                    start.kind       = beat[1:0];
+                    start.seq_number = beat[15:8];
+                    start.marker     = beat[39:32];
+                    flit_starts[port].push_back(start);
+                end
+                start_beat[port] = (start_beat[port] + 1) % 16;
+            end
+        end
+    end
+
+    // Up to count flit starts after cycle first, in cycles from origin
+    function automatic string describe_starts(int port, longint origin, longint first, int count);
+        string text;
+        string kind;
+        text = "";
+        foreach (flit_starts[port][index]) begin
+            if (flit_starts[port][index].cycle > first && count > 0) begin
+                kind = flit_starts[port][index].kind == TYPE_DATA ? "flit" : "control flit";
+                text = {text, $sformatf(" %s %0d in cycle %0d", kind, flit_starts[port][index].seq_number,
+                                        flit_starts[port][index].cycle - origin)};
+                count--;
+            end
+        end
+        if (text == "") begin
+            text = " nothing";
+        end
+        return text;
+    endfunction
+
+    // ========================================================================
+    // Run: Nak beside a replay-timer expiry
+    // ========================================================================
+
+    // Three flits P, P+1 and P+2 stay unacknowledged until the replay timer
+    // expires, with the transmitter idle. A good control flit with nak = 1
+    // and ack P (P+1 corrupted) or P - 1 (P corrupted) has its last beat in
+    // cycle 0, swept so that the timer's first replay read falls due at
+    // bk_rd_addr from cycle -3 to cycle 6. A read due in cycle 2 or later
+    // belongs to an expiry that was not pending in cycle 1, so the rewind
+    // replaces it, the Nak's replay leaves in cycle 9 and REPLAYS counts
+    // one. An earlier read sends P whole from the cycle of the read plus 5,
+    // the Nak's replay follows it directly and REPLAYS counts two.
+    localparam int EXPIRY_TIMEOUT = 299;
+    localparam int EXPIRY_FIRST   = -3;
+    localparam int EXPIRY_LAST    = 6;
+    localparam int EXPIRY_SAMPLES = 2 * (EXPIRY_LAST - EXPIRY_FIRST + 1);
+
+    int expiry_offset [PORTS];
+    int expiry_ports_done;
+    int expiry_samples;
+    bit register_port_busy;
+
+    // The ports run in parallel and share the one bus master
+    task automatic read_register_shared(logic [11:0] address, output logic [31:0] data);
+        while (register_port_busy) wait_cycles(1);
+        register_port_busy = 1;
+        read_register(address, data);
+        register_port_busy = 0;
+    endtask
+
+    // Cycles from beat 0 of P to beat 0 of its timer replay, with nothing
+    // acknowledged in between
+    task automatic expiry_calibrate(int port);
+        logic [31:0] count_before;
+        logic [31:0] count_after;
+        logic [7:0]  head;
+        longint      start;
+        int          replays;
+        wait_cycles(100 + $urandom_range(3));
+        read_register_shared(reg_replays(port), count_before);
+        control[port].freeze_acks = 1;
+        control[port].fab_limit   = 3;
+        control[port].fab_traffic = 1;
+        wait_dut_new_flit(port, start);
+        head    = status[port].dut_new_sequence;
+        replays = status[port].dut_replays;
+        while (status[port].dut_replays == replays && cycle < start + 2 * EXPIRY_TIMEOUT) wait_cycles(1);
+        control[port].freeze_acks = 0;
+        if (status[port].dut_replays == replays || status[port].dut_replay_sequence != head) begin
+            fail($sformatf("port %0d: no timer replay of flit %0d within %0d cycles", port, head, 2 * EXPIRY_TIMEOUT));
+            expiry_offset[port] = EXPIRY_TIMEOUT;
+        end else begin
+            expiry_offset[port] = int'(status[port].dut_replay_cycle - start);
+        end
+        while (!quiet(port)) wait_cycles(1);
+        wait_cycles(100);
+        read_register_shared(reg_replays(port), count_after);
+        check(count_after - count_before == 1, $sformatf("port %0d: REPLAYS advanced by %0d for one timer replay", port,
+                                             count_after - count_before));
+        control[port].fab_traffic = 0;
+    endtask
+
+    function automatic string expiry_name(int port, int due, bit frees_head);
+        string ack;
+        ack = frees_head ? "P" : "P-1";
+        return $sformatf("port %0d: Nak with ack %s, timer read due in cycle %0d:", port, ack, due);
+    endfunction
+
+    task automatic expiry_sample(int port, int due, bit frees_head);
+        logic [31:0] count_before;
+        logic [31:0] count_after;
+        logic [7:0]  head;
+        logic [7:0]  replay_head;
+        longint      start;
+        longint      nak_end;
+        longint      expected_cycle [$];
+        logic [7:0]  expected_flit  [$];
+        flit_start_t seen [$];
+        int          accepted;
+        int          replays_due;
+        wait_cycles(100 + $urandom_range(3));
+        read_register_shared(reg_replays(port), count_before);
+
+        // P, P+1 and P+2 with P or P+1 corrupted, the Nak held back
+        control[port].nak_hold_until    = cycle + 100000;
+        control[port].freeze_acks       = !frees_head;
+        control[port].rx_errors_pending = frees_head ? 0 : 1;
+        accepted = status[port].rx_new;
+        flit_starts[port].delete();
+        start_watch[port] = 1;
+        control[port].fab_limit   = 3;
+        control[port].fab_traffic = 1;
+        wait_dut_new_flit(port, start);
+        head    = status[port].dut_new_sequence;
+        nak_end = start + expiry_offset[port] - 5 - due;
+        control[port].nak_hold_until = nak_end - 15;
+        if (frees_head) begin
+            control[port].rx_errors_pending = 1;
+            while (status[port].rx_new == accepted) wait_cycles(1);
+            control[port].freeze_acks = 1;
+        end
+
+        // The Nak, then the replays
+        while (cycle <= nak_end) wait_cycles(1);
+        control[port].freeze_acks = 0;
+        check(status[port].nak_end_cycle == nak_end,
+              $sformatf("%s the Nak ended in cycle %0d, not as planned", expiry_name(port, due, frees_head),
+                        status[port].nak_end_cycle - nak_end));
+        while (cycle <= nak_end + 60) wait_cycles(1);
+        start_watch[port] = 0;
+
+        replay_head = frees_head ? head + 8'd1 : head;
+        if (due <= 1) begin
+            expected_cycle.push_back(nak_end + due + 5);
+            expected_flit.push_back(head);
+            expected_cycle.push_back(nak_end + due + 21);
+            expected_flit.push_back(replay_head);
+            replays_due = 2;
+        end else begin
+            expected_cycle.push_back(nak_end + 9);
+            expected_flit.push_back(replay_head);
+            replays_due = 1;
+        end
+        foreach (flit_starts[port][index]) begin
+            if (flit_starts[port][index].cycle > nak_end - 16) begin
+                seen.push_back(flit_starts[port][index]);
+            end
+        end
+        foreach (expected_cycle[index]) begin
+            nak_expiry_flit : assert (index < seen.size() && seen[index].cycle == expected_cycle[index]
+                                      && seen[index].kind == TYPE_DATA && seen[index].seq_number == expected_flit[index])
+            else fail($sformatf("%s flit %0d due in cycle %0d, seen%s", expiry_name(port, due, frees_head), expected_flit[index],
+                                expected_cycle[index] - nak_end, describe_starts(port, nak_end, nak_end - 16, 3)));
+        end
+
+        while (!quiet(port)) wait_cycles(1);
+        wait_cycles(100);
+        read_register_shared(reg_replays(port), count_after);
+        nak_expiry_count : assert (count_after - count_before == replays_due)
+        else fail($sformatf("%s REPLAYS advanced by %0d, %0d expected", expiry_name(port, due, frees_head),
+                            count_after - count_before, replays_due));
+        control[port].fab_traffic    = 0;
+        control[port].nak_hold_until = 0;
+        expiry_samples++;
+    endtask
+
+    task automatic expiry_port(int port);
+        control[port].nak_judged_by_run = 1;
+        expiry_calibrate(port);
+        for (int sample = port; sample < EXPIRY_SAMPLES; sample += PORTS) begin
+            expiry_sample(port, EXPIRY_FIRST + sample % (EXPIRY_SAMPLES / 2), sample >= EXPIRY_SAMPLES / 2);
+        end
+        control[port].nak_judged_by_run = 0;
+        expiry_ports_done++;
+    endtask
+
+    task automatic nak_expiry_case();
+        write_register(REG_REPLAY_TIMEOUT, EXPIRY_TIMEOUT);
+        for (int port = 0; port < PORTS; port++) begin
+            fork
+                automatic int current = port;
+                expiry_port(current);
+            join_none
+        end
+        while (expiry_ports_done < PORTS) wait_cycles(16);
+        $display("Nak beside a timer expiry: %0d samples, timer replay %0d cycles after its flit on port 0",
+                 expiry_samples, expiry_offset[0]);
+        check(expiry_samples == EXPIRY_SAMPLES, $sformatf("%0d of %0d samples of a Nak beside a timer expiry ran",
+                                                          expiry_samples, EXPIRY_SAMPLES));
+        write_register(REG_REPLAY_TIMEOUT, 32'h400);
+        drain();
+        check_no_error_state();
+    endtask
+
+    // ========================================================================
+    // Port disable with a whole flit held
+    // ========================================================================
+
+    // Every partner entry is full, so the ingress holds a whole flit and the
+    // fabric has moved words 0 and 1 of the next when PORT_ENABLE is cleared.
+    // Once credits return, the held flit must leave while the port is
+    // disabled. fab_tx_ready is back by the edge that registers its beat 0 at
+    // phy_tx (cycle T), so words 2 to 7 of the begun flit move at one clk_fab
+    // edge each and word 7 by T + 12. Both flits reach the partner before the
+    // port is enabled again, and no word of a third flit moves until then.
+    localparam int HELD_WORD_BOUND = 12;
+
+    task automatic disable_with_flit_held();
+        int     fab_before [PORTS];
+        int     rx_before  [PORTS];
+        longint start;
+        longint held_start;
+        bit     held;
+        bit     waiting;
+        int     count;
+        int     word_lag;
+        int     word_lag_max;
+        for (int port = 0; port < PORTS; port++) begin
+            fab_before[port] = status[port].fab_sent;
+            control[port].drain_cycles = 1000000;
+            control[port].fab_limit    = PARTNER_SLOTS + 3;
+            control[port].fab_traffic  = 1;
+        end
+        start = cycle;
+        do begin
+            wait_cycles(4);
+            held = 1;
+            for (int port = 0; port < PORTS; port++) begin
+                held &= status[port].fab_sent == fab_before[port] + PARTNER_SLOTS + 1 && status[port].fab_word == 2
+                        && !fab_tx_ready[port];
+            end
+        end while (!held && cycle - start < 1000);
+        check(held, "port disable: not every port holds a whole flit with the fabric at word 2");
+        wait_cycles(20);
+
+        // Disable, then let the partner drain
+        for (int port = 0; port < PORTS; port++) begin
+            fab_before[port] = status[port].fab_sent;
+            rx_before[port]  = status[port].rx_new;
+            flit_starts[port].delete();
+            start_watch[port] = 1;
+        end
+        write_register(REG_PORT_ENABLE, 0);
+        wait_cycles(100);
+        for (int port = 0; port < PORTS; port++) begin
+            check(status[port].fab_word == 2 && status[port].rx_new == rx_before[port],
+                  $sformatf("port %0d: disabled with no credit, yet the fabric went to word %0d and %0d flits left",
+                            port, status[port].fab_word, status[port].rx_new - rx_before[port]));
+            control[port].drain_cycles = 0;
+        end
+        wait_cycles(400);
+
+        word_lag_max = -1;
+        for (int port = 0; port < PORTS; port++) begin
+            count = 0;
+            held_start = -1;
+            foreach (flit_starts[port][index]) begin
+                if (flit_starts[port][index].kind == TYPE_DATA && flit_starts[port][index].marker == (8'h80 | 8'(port))) begin
+                    if (held_start < 0) begin
+                        held_start = flit_starts[port][index].cycle;
+                    end
+                    count++;
+                end
+            end
+            start_watch[port] = 0;
+            held_flit_sent : assert (held_start >= 0)
+            else fail($sformatf("port %0d: the whole flit held at the disable did not leave in 400 cycles with credits back",
+                                port));
+            begun_flit_done : assert (status[port].fab_sent == fab_before[port] + 1)
+            else fail($sformatf("port %0d: the fabric flit begun before the disable stays at word %0d with the port disabled",
+                                port, status[port].fab_word));
+            if (held_start >= 0 && status[port].fab_sent == fab_before[port] + 1) begin
+                word_lag = int'(status[port].fab_sent_cycle - held_start);
+                word_lag_max = word_lag > word_lag_max ? word_lag : word_lag_max;
+                check(word_lag <= HELD_WORD_BOUND,
+                      $sformatf("port %0d: word 7 of the begun flit moved %0d cycles after the held flit began at phy_tx, %0d at most",
+                                port, word_lag, HELD_WORD_BOUND));
+            end
+            check(status[port].rx_new - rx_before[port] == 2 && count == 2,
+                  $sformatf("port %0d: %0d flits reached the partner and %0d fabric flits began at phy_tx with the port disabled, 2 begun before",
+                            port, status[port].rx_new - rx_before[port], count));
+            if (status[port].fab_sent == fab_before[port] + 1) begin
+                check(status[port].fab_word == 0,
+                      $sformatf("port %0d: a fabric flit begun after the disable reached word %0d", port,
+                                status[port].fab_word));
+            end
+        end
+        $display("port disable with a whole flit held: word 7 of the begun flit at most %0d cycles after the held flit left",
+                 word_lag_max);
+
+        // Enable again: the third flit goes, and every flit arrives once
+        write_register(REG_PORT_ENABLE, 32'hFF);
+        start = cycle;
+        do begin
+            wait_cycles(4);
+            waiting = 0;
+            for (int port = 0; port < PORTS; port++) begin
+                waiting |= status[port].fab_sent != fab_before[port] + 2;
+            end
+        end while (waiting && cycle - start < 400);
+        drain();
+        for (int port = 0; port < PORTS; port++) begin
+            check(status[port].rx_new - rx_before[port] == 3,
+                  $sformatf("port %0d: %0d flits reached the partner across the disable, 3 expected", port,
+                            status[port].rx_new - rx_before[port]));
+            control[port].fab_limit = -1;
+        end
+    endtask
+
+    // ========================================================================
+    // Register port after rst_fab_n
+    // ========================================================================
+
+    // While rst_fab_n is asserted the register port answers OKAY with no
+    // wait state. After the release a transfer accepted while llr_regs is
+    // still in its synchronous reset, which lasts to the fourth clk_fab edge,
+    // waits for it and then acts, so every data phase ends by the sixth edge.
+    localparam int AHB_LAST_DATA_EDGE = 6;
+
+    bit reset_response_seen;
+    bit late_wait_seen;
+
+    always @(negedge rst_fab_n) begin
+        reset_response_seen = 0;
+        late_wait_seen      = 0;
+    end
+
+    always @(negedge clk_lnk) begin
+        if (powered_up && !rst_fab_n && !(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0) && !reset_response_seen) begin
+            fail($sformatf("ahb_hreadyout %b ahb_hresp %b during rst_fab_n, 1 and OKAY expected", ahb_hreadyout,
+                           ahb_hresp));
+            reset_response_seen = 1;
+        end
+        if (powered_up && rst_fab_n && ahb_hreadyout !== 1'b1
+                && u_ahb.edges + 2 - fab_release_edge > AHB_LAST_DATA_EDGE && !late_wait_seen) begin
+            fail($sformatf("ahb_hreadyout %b before clk_fab edge %0d after rst_fab_n, wait states end by edge %0d",
+                           ahb_hreadyout, u_ahb.edges + 1 - fab_release_edge, AHB_LAST_DATA_EDGE));
+            late_wait_seen = 1;
+        end
+    end
+
+    // rst_fab_n for 8 clk_fab cycles, released just after a clk_fab edge,
+    // then a write of IRQ_ENABLE or a read of VERSION whose address phase
+    // ends at edge 1, 2, 3 or 4 after the release
+    task automatic access_after_fabric_reset();
+        ahb_transfer_t transfer;
+        logic [31:0]   data;
+        bit            write;
+        int            address_edge;
+        string         kind;
+        for (int trial = 0; trial < 8; trial++) begin
+            write        = trial % 2;
+            address_edge = trial / 2 + 1;
+            kind         = write ? "write" : "read";
+            fabric_may_lose_all();
+            between_edges();
+            rst_fab_n = 0;
+            link_down_due = '0;
+            repeat (8) @(posedge clk_fab_out);
+            #(high_time / 4);
+            rst_fab_n = 1;
+            #0.01;
+            u_ahb.queued.delete();
+            if (write) begin
+                queue_write(REG_IRQ_ENABLE, 32'h5A10);
+            end else begin
+                queue_read(REG_VERSION);
+            end
+            u_ahb.run_queued(fab_release_edge + address_edge);
+            transfer = u_ahb.queued[0];
+            check(transfer.address_edge == fab_release_edge + address_edge,
+                  $sformatf("rst_fab_n release: address phase ended at clk_fab edge %0d, not %0d",
+                            transfer.address_edge - fab_release_edge, address_edge));
+            $display("rst_fab_n release: %s with its address phase at clk_fab edge %0d ends its data phase at edge %0d",
+                     kind, address_edge, transfer.data_edge - fab_release_edge);
+            check(transfer.data_edge - fab_release_edge <= AHB_LAST_DATA_EDGE,
+                  $sformatf("rst_fab_n release: data phase of the transfer at clk_fab edge %0d ended at edge %0d",
+                            address_edge, transfer.data_edge - fab_release_edge));
+            if (!write) begin
+                release_read : assert (transfer.read_data === VERSION_VALUE)
+                else fail($sformatf("rst_fab_n release: VERSION read with its address phase at clk_fab edge %0d returned %h",
+                                    address_edge, transfer.read_data));
+            end
+            wait_cycles(16);
+            if (write) begin
+                read_register(REG_IRQ_ENABLE, data);
+                release_write : assert (data === 32'h5A10)
+                else fail($sformatf("rst_fab_n release: IRQ_ENABLE reads %h after a write of 5A10 with its address phase at clk_fab edge %0d",
+                                    data, address_edge));
+                write_register(REG_IRQ_ENABLE, 0);
+            end
+            fabric_keeps_all();
+        end
     endtask
 
     // ========================================================================
@@ -2879,6 +3308,7 @@ module cecina_llr_tb;
         expect_register(REG_IRQ_STATUS, 0);
         check(irq == 0, "irq high with every link held out of UP");
         write_register(REG_IRQ_ENABLE, 0);
+        access_after_fabric_reset();
 
         // Link-up
         for (int port = 0; port < PORTS; port++) begin
@@ -2914,6 +3344,7 @@ module cecina_llr_tb;
         check(status[2].fab_sent + status[5].fab_sent > fab_before + 20, "an enabled port did not resume");
         drain();
         write_register(REG_IRQ_ENABLE, 0);
+        disable_with_flit_held();
 
         // Link-down events against clearing writes, and each bit alone
         link_down_cases();
