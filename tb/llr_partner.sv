@@ -30,6 +30,7 @@ module llr_partner #(
     localparam int ACK_AGE     = 16;
     localparam int RETRY_LIMIT = 12;
     localparam int SB_REPEAT   = 8;
+    localparam int SB_RESET    = 8;
 
     // ========================================================================
     // Link state (sideband process)
@@ -63,6 +64,7 @@ module llr_partner #(
     int          sb_quiet;
     bit          reset_restart;
     int          stray_messages;
+    int          sb_reset_left;
 
     // ========================================================================
     // Transmitter (lnk process)
@@ -144,11 +146,35 @@ module llr_partner #(
     // new flit whose credit is still out, -1 for an entry taken by a replay
     longint      credit_out [$];
 
+    // Lines that add link latency beyond the direct connection, both ways.
+    // The model works on their far ends, so it sees the DUT late and is seen
+    // late by it.
+    logic [128:0] data_in_line  [$];
+    logic [128:0] data_out_line [$];
+    logic [32:0]  sb_in_line    [$];
+    logic [32:0]  sb_out_line   [$];
+    logic [127:0] line_rx_data;
+    logic         line_rx_valid;
+    logic [127:0] line_tx_data;
+    logic         line_tx_valid;
+    logic [31:0]  line_sb_rx_msg;
+    logic         line_sb_rx_valid;
+    logic [31:0]  line_sb_tx_msg;
+    logic         line_sb_tx_valid;
+
+    // First DUT data flit after the partner's UP
+    bit          first_data_due;
+    bit   [7:0]  up_expected;
+
     initial begin
         tx_valid    = 0;
         tx_data     = '0;
         sb_tx_valid = 0;
         sb_tx_msg   = '0;
+        line_tx_valid    = 0;
+        line_tx_data     = '0;
+        line_sb_tx_valid = 0;
+        line_sb_tx_msg   = '0;
         state       = LINK_INIT;
         seq_lost    = 1;
         status[PORT].state = LINK_INIT;
@@ -266,6 +292,15 @@ module llr_partner #(
         end
         if (state == LINK_UP) begin
             dut_data_since_up = 1;
+        end
+
+        // Both ends restarted at 0, or both resumed
+        if (state == LINK_UP && first_data_due) begin
+            first_data_due = 0;
+            status[PORT].first_sequence = int'(beat[15:8]);
+            check(beat[15:8] == up_expected,
+                  $sformatf("port %0d: first DUT flit after UP has sequence %0d, the partner expects %0d (restart %0d)",
+                            PORT, beat[15:8], up_expected, up_lost));
         end
         if (beat[8 * 4 +: 8] == (8'h80 | 8'(PORT))) begin
             note_fabric_start(PORT, int'(beat[8 * 5 +: 32]));
@@ -469,12 +504,12 @@ module llr_partner #(
         int           bit_index;
         if (!rx_armed) begin
             rx_count = 0;
-            if (state == LINK_INIT && !rx_valid) begin
+            if (state == LINK_INIT && !line_rx_valid) begin
                 rx_armed = 1;
             end
             return;
         end
-        if (!rx_valid) begin
+        if (!line_rx_valid) begin
             if (rx_count != 0) begin
                 rx_count = 0;
                 status[PORT].rx_bad++;
@@ -486,7 +521,7 @@ module llr_partner #(
             end
             return;
         end
-        beat = rx_data;
+        beat = line_rx_data;
         if (rx_count == 0) begin
             if (PORT == trace_port) begin
                 info($sformatf("port %0d: DUT flit type %0d seq %0d nak %0d ack %0d/%0d, partner state %0d", PORT,
@@ -640,17 +675,17 @@ module llr_partner #(
             start_flit();
         end
         if (!tx_active) begin
-            tx_valid = 0;
-            tx_data  = {4{$urandom}};
+            line_tx_valid = 0;
+            line_tx_data  = {4{$urandom}};
             return;
         end
         if (tx_beat == tx_cut_beat) begin
             if (tx_is_nak) begin
                 nak_flit_end_cycle = cycle;
             end
-            tx_active = 0;
-            tx_valid  = 0;
-            tx_data   = '0;
+            tx_active     = 0;
+            line_tx_valid = 0;
+            line_tx_data  = '0;
             return;
         end
         beat = tx_flit[128 * tx_beat +: 128];
@@ -664,12 +699,14 @@ module llr_partner #(
         if (tx_beat == 15 && tx_is_nak && state == LINK_UP) begin
             nak_waiting   = tx_bad_beat < 0 && tx_cut_beat < 0 && flit_byte(tx_flit, 2) + 8'd1 != dut_next;
             nak_sequence  = flit_byte(tx_flit, 2) + 8'd1;
-            nak_end_cycle = cycle;
+            // The loop counts from the DUT's pins, and the line adds its
+            // latency once each way
+            nak_end_cycle = cycle + 2 * (control[PORT].data_latency - 1);
             nak_clean     = !dut_in_replay;
             status[PORT].nak_end_cycle = cycle;
         end
-        tx_valid = 1;
-        tx_data  = beat;
+        line_tx_valid = 1;
+        line_tx_data  = beat;
         tx_beat++;
         if (tx_beat == 16) begin
             tx_active = 0;
@@ -747,13 +784,13 @@ module llr_partner #(
     // with a delay of its own.
     function automatic bit dut_may_hold();
         int free_seen;
-        if (cycle - freed_sent_cycle >= 24) begin
+        if (cycle - freed_sent_cycle >= 20 + control[PORT].sb_latency) begin
             freed_delivered = freed_in_flight;
         end
         free_seen = PARTNER_SLOTS - occupancy - int'(8'(freed_count - freed_delivered)) - (rx_count != 0 ? 1 : 0);
         return state != LINK_UP || !dut_data_since_up
                || cycle - last_reset_cycle < 64
-               || rx_valid
+               || line_rx_valid
                || (tx_active && tx_is_nak) || cycle - nak_flit_end_cycle <= 12
                || free_seen <= 1
                || control[PORT].freeze_acks || 8'(dut_next - acked_next) >= 8'd30;
@@ -794,7 +831,7 @@ module llr_partner #(
     function automatic void link_cycle();
         take_delayed_messages();
         if (tx_is_nak && tx_active && cycle == nak_beat0_cycle + 1) begin
-            nak_dut_idle = !rx_valid;
+            nak_dut_idle = !line_rx_valid;
         end
         if (control[PORT].restart_lost && state == LINK_UP) begin
             partner_reset();
@@ -820,9 +857,28 @@ module llr_partner #(
         end
     endfunction
 
+    // A latency of N cycles keeps N - 1 beats on the line in each direction
+    function automatic void data_line_in();
+        data_in_line.push_back({rx_valid, rx_data});
+        {line_rx_valid, line_rx_data} = {1'b0, 128'h0};
+        while (data_in_line.size() >= control[PORT].data_latency) begin
+            {line_rx_valid, line_rx_data} = data_in_line.pop_front();
+        end
+    endfunction
+
+    function automatic void data_line_out();
+        data_out_line.push_back({line_tx_valid, line_tx_data});
+        {tx_valid, tx_data} = {1'b0, 128'h0};
+        while (data_out_line.size() >= control[PORT].data_latency) begin
+            {tx_valid, tx_data} = data_out_line.pop_front();
+        end
+    endfunction
+
     always @(negedge clk_lnk) begin
-        if (started) begin
+        if (started && !control[PORT].detached) begin
+            data_line_in();
             link_cycle();
+            data_line_out();
         end
     end
 
@@ -844,14 +900,21 @@ module llr_partner #(
         dut_next_known  = 0;
         dut_data_since_up   = 0;
         sent_any_armed_seen = 0;
-        status[PORT].state = LINK_INIT;
+        status[PORT].state          = LINK_INIT;
+        status[PORT].dut_armed_seen = 0;
         status[PORT].restarts++;
     endfunction
 
+    // The decision of a restart is kept in seq_lost until the DUT's first
+    // CREDIT of this UP shows that it came UP in the same phase.
     function automatic void go_up();
         logic [7:0] distance;
         up_lost      = seq_lost || dut_seq_lost;
+        seq_lost     = up_lost;
         dut_up_phase = dut_phase;
+        status[PORT].up_lost_last = up_lost;
+        status[PORT].up_dut_phase = dut_phase;
+        status[PORT].up_cycle     = cycle;
 
         // The DUT drops the flits it sent into the partner's reset
         if (reset_restart) begin
@@ -874,6 +937,8 @@ module llr_partner #(
             end
             replay_timer = 0;
         end
+        first_data_due = 1;
+        up_expected    = expected;
         if (verbose) begin
             info($sformatf("port %0d: partner UP, lost %0d, DUT expects %0d, partner expects %0d, ack pointer %0d, next %0d, replay %0d",
                            PORT, up_lost, dut_expected, expected, ack_pointer, next_sequence, replay_pending));
@@ -883,7 +948,6 @@ module llr_partner #(
         base_pending       = 1;
         dut_data_since_up  = 0;
         credit_bad_cycles  = 0;
-        seq_lost           = 0;
         state              = LINK_UP;
         idle_timer         = 0;
         status[PORT].state = LINK_UP;
@@ -943,13 +1007,17 @@ module llr_partner #(
         if (echo_field != phase) begin
             return;
         end
-        if (armed_bit && seen_bit && control[PORT].sb_hold_dut_seen) begin
+        // Until the partner has sent its own, the DUT's armed and seen is
+        // lost on the line when a sideband reset waits for it
+        if (armed_bit && seen_bit && (control[PORT].sb_hold_dut_seen
+                                      || (control[PORT].sb_reset_at_up_init && !sent_armed_seen))) begin
             return;
         end
         dut_seq_lost   = lost_bit;
         dut_expected   = message[15:8];
         dut_phase      = phase_field;
         dut_armed_seen = armed_bit && seen_bit;
+        status[PORT].dut_armed_seen = dut_armed_seen;
         if (dut_armed_seen && sent_armed_seen && !control[PORT].hold_up) begin
             go_up();
         end
@@ -1005,6 +1073,9 @@ module llr_partner #(
                 end
                 check(message[28:20] == 0, $sformatf("port %0d: CREDIT %h with unused bits set", PORT, message));
                 dut_freed = message[15:8];
+                if (state == LINK_UP) begin
+                    seq_lost = 0;
+                end
                 if (int'(message[19:16]) > dut_free_max) begin
                     dut_free_max = int'(message[19:16]);
                 end
@@ -1058,7 +1129,7 @@ module llr_partner #(
         end
         status[PORT].sb_sent++;
         if (!drop && message_good(message) && message[31:29] == MSG_CREDIT) begin
-            if (cycle - freed_sent_cycle >= 24) begin
+            if (cycle - freed_sent_cycle >= 20 + control[PORT].sb_latency) begin
                 freed_delivered = freed_in_flight;
             end
             freed_in_flight  = message[15:8];
@@ -1067,13 +1138,80 @@ module llr_partner #(
         if (verbose && message[31:29] == MSG_INIT) begin
             info($sformatf("port %0d: partner sends INIT %h%s", PORT, message, drop ? ", dropped" : ""));
         end
-        sb_tx_valid = !drop;
-        sb_tx_msg   = message;
+        line_sb_tx_valid = !drop;
+        line_sb_tx_msg   = message;
+    endfunction
+
+    // The sideband line holds whole clk_sb cycles, so a latency that is not
+    // a multiple of four clk_lnk cycles is rounded up.
+    function automatic int sb_line_stages();
+        return (control[PORT].sb_latency + 3) / 4 - 1;
+    endfunction
+
+    function automatic void sb_line_in();
+        sb_in_line.push_back({sb_rx_valid, sb_rx_msg});
+        {line_sb_rx_valid, line_sb_rx_msg} = {1'b0, 32'h0};
+        while (sb_in_line.size() > sb_line_stages()) begin
+            {line_sb_rx_valid, line_sb_rx_msg} = sb_in_line.pop_front();
+        end
+    endfunction
+
+    function automatic void sb_line_out();
+        sb_out_line.push_back({line_sb_tx_valid, line_sb_tx_msg});
+        {sb_tx_valid, sb_tx_msg} = {1'b0, 32'h0};
+        while (sb_out_line.size() > sb_line_stages()) begin
+            {sb_tx_valid, sb_tx_msg} = sb_out_line.pop_front();
+        end
+    endfunction
+
+    // The DUT's INIT with armed, seen and seq_lost after its rst_lnk_n, seen
+    // at the pins once the partner has sent its own armed and seen. The DUT
+    // is then UP, or will be when that INIT of the partner arrives.
+    function automatic bit up_init_at_pins();
+        return sb_rx_valid && message_good(sb_rx_msg) && sb_rx_msg[31:29] == MSG_INIT
+               && sb_rx_msg[22:20] == 3'b111 && state == LINK_INIT && sent_armed_seen;
+    endfunction
+
+    // A reset of the partner's own sideband side, as by its rst_sb_n held for
+    // SB_RESET clk_sb cycles, which is longer than the line. Messages that
+    // arrive meanwhile are lost, its link layer keeps its state and seq_lost,
+    // and the phase starts again from 0.
+    function automatic void sideband_reset();
+        control[PORT].sb_reset_at_up_init = 0;
+        status[PORT].sb_resets++;
+        status[PORT].sb_reset_dut_phase = sb_rx_msg[25:24];
+        if (verbose) begin
+            info($sformatf("port %0d: partner rst_sb_n with INIT %h from the DUT on the line", PORT, sb_rx_msg));
+        end
+        state              = LINK_DOWN;
+        status[PORT].state = LINK_DOWN;
+        answer_due         = 0;
+        credit_due         = 0;
+        seen               = 0;
+        sent_armed_seen    = 0;
+        dut_armed_seen     = 0;
+        sb_reset_left      = SB_RESET;
     endfunction
 
     always @(negedge clk_sb) begin
-        if (started) begin
-            sideband_cycle();
+        if (started && !control[PORT].detached) begin
+            if (control[PORT].sb_reset_at_up_init && up_init_at_pins()) begin
+                sideband_reset();
+            end
+            sb_line_in();
+            line_sb_tx_valid = 0;
+            if (sb_reset_left > 0) begin
+                sb_reset_left--;
+                if (sb_reset_left == 0) begin
+                    phase = 2'd0;
+                    echo  = 2'd0;
+                    enter_init();
+                    status[PORT].sb_reset_end_cycle = cycle;
+                end
+            end else begin
+                sideband_cycle();
+            end
+            sb_line_out();
         end
     end
 
@@ -1084,8 +1222,8 @@ module llr_partner #(
         int          bit_index;
 
         // Receive
-        if (sb_rx_valid) begin
-            message   = sb_rx_msg;
+        if (line_sb_rx_valid) begin
+            message   = line_sb_rx_msg;
             corrupted = 0;
             if (control[PORT].sb_rx_corrupt_percent > 0 && $urandom_range(99) < control[PORT].sb_rx_corrupt_percent) begin
                 bit_index = $urandom_range(31);
@@ -1103,8 +1241,7 @@ module llr_partner #(
             end
         end
 
-        // Send
-        sb_tx_valid = 0;
+        // Send, a CREDIT only in UP
         if (sb_quiet > 0) begin
             sb_quiet--;
             return;
@@ -1124,23 +1261,27 @@ module llr_partner #(
             send(init_message(expected, own_free_entries(), 1, 1, up_lost, 1, phase, dut_up_phase));
             credit_sent = freed_count;
             idle_timer  = 0;
-        end else if (freed_count != credit_sent || credit_due || control[PORT].sb_send_now) begin
+        end else if (state == LINK_UP && (freed_count != credit_sent || credit_due || control[PORT].sb_send_now)) begin
             credit_due  = 0;
             control[PORT].sb_send_now = 0;
             credit_sent = freed_count;
             send(credit_message(freed_count, own_free_entries()));
             idle_timer  = 0;
-        end else if (state == LINK_INIT && init_timer >= SB_REPEAT) begin
+        end else if (state == LINK_INIT && (init_timer >= SB_REPEAT || control[PORT].sb_init_now)) begin
+            // hold_seen keeps the partner's seen back, so that the DUT cannot
+            // come UP before the partner
             init_timer = 0;
-            send(init_message(expected, own_free_entries(), armed_flag, seen, seq_lost, 0, phase, echo));
-            if (armed_flag && seen) begin
+            control[PORT].sb_init_now = 0;
+            send(init_message(expected, own_free_entries(), armed_flag, seen && !control[PORT].hold_seen, seq_lost, 0,
+                              phase, echo));
+            if (armed_flag && seen && !control[PORT].hold_seen) begin
                 sent_armed_seen     = 1;
                 sent_any_armed_seen = 1;
                 if (dut_armed_seen && !control[PORT].hold_up) begin
                     go_up();
                 end
             end
-        end else if (idle_timer >= SB_REPEAT || control[PORT].sb_credit_flood) begin
+        end else if (state == LINK_UP && (idle_timer >= SB_REPEAT || control[PORT].sb_credit_flood)) begin
             credit_sent = freed_count;
             send(credit_message(freed_count, own_free_entries()));
             idle_timer = 0;

@@ -273,6 +273,13 @@ package llr_tb_pkg;
         bit  freed_may_restart;
         bit  restart_lost;
         bit  sb_credit_flood;
+        bit  sb_reset_at_up_init;
+        bit  hold_seen;
+        bit  sb_init_now;
+        // link between the pins and the partner, clk_lnk cycles pin to pin
+        int  data_latency;
+        int  sb_latency;
+        bit  detached;
         // scoreboard
         bit  loss_allowed;
         // fabric model
@@ -351,6 +358,15 @@ package llr_tb_pkg;
         // DUT phase, from its INITs, forgotten at rst_sb_n
         bit     dut_phase_known;
         bit [1:0] dut_phase_last;
+        // partner's own sideband resets and the last UP
+        int     sb_resets;
+        bit [1:0] sb_reset_dut_phase;
+        longint sb_reset_end_cycle;
+        bit     dut_armed_seen;
+        longint up_cycle;
+        bit     up_lost_last;
+        bit [1:0] up_dut_phase;
+        int     first_sequence;
         int     ready_holds;
         int     ready_lag_max;
     } port_status_t;
@@ -429,6 +445,8 @@ package llr_tb_pkg;
         control[port].tx_limit          = -1;
         control[port].fab_limit         = -1;
         control[port].fab_ready_percent = 100;
+        control[port].data_latency      = 1;
+        control[port].sb_latency        = 4;
     endfunction
 
 endpackage
