@@ -1245,6 +1245,11 @@ Run                                 What it holds
                                     ``credit_round_trip_cycles``).
 ==================================  ================================================
 
+The ``rst_sb`` run ends with ``rst_lnk_n`` at the block and then the
+partner's ``rst_sb_n`` while the block comes UP alone, and with the mirror
+case, at L_data = 2 and L_sb = 20, where both ends must restart at sequence
+0 and carry traffic again within 236 and 252 cycles of the last reset.
+
 15.2 Mutants and Coverage
 -------------------------
 

@@ -3278,6 +3278,231 @@ module cecina_llr_tb;
     endtask
 
     // ========================================================================
+    // Link reset at one end and sideband reset at the other
+    // ========================================================================
+
+    // Link latencies of these cases, clk_lnk cycles pin to pin
+    localparam int PAIR_DATA_LATENCY = 2;
+    localparam int PAIR_SB_LATENCY   = 20;
+    localparam int INIT_PERIOD       = 32;
+
+    // Traffic flows again within FLOW_BOUND cycles of the end of the last
+    // reset. The restart INIT leaves within one clk_sb cycle and crosses
+    // the line, the handshake then takes at most two INIT periods and two
+    // crossings, the first CREDIT after UP one INIT period and one
+    // crossing, and a flit reaches the fabric t_credit + t_start + 15 +
+    // L_data + t_verdict + t_offer + t_read later. Each of the four
+    // messages in that chain is allowed one clk_sb cycle to be taken.
+    localparam int FLOW_BOUND = 4 + PAIR_SB_LATENCY + 2 * (INIT_PERIOD + PAIR_SB_LATENCY)
+                                + INIT_PERIOD + PAIR_SB_LATENCY + 38 + PAIR_DATA_LATENCY + 4 * 4;
+
+    task automatic read_counters(output int errors [PORTS], output int replays [PORTS]);
+        logic [31:0] data;
+        for (int port = 0; port < PORTS; port++) begin
+            read_register(reg_crc_errors(port), data);
+            errors[port] = int'(data);
+            read_register(reg_replays(port), data);
+            replays[port] = int'(data);
+        end
+    endtask
+
+    // After the UP that follows ups[port], the first new flit each way
+    task automatic wait_flow(string name, longint since [PORTS], int ups [PORTS], int bound);
+        int     stage       [PORTS];
+        int     sent_seen   [PORTS];
+        int     taken_seen  [PORTS];
+        longint flowing     [PORTS];
+        longint start;
+        bit     done;
+        start = cycle;
+        stage = '{default: 0};
+        do begin
+            @(negedge clk_lnk);
+            done = 1;
+            for (int port = 0; port < PORTS; port++) begin
+                if (stage[port] == 0 && status[port].link_ups > ups[port]) begin
+                    stage[port]      = 1;
+                    sent_seen[port]  = status[port].rx_new;
+                    taken_seen[port] = status[port].fab_received;
+                end
+                if (stage[port] == 1 && status[port].rx_new > sent_seen[port]
+                        && status[port].fab_received > taken_seen[port]) begin
+                    stage[port]   = 2;
+                    flowing[port] = cycle;
+                end
+                done &= stage[port] == 2;
+            end
+        end while (!done && cycle - start < 4000);
+        for (int port = 0; port < PORTS; port++) begin
+            if (stage[port] != 2) begin
+                fail($sformatf("port %0d: no flit both ways within 4000 cycles of %s", port, name));
+            end else begin
+                $display("port %0d: flits both ways %0d cycles after %s, bound %0d", port, flowing[port] - since[port],
+                         name, bound);
+                check(flowing[port] - since[port] <= bound,
+                      $sformatf("port %0d: flits both ways only %0d cycles after %s, bound %0d", port,
+                                flowing[port] - since[port], name, bound));
+            end
+        end
+    endtask
+
+    // Both ends restarted at 0 at the last UP
+    function automatic void check_restart_at_zero(string name);
+        for (int port = 0; port < PORTS; port++) begin
+            check(status[port].up_lost_last,
+                  $sformatf("port %0d: link UP again without seq_lost after %s", port, name));
+            check(status[port].first_sequence == 0,
+                  $sformatf("port %0d: first DUT flit after %s has sequence %0d, not 0", port, name,
+                            status[port].first_sequence));
+        end
+    endfunction
+
+    // rst_lnk_n at the block, then the partner's rst_sb_n while the DUT's
+    // INIT that brings it UP alone is on the line. The DUT must go back to
+    // INIT with seq_lost still set.
+    task automatic link_reset_then_partner_sideband();
+        int     ups       [PORTS];
+        int     resets    [PORTS];
+        longint since     [PORTS];
+        int     errors    [PORTS];
+        int     replays   [PORTS];
+        longint start;
+        bit     done;
+        for (int port = 0; port < PORTS; port++) begin
+            ups[port]    = status[port].link_ups;
+            resets[port] = status[port].sb_resets;
+            control[port].sb_reset_at_up_init = 1;
+            control[port].expect_cut          = 1;
+            control[port].freed_may_restart   = 1;
+        end
+        pulse_reset(1, 0, 0, 8);
+        start = cycle;
+        do begin
+            wait_cycles(4);
+            done = 1;
+            for (int port = 0; port < PORTS; port++) begin
+                done &= status[port].sb_resets > resets[port] && status[port].state != LINK_DOWN;
+            end
+        end while (!done && cycle - start < 2000);
+        for (int port = 0; port < PORTS; port++) begin
+            check(status[port].sb_resets == resets[port] + 1,
+                  $sformatf("port %0d: the DUT's INIT with armed, seen and seq_lost never came while the partner waited",
+                            port));
+            since[port] = status[port].sb_reset_end_cycle;
+        end
+        wait_flow("the partner's rst_sb_n", since, ups, FLOW_BOUND);
+        wait_link_up();
+        for (int port = 0; port < PORTS; port++) begin
+            check(status[port].up_dut_phase == status[port].sb_reset_dut_phase + 2'd1,
+                  $sformatf("port %0d: DUT phase %0d on the line at the partner's rst_sb_n and %0d at the new UP, so the DUT was not UP alone",
+                            port, status[port].sb_reset_dut_phase, status[port].up_dut_phase));
+        end
+        check_restart_at_zero("rst_lnk_n at the block and rst_sb_n at the partner");
+        wait_cycles(300);
+        drain();
+
+        // rst_lnk_n clears both counters, and nothing since is an error or a replay
+        read_counters(errors, replays);
+        for (int port = 0; port < PORTS; port++) begin
+            check(errors[port] == 0 && replays[port] == 0,
+                  $sformatf("port %0d: CRC_ERRORS %0d and REPLAYS %0d after rst_lnk_n at the block and rst_sb_n at the partner, 0 expected",
+                            port, errors[port], replays[port]));
+            control[port].expect_cut        = 0;
+            control[port].freed_may_restart = 0;
+        end
+        write_register(REG_IRQ_STATUS, IRQ_LINK_BITS);
+    endtask
+
+    // The partner's link layer restarts, comes UP alone with the decision
+    // set, and rst_sb_n at the block loses its INIT on the line. The partner
+    // must keep seq_lost until the DUT's first CREDIT of an UP.
+    task automatic partner_reset_then_block_sideband();
+        int     ups            [PORTS];
+        longint since          [PORTS];
+        int     errors_before  [PORTS];
+        int     replays_before [PORTS];
+        int     errors         [PORTS];
+        int     replays        [PORTS];
+        longint start;
+        bit     done;
+        all_traffic(1, 1);
+        wait_cycles(300);
+        read_counters(errors_before, replays_before);
+        for (int port = 0; port < PORTS; port++) begin
+            control[port].hold_seen    = 1;
+            control[port].restart_lost = 1;
+            control[port].expect_cut   = 1;
+        end
+        link_down_due |= dut_up;
+        dut_up = '0;
+
+        // Every partner in INIT with the DUT's armed and seen taken
+        start = cycle;
+        do begin
+            wait_cycles(4);
+            done = 1;
+            for (int port = 0; port < PORTS; port++) begin
+                done &= status[port].state == LINK_INIT && status[port].dut_armed_seen;
+            end
+        end while (!done && cycle - start < 2000);
+        check(done, "partners not all in INIT with the DUT's armed and seen taken after 2000 cycles");
+
+        // All partners send armed and seen in one clk_sb cycle and go UP
+        for (int port = 0; port < PORTS; port++) begin
+            ups[port] = status[port].link_ups;
+            control[port].hold_seen   = 0;
+            control[port].sb_init_now = 1;
+        end
+        start = cycle;
+        do begin
+            @(negedge clk_lnk);
+            done = 1;
+            for (int port = 0; port < PORTS; port++) begin
+                done &= status[port].link_ups > ups[port];
+            end
+        end while (!done && cycle - start < 16);
+        for (int port = 0; port < PORTS; port++) begin
+            check(status[port].link_ups == ups[port] + 1 && status[port].up_lost_last,
+                  $sformatf("port %0d: partner not UP with seq_lost within one clk_sb cycle of its armed and seen", port));
+            ups[port] = status[port].link_ups;
+        end
+        pulse_reset(0, 0, 1, 4 * 8);
+        for (int port = 0; port < PORTS; port++) begin
+            since[port] = cycle;
+        end
+        // The block's restart INIT waits for its sideband's fifth clk_sb edge
+        wait_flow("rst_sb_n at the block", since, ups, FLOW_BOUND - 4 + 4 * SB_FIRST_EDGE);
+        wait_link_up();
+        check_restart_at_zero("the partner's rst_lnk_n and rst_sb_n at the block");
+        wait_cycles(300);
+        drain();
+
+        // The partner's reset may cut one flit, and no replay is due
+        read_counters(errors, replays);
+        for (int port = 0; port < PORTS; port++) begin
+            check(errors[port] - errors_before[port] <= 1 && replays[port] == replays_before[port],
+                  $sformatf("port %0d: CRC_ERRORS %0d to %0d and REPLAYS %0d to %0d across the partner's rst_lnk_n and rst_sb_n at the block, at most one cut flit expected",
+                            port, errors_before[port], errors[port], replays_before[port], replays[port]));
+            control[port].expect_cut = 0;
+        end
+        write_register(REG_IRQ_STATUS, IRQ_LINK_BITS);
+    endtask
+
+    task automatic reset_pair_cases();
+        drain();
+        for (int port = 0; port < PORTS; port++) begin
+            control[port].data_latency = PAIR_DATA_LATENCY;
+            control[port].sb_latency   = PAIR_SB_LATENCY;
+        end
+        all_traffic(1, 1);
+        wait_cycles(300);
+        link_reset_then_partner_sideband();
+        partner_reset_then_block_sideband();
+        check_no_error_state();
+        report_ports();
+    endtask
+
+    // ========================================================================
     // Run selection
     // ========================================================================
 
@@ -3303,6 +3528,7 @@ module cecina_llr_tb;
         end else if (test_name == "rst_sb") begin
             early_up_case();
             run_rst_sb();
+            reset_pair_cases();
         end else begin
             power_up();
             wait_link_up();
