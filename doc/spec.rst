@@ -1248,7 +1248,11 @@ Run                                 What it holds
 The ``rst_sb`` run ends with ``rst_lnk_n`` at the block and then the
 partner's ``rst_sb_n`` while the block comes UP alone, and with the mirror
 case, at L_data = 2 and L_sb = 20, where both ends must restart at sequence
-0 and carry traffic again within 236 and 252 cycles of the last reset.
+0 and carry traffic again within 236 and 252 cycles of the last reset. The
+``round_trip`` run also loops ports 3 and 4 to each other at L_data = 4 and
+L_sb = 16 with full-rate traffic both ways, and fails if either direction
+falls below one flit per 16 clk_lnk cycles over 3,200 cycles (FIGURE
+``looped_cycles_per_flit``).
 
 15.2 Mutants and Coverage
 -------------------------

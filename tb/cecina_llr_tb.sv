@@ -93,6 +93,12 @@ module cecina_llr_tb;
     // Models
     // ========================================================================
 
+    // Partner outputs, which reach the pins unless the port is looped
+    logic [1023:0] partner_data;
+    logic [7:0]    partner_valid;
+    logic [255:0]  partner_msg;
+    logic [7:0]    partner_msg_valid;
+
     for (genvar port = 0; port < PORTS; port++) begin : g_port
         llr_partner #(
             .PORT (port)
@@ -102,12 +108,12 @@ module cecina_llr_tb;
             .rst_lnk_n   (rst_lnk_n),
             .rx_data     (phy_tx_data[128 * port +: 128]),
             .rx_valid    (phy_tx_valid[port]),
-            .tx_data     (phy_rx_data[128 * port +: 128]),
-            .tx_valid    (phy_rx_valid[port]),
+            .tx_data     (partner_data[128 * port +: 128]),
+            .tx_valid    (partner_valid[port]),
             .sb_rx_msg   (sb_tx_msg[32 * port +: 32]),
             .sb_rx_valid (sb_tx_valid[port]),
-            .sb_tx_msg   (sb_rx_msg[32 * port +: 32]),
-            .sb_tx_valid (sb_rx_valid[port])
+            .sb_tx_msg   (partner_msg[32 * port +: 32]),
+            .sb_tx_valid (partner_msg_valid[port])
         );
 
         llr_fabric #(
@@ -643,7 +649,7 @@ module cecina_llr_tb;
             wait_cycles(8);
             up = 1;
             for (int port = 0; port < PORTS; port++) begin
-                up &= status[port].state == LINK_UP;
+                up &= status[port].state == LINK_UP || loop_peer[port] >= 0;
             end
         end while (!up && cycle - start < limit);
         for (int port = 0; port < PORTS; port++) begin
@@ -1252,6 +1258,7 @@ module cecina_llr_tb;
         end
         worst = 0.0;
         for (int port = 0; port < PORTS; port++) begin
+            if (loop_peer[port] >= 0) continue;
             for (int direction = 0; direction < 2; direction++) begin
                 count = last_count[direction][port] - first_count[direction][port];
                 if (count < 10) begin
@@ -1293,10 +1300,14 @@ module cecina_llr_tb;
         int longest;
         int receive_part;
         $display("partner delay %0d clk_lnk cycles", partner_delay);
-        run_workload();
+        fork
+            run_workload();
+            measure_loop();
+        join
         longest      = 0;
         receive_part = 0;
         for (int port = 0; port < PORTS; port++) begin
+            if (loop_peer[port] >= 0) continue;
             $display("port %0d receive loop: %0d credits back, round trip %0d clk_lnk cycles at most, %0d of them in the DUT",
                      port, status[port].round_trip_samples, status[port].round_trip_max, status[port].receive_part_max);
             check(status[port].round_trip_samples > 100,
@@ -3278,6 +3289,104 @@ module cecina_llr_tb;
     endtask
 
     // ========================================================================
+    // Two ports of the block looped to each other
+    // ========================================================================
+
+    // In the round_trip run ports LOOP_FIRST and LOOP_SECOND take each
+    // other's phy_tx after loop_data_latency cycles and sb_tx after
+    // loop_sb_latency cycles, pin to pin, in place of their partners. The
+    // lines act at falling clk_lnk edges, away from every edge that
+    // registers a pin. Both ports share clk_sb, so a sideband latency that
+    // is not a multiple of four clk_lnk cycles acts as the next multiple.
+    localparam int LOOP_FIRST  = 3;
+    localparam int LOOP_SECOND = 4;
+    localparam int LOOP_WINDOW = 3200;
+
+    int           loop_data_latency = 4;
+    int           loop_sb_latency   = 16;
+    logic [128:0] loop_data_line [PORTS][$];
+    logic [32:0]  loop_sb_line   [PORTS][$];
+    logic [127:0] loop_data      [PORTS] = '{default: '0};
+    logic         loop_valid     [PORTS] = '{default: 1'b0};
+    logic [31:0]  loop_msg       [PORTS] = '{default: '0};
+    logic         loop_msg_valid [PORTS] = '{default: 1'b0};
+
+    for (genvar port = 0; port < PORTS; port++) begin : g_line
+        assign phy_rx_data[128 * port +: 128] = loop_peer[port] >= 0 ? loop_data[port] : partner_data[128 * port +: 128];
+        assign phy_rx_valid[port]             = loop_peer[port] >= 0 ? loop_valid[port] : partner_valid[port];
+        assign sb_rx_msg[32 * port +: 32]     = loop_peer[port] >= 0 ? loop_msg[port] : partner_msg[32 * port +: 32];
+        assign sb_rx_valid[port]              = loop_peer[port] >= 0 ? loop_msg_valid[port] : partner_msg_valid[port];
+    end
+
+    // A latency of N cycles keeps N - 1 samples on the line
+    always @(negedge clk_lnk) begin
+        for (int port = 0; port < PORTS; port++) begin
+            int peer;
+            peer = loop_peer[port];
+            if (peer >= 0) begin
+                loop_data_line[port].push_back({phy_tx_valid[peer], phy_tx_data[128 * peer +: 128]});
+                while (loop_data_line[port].size() >= loop_data_latency) begin
+                    {loop_valid[port], loop_data[port]} = loop_data_line[port].pop_front();
+                end
+                loop_sb_line[port].push_back({sb_tx_valid[peer], sb_tx_msg[32 * peer +: 32]});
+                while (loop_sb_line[port].size() >= loop_sb_latency) begin
+                    {loop_msg_valid[port], loop_msg[port]} = loop_sb_line[port].pop_front();
+                end
+            end
+        end
+    end
+
+    task automatic loop_ports();
+        void'($value$plusargs("loop_data=%d", loop_data_latency));
+        void'($value$plusargs("loop_sb=%d", loop_sb_latency));
+        loop_peer[LOOP_FIRST]  = LOOP_SECOND;
+        loop_peer[LOOP_SECOND] = LOOP_FIRST;
+        control[LOOP_FIRST].detached  = 1;
+        control[LOOP_SECOND].detached = 1;
+        $display("ports %0d and %0d looped with L_data = %0d and L_sb = %0d clk_lnk cycles", LOOP_FIRST, LOOP_SECOND,
+                 loop_data_latency, loop_sb_latency);
+    endtask
+
+    // Each direction is judged at its receiving fabric over the same window
+    // as the workload, from the last flit before it to the last flit in it.
+    task automatic measure_loop();
+        int     receiver [2];
+        int     first_count [2];
+        longint first_cycle [2];
+        int     count;
+        real    rate;
+        real    worst;
+        receiver[0] = LOOP_SECOND;
+        receiver[1] = LOOP_FIRST;
+        wait_cycles(600);
+        for (int direction = 0; direction < 2; direction++) begin
+            first_count[direction] = status[receiver[direction]].fab_received;
+            first_cycle[direction] = status[receiver[direction]].fab_received_cycle;
+        end
+        wait_cycles(LOOP_WINDOW);
+        worst = 0.0;
+        for (int direction = 0; direction < 2; direction++) begin
+            count = status[receiver[direction]].fab_received - first_count[direction];
+            if (count < 10) begin
+                fail($sformatf("looped port %0d to %0d: only %0d flits in %0d cycles", receiver[1 - direction],
+                               receiver[direction], count, LOOP_WINDOW));
+                rate = 1000.0;
+            end else begin
+                rate = real'(status[receiver[direction]].fab_received_cycle - first_cycle[direction]) / real'(count);
+            end
+            $display("looped port %0d to %0d: %0d flits, %.2f clk_lnk cycles per flit", receiver[1 - direction],
+                     receiver[direction], count, rate);
+            check($rtoi(rate * 10.0 + 0.5) <= 160,
+                  $sformatf("looped port %0d to %0d: %.2f clk_lnk cycles per flit at L_data = %0d and L_sb = %0d, limit 16.0",
+                            receiver[1 - direction], receiver[direction], rate, loop_data_latency, loop_sb_latency));
+            if (rate > worst) begin
+                worst = rate;
+            end
+        end
+        $display("FIGURE looped_cycles_per_flit %.1f", worst);
+    endtask
+
+    // ========================================================================
     // Link reset at one end and sideband reset at the other
     // ========================================================================
 
@@ -3530,6 +3639,9 @@ module cecina_llr_tb;
             run_rst_sb();
             reset_pair_cases();
         end else begin
+            if (test_name == "round_trip") begin
+                loop_ports();
+            end
             power_up();
             wait_link_up();
             case (test_name)

@@ -129,9 +129,10 @@ module llr_fabric #(
             tx_ready_dropped = 0;
             drop_reported    = 0;
         end
+        // Only a partner model can tell why a looped port held its flit
         if (drop_pending && cycle >= drop_cycle + CAUSE_AFTER) begin
             drop_pending = 0;
-            if (status[PORT].hold_cause_cycle < drop_cycle - CAUSE_BEFORE) begin
+            if (status[PORT].hold_cause_cycle < drop_cycle - CAUSE_BEFORE && loop_peer[PORT] < 0) begin
                 ready_fail($sformatf("port %0d: fab_tx_ready dropped after word %0d at cycle %0d with the link UP, credit left, phy_tx idle and no Nak",
                                      PORT, drop_word, drop_cycle));
             end
@@ -171,7 +172,11 @@ module llr_fabric #(
                 tx_word++;
                 if (tx_word == 8) begin
                     ahead_number = tx_number;
-                    expect_at_partner(PORT, tx_flit, 0);
+                    if (loop_peer[PORT] >= 0) begin
+                        expect_at_fabric(loop_peer[PORT], tx_flit, 0);
+                    end else begin
+                        expect_at_partner(PORT, tx_flit, 0);
+                    end
                     status[PORT].fab_sent++;
                     status[PORT].fab_sent_cycle = cycle;
                     tx_word = 0;

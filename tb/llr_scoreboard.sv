@@ -26,6 +26,9 @@ package llr_scoreboard_pkg;
     // Markers of flits that arrived while the fabric side was in reset
     logic [39:0] discard_due     [PORTS][$];
 
+    // Port whose phy_tx and sb_tx feed this port's inputs, -1 for a partner
+    int          loop_peer       [PORTS] = '{default: -1};
+
     // ========================================================================
     // Expected flits
     // ========================================================================
@@ -130,7 +133,7 @@ package llr_scoreboard_pkg;
             end
         end
         while (to_fabric[port].size() > 0) begin
-            if (fabric_match(to_fabric[port][0], flit)) begin
+            if (loop_peer[port] >= 0 ? partner_match(to_fabric[port][0], flit) : fabric_match(to_fabric[port][0], flit)) begin
                 void'(to_fabric[port].pop_front());
                 void'(to_fabric_optional[port].pop_front());
                 remember(fabric_history[port], flit);
