@@ -1004,6 +1004,15 @@ module llr_partner #(
             seen = 1;
             echo = phase_field;
         end
+
+        // In INIT an INIT with seen = 0 or of another phase than the DUT's
+        // handshake INIT already taken means that the DUT restarted, so that
+        // one no longer counts, unless this INIT is itself a handshake INIT
+        if (dut_armed_seen && (!seen_bit || phase_field != dut_phase)
+                && !(armed_bit && seen_bit && echo_field == phase)) begin
+            dut_armed_seen = 0;
+            status[PORT].dut_armed_seen = 0;
+        end
         if (echo_field != phase) begin
             return;
         end
