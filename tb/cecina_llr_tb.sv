@@ -93,6 +93,12 @@ module cecina_llr_tb;
     // Models
     // ========================================================================
 
+    // Partner outputs, which reach the pins unless the port is looped
+    logic [1023:0] partner_data;
+    logic [7:0]    partner_valid;
+    logic [255:0]  partner_msg;
+    logic [7:0]    partner_msg_valid;
+
     for (genvar port = 0; port < PORTS; port++) begin : g_port
         llr_partner #(
             .PORT (port)
@@ -102,12 +108,12 @@ module cecina_llr_tb;
             .rst_lnk_n   (rst_lnk_n),
             .rx_data     (phy_tx_data[128 * port +: 128]),
             .rx_valid    (phy_tx_valid[port]),
-            .tx_data     (phy_rx_data[128 * port +: 128]),
-            .tx_valid    (phy_rx_valid[port]),
+            .tx_data     (partner_data[128 * port +: 128]),
+            .tx_valid    (partner_valid[port]),
             .sb_rx_msg   (sb_tx_msg[32 * port +: 32]),
             .sb_rx_valid (sb_tx_valid[port]),
-            .sb_tx_msg   (sb_rx_msg[32 * port +: 32]),
-            .sb_tx_valid (sb_rx_valid[port])
+            .sb_tx_msg   (partner_msg[32 * port +: 32]),
+            .sb_tx_valid (partner_msg_valid[port])
         );
 
         llr_fabric #(
@@ -643,7 +649,7 @@ module cecina_llr_tb;
             wait_cycles(8);
             up = 1;
             for (int port = 0; port < PORTS; port++) begin
-                up &= status[port].state == LINK_UP;
+                up &= status[port].state == LINK_UP || loop_peer[port] >= 0;
             end
         end while (!up && cycle - start < limit);
         for (int port = 0; port < PORTS; port++) begin
@@ -1249,6 +1255,7 @@ module cecina_llr_tb;
         end
         worst = 0.0;
         for (int port = 0; port < PORTS; port++) begin
+            if (loop_peer[port] >= 0) continue;
             for (int direction = 0; direction < 2; direction++) begin
                 count = last_count[direction][port] - first_count[direction][port];
                 if (count < 10) begin
@@ -1290,10 +1297,14 @@ module cecina_llr_tb;
         int longest;
         int receive_part;
         $display("partner delay %0d clk_lnk cycles", partner_delay);
-        run_workload();
+        fork
+            run_workload();
+            measure_loop();
+        join
         longest      = 0;
         receive_part = 0;
         for (int port = 0; port < PORTS; port++) begin
+            if (loop_peer[port] >= 0) continue;
             $display("port %0d receive loop: %0d credits back, round trip %0d clk_lnk cycles at most, %0d of them in the DUT",
                      port, status[port].round_trip_samples, status[port].round_trip_max, status[port].receive_part_max);
             check(status[port].round_trip_samples > 100,
@@ -3709,6 +3720,329 @@ module cecina_llr_tb;
     endtask
 
     // ========================================================================
+    // Two ports of the block looped to each other
+    // ========================================================================
+
+    // In the round_trip run ports LOOP_FIRST and LOOP_SECOND take each
+    // other's phy_tx after loop_data_latency cycles and sb_tx after
+    // loop_sb_latency cycles, pin to pin, in place of their partners. The
+    // lines act at falling clk_lnk edges, away from every edge that
+    // registers a pin. Both ports share clk_sb, so a sideband latency that
+    // is not a multiple of four clk_lnk cycles acts as the next multiple.
+    localparam int LOOP_FIRST  = 3;
+    localparam int LOOP_SECOND = 4;
+    localparam int LOOP_WINDOW = 3200;
+
+    int           loop_data_latency = 4;
+    int           loop_sb_latency   = 16;
+    logic [128:0] loop_data_line [PORTS][$];
+    logic [32:0]  loop_sb_line   [PORTS][$];
+    logic [127:0] loop_data      [PORTS] = '{default: '0};
+    logic         loop_valid     [PORTS] = '{default: 1'b0};
+    logic [31:0]  loop_msg       [PORTS] = '{default: '0};
+    logic         loop_msg_valid [PORTS] = '{default: 1'b0};
+
+    for (genvar port = 0; port < PORTS; port++) begin : g_line
+        assign phy_rx_data[128 * port +: 128] = loop_peer[port] >= 0 ? loop_data[port] : partner_data[128 * port +: 128];
+        assign phy_rx_valid[port]             = loop_peer[port] >= 0 ? loop_valid[port] : partner_valid[port];
+        assign sb_rx_msg[32 * port +: 32]     = loop_peer[port] >= 0 ? loop_msg[port] : partner_msg[32 * port +: 32];
+        assign sb_rx_valid[port]              = loop_peer[port] >= 0 ? loop_msg_valid[port] : partner_msg_valid[port];
+    end
+
+    // A latency of N cycles keeps N - 1 samples on the line
+    always @(negedge clk_lnk) begin
+        for (int port = 0; port < PORTS; port++) begin
+            int peer;
+            peer = loop_peer[port];
+            if (peer >= 0) begin
+                loop_data_line[port].push_back({phy_tx_valid[peer], phy_tx_data[128 * peer +: 128]});
+                while (loop_data_line[port].size() >= loop_data_latency) begin
+                    {loop_valid[port], loop_data[port]} = loop_data_line[port].pop_front();
+                end
+                loop_sb_line[port].push_back({sb_tx_valid[peer], sb_tx_msg[32 * peer +: 32]});
+                while (loop_sb_line[port].size() >= loop_sb_latency) begin
+                    {loop_msg_valid[port], loop_msg[port]} = loop_sb_line[port].pop_front();
+                end
+            end
+        end
+    end
+
+    task automatic loop_ports();
+        void'($value$plusargs("loop_data=%d", loop_data_latency));
+        void'($value$plusargs("loop_sb=%d", loop_sb_latency));
+        loop_peer[LOOP_FIRST]  = LOOP_SECOND;
+        loop_peer[LOOP_SECOND] = LOOP_FIRST;
+        control[LOOP_FIRST].detached  = 1;
+        control[LOOP_SECOND].detached = 1;
+        $display("ports %0d and %0d looped with L_data = %0d and L_sb = %0d clk_lnk cycles", LOOP_FIRST, LOOP_SECOND,
+                 loop_data_latency, loop_sb_latency);
+    endtask
+
+    // Each direction is judged at its receiving fabric over the same window
+    // as the workload, from the last flit before it to the last flit in it.
+    task automatic measure_loop();
+        int     receiver [2];
+        int     first_count [2];
+        longint first_cycle [2];
+        int     count;
+        real    rate;
+        real    worst;
+        receiver[0] = LOOP_SECOND;
+        receiver[1] = LOOP_FIRST;
+        wait_cycles(600);
+        for (int direction = 0; direction < 2; direction++) begin
+            first_count[direction] = status[receiver[direction]].fab_received;
+            first_cycle[direction] = status[receiver[direction]].fab_received_cycle;
+        end
+        wait_cycles(LOOP_WINDOW);
+        worst = 0.0;
+        for (int direction = 0; direction < 2; direction++) begin
+            count = status[receiver[direction]].fab_received - first_count[direction];
+            if (count < 10) begin
+                fail($sformatf("looped port %0d to %0d: only %0d flits in %0d cycles", receiver[1 - direction],
+                               receiver[direction], count, LOOP_WINDOW));
+                rate = 1000.0;
+            end else begin
+                rate = real'(status[receiver[direction]].fab_received_cycle - first_cycle[direction]) / real'(count);
+            end
+            $display("looped port %0d to %0d: %0d flits, %.2f clk_lnk cycles per flit", receiver[1 - direction],
+                     receiver[direction], count, rate);
+            check($rtoi(rate * 10.0 + 0.5) <= 160,
+                  $sformatf("looped port %0d to %0d: %.2f clk_lnk cycles per flit at L_data = %0d and L_sb = %0d, limit 16.0",
+                            receiver[1 - direction], receiver[direction], rate, loop_data_latency, loop_sb_latency));
+            if (rate > worst) begin
+                worst = rate;
+            end
+        end
+        $display("FIGURE looped_cycles_per_flit %.1f", worst);
+    endtask
+
+    // ========================================================================
+    // Link reset at one end and sideband reset at the other
+    // ========================================================================
+
+    // Link latencies of these cases, clk_lnk cycles pin to pin
+    localparam int PAIR_DATA_LATENCY = 2;
+    localparam int PAIR_SB_LATENCY   = 20;
+    localparam int INIT_PERIOD       = 32;
+
+    // Traffic flows again within FLOW_BOUND cycles of the end of the last
+    // reset. The restart INIT leaves within one clk_sb cycle and crosses
+    // the line, the handshake then takes at most two INIT periods and two
+    // crossings, the first CREDIT after UP one INIT period and one
+    // crossing, and a flit reaches the fabric t_credit + t_start + 15 +
+    // L_data + t_verdict + t_offer + t_read later. Each of the four
+    // messages in that chain is allowed one clk_sb cycle to be taken.
+    localparam int FLOW_BOUND = 4 + PAIR_SB_LATENCY + 2 * (INIT_PERIOD + PAIR_SB_LATENCY)
+                                + INIT_PERIOD + PAIR_SB_LATENCY + 38 + PAIR_DATA_LATENCY + 4 * 4;
+
+    task automatic read_counters(output int errors [PORTS], output int replays [PORTS]);
+        logic [31:0] data;
+        for (int port = 0; port < PORTS; port++) begin
+            read_register(reg_crc_errors(port), data);
+            errors[port] = int'(data);
+            read_register(reg_replays(port), data);
+            replays[port] = int'(data);
+        end
+    endtask
+
+    // After the UP that follows ups[port], the first new flit each way
+    task automatic wait_flow(string name, longint since [PORTS], int ups [PORTS], int bound);
+        int     stage       [PORTS];
+        int     sent_seen   [PORTS];
+        int     taken_seen  [PORTS];
+        longint flowing     [PORTS];
+        longint start;
+        bit     done;
+        start = cycle;
+        stage = '{default: 0};
+        do begin
+            @(negedge clk_lnk);
+            done = 1;
+            for (int port = 0; port < PORTS; port++) begin
+                if (stage[port] == 0 && status[port].link_ups > ups[port]) begin
+                    stage[port]      = 1;
+                    sent_seen[port]  = status[port].rx_new;
+                    taken_seen[port] = status[port].fab_received;
+                end
+                if (stage[port] == 1 && status[port].rx_new > sent_seen[port]
+                        && status[port].fab_received > taken_seen[port]) begin
+                    stage[port]   = 2;
+                    flowing[port] = cycle;
+                end
+                done &= stage[port] == 2;
+            end
+        end while (!done && cycle - start < 4000);
+        for (int port = 0; port < PORTS; port++) begin
+            if (stage[port] != 2) begin
+                fail($sformatf("port %0d: no flit both ways within 4000 cycles of %s", port, name));
+            end else begin
+                $display("port %0d: flits both ways %0d cycles after %s, bound %0d", port, flowing[port] - since[port],
+                         name, bound);
+                check(flowing[port] - since[port] <= bound,
+                      $sformatf("port %0d: flits both ways only %0d cycles after %s, bound %0d", port,
+                                flowing[port] - since[port], name, bound));
+            end
+        end
+    endtask
+
+    // Both ends restarted at 0 at the last UP
+    function automatic void check_restart_at_zero(string name);
+        for (int port = 0; port < PORTS; port++) begin
+            check(status[port].up_lost_last,
+                  $sformatf("port %0d: link UP again without seq_lost after %s", port, name));
+            check(status[port].first_sequence == 0,
+                  $sformatf("port %0d: first DUT flit after %s has sequence %0d, not 0", port, name,
+                            status[port].first_sequence));
+        end
+    endfunction
+
+    // rst_lnk_n at the block, then the partner's rst_sb_n while the DUT's
+    // INIT that brings it UP alone is on the line. The DUT must go back to
+    // INIT with seq_lost still set.
+    task automatic link_reset_then_partner_sideband();
+        int     ups       [PORTS];
+        int     resets    [PORTS];
+        longint since     [PORTS];
+        int     errors    [PORTS];
+        int     replays   [PORTS];
+        longint start;
+        bit     done;
+        for (int port = 0; port < PORTS; port++) begin
+            ups[port]    = status[port].link_ups;
+            resets[port] = status[port].sb_resets;
+            control[port].sb_reset_at_up_init = 1;
+            control[port].expect_cut          = 1;
+            control[port].freed_may_restart   = 1;
+        end
+        pulse_reset(1, 0, 0, 8);
+        start = cycle;
+        do begin
+            wait_cycles(4);
+            done = 1;
+            for (int port = 0; port < PORTS; port++) begin
+                done &= status[port].sb_resets > resets[port] && status[port].state != LINK_DOWN;
+            end
+        end while (!done && cycle - start < 2000);
+        for (int port = 0; port < PORTS; port++) begin
+            check(status[port].sb_resets == resets[port] + 1,
+                  $sformatf("port %0d: the DUT's INIT with armed, seen and seq_lost never came while the partner waited",
+                            port));
+            since[port] = status[port].sb_reset_end_cycle;
+        end
+        wait_flow("the partner's rst_sb_n", since, ups, FLOW_BOUND);
+        wait_link_up();
+        for (int port = 0; port < PORTS; port++) begin
+            check(status[port].up_dut_phase == status[port].sb_reset_dut_phase + 2'd1,
+                  $sformatf("port %0d: DUT phase %0d on the line at the partner's rst_sb_n and %0d at the new UP, so the DUT was not UP alone",
+                            port, status[port].sb_reset_dut_phase, status[port].up_dut_phase));
+        end
+        check_restart_at_zero("rst_lnk_n at the block and rst_sb_n at the partner");
+        wait_cycles(300);
+        drain();
+
+        // rst_lnk_n clears both counters, and nothing since is an error or a replay
+        read_counters(errors, replays);
+        for (int port = 0; port < PORTS; port++) begin
+            check(errors[port] == 0 && replays[port] == 0,
+                  $sformatf("port %0d: CRC_ERRORS %0d and REPLAYS %0d after rst_lnk_n at the block and rst_sb_n at the partner, 0 expected",
+                            port, errors[port], replays[port]));
+            control[port].expect_cut        = 0;
+            control[port].freed_may_restart = 0;
+        end
+        write_register(REG_IRQ_STATUS, IRQ_LINK_BITS);
+    endtask
+
+    // The partner's link layer restarts, comes UP alone with the decision
+    // set, and rst_sb_n at the block loses its INIT on the line. The partner
+    // must keep seq_lost until the DUT's first CREDIT of an UP.
+    task automatic partner_reset_then_block_sideband();
+        int     ups            [PORTS];
+        longint since          [PORTS];
+        int     errors_before  [PORTS];
+        int     replays_before [PORTS];
+        int     errors         [PORTS];
+        int     replays        [PORTS];
+        longint start;
+        bit     done;
+        all_traffic(1, 1);
+        wait_cycles(300);
+        read_counters(errors_before, replays_before);
+        for (int port = 0; port < PORTS; port++) begin
+            control[port].hold_seen    = 1;
+            control[port].restart_lost = 1;
+            control[port].expect_cut   = 1;
+        end
+        link_down_due |= dut_up;
+        dut_up = '0;
+
+        // Every partner in INIT with the DUT's armed and seen taken
+        start = cycle;
+        do begin
+            wait_cycles(4);
+            done = 1;
+            for (int port = 0; port < PORTS; port++) begin
+                done &= status[port].state == LINK_INIT && status[port].dut_armed_seen;
+            end
+        end while (!done && cycle - start < 2000);
+        check(done, "partners not all in INIT with the DUT's armed and seen taken after 2000 cycles");
+
+        // All partners send armed and seen in one clk_sb cycle and go UP
+        for (int port = 0; port < PORTS; port++) begin
+            ups[port] = status[port].link_ups;
+            control[port].hold_seen   = 0;
+            control[port].sb_init_now = 1;
+        end
+        start = cycle;
+        do begin
+            @(negedge clk_lnk);
+            done = 1;
+            for (int port = 0; port < PORTS; port++) begin
+                done &= status[port].link_ups > ups[port];
+            end
+        end while (!done && cycle - start < 16);
+        for (int port = 0; port < PORTS; port++) begin
+            check(status[port].link_ups == ups[port] + 1 && status[port].up_lost_last,
+                  $sformatf("port %0d: partner not UP with seq_lost within one clk_sb cycle of its armed and seen", port));
+            ups[port] = status[port].link_ups;
+        end
+        pulse_reset(0, 0, 1, 4 * 8);
+        for (int port = 0; port < PORTS; port++) begin
+            since[port] = cycle;
+        end
+        // The block's restart INIT waits for its sideband's fifth clk_sb edge
+        wait_flow("rst_sb_n at the block", since, ups, FLOW_BOUND - 4 + 4 * SB_FIRST_EDGE);
+        wait_link_up();
+        check_restart_at_zero("the partner's rst_lnk_n and rst_sb_n at the block");
+        wait_cycles(300);
+        drain();
+
+        // The partner's reset may cut one flit, and no replay is due
+        read_counters(errors, replays);
+        for (int port = 0; port < PORTS; port++) begin
+            check(errors[port] - errors_before[port] <= 1 && replays[port] == replays_before[port],
+                  $sformatf("port %0d: CRC_ERRORS %0d to %0d and REPLAYS %0d to %0d across the partner's rst_lnk_n and rst_sb_n at the block, at most one cut flit expected",
+                            port, errors_before[port], errors[port], replays_before[port], replays[port]));
+            control[port].expect_cut = 0;
+        end
+        write_register(REG_IRQ_STATUS, IRQ_LINK_BITS);
+    endtask
+
+    task automatic reset_pair_cases();
+        drain();
+        for (int port = 0; port < PORTS; port++) begin
+            control[port].data_latency = PAIR_DATA_LATENCY;
+            control[port].sb_latency   = PAIR_SB_LATENCY;
+        end
+        all_traffic(1, 1);
+        wait_cycles(300);
+        link_reset_then_partner_sideband();
+        partner_reset_then_block_sideband();
+        check_no_error_state();
+        report_ports();
+    endtask
+
+    // ========================================================================
     // Run selection
     // ========================================================================
 
@@ -3734,7 +4068,11 @@ module cecina_llr_tb;
         end else if (test_name == "rst_sb") begin
             early_up_case();
             run_rst_sb();
+            reset_pair_cases();
         end else begin
+            if (test_name == "round_trip") begin
+                loop_ports();
+            end
             power_up();
             wait_link_up();
             case (test_name)
