@@ -17,9 +17,12 @@ Interface Specification with the fixes of section 4. Each model keeps every earl
 rule that failed behind a constant, so that ``run_models.sh`` shows each
 counterexample again on every run (section 5). An earlier full run found one
 counterexample on the rules of the specification (M8, section 4.4). The RTL and
-the specification now hold a replay read back in the cycle of a Nak's rewind, and
-with that rule every run passes, including the runs that combine a fault with
-rst_lnk_n or rst_fab_n.
+the specification now hold a replay read back in the cycle of a Nak's rewind.
+The runs that combine rst_lnk_n at one end with rst_sb_n at the other found two
+more (M9 and M10, section 4.5), and the specification now keeps seq_lost until
+the partner's first CREDIT and voids a handshake in INIT when the partner
+restarts. With these rules every run passes, including the runs that combine a
+fault with rst_lnk_n or rst_fab_n.
 
 1. Protocol model
 -----------------
@@ -62,7 +65,8 @@ in INIT, because between two atomic flits phy_rx_valid is always low.
    * - faults and resets
      - loss or corruption of any flit, loss of any sideband message (a bad check is
        a loss), rst_lnk_n, rst_sb_n and rst_fab_n of either end (or of the end
-       given by RESET_SIDE) at any time, each against its own budget
+       given by RESET_SIDE, and by SB_RESET_SIDE for rst_sb_n) at any time, each
+       against its own budget
 
 A Nak that arrives during a replay may find the read of the flit at the replay
 pointer already issued. The model chooses this case or the other one at each such
@@ -105,9 +109,9 @@ section 9.1 of the Cecina-LLR Specification as listed below.
      - the ingress flit, the FIFO contents and the discarded flits
    * - rst_sb_n
      - empties the sideband both ways, restarts the INIT phase at 0 and enters
-       INIT with seq_lost = 0
+       INIT with the seq_lost that it held
      - drops an answer owed to the reset end and takes INITs with seen = 0
-     - none
+     - none of its own
 
 1.2 Properties
 ~~~~~~~~~~~~~~
@@ -184,7 +188,10 @@ flits ahead and wrapped Acks all occur.
      - INIT phase number (2 bits)
    * - RESET_SIDE
      - 2
-     - end that the resets may hit, 2 for either end
+     - end that rst_lnk_n and rst_fab_n may hit, 2 for either end
+   * - SB_RESET_SIDE
+     - 2
+     - end that rst_sb_n may hit, 2 for either end
 
 A single run with every fault and reset budget at 1 and data both ways exceeds 5
 minutes by far, so the model is run in the cut-down configurations below. The
@@ -192,14 +199,16 @@ defaults in the file are those of the first run. In the one-way runs the second 
 sends only control flits and sideband messages. protocol_fault_sb_reset and the
 runs of rst_lnk_n and rst_fab_n with a fault each combine one fault with one reset.
 Each needs sequence numbers modulo 4, and all but one need FIFO 1, to stay within
-the limit (section 1.4). RESET_SIDE
-confines the resets to one end (0 the end whose fabric sends, 1 the receiving end,
-2 either end). A run holds one reset, so the two runs of rst_lnk_n, one for each end,
-cover together every trace of one run with RESET_SIDE = 2.
+the limit (section 1.4). RESET_SIDE and SB_RESET_SIDE confine the resets to one
+end (0 the end whose fabric sends, 1 the receiving end, 2 either end). A run of a
+fault with a reset holds one reset, so the two runs of rst_lnk_n, one for each end,
+cover together every trace of one run with RESET_SIDE = 2. The two runs of
+rst_lnk_n with rst_sb_n have no fault, a window of 1 and FIFO 1, and put the two
+resets at opposite ends, in either order and at any time.
 
 The results below are those of the last full ``make model``, on 2 threads of a
 machine shared with other jobs, and times of one run varied by up to a quarter
-between repeats. The whole of ``run_models.sh`` took 1,314 s (about 22 minutes).
+between repeats. The whole of ``run_models.sh`` took 1,630 s (about 27 minutes).
 
 .. list-table:: Runs of llr_protocol.m
    :header-rows: 1
@@ -217,52 +226,64 @@ between repeats. The whole of ``run_models.sh`` took 1,314 s (about 22 minutes).
      - no error
    * - protocol_link_reset
      - data one way, 1 rst_lnk_n
-     - 6,406,918
-     - 170 s
+     - 5,934,747
+     - 159 s
      - no error
    * - protocol_sb_reset
      - data one way, 1 rst_sb_n
-     - 2,174,622
-     - 60 s
+     - 2,965,058
+     - 89 s
      - no error
    * - protocol_fab_reset
      - data one way, 1 rst_fab_n
      - 768,109
-     - 22 s
+     - 21 s
      - no error
    * - protocol_two_way
      - data both ways, window 1, FIFO 1, sequence mod 4, ID_MAX 3, 1 fault
      - 4,153,180
-     - 107 s
+     - 104 s
      - no error
    * - protocol_fault_sb_reset
      - data one way, 1 fault and 1 rst_sb_n, FIFO 1, sequence mod 4
-     - 4,314,658
-     - 99 s
+     - 5,248,182
+     - 134 s
      - no error
    * - protocol_fault_link_reset_tx
      - data one way, 1 fault and 1 rst_lnk_n of the sending end, FIFO 1,
        sequence mod 4
-     - 4,244,738
-     - 101 s
+     - 3,545,371
+     - 83 s
      - no error
    * - protocol_fault_link_reset_rx
      - data one way, 1 fault and 1 rst_lnk_n of the receiving end, FIFO 1,
        sequence mod 4
-     - 4,440,527
+     - 4,210,406
      - 101 s
      - no error
    * - protocol_fault_fab_reset
      - data one way, 1 fault and 1 rst_fab_n of either end, FIFO 1, sequence
        mod 4
      - 1,796,688
-     - 51 s
+     - 52 s
      - no error
    * - protocol_fault_fab_reset_fifo2
      - data one way, 1 fault and 1 rst_fab_n of the receiving end, FIFO 2,
        sequence mod 4
      - 3,608,029
-     - 105 s
+     - 96 s
+     - no error
+   * - protocol_link_sb_reset_tx
+     - data one way, 1 rst_lnk_n of the sending end and 1 rst_sb_n of the
+       receiving end, window 1, FIFO 1, sequence mod 4
+     - 5,051,668
+     - 95 s
+     - no error
+   * - protocol_link_sb_reset_rx
+     - data one way, 1 rst_lnk_n of the receiving end and 1 rst_sb_n of the
+       sending end, window 1, FIFO 1, sequence mod 4
+     - 3,653,507
+     - 70 s
      - no error
 
 1.4 Left out
@@ -273,9 +294,14 @@ The protocol model leaves out the following:
 - beats, the word-level ingress buffer, the receive beat counter and its
   realignment (other than a cut flit, which is a corrupted one), and the timing of
   the reset synchronizers
-- two kinds of reset in one run and more than one item in flight per channel,
-  because each of these runs past 5 minutes, and two resets of one kind in one run,
-  which was not tried
+- two kinds of reset in one run, other than rst_lnk_n at one end with rst_sb_n at
+  the other, and more than one item in flight per channel, because each of these
+  runs past 5 minutes, and two resets of one kind in one run, which was not tried
+- in the runs of rst_lnk_n with rst_sb_n, a window of 2 and both resets at the same
+  end. With a window of 2 the run of the sending end's rst_lnk_n has 7,972,223
+  states and took 177 s to 188 s under load. With a window of 1 and either reset at
+  either end, one run found no error in 14,257,935 states and 275 s. Both are too
+  close to the limit, so neither is in ``run_models.sh``
 - in the run of a fault with rst_sb_n, a FIFO of 2 and sequence numbers modulo 8.
   With both, that run has 23,984,445 states and took 277 s without the liveness
   property, and its liveness property did not finish within 5 minutes. With FIFO 1
@@ -419,7 +445,7 @@ as section 1.3.
    * - pipeline
      - rules of the specification
      - 2,152,846
-     - 16 s
+     - 17 s
      - no error
    * - pipeline_timer_apart
      - TIMER_NEAR_NAK = 0
@@ -534,14 +560,35 @@ must state. The switch restores the earlier rule.
        granted at cycle 2 and sent whole, and the Nak's replay leaves at cycle 24.
      - No replay read is granted in the cycle of a Nak's rewind (section 4.4).
      - READ_IN_REWIND
+   * - M9
+     - A comes UP alone after its rst_lnk_n and clears seq_lost. rst_sb_n of B
+       discards A's last INIT, and both ends come UP again without seq_lost, A at
+       sequence 0 and B with its old numbers (section 4.5).
+     - An end that comes UP with a restart at sequence 0 keeps seq_lost until the
+       partner's first CREDIT after that UP.
+     - SEQ_LOST_AT_UP
+   * - M10
+     - B, in INIT after its rst_sb_n, has taken A's INIT(armed, seen) when A is
+       reset by rst_lnk_n. B goes UP on the old INIT without restarting, and its
+       CREDIT clears A's seq_lost (section 4.5).
+     - In INIT, an INIT with seen = 0 or of another partner phase voids the
+       partner's INIT taken, as it would end UP.
+     - DONE_KEPT
 
 M5 and M8 are in the pipeline model, all others in the protocol model. With every other
-fix in place, each switch alone still fails, in the runs of section 5. M1 then shows
+fix in place, each switch alone still fails, in the runs of section 5, except
+ANSWER_LOST_OLD. Since the fix of M9 an end holds seq_lost after a restart until
+the partner's first CREDIT, so an answer that carries seq_lost carries the
+decision, and M7 shows only with SEQ_LOST_AT_UP = 1 as well. M1 then shows
 after rst_lnk_n, where an end in INIT takes the Ack field of a flit sent before its
 reset. Its first trace, at power-up, is no longer reachable once M4 and M6 are
 fixed, because no data flit leaves before the partner is UP and has sent a CREDIT.
-M2 then shows as too many credits, because the credit snapshot of M4 also relies on
-the ordering. Each counterexample has a directed case in the testbench plan.
+M2 showed as too many credits, because the credit snapshot of M4 also relies on
+the ordering. Since the fix of M9 it shows earlier, on one thread as well: an end
+still holding seq_lost after the restart of power-up restarts again at rst_sb_n
+of its partner, and a control flit that it sent before its INIT, overtaken by
+that INIT, reaches the partner after the new UP with an Ack beyond the next
+sequence number. Each counterexample has a directed case in the testbench plan.
 
 4.2 INIT and CREDIT payloads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -662,6 +709,78 @@ the timer expiry and judges every offset by the rule of section 4.3. On the RTL
 before the fix it reported the replay at cycle 24 at one offset, and the planted
 fault that removes the hold fails it again.
 
+4.5 Counterexamples M9 and M10 and their fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The runs of rst_lnk_n at one end (A) and rst_sb_n at the other (B) found the two
+traces below. With both switches at 1, which are the rules before the fix, each
+run fails within 3 s, the run of the receiving end's rst_lnk_n with the trace of
+M9. Each trace starts with both ends UP after one data flit has been delivered,
+so that B's sequence state differs from that of a restart.
+
+.. list-table:: Trace of M9 (protocol_m9_seq_lost_at_up_tx)
+   :header-rows: 1
+   :widths: 8 92
+
+   * - step
+     - event
+   * - 1
+     - rst_lnk_n at A. A enters INIT with seq_lost = 1 and seen = 0
+   * - 2
+     - B, UP, takes that INIT as a restart and sends INIT(armed, seen) with
+       seq_lost = 0 and its next expected number 1
+   * - 3
+     - A takes it, sends INIT(armed, seen, seq_lost = 1), goes UP, restarts at
+       sequence 0 and clears seq_lost
+   * - 4
+     - rst_sb_n at B empties the sideband before that INIT arrives. B enters INIT
+       at phase 1 with seen = 0 and seq_lost = 0, with its link layer unchanged
+   * - 5
+     - A, UP, takes B's INIT with seen = 0 as a restart and enters INIT with
+       seq_lost = 0
+   * - 6
+     - both ends go UP without seq_lost. A resumes from sequence 0, while B
+       expects 1: "partner expects a flit never sent"
+
+The fix keeps seq_lost at an end that comes UP with a restart, until the
+partner's first CREDIT after that UP. A then enters INIT at step 5 with
+seq_lost = 1, and both ends restart at sequence 0. With that fix alone the model
+finds M10, in which the CREDIT comes from a partner that went UP on an INIT of an
+earlier phase.
+
+.. list-table:: Trace of M10 (protocol_m10_done_kept_rx)
+   :header-rows: 1
+   :widths: 8 92
+
+   * - step
+     - event
+   * - 1
+     - rst_sb_n at B. B enters INIT at phase 1 with seen = 0 and seq_lost = 0
+   * - 2
+     - A, UP, takes that INIT as a restart and sends INIT(armed, seen) with
+       seq_lost = 0
+   * - 3
+     - B takes it, with A's phase, next expected number and seq_lost = 0, but has
+       not yet sent its own INIT(armed, seen)
+   * - 4
+     - rst_lnk_n at A. A enters INIT at a new phase with seq_lost = 1 and
+       seen = 0
+   * - 5
+     - B takes that INIT only for seen and echo, sends INIT(armed, seen) and goes
+       UP on A's INIT of step 2, resuming without a restart. It sends a CREDIT
+   * - 6
+     - A takes B's INIT, goes UP with its own seq_lost and restarts at sequence 0.
+       B's CREDIT then clears A's seq_lost
+   * - 7
+     - B, UP, takes A's INIT of the new phase as a restart. Both ends go UP again
+       without seq_lost: "partner expects a flit never sent"
+
+The fix applies in INIT the restart test of UP: once an end has taken a partner
+INIT of the current phase with armed = 1 and seen = 1, an INIT with seen = 0 or of
+another partner phase voids it. In the trace above B then waits at step 5 for A's
+INIT of the new phase, which carries seq_lost = 1. With both fixes the two runs
+pass, and each switch alone fails them (section 5).
+
 5. Deliberately broken rules
 ----------------------------
 
@@ -670,10 +789,10 @@ earlier rule of section 4.1, and passes only if every one of them is caught. The
 pipeline runs of this kind use TIMER_NEAR_NAK = 0, except the run of M8 itself. The
 runs and their results in the ``make model`` of section 1.3 are listed below. With
 2 threads the first error found can differ from run to run, so a broken rule may
-be caught by another check than in an earlier run. protocol_m4_credit_base now
-stops at the retry limit, because the margin of 1 is reached before the credit
-overrun. With RETRY_MARGIN = 2 the same run still ends with credits above the FIFO
-size (52,661 states).
+be caught by another check than in an earlier run. protocol_m4_credit_base may
+stop at the retry limit, when the margin of 1 is reached before the credit
+overrun. With RETRY_MARGIN = 2 it ended with credits above the FIFO size
+(52,661 states).
 
 Each run of a fault with rst_lnk_n or rst_fab_n has a broken-rule run on its own
 settings, with one of the switches below.
@@ -714,85 +833,105 @@ therefore shown failing with FAB_RESET_REFUSES.
      - replayed flits carry their stored Ack fields (STORED_HEADER = 1), settings
        of protocol_two_way
      - retry limit exceeded with finite errors
-     - 595,679
-     - 5 s
+     - 699,557
+     - 7 s
    * - protocol_no_margin
      - retry margin 0 (RETRY_MARGIN = 0), one rst_sb_n
      - retry limit exceeded with finite errors
-     - 20,156
+     - 53,728
      - 0 s
    * - protocol_link_reset_seq_kept_tx
      - seq_lost kept at 0 (LINK_RESET_SEQ_KEPT = 1), settings of
        protocol_fault_link_reset_tx
      - partner expects a flit never sent
-     - 63,086
+     - 65,468
      - 0 s
    * - protocol_link_reset_seq_kept_rx
      - seq_lost kept at 0 (LINK_RESET_SEQ_KEPT = 1), settings of
        protocol_fault_link_reset_rx
      - partner expects a flit never sent
-     - 34,580
-     - 1 s
+     - 62,291
+     - 0 s
    * - protocol_fab_reset_uncounted
      - cleared entries not freed (FAB_CLEAR_UNCOUNTED = 1), settings of
        protocol_fault_fab_reset
      - liveness property "the link can always drain to a quiet UP state"
        violated
      - 1,885,960
-     - 55 s
+     - 57 s
    * - protocol_fab_reset_refuses_fifo2
      - flits refused in reset (FAB_RESET_REFUSES = 1), settings of
        protocol_fault_fab_reset_fifo2
      - retry limit exceeded with finite errors
-     - 4,816
+     - 19,794
      - 0 s
    * - protocol_m1_init_processes
      - M1, one rst_lnk_n
      - Ack beyond the next sequence number
-     - 12,634
+     - 13,452
      - 0 s
    * - protocol_m2_sb_overtakes
      - M2, one rst_sb_n
-     - invariant "credits never exceed the FIFO" failed
-     - 157,792
+     - Ack beyond the next sequence number
+     - 49,292
      - 1 s
    * - protocol_m3_handshake
      - M3, one rst_lnk_n
      - Ack beyond the next sequence number
-     - 106,715
+     - 108,511
      - 1 s
    * - protocol_m4_credit_base
      - M4, one rst_sb_n
-     - retry limit exceeded with finite errors
-     - 23,714
-     - 0 s
+     - invariant "credits never exceed the FIFO" failed
+     - 84,507
+     - 1 s
    * - protocol_m6_credit_in_init
      - M6, one rst_lnk_n
      - invariant "credits never exceed the FIFO" failed
-     - 632,059
-     - 5 s
+     - 225,130
+     - 3 s
    * - protocol_m7_answer_lost
-     - M7, one rst_lnk_n
+     - M7 with SEQ_LOST_AT_UP = 1, one rst_lnk_n
      - partner expects a flit never sent
-     - 181,478
+     - 356,943
+     - 3 s
+   * - protocol_m9_seq_lost_at_up_tx
+     - M9, settings of protocol_link_sb_reset_tx
+     - partner expects a flit never sent
+     - 195,343
      - 1 s
+   * - protocol_m9_seq_lost_at_up_rx
+     - M9, settings of protocol_link_sb_reset_rx
+     - fabric receives a duplicate
+     - 168,896
+     - 1 s
+   * - protocol_m10_done_kept_tx
+     - M10, settings of protocol_link_sb_reset_tx
+     - partner expects a flit never sent
+     - 1,172,327
+     - 7 s
+   * - protocol_m10_done_kept_rx
+     - M10, settings of protocol_link_sb_reset_rx
+     - partner expects a flit never sent
+     - 1,110,039
+     - 8 s
    * - pipeline_no_hold
      - no verdict-window hold (NO_HOLD = 1)
      - Nak loop over its limit
-     - 203,736
+     - 132,820
      - 1 s
    * - pipeline_no_bank_wait
      - a replay of the bank being written starts early (NO_BANK_WAIT = 1)
      - read and write of one bank in one cycle
-     - 488
+     - 8,745
      - 0 s
    * - pipeline_m5_hold
      - M5
      - Nak loop over its limit
-     - 298,072
-     - 2 s
+     - 88,637
+     - 1 s
    * - pipeline_m8_read_in_rewind
      - M8 (READ_IN_REWIND = 1)
      - Nak loop over its limit
-     - 71,501
-     - 0 s
+     - 198,964
+     - 1 s

@@ -24,7 +24,8 @@ const
   LINK_RESETS  : 0;     -- rst_lnk_n pulses
   SB_RESETS    : 0;     -- rst_sb_n pulses
   FAB_RESETS   : 0;     -- rst_fab_n assertions
-  RESET_SIDE   : 2;     -- side that the resets may hit, 2 for either
+  RESET_SIDE   : 2;     -- side that rst_lnk_n and rst_fab_n may hit, 2 for either
+  SB_RESET_SIDE: 2;     -- side that rst_sb_n may hit, 2 for either
   RETRY_MARGIN : 1;     -- consecutive replays allowed beyond one per fault
   RETRY_LIMIT  : FAULTS + RETRY_MARGIN;
 
@@ -35,6 +36,8 @@ const
   ANSWER_LOST_OLD : 0;  -- an answer carries the cleared seq_lost
   HANDSHAKE_OLD   : 0;  -- seen = 1 from any earlier INIT phase counts
   CREDIT_ANY_STATE: 0;  -- CREDIT is also sent in INIT
+  SEQ_LOST_AT_UP  : 0;  -- seq_lost cleared at UP, not at the partner's first CREDIT
+  DONE_KEPT       : 0;  -- a partner restart seen in INIT keeps its old handshake
   PHASE_MOD       : 4;
 
   -- Link switch. 1 lets a sideband message overtake flits sent before it.
@@ -458,8 +461,13 @@ begin
       p.fresh := false;
     endif;
 
+    -- The decision stays until the partner's first CREDIT shows it UP in this phase.
     p.restarted := lost;
-    p.seq_lost := false;
+    if SEQ_LOST_AT_UP = 1 then
+      p.seq_lost := false;
+    else
+      p.seq_lost := lost;
+    endif;
     p.nak_armed := true;
     p.nak_owed := false;
     p.ack_owed := false;
@@ -929,11 +937,22 @@ ruleset s: side_t do
         -- clk_sb is stopped while rst_lnk_n is asserted
       elsif !m.init then
         p.p_freed := m.freed;
+        if p.link = UP & SEQ_LOST_AT_UP = 0 then
+          p.seq_lost := false;
+        endif;
         if CREDIT_BASE_OLD = 0 & p.link = UP & !p.fresh then
           p.base := cnt_sub(cnt_add(m.free, p.sent), cnt_add(unacked(s), m.freed));
           p.fresh := true;
         endif;
       elsif p.link = INIT & HANDSHAKE_OLD = 0 then
+        -- The same test as in UP: the partner restarted, so its handshake is void.
+        if p.got_done & (!m.seen | m.phase != p.p_phase) & DONE_KEPT = 0 then
+          p.got_done := false;
+          undefine p.p_phase;
+          undefine p.p_lost;
+          undefine p.p_expect;
+          undefine p.p_free;
+        endif;
         if m.armed then
           p.seen := true;
           p.echo := m.phase;
@@ -1034,7 +1053,7 @@ ruleset s: side_t do
   endrule;
 
   rule "rst_sb_n pulse"
-    sresets > 0 & port[s].link != DOWN & (RESET_SIDE = 2 | s = RESET_SIDE)
+    sresets > 0 & port[s].link != DOWN & (SB_RESET_SIDE = 2 | s = SB_RESET_SIDE)
   ==>
   begin
     -- Eight clk_sb cycles outlast the sideband latency, so nothing survives.

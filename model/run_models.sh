@@ -113,6 +113,13 @@ fab_cut="$oneway FAULTS=1 FAB_RESETS=1 SEQ_MOD=4 HALF=2"
 run pass protocol_fault_fab_reset       llr_protocol.m $fab_cut FIFO_SIZE=1
 run pass protocol_fault_fab_reset_fifo2 llr_protocol.m $fab_cut RESET_SIDE=1
 
+# rst_lnk_n at one end and rst_sb_n at the other, cut down to window 1
+mixed="$oneway FAULTS=0 LINK_RESETS=1 SB_RESETS=1 FIFO_SIZE=1 WINDOW=1 SEQ_MOD=4 HALF=2"
+mixed_tx="$mixed RESET_SIDE=0 SB_RESET_SIDE=1"
+mixed_rx="$mixed RESET_SIDE=1 SB_RESET_SIDE=0"
+run pass protocol_link_sb_reset_tx llr_protocol.m $mixed_tx
+run pass protocol_link_sb_reset_rx llr_protocol.m $mixed_rx
+
 run fail protocol_stored_header llr_protocol.m $twoway FAULTS=1 STORED_HEADER=1
 run fail protocol_no_margin     llr_protocol.m $oneway FAULTS=0 SB_RESETS=1 RETRY_MARGIN=0
 run fail protocol_link_reset_seq_kept_tx llr_protocol.m $link_cut RESET_SIDE=0 LINK_RESET_SEQ_KEPT=1
@@ -127,7 +134,11 @@ run fail protocol_m2_sb_overtakes   llr_protocol.m $quiet SB_RESETS=1 SB_OVERTAK
 run fail protocol_m3_handshake      llr_protocol.m $quiet LINK_RESETS=1 HANDSHAKE_OLD=1
 run fail protocol_m4_credit_base    llr_protocol.m $quiet SB_RESETS=1 CREDIT_BASE_OLD=1
 run fail protocol_m6_credit_in_init llr_protocol.m $quiet LINK_RESETS=1 CREDIT_ANY_STATE=1
-run fail protocol_m7_answer_lost    llr_protocol.m $quiet LINK_RESETS=1 ANSWER_LOST_OLD=1
+run fail protocol_m7_answer_lost    llr_protocol.m $quiet LINK_RESETS=1 ANSWER_LOST_OLD=1 SEQ_LOST_AT_UP=1
+run fail protocol_m9_seq_lost_at_up_tx llr_protocol.m $mixed_tx SEQ_LOST_AT_UP=1
+run fail protocol_m9_seq_lost_at_up_rx llr_protocol.m $mixed_rx SEQ_LOST_AT_UP=1
+run fail protocol_m10_done_kept_tx     llr_protocol.m $mixed_tx DONE_KEPT=1
+run fail protocol_m10_done_kept_rx     llr_protocol.m $mixed_rx DONE_KEPT=1
 
 # ============================================================================
 # Pipeline model
