@@ -394,8 +394,12 @@ CRCs. Each reset may also be used alone while the others run. ``rst_lnk_n``
 alone loses the flits in flight and the unacknowledged flits, and both
 ends restart at sequence 0. ``rst_fab_n`` alone loses the flits in the
 receive FIFO and an incomplete ingress flit, and ``rst_sb_n`` alone loses
-nothing. None of them needs a reset of the partner. The scope of each is
-given in the Cecina-LLR Specification, section 9.1.
+nothing. None of them needs a reset of the partner. ``rst_sb_n`` at either
+end while the link comes UP again after ``rst_lnk_n``, up to the first
+CREDIT that each end receives, counts with that ``rst_lnk_n``. It does not
+undo the restart at sequence 0, and both ends restart together (Cecina-LLR
+Specification, section 8.4). The scope of each reset is given in the
+Cecina-LLR Specification, section 9.1.
 
 8. Die-to-Die Link
 ==================

@@ -305,9 +305,10 @@ fourth clk_fab edge after the release is delivered to the fabric.
 ``rst_sb_n`` alone takes the link DOWN within two clk_lnk cycles of the
 second clk_sb edge after its assertion and clears ``sts_link_up``. The
 transmitter finishes the flit in flight and starts no other, and a flit
-being received is dropped without a receive error. After the release the link initializes again with
-seq_lost = 0 and loses or repeats no flit (Cecina-LLR Specification,
-section 8.4).
+being received is dropped without a receive error. After the release the
+link initializes again with the seq_lost flag that the link layer kept,
+which is 0 once traffic runs, and then loses or repeats no flit (Cecina-LLR
+Specification, section 8.4).
 
 4.8 Forwarded Clocks
 --------------------

@@ -653,7 +653,8 @@ INIT     [11:8]        free entries, sent for information and not used
 INIT     [12]          armed: receiver armed and transmitter idle
 INIT     [13]          seen: an INIT with armed = 1 of the current phase
                        was received
-INIT     [14]          seq_lost: sequence state reset since the last link-up
+INIT     [14]          seq_lost: sequence state reset and not yet
+                       confirmed by the partner (section 8.4)
 INIT     [15]          ack: the message is an answer
 INIT     [17:16]       phase of the sender
 INIT     [19:18]       echo: the last partner phase received with armed = 1
@@ -708,6 +709,13 @@ and carries the seq_lost decision of that UP (section 8.4), so that a
 partner still in INIT restarts or resumes in step. An INIT with ack = 1 is
 ignored in UP. ``sts_link_up`` is 1 in UP only.
 
+In INIT, once an end has taken a partner INIT of the current phase with
+armed = 1 and seen = 1, an INIT with seen = 0 or of another partner phase
+likewise means that the partner restarted. The end then discards the phase,
+next expected number and seq_lost that it took, and waits for a partner
+INIT of the new phase with armed = 1 and seen = 1, which may be that same
+message. It does not go UP in the cycle of such a message.
+
 8.4 Sequence State at Link-Up
 -----------------------------
 
@@ -723,12 +731,26 @@ clk_lnk cycles.
 
 At UP, if either end's last INIT carried seq_lost = 1, both ends discard
 their unacknowledged flits and restart at sequence 0 (next sequence 0,
-expected 0, ack pointer 0). No error is counted. Otherwise, which is the
-case of ``rst_sb_n`` alone, the transmitter frees all flits before the
-partner's next expected number and replays from it, with no loss or
-duplicate. ``rst_lnk_n`` sets seq_lost. ``rst_sb_n`` alone resets only the
-sideband side of ``llr_credit``, and the link layer keeps its state and
-re-initializes with seq_lost = 0.
+expected 0, ack pointer 0). No error is counted. Otherwise the transmitter
+frees all flits before the partner's next expected number and replays from
+it, with no loss or duplicate.
+
+Each end holds seq_lost in the link side of ``llr_credit``. ``rst_lnk_n``
+and the exit from the error state (section 6.3) set it. An end that comes
+UP with a restart at sequence 0 sets it as well, and clears it only when
+it receives the partner's first CREDIT after that UP. Until then every INIT
+that the end sends carries seq_lost = 1, the answer and the INITs after a
+return to INIT included. A CREDIT is sent only in UP and the sideband keeps
+order, so that CREDIT shows that the partner came UP in the same phase and
+restarted too. The same CREDIT sets the credit base (section 8.5), so an end
+that still holds seq_lost has sent no data flit since its UP. ``rst_sb_n``
+resets only the sideband side of ``llr_credit``. The link layer keeps its
+state and seq_lost, which is 0 in traffic, so ``rst_sb_n`` alone resumes
+without loss or duplicate. When it hits either end before a restart at
+sequence 0 is confirmed, the decision is not lost with the sideband's
+contents, and both ends restart at sequence 0 again at the next UP. A data
+flit sent in that interval and hit by a fault is then lost instead of
+replayed.
 
 8.5 Credit Base
 ---------------
@@ -767,8 +789,8 @@ Reset          Resets                                      Keeps
 ``rst_fab_n``  fabric side of every port (ingress buffer,  link layer, which acknowledges and
                FIFO, read side), ``llr_regs``              discards arriving flits while the FIFO is
                                                            in reset
-``rst_sb_n``   sideband side of every ``llr_credit``       link layer, which re-initializes with
-                                                           seq_lost = 0, with no loss or duplicate
+``rst_sb_n``   sideband side of every ``llr_credit``       link layer and seq_lost (section 8.4),
+                                                           with no loss or duplicate
 =============  ==========================================  ==========================================
 
 ``rst_lnk_n`` stops clk_fab and clk_sb while it is asserted (section 2.1).

@@ -230,8 +230,9 @@ Open (none of them a miss of a specification limit):
   to one bit.
 - The IR figures hold every M9 strap at the supply, so the drop of a bump pattern is not
   modelled.
-- The protocol models combine one fault with one reset per run, and never two kinds of reset
-  in one run (`doc/models.rst`).
+- The protocol models combine one fault with one reset per run. Two kinds of reset meet in
+  one run only as `rst_lnk_n` at one end and `rst_sb_n` at the other, without a fault
+  (`doc/models.rst`).
 - The flat timing runs in OpenSTA; `tools/README.rst` gives the reason.
 - Revision B: the slack comparison's 2 ps target, 6 endpoints over it at SS (see Status).
   Revision B's own hold path `ahb_hwrite` to `read_data[8]` meets the shift mode at FF by
