@@ -152,6 +152,7 @@ module llr_credit
     logic same_phase;
     logic current_answer;
     logic restart;
+    logic partner_moved;
     logic start_init;
     logic go_up;
     logic lost_decision;
@@ -161,8 +162,9 @@ module llr_credit
     assign same_phase     = init_phase == partner_phase;
     assign current_answer = init_armed_bit && init_seen_bit && (init_echo == phase);
     assign restart        = link_up && got_init && (!init_seen_bit || !same_phase);
+    assign partner_moved  = link_init && got_init && got_done && (!init_seen_bit || !same_phase);
     assign start_init     = !go_down && ((!link_up && !link_init) || restart);
-    assign go_up          = !go_down && link_init && !init_enter && got_done && sent_done;
+    assign go_up          = !go_down && link_init && !init_enter && got_done && sent_done && !partner_moved;
     assign lost_decision  = seq_lost || partner_lost;
 
     always_ff @(posedge clk_lnk) begin
@@ -191,11 +193,15 @@ module llr_credit
                 link_init <= 1'b0;
             end
 
+            // seq_lost is held after a restart at sequence 0 until the
+            // partner's first CREDIT shows that it came UP in this phase.
             if (go_up) begin
                 lost_at_up <= lost_decision;
-                seq_lost   <= 1'b0;
+                seq_lost   <= lost_decision;
             end else if (leave_error) begin
                 seq_lost   <= 1'b1;
+            end else if (link_up && got_credit) begin
+                seq_lost   <= 1'b0;
             end
 
             if (leave_error) begin
@@ -235,8 +241,11 @@ module llr_credit
             if (got_init && init_armed_bit) begin
                 seen <= 1'b1;
             end
+            // An INIT of a restarted partner voids the handshake taken from it
             if (got_init && current_answer) begin
                 got_done <= 1'b1;
+            end else if (partner_moved) begin
+                got_done <= 1'b0;
             end
             // The first cycle of a phase may still see a message sampled
             // with the fields of the phase before.
