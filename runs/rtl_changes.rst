@@ -41,6 +41,13 @@ listed below, each with the run, model case or test that called for it.
        a whole timer replay first, and the Nak's replay left at cycle 24
        against the limit of 11. The change came after the freeze, so both
        levels were rebuilt and signed off again (runs R7, T6 and V1).
+   * - 83ea4ce
+     - ``llr_credit`` holds seq_lost after a restart at sequence 0 until the
+       partner's first CREDIT after that UP, and in INIT an INIT with
+       seen = 0 or of another partner phase voids the partner INIT taken.
+     - Protocol model counterexamples M9 and M10: ``rst_lnk_n`` at one end
+       and ``rst_sb_n`` at the other brought both ends UP out of step, one
+       at sequence 0 and one with its old numbers, and the link stayed so.
 
 2. Freeze
 =========
