@@ -153,16 +153,21 @@ discarded as a receive error and the next valid beat is taken as beat 0.
 
 The replay after a Nak is timed at the pins (Cecina-LLR Specification,
 section 6.4). Cycles are counted at the pins from the cycle in which the
-last beat of a good flit carrying the Nak is on ``phy_rx``. With the
-transmitter between flits and no replay pending or running, the first
-replayed beat is on ``phy_tx`` in cycle 9. With a flit in flight whose
+last beat of a good flit carrying the Nak is on ``phy_rx``. With no flit
+in flight in cycle 1, the first replayed beat is on ``phy_tx`` in cycle 9.
+A replayed flit is in flight once its first read is registered at
+``bk_rd_addr``, so a replay that has read nothing by then, a timer replay
+included, gives way to the Nak's. With a flit in flight whose
 beat 15 is on ``phy_tx`` in cycle T, it follows in cycle 9 or T + 1,
 whichever is later, and in cycle 9 or T + 6 when the flit in flight is a
 first transmission to the bank of the first replayed flit. A replay
 started by the timer keeps the same bank rule. When it is pending by the
 time beat 10 of the flit in flight is on ``phy_tx``, its first beat is on
 ``phy_tx`` in cycle T + 1, or T + 6 behind a first transmission to its own
-bank.
+bank. When that read falls due while the phy_rx register holds the last
+beat of a flit with the nak flag set, the flit's verdict either rewinds and
+replaces the timer replay, or the beat follows one cycle later (Cecina-LLR
+Specification, section 6.4).
 
 4.2 Sideband
 ------------
@@ -441,9 +446,11 @@ resource. Each gives the outcome, or states that the order is free.
        two frees the flits through A and the second frees nothing. The Nak
        starts a replay from A + 1 in either order, and the Ack does not stop
        it.
-   * - A Nak and a replay-timer expiry in the same cycle
-     - One replay starts, from the Nak's A + 1, which is then the oldest
-       unacknowledged flit. It is counted once.
+   * - A Nak and a replay-timer expiry in the same cycle, or a Nak whose
+       rewind comes before the timer replay has read a flit
+     - One replay is sent, from the Nak's A + 1, which is then the oldest
+       unacknowledged flit. REPLAYS counts it once (Cecina-LLR
+       Specification, section 6.2).
    * - An Ack, or a Nak that starts no replay, in the cycle of a replay-timer
        expiry
      - The Ack or Nak is used first. If it frees a flit the timer restarts

@@ -16,9 +16,11 @@ The models check the rules of the Cecina-LLR Specification and of the Cecina-LLR
 Interface Specification with the fixes of section 4. Each model keeps every earlier
 rule that failed behind a constant, so that ``run_models.sh`` shows each
 counterexample again on every run (section 5). An earlier full run found one
-counterexample on the rules of the specification (M8, section 4.4). The RTL and
-the specification now hold a replay read back in the cycle of a Nak's rewind, and
-with that rule every run passes, including the runs that combine a fault with
+counterexample on the rules of the specification (M8, section 4.4), and a
+simulation of the RTL a second one, which the pipeline model had left outside its
+promise (M9, section 4.5). The RTL and the specification now hold a replay read
+back in the cycle before a Nak flit's verdict and in the cycle of its rewind, and
+with those rules every run passes, including the runs that combine a fault with
 rst_lnk_n or rst_fab_n.
 
 1. Protocol model
@@ -365,16 +367,20 @@ flit's beat 15 is at phy_tx, so that its first SRAM access comes after the last
 write.
 
 A rewind (a good Nak's verdict or a timer expiry) drops no read. A replayed flit
-whose first read has been issued, including one issued at the edge of the rewind,
-is read to its beat 15 and sent whole, and the new replay's first read follows its
-last read. Each rewind gets its own sequence number, so that reads left from an
-earlier rewind are never taken for the new replay's first beat.
+whose first read has been issued is read to its beat 15 and sent whole, and the
+new replay's first read follows its last read. Each rewind gets its own sequence
+number, so that reads left from an earlier rewind are never taken for the new
+replay's first beat.
 
-No replay read is started at the edge of a Nak's rewind, so a timer replay that
-became pending one cycle earlier is replaced by the Nak's replay (M8, section 4.4).
-With TIMER_NEAR_NAK = 0 the environment does not expire the timer in a cycle in
-which stage 1 holds a Nak flit with a good verdict to come. The broken-rule runs
-use it, so that only their own fault can end them.
+No read of a flit's beat 0 is registered at the edge after a cycle in which stage
+1 holds a Nak flit, whatever its verdict, or in which a good Nak's verdict
+rewinds. A replay that has read nothing by cycle 1, a timer replay included, is
+therefore replaced by the Nak's replay (M8 and M9, sections 4.4 and 4.5). A first
+read that a Nak flit holds back without a rewind is due one cycle later, and the
+model adds that cycle to the stated wait. With TIMER_NEAR_NAK = 0 the environment
+does not expire the timer in a cycle in which stage 1 holds a Nak flit with a
+good verdict to come. The broken-rule runs use it, so that only their own fault
+can end them.
 
 2.2 Checks and results
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -388,8 +394,9 @@ The checks of the pipeline model are listed below.
    * - check
      - failing condition
    * - Nak loop
-     - with the transmitter between flits and no replay pending at cycle 1, the
-       first replayed beat is later than cycle 11, or is not at cycle 9
+     - with no flit in flight at cycle 1 (nothing read and nothing committed at
+       phy_tx), the first replayed beat is later than cycle 11, or is not at
+       cycle 9
    * - replay after a flit in flight
      - the first replayed beat is later than the cycle after the last committed
        beat (5 cycles more for the same bank), or later than cycle 9
@@ -418,12 +425,12 @@ as section 1.3.
      - result
    * - pipeline
      - rules of the specification
-     - 2,152,846
-     - 16 s
+     - 2,120,968
+     - 15 s
      - no error
    * - pipeline_timer_apart
      - TIMER_NEAR_NAK = 0
-     - 2,150,154
+     - 2,119,500
      - 16 s
      - no error
 
@@ -534,14 +541,22 @@ must state. The switch restores the earlier rule.
        granted at cycle 2 and sent whole, and the Nak's replay leaves at cycle 24.
      - No replay read is granted in the cycle of a Nak's rewind (section 4.4).
      - READ_IN_REWIND
+   * - M9
+     - The timer expires at cycle 0 of a good Nak. The timer replay's first read is
+       granted at cycle 1 and sent whole, and the Nak's replay leaves at cycle 23.
+     - No replay read is granted while stage 1 holds a Nak flit (section 4.5).
+     - READ_BEFORE_VERDICT
 
-M5 and M8 are in the pipeline model, all others in the protocol model. With every other
-fix in place, each switch alone still fails, in the runs of section 5. M1 then shows
-after rst_lnk_n, where an end in INIT takes the Ack field of a flit sent before its
-reset. Its first trace, at power-up, is no longer reachable once M4 and M6 are
-fixed, because no data flit leaves before the partner is UP and has sent a CREDIT.
-M2 then shows as too many credits, because the credit snapshot of M4 also relies on
-the ordering. Each counterexample has a directed case in the testbench plan.
+M5, M8 and M9 are in the pipeline model, all others in the protocol model. M9 was
+found by a simulation of the RTL. The earlier pipeline model counted a replay
+pending at cycle 1 as one already running, and so left the case out of its promise.
+With every other fix in place, each switch alone still fails, in the runs of
+section 5. M1 then shows after rst_lnk_n, where an end in INIT takes the Ack field
+of a flit sent before its reset. Its first trace, at power-up, is no longer
+reachable once M4 and M6 are fixed, because no data flit leaves before the partner
+is UP and has sent a CREDIT. M2 then shows as too many credits, because the credit
+snapshot of M4 also relies on the ordering. Each counterexample has a directed case
+in the testbench plan.
 
 4.2 INIT and CREDIT payloads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -598,16 +613,15 @@ The models rest on the decisions below.
 - The PHY and the sideband each keep order. A sideband message never overtakes a
   flit sent before it (M2).
 - A second Nak during a replay restarts it after the flits in flight. A replayed
-  flit whose first read is issued, also at the edge of the rewind, is read and sent
-  whole, and the new replay's first read follows its last read. INIT carries
-  armed = 1 only with the transmitter idle, so that flit leaves before the partner
-  can use the INIT.
+  flit whose first read is issued is read and sent whole, and the new replay's first
+  read follows its last read. INIT carries armed = 1 only with the transmitter idle,
+  so that flit leaves before the partner can use the INIT.
 - The 11-cycle Nak loop is promised when, at the cycle of the Nak flit's beat 15 in
-  the phy_rx register, the transmitter is between flits and no replay is pending or
-  running. Otherwise the replay follows the flit at phy_tx directly, or 5 cycles
-  after it when that flit is a first transmission to the same bank. M8 was a case
-  within this condition that missed the promise, and the rule of section 4.4 closes
-  it.
+  the phy_rx register, no flit is in flight, a replayed flit being in flight from
+  its first read. Otherwise the replay follows the flit at phy_tx directly, or 5
+  cycles after it when that flit is a first transmission to the same bank. M8 and
+  M9 were cases within this condition that missed the promise, and the rules of
+  sections 4.4 and 4.5 close them.
 
 4.4 Counterexample M8 and its fix
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -650,7 +664,7 @@ When the Nak also frees flits (ack sequence n or later), the flit sent from cycl
 is one that the Nak has freed, and the flit that the partner asks for leaves at
 cycle 24. An expiry in cycle 2 meets the Nak in one cycle and gives one replay
 with the loop of 9 cycles, and an expiry in cycle 0 makes the replay pending at
-cycle 1, which is outside the promise. With TIMER_NEAR_NAK = 0 the pipeline model
+cycle 1, which is M9 (section 4.5). With TIMER_NEAR_NAK = 0 the pipeline model
 found no other error.
 
 The fix holds the replay read back in the cycle of a Nak's rewind (cycle 2 above):
@@ -662,12 +676,54 @@ the timer expiry and judges every offset by the rule of section 4.3. On the RTL
 before the fix it reported the replay at cycle 24 at one offset, and the planted
 fault that removes the hold fails it again.
 
+4.5 Counterexample M9 and its fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An RTL simulation at the pins found the trace below with the fix of M8 in place.
+The start is that of M8, but the replay timer expires one cycle earlier, in the
+cycle in which beat 15 of the Nak flit is at the phy_rx pins.
+
+.. list-table:: Trace of M9
+   :header-rows: 1
+   :widths: 14 86
+
+   * - cycle
+     - event
+   * - 0
+     - beat 15 of the Nak flit at the phy_rx pins. The timer expires with no Ack or
+       Nak in this cycle, so a replay from n starts and is counted in REPLAYS
+   * - 1
+     - beat 15 is in the phy_rx register. The timer's replay is pending and the
+       transmitter is idle, so the read of flit n is granted in this cycle
+   * - 2 to 17
+     - ``bk_rd_addr`` steps through beats 0 to 15 of slot n. The verdict in cycle
+       2 is good, and the Nak's rewind at the edge into cycle 3 does not stop them.
+       The Nak's replay is counted again
+   * - 7
+     - beat 0 of flit n at ``phy_tx`` from the timer's replay
+   * - 18
+     - first read of the Nak's replay in ``bk_rd_addr``
+   * - 23
+     - beat 0 of the Nak's replay at ``phy_tx``, against the limit of 11
+
+The earlier promise of section 4.3 took a replay pending at cycle 1 as one already
+running, so the pipeline model judged this trace outside it. The read in cycle 1
+is granted before the verdict is known, and the promise now counts a replayed flit
+as in flight only from its first read. The fix holds every replay read back in
+the cycle in which the phy_rx register holds the last beat of a flit with the nak
+flag set, whatever its verdict (``nak_verdict_due`` in the RTL). The Nak's rewind
+then replaces the timer's replay, its first read is registered at cycle 4 and its
+beat 0 leaves at cycle 9, and REPLAYS counts the two replays once. A bad verdict
+delays the held read by one cycle. The model checks the rule with
+READ_BEFORE_VERDICT = 0, and pipeline_m9_read_before_verdict restores the earlier
+rule under the present promise and finds the trace again.
+
 5. Deliberately broken rules
 ----------------------------
 
 ``run_models.sh`` also runs the models with rules broken on purpose, and with each
 earlier rule of section 4.1, and passes only if every one of them is caught. The
-pipeline runs of this kind use TIMER_NEAR_NAK = 0, except the run of M8 itself. The
+pipeline runs of this kind use TIMER_NEAR_NAK = 0, except the runs of M8 and M9. The
 runs and their results in the ``make model`` of section 1.3 are listed below. With
 2 threads the first error found can differ from run to run, so a broken rule may
 be caught by another check than in an earlier run. protocol_m4_credit_base now
@@ -779,20 +835,25 @@ therefore shown failing with FAB_RESET_REFUSES.
    * - pipeline_no_hold
      - no verdict-window hold (NO_HOLD = 1)
      - Nak loop over its limit
-     - 203,736
+     - 180,376
      - 1 s
    * - pipeline_no_bank_wait
      - a replay of the bank being written starts early (NO_BANK_WAIT = 1)
      - read and write of one bank in one cycle
-     - 488
+     - 7,568
      - 0 s
    * - pipeline_m5_hold
      - M5
      - Nak loop over its limit
-     - 298,072
-     - 2 s
+     - 59,520
+     - 1 s
    * - pipeline_m8_read_in_rewind
      - M8 (READ_IN_REWIND = 1)
      - Nak loop over its limit
-     - 71,501
+     - 68,296
      - 0 s
+   * - pipeline_m9_read_before_verdict
+     - M9 (READ_BEFORE_VERDICT = 1)
+     - Nak loop over its limit
+     - 276,832
+     - 2 s

@@ -241,8 +241,9 @@ idle. The first rule that applies wins.
 1. The link is not UP or the port is in its error state: idle, with
    ``phy_tx_valid`` low. After UP and before the credit base is set (section
    8.5), only rule 5 may start a flit.
-2. A replay is pending: the next replayed flit, except in the cycle of a
-   Nak's rewind (section 6.4).
+2. A replay is pending: the next replayed flit, except in the cycle before
+   the verdict of a flit with its nak flag set and in the cycle of a Nak's
+   rewind (section 6.4).
 3. Nak-verdict hold: from an arriving beat 0 with its nak flag to the cycle
    after that flit's verdict: idle.
 4. A new data flit, when the ingress holds a whole flit, a credit is
@@ -438,7 +439,11 @@ when an Ack or Nak frees at least one flit. A Nak that frees flits and
 starts a replay therefore leaves the count at 1. The replay that would make
 the count exceed ``cfg_retry_limit`` (reset value 7) is not started. The
 port enters its error state instead, so a limit of 7 allows 7 consecutive
-replays. Each replay started increments ``sts_replays``.
+replays. Each replay started increments ``sts_replays``. A timer replay
+whose first flit has not been read when a Nak's rewind replaces it counts
+no replay of its own, so ``sts_replays`` and the consecutive count advance
+once for the two. A Nak that frees a flit still leaves the consecutive
+count at 1.
 
 The replay from the partner's next expected number at a link-up without
 seq_lost (section 8.4) is started like a Nak's replay. It frees the flits
@@ -464,8 +469,9 @@ by itself, and it is left only through ``cfg_enable`` or ``rst_lnk_n``.
 
 The latency from the last beat of a Nak-carrying flit at the phy_rx pins
 to the first replayed beat at the phy_tx pins is 9 clk_lnk cycles, against
-a limit of 11, when at stage 1 the transmitter is between flits and no
-replay is pending or running. The stages are counted from that last beat.
+a limit of 11, when no flit is in flight at cycle 1. A replayed flit is in
+flight from the cycle in which its first read is registered at
+``bk_rd_addr`` (section 6.1). The stages are counted from that last beat.
 
 =====  =============================================  =========
 Cycle  Register stage                                 Level
@@ -495,13 +501,15 @@ first replayed beat then leaves at cycle 9 or at T + 1, whichever is later,
 and at T + 6 when the flit in flight is a first transmission to the bank of
 the first replayed flit (section 6.5).
 
-No replay read is issued in the cycle of a Nak's rewind (cycle 2). A timer
-expiry at cycle 1 makes a replay pending, and without this rule its first
-flit would be read at cycle 2 and sent whole ahead of the Nak's replay, which
-would then leave at cycle 24. With the rule the rewind replaces that replay,
-and the loop stays at 9 cycles. A replay that is already pending at cycle 1
-is outside the promise above, and the Nak's replay then follows its first
-flit directly.
+No replay read is registered at cycles 2 and 3 after a flit whose beat 0
+carries the nak flag. The framer grants none in cycle 1, before the verdict
+is known, and none in cycle 2, in which the verdict rewinds the pointer for
+cycle 3. A replay that has read no flit by cycle 1, such as one that a timer
+expiry makes pending at cycle 1 or 2, is then replaced by the rewind, and
+the loop stays at 9 cycles (counted once, section 6.2). Without the rule for
+cycle 1 the timer's flit would be read at cycle 2 and sent whole, and the
+Nak's replay would leave at cycle 23. When the verdict is bad or rewinds
+nothing, a read held in cycle 1 is registered one cycle late, at cycle 3.
 
 6.5 Bank Conflicts
 ------------------

@@ -15,8 +15,9 @@ const
   LOOP         : 9;     -- Nak loop with the transmitter between flits
 
   -- Rule switch. 0 is the rule of the specification, 1 the earlier rule that failed.
-  HOLD_TO_VERDICT : 0;  -- hold ends with the verdict, one cycle before the rewind
-  READ_IN_REWIND  : 0;  -- a replay read may start in the cycle of a Nak's rewind
+  HOLD_TO_VERDICT     : 0;  -- hold ends with the verdict, one cycle before the rewind
+  READ_IN_REWIND      : 0;  -- a replay read may start in the cycle of a Nak's rewind
+  READ_BEFORE_VERDICT : 0;  -- a replay read may start while stage 1 holds a Nak flit
 
   -- Environment switch. 0 keeps a timer expiry out of the stage 1 cycle of a good Nak.
   TIMER_NEAR_NAK  : 1;
@@ -128,10 +129,23 @@ begin
   return n;
 end;
 
+function read_busy(): boolean;
+begin
+  return reading | valid(rd_port) | valid(rd_bank) | valid(rd_sram)
+         | valid(rd_mux) | valid(rd_data);
+end;
+
 function replay_busy(): boolean;
 begin
-  return pending | reading | valid(rd_port) | valid(rd_bank) | valid(rd_sram)
-         | valid(rd_mux) | valid(rd_data);
+  return pending | read_busy();
+end;
+
+-- No read of a new flit is registered at the next edge: stage 1 holds a
+-- Nak flit, whose verdict may rewind, or this is the cycle of the rewind.
+function read_held(): boolean;
+begin
+  return (READ_BEFORE_VERDICT = 0 & stage1 != NONE)
+         | (READ_IN_REWIND = 0 & verdict & sent > 0);
 end;
 
 -- Flit start decision hold, seen in this cycle.
@@ -233,10 +247,17 @@ ruleset arrive: input_t; offer: boolean; owe: boolean; expire: boolean; target: 
     start_new: boolean;
     start_control: boolean;
     rewind: boolean;
+    read_next: boolean;
+    start_held: boolean;
     late: age_t;
   begin
     -- decisions from the registers of this cycle
-    start_read := may_start_read() & (READ_IN_REWIND = 1 | !(verdict & sent > 0));
+    start_held := may_start_read() & read_held();
+    start_read := may_start_read() & !read_held();
+    read_next := start_read;
+    if reading then
+      read_next := read_beat > 0 | !read_held();
+    endif;
     start_new := false;
     start_control := false;
     if between_flits() & !replay_busy() & !hold() then
@@ -321,7 +342,7 @@ ruleset arrive: input_t; offer: boolean; owe: boolean; expire: boolean; target: 
       undefine last_out.good;
       undefine last_out.first;
       undefine last_out.gen;
-    else
+    elsif tx_kind != IDLE then
       undefine last_out;
     endif;
 
@@ -345,7 +366,7 @@ ruleset arrive: input_t; offer: boolean; owe: boolean; expire: boolean; target: 
       pending := false;
       undefine pointer;
     endif;
-    if reading then
+    if read_next then
       rd_port.flit := read_flit;
       rd_port.beat := read_beat;
       rd_port.first := start_read;
@@ -368,6 +389,10 @@ ruleset arrive: input_t; offer: boolean; owe: boolean; expire: boolean; target: 
     if measuring then
       assert age < 2*BEATS+8 "replay never starts";
       age := age + 1;
+      -- a first read held back by a Nak flit that does not rewind
+      if start_held & !rewind then
+        due := due + 1;
+      endif;
     endif;
 
     -- stage 3: rewound pointer, replacing a sequence between its flits
@@ -415,7 +440,7 @@ ruleset arrive: input_t; offer: boolean; owe: boolean; expire: boolean; target: 
       if rx_left = 0 then
         stage1 := rx_kind;
         rx_kind := NONE;
-        idle_rx := committed() = 0 & !replay_busy();
+        idle_rx := committed() = 0 & !read_busy();
       endif;
     elsif arrive != NONE then
       rx_left := BEATS - 1;

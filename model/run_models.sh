@@ -143,5 +143,6 @@ run fail pipeline_no_hold      llr_pipeline.m $apart NO_HOLD=1
 run fail pipeline_no_bank_wait llr_pipeline.m $apart NO_BANK_WAIT=1
 run fail pipeline_m5_hold      llr_pipeline.m $apart HOLD_TO_VERDICT=1
 run fail pipeline_m8_read_in_rewind llr_pipeline.m READ_IN_REWIND=1
+run fail pipeline_m9_read_before_verdict llr_pipeline.m READ_BEFORE_VERDICT=1
 
 exit $status

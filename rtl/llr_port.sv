@@ -163,6 +163,7 @@ module llr_port #(
     logic [7:0]   ack_seq;
     logic [7:0]   expected_seq;
     logic         nak_hold;
+    logic         nak_verdict_due;
     logic         event_valid;
     logic         event_ack;
     logic         event_nak;
@@ -228,6 +229,7 @@ module llr_port #(
         .unacked_full       (unacked_full),
         .replay_pending     (replay_pending),
         .replay_rewind      (replay_rewind),
+        .nak_verdict_due    (nak_verdict_due),
         .replay_bank        (replay_bank),
         .replay_grant       (replay_grant),
         .new_flit_start     (new_flit_start),
@@ -333,6 +335,7 @@ module llr_port #(
         .ack_seq          (ack_seq),
         .expected_seq     (expected_seq),
         .nak_hold         (nak_hold),
+        .nak_verdict_due  (nak_verdict_due),
         .event_valid      (event_valid),
         .event_ack        (event_ack),
         .event_nak        (event_nak),

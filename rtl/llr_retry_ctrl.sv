@@ -148,8 +148,16 @@ module llr_retry_ctrl (
     logic [4:0] consecutive_next;
     logic       limit_hit;
     logic       replay_accepted;
+    logic       timer_unread;
+    logic       replaces_timer;
+    logic       replay_counted;
 
-    assign consecutive_next = (frees ? 5'd0 : consecutive) + {4'd0, replay_start};
+    // A Nak's rewind that replaces a timer replay before its first read
+    // counts no replay of its own. If the Nak frees a flit, the count
+    // restarts at the rewind as usual.
+    assign replaces_timer   = nak_rewind && replay_active && timer_unread;
+    assign replay_counted   = replay_start && !replaces_timer;
+    assign consecutive_next = frees ? {4'd0, replay_start} : consecutive + {4'd0, replay_counted};
     assign limit_hit        = replay_start && (consecutive_next > {1'b0, retry_limit});
     assign replay_accepted  = replay_start && !limit_hit;
 
@@ -186,8 +194,7 @@ module llr_retry_ctrl (
 
             // A timer replay wins over the read that starts in the same
             // cycle: that flit goes out and the replay restarts behind it.
-            // A Nak's rewind holds that read back (replay_rewind), so that a
-            // timer replay granted next to a Nak cannot delay the Nak loop.
+            // No read starts in the cycle of a Nak's rewind or the one before.
             if (replay_accepted) begin
                 replay_ptr    <= replay_from;
                 replay_active <= 1'b1;
@@ -201,6 +208,17 @@ module llr_retry_ctrl (
                 replay_ptr    <= replay_ptr + 8'd1;
                 replay_active <= !last_replay;
             end
+        end
+    end
+
+    // Timer replay whose first flit is not read yet
+    always_ff @(posedge clk_lnk) begin
+        if (rst_lnk_sync || seq_reset) begin
+            timer_unread <= 1'b0;
+        end else if (replay_accepted) begin
+            timer_unread <= !nak_rewind;
+        end else if (replay_grant) begin
+            timer_unread <= 1'b0;
         end
     end
 
@@ -319,8 +337,8 @@ module llr_retry_ctrl (
         if (rst_lnk_sync) begin
             sts_replays <= 16'd0;
         end else if (clear_pulse) begin
-            sts_replays <= {15'd0, replay_accepted};
-        end else if (replay_accepted && (sts_replays != 16'hFFFF)) begin
+            sts_replays <= {15'd0, replay_accepted && replay_counted};
+        end else if (replay_accepted && replay_counted && (sts_replays != 16'hFFFF)) begin
             sts_replays <= sts_replays + 16'd1;
         end
     end

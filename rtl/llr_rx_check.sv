@@ -32,6 +32,7 @@ module llr_rx_check
     output logic [7:0]   ack_seq,
     output logic [7:0]   expected_seq,
     output logic         nak_hold,
+    output logic         nak_verdict_due,
 
     output logic         event_valid,
     output logic         event_ack,
@@ -367,6 +368,10 @@ module llr_rx_check
     end
 
     assign nak_hold = hold_start || hold || hold_tail;
+
+    // Last beat of a Nak flit in the phy_rx register, one cycle before its
+    // verdict. Replay reads wait here too, because the verdict may rewind.
+    assign nak_verdict_due = hold && flit_end;
 
     // ========================================================================
     // Error counter

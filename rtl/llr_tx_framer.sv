@@ -19,6 +19,7 @@ module llr_tx_framer
     input  logic         unacked_full,
     input  logic         replay_pending,
     input  logic         replay_rewind,
+    input  logic         nak_verdict_due,
     input  logic         replay_bank,
     output logic         replay_grant,
     output logic         new_flit_start,
@@ -72,10 +73,11 @@ module llr_tx_framer
     assign bank_clash    = last_writes && (last_bank == replay_bank) && (busy != 5'd0);
     assign tx_allowed    = link_up && !port_error;
 
-    // No replay leaves after UP before the first CREDIT has set the base,
-    // and none in the cycle of a Nak's rewind, which restarts it next cycle
+    // No replay leaves after UP before the first CREDIT has set the base.
+    // None leaves in the cycle before a Nak flit's verdict or in the cycle of
+    // the rewind that follows, so the rewind replaces a replay not yet read.
     assign replay_grant  = tx_allowed && replay_pending && credit_fresh && (busy <= REPLAY_LATENCY) && !bank_clash
-                           && !replay_rewind;
+                           && !nak_verdict_due && !replay_rewind;
 
     assign frame_allowed = tx_allowed && !replay_pending && !nak_hold && (busy <= FRAME_LATENCY);
     assign start_data    = frame_allowed && ing_valid && credit_ok && !unacked_full && cfg_enable_lnk;
