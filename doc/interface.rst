@@ -209,9 +209,10 @@ framing signal, so both sides count words.
 * The fabric may raise and drop ``fab_tx_valid`` at any edge. A word offered
   and withdrawn before it moves is not taken, and a pause in mid-flit delays
   only that flit.
-* ``fab_tx_ready`` is not raised for a new flit while ``cfg_enable`` is 0. A
-  flit whose first word has moved is completed, also when that word moves
-  at the first clk_fab edge after ``cfg_enable`` falls.
+* ``fab_tx_ready`` is not raised for a new flit while ``cfg_enable`` is 0.
+  Every flit whose first word has moved before ``cfg_enable`` falls, or at
+  the first clk_fab edge after, is completed and sent while the port is
+  disabled, as credits and the link allow.
 
 4.4 Fabric Receive
 ------------------
@@ -480,12 +481,10 @@ resource. Each gives the outcome, or states that the order is free.
        replay. A bad verdict ignores the Nak, and the new flit starts at
        once.
    * - Port disable (``cfg_enable`` = 0) with traffic running
-     - The flit in flight and a fabric flit whose first word has moved are
-       completed, also one whose word 0 moves at the first clk_fab edge after
-       the write's data phase. No new flit is taken from the fabric or
-       started, and a whole flit left in the ingress stays there until the
-       port is enabled again. Replays, Acks, Naks, receive and credits go on, and the link
-       stays UP.
+     - The flit in flight is completed, and the fabric flits begun by the
+       disable are sent as section 4.3 gives. No other flit is taken from
+       the fabric. Replays, Acks, Naks, receive and credits go on, and the
+       link stays UP.
    * - ``cfg_enable`` = 0 while the port is in its error state
      - The error clears, the port goes to DOWN and then INIT with
        seq_lost = 1, and both ends discard their unacknowledged flits at the

@@ -247,7 +247,7 @@ idle. The first rule that applies wins.
 3. Nak-verdict hold: from an arriving beat 0 with its nak flag to the cycle
    after that flit's verdict: idle.
 4. A new data flit, when the ingress holds a whole flit, a credit is
-   available, fewer than 32 flits are unacknowledged and ``cfg_enable`` is 1.
+   available and fewer than 32 flits are unacknowledged.
 5. A control flit, when a Nak is owed or an Ack has been owed for 32 or more
    cycles.
 6. Idle.

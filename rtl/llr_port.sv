@@ -221,7 +221,6 @@ module llr_port #(
         .rst_lnk_sync       (rst_lnk_sync),
         .link_up            (tx_link_up),
         .port_error         (port_error),
-        .cfg_enable_lnk     (cfg_enable_lnk),
         .credit_fresh       (credit_fresh),
         .credit_ok          (credit_ok),
         .seq_reset          (seq_reset),

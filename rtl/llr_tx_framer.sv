@@ -10,7 +10,6 @@ module llr_tx_framer
 
     input  logic         link_up,
     input  logic         port_error,
-    input  logic         cfg_enable_lnk,
     input  logic         credit_fresh,
     input  logic         credit_ok,
     input  logic         seq_reset,
@@ -80,7 +79,7 @@ module llr_tx_framer
                            && !nak_verdict_due && !replay_rewind;
 
     assign frame_allowed = tx_allowed && !replay_pending && !nak_hold && (busy <= FRAME_LATENCY);
-    assign start_data    = frame_allowed && ing_valid && credit_ok && !unacked_full && cfg_enable_lnk;
+    assign start_data    = frame_allowed && ing_valid && credit_ok && !unacked_full;
     assign start_control = frame_allowed && !start_data && (nak_owed || ack_age[5]);
     assign start_frame   = start_data || start_control;
 

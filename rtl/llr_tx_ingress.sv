@@ -127,6 +127,8 @@ module llr_tx_ingress (
     // slots and two capture words. The second capture word holds word 1 of
     // the next flit, whose ready is set before the framer can start the head
     // flit, so the fabric keeps one word a cycle through back-to-back flits.
+    // While the port is disabled no word 0 moves, so the framer sends every
+    // flit held here, and the slots it frees let a begun flit complete.
     assign ready_next = (held_next <= 4'd9) && (cfg_enable || !flit_start);
 
     // A fabric reset keeps only the flit being sent
