@@ -93,3 +93,7 @@ set_max_delay 889 -ignore_clock_latency -to [get_pins {u_port*/rst_lnk_n u_port*
 
 # No hold check at the partitions' reset pins, as at the synchronizers
 set_false_path -hold -to [get_pins {u_port*/rst_lnk_n u_port*/rst_fab_n u_port*/rst_sb_n}]
+
+# rst_fab_n forces ahb_hreadyout high through one gate, at once and without
+# a clock, and its release hands the pin back to its register
+set_false_path -from [get_ports rst_fab_n] -to [get_ports ahb_hreadyout]

@@ -463,13 +463,18 @@ No test patterns are part of the hand-off. In functional operation
 10. Registers
 =============
 
-The register port is one AHB-Lite slave on clk_fab with a 12-bit address,
-zero wait states and an OKAY response to every transfer. Only 32-bit
-transfers act. ``irq`` is an active-high level on clk_fab. The register map
-with offsets, access kinds and reset values is given in the Cecina-LLR
-Specification, section 10 (Register Map), and the bus behaviour, the
-timing of each register's effect and the outcome of colliding requests in
-the Cecina-LLR Interface Specification, sections 5 and 6.
+The register port is one AHB-Lite slave on clk_fab with a 12-bit address and
+an OKAY response to every transfer. While ``rst_fab_n`` is asserted,
+``ahb_hreadyout`` is 1, and transfers from the third clk_fab edge on do
+nothing. After the release, a transfer whose address phase ends at one of
+the first four clk_fab edges waits until ``llr_regs`` leaves reset and acts
+at the sixth edge, and later transfers have no wait states. ``ahb_hready``
+must be the bus's HREADY. Only 32-bit transfers act. ``irq`` is an
+active-high level on clk_fab. The register map with offsets, access kinds
+and reset values is given in the Cecina-LLR Specification, section 10
+(Register Map), and the bus behaviour, the timing of each register's effect
+and the outcome of colliding requests in the Cecina-LLR Interface
+Specification, sections 5 and 6.
 
 11. Estimates
 =============

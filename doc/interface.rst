@@ -277,7 +277,7 @@ Ports                               While the domain is in reset         After t
 ``fab_tx_ready``                    0 at once                            0 through the fourth clk_fab edge
 ``fab_tx_valid``, ``fab_tx_data``   ignored                              a word offered at once waits for ``fab_tx_ready``
 ``fab_rx_valid``                    0 at once                            0 through the fourth clk_fab edge, FIFO empty
-AHB transfers                       ignored, read 0, OKAY, no wait       act from the fifth clk_fab edge after the release
+AHB transfers                       end at once, ignored, read 0         held through the fifth clk_fab edge, then act
 ``irq``                             0 at once                            0 until an enabled status bit is set
 ``bk_wr_en``, ``bk_rd_en``          0                                    0 until the link is UP
 ``sts_*``                           0                                    follow the link layer
@@ -290,7 +290,24 @@ While ``rst_lnk_n`` is asserted clk_fab and clk_sb stop, and so do
 happen then, and the fabric-side registers keep their values. Because
 ``rst_lnk_n`` leaves ``llr_regs`` as it is, an AHB transfer in the first
 clk_fab cycle after the divided clocks restart acts as usual.
-``hreadyout`` is 1 and ``hresp`` is OKAY at all times.
+
+``ahb_hresp`` is OKAY at all times. From the instant ``rst_fab_n`` is
+asserted until it is released, ``ahb_hreadyout`` is 1, as AMBA AHB-Lite asks
+of a slave during the bus reset, so every transfer ends without wait
+states. A transfer whose address phase ends while the pin is asserted, at
+the third clk_fab edge after the assertion or later, does nothing, and a
+read returns 0. After the
+release, a transfer whose address phase ends at the first, second, third or
+fourth clk_fab edge is held with ``ahb_hreadyout`` at 0 until the sixth
+edge, which ends its data phase. A write takes effect at that edge, and a
+read returns the registers as they stood at the end of its address phase.
+Transfers whose address phase ends at the fifth edge or later have no wait
+states. The port ends a held transfer at the first edge with ``ahb_hready``
+at 1, so ``ahb_hready`` must be the bus's HREADY, which is
+``ahb_hreadyout`` when the block is the only slave. ``ahb_hreadyout``
+changes at the release itself only when a transfer's address phase ended at
+the last edge before it, which a master reset by ``rst_fab_n`` does not
+issue.
 
 ``phy_tx_valid``, ``sb_tx_valid``, ``fab_tx_ready``, ``fab_rx_valid`` and
 ``irq`` are forced to 0 from the instant their domain's reset is asserted,
@@ -336,7 +353,8 @@ each rising edge of ``clk_sb_out`` with one of ``clk_fab_out``.
 5.1 Transfers
 -------------
 
-The register port is an AHB-Lite slave on clk_fab with zero wait states.
+The register port is an AHB-Lite slave on clk_fab with zero wait states,
+except after a release of ``rst_fab_n`` (section 4.7).
 A transfer acts when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]``
 are 1 and ``ahb_hsize`` is 2 at the end of its address phase. IDLE and BUSY
 transfers and other sizes do nothing and read 0. ``ahb_haddr[1:0]`` are

@@ -798,6 +798,10 @@ valid outputs inactive at once, through an AND after the output register.
 That output then passes two more plain flops (``llr_sync``) to give the
 logic's synchronous reset ``rst_X_sync``. No other logic uses the
 asynchronous output. The phase counter uses the top's synchronous lnk reset.
+The one other load of a reset pin is the OR gate that forces
+``ahb_hreadyout`` to 1 while ``rst_fab_n`` is asserted. It takes the pin
+itself, because the synchronizer's output would hold ``ahb_hreadyout`` high
+up to the second edge after the release and end a held transfer there.
 
 The assertion reaches the logic two edges after the pin, and the release
 four edges after the pin. The extra two flops keep an asynchronous
@@ -835,10 +839,16 @@ take effect. The remaining edges are margin.
 10. Register Map
 ================
 
-The register port is an AHB-Lite slave on clk_fab with zero wait states and
-an OKAY response to all transfers. Only 32-bit accesses (``hsize`` = 2)
-act. Other sizes read 0 and write nothing, and unmapped offsets read 0.
-The registers are listed below, with p the port number from 0 to 7.
+The register port is an AHB-Lite slave on clk_fab with an OKAY response to
+all transfers. While ``rst_fab_n`` is asserted ``ahb_hreadyout`` is 1, and
+transfers from the third clk_fab edge on do nothing and read 0. After the
+release, a transfer whose address phase ends at one of the first four
+clk_fab edges waits until ``llr_regs`` leaves reset and acts with its data
+phase ending at the sixth edge. From the fifth edge on, transfers act
+without wait states (Cecina-LLR Interface Specification, section 4.7). Only
+32-bit accesses (``hsize`` = 2) act. Other sizes read 0 and write nothing,
+and unmapped offsets read 0. The registers are listed below, with p the port
+number from 0 to 7.
 
 ==============  ================  ================  ============  ==========================================
 Offset          Name              Access            Reset         Fields

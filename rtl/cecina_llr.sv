@@ -131,6 +131,7 @@ module cecina_llr (
 
     llr_regs u_regs (
         .clk                (clk_fab_regs),
+        .rst_pin_n          (rst_fab_n),
         .rst_sync           (rst_fab_sync),
         .rst_async_n        (rst_fab_async_n),
         .ahb_hsel           (ahb_hsel),

@@ -4,6 +4,7 @@
 
 module llr_regs (
     input  logic         clk,
+    input  logic         rst_pin_n,
     input  logic         rst_sync,
     input  logic         rst_async_n,
 
@@ -62,23 +63,57 @@ module llr_regs (
     logic       access;
     logic       read_access;
     logic       write_pending;
-    logic [9:0] write_index;
+    logic [9:0] address_index;
 
     // Only 32-bit NONSEQ and SEQ transfers act
     assign access      = ahb_hsel && ahb_hready && ahb_htrans[1] && (ahb_hsize == 3'd2);
     assign read_access = access && !ahb_hwrite;
 
     always_ff @(posedge clk) begin
-        if (rst_sync) begin
-            write_pending <= 1'b0;
-        end else begin
-            write_pending <= access && ahb_hwrite;
+        if (access) begin
+            address_index <= ahb_haddr[11:2];
+        end
+    end
+
+    // ========================================================================
+    // Transfers held over the reset release
+    // ========================================================================
+
+    // A transfer whose address phase ends while the registers are in reset
+    // is held with wait states. A read keeps the data of its address phase,
+    // and a write is taken again from address_index at the first edge out
+    // of reset. Both end their data phase at the next edge. While rst_pin_n
+    // is low ahb_hreadyout is forced high, so a transfer captured then ends
+    // at once (ahb_hready high) and is dropped, and a read returns 0.
+    logic held;
+    logic held_next;
+    logic held_write;
+    logic capture;
+    logic waiting;
+    logic retake;
+    logic ready_q;
+
+    assign capture   = access && rst_sync;
+    assign waiting   = held && !ahb_hready;
+    assign retake    = waiting && !rst_sync;
+    assign held_next = waiting || capture;
+
+    always_ff @(posedge clk) begin
+        held    <= held_next;
+        ready_q <= !held_next || retake;
+    end
+
+    always_ff @(posedge clk) begin
+        if (capture) begin
+            held_write <= ahb_hwrite;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (access && ahb_hwrite) begin
-            write_index <= ahb_haddr[11:2];
+        if (rst_sync) begin
+            write_pending <= 1'b0;
+        end else begin
+            write_pending <= (access && ahb_hwrite) || (retake && held_write);
         end
     end
 
@@ -96,16 +131,16 @@ module llr_regs (
     logic [7:0] write_crc_errors;
     logic [7:0] write_replays;
 
-    assign write_port_enable    = write_pending && (write_index == INDEX_PORT_ENABLE);
-    assign write_irq_status     = write_pending && (write_index == INDEX_IRQ_STATUS);
-    assign write_irq_enable     = write_pending && (write_index == INDEX_IRQ_ENABLE);
-    assign write_replay_timeout = write_pending && (write_index == INDEX_REPLAY_TIMEOUT);
-    assign write_port_block     = write_pending && (write_index[9:5] == PORT_BLOCK);
+    assign write_port_enable    = write_pending && (address_index == INDEX_PORT_ENABLE);
+    assign write_irq_status     = write_pending && (address_index == INDEX_IRQ_STATUS);
+    assign write_irq_enable     = write_pending && (address_index == INDEX_IRQ_ENABLE);
+    assign write_replay_timeout = write_pending && (address_index == INDEX_REPLAY_TIMEOUT);
+    assign write_port_block     = write_pending && (address_index[9:5] == PORT_BLOCK);
 
-    assign write_port_select = 8'h01 << write_index[4:2];
-    assign write_port_ctrl   = write_port_select & {8{write_port_block && (write_index[1:0] == PORT_CTRL)}};
-    assign write_crc_errors  = write_port_select & {8{write_port_block && (write_index[1:0] == PORT_CRC_ERRORS)}};
-    assign write_replays     = write_port_select & {8{write_port_block && (write_index[1:0] == PORT_REPLAYS)}};
+    assign write_port_select = 8'h01 << address_index[4:2];
+    assign write_port_ctrl   = write_port_select & {8{write_port_block && (address_index[1:0] == PORT_CTRL)}};
+    assign write_crc_errors  = write_port_select & {8{write_port_block && (address_index[1:0] == PORT_CRC_ERRORS)}};
+    assign write_replays     = write_port_select & {8{write_port_block && (address_index[1:0] == PORT_REPLAYS)}};
 
     // ========================================================================
     // Status sample
@@ -242,11 +277,9 @@ module llr_regs (
     end
 
     always_ff @(posedge clk) begin
-        if (rst_sync) begin
-            read_data <= 32'h0000_0000;
-        end else if (read_access) begin
+        if (read_access) begin
             read_data <= read_value;
-        end else begin
+        end else if (!waiting) begin
             read_data <= 32'h0000_0000;
         end
     end
@@ -255,8 +288,11 @@ module llr_regs (
     // Bus outputs
     // ========================================================================
 
-    assign ahb_hrdata    = read_data;
-    assign ahb_hreadyout = 1'b1;
+    // ahb_hreadyout is high at once while the reset pin is asserted, as
+    // AHB-Lite asks during the bus reset. The synchronizer's output would
+    // release it two edges late and let a held transfer end without acting.
+    assign ahb_hrdata    = read_data & {32{ready_q}};
+    assign ahb_hreadyout = ready_q || !rst_pin_n;
     assign ahb_hresp     = 1'b0;
 
     // The request register sees no clk_fab edge while rst_lnk_n holds the

@@ -80,11 +80,11 @@ from   = ["rst_lnk_n", "rst_fab_n", "rst_sb_n"]
 modes  = ["shift"]
 reason = "resets are held inactive while chains shift, and every register is clocked by clk_scan"
 
-# AHB-Lite slave without wait states or errors, with 32-bit registers of at most 16 used bits
+# AHB-Lite slave without error responses, with 32-bit registers of at most 16 used bits
 [[allow]]
 what   = "constant_output"
-names  = ["ahb_hreadyout", "ahb_hresp"]
-reason = "the slave never inserts wait states and always answers OKAY"
+names  = ["ahb_hresp"]
+reason = "the slave answers OKAY to every transfer and holds one that arrives while its registers are in reset with wait states instead of refusing it"
 
 [[allow]]
 what   = "unread_input"

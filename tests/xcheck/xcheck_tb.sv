@@ -21,13 +21,15 @@ module xcheck_tb;
     localparam int DIVIDED_MIN_EDGES = 8;
     localparam int FAB_QUIET_EDGES   = 4;
     localparam int AHB_FIRST_EDGE    = 5;
+    localparam int AHB_HELD_EDGE     = 2;
+    localparam int AHB_LAST_EDGE     = 6;
     localparam int RUN_CYCLES        = 400;
     localparam int RESET_RUN_CYCLES  = 300;
     localparam int MAX_CYCLES        = 4000;
     localparam int REPORT_LIMIT      = 10;
     localparam int VERSION_READS     = 4;
 
-    localparam logic [31:0] VERSION  = 32'h4C4C_5201;
+    localparam logic [31:0] VERSION  = 32'h4C4C_5202;
 
     // ========================================================================
     // Design pins
@@ -88,8 +90,10 @@ module xcheck_tb;
         ahb_hwrite = 1'b0;
         ahb_hsize  = 3'd2;
         ahb_hwdata = 32'h0000_0000;
-        ahb_hready = 1'b1;
     endtask
+
+    // The block is the only slave on the bus
+    assign ahb_hready = ahb_hreadyout;
 
     // The resets start high and fall before the first clk_lnk edge. A
     // two-state start may hold a pin at 0 from time 0, and the asynchronous
@@ -129,6 +133,7 @@ module xcheck_tb;
     int  fab_release_edges;
     bit  fab_released;
     bit  check_known;
+    bit  bus_held;
 
     // ========================================================================
     // Check rows
@@ -154,7 +159,9 @@ module xcheck_tb;
         ZERO_FAB_TX_READY,
         ZERO_FAB_RX_VALID,
         ZERO_IRQ,
+        READY_IN_RESET,
         BUS_RESPONSE,
+        HELD_READ,
         HELD_FAB,
         HELD_SB,
         RUNS_CLK_FAB,
@@ -194,7 +201,9 @@ module xcheck_tb;
         define_row(ZERO_FAB_TX_READY,  "fab_tx_ready",  "0 in rst_fab_n and 4 clk_fab after", 1);
         define_row(ZERO_FAB_RX_VALID,  "fab_rx_valid",  "0 in rst_fab_n and 4 clk_fab after", 1);
         define_row(ZERO_IRQ,           "irq",           "0 while rst_fab_n is low",           1);
-        define_row(BUS_RESPONSE,       "hreadyout/resp", "1 and OKAY in every sample",        1);
+        define_row(READY_IN_RESET,     "ahb_hreadyout", "1 while rst_fab_n is low",           1);
+        define_row(BUS_RESPONSE,       "hreadyout/resp", "OKAY, 1 but in a held read",        1);
+        define_row(HELD_READ,          "ahb_hreadyout", "read at edge 2 ends at edge 6",      1);
         define_row(HELD_FAB,           "rst_fab_n",     "held for 8 clk_fab edges",           1);
         define_row(HELD_SB,            "rst_sb_n",      "held for 8 clk_sb edges",            1);
         define_row(RUNS_CLK_FAB,       "clk_fab_out",   "rising edges after release",         1);
@@ -257,11 +266,12 @@ module xcheck_tb;
         end
         if (rst_fab_n !== 1'b1) begin
             record(ZERO_IRQ, irq === 1'b0, $sformatf("%b", irq));
+            record(READY_IN_RESET, ahb_hreadyout === 1'b1, $sformatf("%b", ahb_hreadyout));
         end
     endfunction
 
     function automatic void sample_outputs();
-        record(BUS_RESPONSE, (ahb_hreadyout === 1'b1) && (ahb_hresp === 1'b0),
+        record(BUS_RESPONSE, ((ahb_hreadyout === 1'b1) || bus_held) && (ahb_hresp === 1'b0),
                $sformatf("%b/%b", ahb_hreadyout, ahb_hresp));
         reset_checks();
 
@@ -345,27 +355,45 @@ module xcheck_tb;
                  cycle, sb_edges - held_from);
     endtask
 
-    // One NONSEQ word read of VERSION. Its address phase ends at the first
-    // clk_fab edge at which transfers act, or at the next edge if that has
-    // passed, and the data is checked in the data phase that follows.
-    task automatic read_version(string label);
+    // One NONSEQ word read of VERSION. Its address phase ends at clk_fab
+    // edge first_edge after the last release of rst_fab_n, or at the next
+    // edge if that has passed. A read whose address phase ends before
+    // AHB_FIRST_EDGE waits, and its data phase must end at AHB_LAST_EDGE.
+    // The data is checked in the last cycle of the data phase.
+    task automatic read_version(string label, int first_edge);
+        int address_edge;
+        int waits;
+        int waits_due;
         do begin
             @(posedge clk_fab_out);
             #(SAMPLE_DELAY_PS);
-        end while (fab_edges - fab_release_edges < AHB_FIRST_EDGE - 1);
+        end while (fab_edges - fab_release_edges < first_edge - 1);
 
-        ahb_hsel   = 1'b1;
-        ahb_haddr  = 12'h000;
-        ahb_htrans = 2'b10;
-        ahb_hwrite = 1'b0;
-        ahb_hsize  = 3'd2;
+        ahb_hsel     = 1'b1;
+        ahb_haddr    = 12'h000;
+        ahb_htrans   = 2'b10;
+        ahb_hwrite   = 1'b0;
+        ahb_hsize    = 3'd2;
+        address_edge = fab_edges - fab_release_edges + 1;
+        waits_due    = (address_edge < AHB_FIRST_EDGE) ? AHB_LAST_EDGE - address_edge - 1 : 0;
+        bus_held     = waits_due > 0;
 
         @(posedge clk_fab_out);
         #(SAMPLE_DELAY_PS);
         bus_idle();
-        record(DATA_HRDATA, ahb_hrdata === VERSION, $sformatf("%h", ahb_hrdata));
-        $display("xcheck: cycle %0d: VERSION read %s, clk_fab edge %0d after release, hrdata %h",
-                 cycle, label, fab_edges - fab_release_edges, ahb_hrdata);
+        waits = 0;
+        while (ahb_hreadyout !== 1'b1 && waits <= waits_due) begin
+            waits++;
+            @(posedge clk_fab_out);
+            #(SAMPLE_DELAY_PS);
+        end
+        bus_held = 1'b0;
+        if (waits_due > 0) begin
+            record(HELD_READ, waits == waits_due, $sformatf("%0d wait states, %0d due", waits, waits_due));
+        end
+        record(DATA_HRDATA, (ahb_hreadyout === 1'b1) && (ahb_hrdata === VERSION), $sformatf("%h", ahb_hrdata));
+        $display("xcheck: cycle %0d: VERSION read %s, address phase at clk_fab edge %0d after release, %0d wait states, hrdata %h",
+                 cycle, label, address_edge, waits, ahb_hrdata);
     endtask
 
     // ========================================================================
@@ -392,7 +420,7 @@ module xcheck_tb;
         // Control outputs are checked from the first sample after the last release
         check_known = 1'b1;
         $display("xcheck: cycle %0d: known check starts", cycle + 1);
-        read_version("after power-up");
+        read_version("after power-up", AHB_FIRST_EDGE);
         wait_cycles(RUN_CYCLES);
 
         // rst_lnk_n alone. Each reset is also checked before the next
@@ -405,7 +433,7 @@ module xcheck_tb;
         @(negedge clk_lnk);
         rst_lnk_n = 1'b1;
         $display("xcheck: cycle %0d: rst_lnk_n released after %0d clk_lnk cycles", cycle, LNK_RESET_CYCLES);
-        read_version("after rst_lnk_n");
+        read_version("after rst_lnk_n", AHB_FIRST_EDGE);
         wait_cycles(RESET_RUN_CYCLES);
 
         // rst_fab_n alone
@@ -416,7 +444,7 @@ module xcheck_tb;
         held_from = fab_edges;
         wait_fab_edges(held_from + DIVIDED_MIN_EDGES);
         release_fab(held_from);
-        read_version("after rst_fab_n");
+        read_version("after rst_fab_n", AHB_HELD_EDGE);
         wait_cycles(RESET_RUN_CYCLES);
 
         // rst_sb_n alone
@@ -427,7 +455,7 @@ module xcheck_tb;
         held_from = sb_edges;
         wait_sb_edges(held_from + DIVIDED_MIN_EDGES);
         release_sb(held_from);
-        read_version("after rst_sb_n");
+        read_version("after rst_sb_n", AHB_FIRST_EDGE);
         wait_cycles(RESET_RUN_CYCLES);
 
         report();
