@@ -153,16 +153,21 @@ discarded as a receive error and the next valid beat is taken as beat 0.
 
 The replay after a Nak is timed at the pins (Cecina-LLR Specification,
 section 6.4). Cycles are counted at the pins from the cycle in which the
-last beat of a good flit carrying the Nak is on ``phy_rx``. With the
-transmitter between flits and no replay pending or running, the first
-replayed beat is on ``phy_tx`` in cycle 9. With a flit in flight whose
+last beat of a good flit carrying the Nak is on ``phy_rx``. With no flit
+in flight in cycle 1, the first replayed beat is on ``phy_tx`` in cycle 9.
+A replayed flit is in flight once its first read is registered at
+``bk_rd_addr``, so a replay that has read nothing by then, a timer replay
+included, gives way to the Nak's. With a flit in flight whose
 beat 15 is on ``phy_tx`` in cycle T, it follows in cycle 9 or T + 1,
 whichever is later, and in cycle 9 or T + 6 when the flit in flight is a
 first transmission to the bank of the first replayed flit. A replay
 started by the timer keeps the same bank rule. When it is pending by the
 time beat 10 of the flit in flight is on ``phy_tx``, its first beat is on
 ``phy_tx`` in cycle T + 1, or T + 6 behind a first transmission to its own
-bank.
+bank. When that read falls due while the phy_rx register holds the last
+beat of a flit with the nak flag set, the flit's verdict either rewinds and
+replaces the timer replay, or the beat follows one cycle later (Cecina-LLR
+Specification, section 6.4).
 
 4.2 Sideband
 ------------
@@ -204,9 +209,10 @@ framing signal, so both sides count words.
 * The fabric may raise and drop ``fab_tx_valid`` at any edge. A word offered
   and withdrawn before it moves is not taken, and a pause in mid-flit delays
   only that flit.
-* ``fab_tx_ready`` is not raised for a new flit while ``cfg_enable`` is 0. A
-  flit whose first word has moved is completed, also when that word moves
-  at the first clk_fab edge after ``cfg_enable`` falls.
+* ``fab_tx_ready`` is not raised for a new flit while ``cfg_enable`` is 0.
+  Every flit whose first word has moved before ``cfg_enable`` falls, or at
+  the first clk_fab edge after, is completed and sent while the port is
+  disabled, as credits and the link allow.
 
 4.4 Fabric Receive
 ------------------
@@ -271,7 +277,7 @@ Ports                               While the domain is in reset         After t
 ``fab_tx_ready``                    0 at once                            0 through the fourth clk_fab edge
 ``fab_tx_valid``, ``fab_tx_data``   ignored                              a word offered at once waits for ``fab_tx_ready``
 ``fab_rx_valid``                    0 at once                            0 through the fourth clk_fab edge, FIFO empty
-AHB transfers                       ignored, read 0, OKAY, no wait       act from the fifth clk_fab edge after the release
+AHB transfers                       end at once, ignored, read 0         held through the fifth clk_fab edge, then act
 ``irq``                             0 at once                            0 until an enabled status bit is set
 ``bk_wr_en``, ``bk_rd_en``          0                                    0 until the link is UP
 ``sts_*``                           0                                    follow the link layer
@@ -284,7 +290,24 @@ While ``rst_lnk_n`` is asserted clk_fab and clk_sb stop, and so do
 happen then, and the fabric-side registers keep their values. Because
 ``rst_lnk_n`` leaves ``llr_regs`` as it is, an AHB transfer in the first
 clk_fab cycle after the divided clocks restart acts as usual.
-``hreadyout`` is 1 and ``hresp`` is OKAY at all times.
+
+``ahb_hresp`` is OKAY at all times. From the instant ``rst_fab_n`` is
+asserted until it is released, ``ahb_hreadyout`` is 1, as AMBA AHB-Lite asks
+of a slave during the bus reset, so every transfer ends without wait
+states. A transfer whose address phase ends while the pin is asserted, at
+the third clk_fab edge after the assertion or later, does nothing, and a
+read returns 0. After the
+release, a transfer whose address phase ends at the first, second, third or
+fourth clk_fab edge is held with ``ahb_hreadyout`` at 0 until the sixth
+edge, which ends its data phase. A write takes effect at that edge, and a
+read returns the registers as they stood at the end of its address phase.
+Transfers whose address phase ends at the fifth edge or later have no wait
+states. The port ends a held transfer at the first edge with ``ahb_hready``
+at 1, so ``ahb_hready`` must be the bus's HREADY, which is
+``ahb_hreadyout`` when the block is the only slave. ``ahb_hreadyout``
+changes at the release itself only when a transfer's address phase ended at
+the last edge before it, which a master reset by ``rst_fab_n`` does not
+issue.
 
 ``phy_tx_valid``, ``sb_tx_valid``, ``fab_tx_ready``, ``fab_rx_valid`` and
 ``irq`` are forced to 0 from the instant their domain's reset is asserted,
@@ -339,7 +362,8 @@ and clk_sb stop and start at the same edges as ``clk_fab_out`` and
 5.1 Transfers
 -------------
 
-The register port is an AHB-Lite slave on clk_fab with zero wait states.
+The register port is an AHB-Lite slave on clk_fab with zero wait states,
+except after a release of ``rst_fab_n`` (section 4.7).
 A transfer acts when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]``
 are 1 and ``ahb_hsize`` is 2 at the end of its address phase. IDLE and BUSY
 transfers and other sizes do nothing and read 0. ``ahb_haddr[1:0]`` are
@@ -450,9 +474,11 @@ resource. Each gives the outcome, or states that the order is free.
        two frees the flits through A and the second frees nothing. The Nak
        starts a replay from A + 1 in either order, and the Ack does not stop
        it.
-   * - A Nak and a replay-timer expiry in the same cycle
-     - One replay starts, from the Nak's A + 1, which is then the oldest
-       unacknowledged flit. It is counted once.
+   * - A Nak and a replay-timer expiry in the same cycle, or a Nak whose
+       rewind comes before the timer replay has read a flit
+     - One replay is sent, from the Nak's A + 1, which is then the oldest
+       unacknowledged flit. REPLAYS counts it once (Cecina-LLR
+       Specification, section 6.2).
    * - An Ack, or a Nak that starts no replay, in the cycle of a replay-timer
        expiry
      - The Ack or Nak is used first. If it frees a flit the timer restarts
@@ -482,12 +508,10 @@ resource. Each gives the outcome, or states that the order is free.
        replay. A bad verdict ignores the Nak, and the new flit starts at
        once.
    * - Port disable (``cfg_enable`` = 0) with traffic running
-     - The flit in flight and a fabric flit whose first word has moved are
-       completed, also one whose word 0 moves at the first clk_fab edge after
-       the write's data phase. No new flit is taken from the fabric or
-       started, and a whole flit left in the ingress stays there until the
-       port is enabled again. Replays, Acks, Naks, receive and credits go on, and the link
-       stays UP.
+     - The flit in flight is completed, and the fabric flits begun by the
+       disable are sent as section 4.3 gives. No other flit is taken from
+       the fabric. Replays, Acks, Naks, receive and credits go on, and the
+       link stays UP.
    * - ``cfg_enable`` = 0 while the port is in its error state
      - The error clears, the port goes to DOWN and then INIT with
        seq_lost = 1, and both ends discard their unacknowledged flits at the
