@@ -48,6 +48,38 @@ listed below, each with the run, model case or test that called for it.
      - Protocol model counterexamples M9 and M10: ``rst_lnk_n`` at one end
        and ``rst_sb_n`` at the other brought both ends UP out of step, one
        at sequence 0 and one with its old numbers, and the link stayed so.
+   * - 7602ab9
+     - Revision B's RTL change (the link-down interrupt of ``llr_regs``),
+       until then a patch applied by the ECO stage, is applied to the RTL.
+     - Release 1.3 lays both levels out again from the RTL, so revision B
+       no longer needs its ECO.
+   * - b44fa03
+     - The receive FIFO offers each word until a clk_fab edge has written
+       it (a clk_lnk toggle and its clk_fab copy), and ``rst_lnk_n`` no
+       longer clears the offer.
+     - A partition bench with the top's lnk reset synchronizer one edge
+       ahead of the partition's (``make bench-skew``): ``rst_lnk_n`` at a
+       verdict stopped clk_fab before word 7 was written, and the flit was
+       delivered with a stale last word and no error.
+   * - 1ed975a
+     - No replay read is granted in the cycle before the verdict of a flit
+       with its nak flag set, and a timer replay that a Nak's rewind
+       replaces before its first read counts once with the Nak's replay.
+     - Bench nak run, timer sweep: a timer replay read granted in cycle 2 was
+       sent whole and the Nak's replay left at cycle 23, with REPLAYS
+       counting two replays.
+   * - 0d5a6ea
+     - The framer starts data flits held in the ingress while the port is
+       disabled.
+     - Bench registers run: with a whole flit held at the disable, the
+       fabric stayed inside the next flit for as long as the port was
+       disabled.
+   * - 522ef95
+     - The register port holds a transfer that meets ``llr_regs`` in its
+       synchronous reset with wait states until it can act, and drives
+       HREADYOUT high while ``rst_fab_n`` is asserted.
+     - Bench registers and rst_fab runs: transfers in the first four clk_fab
+       edges after the release ended OKAY without acting.
 
 2. Freeze
 =========
