@@ -508,15 +508,16 @@ first replayed beat then leaves at cycle 9 or at T + 1, whichever is later,
 and at T + 6 when the flit in flight is a first transmission to the bank of
 the first replayed flit (section 6.5).
 
-No replay read is registered at cycles 2 and 3 after a flit whose beat 0
-carries the nak flag. The framer grants none in cycle 1, before the verdict
-is known, and none in cycle 2, in which the verdict rewinds the pointer for
-cycle 3. A replay that has read no flit by cycle 1, such as one that a timer
-expiry makes pending at cycle 1 or 2, is then replaced by the rewind, and
-the loop stays at 9 cycles (counted once, section 6.2). Without the rule for
-cycle 1 the timer's flit would be read at cycle 2 and sent whole, and the
-Nak's replay would leave at cycle 23. When the verdict is bad or rewinds
-nothing, a read held in cycle 1 is registered one cycle late, at cycle 3.
+No replay read is registered at cycle 2 after a flit whose beat 0 carries
+the nak flag, and none at cycle 3 when its verdict rewinds the pointer. The
+framer grants none in cycle 1, before the verdict is known, and none in
+cycle 2 when the verdict rewinds the pointer for cycle 3. A replay that
+has read no flit by cycle 1, such as one that a timer expiry makes pending
+at cycle 1 or 2, is then replaced by the rewind, and the loop stays at 9
+cycles (counted once, section 6.2). Without the rule for cycle 1 the
+timer's flit would be read at cycle 2 and sent whole, and the Nak's replay
+would leave at cycle 23. When the verdict is bad or rewinds nothing, a read
+held in cycle 1 is registered one cycle late, at cycle 3.
 
 6.5 Bank Conflicts
 ------------------
