@@ -478,7 +478,10 @@ resource. Each gives the outcome, or states that the order is free.
        rewind comes before the timer replay has read a flit
      - One replay is sent, from the Nak's A + 1, which is then the oldest
        unacknowledged flit. REPLAYS counts it once (Cecina-LLR
-       Specification, section 6.2).
+       Specification, section 6.2). With the consecutive count at the retry
+       limit, an expiry before the Nak's verdict puts the port in its error
+       state instead, and no replay is sent (Cecina-LLR Specification,
+       section 6.4).
    * - An Ack, or a Nak that starts no replay, in the cycle of a replay-timer
        expiry
      - The Ack or Nak is used first. If it frees a flit the timer restarts

@@ -519,6 +519,14 @@ timer's flit would be read at cycle 2 and sent whole, and the Nak's replay
 would leave at cycle 23. When the verdict is bad or rewinds nothing, a read
 held in cycle 1 is registered one cycle late, at cycle 3.
 
+The retry limit is judged when a replay starts, so the rewind replaces a
+timer replay only below the limit. With the consecutive count at the limit,
+a timer expiry at cycle 0 or 1 puts the port in its error state two cycles
+later. The Nak's verdict at cycle 2 still frees its flits and counts its
+replay in ``sts_replays``, but the transmitter is idle and the replay is
+never sent (section 6.3). An expiry at cycle 2 meets the verdict and starts
+no replay of its own, so the Nak's replay leaves at cycle 9.
+
 6.5 Bank Conflicts
 ------------------
 
