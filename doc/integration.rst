@@ -480,6 +480,13 @@ and reset values is given in the Cecina-LLR Specification, section 10
 and the outcome of colliding requests in the Cecina-LLR Interface
 Specification, sections 5 and 6.
 
+The AHB-Lite master and the interconnect must be reset by ``rst_fab_n``.
+Otherwise they must issue no transfer to the block whose address phase ends
+at the last clk_fab edge before the release of ``rst_fab_n``. At the release
+``ahb_hreadyout`` falls asynchronously, so whether such a transfer acts
+depends on where the release falls in the cycle (Cecina-LLR Interface
+Specification, section 4.7).
+
 11. Estimates
 =============
 

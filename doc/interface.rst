@@ -293,21 +293,28 @@ clk_fab cycle after the divided clocks restart acts as usual.
 
 ``ahb_hresp`` is OKAY at all times. From the instant ``rst_fab_n`` is
 asserted until it is released, ``ahb_hreadyout`` is 1, as AMBA AHB-Lite asks
-of a slave during the bus reset, so every transfer ends without wait
-states. A transfer whose address phase ends while the pin is asserted, at
-the third clk_fab edge after the assertion or later, does nothing, and a
-read returns 0. After the
-release, a transfer whose address phase ends at the first, second, third or
-fourth clk_fab edge is held with ``ahb_hreadyout`` at 0 until the sixth
-edge, which ends its data phase. A write takes effect at that edge, and a
-read returns the registers as they stood at the end of its address phase.
-Transfers whose address phase ends at the fifth edge or later have no wait
-states. The port ends a held transfer at the first edge with ``ahb_hready``
-at 1, so ``ahb_hready`` must be the bus's HREADY, which is
-``ahb_hreadyout`` when the block is the only slave. ``ahb_hreadyout``
-changes at the release itself only when a transfer's address phase ended at
-the last edge before it, which a master reset by ``rst_fab_n`` does not
-issue.
+of a slave during the bus reset, so every transfer ends without wait states.
+A transfer whose address phase ends while the pin is asserted, at the third
+clk_fab edge after the assertion or later, does nothing, and a read returns
+0, except at the last edge before the release (below). After the release, a
+transfer whose address phase ends at the first, second, third or fourth
+clk_fab edge is held with ``ahb_hreadyout`` at 0 until the sixth edge, which
+ends its data phase. A write takes effect at that edge, and a read returns
+the registers as they stood at the end of its address phase. Transfers whose
+address phase ends at the fifth edge or later have no wait states. The port
+ends a held transfer at the first edge with ``ahb_hready`` at 1, so
+``ahb_hready`` must be the bus's HREADY, which is ``ahb_hreadyout`` when the
+block is the only slave.
+
+A transfer whose address phase ends at the last clk_fab edge before the
+release is taken while the pin still holds ``ahb_hreadyout`` at 1, and
+``ahb_hreadyout`` then falls at the release, asynchronously and on a path
+that is not timed. If the fall reaches the bus before the next edge, the
+transfer is held and acts at the sixth edge like those above. If it comes
+later, the transfer ends at that edge and does nothing, and a read returns
+0. Near that edge the master and the other slaves can sample HREADY
+differently. A master and interconnect reset by ``rst_fab_n`` issue no such
+transfer, and the Cecina-LLR Integration Notes, section 10, require it.
 
 ``phy_tx_valid``, ``sb_tx_valid``, ``fab_tx_ready``, ``fab_rx_valid`` and
 ``irq`` are forced to 0 from the instant their domain's reset is asserted,
