@@ -482,10 +482,11 @@ Specification, sections 5 and 6.
 
 The AHB-Lite master and the interconnect must be reset by ``rst_fab_n``.
 Otherwise they must issue no transfer to the block whose address phase ends
-at the last clk_fab edge before the release of ``rst_fab_n``. At the release
-``ahb_hreadyout`` falls asynchronously, so whether such a transfer acts
-depends on where the release falls in the cycle (Cecina-LLR Interface
-Specification, section 4.7).
+at the last clk_fab edge before the release of ``rst_fab_n``, and
+``rst_fab_n`` must not be asserted while one of their transfers to the block
+is held after a release. At both instants ``ahb_hreadyout`` changes
+asynchronously, so the outcome of the transfer depends on where the reset
+pin changes in the cycle (Cecina-LLR Interface Specification, section 4.7).
 
 11. Estimates
 =============

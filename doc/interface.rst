@@ -277,7 +277,8 @@ Ports                               While the domain is in reset         After t
 ``fab_tx_ready``                    0 at once                            0 through the fourth clk_fab edge
 ``fab_tx_valid``, ``fab_tx_data``   ignored                              a word offered at once waits for ``fab_tx_ready``
 ``fab_rx_valid``                    0 at once                            0 through the fourth clk_fab edge, FIFO empty
-AHB transfers                       end at once, ignored, read 0         held through the fifth clk_fab edge, then act
+AHB transfers                       from the third edge end at once,     held through the fifth clk_fab edge, then act
+                                    do nothing and read 0
 ``irq``                             0 at once                            0 until an enabled status bit is set
 ``bk_wr_en``, ``bk_rd_en``          0                                    0 until the link is UP
 ``sts_*``                           0                                    follow the link layer
@@ -294,17 +295,29 @@ clk_fab cycle after the divided clocks restart acts as usual.
 ``ahb_hresp`` is OKAY at all times. From the instant ``rst_fab_n`` is
 asserted until it is released, ``ahb_hreadyout`` is 1, as AMBA AHB-Lite asks
 of a slave during the bus reset, so every transfer ends without wait states.
-A transfer whose address phase ends while the pin is asserted, at the third
-clk_fab edge after the assertion or later, does nothing, and a read returns
-0, except at the last edge before the release (below). After the release, a
-transfer whose address phase ends at the first, second, third or fourth
-clk_fab edge is held with ``ahb_hreadyout`` at 0 until the sixth edge, which
-ends its data phase. A write takes effect at that edge, and a read returns
-the registers as they stood at the end of its address phase. Transfers whose
-address phase ends at the fifth edge or later have no wait states. The port
-ends a held transfer at the first edge with ``ahb_hready`` at 1, so
-``ahb_hready`` must be the bus's HREADY, which is ``ahb_hreadyout`` when the
-block is the only slave.
+When ``llr_regs`` is out of reset at the assertion, a transfer whose address
+phase ends at the first clk_fab edge after it acts at the second edge as
+usual, and the reset at the third edge then returns a written register to
+its reset value, so the port uses a written level for one clk_fab cycle. A
+write whose address phase ends at the second edge does nothing. Reads at
+both edges return the registers as they stood at the end of the address
+phase. A transfer whose address phase ends at the third edge or later, while
+the pin is asserted, does nothing, and a read returns 0, except at the last
+edge before the release (below). A clearing write to a counter in these
+edges is given in section 6.
+
+After the release, a transfer whose address phase ends at the first, second,
+third or fourth clk_fab edge is held with ``ahb_hreadyout`` at 0 until the
+sixth edge, which ends its data phase. A write takes effect at that edge,
+and a read returns the registers as they stood at the end of its address
+phase. Transfers whose address phase ends at the fifth edge or later have no
+wait states. The port ends a held transfer at the first edge with
+``ahb_hready`` at 1, so ``ahb_hready`` must be the bus's HREADY, which is
+``ahb_hreadyout`` when the block is the only slave. A new assertion of
+``rst_fab_n`` while a transfer is held raises ``ahb_hreadyout`` at once. If
+it comes before the fifth edge after the release, the transfer ends at the
+next edge without acting, and a read returns 0. If it comes later, the
+transfer has no wait state left and acts at the sixth edge.
 
 A transfer whose address phase ends at the last clk_fab edge before the
 release is taken while the pin still holds ``ahb_hreadyout`` at 1, and
@@ -313,8 +326,9 @@ that is not timed. If the fall reaches the bus before the next edge, the
 transfer is held and acts at the sixth edge like those above. If it comes
 later, the transfer ends at that edge and does nothing, and a read returns
 0. Near that edge the master and the other slaves can sample HREADY
-differently. A master and interconnect reset by ``rst_fab_n`` issue no such
-transfer, and the Cecina-LLR Integration Notes, section 10, require it.
+differently, and the same holds for the rise at a new assertion during a
+held transfer. A master and interconnect reset by ``rst_fab_n`` meet neither
+case, and the Cecina-LLR Integration Notes, section 10, require it.
 
 ``phy_tx_valid``, ``sb_tx_valid``, ``fab_tx_ready``, ``fab_rx_valid`` and
 ``irq`` are forced to 0 from the instant their domain's reset is asserted,
@@ -474,7 +488,14 @@ resource. Each gives the outcome, or states that the order is free.
      - CRC_ERRORS and REPLAYS keep their values, because the counters belong
        to the link layer. The reset of the clear toggles in ``llr_regs``
        does not clear them, and a clearing write whose data phase ended
-       before ``rst_fab_n`` was asserted takes effect.
+       before ``rst_fab_n`` was asserted takes effect. With edges counted as
+       the top's fab synchronizer sees the pin, a clearing write whose data
+       phase ends at the first clk_fab edge after the assertion clears its
+       counter unless the partition's synchronizer sees the assertion one
+       edge before the top's. One whose data phase ends at the second edge
+       clears it only when the partition's synchronizer sees the assertion
+       one edge after the top's (Cecina-LLR Specification, section 9.2).
+       Later writes do nothing.
    * - An Ack and a Nak for the same sequence number A, in one header or in
        two flits in either order
      - A header with nak = 1 is a Nak whatever its ack flag. The first of the

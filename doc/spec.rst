@@ -853,19 +853,27 @@ four edges after the pin. The extra two flops keep an asynchronous
 assertion from reaching running logic between edges, and all functional
 register can be a scan flop with synchronous reset.
 
-``rst_lnk_n`` reaches the top's lnk synchronizer and that of each
-partition by separate wires, which are bounded only at 889 ps
-(Cecina-LLR Integration Notes, section 6). An assertion or a release near
-a clk_lnk edge can therefore reach the top's synchronizer one clk_lnk edge
-before or after a partition's, and the order at the release need not be
-that of the assertion. Seen from the partition's own reset, the divided
-clocks then stop and restart up to one clk_lnk edge earlier or later than
-with both synchronizers at the same edge. Every hand-off between clk_lnk
-and the divided clocks gives a result under this skew that equal
+Each reset pin reaches every synchronizer of its domain, in the top and in
+each partition, by separate wires, which are bounded only at 889 ps
+(Cecina-LLR Integration Notes, section 6). An assertion or a release of
+``rst_lnk_n`` near a clk_lnk edge can therefore reach the top's synchronizer
+one clk_lnk edge before or after a partition's, and the order at the release
+need not be that of the assertion. Seen from the partition's own reset, the
+divided clocks then stop and restart up to one clk_lnk edge earlier or later
+than with both synchronizers at the same edge. Every hand-off between
+clk_lnk and the divided clocks gives a result under this skew that equal
 synchronizers also give at some phase of the divided clocks, so a received
 flit reaches the fabric whole or not at all. The one exception is the edge
-at which IRQ_STATUS records a link drop (Cecina-LLR Interface
-Specification, section 7.2).
+at which IRQ_STATUS records a link drop (Cecina-LLR Interface Specification,
+section 7.2).
+
+``rst_fab_n`` can likewise reach the top's fab synchronizer one clk_fab
+edge before or after a partition's. The only hand-off that sees this order
+is the clear toggle of a counter, so the skew changes only whether a
+clearing write whose data phase ends at the first or second clk_fab edge
+after the assertion clears its counter (Cecina-LLR Interface Specification,
+section 6). ``rst_sb_n`` has no synchronizer in the top, so its skew only
+moves the clk_sb edge at which each partition sees it.
 
 9.3 Minimum Lengths
 -------------------
