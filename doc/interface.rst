@@ -284,13 +284,22 @@ AHB transfers                       from the third edge end at once,     held th
 ``sts_*``                           0                                    follow the link layer
 ==================================  ===================================  =====================================================
 
-The PHY, bank and status ports belong to ``rst_lnk_n``, the fabric ports
-and the AHB port to ``rst_fab_n``, and the sideband ports to ``rst_sb_n``.
-While ``rst_lnk_n`` is asserted clk_fab and clk_sb stop, and so do
-``clk_fab_out`` and ``clk_sb_out``. No fabric, sideband or AHB transfer can
-happen then, and the fabric-side registers keep their values. Because
-``rst_lnk_n`` leaves ``llr_regs`` as it is, an AHB transfer in the first
-clk_fab cycle after the divided clocks restart acts as usual.
+The PHY, bank and status ports belong to ``rst_lnk_n``, the fabric ports and
+the AHB port to ``rst_fab_n``, and the sideband ports to ``rst_sb_n``. While
+``rst_lnk_n`` is asserted clk_fab and clk_sb stop, and so do ``clk_fab_out``
+and ``clk_sb_out``. No fabric, sideband or AHB transfer can happen then, and
+the fabric-side registers keep their values. Because ``rst_lnk_n`` leaves
+``llr_regs`` as it is, an AHB transfer in the first clk_fab cycle after the
+divided clocks restart acts as usual. A read of PORT_STATUS(p) or of a
+counter whose address phase ends at the first clk_fab edge after the restart
+returns the sample of the last edge before the stop. With the top's and the
+partition's lnk synchronizers at the same edge, or the top's first, that
+sample shows the state from before the reset, such as link up 1 and the old
+counts. When the partition's synchronizer sees the assertion one clk_lnk
+edge first and the divided clocks last rise at the third clk_lnk edge after
+the top's synchronizer sees it, the sample shows the reset values
+(Cecina-LLR Specification, section 9.2). Reads from the second edge on show
+the state within the bound of section 5.3.
 
 ``ahb_hresp`` is OKAY at all times. From the instant ``rst_fab_n`` is
 asserted until it is released, ``ahb_hreadyout`` is 1, as AMBA AHB-Lite asks
@@ -429,7 +438,8 @@ PORT_ENABLE, PORT_CTRL in the port     used by the link layer within 2 clk_lnk c
 REPLAY_TIMEOUT in the port             used no later than the next restart of the replay timer
 counter clear                          acts at the third clk_lnk edge
 PORT_STATUS and counter reads          show the state of at most 4 clk_lnk cycles before the read's
-                                       address phase ends
+                                       address phase ends, except a read at the first clk_fab edge
+                                       after the divided clocks restart (section 4.7)
 read after a clearing write            cleared value when the read's address phase ends at the
                                        third clk_fab edge after the write or later
 IRQ_STATUS bit                         set on the first clk_fab edge after ``sts_error`` rises

@@ -863,9 +863,13 @@ divided clocks then stop and restart up to one clk_lnk edge earlier or later
 than with both synchronizers at the same edge. Every hand-off between
 clk_lnk and the divided clocks gives a result under this skew that equal
 synchronizers also give at some phase of the divided clocks, so a received
-flit reaches the fabric whole or not at all. The one exception is the edge
-at which IRQ_STATUS records a link drop (Cecina-LLR Interface Specification,
-section 7.2).
+flit reaches the fabric whole or not at all. There are two exceptions. One
+is the edge at which IRQ_STATUS records a link drop (Cecina-LLR Interface
+Specification, section 7.2). The other is the clk_fab sample of
+PORT_STATUS(p) and of the counters that a read at the first clk_fab edge
+after the restart returns. It shows the reset values only when the
+partition's synchronizer sees the assertion first, and the state from before
+the reset otherwise (Cecina-LLR Interface Specification, section 4.7).
 
 ``rst_fab_n`` can likewise reach the top's fab synchronizer one clk_fab
 edge before or after a partition's. The only hand-off that sees this order
