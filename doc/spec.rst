@@ -867,9 +867,10 @@ flit reaches the fabric whole or not at all. There are two exceptions. One
 is the edge at which IRQ_STATUS records a link drop (Cecina-LLR Interface
 Specification, section 7.2). The other is the clk_fab sample of
 PORT_STATUS(p) and of the counters that a read at the first clk_fab edge
-after the restart returns. It shows the reset values only when the
-partition's synchronizer sees the assertion first, and the state from before
-the reset otherwise (Cecina-LLR Interface Specification, section 4.7).
+after the restart returns. It shows the state from before the reset, except
+at one phase of the divided clocks when the partition's synchronizer sees
+the assertion first, where it shows the reset values (Cecina-LLR Interface
+Specification, section 4.7).
 
 ``rst_fab_n`` can likewise reach the top's fab synchronizer one clk_fab
 edge before or after a partition's. The only hand-off that sees this order
