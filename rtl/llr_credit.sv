@@ -53,9 +53,17 @@ module llr_credit
         end
     end
 
+    // The check and the type are decoded ahead of the register, where the
+    // sideband input leaves most of the clk_sb period, so that clk_lnk
+    // starts its decode from flops.
+    logic rx_credit;
+    logic rx_init;
+
     always_ff @(posedge clk_sb) begin
         if (sb_rx_valid) begin
             rx_message <= sb_rx_msg;
+            rx_credit  <= (crc8_message(sb_rx_msg[31:8]) == sb_rx_msg[7:0]) && (sb_rx_msg[SB_TYPE_LSB +: 3] == SB_CREDIT);
+            rx_init    <= (crc8_message(sb_rx_msg[31:8]) == sb_rx_msg[7:0]) && (sb_rx_msg[SB_TYPE_LSB +: 3] == SB_INIT);
         end
     end
 
@@ -83,18 +91,14 @@ module llr_credit
     end
 
     logic        message_new;
-    logic        message_good;
-    logic [2:0]  message_type;
     logic [20:0] payload;
     logic        got_credit;
     logic        got_init;
 
     assign message_new  = (rx_toggle != rx_toggle_seen) && !sb_in_reset;
-    assign message_good = crc8_message(rx_message[31:8]) == rx_message[7:0];
-    assign message_type = rx_message[SB_TYPE_LSB +: 3];
     assign payload      = rx_message[SB_PAYLOAD_LSB +: 21];
-    assign got_credit   = message_new && message_good && (message_type == SB_CREDIT);
-    assign got_init     = message_new && message_good && (message_type == SB_INIT);
+    assign got_credit   = message_new && rx_credit;
+    assign got_init     = message_new && rx_init;
 
     logic       init_armed_bit;
     logic       init_seen_bit;
