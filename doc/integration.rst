@@ -416,9 +416,9 @@ pins to the register at the other end's input pins.
 longer than L_sb. At its minimum of 8 clk_sb cycles this limits L_sb to 32
 clk_lnk cycles, and a longer sideband needs a longer ``rst_sb_n``. For the
 full rate of one flit per 16 clk_lnk cycles with the four FIFO entries,
-L_data + L_sb must not exceed 21 clk_lnk cycles (Cecina-LLR
-Specification, section 7.4). That bound rests on the plan's internal
-latencies and is an estimate until they are measured.
+L_data + L_sb must not exceed 20 clk_lnk cycles between two Cecina-LLR
+ports, with L_sb a whole number of clk_sb cycles (Cecina-LLR
+Specification, section 7.4).
 
 9. Scan
 =======

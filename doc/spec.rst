@@ -589,52 +589,82 @@ equals the partner's free entries less the flits still to be replayed
 
 ``RX_FIFO_FLITS`` entries sustain one flit per 16 cycles when the credit of
 a flit is usable again no later than 16 · ``RX_FIFO_FLITS`` cycles after
-that flit took it. The round trip adds up as below for a partner that is
-another Cecina-LLR port. The internal latencies are the plan's and have not
-been measured in the RTL yet. L_data and L_sb belong to the die-to-die link
-and are counted in clk_lnk cycles from the register at one end's output pins
-to the register at the other end's input pins.
+that flit took it, which is 64 cycles at the chosen 4 entries. For a partner
+that is another Cecina-LLR port the round trip adds up from the figures
+below, measured at the pins of the RTL with the fabric always ready. L_data
+and L_sb belong to the die-to-die link and are counted in clk_lnk cycles
+from the register at one end's output pins to the register at the other
+end's input pins. Both ends register sideband messages on clk_sb, so L_sb
+is a whole number of clk_sb cycles.
 
 ============  ==============================================================  ======
 Symbol        From, to                                                        Cycles
 ============  ==============================================================  ======
-t_start       start decision (credit taken) to beat 0 at ``phy_tx``           2
-(beats)       beat 0 to beat 15 at ``phy_tx``                                 15
+t_tx          CREDIT registered at ``sb_rx`` that makes a credit available,   6
+              to beat 0 of the flit it allows registered at ``phy_tx``
 L_data        ``phy_tx`` register to the partner's ``phy_rx`` register        link
-t_verdict     beat 15 registered to verdict, entry readable                   1
-t_offer       entry readable to word 0 offered on ``fab_rx``                  2
-t_read        word 0 offered to word 7 taken, fabric always ready             16
-t_free        word 7 taken to freed count incremented                         1
-t_sb_tx       freed count to CREDIT registered at ``sb_tx``                   4
+t_rx          beat 0 registered at ``phy_rx`` to the CREDIT that returns      40 − p
+              its entry registered at ``sb_tx``
 L_sb          ``sb_tx`` register to the partner's ``sb_rx`` register          link
-t_credit      CREDIT registered at ``sb_rx`` to the credit usable             2
 ============  ==============================================================  ======
 
-The round trip is R = t_start + 15 + t_verdict + t_offer + t_read + t_free
-+ t_sb_tx + t_credit + L_data + L_sb, which is 43 + L_data + L_sb cycles
-with the plan's values. The longest link latency that the FIFO sustains at
-full rate is therefore
+t_tx holds when no flit is in progress and the ingress holds a whole flit.
+The phase p is the number of clk_lnk cycles by which the edge that registers
+beat 0 follows the last rising edge of clk_sb. A CREDIT is registered only
+on clk_sb edges, and the one that returns the entry comes at the tenth
+clk_sb edge after the one at or before beat 0, so t_rx depends on the phase
+as below.
 
-    L_data + L_sb ≤ 16 · ``RX_FIFO_FLITS`` − 43
+==========================  ====  ====  ====  ====
+Phase p of beat 0           0     1     2     3
+==========================  ====  ====  ====  ====
+t_rx, cycles                40    39    38    37
+==========================  ====  ====  ====  ====
 
-which gives 21 cycles at the chosen 4 entries (37 at 5, 53 at 6 and 69 at
-7) with the plan's values. The testbench measures the receiving side of the
-RTL: at most 38 cycles from the edge that registers beat 0 at ``phy_rx`` to
-the edge that registers the CREDIT returning its entry at ``sb_tx``, where
-the table gives 39. Its run ``round_trip`` delays the partner by
-``+partner_delay`` clk_lnk cycles in both credit loops. With 25 cycles the
-receive loop measures 64 cycles and every port carries one flit per 16.0
-cycles in both directions; with 26 cycles the loop measures 66 and the
-receive direction falls to one flit per 20.0 cycles. The link and the
-partner's transmitter together may therefore take at most 26 cycles from
-the CREDIT at ``sb_tx`` to beat 0 at ``phy_rx``. The run is not yet one of
-the sign-off runs, and the transmitting side's share (t_credit + t_start)
-has not been measured in a kept run, so the bound on L_data + L_sb for two
-Cecina-LLR ports stays an estimate. A direct
-connection of two ports (L_data = 1, L_sb = 4) has a round trip of 48
-cycles. Section 8.4 also requires L_data ≤ L_sb. A slower fabric at the
-receiving end lowers the rate whatever the depth, and is outside this
-budget.
+A flit that waited for its credit starts at phase 2, 6 cycles after a
+clk_sb edge. The flit behind it follows 17 cycles later because the ingress
+refills behind the held flit, and flits sent back to back then keep beat 0
+at phase 3. At full rate the CREDIT must therefore be registered at
+``sb_rx`` at the clk_sb edge 7 cycles ahead of beat 0, and beat 0 reaches
+the partner at phase (3 + L_data) mod 4. The round trip is
+
+    R = 7 + L_data + t_rx + L_sb = 44 + 4 · ⌈L_data / 4⌉ + L_sb
+
+and full rate needs R ≤ 16 · ``RX_FIFO_FLITS``. At 4 entries this leaves
+4 · ⌈L_data / 4⌉ + L_sb ≤ 20, and because L_sb is a whole number of clk_sb
+cycles two ports of the block sustain the full rate in both directions for
+
+    L_data + L_sb ≤ 20
+
+The plan's estimate of 21 cycles is not met. The rates measured at and
+beyond the bound are given below, and they are the same in both directions.
+
+=============  ======================================  ===============
+L_data + L_sb  Cases run, L_data + L_sb                Cycles per flit
+=============  ======================================  ===============
+17 to 20       1 + 16, 2 + 16, 3 + 16, 7 + 12,         16.0
+               4 + 16, 8 + 12
+21             1 + 20, 5 + 16, 9 + 12                  16.80
+22             2 + 20, 6 + 16, 10 + 12                 17.0
+=============  ======================================  ===============
+
+The testbench's ``round_trip`` run holds this bound with ports 3 and 4
+looped to each other at L_data = 4 and L_sb = 16 (section 15.1), and its
+plusargs ``loop_data`` and ``loop_sb`` set other latencies. After a pause of the fabric, back-to-back flits can also
+run with beat 0 at phase 1. The CREDIT is then due 9 cycles ahead, and with
+L_data a multiple of 4 or one less the flits lose two cycles once and
+settle at phase 3.
+
+The same run delays the bench's partner model on the other ports by 25
+cycles, so that it takes 27 cycles from the CREDIT registered at ``sb_tx``
+to beat 0 registered at ``phy_rx``. Beat 0 then falls at phase 3, R is 64
+cycles and every port carries one flit per 16.0 cycles in both directions.
+A partner of another design that starts each flit as soon as its credit
+allows sustains the full rate into the block if it takes at most 27 cycles
+for this span. At 28 cycles beat 0 falls at phase 0, R is 68 cycles and the
+bench's partner falls to one flit per 20.0 cycles. Section 8.4 also requires
+L_data ≤ L_sb. A slower fabric at the receiving end lowers the rate whatever
+the depth, and is outside this budget.
 
 8. Sideband and Link Initialization
 ===================================
@@ -968,7 +998,8 @@ Entries    Partition cells  Distance from 24,000
 Four entries were chosen. The block then holds 8 × 23,309 + 9,085 =
 195,557 cells after synthesis, before the clock tree, repair and hold
 buffers. Four entries sustain the full rate for a credit round trip of up
-to 64 cycles, which leaves L_data + L_sb ≤ 21 cycles (section 7.4).
+to 64 cycles, which leaves L_data + L_sb ≤ 20 cycles between two ports of
+the block (section 7.4).
 
 The placed partition at four entries (run P2) has an outline of 46.008 x
 274.32 um and a core of 44.928 x 273.24 um (1,012 rows, 12,276 um²). It
