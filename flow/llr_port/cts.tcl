@@ -65,7 +65,8 @@ clock_tree_synthesis \
     -buf_list  $clock_buffers \
     -root_buf  $clock_root_buffer \
     -max_skew  $clock_max_skew \
-    -max_slew  $clock_max_slew
+    -max_slew  $clock_max_slew \
+    -sink_clustering_max_diameter $clock_sink_span
 
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]

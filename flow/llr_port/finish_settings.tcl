@@ -16,6 +16,10 @@ set clock_root_buffer     BUFx16f_ASAP7_75t_L
 set clock_max_skew        40
 set clock_max_slew        60
 
+# Sink clusters wider than this (um) came out of routing with leaf nets of
+# up to 25 fF and 75 ps at TT, where the estimate at the tree had met the aim
+set clock_sink_span       30
+
 # Clock padding
 set clock_pad_buffer      BUFx4_ASAP7_75t_L
 set clock_pad_step        15
