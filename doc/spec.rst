@@ -1321,6 +1321,10 @@ expires and sweeps the timer's first replay read from cycle −3 to cycle 6 of
 the Nak loop of section 6.4, with a Nak that frees the oldest flit or none,
 and checks the cycle and sequence number of the first replayed flit and the
 REPLAYS count.
+The ``counters`` run also clears CRC_ERRORS and then REPLAYS of one port at
+a time while every other counter holds a count, checks that the write clears
+that port's counter and no other, and counts one error and one replay on the
+port again before the next port is cleared.
 The ``registers`` run clears PORT_ENABLE while every partner entry is full,
 a whole flit waits in the ingress and the fabric has moved words 0 and 1 of
 the next, and checks that both flits reach the partner while the port is

@@ -2141,6 +2141,7 @@ module cecina_llr_tb;
             read_register(reg_crc_errors(port), data);
             check(data == status[port].tx_injected, $sformatf("port %0d: CRC_ERRORS changed to %0d", port, data));
         end
+        clear_counters_by_port();
 
         // A clearing write against an error, offset k = write edge - last beat
         for (int offset = -4; offset <= 6; offset++) begin
@@ -2183,6 +2184,84 @@ module cecina_llr_tb;
         check(transitions == 1, $sformatf("clear sweep changes %0d times, once expected", transitions));
         drain();
         check_no_error_state();
+    endtask
+
+    // ========================================================================
+    // Counter clears, one port at a time
+    // ========================================================================
+
+    // Every other counter holds a count at each clear, so a clearing write
+    // that reaches another port's counter, or misses its own, shows in the
+    // reads that follow. The cleared port then gets one error and one
+    // replay back before the next port is cleared.
+    task automatic read_all_counters(string step, int errors [PORTS], int replays [PORTS]);
+        logic [31:0] data;
+        for (int port = 0; port < PORTS; port++) begin
+            read_register(reg_crc_errors(port), data);
+            counter_clear_errors : assert (data == errors[port])
+            else fail($sformatf("%s: CRC_ERRORS(%0d) reads %0d, %0d expected", step, port, data, errors[port]));
+            read_register(reg_replays(port), data);
+            counter_clear_replays : assert (data == replays[port])
+            else fail($sformatf("%s: REPLAYS(%0d) reads %0d, %0d expected", step, port, data, replays[port]));
+        end
+    endtask
+
+    task automatic refill_counters(int port);
+        int injected;
+        int replays;
+
+        // One bad flit to the port
+        injected = status[port].tx_injected;
+        control[port].tx_errors_pending = 1;
+        control[port].tx_limit          = 1;
+        control[port].traffic           = 1;
+        while (status[port].tx_injected == injected) wait_cycles(1);
+        while (!quiet(port)) wait_cycles(1);
+        control[port].traffic  = 0;
+        control[port].tx_limit = -1;
+
+        // One flit from the port, corrupted on receive
+        replays = status[port].dut_replays;
+        control[port].rx_errors_pending = 1;
+        control[port].fab_limit         = 1;
+        control[port].fab_traffic       = 1;
+        while (status[port].dut_replays == replays) wait_cycles(1);
+        while (!quiet(port)) wait_cycles(1);
+        control[port].fab_traffic = 0;
+        control[port].fab_limit   = -1;
+        wait_cycles(20);
+    endtask
+
+    task automatic clear_counters_by_port();
+        logic [31:0] data;
+        int          errors  [PORTS];
+        int          replays [PORTS];
+        for (int port = 0; port < PORTS; port++) begin
+            read_register(reg_crc_errors(port), data);
+            errors[port] = int'(data);
+            read_register(reg_replays(port), data);
+            replays[port] = int'(data);
+            check(errors[port] != 0 && replays[port] != 0,
+                  $sformatf("port %0d: CRC_ERRORS %0d and REPLAYS %0d before the clears, both must count", port,
+                            errors[port], replays[port]));
+        end
+        for (int port = 0; port < PORTS; port++) begin
+            write_register(reg_crc_errors(port), 32'h0000_0000);
+            errors[port] = 0;
+            wait_cycles(8);
+            read_all_counters($sformatf("clear of CRC_ERRORS(%0d)", port), errors, replays);
+
+            write_register(reg_replays(port), 32'hFFFF_FFFF);
+            replays[port] = 0;
+            wait_cycles(8);
+            read_all_counters($sformatf("clear of REPLAYS(%0d)", port), errors, replays);
+
+            refill_counters(port);
+            errors[port]  = 1;
+            replays[port] = 1;
+            read_all_counters($sformatf("one error and one replay after the clears of port %0d", port), errors,
+                              replays);
+        end
     endtask
 
     // ========================================================================
