@@ -1321,6 +1321,10 @@ expires and sweeps the timer's first replay read from cycle −3 to cycle 6 of
 the Nak loop of section 6.4, with a Nak that frees the oldest flit or none,
 and checks the cycle and sequence number of the first replayed flit and the
 REPLAYS count.
+It then lets the timer of one or two unacknowledged flits expire while a
+control flit that pays an owed Ack is in flight, with the first replay read
+due 12 to 4 cycles before that flit's beat 15, and checks that the replayed
+beat 0 follows the control flit's beat 15 directly, whichever bank it reads.
 The ``counters`` run also clears CRC_ERRORS and then REPLAYS of one port at
 a time while every other counter holds a count, checks that the write clears
 that port's counter and no other, and counts one error and one replay on the

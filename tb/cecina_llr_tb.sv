@@ -1494,6 +1494,7 @@ module cecina_llr_tb;
         check_no_error_state();
         nak_timer_case();
         nak_expiry_case();
+        replay_behind_control_case();
     endtask
 
     // ========================================================================
@@ -2262,6 +2263,116 @@ module cecina_llr_tb;
             read_all_counters($sformatf("one error and one replay after the clears of port %0d", port), errors,
                               replays);
         end
+    endtask
+
+    // ========================================================================
+    // Timer replay behind a control flit
+    // ========================================================================
+
+    // With Acks frozen, flit P (round 1) or P and P + 1 (round 0) wait for
+    // the replay timer, and one partner flit makes the port owe an Ack. Its
+    // control flit leaves with beat 0 in cycle 39 after that flit's last
+    // beat, 54 cycles after the partner starts it. The flit is placed so
+    // that the timer's first read of P, due 5 cycles before the beat 0 that
+    // the expiry calibration gave, falls between 12 and 4 cycles before the
+    // control flit's beat 15 (cycle T). A control flit writes no bank, so P
+    // follows it at T + 1 whether or not the next sequence number has the
+    // bank of P.
+    localparam int CONTROL_FLIT_LEAD = 54;
+
+    int behind_control_ports_done;
+    int behind_control_samples;
+
+    function automatic string behind_control_name(int port, logic [7:0] head, bit same_bank, int lead);
+        string bank;
+        if (same_bank) begin
+            bank = "its";
+        end else begin
+            bank = "the other";
+        end
+        return $sformatf("port %0d: timer replay of %0d behind a control flit (next flit in %s bank, read due in cycle T - %0d):",
+                         port, head, bank, lead);
+    endfunction
+
+    task automatic replay_behind_control(int port, int round);
+        longint      start;
+        longint      read_due;
+        longint      beat15;
+        longint      partner_start;
+        longint      limit;
+        logic [7:0]  head;
+        int          replays;
+        bit          same_bank;
+        flit_start_t seen [$];
+        wait_cycles(100 + $urandom_range(3));
+        control[port].freeze_acks = 1;
+        flit_starts[port].delete();
+        start_watch[port] = 1;
+        control[port].fab_limit   = round == 0 ? 2 : 1;
+        control[port].fab_traffic = 1;
+        wait_dut_new_flit(port, start);
+        head      = status[port].dut_new_sequence;
+        replays   = status[port].dut_replays;
+        same_bank = round == 0;
+        read_due  = start + expiry_offset[port] - 5;
+        beat15    = read_due + 12 - port - round;
+        partner_start = beat15 - 15 - CONTROL_FLIT_LEAD;
+        start_partner_flit_at(port, partner_start, 0);
+
+        limit = beat15 + 60;
+        while (status[port].dut_replays == replays && cycle < limit) wait_cycles(1);
+        wait_cycles(2);
+        start_watch[port] = 0;
+        control[port].freeze_acks = 0;
+        control[port].traffic     = 0;
+        control[port].tx_limit    = -1;
+
+        foreach (flit_starts[port][index]) begin
+            if (flit_starts[port][index].cycle > start) begin
+                seen.push_back(flit_starts[port][index]);
+            end
+        end
+        while (seen.size() > 0 && seen[0].cycle < beat15 - 15) begin
+            void'(seen.pop_front());
+        end
+        behind_control_placed : assert (seen.size() > 0 && seen[0].kind == TYPE_CONTROL && seen[0].cycle == beat15 - 15)
+        else fail($sformatf("%s control flit due with beat 0 in cycle T - 15, seen%s",
+                            behind_control_name(port, head, same_bank, int'(beat15 - read_due)),
+                            describe_starts(port, beat15, start, 3)));
+        behind_control_replay : assert (seen.size() > 1 && seen[1].kind == TYPE_DATA && seen[1].seq_number == head
+                                        && seen[1].cycle == beat15 + 1)
+        else fail($sformatf("%s flit %0d due in cycle T + 1, seen%s",
+                            behind_control_name(port, head, same_bank, int'(beat15 - read_due)), head,
+                            describe_starts(port, beat15, beat15 - 16, 3)));
+
+        while (!quiet(port)) wait_cycles(1);
+        control[port].fab_traffic = 0;
+        control[port].fab_limit   = -1;
+        behind_control_samples++;
+    endtask
+
+    task automatic replay_behind_control_port(int port);
+        for (int round = 0; round < 2; round++) begin
+            replay_behind_control(port, round);
+        end
+        behind_control_ports_done++;
+    endtask
+
+    task automatic replay_behind_control_case();
+        write_register(REG_REPLAY_TIMEOUT, EXPIRY_TIMEOUT);
+        for (int port = 0; port < PORTS; port++) begin
+            fork
+                automatic int current = port;
+                replay_behind_control_port(current);
+            join_none
+        end
+        while (behind_control_ports_done < PORTS) wait_cycles(16);
+        $display("timer replays judged behind a control flit: %0d", behind_control_samples);
+        check(behind_control_samples == 2 * PORTS, $sformatf("%0d of %0d timer replays behind a control flit ran",
+                                                             behind_control_samples, 2 * PORTS));
+        write_register(REG_REPLAY_TIMEOUT, 32'h400);
+        drain();
+        check_no_error_state();
     endtask
 
     // ========================================================================
