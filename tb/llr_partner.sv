@@ -65,6 +65,8 @@ module llr_partner #(
     bit          reset_restart;
     int          stray_messages;
     int          sb_reset_left;
+    bit          rx_init_lost;
+    bit          tx_init_lost;
 
     // ========================================================================
     // Transmitter (lnk process)
@@ -211,7 +213,9 @@ module llr_partner #(
     endfunction
 
     function automatic void restart_sequences();
-        fabric_may_lose(PORT, int'(unacked()));
+        if (!control[PORT].keep_unacked) begin
+            fabric_may_lose(PORT, int'(unacked()));
+        end
         next_sequence  = 0;
         ack_pointer    = 0;
         replay_pending = 0;
@@ -846,6 +850,8 @@ module llr_partner #(
         if (!control[PORT].freeze_acks) begin
             frozen_ack = expected - 8'd1;
         end
+        status[PORT].seq_lost = seq_lost;
+        status[PORT].seen     = seen;
         status[PORT].unacked  = int'(unacked());
         status[PORT].credits  = int'(credits());
         status[PORT].free_max = dut_free_max;
@@ -1027,6 +1033,10 @@ module llr_partner #(
         dut_phase      = phase_field;
         dut_armed_seen = armed_bit && seen_bit;
         status[PORT].dut_armed_seen = dut_armed_seen;
+        if (dut_armed_seen) begin
+            status[PORT].handshake_cycle   = cycle;
+            status[PORT].handshake_message = message;
+        end
         if (dut_armed_seen && sent_armed_seen && !control[PORT].hold_up) begin
             go_up();
         end
@@ -1132,6 +1142,24 @@ module llr_partner #(
         if (message[31:29] == MSG_INIT && message[20] && message[21]) begin
             last_armed_seen_message = message;
         end
+        if (message[31:29] == MSG_INIT) begin
+            status[PORT].init_sent_cycle = cycle;
+        end
+
+        // The first INIT with seen = 0 after the request is lost on the line,
+        // and the next one that goes out is kept for the run to judge
+        if (control[PORT].sb_lose_unseen_tx && message[31:29] == MSG_INIT) begin
+            if (!message[21] && !tx_init_lost) begin
+                drop         = 1;
+                tx_init_lost = 1;
+                status[PORT].inits_lost++;
+                status[PORT].init_lost_cycle = cycle;
+            end else begin
+                control[PORT].sb_lose_unseen_tx = 0;
+                tx_init_lost = 0;
+                status[PORT].own_init_after_loss = message;
+            end
+        end
         if (control[PORT].sb_tx_corrupt_percent > 0 && $urandom_range(99) < control[PORT].sb_tx_corrupt_percent) begin
             bit_index = $urandom_range(31);
             message[bit_index] = ~message[bit_index];
@@ -1202,10 +1230,31 @@ module llr_partner #(
         sb_reset_left      = SB_RESET;
     endfunction
 
+    // The partner's rst_lnk_n and rst_sb_n together. The link layer sets
+    // seq_lost and cuts the flit in flight, and the sideband is held as by
+    // sideband_reset. Flits in flight and unacknowledged both ways may be
+    // lost.
+    function automatic void full_reset();
+        control[PORT].full_reset_now = 0;
+        status[PORT].full_reset_start_cycle = cycle;
+        seq_lost  = 1;
+        tx_active = 0;
+        partner_may_lose(PORT, -1);
+        fabric_may_lose(PORT, -1);
+        sideband_reset();
+    endfunction
+
     always @(negedge clk_sb) begin
         if (started && !control[PORT].detached) begin
             if (control[PORT].sb_reset_at_up_init && up_init_at_pins()) begin
                 sideband_reset();
+            end
+            if (control[PORT].sb_reset_now) begin
+                control[PORT].sb_reset_now = 0;
+                sideband_reset();
+            end
+            if (control[PORT].full_reset_now) begin
+                full_reset();
             end
             sb_line_in();
             line_sb_tx_valid = 0;
@@ -1227,6 +1276,7 @@ module llr_partner #(
     function automatic void sideband_cycle();
         logic [31:0] message;
         bit          corrupted;
+        bit          lost;
         bit          armed_flag;
         int          bit_index;
 
@@ -1239,7 +1289,23 @@ module llr_partner #(
                 message[bit_index] = ~message[bit_index];
                 corrupted = 1;
             end
-            if (!(control[PORT].sb_rx_drop_percent > 0 && $urandom_range(99) < control[PORT].sb_rx_drop_percent)) begin
+            lost = control[PORT].sb_rx_drop_percent > 0 && $urandom_range(99) < control[PORT].sb_rx_drop_percent;
+
+            // The first DUT INIT with seen = 0 after the request is lost on
+            // the line, and the next one is kept for the run to judge
+            if (control[PORT].sb_lose_unseen_rx && message_good(message) && message[31:29] == MSG_INIT) begin
+                if (!message[21] && !rx_init_lost) begin
+                    lost         = 1;
+                    rx_init_lost = 1;
+                    status[PORT].inits_lost++;
+                    status[PORT].init_lost_cycle = cycle;
+                end else begin
+                    control[PORT].sb_lose_unseen_rx = 0;
+                    rx_init_lost = 0;
+                    status[PORT].dut_init_after_loss = message;
+                end
+            end
+            if (!lost) begin
                 if (partner_delay == 0) begin
                     take_message(message, corrupted, cycle);
                 end else begin
@@ -1257,7 +1323,7 @@ module llr_partner #(
         end
         init_timer++;
         idle_timer++;
-        armed_flag = armed_now();
+        armed_flag = armed_now() && !control[PORT].hold_armed;
         if (sb_since_release >= 0) begin
             sb_since_release++;
         end

@@ -276,13 +276,19 @@ package llr_tb_pkg;
         bit  sb_credit_flood;
         bit  sb_reset_at_up_init;
         bit  hold_seen;
+        bit  hold_armed;
         bit  sb_init_now;
+        bit  sb_lose_unseen_rx;
+        bit  sb_lose_unseen_tx;
+        bit  sb_reset_now;
+        bit  full_reset_now;
         // link between the pins and the partner, clk_lnk cycles pin to pin
         int  data_latency;
         int  sb_latency;
         bit  detached;
         // scoreboard
         bit  loss_allowed;
+        bit  keep_unacked;
         // fabric model
         bit  fab_traffic;
         int  fab_limit;
@@ -368,6 +374,16 @@ package llr_tb_pkg;
         bit     up_lost_last;
         bit [1:0] up_dut_phase;
         int     first_sequence;
+        bit     seq_lost;
+        bit     seen;
+        longint init_sent_cycle;
+        int     inits_lost;
+        longint init_lost_cycle;
+        logic [31:0] dut_init_after_loss;
+        logic [31:0] own_init_after_loss;
+        longint full_reset_start_cycle;
+        longint handshake_cycle;
+        logic [31:0] handshake_message;
         int     ready_holds;
         int     ready_lag_max;
     } port_status_t;
