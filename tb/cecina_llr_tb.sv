@@ -4038,8 +4038,302 @@ module cecina_llr_tb;
         wait_cycles(300);
         link_reset_then_partner_sideband();
         partner_reset_then_block_sideband();
+        stale_init_cases();
         check_no_error_state();
         report_ports();
+    endtask
+
+    // ========================================================================
+    // Stale INIT of a repeated phase number
+    // ========================================================================
+
+    // The INIT that takes one end UP leaves while the other end is in
+    // rst_lnk_n and rst_sb_n, and arrives after that end has entered INIT
+    // again between its first and second INIT. The window is L_sb less the
+    // release of the sideband synchronizer wide, so these cases use the
+    // longest L_sb that the minimum rst_sb_n allows.
+    localparam int STALE_SB_LATENCY = 28;
+
+    // The partner's INIT slot follows the block's assertion by STALE_LEAD
+    // cycles, 4 before the release of rst_sb_n. The partners' sideband runs
+    // on clk_sb_out, which stops for SB_CLOCK_STOP cycles in the block's
+    // rst_lnk_n, so that slot comes that much later than counted before.
+    localparam int STALE_LEAD    = 44;
+    localparam int SB_CLOCK_STOP = 9;
+
+    // The partner's own reset holds its sideband for 8 clk_sb cycles and
+    // starts MIRROR_LEAD cycles before the block's armed and seen INIT is
+    // due. That INIT is taken about L_sb later, between the partner's first
+    // INIT after the release (36 cycles after the start) and its second
+    // (68).
+    localparam int MIRROR_LEAD = 26;
+
+    // Traffic flows again within STALE_BOUND cycles of the release. The
+    // reset end's first INIT leaves within 4 * SB_FIRST_EDGE cycles and is
+    // lost, and its second INIT, one INIT period later, crosses the line and
+    // is taken within one clk_sb cycle. The other end then restarts, and
+    // the chain of FLOW_BOUND follows at this L_sb.
+    localparam int STALE_BOUND = 4 * SB_FIRST_EDGE + INIT_PERIOD + STALE_SB_LATENCY + 4
+                                 + 4 + STALE_SB_LATENCY + 2 * (INIT_PERIOD + STALE_SB_LATENCY)
+                                 + INIT_PERIOD + STALE_SB_LATENCY + 38 + PAIR_DATA_LATENCY + 4 * 4;
+
+    // Last INIT at each port's sb_tx that is not an answer, and the last
+    // one with armed and seen
+    longint dut_init_cycle    [PORTS];
+    longint dut_up_init_cycle [PORTS];
+
+    always @(negedge clk_sb_out) begin
+        logic [31:0] message;
+        for (int port = 0; port < PORTS; port++) begin
+            message = sb_tx_msg[32 * port +: 32];
+            if (sb_tx_valid[port] && message[31:29] == MSG_INIT && !message[23]) begin
+                dut_init_cycle[port] = cycle;
+                if (message[20] && message[21]) begin
+                    dut_up_init_cycle[port] = cycle;
+                end
+            end
+        end
+    end
+
+    function automatic string describe_init(logic [31:0] message);
+        return $sformatf("%h: phase %0d echo %0d armed %0d seen %0d seq_lost %0d ack %0d", message, message[25:24],
+                         message[27:26], message[20], message[21], message[22], message[23]);
+    endfunction
+
+    // Both ends restarted at 0 at the last UP and no DUT flit was discarded
+    // as a duplicate since. The drain then finds every flit that either
+    // fabric offered after the resets delivered once and in order.
+    task automatic check_stale_outcome(string name, int duplicates [PORTS]);
+        check_restart_at_zero(name);
+        wait_cycles(300);
+        drain();
+        for (int port = 0; port < PORTS; port++) begin
+            check(status[port].rx_duplicate == duplicates[port],
+                  $sformatf("port %0d: %0d DUT flits discarded as duplicates by the partner after %s, none expected",
+                            port, status[port].rx_duplicate - duplicates[port], name));
+            control[port].expect_cut        = 0;
+            control[port].freed_may_restart = 0;
+            control[port].keep_unacked      = 0;
+        end
+        write_register(REG_IRQ_STATUS, IRQ_LINK_BITS);
+    endtask
+
+    // rst_sb_n at the block alone in traffic, then rst_lnk_n and rst_sb_n
+    // together while the partner's INIT that takes it UP on the block's
+    // phase 1 is due. That INIT reaches the block after the release, when
+    // its new phase is 1 again, and the block's first INIT with seen = 0 is
+    // lost on the line.
+    task automatic block_resets_with_stale_init();
+        string       name;
+        int          ups        [PORTS];
+        int          lost       [PORTS];
+        int          duplicates [PORTS];
+        longint      since      [PORTS];
+        logic [31:0] handshake  [PORTS];
+        logic [31:0] message;
+        longint      start;
+        longint      slot;
+        longint      assert_cycle;
+        longint      release_cycle;
+        bit          done;
+        name = "rst_lnk_n and rst_sb_n at the block with the partner's INIT due";
+        all_traffic(1, 1);
+        wait_cycles(300);
+        for (int port = 0; port < PORTS; port++) begin
+            check(!status[port].seq_lost, $sformatf("port %0d: partner seq_lost still set in traffic", port));
+            control[port].hold_seen         = 1;
+            control[port].expect_cut        = 1;
+            control[port].freed_may_restart = 1;
+            control[port].keep_unacked      = 1;
+        end
+
+        // rst_sb_n alone: the partners restart and take the block's armed
+        // and seen INIT of phase 1 while holding their own seen back
+        pulse_reset(0, 0, 1, 32);
+        start = cycle;
+        do begin
+            wait_cycles(4);
+            done = 1;
+            for (int port = 0; port < PORTS; port++) begin
+                done &= status[port].state == LINK_INIT && status[port].dut_armed_seen;
+            end
+        end while (!done && cycle - start < 2000);
+        slot = status[0].init_sent_cycle;
+        for (int port = 0; port < PORTS; port++) begin
+            handshake[port] = status[port].handshake_message;
+            check(done && handshake[port][25:24] == 2'd1 && !handshake[port][22],
+                  $sformatf("port %0d: partner holds no armed and seen INIT of phase 1 without seq_lost from the block (%s)",
+                            port, describe_init(handshake[port])));
+            check(status[port].init_sent_cycle == slot,
+                  $sformatf("port %0d: partner INIT at cycle %0d, port 0 at %0d", port, status[port].init_sent_cycle,
+                            slot));
+            ups[port]  = status[port].link_ups;
+            lost[port] = status[port].inits_lost;
+        end
+
+        // The reset, with the partners' seen released for their next slot
+        while (slot + SB_CLOCK_STOP - STALE_LEAD <= cycle + 2) begin
+            slot += INIT_PERIOD;
+        end
+        wait_cycles(int'(slot + SB_CLOCK_STOP - STALE_LEAD - cycle - 1));
+        assert_cycle = cycle + 1;
+        fork
+            pulse_reset(1, 0, 1, 8);
+            begin
+                // The partner's flits not acknowledged at the block's reset may be lost
+                wait_cycles(4);
+                for (int port = 0; port < PORTS; port++) begin
+                    fabric_may_lose(port, -1);
+                end
+                wait_cycles(STALE_LEAD - INIT_PERIOD / 2 - 4);
+                for (int port = 0; port < PORTS; port++) begin
+                    control[port].hold_seen         = 0;
+                    control[port].sb_lose_unseen_rx = 1;
+                end
+            end
+        join
+        release_cycle = cycle;
+        for (int port = 0; port < PORTS; port++) begin
+            check(status[port].link_ups == ups[port] + 1 && !status[port].up_lost_last
+                  && status[port].up_cycle > assert_cycle && status[port].up_cycle < release_cycle,
+                  $sformatf("port %0d: partner not UP without seq_lost inside the block's reset (UP at %0d, reset %0d to %0d)",
+                            port, status[port].up_cycle, assert_cycle, release_cycle));
+            ups[port]        = status[port].link_ups;
+            since[port]      = release_cycle;
+            duplicates[port] = status[port].rx_duplicate;
+        end
+        wait_flow(name, since, ups, STALE_BOUND);
+
+        // The block's first INIT after the reset was lost, and the next one
+        // shows the partner's INIT from the reset taken in the new phase 1
+        for (int port = 0; port < PORTS; port++) begin
+            message = status[port].dut_init_after_loss;
+            check(status[port].inits_lost == lost[port] + 1 && status[port].init_lost_cycle > release_cycle,
+                  $sformatf("port %0d: the block's first INIT after its reset was not lost on the line", port));
+            check(message[25:24] == 2'd1 && message[27:26] == handshake[port][27:26] && message[21] && message[22]
+                  && !message[23],
+                  $sformatf("port %0d: the block's INIT after the lost one (%s) does not echo the partner's phase %0d with seen and seq_lost in phase 1",
+                            port, describe_init(message), handshake[port][27:26]));
+        end
+        wait_link_up();
+        check_stale_outcome(name, duplicates);
+    endtask
+
+    // The mirror: rst_sb_n at the partner alone in traffic, then its
+    // rst_lnk_n and rst_sb_n together while the block's INIT that takes it
+    // UP on the partner's phase 1 is in flight. The partner arms only for
+    // one slot, so that the block takes its armed and seen INIT before it
+    // sends its own, and the partner's first INIT after the reset is lost.
+    task automatic partner_resets_with_stale_init();
+        string       name;
+        int          ups            [PORTS];
+        int          lost           [PORTS];
+        int          duplicates     [PORTS];
+        longint      since          [PORTS];
+        longint      armed_at       [PORTS];
+        longint      reset_at       [PORTS];
+        longint      sent_at        [PORTS];
+        longint      taken_at       [PORTS];
+        logic [31:0] handshake      [PORTS];
+        logic [31:0] message;
+        longint      start;
+        longint      due;
+        bit          done;
+        name = "rst_lnk_n and rst_sb_n at the partner with the block's INIT in flight";
+        all_traffic(1, 1);
+        wait_cycles(300);
+        for (int port = 0; port < PORTS; port++) begin
+            check(!status[port].seq_lost, $sformatf("port %0d: partner seq_lost still set in traffic", port));
+            control[port].hold_armed   = 1;
+            control[port].sb_reset_now = 1;
+            control[port].expect_cut   = 1;
+            control[port].keep_unacked = 1;
+        end
+        link_down_due |= dut_up;
+        dut_up = '0;
+
+        // rst_sb_n alone: the block restarts on the partners' INITs, which
+        // show them not armed, and sends its own armed INITs
+        start = cycle;
+        do begin
+            wait_cycles(4);
+            done = 1;
+            for (int port = 0; port < PORTS; port++) begin
+                done &= status[port].state == LINK_INIT && status[port].seen;
+            end
+        end while (!done && cycle - start < 2000);
+        check(done, "partners not all in INIT with the block's armed INIT seen after 2000 cycles");
+        wait_cycles(INIT_PERIOD);
+
+        // Each partner arms for its next slot. The block takes that INIT and
+        // sends its armed and seen INIT at its first slot after it.
+        for (int port = 0; port < PORTS; port++) begin
+            armed_at[port] = status[port].init_sent_cycle + INIT_PERIOD;
+            while (armed_at[port] - INIT_PERIOD / 2 <= cycle + 2) begin
+                armed_at[port] += INIT_PERIOD;
+            end
+            due = dut_init_cycle[port];
+            while (due <= armed_at[port] + STALE_SB_LATENCY) begin
+                due += INIT_PERIOD;
+            end
+            reset_at[port] = due - MIRROR_LEAD;
+            ups[port]      = status[port].link_ups;
+            lost[port]     = status[port].inits_lost;
+            taken_at[port] = -1;
+        end
+        do begin
+            @(negedge clk_lnk);
+            done = 1;
+            for (int port = 0; port < PORTS; port++) begin
+                if (cycle == armed_at[port] - INIT_PERIOD / 2) begin
+                    control[port].hold_armed = 0;
+                end
+                if (cycle == reset_at[port]) begin
+                    control[port].full_reset_now    = 1;
+                    control[port].sb_lose_unseen_tx = 1;
+                end
+                if (taken_at[port] < 0 && cycle > reset_at[port] + 4
+                        && status[port].handshake_cycle > status[port].full_reset_start_cycle) begin
+                    taken_at[port]  = status[port].handshake_cycle;
+                    handshake[port] = status[port].handshake_message;
+                    sent_at[port]   = dut_up_init_cycle[port];
+                end
+                done &= taken_at[port] >= 0 || cycle > reset_at[port] + 4 * INIT_PERIOD;
+            end
+        end while (!done);
+        for (int port = 0; port < PORTS; port++) begin
+            since[port]      = status[port].sb_reset_end_cycle;
+            duplicates[port] = status[port].rx_duplicate;
+        end
+        wait_flow(name, since, ups, STALE_BOUND);
+
+        // The block's armed and seen INIT left in the partner's reset and
+        // was taken after it. The partner's first INIT after the reset was
+        // lost, and its next one carried seen and seq_lost in phase 1.
+        for (int port = 0; port < PORTS; port++) begin
+            message = status[port].own_init_after_loss;
+            check(taken_at[port] > since[port] && sent_at[port] > status[port].full_reset_start_cycle
+                  && sent_at[port] < since[port] && handshake[port][27:26] == 2'd1 && !handshake[port][22],
+                  $sformatf("port %0d: no armed and seen INIT of the block for phase 1 without seq_lost sent in the partner's reset (%0d to %0d) and taken after it (sent %0d, taken %0d, %s)",
+                            port, status[port].full_reset_start_cycle, since[port], sent_at[port], taken_at[port],
+                            describe_init(handshake[port])));
+            check(status[port].inits_lost == lost[port] + 1 && status[port].init_lost_cycle > since[port],
+                  $sformatf("port %0d: the partner's first INIT after its reset was not lost on the line", port));
+            check(message[25:24] == 2'd1 && message[20] && message[21] && message[22] && !message[23],
+                  $sformatf("port %0d: the partner's INIT after the lost one (%s) is not armed and seen with seq_lost in phase 1",
+                            port, describe_init(message)));
+        end
+        wait_link_up();
+        check_stale_outcome(name, duplicates);
+    endtask
+
+    // Raising the latency lengthens the line, so no message on it is lost
+    task automatic stale_init_cases();
+        for (int port = 0; port < PORTS; port++) begin
+            control[port].sb_latency = STALE_SB_LATENCY;
+        end
+        block_resets_with_stale_init();
+        partner_resets_with_stale_init();
     endtask
 
     // ========================================================================
