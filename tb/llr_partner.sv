@@ -31,6 +31,7 @@ module llr_partner #(
     localparam int RETRY_LIMIT = 12;
     localparam int SB_REPEAT   = 8;
     localparam int SB_RESET    = 8;
+    localparam int SB_WINDOW   = 24;
 
     // ========================================================================
     // Link state (sideband process)
@@ -67,6 +68,7 @@ module llr_partner #(
     int          sb_reset_left;
     bit          rx_init_lost;
     bit          tx_init_lost;
+    int          sb_deaf_left;
 
     // ========================================================================
     // Transmitter (lnk process)
@@ -1261,8 +1263,9 @@ module llr_partner #(
             if (sb_reset_left > 0) begin
                 sb_reset_left--;
                 if (sb_reset_left == 0) begin
-                    phase = 2'd0;
-                    echo  = 2'd0;
+                    phase        = 2'd0;
+                    echo         = 2'd0;
+                    sb_deaf_left = SB_WINDOW;
                     enter_init();
                     status[PORT].sb_reset_end_cycle = cycle;
                 end
@@ -1305,6 +1308,13 @@ module llr_partner #(
                     status[PORT].dut_init_after_loss = message;
                 end
             end
+
+            // Nothing is taken for SB_WINDOW clk_sb cycles after the
+            // partner's own rst_sb_n. A DUT message in that time may react
+            // to an INIT from before the reset and echo the repeated phase.
+            if (sb_deaf_left > 0) begin
+                lost = 1;
+            end
             if (!lost) begin
                 if (partner_delay == 0) begin
                     take_message(message, corrupted, cycle);
@@ -1314,6 +1324,10 @@ module llr_partner #(
                     delayed_cycle.push_back(cycle);
                 end
             end
+        end
+
+        if (sb_deaf_left > 0) begin
+            sb_deaf_left--;
         end
 
         // Send, a CREDIT only in UP
