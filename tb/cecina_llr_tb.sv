@@ -2595,8 +2595,11 @@ module cecina_llr_tb;
     // is UP. A flit that the DUT sends in that window must arrive once.
     task automatic early_up_case();
         logic [31:0] data;
+        longint      start;
+        bit          done;
         for (int port = 0; port < 4; port++) begin
             control[port].sb_hold_own_seen = 1;
+            control[port].hold_seen        = 1;
             control[port].traffic          = 1;
             control[port].tx_limit         = 1;
         end
@@ -2606,6 +2609,20 @@ module cecina_llr_tb;
             control[port].fab_limit   = 1;
         end
         power_up();
+
+        // Seen is held back until the DUT has sent armed and seen, so that
+        // it sees a partner INIT with armed after its sideband window
+        start = cycle;
+        do begin
+            wait_cycles(4);
+            done = 1;
+            for (int port = 0; port < 4; port++) begin
+                done &= status[port].dut_armed_seen;
+            end
+        end while (!done && cycle - start < 800);
+        for (int port = 0; port < 4; port++) begin
+            control[port].hold_seen = 0;
+        end
         wait_cycles(800);
         for (int port = 0; port < 4; port++) begin
             check(status[port].state == LINK_UP, $sformatf("port %0d: partner not UP while the DUT waits", port));
@@ -3832,9 +3849,13 @@ module cecina_llr_tb;
     // crossings, the first CREDIT after UP one INIT period and one
     // crossing, and a flit reaches the fabric t_credit + t_start + 15 +
     // L_data + t_verdict + t_offer + t_read later. Each of the four
-    // messages in that chain is allowed one clk_sb cycle to be taken.
+    // messages in that chain is allowed one clk_sb cycle to be taken. The
+    // end whose sideband was reset takes no message for SB_WINDOW_CYCLES
+    // after the release, which adds to the chain.
+    localparam int SB_WINDOW_CYCLES = 96;
     localparam int FLOW_BOUND = 4 + PAIR_SB_LATENCY + 2 * (INIT_PERIOD + PAIR_SB_LATENCY)
-                                + INIT_PERIOD + PAIR_SB_LATENCY + 38 + PAIR_DATA_LATENCY + 4 * 4;
+                                + INIT_PERIOD + PAIR_SB_LATENCY + 38 + PAIR_DATA_LATENCY + 4 * 4
+                                + SB_WINDOW_CYCLES;
 
     task automatic read_counters(output int errors [PORTS], output int replays [PORTS]);
         logic [31:0] data;
