@@ -4075,12 +4075,11 @@ module cecina_llr_tb;
     // longest L_sb that the minimum rst_sb_n allows.
     localparam int STALE_SB_LATENCY = 28;
 
-    // The partner's INIT slot follows the block's assertion by STALE_LEAD
-    // cycles, 4 before the release of rst_sb_n. The partners' sideband runs
-    // on clk_sb_out, which stops for SB_CLOCK_STOP cycles in the block's
-    // rst_lnk_n, so that slot comes that much later than counted before.
-    localparam int STALE_LEAD    = 44;
-    localparam int SB_CLOCK_STOP = 9;
+    // The block's rst_lnk_n and rst_sb_n start STALE_LEAD cycles before the
+    // partners' next INIT slot as counted before the reset. The partners'
+    // sideband runs on clk_sb_out, which stops in rst_lnk_n, and that slot
+    // comes 11 cycles later, 2 cycles before the release of rst_sb_n.
+    localparam int STALE_LEAD = 36;
 
     // The partner's own reset holds its sideband for 8 clk_sb cycles and
     // starts MIRROR_LEAD cycles before the block's armed and seen INIT is
@@ -4090,21 +4089,32 @@ module cecina_llr_tb;
     localparam int MIRROR_LEAD = 26;
 
     // Traffic flows again within STALE_BOUND cycles of the release. The
-    // reset end's first INIT leaves within 4 * SB_FIRST_EDGE cycles and is
-    // lost, and its second INIT, one INIT period later, crosses the line and
-    // is taken within one clk_sb cycle. The other end then restarts, and
-    // the chain of FLOW_BOUND follows at this L_sb.
-    localparam int STALE_BOUND = 4 * SB_FIRST_EDGE + INIT_PERIOD + STALE_SB_LATENCY + 4
-                                 + 4 + STALE_SB_LATENCY + 2 * (INIT_PERIOD + STALE_SB_LATENCY)
+    // reset end's sideband leaves reset within 4 * SB_FIRST_EDGE cycles and
+    // takes no message for SB_WINDOW_CYCLES more. Its second INIT, one INIT
+    // period after the lost first one, has restarted the other end by then,
+    // and the handshake, first CREDIT and flit of FLOW_BOUND follow at this
+    // L_sb.
+    localparam int STALE_BOUND = 4 * SB_FIRST_EDGE + SB_WINDOW_CYCLES + 2 * (INIT_PERIOD + STALE_SB_LATENCY)
                                  + INIT_PERIOD + STALE_SB_LATENCY + 38 + PAIR_DATA_LATENCY + 4 * 4;
 
-    // Last INIT at each port's sb_tx that is not an answer, and the last
-    // one with armed and seen
-    longint dut_init_cycle    [PORTS];
-    longint dut_up_init_cycle [PORTS];
+    // INITs that are not answers at each port's pins: the block's last and
+    // last with armed and seen, and after a release of rst_sb_n the block's
+    // first and the partner's first with armed and seen
+    longint      dut_init_cycle          [PORTS];
+    longint      dut_up_init_cycle       [PORTS];
+    longint      dut_first_init_cycle    [PORTS];
+    logic [31:0] dut_first_init_message  [PORTS];
+    longint      partner_up_init_cycle   [PORTS];
+    logic [31:0] partner_up_init_message [PORTS];
+
+    always @(posedge rst_sb_n) begin
+        dut_first_init_cycle  = '{default: -1};
+        partner_up_init_cycle = '{default: -1};
+    end
 
     always @(negedge clk_sb_out) begin
         logic [31:0] message;
+        #0.01;
         for (int port = 0; port < PORTS; port++) begin
             message = sb_tx_msg[32 * port +: 32];
             if (sb_tx_valid[port] && message[31:29] == MSG_INIT && !message[23]) begin
@@ -4112,6 +4122,16 @@ module cecina_llr_tb;
                 if (message[20] && message[21]) begin
                     dut_up_init_cycle[port] = cycle;
                 end
+                if (dut_first_init_cycle[port] < 0) begin
+                    dut_first_init_cycle[port]   = cycle;
+                    dut_first_init_message[port] = message;
+                end
+            end
+            message = sb_rx_msg[32 * port +: 32];
+            if (sb_rx_valid[port] && message[31:29] == MSG_INIT && message[23:20] == 4'b0011
+                    && partner_up_init_cycle[port] < 0) begin
+                partner_up_init_cycle[port]   = cycle;
+                partner_up_init_message[port] = message;
             end
         end
     end
@@ -4192,11 +4212,12 @@ module cecina_llr_tb;
             lost[port] = status[port].inits_lost;
         end
 
-        // The reset, with the partners' seen released for their next slot
-        while (slot + SB_CLOCK_STOP - STALE_LEAD <= cycle + 2) begin
+        // The reset, with the partners' seen released after the slot before
+        // the one in the reset
+        while (slot - STALE_LEAD <= cycle + 2) begin
             slot += INIT_PERIOD;
         end
-        wait_cycles(int'(slot + SB_CLOCK_STOP - STALE_LEAD - cycle - 1));
+        wait_cycles(int'(slot - STALE_LEAD - cycle - 1));
         assert_cycle = cycle + 1;
         fork
             pulse_reset(1, 0, 1, 8);
@@ -4206,7 +4227,7 @@ module cecina_llr_tb;
                 for (int port = 0; port < PORTS; port++) begin
                     fabric_may_lose(port, -1);
                 end
-                wait_cycles(STALE_LEAD - INIT_PERIOD / 2 - 4);
+                wait_cycles(STALE_LEAD - 8);
                 for (int port = 0; port < PORTS; port++) begin
                     control[port].hold_seen         = 0;
                     control[port].sb_lose_unseen_rx = 1;
@@ -4214,6 +4235,10 @@ module cecina_llr_tb;
             end
         join
         release_cycle = cycle;
+        if (verbose) begin
+            info($sformatf("block's rst_lnk_n and rst_sb_n from %0d to %0d, partner UP at %0d", assert_cycle,
+                           release_cycle, status[0].up_cycle));
+        end
         for (int port = 0; port < PORTS; port++) begin
             check(status[port].link_ups == ups[port] + 1 && !status[port].up_lost_last
                   && status[port].up_cycle > assert_cycle && status[port].up_cycle < release_cycle,
@@ -4225,16 +4250,18 @@ module cecina_llr_tb;
         end
         wait_flow(name, since, ups, STALE_BOUND);
 
-        // The block's first INIT after the reset was lost, and the next one
-        // shows the partner's INIT from the reset taken in the new phase 1
+        // The partner's INIT from the reset reached the block after its first
+        // INIT of the new phase 1, which was lost on the line
         for (int port = 0; port < PORTS; port++) begin
-            message = status[port].dut_init_after_loss;
+            message = partner_up_init_message[port];
+            check(partner_up_init_cycle[port] >= dut_first_init_cycle[port] && dut_first_init_cycle[port] > release_cycle
+                  && dut_first_init_message[port][25:24] == 2'd1 && message[27:26] == 2'd1
+                  && message[25:24] == handshake[port][27:26],
+                  $sformatf("port %0d: the partner's INIT from the block's reset (%s at %0d) did not reach the block after its first INIT of phase 1 (%s at %0d)",
+                            port, describe_init(message), partner_up_init_cycle[port],
+                            describe_init(dut_first_init_message[port]), dut_first_init_cycle[port]));
             check(status[port].inits_lost == lost[port] + 1 && status[port].init_lost_cycle > release_cycle,
                   $sformatf("port %0d: the block's first INIT after its reset was not lost on the line", port));
-            check(message[25:24] == 2'd1 && message[27:26] == handshake[port][27:26] && message[21] && message[22]
-                  && !message[23],
-                  $sformatf("port %0d: the block's INIT after the lost one (%s) does not echo the partner's phase %0d with seen and seq_lost in phase 1",
-                            port, describe_init(message), handshake[port][27:26]));
         end
         wait_link_up();
         check_stale_outcome(name, duplicates);
@@ -4254,8 +4281,8 @@ module cecina_llr_tb;
         longint      armed_at       [PORTS];
         longint      reset_at       [PORTS];
         longint      sent_at        [PORTS];
-        longint      taken_at       [PORTS];
-        logic [31:0] handshake      [PORTS];
+        longint      arrived_at     [PORTS];
+        logic [31:0] up_init        [PORTS];
         logic [31:0] message;
         longint      start;
         longint      due;
@@ -4298,9 +4325,9 @@ module cecina_llr_tb;
                 due += INIT_PERIOD;
             end
             reset_at[port] = due - MIRROR_LEAD;
-            ups[port]      = status[port].link_ups;
-            lost[port]     = status[port].inits_lost;
-            taken_at[port] = -1;
+            ups[port]        = status[port].link_ups;
+            lost[port]       = status[port].inits_lost;
+            arrived_at[port] = -1;
         end
         do begin
             @(negedge clk_lnk);
@@ -4313,13 +4340,13 @@ module cecina_llr_tb;
                     control[port].full_reset_now    = 1;
                     control[port].sb_lose_unseen_tx = 1;
                 end
-                if (taken_at[port] < 0 && cycle > reset_at[port] + 4
-                        && status[port].handshake_cycle > status[port].full_reset_start_cycle) begin
-                    taken_at[port]  = status[port].handshake_cycle;
-                    handshake[port] = status[port].handshake_message;
-                    sent_at[port]   = dut_up_init_cycle[port];
+                if (arrived_at[port] < 0 && cycle > reset_at[port] + 4
+                        && status[port].dut_up_init_arrival > status[port].full_reset_start_cycle) begin
+                    arrived_at[port] = status[port].dut_up_init_arrival;
+                    up_init[port]    = status[port].dut_up_init_message;
+                    sent_at[port]    = dut_up_init_cycle[port];
                 end
-                done &= taken_at[port] >= 0 || cycle > reset_at[port] + 4 * INIT_PERIOD;
+                done &= arrived_at[port] >= 0 || cycle > reset_at[port] + 4 * INIT_PERIOD;
             end
         end while (!done);
         for (int port = 0; port < PORTS; port++) begin
@@ -4328,21 +4355,17 @@ module cecina_llr_tb;
         end
         wait_flow(name, since, ups, STALE_BOUND);
 
-        // The block's armed and seen INIT left in the partner's reset and
-        // was taken after it. The partner's first INIT after the reset was
-        // lost, and its next one carried seen and seq_lost in phase 1.
+        // The block's armed and seen INIT echoing the partner's phase 1 left
+        // in the partner's reset and arrived after it, behind the partner's
+        // first INIT of the new phase, which was lost on the line
         for (int port = 0; port < PORTS; port++) begin
-            message = status[port].own_init_after_loss;
-            check(taken_at[port] > since[port] && sent_at[port] > status[port].full_reset_start_cycle
-                  && sent_at[port] < since[port] && handshake[port][27:26] == 2'd1 && !handshake[port][22],
-                  $sformatf("port %0d: no armed and seen INIT of the block for phase 1 without seq_lost sent in the partner's reset (%0d to %0d) and taken after it (sent %0d, taken %0d, %s)",
-                            port, status[port].full_reset_start_cycle, since[port], sent_at[port], taken_at[port],
-                            describe_init(handshake[port])));
+            check(arrived_at[port] > status[port].init_lost_cycle && sent_at[port] > status[port].full_reset_start_cycle
+                  && sent_at[port] < since[port] && up_init[port][27:26] == 2'd1 && !up_init[port][22],
+                  $sformatf("port %0d: no armed and seen INIT of the block for phase 1 without seq_lost sent in the partner's reset (%0d to %0d) and arriving after its first INIT (sent %0d, arrived %0d, %s)",
+                            port, status[port].full_reset_start_cycle, since[port], sent_at[port], arrived_at[port],
+                            describe_init(up_init[port])));
             check(status[port].inits_lost == lost[port] + 1 && status[port].init_lost_cycle > since[port],
                   $sformatf("port %0d: the partner's first INIT after its reset was not lost on the line", port));
-            check(message[25:24] == 2'd1 && message[20] && message[21] && message[22] && !message[23],
-                  $sformatf("port %0d: the partner's INIT after the lost one (%s) is not armed and seen with seq_lost in phase 1",
-                            port, describe_init(message)));
         end
         wait_link_up();
         check_stale_outcome(name, duplicates);

@@ -66,8 +66,6 @@ module llr_partner #(
     bit          reset_restart;
     int          stray_messages;
     int          sb_reset_left;
-    bit          rx_init_lost;
-    bit          tx_init_lost;
     int          sb_deaf_left;
 
     // ========================================================================
@@ -1148,18 +1146,13 @@ module llr_partner #(
             status[PORT].init_sent_cycle = cycle;
         end
 
-        // The first INIT with seen = 0 after the request is lost on the line,
-        // and the next one that goes out is kept for the run to judge
+        // The next INIT is lost on the line if it carries seen = 0
         if (control[PORT].sb_lose_unseen_tx && message[31:29] == MSG_INIT) begin
-            if (!message[21] && !tx_init_lost) begin
-                drop         = 1;
-                tx_init_lost = 1;
+            control[PORT].sb_lose_unseen_tx = 0;
+            if (!message[21]) begin
+                drop = 1;
                 status[PORT].inits_lost++;
                 status[PORT].init_lost_cycle = cycle;
-            end else begin
-                control[PORT].sb_lose_unseen_tx = 0;
-                tx_init_lost = 0;
-                status[PORT].own_init_after_loss = message;
             end
         end
         if (control[PORT].sb_tx_corrupt_percent > 0 && $urandom_range(99) < control[PORT].sb_tx_corrupt_percent) begin
@@ -1293,19 +1286,18 @@ module llr_partner #(
                 corrupted = 1;
             end
             lost = control[PORT].sb_rx_drop_percent > 0 && $urandom_range(99) < control[PORT].sb_rx_drop_percent;
+            if (message_good(message) && message[31:29] == MSG_INIT && message[23:20] == 4'b0011) begin
+                status[PORT].dut_up_init_arrival = cycle;
+                status[PORT].dut_up_init_message = message;
+            end
 
-            // The first DUT INIT with seen = 0 after the request is lost on
-            // the line, and the next one is kept for the run to judge
+            // The DUT's next INIT is lost on the line if it carries seen = 0
             if (control[PORT].sb_lose_unseen_rx && message_good(message) && message[31:29] == MSG_INIT) begin
-                if (!message[21] && !rx_init_lost) begin
-                    lost         = 1;
-                    rx_init_lost = 1;
+                control[PORT].sb_lose_unseen_rx = 0;
+                if (!message[21]) begin
+                    lost = 1;
                     status[PORT].inits_lost++;
                     status[PORT].init_lost_cycle = cycle;
-                end else begin
-                    control[PORT].sb_lose_unseen_rx = 0;
-                    rx_init_lost = 0;
-                    status[PORT].dut_init_after_loss = message;
                 end
             end
 
