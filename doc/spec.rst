@@ -1330,10 +1330,16 @@ read of VERSION at each of the first four clk_fab edges after a release of
 ``rst_fab_n`` and checks that every such transfer acts, and every run checks
 that ``ahb_hreadyout`` is 1 with OKAY while ``rst_fab_n`` is asserted.
 
-The ``rst_sb`` run ends with ``rst_lnk_n`` at the block and then the
-partner's ``rst_sb_n`` while the block comes UP alone, and with the mirror
+The ``rst_sb`` run also covers ``rst_lnk_n`` at the block and then the
+partner's ``rst_sb_n`` while the block comes UP alone, and the mirror
 case, at L_data = 2 and L_sb = 20, where both ends must restart at sequence
-0 and carry traffic again within 236 and 252 cycles of the last reset. The
+0 and carry traffic again within 332 and 348 cycles of the last reset. It
+then raises L_sb to 28 for the trace of a stale INIT, with the block and then
+the partner as the end that has ``rst_sb_n`` alone in traffic and later
+``rst_lnk_n`` with ``rst_sb_n`` while the INIT that takes the other end UP on
+the repeated phase 1 is sent, and both ends must restart at sequence 0,
+deliver every flit offered after the resets once and in order, and carry
+traffic again within 352 cycles of the last release. The
 ``round_trip`` run also loops ports 3 and 4 to each other at L_data = 4 and
 L_sb = 16 with full-rate traffic both ways, and fails if either direction
 falls below one flit per 16 clk_lnk cycles over 3,200 cycles (FIGURE
