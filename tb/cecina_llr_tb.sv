@@ -2785,8 +2785,11 @@ module cecina_llr_tb;
     // is UP. A flit that the DUT sends in that window must arrive once.
     task automatic early_up_case();
         logic [31:0] data;
+        longint      start;
+        bit          done;
         for (int port = 0; port < 4; port++) begin
             control[port].sb_hold_own_seen = 1;
+            control[port].hold_seen        = 1;
             control[port].traffic          = 1;
             control[port].tx_limit         = 1;
         end
@@ -2796,6 +2799,20 @@ module cecina_llr_tb;
             control[port].fab_limit   = 1;
         end
         power_up();
+
+        // Seen is held back until the DUT has sent armed and seen, so that
+        // it sees a partner INIT with armed after its sideband window
+        start = cycle;
+        do begin
+            wait_cycles(4);
+            done = 1;
+            for (int port = 0; port < 4; port++) begin
+                done &= status[port].dut_armed_seen;
+            end
+        end while (!done && cycle - start < 800);
+        for (int port = 0; port < 4; port++) begin
+            control[port].hold_seen = 0;
+        end
         wait_cycles(800);
         for (int port = 0; port < 4; port++) begin
             check(status[port].state == LINK_UP, $sformatf("port %0d: partner not UP while the DUT waits", port));
@@ -4022,9 +4039,13 @@ module cecina_llr_tb;
     // crossings, the first CREDIT after UP one INIT period and one
     // crossing, and a flit reaches the fabric t_credit + t_start + 15 +
     // L_data + t_verdict + t_offer + t_read later. Each of the four
-    // messages in that chain is allowed one clk_sb cycle to be taken.
+    // messages in that chain is allowed one clk_sb cycle to be taken. The
+    // end whose sideband was reset takes no message for SB_WINDOW_CYCLES
+    // after the release, which adds to the chain.
+    localparam int SB_WINDOW_CYCLES = 96;
     localparam int FLOW_BOUND = 4 + PAIR_SB_LATENCY + 2 * (INIT_PERIOD + PAIR_SB_LATENCY)
-                                + INIT_PERIOD + PAIR_SB_LATENCY + 38 + PAIR_DATA_LATENCY + 4 * 4;
+                                + INIT_PERIOD + PAIR_SB_LATENCY + 38 + PAIR_DATA_LATENCY + 4 * 4
+                                + SB_WINDOW_CYCLES;
 
     task automatic read_counters(output int errors [PORTS], output int replays [PORTS]);
         logic [31:0] data;
@@ -4228,8 +4249,325 @@ module cecina_llr_tb;
         wait_cycles(300);
         link_reset_then_partner_sideband();
         partner_reset_then_block_sideband();
+        stale_init_cases();
         check_no_error_state();
         report_ports();
+    endtask
+
+    // ========================================================================
+    // Stale INIT of a repeated phase number
+    // ========================================================================
+
+    // The INIT that takes one end UP leaves while the other end is in
+    // rst_lnk_n and rst_sb_n, and arrives after that end has entered INIT
+    // again between its first and second INIT. The window is L_sb less the
+    // release of the sideband synchronizer wide, so these cases use the
+    // longest L_sb that the minimum rst_sb_n allows.
+    localparam int STALE_SB_LATENCY = 28;
+
+    // The block's rst_lnk_n and rst_sb_n start STALE_LEAD cycles before the
+    // partners' next INIT slot as counted before the reset. The partners'
+    // sideband runs on clk_sb_out, which stops in rst_lnk_n, and that slot
+    // comes 11 cycles later, 2 cycles before the release of rst_sb_n.
+    localparam int STALE_LEAD = 36;
+
+    // The partner's own reset holds its sideband for 8 clk_sb cycles and
+    // starts MIRROR_LEAD cycles before the block's armed and seen INIT is
+    // due. That INIT is taken about L_sb later, between the partner's first
+    // INIT after the release (36 cycles after the start) and its second
+    // (68).
+    localparam int MIRROR_LEAD = 26;
+
+    // Traffic flows again within STALE_BOUND cycles of the release. The
+    // reset end's sideband leaves reset within 4 * SB_FIRST_EDGE cycles and
+    // takes no message for SB_WINDOW_CYCLES more. Its second INIT, one INIT
+    // period after the lost first one, has restarted the other end by then,
+    // and the handshake, first CREDIT and flit of FLOW_BOUND follow at this
+    // L_sb.
+    localparam int STALE_BOUND = 4 * SB_FIRST_EDGE + SB_WINDOW_CYCLES + 2 * (INIT_PERIOD + STALE_SB_LATENCY)
+                                 + INIT_PERIOD + STALE_SB_LATENCY + 38 + PAIR_DATA_LATENCY + 4 * 4;
+
+    // INITs that are not answers at each port's pins: the block's last and
+    // last with armed and seen, and after a release of rst_sb_n the block's
+    // first and the partner's first with armed and seen
+    longint      dut_init_cycle          [PORTS];
+    longint      dut_up_init_cycle       [PORTS];
+    longint      dut_first_init_cycle    [PORTS];
+    logic [31:0] dut_first_init_message  [PORTS];
+    longint      partner_up_init_cycle   [PORTS];
+    logic [31:0] partner_up_init_message [PORTS];
+
+    always @(posedge rst_sb_n) begin
+        dut_first_init_cycle  = '{default: -1};
+        partner_up_init_cycle = '{default: -1};
+    end
+
+    always @(negedge clk_sb_out) begin
+        logic [31:0] message;
+        #0.01;
+        for (int port = 0; port < PORTS; port++) begin
+            message = sb_tx_msg[32 * port +: 32];
+            if (sb_tx_valid[port] && message[31:29] == MSG_INIT && !message[23]) begin
+                dut_init_cycle[port] = cycle;
+                if (message[20] && message[21]) begin
+                    dut_up_init_cycle[port] = cycle;
+                end
+                if (dut_first_init_cycle[port] < 0) begin
+                    dut_first_init_cycle[port]   = cycle;
+                    dut_first_init_message[port] = message;
+                end
+            end
+            message = sb_rx_msg[32 * port +: 32];
+            if (sb_rx_valid[port] && message[31:29] == MSG_INIT && message[23:20] == 4'b0011
+                    && partner_up_init_cycle[port] < 0) begin
+                partner_up_init_cycle[port]   = cycle;
+                partner_up_init_message[port] = message;
+            end
+        end
+    end
+
+    function automatic string describe_init(logic [31:0] message);
+        return $sformatf("%h: phase %0d echo %0d armed %0d seen %0d seq_lost %0d ack %0d", message, message[25:24],
+                         message[27:26], message[20], message[21], message[22], message[23]);
+    endfunction
+
+    // Both ends restarted at 0 at the last UP and no DUT flit was discarded
+    // as a duplicate since. The drain then finds every flit that either
+    // fabric offered after the resets delivered once and in order.
+    task automatic check_stale_outcome(string name, int duplicates [PORTS]);
+        check_restart_at_zero(name);
+        wait_cycles(300);
+        drain();
+        for (int port = 0; port < PORTS; port++) begin
+            check(status[port].rx_duplicate == duplicates[port],
+                  $sformatf("port %0d: %0d DUT flits discarded as duplicates by the partner after %s, none expected",
+                            port, status[port].rx_duplicate - duplicates[port], name));
+            control[port].expect_cut        = 0;
+            control[port].freed_may_restart = 0;
+            control[port].keep_unacked      = 0;
+        end
+        write_register(REG_IRQ_STATUS, IRQ_LINK_BITS);
+    endtask
+
+    // rst_sb_n at the block alone in traffic, then rst_lnk_n and rst_sb_n
+    // together while the partner's INIT that takes it UP on the block's
+    // phase 1 is due. That INIT reaches the block after the release, when
+    // its new phase is 1 again, and the block's first INIT with seen = 0 is
+    // lost on the line.
+    task automatic block_resets_with_stale_init();
+        string       name;
+        int          ups        [PORTS];
+        int          lost       [PORTS];
+        int          duplicates [PORTS];
+        longint      since      [PORTS];
+        logic [31:0] handshake  [PORTS];
+        logic [31:0] message;
+        longint      start;
+        longint      slot;
+        longint      assert_cycle;
+        longint      release_cycle;
+        bit          done;
+        name = "rst_lnk_n and rst_sb_n at the block with the partner's INIT due";
+        all_traffic(1, 1);
+        wait_cycles(300);
+        for (int port = 0; port < PORTS; port++) begin
+            check(!status[port].seq_lost, $sformatf("port %0d: partner seq_lost still set in traffic", port));
+            control[port].hold_seen         = 1;
+            control[port].expect_cut        = 1;
+            control[port].freed_may_restart = 1;
+            control[port].keep_unacked      = 1;
+        end
+
+        // rst_sb_n alone: the partners restart and take the block's armed
+        // and seen INIT of phase 1 while holding their own seen back
+        pulse_reset(0, 0, 1, 32);
+        start = cycle;
+        do begin
+            wait_cycles(4);
+            done = 1;
+            for (int port = 0; port < PORTS; port++) begin
+                done &= status[port].state == LINK_INIT && status[port].dut_armed_seen;
+            end
+        end while (!done && cycle - start < 2000);
+        slot = status[0].init_sent_cycle;
+        for (int port = 0; port < PORTS; port++) begin
+            handshake[port] = status[port].handshake_message;
+            check(done && handshake[port][25:24] == 2'd1 && !handshake[port][22],
+                  $sformatf("port %0d: partner holds no armed and seen INIT of phase 1 without seq_lost from the block (%s)",
+                            port, describe_init(handshake[port])));
+            check(status[port].init_sent_cycle == slot,
+                  $sformatf("port %0d: partner INIT at cycle %0d, port 0 at %0d", port, status[port].init_sent_cycle,
+                            slot));
+            ups[port]  = status[port].link_ups;
+            lost[port] = status[port].inits_lost;
+        end
+
+        // The reset, with the partners' seen released after the slot before
+        // the one in the reset
+        while (slot - STALE_LEAD <= cycle + 2) begin
+            slot += INIT_PERIOD;
+        end
+        wait_cycles(int'(slot - STALE_LEAD - cycle - 1));
+        assert_cycle = cycle + 1;
+        fork
+            pulse_reset(1, 0, 1, 8);
+            begin
+                // The partner's flits not acknowledged at the block's reset may be lost
+                wait_cycles(4);
+                for (int port = 0; port < PORTS; port++) begin
+                    fabric_may_lose(port, -1);
+                end
+                wait_cycles(STALE_LEAD - 8);
+                for (int port = 0; port < PORTS; port++) begin
+                    control[port].hold_seen         = 0;
+                    control[port].sb_lose_unseen_rx = 1;
+                end
+            end
+        join
+        release_cycle = cycle;
+        if (verbose) begin
+            info($sformatf("block's rst_lnk_n and rst_sb_n from %0d to %0d, partner UP at %0d", assert_cycle,
+                           release_cycle, status[0].up_cycle));
+        end
+        for (int port = 0; port < PORTS; port++) begin
+            check(status[port].link_ups == ups[port] + 1 && !status[port].up_lost_last
+                  && status[port].up_cycle > assert_cycle && status[port].up_cycle < release_cycle,
+                  $sformatf("port %0d: partner not UP without seq_lost inside the block's reset (UP at %0d, reset %0d to %0d)",
+                            port, status[port].up_cycle, assert_cycle, release_cycle));
+            ups[port]        = status[port].link_ups;
+            since[port]      = release_cycle;
+            duplicates[port] = status[port].rx_duplicate;
+        end
+        wait_flow(name, since, ups, STALE_BOUND);
+
+        // The partner's INIT from the reset reached the block after its first
+        // INIT of the new phase 1, which was lost on the line
+        for (int port = 0; port < PORTS; port++) begin
+            message = partner_up_init_message[port];
+            check(partner_up_init_cycle[port] >= dut_first_init_cycle[port] && dut_first_init_cycle[port] > release_cycle
+                  && dut_first_init_message[port][25:24] == 2'd1 && message[27:26] == 2'd1
+                  && message[25:24] == handshake[port][27:26],
+                  $sformatf("port %0d: the partner's INIT from the block's reset (%s at %0d) did not reach the block after its first INIT of phase 1 (%s at %0d)",
+                            port, describe_init(message), partner_up_init_cycle[port],
+                            describe_init(dut_first_init_message[port]), dut_first_init_cycle[port]));
+            check(status[port].inits_lost == lost[port] + 1 && status[port].init_lost_cycle > release_cycle,
+                  $sformatf("port %0d: the block's first INIT after its reset was not lost on the line", port));
+        end
+        wait_link_up();
+        check_stale_outcome(name, duplicates);
+    endtask
+
+    // The mirror: rst_sb_n at the partner alone in traffic, then its
+    // rst_lnk_n and rst_sb_n together while the block's INIT that takes it
+    // UP on the partner's phase 1 is in flight. The partner arms only for
+    // one slot, so that the block takes its armed and seen INIT before it
+    // sends its own, and the partner's first INIT after the reset is lost.
+    task automatic partner_resets_with_stale_init();
+        string       name;
+        int          ups            [PORTS];
+        int          lost           [PORTS];
+        int          duplicates     [PORTS];
+        longint      since          [PORTS];
+        longint      armed_at       [PORTS];
+        longint      reset_at       [PORTS];
+        longint      sent_at        [PORTS];
+        longint      arrived_at     [PORTS];
+        logic [31:0] up_init        [PORTS];
+        logic [31:0] message;
+        longint      start;
+        longint      due;
+        bit          done;
+        name = "rst_lnk_n and rst_sb_n at the partner with the block's INIT in flight";
+        all_traffic(1, 1);
+        wait_cycles(300);
+        for (int port = 0; port < PORTS; port++) begin
+            check(!status[port].seq_lost, $sformatf("port %0d: partner seq_lost still set in traffic", port));
+            control[port].hold_armed   = 1;
+            control[port].sb_reset_now = 1;
+            control[port].expect_cut   = 1;
+            control[port].keep_unacked = 1;
+        end
+        link_down_due |= dut_up;
+        dut_up = '0;
+
+        // rst_sb_n alone: the block restarts on the partners' INITs, which
+        // show them not armed, and sends its own armed INITs
+        start = cycle;
+        do begin
+            wait_cycles(4);
+            done = 1;
+            for (int port = 0; port < PORTS; port++) begin
+                done &= status[port].state == LINK_INIT && status[port].seen;
+            end
+        end while (!done && cycle - start < 2000);
+        check(done, "partners not all in INIT with the block's armed INIT seen after 2000 cycles");
+        wait_cycles(INIT_PERIOD);
+
+        // Each partner arms for its next slot. The block takes that INIT and
+        // sends its armed and seen INIT at its first slot after it.
+        for (int port = 0; port < PORTS; port++) begin
+            armed_at[port] = status[port].init_sent_cycle + INIT_PERIOD;
+            while (armed_at[port] - INIT_PERIOD / 2 <= cycle + 2) begin
+                armed_at[port] += INIT_PERIOD;
+            end
+            due = dut_init_cycle[port];
+            while (due <= armed_at[port] + STALE_SB_LATENCY) begin
+                due += INIT_PERIOD;
+            end
+            reset_at[port] = due - MIRROR_LEAD;
+            ups[port]        = status[port].link_ups;
+            lost[port]       = status[port].inits_lost;
+            arrived_at[port] = -1;
+        end
+        do begin
+            @(negedge clk_lnk);
+            done = 1;
+            for (int port = 0; port < PORTS; port++) begin
+                if (cycle == armed_at[port] - INIT_PERIOD / 2) begin
+                    control[port].hold_armed = 0;
+                end
+                if (cycle == reset_at[port]) begin
+                    control[port].full_reset_now    = 1;
+                    control[port].sb_lose_unseen_tx = 1;
+                end
+                if (arrived_at[port] < 0 && cycle > reset_at[port] + 4
+                        && status[port].dut_up_init_arrival > status[port].full_reset_start_cycle) begin
+                    arrived_at[port] = status[port].dut_up_init_arrival;
+                    up_init[port]    = status[port].dut_up_init_message;
+                    sent_at[port]    = dut_up_init_cycle[port];
+                end
+                done &= arrived_at[port] >= 0 || cycle > reset_at[port] + 4 * INIT_PERIOD;
+            end
+        end while (!done);
+        for (int port = 0; port < PORTS; port++) begin
+            since[port]      = status[port].sb_reset_end_cycle;
+            duplicates[port] = status[port].rx_duplicate;
+        end
+        wait_flow(name, since, ups, STALE_BOUND);
+
+        // The block's armed and seen INIT echoing the partner's phase 1 left
+        // in the partner's reset and arrived after it, behind the partner's
+        // first INIT of the new phase, which was lost on the line
+        for (int port = 0; port < PORTS; port++) begin
+            check(arrived_at[port] > status[port].init_lost_cycle && sent_at[port] > status[port].full_reset_start_cycle
+                  && sent_at[port] < since[port] && up_init[port][27:26] == 2'd1 && !up_init[port][22],
+                  $sformatf("port %0d: no armed and seen INIT of the block for phase 1 without seq_lost sent in the partner's reset (%0d to %0d) and arriving after its first INIT (sent %0d, arrived %0d, %s)",
+                            port, status[port].full_reset_start_cycle, since[port], sent_at[port], arrived_at[port],
+                            describe_init(up_init[port])));
+            check(status[port].inits_lost == lost[port] + 1 && status[port].init_lost_cycle > since[port],
+                  $sformatf("port %0d: the partner's first INIT after its reset was not lost on the line", port));
+        end
+        wait_link_up();
+        check_stale_outcome(name, duplicates);
+    endtask
+
+    // Raising the latency lengthens the line, so no message on it is lost
+    task automatic stale_init_cases();
+        for (int port = 0; port < PORTS; port++) begin
+            control[port].sb_latency = STALE_SB_LATENCY;
+        end
+        block_resets_with_stale_init();
+        partner_resets_with_stale_init();
     endtask
 
     // ========================================================================

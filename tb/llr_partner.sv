@@ -31,6 +31,7 @@ module llr_partner #(
     localparam int RETRY_LIMIT = 12;
     localparam int SB_REPEAT   = 8;
     localparam int SB_RESET    = 8;
+    localparam int SB_WINDOW   = 24;
 
     // ========================================================================
     // Link state (sideband process)
@@ -65,6 +66,7 @@ module llr_partner #(
     bit          reset_restart;
     int          stray_messages;
     int          sb_reset_left;
+    int          sb_deaf_left;
 
     // ========================================================================
     // Transmitter (lnk process)
@@ -211,7 +213,9 @@ module llr_partner #(
     endfunction
 
     function automatic void restart_sequences();
-        fabric_may_lose(PORT, int'(unacked()));
+        if (!control[PORT].keep_unacked) begin
+            fabric_may_lose(PORT, int'(unacked()));
+        end
         next_sequence  = 0;
         ack_pointer    = 0;
         replay_pending = 0;
@@ -846,6 +850,8 @@ module llr_partner #(
         if (!control[PORT].freeze_acks) begin
             frozen_ack = expected - 8'd1;
         end
+        status[PORT].seq_lost = seq_lost;
+        status[PORT].seen     = seen;
         status[PORT].unacked  = int'(unacked());
         status[PORT].credits  = int'(credits());
         status[PORT].free_max = dut_free_max;
@@ -1027,6 +1033,10 @@ module llr_partner #(
         dut_phase      = phase_field;
         dut_armed_seen = armed_bit && seen_bit;
         status[PORT].dut_armed_seen = dut_armed_seen;
+        if (dut_armed_seen) begin
+            status[PORT].handshake_cycle   = cycle;
+            status[PORT].handshake_message = message;
+        end
         if (dut_armed_seen && sent_armed_seen && !control[PORT].hold_up) begin
             go_up();
         end
@@ -1132,6 +1142,19 @@ module llr_partner #(
         if (message[31:29] == MSG_INIT && message[20] && message[21]) begin
             last_armed_seen_message = message;
         end
+        if (message[31:29] == MSG_INIT) begin
+            status[PORT].init_sent_cycle = cycle;
+        end
+
+        // The next INIT is lost on the line if it carries seen = 0
+        if (control[PORT].sb_lose_unseen_tx && message[31:29] == MSG_INIT) begin
+            control[PORT].sb_lose_unseen_tx = 0;
+            if (!message[21]) begin
+                drop = 1;
+                status[PORT].inits_lost++;
+                status[PORT].init_lost_cycle = cycle;
+            end
+        end
         if (control[PORT].sb_tx_corrupt_percent > 0 && $urandom_range(99) < control[PORT].sb_tx_corrupt_percent) begin
             bit_index = $urandom_range(31);
             message[bit_index] = ~message[bit_index];
@@ -1202,18 +1225,40 @@ module llr_partner #(
         sb_reset_left      = SB_RESET;
     endfunction
 
+    // The partner's rst_lnk_n and rst_sb_n together. The link layer sets
+    // seq_lost and cuts the flit in flight, and the sideband is held as by
+    // sideband_reset. Flits in flight and unacknowledged both ways may be
+    // lost.
+    function automatic void full_reset();
+        control[PORT].full_reset_now = 0;
+        status[PORT].full_reset_start_cycle = cycle;
+        seq_lost  = 1;
+        tx_active = 0;
+        partner_may_lose(PORT, -1);
+        fabric_may_lose(PORT, -1);
+        sideband_reset();
+    endfunction
+
     always @(negedge clk_sb) begin
         if (started && !control[PORT].detached) begin
             if (control[PORT].sb_reset_at_up_init && up_init_at_pins()) begin
                 sideband_reset();
+            end
+            if (control[PORT].sb_reset_now) begin
+                control[PORT].sb_reset_now = 0;
+                sideband_reset();
+            end
+            if (control[PORT].full_reset_now) begin
+                full_reset();
             end
             sb_line_in();
             line_sb_tx_valid = 0;
             if (sb_reset_left > 0) begin
                 sb_reset_left--;
                 if (sb_reset_left == 0) begin
-                    phase = 2'd0;
-                    echo  = 2'd0;
+                    phase        = 2'd0;
+                    echo         = 2'd0;
+                    sb_deaf_left = SB_WINDOW;
                     enter_init();
                     status[PORT].sb_reset_end_cycle = cycle;
                 end
@@ -1227,6 +1272,7 @@ module llr_partner #(
     function automatic void sideband_cycle();
         logic [31:0] message;
         bit          corrupted;
+        bit          lost;
         bit          armed_flag;
         int          bit_index;
 
@@ -1239,7 +1285,29 @@ module llr_partner #(
                 message[bit_index] = ~message[bit_index];
                 corrupted = 1;
             end
-            if (!(control[PORT].sb_rx_drop_percent > 0 && $urandom_range(99) < control[PORT].sb_rx_drop_percent)) begin
+            lost = control[PORT].sb_rx_drop_percent > 0 && $urandom_range(99) < control[PORT].sb_rx_drop_percent;
+            if (message_good(message) && message[31:29] == MSG_INIT && message[23:20] == 4'b0011) begin
+                status[PORT].dut_up_init_arrival = cycle;
+                status[PORT].dut_up_init_message = message;
+            end
+
+            // The DUT's next INIT is lost on the line if it carries seen = 0
+            if (control[PORT].sb_lose_unseen_rx && message_good(message) && message[31:29] == MSG_INIT) begin
+                control[PORT].sb_lose_unseen_rx = 0;
+                if (!message[21]) begin
+                    lost = 1;
+                    status[PORT].inits_lost++;
+                    status[PORT].init_lost_cycle = cycle;
+                end
+            end
+
+            // Nothing is taken for SB_WINDOW clk_sb cycles after the
+            // partner's own rst_sb_n. A DUT message in that time may react
+            // to an INIT from before the reset and echo the repeated phase.
+            if (sb_deaf_left > 0) begin
+                lost = 1;
+            end
+            if (!lost) begin
                 if (partner_delay == 0) begin
                     take_message(message, corrupted, cycle);
                 end else begin
@@ -1250,6 +1318,10 @@ module llr_partner #(
             end
         end
 
+        if (sb_deaf_left > 0) begin
+            sb_deaf_left--;
+        end
+
         // Send, a CREDIT only in UP
         if (sb_quiet > 0) begin
             sb_quiet--;
@@ -1257,7 +1329,7 @@ module llr_partner #(
         end
         init_timer++;
         idle_timer++;
-        armed_flag = armed_now();
+        armed_flag = armed_now() && !control[PORT].hold_armed;
         if (sb_since_release >= 0) begin
             sb_since_release++;
         end
