@@ -25,6 +25,7 @@ const
   SB_RESETS    : 0;     -- rst_sb_n pulses
   FAB_RESETS   : 0;     -- rst_fab_n assertions
   RESET_SIDE   : 2;     -- side that rst_lnk_n and rst_fab_n may hit, 2 for either
+  LINK_IN_SB   : 0;     -- rst_lnk_n only while rst_sb_n is asserted at that end
   SB_RESET_SIDE: 2;     -- side that rst_sb_n may hit, 2 for either
   RETRY_MARGIN : 1;     -- consecutive replays allowed beyond one per fault
   RETRY_LIMIT  : FAULTS + RETRY_MARGIN;
@@ -38,10 +39,15 @@ const
   CREDIT_ANY_STATE: 0;  -- CREDIT is also sent in INIT
   SEQ_LOST_AT_UP  : 0;  -- seq_lost cleared at UP, not at the partner's first CREDIT
   DONE_KEPT       : 0;  -- a partner restart seen in INIT keeps its old handshake
+  STALE_TAKEN     : 0;  -- messages are taken at once after the release of rst_sb_n
+  SEQ_LOST_TEST   : 0;  -- an INIT with seq_lost = 1 voids a resume (alternative, not adopted)
   PHASE_MOD       : 4;
 
-  -- Link switch. 1 lets a sideband message overtake flits sent before it.
-  SB_OVERTAKES    : 0;
+  -- Link switches. SB_OVERTAKES lets a sideband message overtake flits sent
+  -- before it. SB_RESET_DROPS_ALL makes rst_sb_n one step that also drops the
+  -- messages sent to the reset end after its assertion.
+  SB_OVERTAKES       : 0;
+  SB_RESET_DROPS_ALL : 0;
 
   -- Deliberately broken rules, for seeing the checks fail.
   LINK_RESET_SEQ_KEPT : 0;  -- rst_lnk_n leaves seq_lost at 0
@@ -86,6 +92,7 @@ type
     phase  : phase_t;
     echo   : phase_t;
     behind : 0..PHY_DEPTH;
+    stale  : boolean;
   end;
 
   phy_t : record
@@ -100,8 +107,11 @@ type
 
   port_t : record
     link      : state_t;
+    lnk_held  : boolean;
+    sb_held   : boolean;
     seq_lost  : boolean;
     restarted : boolean;
+    news      : boolean;        -- received a message sent since the partner's rst_sb_n
 
     -- link initialization
     phase     : phase_t;
@@ -271,6 +281,7 @@ var
   msg: message_t;
 begin
   msg := m;
+  msg.stale := STALE_TAKEN = 0 & !port[s].news;
   if SB_OVERTAKES = 1 then
     msg.behind := 0;
   else
@@ -533,6 +544,11 @@ begin
          | (CREDIT_BASE_OLD = 1 & a.free != b.free);
 end;
 
+function lost_news(m: message_t; resumes: boolean): boolean;
+begin
+  return SEQ_LOST_TEST = 1 & m.lost & !m.answer & resumes;
+end;
+
 -- ============================================================================
 -- Receive side
 -- ============================================================================
@@ -705,6 +721,9 @@ begin
     undefine port[s];
     port[s].phase := 0;
     reset_link(s);
+    port[s].lnk_held := true;
+    port[s].sb_held := false;
+    port[s].news := true;
     for k: 0..FIFO_SIZE-1 do
       undefine port[s].fifo[k];
     endfor;
@@ -796,7 +815,7 @@ ruleset s: side_t do
 
   -- The flit goes out even if the link has left UP since its read.
   rule "send issued replay"
-    port[s].issued & port[s].link != DOWN & phy[s].count < PHY_DEPTH
+    port[s].issued & !port[s].lnk_held & phy[s].count < PHY_DEPTH
   ==>
   begin
     alias p: port[s] do
@@ -932,9 +951,14 @@ ruleset s: side_t do
   begin
     m := sb[other(s)].msg[0];
     sb_pop(other(s));
+    if !port[other(s)].sb_held then
+      port[s].news := true;
+    endif;
     alias p: port[s] do
-      if p.link = DOWN then
-        -- clk_sb is stopped while rst_lnk_n is asserted
+      if m.stale then
+        -- arrives in this end's window after rst_sb_n
+      elsif p.link = DOWN then
+        -- lost in either reset, clk_sb being stopped in rst_lnk_n
       elsif !m.init then
         p.p_freed := m.freed;
         if p.link = UP & SEQ_LOST_AT_UP = 0 then
@@ -946,6 +970,14 @@ ruleset s: side_t do
         endif;
       elsif p.link = INIT & HANDSHAKE_OLD = 0 then
         -- The same test as in UP: the partner restarted, so its handshake is void.
+        if p.got_done & lost_news(m, !(p.seq_lost | p.p_lost)) then
+          p.seq_lost := true;
+          p.got_done := false;
+          undefine p.p_phase;
+          undefine p.p_lost;
+          undefine p.p_expect;
+          undefine p.p_free;
+        endif;
         if p.got_done & (!m.seen | m.phase != p.p_phase) & DONE_KEPT = 0 then
           p.got_done := false;
           undefine p.p_phase;
@@ -968,7 +1000,14 @@ ruleset s: side_t do
         endif;
         check_up(s);
       elsif HANDSHAKE_OLD = 0 then
-        if !m.seen | m.phase != p.p_phase then
+        if lost_news(m, !p.restarted) then
+          p.seq_lost := true;
+          go_init(s);
+          if m.armed then
+            p.seen := true;
+            p.echo := m.phase;
+          endif;
+        elsif !m.seen | m.phase != p.p_phase then
           go_init(s);
           if m.armed then
             p.seen := true;
@@ -1029,7 +1068,8 @@ ruleset s: side_t do
 
   ruleset cut: boolean do
     rule "rst_lnk_n asserted"
-      lresets > 0 & (RESET_SIDE = 2 | s = RESET_SIDE)
+      lresets > 0 & !port[s].lnk_held & (RESET_SIDE = 2 | s = RESET_SIDE)
+      & (LINK_IN_SB = 0 | port[s].sb_held)
       & (!cut | (phy[s].count > 0 & !phy[s].flit[phy[s].count-1].bad))
     ==>
     begin
@@ -1038,6 +1078,7 @@ ruleset s: side_t do
         phy[s].flit[phy[s].count-1].bad := true;
       endif;
       reset_link(s);
+      port[s].lnk_held := true;
       if LINK_RESET_SEQ_KEPT = 1 then
         port[s].seq_lost := false;
       endif;
@@ -1046,27 +1087,52 @@ ruleset s: side_t do
   endruleset;
 
   rule "rst_lnk_n released"
-    port[s].link = DOWN
+    port[s].lnk_held
   ==>
   begin
-    go_init(s);
+    port[s].lnk_held := false;
+    if !port[s].sb_held then
+      go_init(s);
+    endif;
   endrule;
 
-  rule "rst_sb_n pulse"
-    sresets > 0 & port[s].link != DOWN & (SB_RESET_SIDE = 2 | s = SB_RESET_SIDE)
+  -- The reset outlasts the sideband latency. What was sent to the reset end
+  -- before the assertion is lost, what it sent is delivered before the
+  -- release, and what the partner sends meanwhile may arrive on either side
+  -- of the release.
+  rule "rst_sb_n asserted"
+    sresets > 0 & !port[s].sb_held & (SB_RESET_SIDE = 2 | s = SB_RESET_SIDE)
+    & (SB_RESET_DROPS_ALL = 0 | port[s].link != DOWN)
   ==>
   begin
-    -- Eight clk_sb cycles outlast the sideband latency, so nothing survives.
-    for d: side_t do
-      undefine sb[d];
-      sb[d].count := 0;
-    endfor;
-    port[other(s)].answer := false;
+    undefine sb[other(s)];
+    sb[other(s)].count := 0;
     if HANDSHAKE_OLD = 0 then
       port[s].phase := 0;
     endif;
-    go_init(s);
+    if SB_RESET_DROPS_ALL = 1 then
+      undefine sb[s];
+      sb[s].count := 0;
+      port[other(s)].answer := false;
+      go_init(s);
+    else
+      port[s].link := DOWN;
+      clear_handshake(s);
+      undefine port[s].p_phase;
+      port[s].sb_held := true;
+      port[other(s)].news := false;
+    endif;
     sresets := sresets - 1;
+  endrule;
+
+  rule "rst_sb_n released"
+    port[s].sb_held & sb[s].count = 0
+  ==>
+  begin
+    port[s].sb_held := false;
+    if !port[s].lnk_held then
+      go_init(s);
+    endif;
   endrule;
 
   rule "rst_fab_n asserted"

@@ -120,6 +120,13 @@ mixed_rx="$mixed RESET_SIDE=1 SB_RESET_SIDE=0"
 run pass protocol_link_sb_reset_tx llr_protocol.m $mixed_tx
 run pass protocol_link_sb_reset_rx llr_protocol.m $mixed_rx
 
+# rst_sb_n alone and then with rst_lnk_n at the same end, each reset costing a replay
+one_end="$oneway FAULTS=0 LINK_RESETS=1 SB_RESETS=2 LINK_IN_SB=1 FIFO_SIZE=1 WINDOW=1 SEQ_MOD=4 HALF=2 RETRY_MARGIN=3"
+one_end_tx="$one_end RESET_SIDE=0 SB_RESET_SIDE=0"
+one_end_rx="$one_end RESET_SIDE=1 SB_RESET_SIDE=1"
+run pass protocol_sb_link_reset_one_end_tx llr_protocol.m $one_end_tx
+run pass protocol_sb_link_reset_one_end_rx llr_protocol.m $one_end_rx
+
 run fail protocol_stored_header llr_protocol.m $twoway FAULTS=1 STORED_HEADER=1
 run fail protocol_no_margin     llr_protocol.m $oneway FAULTS=0 SB_RESETS=1 RETRY_MARGIN=0
 run fail protocol_link_reset_seq_kept_tx llr_protocol.m $link_cut RESET_SIDE=0 LINK_RESET_SEQ_KEPT=1
@@ -139,6 +146,10 @@ run fail protocol_m9_seq_lost_at_up_tx llr_protocol.m $mixed_tx SEQ_LOST_AT_UP=1
 run fail protocol_m9_seq_lost_at_up_rx llr_protocol.m $mixed_rx SEQ_LOST_AT_UP=1
 run fail protocol_m10_done_kept_tx     llr_protocol.m $mixed_tx DONE_KEPT=1
 run fail protocol_m10_done_kept_rx     llr_protocol.m $mixed_rx DONE_KEPT=1
+run fail protocol_m12_stale_taken      llr_protocol.m $quiet SB_RESETS=1 STALE_TAKEN=1
+run fail protocol_m12_stale_taken_tx   llr_protocol.m $one_end_tx STALE_TAKEN=1
+run fail protocol_m12_stale_taken_rx   llr_protocol.m $one_end_rx STALE_TAKEN=1
+run fail protocol_m12_seq_lost_test    llr_protocol.m $one_end_tx STALE_TAKEN=1 SEQ_LOST_TEST=1
 
 # ============================================================================
 # Pipeline model
