@@ -42,13 +42,27 @@ module llr_credit
     // Sideband receive register (clk_sb)
     // ========================================================================
 
+    localparam logic [4:0] LISTEN_WAIT = 5'd24;
+
     logic [31:0] rx_message;
     logic        rx_toggle;
+    logic [4:0]  listen_wait;
+
+    // Messages are dropped for 24 clk_sb cycles after rst_sb_n. Until then
+    // they may answer INITs from before the reset, whose phase the
+    // restarted phase counter repeats.
+    always_ff @(posedge clk_sb) begin
+        if (rst_sb_sync) begin
+            listen_wait <= LISTEN_WAIT;
+        end else if (listen_wait != 5'd0) begin
+            listen_wait <= listen_wait - 5'd1;
+        end
+    end
 
     always_ff @(posedge clk_sb) begin
         if (rst_sb_sync) begin
             rx_toggle <= 1'b0;
-        end else if (sb_rx_valid) begin
+        end else if (sb_rx_valid && (listen_wait == 5'd0)) begin
             rx_toggle <= !rx_toggle;
         end
     end
