@@ -384,8 +384,12 @@ The divided clocks stop while ``rst_lnk_n`` is asserted and start by the
 sixth clk_lnk edge after its release, which sets the two power-up figures
 (6 + 16 and 6 + 32). ``rst_fab_n`` and ``rst_sb_n`` may then be released in
 either order. Each port comes UP by itself once its partner has answered
-its INIT messages, and PORT_STATUS shows it. The fabric may offer flits at
-once, since ``fab_tx_ready`` rises only when the ingress can take them.
+its INIT messages, and PORT_STATUS shows it. A port takes no sideband
+message in the window after the release of ``rst_sb_n`` (Cecina-LLR
+Specification, section 8.3), so its link-up after power-up or after
+``rst_sb_n`` alone comes up to 96 clk_lnk cycles later. The fabric may
+offer flits at once, since ``fab_tx_ready`` rises only when the ingress
+can take them.
 
 ``rst_fab_n`` must be the reset of the chip's fabric clock domain on both
 sides of the fabric interface, or a fabric that keeps counting words of a

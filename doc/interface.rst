@@ -175,8 +175,10 @@ Specification, section 6.4).
 A message moves at every clk_sb edge at which ``sb_tx_valid`` is 1, one
 message per cycle. Messages may be sent in consecutive cycles. The receive
 side takes every cycle with ``sb_rx_valid`` = 1, checks it and drops it when
-its check or type is bad. The format is given in the Cecina-LLR
-Specification, section 8.1, and the transmitter keeps to the rules below.
+its check or type is bad. In the window after the release of ``rst_sb_n``
+it drops every message (Cecina-LLR Specification, section 8.3). The format
+is given in the Cecina-LLR Specification, section 8.1, and the transmitter
+keeps to the rules below.
 
 * Every message sent has a good check, a known type and its unused payload
   bits at 0.

@@ -722,7 +722,8 @@ In UP, an INIT with seen = 0, or one whose phase differs from the phase
 that brought the end UP, means that the partner restarted, and the end goes
 back to INIT. Both tests are needed. After ``rst_sb_n`` the phase restarts
 from its reset value and can repeat the phase of the last UP, while the
-first INITs of a restart always carry seen = 0. The sideband delivers
+first INITs of a restart always carry seen = 0 (see the window below). The
+sideband delivers
 messages in order, so no INIT with seen = 0 from before an UP can arrive
 after it. An INIT of the same phase with seen = 1 and ack = 0 is answered
 with one INIT (armed = 1, seen = 1, ack = 1) and otherwise ignored. The
@@ -738,6 +739,18 @@ next expected number and seq_lost that it took, and waits for a partner
 INIT of the new phase with armed = 1 and seen = 1, which may be that same
 message. It does not go UP in the cycle of such a message.
 
+After the release of ``rst_sb_n`` an end drops every sideband message that
+arrives in the next 24 clk_sb cycles, as if it had been lost. The phase
+restarts at ``rst_sb_n``, so a message that the partner sent in reply to an
+INIT from before the reset, an answer or the INIT that completes the
+partner's handshake, can echo the new phase. Taken, it would bring this end
+UP on a sequence decision that the partner did not take, and one end would
+restart at sequence 0 while the other kept its numbers. The end sends its
+INITs during the window as usual. Because it has taken nothing, they carry
+seen = 0, so a partner in UP restarts and a partner in INIT voids the
+handshake it took. clk_sb is stopped during ``rst_lnk_n``, so with both
+resets the window follows the later release.
+
 8.4 Sequence State at Link-Up
 -----------------------------
 
@@ -750,6 +763,17 @@ taken after the partner's UP. A reset of the sideband side must also empty
 the sideband in both directions, so ``rst_sb_n`` must be held longer than
 L_sb. At its minimum of 8 clk_sb cycles this requires L_sb to be at most 32
 clk_lnk cycles.
+
+The window after ``rst_sb_n`` (section 8.3) follows from the same bounds.
+The last message that the end sent before the assertion reaches the
+partner within L_sb. The partner answers it within one clk_sb cycle, or
+sends its INIT with armed = 1 and seen = 1 at its next INIT slot, at most 8
+clk_sb cycles later and 4 more if a flit is still leaving. That reply
+arrives at most 2 L_sb + 12 clk_sb cycles after the assertion. With a reset
+of at least 8 clk_sb cycles and L_sb of at most 8 clk_sb cycles, this is
+at most 20 clk_sb cycles after the release, so the window of 24 leaves 4
+cycles of margin. Every link-up after ``rst_sb_n``, power-up included,
+takes up to 96 clk_lnk cycles longer.
 
 At UP, if either end's last INIT carried seq_lost = 1, both ends discard
 their unacknowledged flits and restart at sequence 0 (next sequence 0,
