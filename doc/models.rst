@@ -23,8 +23,11 @@ back in the cycle before a Nak flit's verdict and in the cycle of its rewind.
 The runs that combine rst_lnk_n at one end with rst_sb_n at the other found two
 more (M9 and M10, section 4.5), and the specification now keeps seq_lost until
 the partner's first CREDIT and voids a handshake in INIT when the partner
-restarts. With these rules every run passes, including the runs that combine a
-fault with rst_lnk_n or rst_fab_n.
+restarts. A model of rst_sb_n that delivers the messages sent while it is
+asserted found M12 (section 4.7), and the specification now drops the
+messages that arrive in a window after the release of rst_sb_n. With these
+rules every run passes, including the runs that combine a fault with rst_lnk_n
+or rst_fab_n.
 
 1. Protocol model
 -----------------
@@ -84,7 +87,9 @@ contents and the flits discarded while the fabric side is in reset). Each such e
 allows the sink to skip over one run of identities.
 
 Each reset is asserted in one step and released in another, and its effect follows
-section 9.1 of the Cecina-LLR Specification as listed below.
+section 9.1 of the Cecina-LLR Specification as listed below. The release of
+rst_sb_n waits until the messages that the reset end sent have arrived,
+because the reset outlasts L_sb.
 
 .. list-table:: Resets in llr_protocol.m
    :header-rows: 1
@@ -110,9 +115,13 @@ section 9.1 of the Cecina-LLR Specification as listed below.
      - stays UP and sees only the Acks and CREDITs of the discarded flits
      - the ingress flit, the FIFO contents and the discarded flits
    * - rst_sb_n
-     - empties the sideband both ways, restarts the INIT phase at 0 and enters
-       INIT with the seq_lost that it held
-     - drops an answer owed to the reset end and takes INITs with seen = 0
+     - goes DOWN and restarts the INIT phase at 0, keeping the link layer and
+       seq_lost. At the release it enters INIT, and it drops the messages that
+       arrive in the window after the release
+     - loses the messages sent to the reset end before the assertion, receives
+       before the release the messages that the reset end sent, and takes INITs
+       with seen = 0. Its messages sent during the reset arrive before the
+       release, and are lost, or after it
      - none of its own
 
 1.2 Properties
@@ -206,11 +215,16 @@ end (0 the end whose fabric sends, 1 the receiving end, 2 either end). A run of 
 fault with a reset holds one reset, so the two runs of rst_lnk_n, one for each end,
 cover together every trace of one run with RESET_SIDE = 2. The two runs of
 rst_lnk_n with rst_sb_n have no fault, a window of 1 and FIFO 1, and put the two
-resets at opposite ends, in either order and at any time.
+resets at opposite ends, in either order and at any time. The two runs of one
+rst_lnk_n and two rst_sb_n at one end have the same sizes. They assert
+rst_lnk_n only while rst_sb_n is asserted at that end (LINK_IN_SB = 1), as in
+the trace of the design review, and allow a retry margin of 3, because each of
+the three resets can cost one counted replay.
 
 The results below are those of the last full ``make model``, on 2 threads of a
 machine shared with other jobs, and times of one run varied by up to a quarter
-between repeats. The whole of ``run_models.sh`` took 1,630 s (about 27 minutes).
+between repeats. The whole of ``run_models.sh`` took 2,180 s (about 36
+minutes), with a simulation and two syntheses running beside it.
 
 .. list-table:: Runs of llr_protocol.m
    :header-rows: 1
@@ -224,74 +238,86 @@ between repeats. The whole of ``run_models.sh`` took 1,630 s (about 27 minutes).
    * - protocol_faults
      - data one way, 2 faults
      - 4,408,848
-     - 126 s
+     - 147 s
      - no error
    * - protocol_link_reset
      - data one way, 1 rst_lnk_n
-     - 5,934,747
-     - 159 s
+     - 5,861,793
+     - 160 s
      - no error
    * - protocol_sb_reset
      - data one way, 1 rst_sb_n
-     - 2,965,058
-     - 89 s
+     - 2,972,927
+     - 90 s
      - no error
    * - protocol_fab_reset
      - data one way, 1 rst_fab_n
      - 768,109
-     - 21 s
+     - 29 s
      - no error
    * - protocol_two_way
      - data both ways, window 1, FIFO 1, sequence mod 4, ID_MAX 3, 1 fault
      - 4,153,180
-     - 104 s
+     - 134 s
      - no error
    * - protocol_fault_sb_reset
      - data one way, 1 fault and 1 rst_sb_n, FIFO 1, sequence mod 4
-     - 5,248,182
-     - 134 s
+     - 5,516,063
+     - 183 s
      - no error
    * - protocol_fault_link_reset_tx
      - data one way, 1 fault and 1 rst_lnk_n of the sending end, FIFO 1,
        sequence mod 4
-     - 3,545,371
-     - 83 s
+     - 3,396,103
+     - 95 s
      - no error
    * - protocol_fault_link_reset_rx
      - data one way, 1 fault and 1 rst_lnk_n of the receiving end, FIFO 1,
        sequence mod 4
-     - 4,210,406
-     - 101 s
+     - 4,061,138
+     - 108 s
      - no error
    * - protocol_fault_fab_reset
      - data one way, 1 fault and 1 rst_fab_n of either end, FIFO 1, sequence
        mod 4
      - 1,796,688
-     - 52 s
+     - 60 s
      - no error
    * - protocol_fault_fab_reset_fifo2
      - data one way, 1 fault and 1 rst_fab_n of the receiving end, FIFO 2,
        sequence mod 4
      - 3,608,029
-     - 96 s
+     - 121 s
      - no error
    * - protocol_link_sb_reset_tx
      - data one way, 1 rst_lnk_n of the sending end and 1 rst_sb_n of the
        receiving end, window 1, FIFO 1, sequence mod 4
-     - 5,051,668
-     - 95 s
+     - 4,613,012
+     - 112 s
      - no error
    * - protocol_link_sb_reset_rx
      - data one way, 1 rst_lnk_n of the receiving end and 1 rst_sb_n of the
        sending end, window 1, FIFO 1, sequence mod 4
-     - 3,653,507
-     - 70 s
+     - 3,430,373
+     - 83 s
+     - no error
+   * - protocol_sb_link_reset_one_end_tx
+     - data one way, rst_sb_n and then rst_lnk_n inside a second rst_sb_n, all
+       at the sending end, window 1, FIFO 1, sequence mod 4, retry margin 3
+     - 3,027,831
+     - 67 s
+     - no error
+   * - protocol_sb_link_reset_one_end_rx
+     - as protocol_sb_link_reset_one_end_tx, all resets at the receiving end
+     - 3,532,581
+     - 84 s
      - no error
 
 1.4 Left out
 ~~~~~~~~~~~~
 
-The protocol model leaves out the following:
+The protocol model leaves out the following. The figures below for runs with
+rst_sb_n were measured with the earlier model of rst_sb_n (section 4.7).
 
 - beats, the word-level ingress buffer, the receive beat counter and its
   realignment (other than a cut flit, which is a corrupted one), and the timing of
@@ -299,11 +325,19 @@ The protocol model leaves out the following:
 - two kinds of reset in one run, other than rst_lnk_n at one end with rst_sb_n at
   the other, and more than one item in flight per channel, because each of these
   runs past 5 minutes, and two resets of one kind in one run, which was not tried
-- in the runs of rst_lnk_n with rst_sb_n, a window of 2 and both resets at the same
-  end. With a window of 2 the run of the sending end's rst_lnk_n has 7,972,223
+- in the runs of rst_lnk_n at one end with rst_sb_n at the other, a window of 2
+  and both resets at either end. With a window of 2 the run of the sending end's rst_lnk_n has 7,972,223
   states and took 177 s to 188 s under load. With a window of 1 and either reset at
   either end, one run found no error in 14,257,935 states and 275 s. Both are too
   close to the limit, so neither is in ``run_models.sh``
+- in the runs of one rst_lnk_n and two rst_sb_n at one end, rst_lnk_n outside
+  rst_sb_n. Without LINK_IN_SB the run of the sending end had explored about
+  25,000,000 states after 300 s, and ID_MAX of 2 did not bring it within the
+  limit. Both rst_sb_n at once at the two ends is not tried either
+- in the run of a fault with rst_sb_n, part of the traces in which the fault
+  loses the reset end's first INIT after the release. The partner's later
+  messages then stay marked (section 4.3) and are dropped, although those that
+  arrive after the window would be taken
 - in the run of a fault with rst_sb_n, a FIFO of 2 and sequence numbers modulo 8.
   With both, that run has 23,984,445 states and took 277 s without the liveness
   property, and its liveness property did not finish within 5 minutes. With FIFO 1
@@ -452,12 +486,12 @@ as section 1.3.
    * - pipeline
      - rules of the specification
      - 2,120,968
-     - 15 s
+     - 17 s
      - no error
    * - pipeline_timer_apart
      - TIMER_NEAR_NAK = 0
      - 2,119,500
-     - 16 s
+     - 18 s
      - no error
 
 2.3 Left out
@@ -586,6 +620,13 @@ must state. The switch restores the earlier rule.
        granted at cycle 1 and sent whole, and the Nak's replay leaves at cycle 23.
      - No replay read is granted while stage 1 holds a Nak flit (section 4.6).
      - READ_BEFORE_VERDICT
+   * - M12
+     - B sends an answer during rst_sb_n of A, to an INIT of A from before it.
+       A's phase restarts at the same number, so A goes UP on that answer and
+       restarts at sequence 0, while B, UP, keeps its numbers (section 4.7).
+     - An end drops the messages that arrive in a window after the release of
+       rst_sb_n, so its first INITs carry seen = 0.
+     - STALE_TAKEN
 
 M5, M8 and M11 are in the pipeline model, all others in the protocol model. M11 was
 found by a simulation of the RTL. The earlier pipeline model counted a replay
@@ -639,9 +680,20 @@ The models rest on the decisions below.
   if the replay frees a flit, and by the restart at sequence 0 after seq_lost. In
   the runs a reset without faults costs one counted replay, so the model's limit is
   the number of faults plus 1.
-- rst_sb_n lasts longer than the sideband latency, so it empties the sideband both
-  ways and an answer owed to the reset end is dropped. The INIT phase counter is
-  reset by rst_sb_n only, and rst_lnk_n advances it.
+- rst_sb_n lasts longer than the sideband latency. The messages sent to the reset
+  end before the assertion are lost, and those that it sent arrive before the
+  release. The partner's messages sent during the reset arrive before the
+  release, and are lost, or after it. The INIT phase counter is reset by
+  rst_sb_n only, and rst_lnk_n advances it. An earlier version of the model
+  emptied the sideband both ways in one step at rst_sb_n and dropped an answer
+  owed to the reset end, which hid M12 (section 4.7).
+- The window after rst_sb_n has no time in the model. A message is marked when
+  its sender has not yet received a message that the reset end sent after its
+  release, and the reset end drops marked messages. A marked message leaves the
+  partner before the reset end's first INIT reaches it, at most L_sb and one
+  clk_sb cycle after the release, so it arrives inside the window. A message
+  sent later can also arrive inside the window and be dropped. The model
+  delivers it, and its loss would cost time only.
 - rst_lnk_n cuts at most the last flit on the reset end's PHY, which arrives as a
   corrupted flit, and the flits ahead of it arrive whole. Messages that the reset
   end sent before the reset stay in the sideband and are delivered, because
@@ -836,6 +888,68 @@ delays the held read by one cycle. The model checks the rule with
 READ_BEFORE_VERDICT = 0, and pipeline_m11_read_before_verdict restores the earlier
 rule under the present promise and finds the trace again.
 
+4.7 Counterexample M12 and its fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The earlier model emptied the sideband both ways in one step at rst_sb_n, and
+with it the protocol_sb_reset run passed. Split into an assertion and a release,
+with the partner's messages sent in between delivered after the release, the
+same run fails on the earlier rule in 40,929 states on one thread. A is the end
+whose fabric sends.
+
+.. list-table:: Trace of M12 (protocol_m12_stale_taken)
+   :header-rows: 1
+   :widths: 8 92
+
+   * - step
+     - event
+   * - 1
+     - power-up. Both ends go UP at phase 1 with the decision set and restart at
+       sequence 0. A's second INIT(armed, seen) of that phase is still on the
+       sideband
+   * - 2
+     - B's CREDIT clears A's seq_lost. A sends data flit 0 and B takes it, so B
+       expects 1
+   * - 3
+     - A's second INIT(armed, seen) reaches B, UP, with the phase of the last UP
+       and ack = 0, so B owes an answer
+   * - 4
+     - rst_sb_n at A. B sends the answer (seq_lost = 1, the decision of its UP,
+       echo 1) and then a control flit with Ack 0
+   * - 5
+     - A leaves reset at phase 1 again. The answer echoes phase 1, so A takes it,
+       sends INIT(armed, seen) with seq_lost = 0 and goes UP with the decision
+       set. It restarts at sequence 0
+   * - 6
+     - B's Ack 0 reaches A, whose next sequence is 0: "Ack beyond the next
+       sequence number". B takes A's INIT as one of the phase of its UP and only
+       answers, so it would discard A's new flit 0 as a duplicate and
+       acknowledge it
+
+The trace of the design review has the same cause. There B goes UP, with a
+resume, on A's INIT(armed, seen) that reaches it while A is in rst_lnk_n and
+rst_sb_n, and A restarts at sequence 0 on B's INIT(armed, seen) of that
+handshake. The runs with one rst_lnk_n and two rst_sb_n at one end contain it.
+With STALE_TAKEN = 1 they fail first on the shorter trace with an answer. A
+scratch copy of the model that drops only answers in the window failed on
+protocol_sb_link_reset_one_end_tx with the trace of the review ("partner
+expects a flit never sent", 1,500,038 states on one thread), so the window must
+cover every message.
+
+The fix drops every message that arrives in the 24 clk_sb cycles after the
+release of rst_sb_n (Cecina-LLR Specification, sections 8.3 and 8.4). A then
+takes nothing before the partner's replies to its new INITs, its INITs carry
+seen = 0, and B restarts at step 6. Both ends then take the decision from INITs
+of the new phase.
+
+A test of seq_lost was considered instead. In UP, an INIT with ack = 0 and
+seq_lost = 1 restarts an end whose last UP resumed. In INIT it voids a
+handshake taken without seq_lost, and in both cases the end sets its own
+seq_lost. SEQ_LOST_TEST = 1 adds this test. It does not fire in M12, where A's
+INIT carries seq_lost = 0, because A's decision came from B's answer, and
+where B's last UP restarted. protocol_m12_seq_lost_test fails with it. With the
+window in place the model needs no such test.
+
 5. Deliberately broken rules
 ----------------------------
 
@@ -888,110 +1002,131 @@ therefore shown failing with FAB_RESET_REFUSES.
      - replayed flits carry their stored Ack fields (STORED_HEADER = 1), settings
        of protocol_two_way
      - retry limit exceeded with finite errors
-     - 699,557
+     - 623,479
      - 7 s
    * - protocol_no_margin
      - retry margin 0 (RETRY_MARGIN = 0), one rst_sb_n
      - retry limit exceeded with finite errors
-     - 53,728
-     - 0 s
+     - 54,030
+     - 1 s
    * - protocol_link_reset_seq_kept_tx
      - seq_lost kept at 0 (LINK_RESET_SEQ_KEPT = 1), settings of
        protocol_fault_link_reset_tx
      - partner expects a flit never sent
-     - 65,468
-     - 0 s
+     - 61,784
+     - 1 s
    * - protocol_link_reset_seq_kept_rx
      - seq_lost kept at 0 (LINK_RESET_SEQ_KEPT = 1), settings of
        protocol_fault_link_reset_rx
-     - partner expects a flit never sent
-     - 62,291
-     - 0 s
+     - invariant "credits never exceed the FIFO" failed
+     - 37,569
+     - 1 s
    * - protocol_fab_reset_uncounted
      - cleared entries not freed (FAB_CLEAR_UNCOUNTED = 1), settings of
        protocol_fault_fab_reset
      - liveness property "the link can always drain to a quiet UP state"
        violated
      - 1,885,960
-     - 57 s
+     - 61 s
    * - protocol_fab_reset_refuses_fifo2
      - flits refused in reset (FAB_RESET_REFUSES = 1), settings of
        protocol_fault_fab_reset_fifo2
      - retry limit exceeded with finite errors
-     - 19,794
-     - 0 s
+     - 41,016
+     - 1 s
    * - protocol_m1_init_processes
      - M1, one rst_lnk_n
      - Ack beyond the next sequence number
-     - 13,452
+     - 11,042
      - 0 s
    * - protocol_m2_sb_overtakes
      - M2, one rst_sb_n
      - Ack beyond the next sequence number
-     - 49,292
-     - 1 s
+     - 62,488
+     - 0 s
    * - protocol_m3_handshake
      - M3, one rst_lnk_n
      - Ack beyond the next sequence number
-     - 108,511
-     - 1 s
+     - 92,400
+     - 0 s
    * - protocol_m4_credit_base
      - M4, one rst_sb_n
      - invariant "credits never exceed the FIFO" failed
-     - 84,507
-     - 1 s
+     - 93,941
+     - 0 s
    * - protocol_m6_credit_in_init
      - M6, one rst_lnk_n
      - invariant "credits never exceed the FIFO" failed
-     - 225,130
+     - 337,386
      - 3 s
    * - protocol_m7_answer_lost
      - M7 with SEQ_LOST_AT_UP = 1, one rst_lnk_n
-     - partner expects a flit never sent
-     - 356,943
-     - 3 s
+     - Ack beyond the next sequence number
+     - 301,173
+     - 2 s
    * - protocol_m9_seq_lost_at_up_tx
      - M9, settings of protocol_link_sb_reset_tx
      - partner expects a flit never sent
-     - 195,343
-     - 1 s
+     - 199,420
+     - 2 s
    * - protocol_m9_seq_lost_at_up_rx
      - M9, settings of protocol_link_sb_reset_rx
      - fabric receives a duplicate
-     - 168,896
+     - 223,315
      - 1 s
    * - protocol_m10_done_kept_tx
      - M10, settings of protocol_link_sb_reset_tx
      - partner expects a flit never sent
-     - 1,172,327
-     - 7 s
+     - 2,411,987
+     - 19 s
    * - protocol_m10_done_kept_rx
      - M10, settings of protocol_link_sb_reset_rx
      - partner expects a flit never sent
-     - 1,110,039
-     - 8 s
+     - 551,264
+     - 3 s
+   * - protocol_m12_stale_taken
+     - M12 (STALE_TAKEN = 1), one rst_sb_n
+     - Ack beyond the next sequence number
+     - 65,055
+     - 1 s
+   * - protocol_m12_stale_taken_tx
+     - M12, settings of protocol_sb_link_reset_one_end_tx
+     - Ack beyond the next sequence number
+     - 63,990
+     - 0 s
+   * - protocol_m12_stale_taken_rx
+     - M12, settings of protocol_sb_link_reset_one_end_rx
+     - credit overrun: FIFO full
+     - 136,146
+     - 1 s
+   * - protocol_m12_seq_lost_test
+     - M12 with the seq_lost test instead of the window (SEQ_LOST_TEST = 1),
+       settings of protocol_sb_link_reset_one_end_tx
+     - Ack beyond the next sequence number
+     - 55,815
+     - 0 s
    * - pipeline_no_hold
      - no verdict-window hold (NO_HOLD = 1)
      - Nak loop over its limit
-     - 180,376
+     - 131,644
      - 1 s
    * - pipeline_no_bank_wait
      - a replay of the bank being written starts early (NO_BANK_WAIT = 1)
      - read and write of one bank in one cycle
-     - 7,568
+     - 15,912
      - 0 s
    * - pipeline_m5_hold
      - M5
      - Nak loop over its limit
-     - 59,520
-     - 1 s
+     - 11,404
+     - 0 s
    * - pipeline_m8_read_in_rewind
      - M8 (READ_IN_REWIND = 1)
      - Nak loop over its limit
-     - 68,296
-     - 0 s
+     - 108,202
+     - 1 s
    * - pipeline_m11_read_before_verdict
      - M11 (READ_BEFORE_VERDICT = 1)
      - Nak loop over its limit
-     - 276,832
-     - 2 s
+     - 396,012
+     - 3 s
