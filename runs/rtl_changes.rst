@@ -80,6 +80,13 @@ listed below, each with the run, model case or test that called for it.
        HREADYOUT high while ``rst_fab_n`` is asserted.
      - Bench registers and rst_fab runs: transfers in the first four clk_fab
        edges after the release ended OKAY without acting.
+   * - f9865fb
+     - ``llr_credit`` drops every sideband message that arrives in the 24
+       clk_sb cycles after the release of ``rst_sb_n``.
+     - Protocol model counterexample M12 and the design review's trace of a
+       repeated phase: a reply to an INIT from before ``rst_sb_n`` echoed the
+       restarted phase, completed the handshake, and one end restarted at
+       sequence 0 while the other kept its numbers.
 
 2. Freeze
 =========
