@@ -723,10 +723,10 @@ that brought the end UP, means that the partner restarted, and the end goes
 back to INIT. Both tests are needed. After ``rst_sb_n`` the phase restarts
 from its reset value and can repeat the phase of the last UP, while the
 first INITs of a restart always carry seen = 0 (see the window below). The
-sideband delivers
-messages in order, so no INIT with seen = 0 from before an UP can arrive
-after it. An INIT of the same phase with seen = 1 and ack = 0 is answered
-with one INIT (armed = 1, seen = 1, ack = 1) and otherwise ignored. The
+sideband delivers messages in order, so no INIT with seen = 0 from before an
+UP can arrive after it. An INIT of the same phase with seen = 1 and ack = 0
+is answered with one INIT (armed = 1, seen = 1, ack = 1) and otherwise
+ignored. The
 answer carries the current phase, echoes the partner phase of the last UP
 and carries the seq_lost decision of that UP (section 8.4), so that a
 partner still in INIT restarts or resumes in step. An INIT with ack = 1 is
