@@ -892,7 +892,9 @@ rule under the present promise and finds the trace again.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The earlier model emptied the sideband both ways in one step at rst_sb_n, and
-with it the protocol_sb_reset run passed. Split into an assertion and a release,
+with it the protocol_sb_reset run passed. SB_RESET_DROPS_ALL = 1 restores that
+model, and the run then passes on the earlier rule with 2,965,058 states, as
+before. Split into an assertion and a release,
 with the partner's messages sent in between delivered after the release, the
 same run fails on the earlier rule in 40,929 states on one thread. A is the end
 whose fabric sends.
