@@ -87,6 +87,14 @@ listed below, each with the run, model case or test that called for it.
        repeated phase: a reply to an INIT from before ``rst_sb_n`` echoed the
        restarted phase, completed the handshake, and one end restarted at
        sequence 0 while the other kept its numbers.
+   * - 4161ef6
+     - ``llr_credit`` registers the sideband message's check and type with
+       the message on clk_sb, and clk_lnk decodes from those flops. The
+       cycle behaviour is unchanged.
+     - Layout trial N2: the path from the received message through the
+       check into ``partner_lost``, which the new link-initialization rules
+       lengthened, met the partition's clk_lnk by 0.7 ps at SS after
+       routing.
 
 2. Freeze
 =========
