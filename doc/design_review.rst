@@ -688,3 +688,108 @@ when it was worked through. Runs B1 to B10 are those of the runs table.
      - Interface section 7.3, the integration notes and section 17.6 state
        them, and VERSION's reset is 0x4C4C5202.
      - ``make revb-scan-shift-top`` and the steps of ``make signoff``.
+
+8. Release 1.3 Review
+=====================
+
+The rules that release 1.3 changed were reviewed once their documents and
+RTL were written, by a reader who had no part in them and was given the
+requirements, the specification, the interface specification and the
+integration notes: the receive FIFO's word offer and the lnk-reset skew
+between the top and a partition, seq_lost held until the partner's first
+CREDIT, the Nak loop beside a replay-timer expiry, the port disable with a
+held flit, the register port around ``rst_fab_n``, and the credit round
+trip. Finding V1 was worked through by hand, V2 and V4 to V6 were also
+simulated, and the other rules were worked through on 17 cases that held,
+among them the traces of M9 and M10, a timer replay pending at cycle 1 or
+2, a disable with the link going down, and transfers at release edges 1 to
+4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 31 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - The phase restarts at ``rst_sb_n``, so a partner's INIT sent during
+       an end's reset, in reply to that end's INITs from before it, echoes
+       the restarted phase. With ``rst_sb_n`` alone and then ``rst_lnk_n``
+       with ``rst_sb_n`` at one end, such an INIT completed the handshake,
+       that end restarted at sequence 0 and the partner kept its numbers,
+       dropping up to 32 flits as duplicates without an error.
+     - high
+     - The proposed seq_lost test was not adopted: the protocol model,
+       given a ``rst_sb_n`` that delivers messages sent during it, found
+       the same fault with one ``rst_sb_n`` alone (M12), where no INIT
+       carries seq_lost = 1. An end now drops every sideband message for
+       24 clk_sb cycles after the release of ``rst_sb_n`` (specification,
+       sections 8.3 and 8.4), which costs up to 96 clk_lnk cycles at each
+       link-up after it.
+     - Protocol model runs of M12 and of ``rst_lnk_n`` with two
+       ``rst_sb_n`` at one end; bench rst_sb, with the block and with the
+       partner as the reset end.
+   * - V2
+     - At L_data + L_sb = 21, two looped ports carried one flit per 16.8 to
+       17.0 cycles. The transmitting side takes 6 cycles from a CREDIT to
+       beat 0, where the plan gave 4, and a sideband latency counts to the
+       receiving end's clk_sb edge.
+     - medium
+     - Section 7.4 gives the measured figures and the bound that holds,
+       L_data + L_sb ≤ 20 with L_sb a whole number of clk_sb cycles, and
+       the integration notes, section 8, state it. The plan's 21 is
+       listed as a miss.
+     - Bench round_trip with ports 3 and 4 looped at the bound;
+       ``signoff/pending``.
+   * - V3
+     - A master that is not reset by ``rst_fab_n`` can start a transfer at
+       the last clk_fab edge of the reset, and ``ahb_hreadyout`` then falls
+       at the release on an untimed path.
+     - medium
+     - The integration notes, section 10, require the master and the
+       interconnect to be reset by ``rst_fab_n``, or to issue no transfer
+       to the block at the last edge before the release, and the interface
+       specification, section 4.7, gives that transfer's outcome.
+     - Documents; a scratch simulation of the outcomes.
+   * - V4
+     - No outcome was given for transfers at the first two clk_fab edges
+       after ``rst_fab_n`` is asserted, or for a held transfer that meets a
+       new assertion, and the skew of ``rst_fab_n`` and ``rst_sb_n``
+       between the top and a partition was not stated.
+     - low
+     - The interface specification, section 4.7 and the ``rst_fab_n`` rows
+       of section 6, and the specification, section 9.2, state them.
+     - Documents; a scratch simulation with separate top and partition
+       reset wires.
+   * - V5
+     - The first PORT_STATUS and counter sample after ``rst_lnk_n`` showed
+       the values from before the reset with equal synchronizers, against
+       the 4-cycle bound of interface section 5.3.
+     - low
+     - The specification, section 9.2, names that sample as an exception,
+       and interface sections 4.7 and 5.3 give its value and exempt it.
+     - Documents; a scratch simulation.
+   * - V6
+     - With the consecutive count at the retry limit, a timer expiry at
+       cycle 0 or 1 of a Nak's loop entered the error state, which the
+       row of a Nak replacing a timer replay did not say.
+     - low
+     - Section 6.4 and the interface row give the outcome at the limit.
+     - Documents; a scratch simulation at limits 1 and 7.
+   * - V7
+     - Section 6.4 said both that no replay read is registered at cycle 3
+       and that a held read is registered there after a bad verdict.
+     - low
+     - None at cycle 2, and none at cycle 3 only when the verdict rewinds.
+     - Bench nak, Nak beside a timer expiry.
+   * - V8
+     - A timer replay whose first read falls at cycles −4 to 1 sends its
+       flit whole, so a Nak that frees that flit gets the flit it asks for
+       at cycle 17 to 22.
+     - note
+     - None: a replayed beat is at the pins by cycle 6, within the
+       requirement's 11 cycles.
+     - Bench nak, Nak beside a timer expiry.
