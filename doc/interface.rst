@@ -360,10 +360,11 @@ fourth clk_fab edge after the release is delivered to the fabric.
 ``rst_sb_n`` alone takes the link DOWN within two clk_lnk cycles of the
 second clk_sb edge after its assertion and clears ``sts_link_up``. The
 transmitter finishes the flit in flight and starts no other, and a flit
-being received is dropped without a receive error. After the release the
-link initializes again with the seq_lost flag that the link layer kept,
-which is 0 once traffic runs, and then loses or repeats no flit (Cecina-LLR
-Specification, section 8.4).
+being received is dropped without a receive error. The port takes no
+sideband message in the 24 clk_sb cycles after the release (Cecina-LLR
+Specification, section 8.3). The link then initializes again with the
+seq_lost flag that the link layer kept, which is 0 once traffic runs, and
+loses or repeats no flit (Cecina-LLR Specification, section 8.4).
 
 4.8 Forwarded Clocks
 --------------------
@@ -643,7 +644,8 @@ resource. Each gives the outcome, or states that the order is free.
        transmitter stays idle until the error is cleared.
    * - ``rst_sb_n`` alone during traffic
      - As in section 4.7, the link goes DOWN, finishes the flit in flight,
-       drops a flit being received and comes UP again with seq_lost = 0. No
+       drops a flit being received, takes no sideband message for 24 clk_sb
+       cycles after the release and comes UP again with seq_lost = 0. No
        flit is lost or repeated at the fabric.
 
 7. Revision B: Link-Down Interrupt

@@ -1575,10 +1575,12 @@ it on the paths, and ``signoff/pending`` lists the miss.
 ================================
 
 Revision B adds the link-down interrupt of section 10 and changes no other
-function. It is built as an ECO on the routed top of release 1.1, so the
-partition, the released top and every figure signed off for them stay as
-they are. Release 1.1's RTL and scripts are kept, and ``make`` still
-rebuilds its databases.
+function. Release 1.2 was built as an ECO on the routed top of release
+1.1, as this section describes. From release 1.3 on, revision B's RTL change
+is part of ``rtl/`` and both levels are laid out again from the RTL, so the
+ECO stage, its sign-off configuration and its checks are no longer part of
+the build. Their scripts and patches stay in ``eco/`` and ``tools/`` and
+run at commit 307c428, the last at which ``make`` built release 1.2.
 
 17.1 RTL Change
 ---------------
