@@ -761,3 +761,58 @@ the figure was not measured in that run.
      - ``-``
      - ``-``
      - `top hand-off check <h1_top_handoff_check.rst>`__
+   * - N1
+     - both levels
+     - 7602ab9 (revision B in the RTL)
+     - GDS, views, whole ``make signoff``: partition SIGNOFF PASS; top fails its record item only (cell area); hand-off check passes at both levels
+     - +69.2 (partition), +30.7 (top, sign-off)
+     - 0
+     - +4.3 (partition), +12.2 (top, sign-off, FF)
+     - 0
+     - 0
+     - 6,843.9 (top's own cells)
+     - `release 1.3 <n1_release_1_3.rst>`__
+   * - N2
+     - both levels
+     - cb06fea (five repairs, first seq_lost rule)
+     - GDS, views, sign-off with --record, stopped in the top's run: partition fails clock slew at TT (74.97 ps, 21 pins); top fails setup at SS (−10.9 ps)
+     - +0.7 (partition, router), −10.9 (top, sign-off)
+     - ``-``
+     - ``-``
+     - 0
+     - 0
+     - 6,584.7 (partition)
+     - `release 1.3 <n1_release_1_3.rst>`__
+   * - N3
+     - llr_port
+     - N2's placement, sink clusters of at most 30 um
+     - tree, routing, views; sign-off clocks, slack and electrical pass; TT clock slew 48.2 ps
+     - +5.1 (router)
+     - 0
+     - ``-``
+     - 0
+     - 0
+     - 6,620.3
+     - `release 1.3 <n1_release_1_3.rst>`__
+   * - N4
+     - llr_port
+     - N2's placement, tree aimed at 50 ps
+     - tree, routing, views; TT clock slew 56.4 ps; not used
+     - −22.9 (router)
+     - −50.7
+     - ``-``
+     - 0
+     - 0
+     - 6,584.2
+     - `release 1.3 <n1_release_1_3.rst>`__
+   * - N5
+     - llr_port
+     - 773c2f2 (registered sideband check, 30 um clusters)
+     - synthesis to views; TT clock slew 46.5 ps
+     - +58.1 (router)
+     - 0
+     - ``-``
+     - 0
+     - 0
+     - 6,605.4
+     - `release 1.3 <n1_release_1_3.rst>`__
