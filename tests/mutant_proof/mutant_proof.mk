@@ -36,22 +36,18 @@ CREDIT_COPY  = rtl/llr_pkg.sv rtl/llr_credit.sv
 
 # Mutant 3 of the partition is caught by the testbench and serves as the
 # fault case, which must end with a counterexample.
-MUTANTS_SURVIVED = 7 20 24 90 27 31
+MUTANTS_SURVIVED = 7 21 25 30
 
 MUTANT_7_UNIT  = INGRESS
-MUTANT_20_UNIT = RECEIVE
-MUTANT_24_UNIT = CREDIT
-MUTANT_90_UNIT = RECEIVE
-MUTANT_27_UNIT = CREDIT
-MUTANT_31_UNIT = RECEIVE
+MUTANT_21_UNIT = RECEIVE
+MUTANT_25_UNIT = CREDIT
+MUTANT_30_UNIT = CREDIT
 MUTANT_3_UNIT  = RECEIVE
 
 MUTANT_7_PATCH  = tests/eq_mutant/mutant_7.patch
-MUTANT_20_PATCH = tests/eq_mutant/mutant_20.patch
-MUTANT_24_PATCH = tests/eq_mutant/mutant_24.patch
-MUTANT_90_PATCH = tests/eq_mutant/mutant_90.patch
-MUTANT_27_PATCH = tests/eq_mutant/mutant_27.patch
-MUTANT_31_PATCH = tests/eq_mutant/mutant_31.patch
+MUTANT_21_PATCH = tests/eq_mutant/mutant_21.patch
+MUTANT_25_PATCH = tests/eq_mutant/mutant_25.patch
+MUTANT_30_PATCH = tests/eq_mutant/mutant_30.patch
 MUTANT_3_PATCH  = $(MUTANT_PROOF_SRC)/caught_3.patch
 
 MUTANT_ENGINE_DEFAULT = abc pdr
@@ -148,44 +144,33 @@ mutant-proofs-fault: $(MUTANT_PROOF_DIR)/3/result.txt
 # MUTANT_INDUCTION_ENGINE="abc pdr" runs the same property with PDR.
 MUTANT_INDUCTION_TIMEOUT ?= 1800
 MUTANT_INDUCTION_ENGINE  ?= smtbmc z3
-MUTANTS_INDUCTION        = 24 27 31 20 90 7
+MUTANTS_INDUCTION        = 25 30 21 7
 
-MUTANT_24_DEPTH ?= 12
-MUTANT_27_DEPTH ?= 12
-MUTANT_31_DEPTH ?= 8
-MUTANT_20_DEPTH ?= 8
-MUTANT_90_DEPTH ?= 4
+MUTANT_25_DEPTH ?= 12
+MUTANT_30_DEPTH ?= 12
+MUTANT_21_DEPTH ?= 8
 MUTANT_7_DEPTH  ?= 8
 MUTANT_3_DEPTH  ?= 24
 
-MUTANT_24_STRENGTH = $(MUTANT_PROOF_SRC)/strength_24.sv
-MUTANT_27_STRENGTH = $(MUTANT_PROOF_SRC)/strength_27.sv
-MUTANT_31_STRENGTH = $(MUTANT_PROOF_SRC)/strength_31.sv
-MUTANT_20_STRENGTH = $(MUTANT_PROOF_SRC)/strength_20.sv
-MUTANT_90_STRENGTH = $(MUTANT_PROOF_SRC)/strength_90.sv
+MUTANT_25_STRENGTH = $(MUTANT_PROOF_SRC)/strength_25.sv
+MUTANT_30_STRENGTH = $(MUTANT_PROOF_SRC)/strength_30.sv
+MUTANT_21_STRENGTH = $(MUTANT_PROOF_SRC)/strength_21.sv
 MUTANT_7_STRENGTH  = $(MUTANT_PROOF_SRC)/strength_7.sv
-MUTANT_3_STRENGTH  = $(MUTANT_PROOF_SRC)/strength_31.sv
+MUTANT_3_STRENGTH  = $(MUTANT_PROOF_SRC)/strength_21.sv
 
-MUTANT_24_UNEQUAL = 'credit_since_up|credit_margin|partner_freed|limit|echo|partner_lost|partner_phase|partner_expected|answer_toggle|answer_done'
-MUTANT_27_UNEQUAL = 'credit_margin|base|limit|credit_ok'
-MUTANT_31_UNEQUAL = 'u_rx_check.flit_data|u_rx_check.rxf_drop|u_rx_fifo.receiving|u_rx_fifo.entry_ok'
-MUTANT_20_UNEQUAL = 'u_rx_check.verdict_drop|u_rx_check.rxf_drop|u_rx_fifo.receiving|u_rx_fifo.entry_ok'
-MUTANT_90_UNEQUAL = 'u_rx_fifo.g_word\[[0-9]+\].store' 'u_rx_fifo.g_word\[[0-9]+\].u_store_cg.u_icg.enable_latched' \
-                    'u_rx_fifo.word_old|u_rx_fifo.fab_rx_data'
+MUTANT_25_UNEQUAL = 'credit_since_up|credit_margin|partner_freed|limit|echo|partner_lost|partner_phase|partner_expected|answer_toggle|answer_done'
+MUTANT_30_UNEQUAL = 'credit_margin|base|limit|credit_ok'
+MUTANT_21_UNEQUAL = 'u_rx_check.verdict_drop|u_rx_check.rxf_drop|u_rx_fifo.receiving|u_rx_fifo.entry_ok'
 MUTANT_7_UNEQUAL  = 'g_slot\[7\].slot_word|g_slot\[7\].u_slot_cg.u_icg.enable_latched'
-MUTANT_3_UNEQUAL  = $(MUTANT_31_UNEQUAL)
+MUTANT_3_UNEQUAL  = $(MUTANT_21_UNEQUAL)
 
 # The receive path and the ingress run from their power-up state until
 # their resets first act, which can leave the copies apart, so they are tied
 # again there and compared from then on.
-MUTANT_31_TIE_WHEN   = \u_strength.tie_now
-MUTANT_20_TIE_WHEN   = \u_strength.tie_now
-MUTANT_90_TIE_WHEN   = \u_strength.tie_now
+MUTANT_21_TIE_WHEN   = \u_strength.tie_now
 MUTANT_7_TIE_WHEN    = \u_strength.tie_now
 MUTANT_3_TIE_WHEN    = \u_strength.tie_now
-MUTANT_31_EQUAL_WHEN = \u_clocks.lnk_reset_seen
-MUTANT_20_EQUAL_WHEN = \u_clocks.lnk_reset_seen
-MUTANT_90_EQUAL_WHEN = \u_clocks.lnk_reset_seen
+MUTANT_21_EQUAL_WHEN = \u_clocks.lnk_reset_seen
 MUTANT_7_EQUAL_WHEN  = \u_strength.reset_seen
 MUTANT_3_EQUAL_WHEN  = \u_clocks.lnk_reset_seen
 

@@ -1,22 +1,23 @@
 // ============================================================================
-// strength_31.sv : relational invariants for receive mutant 31
+// strength_21.sv : relational invariants for receive mutant 21
 // ============================================================================
 
 module mutant_strength (
     input  logic       u_clocks__lnk_reset_seen,
     input  logic       u_clocks__released,
 
-    input  logic [3:0] ref__u_rx_check__beat_count,
     input  logic       ref__u_rx_check__writing,
     input  logic       ref__u_rx_check__wr_stage_valid,
     input  logic [3:0] ref__u_rx_check__rxf_wr_beat,
+    input  logic [3:0] ref__u_rx_check__beat_count,
     input  logic       ref__u_rx_check__rxf_commit,
     input  logic       ref__u_rx_check__verdict_end,
     input  logic       ref__u_rx_check__verdict_good,
     input  logic       ref__u_rx_check__accept,
-
     input  logic       ref__u_rx_check__flit_data,
-    input  logic       mut__u_rx_check__flit_data,
+
+    input  logic       ref__u_rx_check__verdict_drop,
+    input  logic       mut__u_rx_check__verdict_drop,
     input  logic       ref__u_rx_check__rxf_drop,
     input  logic       mut__u_rx_check__rxf_drop,
     input  logic       ref__u_rx_fifo__receiving,
@@ -36,11 +37,6 @@ module mutant_strength (
 
     assign tie_now = u_clocks__lnk_reset_seen && !lnk_reset_before;
 
-    // Mutant flit_data against the true one
-    logic data_flipped;
-
-    assign data_flipped = ref__u_rx_check__flit_data ^ mut__u_rx_check__flit_data;
-
     // Nothing but a beat 0 can reach the FIFO before its next flit starts
     logic beat_0_next;
 
@@ -56,17 +52,14 @@ module mutant_strength (
             if (ref__u_rx_check__beat_count != 4'd0 && ref__u_rx_check__accept && ref__u_rx_check__flit_data) begin
                 data_written : assert (ref__u_rx_check__writing);
             end
-            if (ref__u_rx_check__beat_count != 4'd0) begin
-                flip_parity : assert (data_flipped == ref__u_rx_check__beat_count[0]);
-            end
-            if (ref__u_rx_check__verdict_end && ref__u_rx_check__verdict_good) begin
-                flip_clear  : assert (!data_flipped);
+            if (ref__u_rx_check__verdict_drop != mut__u_rx_check__verdict_drop) begin
+                abandon_apart : assert (beat_0_next);
             end
             if (ref__u_rx_check__rxf_drop != mut__u_rx_check__rxf_drop) begin
-                drop_apart  : assert (beat_0_next);
+                drop_apart    : assert (beat_0_next);
             end
             if ((ref__u_rx_fifo__receiving != mut__u_rx_fifo__receiving) || (ref__u_rx_fifo__entry_ok != mut__u_rx_fifo__entry_ok)) begin
-                fifo_apart  : assert (beat_0_next);
+                fifo_apart    : assert (beat_0_next);
             end
         end
     end

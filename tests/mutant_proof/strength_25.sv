@@ -1,5 +1,5 @@
 // ============================================================================
-// strength_24.sv : relational invariants for credit mutant 24
+// strength_25.sv : relational invariants for credit mutant 25
 // ============================================================================
 
 module mutant_strength (

@@ -1,5 +1,5 @@
 // ============================================================================
-// strength_27.sv : relational invariants for credit mutant 27
+// strength_30.sv : relational invariants for credit mutant 30
 // ============================================================================
 
 module mutant_strength (
