@@ -164,13 +164,15 @@ MUTANT_21_UNEQUAL = 'u_rx_check.verdict_drop|u_rx_check.rxf_drop|u_rx_fifo.recei
 MUTANT_7_UNEQUAL  = 'g_slot\[7\].slot_word|g_slot\[7\].u_slot_cg.u_icg.enable_latched'
 MUTANT_3_UNEQUAL  = $(MUTANT_21_UNEQUAL)
 
-# The receive path and the ingress run from their power-up state until
-# their resets first act, which can leave the copies apart, so they are tied
-# again there and compared from then on.
+# The receive path, the ingress and the credit unit of mutant 25 run from
+# their power-up state until their resets first act, which can leave the
+# copies apart, so they are tied again there and compared from then on.
 MUTANT_21_TIE_WHEN   = \u_strength.tie_now
+MUTANT_25_TIE_WHEN   = \u_strength.tie_now
 MUTANT_7_TIE_WHEN    = \u_strength.tie_now
 MUTANT_3_TIE_WHEN    = \u_strength.tie_now
 MUTANT_21_EQUAL_WHEN = \u_clocks.lnk_reset_seen
+MUTANT_25_EQUAL_WHEN = \u_clocks.lnk_reset_seen
 MUTANT_7_EQUAL_WHEN  = \u_strength.reset_seen
 MUTANT_3_EQUAL_WHEN  = \u_clocks.lnk_reset_seen
 
