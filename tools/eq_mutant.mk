@@ -2,7 +2,7 @@
 # eq_mutant.mk : equivalence proofs of surviving sign-off mutants
 # ============================================================================
 
-# Called as: make -f tools/eq_mutant.mk eq-mutant-31 (or eq-mutant-27)
+# Called as: make -f tools/eq_mutant.mk eq-mutant-30
 #
 # The mutant is the frozen RTL with tests/eq_mutant/mutant_NUMBER.patch
 # applied to a copy. The reference is the unmutated RTL as read, the
@@ -28,27 +28,17 @@ include flow/synth_settings.mk
 # Mutants
 # ============================================================================
 
-# Mutant 31 changes only the receive check, and the FIFO behind it hides
-# the change, so the receive path alone is proved with its other inputs
-# free. Mutant 27 depends on clk_sb rising only with every fourth clk_lnk
-# edge, so the credit unit is proved with its other inputs free, fed by the
-# clock generator and the resets of the top and a partition, in the
+# Mutant 30 of the top depends on clk_sb rising only with every fourth
+# clk_lnk edge, so the credit unit is proved with its other inputs free, fed
+# by the clock generator and the resets of the top and a partition, in the
 # functional mode.
-MUTANT_31_TOP    = eq_receive_path
-MUTANT_31_RTL    = rtl/llr_pkg.sv rtl/llr_cg.sv rtl/llr_rx_check.sv rtl/llr_rx_fifo.sv \
-                   tests/eq_mutant/eq_receive_path.sv
-MUTANT_31_UNITS  = llr_rx_check llr_rx_fifo
-MUTANT_31_CLOCKS = [clk_lnk, clk_fab]
-MUTANT_31_HOLD   =
-MUTANT_31_RESET  = {rst_lnk_sync: 1, rst_fab_sync: 1, rst_fab_async_n: 0}
-
-MUTANT_27_TOP    = eq_credit_clocked
-MUTANT_27_RTL    = rtl/llr_pkg.sv $(WRAPPER_RTL) rtl/llr_clk_gen.sv rtl/llr_credit.sv \
+MUTANT_30_TOP    = eq_credit_clocked
+MUTANT_30_RTL    = rtl/llr_pkg.sv $(WRAPPER_RTL) rtl/llr_clk_gen.sv rtl/llr_credit.sv \
                    tests/eq_mutant/eq_credit_clocked.sv
-MUTANT_27_UNITS  = llr_credit
-MUTANT_27_CLOCKS = [clk_lnk]
-MUTANT_27_HOLD   = constants: {scan_mode: 0}
-MUTANT_27_RESET  = {rst_lnk_n: 0, rst_sb_n: 0}
+MUTANT_30_UNITS  = llr_credit
+MUTANT_30_CLOCKS = [clk_lnk]
+MUTANT_30_HOLD   = constants: {scan_mode: 0}
+MUTANT_30_RESET  = {rst_lnk_n: 0, rst_sb_n: 0}
 
 # ============================================================================
 # Proof of one mutant
@@ -102,4 +92,4 @@ endef
 
 comma := ,
 
-$(foreach mutant,31 27,$(eval $(call eq_mutant_rule,$(mutant))))
+$(foreach mutant,30,$(eval $(call eq_mutant_rule,$(mutant))))
