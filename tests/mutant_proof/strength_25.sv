@@ -35,9 +35,9 @@ module mutant_strength (
 );
 
     // A power-up state with sb_in_reset and link_up both set lets the mutant
-    // take a CREDIT that clears seq_lost, and the INIT sent from it reaches
-    // sb_tx_msg, which no reset clears. The copies are therefore tied again
-    // in the step in which the lnk reset first acts.
+    // take a CREDIT that clears seq_lost, and the INIT word loaded from it
+    // stays in sb_tx_msg, which no reset clears. The copies are therefore
+    // tied again in the step in which the lnk reset first acts.
     logic lnk_reset_before = 1'b0;
     (* keep *) logic tie_now;
 
