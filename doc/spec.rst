@@ -1445,79 +1445,91 @@ status counters agree with what the partner saw.
 -------------------------
 
 The sign-off command draws 30 mutants over all modules and 20 in control
-logic at each level. The partition's bench catches 27 and 19 of them and the
-top's 28 and 20, against bars of 26 and 14. The six survivors are listed
-below. Each was applied to a copy of the RTL by hand, passed all twelve runs,
-and was simulated beside the unmutated RTL with every output compared at
-every clk_lnk cycle. No output differed once reset had acted.
+logic at each level. On the present RTL the partition's bench catches 27
+and 20 of them and the top's 29 and 20, against bars of 26 and 14. The
+sign-off command proves two of the partition's other mutants and one of the
+top's equivalent to the RTL, which leaves the four survivors listed below.
+They are the same changes as the survivors 7, 20, 24 and 27 of the draw on
+release 1.1's RTL, at their present lines. The earlier survivors 31 and 90
+are gone, since the signal that 90 changed (``word_new``) was removed with
+the FIFO's new word offer and 31 is caught or not drawn.
 
-The reasons in the table are argued from the RTL. The equivalence tool was
-given mutants 27 and 31 and ended without an answer. Run M2 (run record
-Miter Proofs of the Surviving Mutants) gave all six to SymbiYosys as a miter of the
-unit that holds the mutant against the unmutated unit, with every output of
-the unit compared (``fab_rx_data`` and ``resync_seq`` only where they are
-read). Its first attempt (``make mutant-proofs``) ran ``abc pdr`` on each
-until its time limit without an answer. Its second attempt (``make
-mutant-induction``) strengthened the same miters with relational
-invariants, each proved in the same job, and proved mutants 24, 27, 31 and
-20. Its third attempt proved mutant 7, with the ingress compared only from
-a fab reset that follows the lnk reset, because a fab reset during a
-power-up flit leaves slot counts that no reset sequence of the chip leaves.
-A bounded cover run of that job did not reach a whole flit through slot 7
+The reasons in the table are argued from the RTL and checked with
+SymbiYosys. Each survivor is applied as a patch to a copy of the RTL, and
+its miter holds the unit with the mutant against the unmutated unit, with
+every output of the unit compared (``fab_rx_data`` and ``resync_seq`` only
+where they are read) and the unit's inputs free as the run record Miter
+Proofs of the Surviving Mutants lists. The miters are strengthened with
+relational invariants, each proved in the same job, and run by k-induction
+(``make mutant-induction``, the job of mutant N being
+``mutant-induction-N``). A proved mutant is equivalent to the RTL at the
+unit's outputs.
+
+Run M3 proved mutants 7, 21 and 30 on the present RTL, and mutant 25 from
+the first lnk reset on. Mutant 21 was proved by PDR on the strengthened
+property, as its predecessor 20 was under load. The present RTL clears
+``seq_lost`` on a CREDIT in UP, so a power-up state with ``sb_in_reset`` and
+``link_up`` both set lets mutant 25 load an INIT word with a different
+``seq_lost`` bit into ``sb_tx_msg``. The job of 25 therefore ties the
+credit copies again when the lnk reset first acts, as the jobs of the
+receive path and the ingress have done since run M2. The plain miter of
+25, compared from power-up, ends with a counterexample in which that word
+is still in ``sb_tx_msg`` when the comparison starts, because the top's lnk
+reset stopped clk_sb before its next edge. ``sb_tx_valid`` is 0 throughout,
+and every other output is equal, so the difference carries no meaning at
+the interface (interface specification, section 4.7). The same miter with
+``sb_tx_msg`` compared only while ``sb_tx_valid`` is 1 reached PDR frame 68
+in 1,800 s without an answer.
+
+The ingress is compared only from a fab reset that follows the lnk reset,
+and a bounded cover run of M2 did not reach a whole flit through slot 7
 under comparison within 49 steps, so the proof of mutant 7 is not shown to
-be free of vacuity. In the third attempt's reruns under load, k-induction
-on mutants 31 and 20 reached its 1,800 s limit and PDR on the same
-strengthened property proved both (330 s and 314 s).
-A proved mutant is equivalent to the RTL at the unit's outputs, with the
-unit's inputs free as the run record lists. Mutant 90 stays undecided, and
-its reason stays argued. For the receive path and the ingress the second
-attempt ties the copies again when the first reset has acted, because their
-power-up run before it is no behaviour of the chip. Every attempt refutes
-the caught partition mutant 3.
+be free of vacuity. Both runs refute the caught partition mutant 3
+(``u_rx_check.cut_short`` stuck at 1).
 
-The survivors are listed below with each attempt. The job of a proved
-mutant is the make target ``mutant-induction-N``.
+Run M2 took the six survivors of release 1.1's draw. PDR on the plain
+miters (``make mutant-proofs``) ended every job at its limit without an
+answer. k-induction with the invariants proved 24, 27, 31 and 20, and a
+third attempt proved 7 from a clean fab reset. Mutant 90 stayed undecided
+with 93 of 97 assertions proved by PDR. The equivalence tool was given 27
+and 31 on that RTL and ended without an answer.
+
+The survivors are listed below with each run. Depths are in solver steps
+of half a clk_lnk period.
 
 =====  =========  ========================  =============================  =============================
-Id     Level      Change                    Reason no run can catch it     Attempts
+Id     Level      Change                    Reason no run can catch it     Runs
 =====  =========  ========================  =============================  =============================
-7      partition  ``u_tx_ingress.move``     The extra write to slot 7      M2 PDR: undecided (1,500 s).
-                  stuck at 1 in the slot 7  meets a free slot, or the      M2 k-induction: undecided,
-                  enable                    edge that reads beat 15 and    the comparison starts before
-                                            still sees the old data, at    a clean fab reset.
-                                            the clock ratio of section     M2 third attempt: proved by
-                                            2.1.                           k-induction from a clean fab
-                                                                           reset, depth 8, 5 s.
-20     partition  ``u_rx_check.abandoned``  The FIFO's ``receiving``       M2 PDR: undecided (1,200 s).
-                  stuck at 0                stays set, and the next        Proved by k-induction, depth
-                                            flit's beat 0 reloads          8, 1,466 s.
-                                            ``entry_ok`` before it is
-                                            read.
-24     partition  ``!sb_in_reset`` stuck    Messages let through arrive    M2 PDR: undecided (1,200 s).
-                  at 1 in                   only while the link is forced  Proved by k-induction, depth
-                  ``u_credit.message_new``  down, and all they write is    12, 2 s.
-                                            rewritten before the next UP.
-90     partition  ``u_rx_fifo.word_new``    The extra writes repeat the    M2 PDR: undecided (1,200 s).
-                  stuck at 1                last word into its own place.  M2 k-induction: undecided,
-                                            A word is lost only when       the induction fails on the
-                                            ``rst_lnk_n`` cuts the offer,  stored words, and PDR on it
-                                            which also cancels the flit's  reached frame 22 in 1,500 s.
-                                            commit.                        M2 third attempt, slots
-                                                                           followed per flit: undecided,
-                                                                           k-induction at its limit
-                                                                           (1,800 s), PDR proved 93 of
-                                                                           97 assertions.
-27     top        ``credit_margin[6]``      The first CREDIT after UP      Equivalence tool: no answer.
-                  forced to 1 without a     comes in UP cycle 2 at the     M2 PDR: undecided (1,200 s).
-                  CREDIT, port 0            earliest, so the base is       Proved by k-induction, depth
+7      partition  ``u_tx_ingress.move``     The extra write to slot 7      M2 (as 7): PDR undecided
+                  stuck at 1 in the slot 7  meets a free slot, or the      (1,500 s), proved by
+                  enable                    edge that reads beat 15 and    k-induction from a clean fab
+                                            still sees the old data, at    reset, depth 8, 5 s.
+                                            the clock ratio of section     M3: proved, depth 8, 4 s.
+                                            2.1.
+21     partition  ``u_rx_check.abandoned``  The FIFO's ``receiving``       M2 (as 20): PDR undecided
+                  stuck at 0                stays set, and the next        (1,200 s), proved by
+                                            flit's beat 0 reloads          k-induction, depth 8,
+                                            ``entry_ok`` before it is      1,466 s.
+                                            read.                          M3: proved by PDR on the
+                                                                           strengthened property,
+                                                                           205 s. k-induction passed
+                                                                           its induction and reached
+                                                                           its limit (1,800 s) in the
+                                                                           basecase.
+25     partition  ``!sb_in_reset`` stuck    Messages let through arrive    M2 (as 24): PDR undecided
+                  at 1 in                   only while the link is forced  (1,200 s), proved by
+                  ``u_credit.message_new``  down, and all they write is    k-induction, depth 12, 2 s.
+                                            rewritten before the next UP.  M3: proved by k-induction
+                                            A power-up state can leave a   from the first lnk reset,
+                                            different word in              depth 12, 9 s. Plain miter
+                                            ``sb_tx_msg`` while            from power-up: difference in
+                                            ``sb_tx_valid`` is 0.          ``sb_tx_msg`` with
+                                                                           ``sb_tx_valid`` at 0, 39 s.
+30     top        ``credit_margin[6]``      The first CREDIT after UP      M2 (as 27): equivalence tool
+                  forced to 1 without a     comes in UP cycle 2 at the     and PDR without an answer,
+                  CREDIT, port 0            earliest, so the base is       proved by k-induction, depth
                                             taken before the bit is        12, 4 s.
-                                            forced.
-31     top        ``u_rx_check.flit_data``  The verdict of a whole flit    Equivalence tool: no answer.
-                  inverted, port 7          reads the true value 16        M2 PDR: undecided (1,200 s).
-                                            cycles after beat 0. Only a    Proved by k-induction, depth
-                                            cut flit reads it inverted,    8, 380 s.
-                                            which moves a drop pulse as
-                                            in mutant 20.
+                                            forced.                        M3: proved, depth 12, 7 s.
 =====  =========  ========================  =============================  =============================
 
 Coverage over both levels' runs is above 99% of lines and branches.
