@@ -16,6 +16,8 @@ commit bfeba67 (section 5, ``make mutant-induction``, build folder
 ``/var/cache/h_mut2``) strengthened the miters for k-induction and proved
 mutants 24, 27, 31 and 20. A third attempt on the working tree of commit
 570ca99 (section 6, build folder ``/var/cache/h_mut3``) proved mutant 7 and left mutant 90 undecided.
+Run M3 (section 8) took the four survivors of the draw on release 1.3's RTL
+through the same jobs.
 
 1. Model
 ========
@@ -612,3 +614,152 @@ folder ``induction_N`` has been removed.
     make mutant-induction-90
     make mutant-induction-90 MUTANT_INDUCTION_ENGINE="abc pdr"
     make -j2 mutant-induction-31 mutant-induction-20 MUTANT_INDUCTION_ENGINE="abc pdr"
+
+8. Run M3: Survivors of the Present Draw
+========================================
+
+Run M3 took the survivors of the sign-off mutant draw on the RTL of release
+1.3 through the jobs of sections 5 and 6, on the working trees of commits
+4ad2708 to 609ef12. The jobs of 7, 21, 30 and 3 read the same files in all
+of them. The mutant numbers in sections 1 to 7 are those of the earlier
+draw.
+
+8.1 Survivors
+-------------
+
+The present draw leaves the four survivors below. Each is the change of an
+earlier survivor at its present line, and each job keeps the unit, depth
+and invariants of that survivor.
+
+======  ============  =======  ===============================================
+Mutant  Level         Earlier  Change
+======  ============  =======  ===============================================
+7       partition     7        ``u_tx_ingress.move`` stuck at 1 in the slot 7
+                               enable
+21      partition     20       ``u_rx_check.abandoned`` stuck at 0
+25      partition     24       ``!sb_in_reset`` stuck at 1 in ``message_new``
+30      top, port 0   27       ``credit_margin[6]`` forced to 1 without a
+                               CREDIT
+======  ============  =======  ===============================================
+
+The patches were made again on the present RTL. That of 25 is new, because
+the message check moved to clk_sb and left ``message_new`` with other
+neighbours. The site of 7 was confirmed in the partition's mutated netlist
+as the enable of the clock gate of slot 7. Mutants 31 and 90 no longer
+survive, and their patches and invariants were removed. The fault case
+keeps the caught partition mutant 3, whose patch still applies, and its
+k-induction job now runs with the invariants of mutant 21.
+
+8.2 Mutant 25
+-------------
+
+The first job of 25 failed its basecase at step 1 on the equality of
+``seq_lost``. The present RTL clears ``seq_lost`` on a CREDIT in UP, which
+release 1.1 did not. In the trace the power-up state holds ``link_up``,
+``link_init`` and ``sb_in_reset`` at 1 with a CREDIT toggle pending, so the
+mutant clears ``seq_lost`` at the first clk_lnk edge, and the INIT word
+loaded at the next clk_sb edge carries the flag into ``sb_tx_msg``. The lnk
+reset sets ``seq_lost`` again in both copies, but ``sb_tx_msg`` has no
+reset.
+
+After a lnk reset this cannot recur. ``sb_in_reset`` follows ``rst_sb_sync``
+one clk_lnk edge later and takes the link down at the next, while the
+toggle that ``rst_sb_sync`` resets changes only at the following clk_sb
+edge. The credit unit is therefore tied again in the step at which the lnk
+reset first acts, as the receive path is (section 5.1), and the equalities
+and invariants of section 5.2 hold from that step. No invariant was added
+or weakened, and ``seq_lost`` is asserted equal like every register that is
+not excepted.
+
+The power-up run that this drops does reach an output. The plain miter of
+section 2 for 25 ended with a counterexample at step 10 after 39 s. The
+reset pins are pulsed at power-up, clk_sb has one edge, at which both
+copies load an INIT word, and then stops in the top's lnk reset, so the
+comparison starts after the releases with those words still in
+``sb_tx_msg``. They differ in the ``seq_lost`` bit and the check byte, while
+``sb_tx_valid`` is 0 in both copies and every other output is equal. An
+output value carries no meaning while its valid is 0 (interface
+specification, sections 1 and 4.7), which is also the reason why
+``fab_rx_data`` is compared only with its valid (section 1.3). A PDR job on
+a copy of this miter that compares ``sb_tx_msg`` only while ``sb_tx_valid``
+is 1, run once as a check and not kept, found no counterexample and reached
+frame 68 at its limit of 1,800 s. Whether a power-up word can also differ
+while ``sb_tx_valid`` is 1 is therefore not shown either way.
+
+The same job given the caught partition mutant 4 (``got_credit`` stuck at 1
+in the clear of ``seq_lost``) passed its basecase to depth 12 and failed its
+induction on the equality of ``seq_lost``, so the second tie does not hide
+a difference in that register after the lnk reset.
+
+8.3 Results
+-----------
+
+The jobs ran on one core each, at most four at a time, on a shared machine,
+with the limit of 1,800 s of the make include.
+
+=========  ============  ======  =====  ========  ==================================
+Mutant     Unit          Engine  Depth  Time (s)  Result
+=========  ============  ======  =====  ========  ==================================
+7          ingress       smtbmc  8      4         PROVED
+21         receive path  smtbmc  8      1,801     UNDECIDED, basecase step 7 at limit
+21         receive path  PDR     --     205       PROVED
+25         credit unit   smtbmc  12     9         PROVED, from the first lnk reset
+25         credit unit   PDR     --     39        COUNTEREXAMPLE, step 10 (section 2
+                                                  miter, section 8.2)
+30         credit unit   smtbmc  12     7         PROVED
+3 (fault)  receive path  smtbmc  24     4         COUNTEREXAMPLE, step 3
+3 (fault)  receive path  PDR     --     66        COUNTEREXAMPLE, step 13
+=========  ============  ======  =====  ========  ==================================
+
+The summary lines were:
+
+::
+
+    mutant 7: PROVED (smtbmc z3, depth 8, 4 s, sby PASS)
+    mutant 21: UNDECIDED (smtbmc z3, depth 8, 1801 s, sby TIMEOUT)
+    mutant 21: PROVED (abc pdr, depth 8, 205 s, sby PASS)
+    mutant 25: PROVED (smtbmc z3, depth 12, 9 s, sby PASS)
+    mutant 25: COUNTEREXAMPLE (abc pdr, 39 s, sby FAIL)
+    mutant 30: PROVED (smtbmc z3, depth 12, 7 s, sby PASS)
+    mutant 3: COUNTEREXAMPLE (smtbmc z3, depth 24, 4 s, sby FAIL)
+    mutant 3: COUNTEREXAMPLE (abc pdr, 66 s, sby FAIL)
+
+The smtbmc job of 21 passed its induction after 860 s and was still in
+the last step of its basecase at the limit. PDR proves the same property,
+basecase included, in 205 s, as it did for 20 in section 6.4.
+
+The k-induction fault job fails at step 3 on the equality of
+``verdict_end``, as in section 5.3, and the PDR fault job on the miter of
+section 2 fails at step 13 on ``outputs_equal``. Both fault targets ended
+with their message of a refuted mutant. The miters hold 29 register pairs
+(ingress), 121 (receive path) and 41 (credit unit). The PDR jobs of
+section 2 on the plain miters were also started for the four survivors
+(``make mutant-proofs`` with a limit of 60 s), which shows that they run on
+the present RTL. The jobs of 7, 21 and 30 ended undecided at that limit,
+and the job of 25 ended with the counterexample of section 8.2.
+
+8.4 Open Points
+---------------
+
+* Mutant 25 is proved from the first lnk reset on. From power-up it is not
+  equivalent at the unit's outputs, since ``sb_tx_msg`` can differ while
+  ``sb_tx_valid`` is 0, and the check with the valid was undecided
+  (section 8.2).
+* The bounded cover of mutant 7 (section 6.5) was not repeated.
+* The PDR jobs on the plain miters of 7, 21 and 30 ran for 60 s only.
+* The equivalence job of mutant 30 was not run on the present RTL.
+* Everything in sections 4, 5.4 and 6.5 about free neighbour inputs, the
+  narrowed comparisons, the data slice and the dropped power-up run still
+  applies.
+
+8.5 Commands
+------------
+
+The jobs of this run are started as below. A job of 21 with PDR beside
+its smtbmc job needs a build folder of its own (``BUILD=``).
+
+::
+
+    make -j4 mutant-induction
+    make mutant-induction-21 MUTANT_INDUCTION_ENGINE="abc pdr"
+    make mutant-proofs-fault mutant-induction-fault

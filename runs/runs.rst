@@ -321,6 +321,17 @@ the figure was not measured in that run.
      - ``-``
      - ``-``
      - `mutant proofs <m2_mutant_proofs.rst>`__
+   * - M3
+     - both
+     - 609ef12 (miter proofs of the present survivors)
+     - four survivors proved, 25 from the first lnk reset only, the fault case refuted
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - `mutant proofs <m2_mutant_proofs.rst>`__
    * - R8
      - llr_port
      - clean clone of bfeba67 (scan budget, constraint order)
