@@ -1549,39 +1549,29 @@ in Protocol Models of the Link-Layer Retry Port.
 16. Status
 ==========
 
-The RTL was frozen at commit 1de8848 and changed once after that, at
-commit a3e61f6, for the read hold of section 6.4 (counterexample M8 of the
-pipeline model). The run record RTL Changes and RTL Freeze lists the changes
-of the first full pass and their reasons. Both levels were rebuilt from
-that RTL and signed off in runs R7 and T6, and the release run V1 repeated
-the whole of ``make signoff`` from a clean checkout. Release 1.1 changed
-the layout only: the partition's shift-mode scan budget (section 12.2), the
-order in which the layout stages read the constraints, and the SRAM clock
-taps (section 12.1). Runs R8 and T7 recorded its figures and the release
-run V2 repeated ``make signoff`` from a clean checkout. The run record of V2
-and the README's targets table give the current figures with their runs.
-The latencies of section 7.4 and the cell counts
-marked as estimates remain plan estimates. Figures that rest on the SRAM's
-typical-only timing view remain estimates after sign-off.
+The RTL was frozen at commit 1de8848. The run record RTL Changes and RTL
+Freeze lists every change since, each with the report, review finding or
+failing test that called for it. Release 1.1 (runs R8, T7 and V2) was
+signed off. Release 1.2 added revision B as an ECO on release 1.1's top
+(section 17) and was not signed off. Release 1.3 carries revision B in the
+RTL, repairs the receive FIFO's word offer (section 7.1), the seq_lost
+decision across a sideband reset and the receive window after it (sections
+8.3 and 8.4), the Nak loop beside a replay-timer expiry (section 6.4), the
+port disable with a held flit and the register port in reset (interface
+specification, sections 4.3 and 4.7), and lays both levels out again. Its
+record runs R9 and T8 and the layout trials before them are in the run
+record of release 1.3, and the README's targets table gives the figures
+with their runs. The partition gave SIGNOFF PASS in R9. The top missed
+its setup check at SS in T8, by 66.5 ps on the paths from the partitions'
+status outputs to their samples in ``llr_regs``, so release 1.3 is not
+signed off.
 
-Revision B (section 17) is built by the ECO stage on the rebuilt top of
-release 1.1 and judged by its own sign-off configuration. The run record
-of runs B1 to B33 gives its trials and figures, and the README the current
-state. Release 1.2 was first made by run V3 with the layout of run B10;
-the stage has since placed the new cells as section 17.3 says (record run
-B30), and the release run V4 made release 1.2 again with that layout. Its endpoint slack comparison misses the 2 ps target at six
-endpoints at SS (worst 2.65 ps, none at FF), by coupling of new and
-tapped wires onto released wires and by the later launch clock of the
-registers beside the new clock leaf, which ``signoff/pending`` lists.
-
-The hand-off check times the top's files of both revisions as well as the
-partition's since release 1.2 (run H1). At both tops every endpoint equals
-the working constraints, but the setup WNS differs from the router's timer
-by 13.16 ps (revision A) and 2.45 ps (revision B; 6.13 ps with the
-layout of B29), because the router's
-timer gives the ``clk_fab`` port paths no reconvergence credit, with the
-hand-off constraints and with the working ones alike. The tools page shows
-it on the paths, and ``signoff/pending`` lists the miss.
+The credit round trip of section 7.4 falls one cycle short of the plan's
+21 cycles of link latency, and the partition's placed cells take 52.25% of
+its core, over the 52% target. ``signoff/pending`` lists these misses with
+the top's. Figures that
+rest on the SRAM's typical-only timing view remain estimates after
+sign-off.
 
 17. Revision B by Functional ECO
 ================================
