@@ -69,3 +69,51 @@ four clk_lnk endpoints and was not used. The span limit of N3 and the
 registered check of N5 went into the flow and the RTL. In N5's Liberty at
 SS the setup time of ``cfg_retry_limit[2]`` is −110 ps, against 86.6 ps in
 N2's.
+
+2. Record Runs R9 and T8
+========================
+
+R9 and T8 ran ``make signoff SIGNOFF_FLAGS=--record THREADS=4
+HANDOFF_RUN_NAME=T8`` on a clean clone of commit f0e5e68 with an empty
+build folder, beside CI on the same machine. While the top's sign-off run
+went on, the own checks that need only the final layouts (``make xcheck
+scan-shift-port layout-targets scan-shift-top phase-report clock-report
+flat-timing``) ran in the same clone from the same files. The verdict
+lines were:
+
+::
+
+    SIGNOFF PASS llr_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, record
+    FAIL  slack        41 of 42 items passed, 1037 s
+            fail setup/func/SS: -0.066539 ns (at least 0), u_port6/sts_replays[4] to u_regs.replays_sample[100]$_DFF_P_/D; 24 of 12169 endpoints miss, by 0.3256 ns in all
+    SIGNOFF FAIL cecina_llr (not signed off): 29 passed; failed: slack; not applicable: frozen, antenna, rebuilt, record
+
+Every failing path runs from a partition's status output on clk_lnk to its
+clk_fab sample in ``llr_regs``. On the worst, the partition's Liberty puts
+``sts_replays[4]`` 581 ps after the partition's clock pin, and the top adds
+611 ps of buffered wire from port 6 to the register block at the west edge.
+The partition's hold repair put four buffers on that output where N1 had
+one, and the output's clock-to-output at SS grew from 422 ps to 506 ps in
+the view's table. The top's repair on extracted wires (its ECO stage) left
+the router's figure at −64.4 ps for ``clk_fab``. The flat run in OpenSTA
+gave −63.9 ps at 14 ends in the functional mode at SS.
+
+The table below compares R9 and T8 with release 1.1's R8 and T7.
+
+=============================  ==========  ==========  ==========  ==========
+Figure                         R8          R9          T7          T8
+=============================  ==========  ==========  ==========  ==========
+setup slack, SS (ps)           +69.2       +57.1       +32.4       −66.5
+hold slack, FF (ps)            +4.3        +3.2        +11.7       +8.5
+die area (um²)                 13,093.0    13,080.5    171,040     170,885
+logic cells                    23,359      23,302      9,053       9,094
+IR drop, VDD (%)               0.43        0.30        1.08        1.06
+=============================  ==========  ==========  ==========  ==========
+
+The partition's layout targets failed on its utilization, 52.25% of the
+core against 52%, with 6,571.8 um² of cells and 76.5 um² of taps in a core
+of 12,725.0 um². The clock report, the phase report, the scan shift of both
+levels and the four-state reset check passed. The sign-off command wrote
+``runs/signoff.csv`` in the clone. It was not committed, because the top's
+run failed, and the record of release 1.1 and 1.2 stays until a record run
+of both levels passes.

@@ -827,3 +827,25 @@ the figure was not measured in that run.
      - 0
      - 6,605.4
      - `release 1.3 <n1_release_1_3.rst>`__
+   * - R9
+     - llr_port
+     - clean clone of f0e5e68 (release 1.3)
+     - GDS, views, whole sign-off with --record, SIGNOFF PASS; layout targets fail on utilization (52.25%)
+     - +57.1 (sign-off)
+     - 0
+     - +3.2 (sign-off, FF)
+     - 0
+     - 0
+     - 6,571.8
+     - `release 1.3 <n1_release_1_3.rst>`__
+   * - T8
+     - cecina_llr
+     - the clone of R9
+     - GDS, ECO stage, views, whole sign-off with --record, SIGNOFF FAIL on setup at SS (24 status-sample paths)
+     - −66.5 (sign-off)
+     - −325.6
+     - +8.5 (sign-off, FF)
+     - 0
+     - 0
+     - 7,374.8 (own cells)
+     - `release 1.3 <n1_release_1_3.rst>`__
