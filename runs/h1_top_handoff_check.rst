@@ -103,3 +103,22 @@ Revision B     6.156 ps, read_data[0]    6.156 ps, read_data[0]    12.284 ps
 
 The figures are the same to the last digit, so the mixing of corners is not
 the cause, and the miss stays as section 3 gives it.
+
+6. Release 1.3
+==============
+
+On the layouts of the record runs R9 and T8 (commit f0e5e68, run record of
+release 1.3) the check passed at both levels. Its lines were:
+
+::
+
+    flow:     setup_wns,u_regs.replays_sample[100]$_DFF_P_/D,-64.429
+    hand-off: setup_wns,u_regs.replays_sample[100]$_DFF_P_/D,-64.444
+    hand-off: setup_wns_difference,flow,-0.015
+    handoff check: PASS
+
+The top's worst path there is a register path, from a partition's status
+output to its sample in ``llr_regs``, which both timers credit alike. The
+router's timer still gives the ``clk_fab`` port paths no reconvergence
+credit, but none of them is the worst path, so the check's pending row
+was removed.
