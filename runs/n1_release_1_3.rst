@@ -112,8 +112,15 @@ IR drop, VDD (%)               0.43        0.30        1.08        1.06
 
 The partition's layout targets failed on its utilization, 52.25% of the
 core against 52%, with 6,571.8 um² of cells and 76.5 um² of taps in a core
-of 12,725.0 um². The clock report, the phase report, the scan shift of both
-levels and the four-state reset check passed. The sign-off command wrote
+of 12,725.0 um², and passed the channels, the SLVT share and the IR drop
+(worst rail 1.356% over both levels). The clock report, the phase report,
+the scan shift of both levels, the four-state reset check and the hand-off
+check passed. The flat run passed the functional mode at FF and the shift
+mode at SS and FF. ``make signoff`` took 125 minutes and ended with:
+
+::
+
+    make signoff: failed: signoff-top flat-timing layout-targets The sign-off command wrote
 ``runs/signoff.csv`` in the clone. It was not committed, because the top's
 run failed, and the record of release 1.1 and 1.2 stays until a record run
 of both levels passes.

@@ -81,8 +81,9 @@ gives the top's `clk_fab` port paths no reconvergence credit
 pending row of release 1.2 is closed.
 
 The figures below come from the record runs R9 and T8 on commit f0e5e68
-and from the own checks of the same `make signoff` run, unless a row names
-another run. `runs/runs.rst` lists every run with its commit, and
+and from the own checks of the same `make signoff` run (125 minutes, which
+ended with `make signoff: failed: signoff-top flat-timing layout-targets`),
+unless a row names another run. `runs/runs.rst` lists every run with its commit, and
 `runs/n1_release_1_3.rst` records the layout trials N1 to N5 that led to
 them.
 
@@ -90,7 +91,8 @@ them.
 |---|---|---|---|
 | Clock, SS with OCV | 888.9 ps period | partition setup +57.1 ps, hold +3.2 ps (FF) | R9 sign-off |
 | | | top setup **−66.5 ps** (24 endpoints, status outputs of the partitions to their samples in `llr_regs`), hold +8.5 ps (FF) | T8 sign-off |
-| | | flat, functional: setup **−63.9 ps** at SS (14 ends, the same paths) | T8 flat timing |
+| | | flat, functional: setup **−63.9 ps** at SS (14 ends, the same paths), hold +0.8 ps at FF | T8 flat timing |
+| | | flat, shift: setup +123.5 ps at SS, hold +0.8 ps at FF | T8 flat timing |
 | Sustained rate, worst port and direction | 16.0 cycles per flit | 16.0 | bench, test=workload |
 | Nak to first replayed beat, transmitter between flits | 11 cycles | 9, with a replay-timer expiry swept cycle by cycle around the verdict | bench, test=nak |
 | Credit round trip with four FIFO entries | full rate at the specification's longest link latency | **missed**: two looped ports of the block carry 16.0 cycles per flit up to L_data + L_sb = 20 and 16.80 at the plan's 21 | bench, test=round_trip with ports 3 and 4 looped; specification, section 7.4 |
