@@ -134,9 +134,11 @@ Closed:
   repairs of release 1.3.
 - The self-checking bench: twelve runs at both levels, and the partition
   bench with skewed lnk resets. Mutants above both bars, coverage over 98%.
-- Flat timing in both modes at SS and FF, with the partition's scan inputs
-  on a shift-mode hold budget 45 ps ahead of the mean arrival
-  (`runs/w1_scan_budget_and_handoff.rst`).
+- Flat timing of both levels in both modes at SS and FF (`make
+  flat-timing`), with the partition's scan inputs on a shift-mode hold
+  budget 45 ps ahead of the mean arrival
+  (`runs/w1_scan_budget_and_handoff.rst`). Its functional mode at SS fails
+  on T8's layout (see Open).
 - The clock report counts the sixteen SRAM clock pins as clk_lnk sinks, each
   tapped through a buffer of its own (`runs/w2_sram_clock_pins.rst`).
 - The forwarded clocks measured at their pins by static timing at SS and FF
