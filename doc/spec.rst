@@ -1389,8 +1389,9 @@ Run                                 What it holds
 ``restart +overlap``                its flit in flight cut, or finished while its
                                     INIT already goes out.
 ``round_trip +partner_delay=25``    The workload with the partner 25 cycles slower,
-                                    the longest round trip of section 7.4 (FIGURE
-                                    ``credit_round_trip_cycles``).
+                                    the longest delay at full rate in section 7.4
+                                    (FIGURE ``credit_round_trip_cycles``), and
+                                    two ports looped at the bound of 20.
 ==================================  ================================================
 
 The ``nak`` run also holds three flits unacknowledged until the replay timer
