@@ -209,9 +209,8 @@ levels, the partition bench with skewed lnk resets, the four-state reset
 check, the crossing report's planted faults on a small case, the partition
 flow through placement with its checks, the equivalence proof of the placed
 partition netlist against the RTL, the early sign-off checks of both levels
-and the floorplan check. `.ci/run` on a clean clone of commit f0e5e68 with
-an empty HOME passed in 1,257 s (21 minutes, against the 20-minute aim),
-beside the record runs R9 and T8 on the same machine.
+and the floorplan check. `.ci/run` on a clean clone of commit a197631 with
+an empty HOME passed in 971 s (16 minutes, against the 20-minute aim).
 
 ## Tools
 
