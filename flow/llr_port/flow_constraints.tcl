@@ -10,3 +10,15 @@
 # clk_scan.
 unset_case_analysis [get_ports {scan_in[*]}]
 set_input_delay {*}[at_mean_arrival clk_lnk] -min -45 [get_ports {scan_in[*]}]
+
+# The status outputs are clk_lnk registers that llr_regs samples on clk_fab,
+# across the top, where their setup is the tightest path of the design. The
+# estimates before detailed routing put the clk_fab tree further behind
+# clk_lnk at FF than the extracted layout does (record run R9: reference
+# registers at 238.3 and 212.7 ps at global route, 193.7 and 182.2 ps on the
+# final layout), so hold repair padded these outputs with up to three
+# buffers (84 ps at SS) where sign-off found 74 ps of hold to spare. The
+# flow leaves their hold alone; sign-off times it from the committed
+# constraints, and the top repairs the hold of the whole path where it
+# falls short.
+set_false_path -hold -to [get_ports {sts_*}]
