@@ -31,7 +31,7 @@ TOP_CTS_INPUTS      = flow/cecina_llr/cts.tcl flow/cecina_llr/corners.tcl flow/c
                       $(PORT_VIEWS_DIR)/clock_arrival_ff.txt \
                       $(TOP_SDC_SHIFT) $(PORT_VIEW_FAST) $(STAMP_DIR)/place-top.stamp
 TOP_ROUTE_INPUTS    = flow/cecina_llr/route.tcl $(STAMP_DIR)/cts-top.stamp
-TOP_ECO_INPUTS      = flow/cecina_llr/eco.tcl $(STAMP_DIR)/route-top.stamp
+TOP_ECO_INPUTS      = flow/cecina_llr/eco.tcl flow/cecina_llr/hold_trim.tcl $(STAMP_DIR)/route-top.stamp
 TOP_FINISH_INPUTS   = flow/cecina_llr/finish.tcl scripts/merge_gds.py $(PORT_FINAL_GDS) \
                       $(STAMP_DIR)/eco-top.stamp
 

@@ -7,6 +7,7 @@ source flow/read_constraints.tcl
 source flow/cecina_llr/settings.tcl
 source flow/cecina_llr/summary.tcl
 source flow/cecina_llr/flow_constraints.tcl
+source flow/cecina_llr/hold_trim.tcl
 
 set out_dir $::env(TOP_ECO_DIR)
 file mkdir $out_dir
@@ -57,10 +58,12 @@ puts "eco: $missing ends miss before the repair"
 
 # The repair runs on the extracted wires of both modes. The fill gives way
 # to the new cells, and only their nets and the ones that they split are
-# routed again.
+# routed again. Hold buffers that the paths missing setup do not need are
+# taken off first.
 if {$missing > 0} {
     remove_fillers
     global_route -start_incremental
+    trim_hold_buffers $eco_setup_margin $eco_hold_trim_margin
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold  -hold_margin  $eco_hold_margin
     detailed_placement

@@ -146,6 +146,9 @@ set route_seed            1
 # margins are small.
 set eco_setup_margin      5
 set eco_hold_margin       5
+# A hold buffer leaves a path that misses setup only with this much hold
+# left at both corners and in both modes (hold_trim.tcl)
+set eco_hold_trim_margin  10
 
 # Fill, one set for each threshold in the rows. Decap cells are left out,
 # since their metal placed after routing can break spacing to the wires.
