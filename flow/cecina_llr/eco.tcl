@@ -30,9 +30,13 @@ write_spef $out_dir/before.spef
 read_spef -corner slow $out_dir/before.spef
 read_spef -corner fast $out_dir/before.spef
 
-# The budgets' reference registers are chosen on the extracted wires
+# The budgets' reference registers are chosen on the extracted wires. The
+# shift mode's scenes come with its constraints and get the wires after them,
+# or its hold is timed without any (T9: 40 ps short of sign-off at FF).
 set ::clock_tree_built 1
 read_modes $::env(TOP_SDC_FUNC) $::env(TOP_SDC_SHIFT)
+read_spef -corner shift_slow $out_dir/before.spef
+read_spef -corner shift_fast $out_dir/before.spef
 
 write_stage_summary $out_dir/before_summary.txt
 
@@ -64,6 +68,7 @@ if {$missing > 0} {
     remove_fillers
     global_route -start_incremental
     trim_hold_buffers $eco_setup_margin $eco_hold_trim_margin
+    collapse_buffer_pairs $eco_setup_margin 10
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold  -hold_margin  $eco_hold_margin
     detailed_placement
@@ -90,8 +95,9 @@ write_def $out_dir/eco.def
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/eco.spef
-read_spef -corner slow $out_dir/eco.spef
-read_spef -corner fast $out_dir/eco.spef
+foreach scene {slow fast shift_slow shift_fast} {
+    read_spef -corner $scene $out_dir/eco.spef
+}
 
 write_stage_summary $out_dir/eco_summary.txt
 puts "eco: [failing_ends] ends miss after the repair"

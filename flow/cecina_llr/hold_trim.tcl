@@ -1,6 +1,5 @@
 # ============================================================================
-# hold_trim.tcl : hold buffers that the routed top does not need, taken off
-#                 the paths that miss setup
+# hold_trim.tcl : needless buffers taken off the routed top's failing paths
 # ============================================================================
 
 # The tree and route stages repair hold on estimated wires, in both modes at
@@ -93,4 +92,60 @@ proc trim_hold_buffers {setup_margin hold_margin} {
     }
     puts "hold trim: [llength $names] hold buffers on paths that miss setup, $removed taken off, $kept kept"
     return $removed
+}
+
+# A buffer that drives nothing but another buffer beside it adds its own
+# delay and no drive. The repairs leave such pairs at the channel stops of
+# the long register-port wires, two or three buffers where one serves. On a
+# path that misses setup, the first of each pair within pair_span um is
+# taken off, so that the driver before it drives the second.
+proc buffer_pairs_on_misses {setup_margin pair_span} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set names {}
+    set_mode func
+    foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin \
+                          -group_path_count 100000 -endpoint_path_count 1] {
+        set previous ""
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "input"} {
+                continue
+            }
+            set inst [$block findInst [get_full_name [$pin instance]]]
+            set master [$inst getMaster]
+            if {![string match BUF* [$master getName]] || [string match hold* [$inst getName]] \
+                    || [$inst isDoNotTouch]} {
+                set previous ""
+                continue
+            }
+            if {$previous ne ""} {
+                set net [[$previous findITerm Y] getNet]
+                set loads [llength [$net getBTerms]]
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isOutputSignal]} {
+                        incr loads
+                    }
+                }
+                lassign [$previous getLocation] x1 y1
+                lassign [$inst getLocation] x2 y2
+                set span [expr {(abs($x1 - $x2) + abs($y1 - $y2)) / double($dbu)}]
+                if {$loads == 1 && $span <= $pair_span && [$net getSigType] ne "CLOCK"
+                        && [$previous getName] ni $names} {
+                    lappend names [$previous getName]
+                }
+            }
+            set previous $inst
+        }
+    }
+    return $names
+}
+
+proc collapse_buffer_pairs {setup_margin pair_span} {
+    set names [buffer_pairs_on_misses $setup_margin $pair_span]
+    foreach name $names {
+        remove_buffers [list [get_cells $name]]
+    }
+    puts "buffer pairs: [llength $names] first buffers of pairs within $pair_span um taken off paths that miss setup"
+    return [llength $names]
 }
