@@ -40,21 +40,28 @@ read_spef -corner shift_fast $out_dir/before.spef
 
 write_stage_summary $out_dir/before_summary.txt
 
-proc failing_ends {} {
+# Setup ends under the aim and hold ends under zero, in every scene of both
+# modes. The router's timer read T10's worst path (u_port7/sts_error to
+# u_regs.read_data[7]) 6 ps better than sign-off, so the stage aims 10 ps
+# beyond the repairs' own margin.
+set eco_setup_aim [expr {$eco_setup_margin + 10}]
+
+proc failing_ends {setup_aim} {
     set count 0
-    foreach mode {func shift} {
+    foreach {mode scenes} {func {slow fast} shift {shift_slow shift_fast}} {
         set_mode $mode
-        foreach side {max min} {
-            incr count [llength [find_timing_paths -path_delay $side -group_path_count 100000 \
-                                     -endpoint_path_count 1 -slack_max 0]]
+        foreach {side limit} [list max $setup_aim min 0] {
+            incr count [llength [find_timing_paths -path_delay $side -scenes $scenes -group_path_count 100000 \
+                                     -endpoint_path_count 1 -slack_max $limit]]
         }
     }
     set_mode func
     return $count
 }
 
-set missing [failing_ends]
-puts "eco: $missing ends miss before the repair"
+set missing [failing_ends 0]
+set short [failing_ends $eco_setup_aim]
+puts "eco: $missing ends miss before the repair, $short with the setup aim of $eco_setup_aim ps"
 
 # ============================================================================
 # Repair
@@ -64,12 +71,12 @@ puts "eco: $missing ends miss before the repair"
 # to the new cells, and only their nets and the ones that they split are
 # routed again. Hold buffers that the paths missing setup do not need are
 # taken off first.
-if {$missing > 0} {
+if {$short > 0} {
     remove_fillers
     global_route -start_incremental
-    trim_hold_buffers $eco_setup_margin $eco_hold_trim_margin
-    collapse_buffer_pairs $eco_setup_margin 10
-    repair_timing -setup -setup_margin $eco_setup_margin
+    trim_hold_buffers $eco_setup_aim $eco_hold_trim_margin
+    collapse_buffer_pairs $eco_setup_aim 10
+    repair_timing -setup -setup_margin $eco_setup_aim
     repair_timing -hold  -hold_margin  $eco_hold_margin
     detailed_placement
     global_route -end_incremental
@@ -100,4 +107,4 @@ foreach scene {slow fast shift_slow shift_fast} {
 }
 
 write_stage_summary $out_dir/eco_summary.txt
-puts "eco: [failing_ends] ends miss after the repair"
+puts "eco: [failing_ends 0] ends miss after the repair, [failing_ends $eco_setup_aim] with the setup aim"
