@@ -27,6 +27,7 @@ const
   RESET_SIDE   : 2;     -- side that rst_lnk_n and rst_fab_n may hit, 2 for either
   LINK_IN_SB   : 0;     -- rst_lnk_n only while rst_sb_n is asserted at that end
   SB_RESET_SIDE: 2;     -- side that rst_sb_n may hit, 2 for either
+  OVERLAP      : 0;     -- every rst_lnk_n and rst_sb_n asserted before any is released
   RETRY_MARGIN : 1;     -- consecutive replays allowed beyond one per fault
   RETRY_LIMIT  : FAULTS + RETRY_MARGIN;
 
@@ -745,6 +746,12 @@ begin
   fresets := FAB_RESETS;
 endstartstate;
 
+-- With OVERLAP a reset is released only once every budgeted one is asserted.
+function all_asserted(): boolean;
+begin
+  return OVERLAP = 0 | (lresets = 0 & sresets = 0);
+end;
+
 -- ============================================================================
 -- Rules of one side
 -- ============================================================================
@@ -1086,8 +1093,9 @@ ruleset s: side_t do
     endrule;
   endruleset;
 
+  -- The hold of power-up may end while the budget is unspent.
   rule "rst_lnk_n released"
-    port[s].lnk_held
+    port[s].lnk_held & (lresets = LINK_RESETS | all_asserted())
   ==>
   begin
     port[s].lnk_held := false;
@@ -1126,7 +1134,7 @@ ruleset s: side_t do
   endrule;
 
   rule "rst_sb_n released"
-    port[s].sb_held & sb[s].count = 0
+    port[s].sb_held & sb[s].count = 0 & all_asserted()
   ==>
   begin
     port[s].sb_held := false;

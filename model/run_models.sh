@@ -127,6 +127,22 @@ one_end_rx="$one_end RESET_SIDE=1 SB_RESET_SIDE=1"
 run pass protocol_sb_link_reset_one_end_tx llr_protocol.m $one_end_tx
 run pass protocol_sb_link_reset_one_end_rx llr_protocol.m $one_end_rx
 
+# rst_lnk_n and rst_sb_n at one end, overlapping in either order
+same_end="$oneway FAULTS=0 LINK_RESETS=1 SB_RESETS=1 OVERLAP=1"
+same_end_tx="$same_end RESET_SIDE=0 SB_RESET_SIDE=0"
+same_end_rx="$same_end RESET_SIDE=1 SB_RESET_SIDE=1"
+run pass protocol_link_sb_reset_same_end_tx llr_protocol.m $same_end_tx
+run pass protocol_link_sb_reset_same_end_rx llr_protocol.m $same_end_rx
+
+# rst_sb_n at both ends at once, alone and with rst_lnk_n at one end
+both_ends="FAULTS=0 SB_RESETS=2 OVERLAP=1"
+both_link_tx="$oneway $both_ends LINK_RESETS=1 RESET_SIDE=0"
+both_link_rx="$oneway $both_ends LINK_RESETS=1 RESET_SIDE=1"
+run pass protocol_sb_reset_both_ends          llr_protocol.m $oneway $both_ends
+run pass protocol_sb_reset_both_ends_two_way  llr_protocol.m $twoway $both_ends ID_MAX=1
+run pass protocol_link_sb_reset_both_ends_tx  llr_protocol.m $both_link_tx
+run pass protocol_link_sb_reset_both_ends_rx  llr_protocol.m $both_link_rx
+
 run fail protocol_stored_header llr_protocol.m $twoway FAULTS=1 STORED_HEADER=1
 run fail protocol_no_margin     llr_protocol.m $oneway FAULTS=0 SB_RESETS=1 RETRY_MARGIN=0
 run fail protocol_link_reset_seq_kept_tx llr_protocol.m $link_cut RESET_SIDE=0 LINK_RESET_SEQ_KEPT=1
@@ -150,6 +166,12 @@ run fail protocol_m12_stale_taken      llr_protocol.m $quiet SB_RESETS=1 STALE_T
 run fail protocol_m12_stale_taken_tx   llr_protocol.m $one_end_tx STALE_TAKEN=1
 run fail protocol_m12_stale_taken_rx   llr_protocol.m $one_end_rx STALE_TAKEN=1
 run fail protocol_m12_seq_lost_test    llr_protocol.m $one_end_tx STALE_TAKEN=1 SEQ_LOST_TEST=1
+run fail protocol_m12_stale_taken_same_end_tx   llr_protocol.m $same_end_tx STALE_TAKEN=1
+run fail protocol_m12_stale_taken_same_end_rx   llr_protocol.m $same_end_rx STALE_TAKEN=1
+run fail protocol_m12_stale_taken_both_ends     llr_protocol.m $oneway $both_ends STALE_TAKEN=1
+run fail protocol_m12_stale_taken_both_ends_two_way llr_protocol.m $twoway $both_ends ID_MAX=1 STALE_TAKEN=1
+run fail protocol_m12_stale_taken_link_both_ends_tx llr_protocol.m $both_link_tx STALE_TAKEN=1
+run fail protocol_m12_stale_taken_link_both_ends_rx llr_protocol.m $both_link_rx STALE_TAKEN=1
 
 # ============================================================================
 # Pipeline model
