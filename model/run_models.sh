@@ -127,12 +127,18 @@ one_end_rx="$one_end RESET_SIDE=1 SB_RESET_SIDE=1"
 run pass protocol_sb_link_reset_one_end_tx llr_protocol.m $one_end_tx
 run pass protocol_sb_link_reset_one_end_rx llr_protocol.m $one_end_rx
 
-# rst_lnk_n and rst_sb_n at one end, overlapping in either order
-same_end="$oneway FAULTS=0 LINK_RESETS=1 SB_RESETS=1 OVERLAP=1"
+# rst_lnk_n and rst_sb_n at one end in any order, cut down to window 1, and
+# overlapping in either order
+same_end="$oneway FAULTS=0 LINK_RESETS=1 SB_RESETS=1 FIFO_SIZE=1 WINDOW=1 SEQ_MOD=4 HALF=2"
 same_end_tx="$same_end RESET_SIDE=0 SB_RESET_SIDE=0"
 same_end_rx="$same_end RESET_SIDE=1 SB_RESET_SIDE=1"
+overlap="$oneway FAULTS=0 LINK_RESETS=1 SB_RESETS=1 OVERLAP=1"
+overlap_tx="$overlap RESET_SIDE=0 SB_RESET_SIDE=0"
+overlap_rx="$overlap RESET_SIDE=1 SB_RESET_SIDE=1"
 run pass protocol_link_sb_reset_same_end_tx llr_protocol.m $same_end_tx
 run pass protocol_link_sb_reset_same_end_rx llr_protocol.m $same_end_rx
+run pass protocol_link_sb_reset_overlap_tx  llr_protocol.m $overlap_tx
+run pass protocol_link_sb_reset_overlap_rx  llr_protocol.m $overlap_rx
 
 # rst_sb_n at both ends at once, alone and with rst_lnk_n at one end
 both_ends="FAULTS=0 SB_RESETS=2 OVERLAP=1"
@@ -166,8 +172,10 @@ run fail protocol_m12_stale_taken      llr_protocol.m $quiet SB_RESETS=1 STALE_T
 run fail protocol_m12_stale_taken_tx   llr_protocol.m $one_end_tx STALE_TAKEN=1
 run fail protocol_m12_stale_taken_rx   llr_protocol.m $one_end_rx STALE_TAKEN=1
 run fail protocol_m12_seq_lost_test    llr_protocol.m $one_end_tx STALE_TAKEN=1 SEQ_LOST_TEST=1
-run fail protocol_m12_stale_taken_same_end_tx   llr_protocol.m $same_end_tx STALE_TAKEN=1
-run fail protocol_m12_stale_taken_same_end_rx   llr_protocol.m $same_end_rx STALE_TAKEN=1
+run fail protocol_m9_seq_lost_at_up_same_end_tx llr_protocol.m $same_end_tx SEQ_LOST_AT_UP=1
+run fail protocol_m9_seq_lost_at_up_same_end_rx llr_protocol.m $same_end_rx SEQ_LOST_AT_UP=1
+run fail protocol_m12_stale_taken_overlap_tx    llr_protocol.m $overlap_tx STALE_TAKEN=1
+run fail protocol_m12_stale_taken_overlap_rx    llr_protocol.m $overlap_rx STALE_TAKEN=1
 run fail protocol_m12_stale_taken_both_ends     llr_protocol.m $oneway $both_ends STALE_TAKEN=1
 run fail protocol_m12_stale_taken_both_ends_two_way llr_protocol.m $twoway $both_ends ID_MAX=1 STALE_TAKEN=1
 run fail protocol_m12_stale_taken_link_both_ends_tx llr_protocol.m $both_link_tx STALE_TAKEN=1
