@@ -27,7 +27,8 @@ restarts. A model of rst_sb_n that delivers the messages sent while it is
 asserted found M12 (section 4.7), and the specification now drops the
 messages that arrive in a window after the release of rst_sb_n. With these
 rules every run passes, including the runs that combine a fault with rst_lnk_n
-or rst_fab_n.
+or rst_fab_n, the runs of rst_lnk_n and rst_sb_n at one end and the runs of
+rst_sb_n at both ends at once.
 
 1. Protocol model
 -----------------
@@ -203,6 +204,9 @@ flits ahead and wrapped Acks all occur.
    * - SB_RESET_SIDE
      - 2
      - end that rst_sb_n may hit, 2 for either end
+   * - OVERLAP
+     - 0
+     - 1 releases no rst_lnk_n or rst_sb_n until every one of the run is asserted
 
 A single run with every fault and reset budget at 1 and data both ways exceeds 5
 minutes by far, so the model is run in the cut-down configurations below. The
@@ -221,10 +225,28 @@ rst_lnk_n only while rst_sb_n is asserted at that end (LINK_IN_SB = 1), as in
 the trace of the design review, and allow a retry margin of 3, because each of
 the three resets can cost one counted replay.
 
+The two runs of one rst_lnk_n and one rst_sb_n at the same end have the same
+sizes and take the two resets in any order, apart or overlapping. They contain
+rst_sb_n at an end that comes UP again after its own rst_lnk_n, which counts
+with that rst_lnk_n (Cecina-LLR Integration Notes, section 7). With OVERLAP = 1
+no rst_lnk_n or rst_sb_n is released until every reset of the run is asserted,
+so that all of them are asserted together at one step, while the assertions and
+the releases come in any order. A hold of power-up may end earlier. The runs
+with OVERLAP keep the sizes of the first run. protocol_link_sb_reset_overlap_tx
+and _rx put one rst_lnk_n and one rst_sb_n at one end, and so contain rst_lnk_n
+asserted before rst_sb_n and released inside it or after it, which LINK_IN_SB
+leaves out. protocol_sb_reset_both_ends asserts rst_sb_n at both ends, and
+protocol_link_sb_reset_both_ends_tx and _rx add rst_lnk_n at one end, asserted
+before, between or after the two. Assertions or releases at the same time at
+both ends are consecutive steps in the model, taken in either order. With data
+both ways, rst_sb_n at both ends is run on the sizes of protocol_two_way with
+ID_MAX of 1, so that each direction has one fabric flit on its way at a time
+(section 1.4). All of these runs pass with the retry margin of 1.
+
 The results below are those of the last full ``make model``, on 2 threads of a
 machine shared with other jobs, and times of one run varied by up to a quarter
-between repeats. The whole of ``run_models.sh`` took 2,180 s (about 36
-minutes), with a simulation and two syntheses running beside it.
+between repeats. The whole of ``run_models.sh`` took 2,572 s (about 43
+minutes), with other jobs keeping the load average between 2 and 16.
 
 .. list-table:: Runs of llr_protocol.m
    :header-rows: 1
@@ -238,93 +260,140 @@ minutes), with a simulation and two syntheses running beside it.
    * - protocol_faults
      - data one way, 2 faults
      - 4,408,848
-     - 147 s
+     - 129 s
      - no error
    * - protocol_link_reset
      - data one way, 1 rst_lnk_n
      - 5,861,793
-     - 160 s
+     - 159 s
      - no error
    * - protocol_sb_reset
      - data one way, 1 rst_sb_n
      - 2,972,927
-     - 90 s
+     - 86 s
      - no error
    * - protocol_fab_reset
      - data one way, 1 rst_fab_n
      - 768,109
-     - 29 s
+     - 22 s
      - no error
    * - protocol_two_way
      - data both ways, window 1, FIFO 1, sequence mod 4, ID_MAX 3, 1 fault
      - 4,153,180
-     - 134 s
+     - 101 s
      - no error
    * - protocol_fault_sb_reset
      - data one way, 1 fault and 1 rst_sb_n, FIFO 1, sequence mod 4
      - 5,516,063
-     - 183 s
+     - 133 s
      - no error
    * - protocol_fault_link_reset_tx
      - data one way, 1 fault and 1 rst_lnk_n of the sending end, FIFO 1,
        sequence mod 4
      - 3,396,103
-     - 95 s
+     - 83 s
      - no error
    * - protocol_fault_link_reset_rx
      - data one way, 1 fault and 1 rst_lnk_n of the receiving end, FIFO 1,
        sequence mod 4
      - 4,061,138
-     - 108 s
+     - 103 s
      - no error
    * - protocol_fault_fab_reset
      - data one way, 1 fault and 1 rst_fab_n of either end, FIFO 1, sequence
        mod 4
      - 1,796,688
-     - 60 s
+     - 49 s
      - no error
    * - protocol_fault_fab_reset_fifo2
      - data one way, 1 fault and 1 rst_fab_n of the receiving end, FIFO 2,
        sequence mod 4
      - 3,608,029
-     - 121 s
+     - 113 s
      - no error
    * - protocol_link_sb_reset_tx
      - data one way, 1 rst_lnk_n of the sending end and 1 rst_sb_n of the
        receiving end, window 1, FIFO 1, sequence mod 4
      - 4,613,012
-     - 112 s
+     - 89 s
      - no error
    * - protocol_link_sb_reset_rx
      - data one way, 1 rst_lnk_n of the receiving end and 1 rst_sb_n of the
        sending end, window 1, FIFO 1, sequence mod 4
      - 3,430,373
-     - 83 s
+     - 60 s
      - no error
    * - protocol_sb_link_reset_one_end_tx
      - data one way, rst_sb_n and then rst_lnk_n inside a second rst_sb_n, all
        at the sending end, window 1, FIFO 1, sequence mod 4, retry margin 3
      - 3,027,831
-     - 67 s
+     - 55 s
      - no error
    * - protocol_sb_link_reset_one_end_rx
      - as protocol_sb_link_reset_one_end_tx, all resets at the receiving end
      - 3,532,581
-     - 84 s
+     - 68 s
+     - no error
+   * - protocol_link_sb_reset_same_end_tx
+     - data one way, 1 rst_lnk_n and 1 rst_sb_n of the sending end in any
+       order, window 1, FIFO 1, sequence mod 4
+     - 4,682,011
+     - 87 s
+     - no error
+   * - protocol_link_sb_reset_same_end_rx
+     - as protocol_link_sb_reset_same_end_tx, both resets at the receiving
+       end
+     - 4,141,509
+     - 74 s
+     - no error
+   * - protocol_link_sb_reset_overlap_tx
+     - data one way, 1 rst_lnk_n and 1 rst_sb_n of the sending end, held
+       together (OVERLAP = 1)
+     - 1,471,356
+     - 37 s
+     - no error
+   * - protocol_link_sb_reset_overlap_rx
+     - as protocol_link_sb_reset_overlap_tx, both resets at the receiving end
+     - 2,490,323
+     - 59 s
+     - no error
+   * - protocol_sb_reset_both_ends
+     - data one way, rst_sb_n at both ends, held together
+     - 2,511,430
+     - 63 s
+     - no error
+   * - protocol_sb_reset_both_ends_two_way
+     - data both ways, rst_sb_n at both ends, held together, window 1,
+       FIFO 1, sequence mod 4, ID_MAX 1
+     - 3,559,236
+     - 64 s
+     - no error
+   * - protocol_link_sb_reset_both_ends_tx
+     - data one way, rst_sb_n at both ends and 1 rst_lnk_n of the sending
+       end, all held together
+     - 1,800,245
+     - 42 s
+     - no error
+   * - protocol_link_sb_reset_both_ends_rx
+     - as protocol_link_sb_reset_both_ends_tx, rst_lnk_n at the receiving
+       end
+     - 3,272,870
+     - 82 s
      - no error
 
 1.4 Left out
 ~~~~~~~~~~~~
 
 The protocol model leaves out the following. The figures below for runs with
-rst_sb_n were measured with the earlier model of rst_sb_n (section 4.7).
+rst_sb_n were measured with the earlier model of rst_sb_n (section 4.7), except
+those of rst_sb_n at both ends and of data both ways with a reset.
 
 - beats, the word-level ingress buffer, the receive beat counter and its
   realignment (other than a cut flit, which is a corrupted one), and the timing of
   the reset synchronizers
-- two kinds of reset in one run, other than rst_lnk_n at one end with rst_sb_n at
-  the other, and more than one item in flight per channel, because each of these
-  runs past 5 minutes, and two resets of one kind in one run, which was not tried
+- rst_fab_n with another reset in one run, and more than one item in flight per
+  channel, because each of these runs past 5 minutes, and rst_lnk_n at both ends
+  or twice in one run, which was not tried
 - in the runs of rst_lnk_n at one end with rst_sb_n at the other, a window of 2
   and both resets at either end. With a window of 2 the run of the sending end's rst_lnk_n has 7,972,223
   states and took 177 s to 188 s under load. With a window of 1 and either reset at
@@ -333,7 +402,19 @@ rst_sb_n were measured with the earlier model of rst_sb_n (section 4.7).
 - in the runs of one rst_lnk_n and two rst_sb_n at one end, rst_lnk_n outside
   rst_sb_n. Without LINK_IN_SB the run of the sending end had explored about
   25,000,000 states after 300 s, and ID_MAX of 2 did not bring it within the
-  limit. Both rst_sb_n at once at the two ends is not tried either
+  limit. With one rst_sb_n the runs of section 1.3 take the two resets in any
+  order
+- rst_sb_n at both ends one after the other, which was not tried, and
+  rst_lnk_n apart from rst_sb_n at both ends. A run with the second rst_sb_n
+  asserted during the first and rst_lnk_n of the sending end at any time, with a
+  window of 1, FIFO 1 and sequence numbers modulo 4, had explored 13,300,000
+  states after 224 s on one thread
+- with data both ways and any reset, more than one fabric flit per direction on
+  its way. With rst_sb_n at one end, ID_MAX of 3 and no fault that run has
+  10,420,167 states and took 290 s. With rst_sb_n at both ends and ID_MAX of 2
+  it had explored 15,020,000 states after 292 s on one thread
+- a fault in the runs of two kinds of reset and of rst_sb_n at both ends, which
+  was not tried
 - in the run of a fault with rst_sb_n, part of the traces in which the fault
   loses the reset end's first INIT after the release. The partner's later
   messages then stay marked (section 4.3) and are dropped, although those that
@@ -491,7 +572,7 @@ as section 1.3.
    * - pipeline_timer_apart
      - TIMER_NEAR_NAK = 0
      - 2,119,500
-     - 18 s
+     - 15 s
      - no error
 
 2.3 Left out
@@ -846,6 +927,17 @@ another partner phase voids it. In the trace above B then waits at step 5 for A'
 INIT of the new phase, which carries seq_lost = 1. With both fixes the two runs
 pass, and each switch alone fails them (section 5).
 
+The runs of rst_lnk_n and rst_sb_n at one end in any order find M9 with
+SEQ_LOST_AT_UP = 1 with both resets at A. After A's rst_lnk_n, B goes back to
+INIT on A's INIT of the new phase and sends INIT(armed, seen) with seq_lost = 0
+and its next expected number 1. A takes it, goes UP with a restart at sequence 0
+and clears seq_lost, before it has sent the INIT that completes B's handshake.
+rst_sb_n at A then restarts A's phase while its link layer stays at sequence 0,
+and both ends come UP without seq_lost: "partner expects a flit never sent".
+With the fix A's INITs after rst_sb_n carry seq_lost = 1, and both ends restart
+together, as the Cecina-LLR Integration Notes (section 7) require of rst_sb_n
+while the link comes UP again after rst_lnk_n.
+
 4.6 Counterexample M11 and its fix
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -952,6 +1044,18 @@ INIT carries seq_lost = 0, because A's decision came from B's answer, and
 where B's last UP restarted. protocol_m12_seq_lost_test fails with it. With the
 window in place the model needs no such test.
 
+Every run with OVERLAP finds M12 again with STALE_TAKEN = 1, in a trace with all
+of its resets asserted at one step. On one thread, the run of rst_sb_n at both
+ends finds the trace in which B sends the answer and the control flit with Ack 0
+during A's rst_sb_n, and rst_sb_n is then asserted at B too. A is released
+first, takes the answer while B is still in reset, goes UP, restarts at sequence
+0 and then receives the Ack 0 that B sent before its reset. A reset of the
+partner therefore does not void a message that the partner sent before it, and
+the window is needed at each end also when both ends are reset at once. In the
+run of rst_lnk_n before rst_sb_n at A, A takes the answer after both releases,
+and in the run of rst_lnk_n at B, B's rst_lnk_n and rst_sb_n both follow its
+answer.
+
 5. Deliberately broken rules
 ----------------------------
 
@@ -966,7 +1070,9 @@ overrun. With RETRY_MARGIN = 2 it ended with credits above the FIFO size
 (52,661 states).
 
 Each run of a fault with rst_lnk_n or rst_fab_n has a broken-rule run on its own
-settings, with one of the switches below.
+settings, with one of the switches below. Each run of rst_lnk_n and rst_sb_n at
+one end or of rst_sb_n at both ends has one with the earlier rule of M9 or M12
+(sections 4.5 and 4.7).
 
 .. list-table:: Switches of the broken reset rules
    :header-rows: 1
@@ -991,6 +1097,34 @@ switch had 4,800,000 states, and its liveness search had nearly stopped with abo
 2,400,000 states unproven when the run was ended after 255 s. The FIFO 2 run is
 therefore shown failing with FAB_RESET_REFUSES.
 
+Every switch was also tried once on the settings of the six runs with OVERLAP,
+on one thread and outside ``run_models.sh``, with the results below.
+SEQ_LOST_AT_UP, DONE_KEPT and ANSWER_LOST_OLD (alone and with SEQ_LOST_AT_UP)
+fail none of them. M7, M9 and M10 need a reset while the link comes UP again
+after rst_lnk_n, and with OVERLAP no reset is asserted after the release of
+rst_lnk_n. The runs of the two resets at one end in any order contain that case.
+
+.. list-table:: Switches on the settings of the runs with OVERLAP
+   :header-rows: 1
+   :widths: 30 70
+
+   * - switch
+     - runs that fail with it
+   * - STALE_TAKEN, CREDIT_BASE_OLD, SB_OVERTAKES
+     - all six
+   * - INIT_PROCESSES, LINK_RESET_SEQ_KEPT
+     - the four with rst_lnk_n
+   * - HANDSHAKE_OLD
+     - protocol_link_sb_reset_overlap_tx and _rx
+   * - CREDIT_ANY_STATE
+     - all but protocol_link_sb_reset_both_ends_tx and _rx
+   * - RETRY_MARGIN = 0
+     - protocol_sb_reset_both_ends and protocol_sb_reset_both_ends_two_way
+   * - STORED_HEADER
+     - protocol_sb_reset_both_ends_two_way
+   * - SEQ_LOST_AT_UP, DONE_KEPT, ANSWER_LOST_OLD
+     - none
+
 .. list-table:: Broken-rule runs
    :header-rows: 1
    :widths: 26 34 22 10 8
@@ -1004,24 +1138,24 @@ therefore shown failing with FAB_RESET_REFUSES.
      - replayed flits carry their stored Ack fields (STORED_HEADER = 1), settings
        of protocol_two_way
      - retry limit exceeded with finite errors
-     - 623,479
-     - 7 s
+     - 353,924
+     - 3 s
    * - protocol_no_margin
      - retry margin 0 (RETRY_MARGIN = 0), one rst_sb_n
      - retry limit exceeded with finite errors
-     - 54,030
+     - 81,383
      - 1 s
    * - protocol_link_reset_seq_kept_tx
      - seq_lost kept at 0 (LINK_RESET_SEQ_KEPT = 1), settings of
        protocol_fault_link_reset_tx
      - partner expects a flit never sent
-     - 61,784
-     - 1 s
+     - 39,145
+     - 0 s
    * - protocol_link_reset_seq_kept_rx
      - seq_lost kept at 0 (LINK_RESET_SEQ_KEPT = 1), settings of
        protocol_fault_link_reset_rx
-     - invariant "credits never exceed the FIFO" failed
-     - 37,569
+     - partner expects a flit never sent
+     - 138,408
      - 1 s
    * - protocol_fab_reset_uncounted
      - cleared entries not freed (FAB_CLEAR_UNCOUNTED = 1), settings of
@@ -1029,106 +1163,149 @@ therefore shown failing with FAB_RESET_REFUSES.
      - liveness property "the link can always drain to a quiet UP state"
        violated
      - 1,885,960
-     - 61 s
+     - 59 s
    * - protocol_fab_reset_refuses_fifo2
      - flits refused in reset (FAB_RESET_REFUSES = 1), settings of
        protocol_fault_fab_reset_fifo2
      - retry limit exceeded with finite errors
-     - 41,016
-     - 1 s
+     - 2,873
+     - 0 s
    * - protocol_m1_init_processes
      - M1, one rst_lnk_n
      - Ack beyond the next sequence number
-     - 11,042
+     - 11,947
      - 0 s
    * - protocol_m2_sb_overtakes
      - M2, one rst_sb_n
      - Ack beyond the next sequence number
-     - 62,488
-     - 0 s
+     - 76,655
+     - 1 s
    * - protocol_m3_handshake
      - M3, one rst_lnk_n
      - Ack beyond the next sequence number
-     - 92,400
-     - 0 s
+     - 111,141
+     - 2 s
    * - protocol_m4_credit_base
      - M4, one rst_sb_n
      - invariant "credits never exceed the FIFO" failed
-     - 93,941
-     - 0 s
+     - 93,726
+     - 1 s
    * - protocol_m6_credit_in_init
      - M6, one rst_lnk_n
      - invariant "credits never exceed the FIFO" failed
-     - 337,386
+     - 360,943
      - 3 s
    * - protocol_m7_answer_lost
      - M7 with SEQ_LOST_AT_UP = 1, one rst_lnk_n
-     - Ack beyond the next sequence number
-     - 301,173
-     - 2 s
+     - partner expects a flit never sent
+     - 590,931
+     - 6 s
    * - protocol_m9_seq_lost_at_up_tx
      - M9, settings of protocol_link_sb_reset_tx
      - partner expects a flit never sent
-     - 199,420
-     - 2 s
+     - 57,228
+     - 1 s
    * - protocol_m9_seq_lost_at_up_rx
      - M9, settings of protocol_link_sb_reset_rx
-     - fabric receives a duplicate
-     - 223,315
-     - 1 s
+     - partner expects a flit never sent
+     - 457,884
+     - 4 s
    * - protocol_m10_done_kept_tx
      - M10, settings of protocol_link_sb_reset_tx
      - partner expects a flit never sent
-     - 2,411,987
-     - 19 s
+     - 1,220,305
+     - 9 s
    * - protocol_m10_done_kept_rx
      - M10, settings of protocol_link_sb_reset_rx
      - partner expects a flit never sent
-     - 551,264
-     - 3 s
+     - 1,192,323
+     - 10 s
    * - protocol_m12_stale_taken
      - M12 (STALE_TAKEN = 1), one rst_sb_n
      - Ack beyond the next sequence number
-     - 65,055
+     - 39,272
      - 1 s
    * - protocol_m12_stale_taken_tx
      - M12, settings of protocol_sb_link_reset_one_end_tx
      - Ack beyond the next sequence number
-     - 63,990
+     - 36,098
      - 0 s
    * - protocol_m12_stale_taken_rx
      - M12, settings of protocol_sb_link_reset_one_end_rx
      - credit overrun: FIFO full
-     - 136,146
-     - 1 s
+     - 57,553
+     - 0 s
    * - protocol_m12_seq_lost_test
      - M12 with the seq_lost test instead of the window (SEQ_LOST_TEST = 1),
        settings of protocol_sb_link_reset_one_end_tx
-     - Ack beyond the next sequence number
-     - 55,815
+     - partner expects a flit never sent
+     - 82,335
      - 0 s
+   * - protocol_m9_seq_lost_at_up_same_end_tx
+     - M9, settings of protocol_link_sb_reset_same_end_tx
+     - partner expects a flit never sent
+     - 665,890
+     - 5 s
+   * - protocol_m9_seq_lost_at_up_same_end_rx
+     - M9, settings of protocol_link_sb_reset_same_end_rx
+     - fabric receives a duplicate
+     - 196,566
+     - 1 s
+   * - protocol_m12_stale_taken_overlap_tx
+     - M12, settings of protocol_link_sb_reset_overlap_tx
+     - Ack beyond the next sequence number
+     - 101,717
+     - 1 s
+   * - protocol_m12_stale_taken_overlap_rx
+     - M12, settings of protocol_link_sb_reset_overlap_rx
+     - fabric receives a duplicate
+     - 117,134
+     - 1 s
+   * - protocol_m12_stale_taken_both_ends
+     - M12, settings of protocol_sb_reset_both_ends
+     - Ack beyond the next sequence number
+     - 48,569
+     - 1 s
+   * - protocol_m12_stale_taken_both_ends_two_way
+     - M12, settings of
+       protocol_sb_reset_both_ends_two_way
+     - Ack beyond the next sequence number
+     - 70,456
+     - 1 s
+   * - protocol_m12_stale_taken_link_both_ends_tx
+     - M12, settings of
+       protocol_link_sb_reset_both_ends_tx
+     - Ack beyond the next sequence number
+     - 183,571
+     - 2 s
+   * - protocol_m12_stale_taken_link_both_ends_rx
+     - M12, settings of
+       protocol_link_sb_reset_both_ends_rx
+     - Ack beyond the next sequence number
+     - 140,184
+     - 1 s
    * - pipeline_no_hold
      - no verdict-window hold (NO_HOLD = 1)
      - Nak loop over its limit
-     - 131,644
-     - 1 s
+     - 23,704
+     - 0 s
    * - pipeline_no_bank_wait
      - a replay of the bank being written starts early (NO_BANK_WAIT = 1)
      - read and write of one bank in one cycle
-     - 15,912
+     - 8,541
      - 0 s
    * - pipeline_m5_hold
      - M5
      - Nak loop over its limit
-     - 11,404
+     - 110,866
      - 0 s
    * - pipeline_m8_read_in_rewind
      - M8 (READ_IN_REWIND = 1)
      - Nak loop over its limit
-     - 108,202
-     - 1 s
+     - 258,182
+     - 2 s
    * - pipeline_m11_read_before_verdict
      - M11 (READ_BEFORE_VERDICT = 1)
      - Nak loop over its limit
-     - 396,012
-     - 3 s
+     - 1,276
+     - 0 s
