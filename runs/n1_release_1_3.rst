@@ -120,7 +120,147 @@ mode at SS and FF. ``make signoff`` took 125 minutes and ended with:
 
 ::
 
-    make signoff: failed: signoff-top flat-timing layout-targets The sign-off command wrote
-``runs/signoff.csv`` in the clone. It was not committed, because the top's
+    make signoff: failed: signoff-top flat-timing layout-targets
+
+The sign-off command wrote ``runs/signoff.csv`` in the clone. It was not committed, because the top's
 run failed, and the record of release 1.1 and 1.2 stays until a record run
 of both levels passes.
+
+3. Record Runs R10 and T9 to T11
+================================
+
+Two changes of the flow answered T8's miss (commits 65405fb and 39e2956):
+
+- The partition's hold repair leaves the status outputs alone, by a false
+  path for hold in its layout-only constraints. Before routing, the flow's
+  estimates put the clk_fab tree 25 ps behind clk_lnk at FF, where R9's
+  extracted layout has 11 ps (reference registers at 238.3 and 212.7 ps at
+  global route, 193.7 and 182.2 ps on the final layout). The repair had
+  given ``sts_replays[4]`` three buffers, 84 ps at SS, while sign-off found
+  74 ps of hold to spare with them. Sign-off still times that hold.
+- The top's ECO stage first takes hold buffers off the paths that miss
+  setup, where the extracted hold through each keeps 10 ps once 1.5 times
+  its delay is gone. In T8, ``u_regs.read_data[0]`` had seven of them,
+  about 250 ps at SS.
+
+R10 and T9 ran ``make signoff SIGNOFF_FLAGS=--record THREADS=4
+HANDOFF_RUN_NAME=T9`` on a clean clone of commit 39e2956 with an empty
+build folder. R10 gave SIGNOFF PASS with setup +65.3 ps at SS and hold
++5.5 ps at FF, and the status outputs' setup slack inside the partition
+rose from +57 to +152 ps. T9 failed its slack item:
+
+::
+
+    FAIL  slack        38 of 42 items passed, 646 s
+            fail hold/shift/FF: -0.034781 ns (at least 0), ahb_haddr[10] to u_regs.address_index[8]$_DFFE_PP_/D; 40 of 14823 endpoints miss, by 0.6461 ns in all
+            fail setup/func/SS: -0.027179 ns (at least 0), u_regs.retry_limit[21]$_SDFF_PP1_/QN to u_port5/cfg_retry_limit[1]; 1 of 12169 endpoints miss, by 0.02718 ns in all
+
+Every status path met setup. The hold misses came from the ECO stage. It
+read the extracted wires for the functional mode's scenes only, and the
+shift mode's scenes, which its constraints define afterwards, were timed
+without wires: the router's timer read 40 ps more hold at FF than
+sign-off, and the new step took off buffers that the register port's AHB
+inputs need in the shift mode. There the register block's clock tree,
+which runs 280 um from its gate in the centre slot to the west channel,
+arrives about 95 ps at FF after the bank controllers' registers that the
+inputs' budgets count from. The setup miss is a configuration output to
+port 5. The repairs had left two or three buffers at each channel stop of
+its 430 um wire, where the path to port 7, 80 um longer, met setup.
+
+T9 was stopped after the top's slack item. The ECO stage now reads the
+wires for the shift mode's scenes too, and takes off the first of two
+buffers within 10 um on a failing path when it drives only the second
+(commit 8f572d9). With the wires read for those scenes, the router's
+timer gave T9's final top the shift mode's hold that sign-off had found
+(−34.78 ps at FF at ``u_regs.address_index[8]``), and the stage, run on
+T9's routed top outside the build, ended with no failing end. T10 ran the same
+command with ``HANDOFF_RUN_NAME=T10`` in the clone of T9, brought to
+commit 8f572d9. Make redid the stages whose inputs had changed, the top's
+ECO stage and those after it, and ran both sign-off runs again. R10 passed
+again with the same figures. T10 missed setup at one end:
+
+::
+
+    OPEN  slack        41 of 42 items passed, 305 s
+            fail setup/func/SS: -0.000726 ns (at least 0), u_port7/sts_error to u_regs.read_data[7]$_DFFE_PP_/D; 1 of 12169 endpoints miss, by 0.000726 ns in all
+
+The router's timer had put the functional mode's worst path at +5.3 ps, 6
+ps better than sign-off read it. The ECO stage now aims 10 ps beyond the
+repairs' own margin, and its count of failing ends covers every scene of
+both modes, where it had taken the first scene only (commit a39930b). T11
+ran the same command in the clone at commit a39930b. The ECO stage
+reported:
+
+::
+
+    eco: 10 ends miss before the repair, 35 with the setup aim of 15 ps
+    hold trim: 252 hold buffers on paths that miss setup, 148 taken off, 104 kept
+    buffer pairs: 12 first buffers of pairs within 10 um taken off paths that miss setup
+    eco: 0 ends miss after the repair, 1 with the setup aim
+
+R10 passed a third time. The top's slack item met every limit, but failed
+because the pending row of T8's setup miss had nothing left to hold:
+
+::
+
+    FAIL  slack        42 of 43 items passed, 649 s
+            fail pending/setup/func/SS: nothing fails under the pending row cecina_llr:slack:setup/func/SS: remove the row
+
+That run was stopped in the top's sign-off. The row was removed (commit
+bac636e), and the top's sign-off and the own checks ran again in the
+clone with ``SIGNOFF_STEPS`` set to every step but the partition's
+sign-off, whose record of the same layout was already written:
+
+::
+
+    PASS  slack        42 of 42 items passed, 612 s
+    SIGNOFF PASS cecina_llr: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+The table below compares the record runs of release 1.3.
+
+=============================  ==========  ==========  ==========  ==========  ==========  ==========
+Figure                         R9          R10         T8          T9          T10         T11
+=============================  ==========  ==========  ==========  ==========  ==========  ==========
+setup slack, SS (ps)           +57.1       +65.3       −66.5       −27.2       −0.7        +8.5
+hold slack, FF (ps)            +3.2        +5.5        +8.5        −34.8       +5.8        +5.8
+cell area (um²)                6,571.8     6,551.6     7,374.8     ``-``       ``-``       7,289.9
+=============================  ==========  ==========  ==========  ==========  ==========  ==========
+
+T11's worst setup path runs from ``u_port7/sts_replays[9]`` to
+``u_regs.replays_sample[121]``. The own checks of T11's run passed but two.
+The four-state reset check, the scan shift of both levels (4 and 36
+chains), the clock report (worst crossing skew 51.6 ps at SS, insertion
+delay of clk_lnk 581.2 ps), the phase report and the hand-off check (the
+top's setup WNS +15.644 ps in OpenSTA against +15.722 ps in the router's
+timer) passed. The flat run passed both modes at SS and missed hold at FF
+in both modes by 0.17 ps at two ends, a clk_lnk to clk_sb crossing inside
+``u_port0`` and ``u_port2``:
+
+::
+
+    run            setup        TNS  fails      hold        TNS  fails    pulse  findings  result
+    func_ss        16.03       0.00      0     12.89       0.00      0   312.65         0  PASS
+    func_ff       289.32       0.00      0     -0.17      -0.20      2   400.15         0  FAIL
+    shift_ss      273.35       0.00      0     12.89       0.00      0  4832.12         0  PASS
+    shift_ff      516.82       0.00      0     -0.17      -0.20      2  4941.06         0  FAIL
+
+In the flat layout the top's clk_sb gate of port 0 ends 22 ps after its
+clk_lnk gate at FF (144.3 against 122.0 ps), a skew that the partition's
+sign-off, with its clock pins aligned, does not see. The layout targets
+failed on the partition's utilization only:
+
+::
+
+    utilization 52.087% (cells alone 51.486%), limit 52.0%
+    FAIL utilization: 52.09% of the core, over 52%
+
+The sign-off command wrote ``runs/signoff.csv`` in the clone, the
+partition's rows in T11's first run and the top's in its second, and that
+record was committed. The release run has not been made.
+
+The partition's utilization stays over its target. Trial N6 laid the
+partition out again from R9's placement on commit 39e2956 with sink
+clusters of 40 um in place of 30 um. Its clock pins stayed at 48.5 ps at
+TT in the flow's own report, but its cells and taps took 6,651.2 um²
+(52.3%), no less than R9's, so the limit of 30 um stays. R10's status
+outputs without hold buffers took 20 um² off R9, which leaves 52.09%.

@@ -849,3 +849,58 @@ the figure was not measured in that run.
      - 0
      - 7,374.8 (own cells)
      - `release 1.3 <n1_release_1_3.rst>`__
+   * - N6
+     - llr_port
+     - 39e2956, with sink clusters of 40 um, from R9's placement
+     - tree, routing, views; TT clock slew 48.5 ps in the flow's report; not used
+     - +67.8 (router)
+     - 0
+     - ``-``
+     - 0
+     - 0
+     - 6,651.2 (with taps)
+     - `release 1.3 <n1_release_1_3.rst>`__
+   * - R10
+     - llr_port
+     - clean clone of 39e2956; its sign-off ran again in the runs of T10 and T11 with the same figures
+     - GDS, views, whole sign-off with --record, SIGNOFF PASS; layout targets fail on utilization (52.09%)
+     - +65.3 (sign-off)
+     - 0
+     - +5.5 (sign-off, FF)
+     - 0
+     - 0
+     - 6,551.6
+     - `release 1.3 <n1_release_1_3.rst>`__
+   * - T9
+     - cecina_llr
+     - the clone of R10
+     - GDS, ECO stage, sign-off up to its slack item, which failed on setup (one configuration output) and on shift hold (40 AHB input paths); stopped
+     - −27.2 (sign-off)
+     - −27.2
+     - −34.8 (sign-off, FF, shift)
+     - 0
+     - 0
+     - ``-``
+     - `release 1.3 <n1_release_1_3.rst>`__
+   * - T10
+     - cecina_llr
+     - the clone of R10 at 8f572d9
+     - ECO stage again, sign-off up to its slack item, which failed by 0.7 ps at one end; stopped
+     - −0.7 (sign-off)
+     - −0.7
+     - +5.8 (sign-off, FF)
+     - 0
+     - 0
+     - ``-``
+     - `release 1.3 <n1_release_1_3.rst>`__
+   * - T11
+     - cecina_llr
+     - the clone of R10 at a39930b, sign-off at bac636e
+     - ECO stage again, GDS, views, whole sign-off with --record, SIGNOFF PASS
+     - +8.5 (sign-off)
+     - 0
+     - +5.8 (sign-off, FF)
+     - 0
+     - 0
+     - 7,289.9 (own cells)
+     - `release 1.3 <n1_release_1_3.rst>`__
