@@ -1560,19 +1560,17 @@ decision across a sideband reset and the receive window after it (sections
 8.3 and 8.4), the Nak loop beside a replay-timer expiry (section 6.4), the
 port disable with a held flit and the register port in reset (interface
 specification, sections 4.3 and 4.7), and lays both levels out again. Its
-record runs R9 and T8 and the layout trials before them are in the run
-record of release 1.3, and the README's targets table gives the figures
-with their runs. The partition gave SIGNOFF PASS in R9. The top missed
-its setup check at SS in T8, by 66.5 ps on the paths from the partitions'
-status outputs to their samples in ``llr_regs``, so release 1.3 is not
-signed off.
+record runs R10 and T11 and the layout trials and record runs before them
+are in the run record of release 1.3, and the README's targets table gives
+the figures with their runs. Both levels gave SIGNOFF PASS, the partition
+in R10 and the top in T11. The release run of release 1.3 has not been
+made.
 
 The credit round trip of section 7.4 falls one cycle short of the plan's
-21 cycles of link latency, and the partition's placed cells take 52.25% of
-its core, over the 52% target. ``signoff/pending`` lists these misses with
-the top's. Figures that
-rest on the SRAM's typical-only timing view remain estimates after
-sign-off.
+21 cycles of link latency, and the partition's placed cells take 52.09% of
+its core, over the 52% target. ``signoff/pending`` lists these misses.
+Figures that rest on the SRAM's typical-only timing view remain estimates
+after sign-off.
 
 17. Revision B by Functional ECO
 ================================

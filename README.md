@@ -10,7 +10,7 @@ partition (`llr_port`). The specification is in `doc/`.
 
 ![Top-level layout](doc/images/cecina_llr_layout.png)
 
-The picture shows the routed top of the record run T8 (574.848 x 297.27
+The picture shows the routed top of the record run T11 (574.848 x 297.27
 um): eight partition strips, the centred bank column with its three tiers
 of SRAM pairs, the PLL keep-out at the middle of the south edge, the top's
 own cells in the channels and the clock wires (blue), with the trunk
@@ -20,13 +20,14 @@ also draws the partition (`doc/images/llr_port_layout.png`).
 
 ## Status
 
-**Release 1.3 is commit f0e5e68. Its record runs R9 (partition) and T8
-(top) ran `make signoff SIGNOFF_FLAGS=--record` on a clean clone with an
-empty build folder and four threads. The partition gave SIGNOFF PASS.
-The top missed its setup check at SS by 66.5 ps, on 24 paths from the
-partitions' status outputs to their samples in `llr_regs`, so release 1.3
-is not signed off, and its release run waits for a record run of both
-levels that passes. The commits after f0e5e68 change documents only.**
+**Release 1.3 is commit bac636e. Its record runs R10 (partition) and T11
+(top) ran `make signoff SIGNOFF_FLAGS=--record` with four threads, and both
+gave SIGNOFF PASS: the partition with setup +65.3 ps at SS and hold +5.5 ps
+at FF, the top with setup +8.5 ps and hold +5.8 ps. R10 and the top's
+placement, tree and routing come from a clean clone of commit 39e2956 with
+an empty build folder; the top's ECO stage was redone at a39930b and the
+top's sign-off at bac636e, in the same clone (`runs/n1_release_1_3.rst`,
+section 3). The release run of release 1.3 has not been made yet.**
 
 Release 1.3 lays both levels out again from the RTL. It carries revision
 B's link-down interrupt (IRQ_STATUS and IRQ_ENABLE bits 15:8, VERSION
@@ -63,6 +64,19 @@ report fails the hand-off on a pair over the limit (with a planted fault
 of each kind, run in CI), and revision B's frozen table names its new
 register bits one by one.
 
+The first record runs of release 1.3 missed the top's setup at SS on the
+paths from the partitions' status outputs to `llr_regs`, 500 um away at
+the west edge. Five changes of the flow closed them. The partition's hold
+repair leaves the status outputs alone, since its estimates before routing
+put clk_fab further behind clk_lnk than the extracted layout does and its
+buffers there cost 84 ps that sign-off did not need. The top's last repair
+on the routed database (`flow/cecina_llr/eco.tcl`) times the shift mode on
+the extracted wires too, takes hold buffers off failing paths where the
+extracted hold in both modes does not need them, takes off the first of
+two buffers standing together on a failing path, and aims 10 ps beyond the
+repairs' margin, because the router's timer read the worst path 6 ps
+better than sign-off.
+
 The ECO stage of release 1.2, its configuration `signoff/cecina_llr_eco.toml`
 and its own checks (`eco/`, `tools/revb.mk`, `tools/revb_checks.mk`,
 `scripts/slack.mk`) are no longer part of the build or CI. They stay in
@@ -72,48 +86,47 @@ signed off: its slack comparison missed the 2 ps target at 6 endpoints at
 SS, and its top's hand-off check missed the 1 ps bound. Release 1.1
 (commit 570ca99, run V2) was signed off.
 
-The hand-off timing check passes at both levels on T8's layout. The top's
-setup WNS reads −64.444 ps in OpenSTA on the hand-off files and −64.429 ps
-in the router's timer, 0.015 ps apart, because the worst path is now a
+The hand-off timing check passes at both levels on T11's layout. The top's
+setup WNS reads +15.644 ps in OpenSTA on the hand-off files and +15.722 ps
+in the router's timer, 0.078 ps apart, because the worst path is a
 register path, which both timers credit alike. The router's timer still
 gives the top's `clk_fab` port paths no reconvergence credit
 (`tools/README.rst`), but none of them is the worst path, so the check's
 pending row of release 1.2 is closed.
 
-The figures below come from the record runs R9 and T8 on commit f0e5e68
-and from the own checks of the same `make signoff` run (125 minutes, which
-ended with `make signoff: failed: signoff-top flat-timing layout-targets`),
-unless a row names another run. `runs/runs.rst` lists every run with its commit, and
-`runs/n1_release_1_3.rst` records the layout trials N1 to N5 that led to
-them.
+The figures below come from the record runs R10 and T11 and from the own
+checks of T11's run, which ended with `make signoff: failed: flat-timing
+layout-targets`, unless a row names another run. `runs/runs.rst` lists
+every run with its commit, and `runs/n1_release_1_3.rst` records the layout
+trials N1 to N6 and the record runs R9, R10 and T8 to T11.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, SS with OCV | 888.9 ps period | partition setup +57.1 ps, hold +3.2 ps (FF) | R9 sign-off |
-| | | top setup **−66.5 ps** (24 endpoints, status outputs of the partitions to their samples in `llr_regs`), hold +8.5 ps (FF) | T8 sign-off |
-| | | flat, functional: setup **−63.9 ps** at SS (14 ends, the same paths), hold +0.8 ps at FF | T8 flat timing |
-| | | flat, shift: setup +123.5 ps at SS, hold +0.8 ps at FF | T8 flat timing |
+| Clock, SS with OCV | 888.9 ps period | partition setup +65.3 ps, hold +5.5 ps (FF) | R10 sign-off |
+| | | top setup +8.5 ps (a status output of port 7 to its sample in `llr_regs`), hold +5.8 ps (FF) | T11 sign-off |
+| | | flat, functional: setup +16.0 ps at SS, hold **−0.17 ps** at FF (2 ends inside u_port0 and u_port2) | T11 flat timing |
+| | | flat, shift: setup +273.4 ps at SS, hold **−0.17 ps** at FF (the same 2 ends) | T11 flat timing |
 | Sustained rate, worst port and direction | 16.0 cycles per flit | 16.0 | bench, test=workload |
 | Nak to first replayed beat, transmitter between flits | 11 cycles | 9, with a replay-timer expiry swept cycle by cycle around the verdict | bench, test=nak |
 | Credit round trip with four FIFO entries | full rate at the specification's longest link latency | **missed**: two looped ports of the block carry 16.0 cycles per flit up to L_data + L_sb = 20 and 16.80 at the plan's 21 | bench, test=round_trip with ports 3 and 4 looped; specification, section 7.4 |
 | Flit delivered whole or not at all, lnk resets one edge apart | every offset around a verdict | 192 cases pass | `make bench-skew` |
 | Divided clocks in phase after reset | checked edge by edge | holds | bench, test=clocks |
-| | | first edge on clk_lnk edge 6 after every release, at every gate and forwarded pin, no glitch | `make phase-report`, T8 netlists with SDF at SS and FF |
-| Skew within each domain, all levels | 100 ps | lnk 63.6 (SRAM clock pins counted), fab 62.1, sb 15.3 (SS) | T8 clock report |
-| clk_lnk to divided clocks at crossing registers, every instance | 80 ps | worst 50.5 (u_port5, SS), 28.9 (top, FF) | T8 clock report |
-| Insertion delay from the PLL pin, clk_lnk | 595 ps | 589.6 (SS, an SRAM clock pin) | T8 clock report |
-| Insertion delay, divided clocks | 715 ps | fab 603.0, sb 585.6 (SS) | T8 clock report |
-| Port registers about their mean | 5% of the period | clk_lnk 24.6 of 44.4 ps (FF), clk_fab 29.4 of 88.9 ps (SS) | T8 clock report |
-| Partition utilization | 52% | **52.25%** | R9 layout targets |
-| Outline goals | partition 12,700 to 13,100 um2, top at most 171,500 um2 | 13,080.5 and 170,885 um2 | R9 and T8 sign-off goals |
-| Top channels | 12 um | widest 11.95 um (end channels) | T8 layout targets |
-| SLVT share | 28% of cells | 0% | T8 layout targets |
-| Static IR drop per rail | 3% summed over the levels | partition VDD 0.30%, VSS 0.26%; top VDD 1.06%, VSS 0.86% | R9 and T8 sign-off |
-| Cells | about 204,000 | 8 x 23,302 + 9,094 = 195,510 logic cells | T8 sign-off |
-| Mutants caught | 26 of 30, 14 of 20 | partition 27 and 20, top 29 and 20 | R9 and T8 sign-off |
+| | | first edge on clk_lnk edge 6 after every release, at every gate and forwarded pin, no glitch | `make phase-report`, T11 netlists with SDF at SS and FF |
+| Skew within each domain, all levels | 100 ps | lnk 58.0 (FF, SRAM clock pins counted), fab 60.3, sb 12.4 (SS) | T11 clock report |
+| clk_lnk to divided clocks at crossing registers, every instance | 80 ps | worst 51.6 (u_port5, SS), 53.1 (top, FF) | T11 clock report |
+| Insertion delay from the PLL pin, clk_lnk | 595 ps | 581.2 (SS, an SRAM clock pin) | T11 clock report |
+| Insertion delay, divided clocks | 715 ps | fab 609.9, sb 589.3 (SS) | T11 clock report |
+| Port registers about their mean | 5% of the period | clk_lnk 31.7 of 44.4 ps (FF), clk_fab 28.2 of 88.9 ps (SS) | T11 clock report |
+| Partition utilization | 52% | **52.09%** | R10 layout targets |
+| Outline goals | partition 12,700 to 13,100 um2, top at most 171,500 um2 | 13,080.5 and 170,885 um2 | R10 and T11 sign-off goals |
+| Top channels | 12 um | widest 11.95 um (end channels) | T11 layout targets |
+| SLVT share | 28% of cells | 0% | T11 layout targets |
+| Static IR drop per rail | 3% summed over the levels | partition VDD 0.30%, VSS 0.26%; top VDD 1.05%, VSS 0.86% | R10 and T11 sign-off |
+| Cells | about 204,000 | 8 x 23,302 + 9,094 = 195,510 logic cells | T11 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 | partition 27 and 20, top 29 and 20 | R10 and T11 sign-off |
 | Surviving mutants proved equivalent | no limit | 7, 21 and 30; 25 from the first lnk reset on | M3 |
-| Coverage, lines and branches | 90% | partition 99.4% and 99.0%, top 99.5% and 99.1% | R9 and T8 sign-off |
-| Scan chains shifted | every chain | 4 of 4 (partition), 36 of 36 (top) | T8 scan shift |
+| Coverage, lines and branches | 90% | partition 99.4% and 99.0%, top 99.5% and 99.1% | R10 and T11 sign-off |
+| Scan chains shifted | every chain | 4 of 4 (partition), 36 of 36 (top) | T11 scan shift |
 
 The figures of the SRAM paths rest on the SRAM's typical-only timing view
 and are estimates. Each SRAM is counted at 3.5 mW for IR drop.
@@ -129,7 +142,8 @@ Closed:
   the specification's rules. The sideband reset delivers the messages sent
   during it after the release, faults and resets are combined in the runs
   that `doc/models.rst` lists, including `rst_lnk_n` with `rst_sb_n` at one
-  end, and each earlier rule and each new broken rule is shown failing.
+  end in any order and `rst_sb_n` at both ends at once, and each earlier
+  rule and each new broken rule is shown failing.
 - The full RTL at full size, `RX_FIFO_FLITS` = 4, with revision B and the
   repairs of release 1.3.
 - The self-checking bench: twelve runs at both levels, and the partition
@@ -137,8 +151,8 @@ Closed:
 - Flat timing of both levels in both modes at SS and FF (`make
   flat-timing`), with the partition's scan inputs on a shift-mode hold
   budget 45 ps ahead of the mean arrival
-  (`runs/w1_scan_budget_and_handoff.rst`). Its functional mode at SS fails
-  on T8's layout (see Open).
+  (`runs/w1_scan_budget_and_handoff.rst`). Both modes miss hold at FF by
+  0.17 ps on T11's layout (see Open).
 - The clock report counts the sixteen SRAM clock pins as clk_lnk sinks, each
   tapped through a buffer of its own (`runs/w2_sram_clock_pins.rst`).
 - The forwarded clocks measured at their pins by static timing at SS and FF
@@ -159,17 +173,18 @@ Open:
   one per 16.80 at 21, the plan's longest link latency for four FIFO
   entries. The specification (section 7.4) and the integration notes
   (section 8) state the bound of 20, and the round_trip run holds it.
-- The top's setup at SS (`signoff/pending`): 24 paths from the partitions'
-  status outputs to their clk_fab samples in `llr_regs` miss by up to
-  66.5 ps in T8, and the flat run by 63.9 ps. The partition's hold repair
-  put four buffers on `sts_replays[4]` where N1 had one, and its Liberty
-  gives that output 506 ps from the clock against 422 ps in N1. The top's
-  repair on extracted wires left the paths as they were. A new layout of
-  both levels is needed.
-- The partition's utilization (`signoff/pending`): 52.25% of the core in
-  R9, over the 52% target. The 30 um limit on sink clusters, which brought
-  the receive FIFO's clock pins under 60 ps at TT, added about 36 um² of
-  cells, and the outline goal leaves no room for a larger core.
+- Flat timing at FF (`signoff/pending`): both modes miss hold by 0.17 ps
+  at two ends inside u_port0 and u_port2, a clk_lnk to clk_sb crossing
+  (`u_rx_fifo.free_entries[3]` to `u_credit.sb_tx_msg[19]`). The top's
+  clk_sb gate of port 0 ends 22 ps after its clk_lnk gate at FF, which the
+  partition's own sign-off, with its clock pins aligned, does not see. No
+  change was tried.
+- The partition's utilization (`signoff/pending`): 52.09% of the core in
+  R10, over the 52% target by about 11 um² of cells. Wider sink clusters
+  (trial N6) saved nothing, and the outline goal leaves room for one more
+  row only, which would give 52.04%.
+- The release run of release 1.3, which compares its figures with the
+  record of R10 and T11 in `runs/signoff.csv`, has not been made.
 - Mutant 90 of earlier releases and its argued reason are gone with the
   word offer that it mutated. Run M3 proved the present survivors 7, 21 and 30 on
   the present RTL, and 25 only from the first lnk reset on: from power-up
@@ -177,9 +192,10 @@ Open:
   (specification, section 15.2).
 - The IR figures hold every M9 strap at the supply, so the drop of a bump
   pattern is not modelled.
-- The protocol model's runs of two kinds of reset assert `rst_lnk_n` only
-  inside `rst_sb_n` at the same end, and never `rst_sb_n` at both ends at
-  once (`doc/models.rst`).
+- The protocol model runs `rst_sb_n` at both ends at once and `rst_lnk_n`
+  with `rst_sb_n` at one end in any order, but not `rst_sb_n` at both ends
+  one after the other, `rst_lnk_n` apart from a reset of both sidebands,
+  or a fault with two kinds of reset (`doc/models.rst`, section 1.4).
 - The flat timing runs in OpenSTA; `tools/README.rst` gives the reason.
 - In the bench a link comes UP at a clk_fab edge, so an UP of one clk_lnk
   cycle is never sampled.
@@ -209,8 +225,9 @@ levels, the partition bench with skewed lnk resets, the four-state reset
 check, the crossing report's planted faults on a small case, the partition
 flow through placement with its checks, the equivalence proof of the placed
 partition netlist against the RTL, the early sign-off checks of both levels
-and the floorplan check. `.ci/run` on a clean clone of commit a197631 with
-an empty HOME passed in 971 s (16 minutes, against the 20-minute aim).
+and the floorplan check. `.ci/run` on a clean clone of commit fb8dce6 with
+an empty HOME passed in 1,027 s (17 minutes, against the 20-minute aim),
+beside the record run T11.
 
 ## Tools
 
