@@ -3,12 +3,17 @@
 # ============================================================================
 
 # Outline. The width is 852 sites and 958.5 M5 pitches, so that a mirrored
-# copy keeps its M5 pins on the top's M5 tracks.
+# copy keeps its M5 pins on the top's M5 tracks. The core keeps 5 sites
+# from the east and west edges and 2 rows from the north and south edges,
+# where the pins stand. The allowance for the tree and repair is the growth
+# of cells and taps over the scan-swapped netlist that record run R10 gave
+# (12.3%), and one point more, so that the routed partition stays under the
+# target.
 set die_width             46.008
-set core_margin_x         0.540
+set core_margin_x         0.270
 set core_margin_y         0.540
 set target_utilization    0.52
-set repair_allowance      0.12
+set repair_allowance      0.13
 
 # Placed band: from two points under the target less the allowance still
 # to come, up to two points over the target
@@ -26,13 +31,15 @@ set control_pin_pitch     1.008
 set status_pin_pitch      0.480
 
 # Power grid. The top feeds each strap through stacks from its M8 mesh,
-# and the straps are wide enough for two cuts a row in those stacks.
+# and the straps are wide enough for two cuts a row in those stacks. The
+# offset counts from the core's west edge, 0.270 um inside the outline, so
+# the first strap's centre line stays 3.168 um inside it.
 set rail_width            0.018
 set strap_layer           M5
 set strap_width           0.216
 set strap_spacing         0.072
 set strap_pitch           5.376
-set strap_offset          2.628
+set strap_offset          2.898
 set min_route_layer       M2
 set max_route_layer       M5
 
