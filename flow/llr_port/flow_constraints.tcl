@@ -22,3 +22,20 @@ set_input_delay {*}[at_mean_arrival clk_lnk] -min -45 [get_ports {scan_in[*]}]
 # constraints, and the top repairs the hold of the whole path where it
 # falls short.
 set_false_path -hold -to [get_ports {sts_*}]
+
+# At the top, each clock of a port comes through a clock gate of its own,
+# and the gates' delays differ by a few ps at FF, which the partition's
+# sign-off, with its clock pins aligned, cannot see. In record run T11's
+# flat run, u_rx_fifo.free_entries[3] to u_credit.sb_tx_msg[19] (clk_lnk to
+# clk_sb) kept 6.98 ps of hold in the partition alone and missed by 0.17 ps
+# in u_port0: the clk_sb gate took 25.7 ps late against 19.5 ps early for
+# the clk_lnk gate. Hold repair therefore keeps 10 ps more on every path
+# between two of the partition's clocks than on paths within one clock:
+# 18 ps in place of the functional constraints' 8 ps.
+foreach launch {clk_lnk clk_fab clk_sb} {
+    foreach capture {clk_lnk clk_fab clk_sb} {
+        if {$launch ne $capture} {
+            set_clock_uncertainty -hold 18 -from [get_clocks $launch] -to [get_clocks $capture]
+        }
+    }
+}
