@@ -43,6 +43,31 @@ for {set port 0} {$port < $partition_count} {incr port} {
 }
 
 # ============================================================================
+# Clock gates
+# ============================================================================
+
+# Each clock gate of the RTL is an ICGx1 in RVT. The port gates drive the
+# partitions' clock pins, where the partitions' trees start. The partition's
+# views measure those trees from an ideal edge at the pin, and the weak
+# gate's slow edge made them later in the flat layout of trial N11: the
+# clk_lnk registers' mean arrival at SS was 548.9 ps there against 535.3 ps
+# in this level's estimate from the views, and the flat run's port budgets
+# counted from a register 18.9 ps later than this level's did (phy_rx_data
+# to u_port0 at -0.16 ps flat, +19.36 ps here). Every gate becomes the
+# stronger LVT gate of the same function, as in the partitions, which keeps
+# the edge at the pin sharp and the gates' delays moving from SS to FF as the
+# LVT trees behind them do.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set gate_count 0
+foreach inst [$block getInsts] {
+    if {[string match u_clk_gen.*.u_icg [$inst getName]] && [$inst getMaster] ne $gate_master} {
+        $inst swapMaster $gate_master
+        incr gate_count
+    }
+}
+puts "clock gates: $gate_count made [$gate_master getName]"
+
+# ============================================================================
 # Trunk
 # ============================================================================
 

@@ -99,9 +99,12 @@ set scan_clock_buffer     BUFx8_ASAP7_75t_R
 set scan_clock_y          18.0
 
 # Register trees. The slew aim is at SS, so that clock pins stay under 60 ps
-# at TT.
-set clock_buffers         {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set clock_root_buffer     BUFx12f_ASAP7_75t_R
+# at TT. The buffers are LVT, as in the partitions' trees and the pads, so
+# that a tree matched to the partitions at SS stays matched at FF: with RVT
+# trees under the LVT pads, trial N12's bank registers (clk_lnk) matched the
+# partitions' at SS (+3.8 ps) and arrived 36.1 ps before them at FF.
+set clock_buffers         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer     BUFx12f_ASAP7_75t_L
 set clock_max_skew        15
 set clock_max_slew        70
 
