@@ -560,8 +560,9 @@ was worked through.
 Revision B, the link-down interrupt built as an ECO on the routed top of
 release 1.1, was reviewed before its patch was written by a reader who had
 no part in it and was given only the requirements, the specification with
-its section 17 and the interface specification. Each finding below held
-when it was worked through. Runs B1 to B10 are those of the runs table.
+its section on the ECO (now section 10 of the run record Runs B1 to B33:
+Revision B by Functional ECO) and the interface specification. Each finding
+below held when it was worked through. Runs B1 to B10 are those of the runs table.
 
 .. list-table::
    :header-rows: 1
@@ -583,7 +584,8 @@ when it was worked through. Runs B1 to B10 are those of the runs table.
        registers' data pins. Half the patterns are word transfers to mapped
        offsets, every net that the change uses is proved equal by a solver,
        and the patched netlist is proved equal to the revision B netlist at
-       every register before the layout runs (section 17.2).
+       every register before the layout runs (run record Runs B1 to B33:
+       Revision B by Functional ECO, section 10.1).
      - The ECO stage's patch report (2,679 registers proved), and the
        sign-off equivalence and RTL checks of revision B.
    * - E2
@@ -615,8 +617,8 @@ when it was worked through. Runs B1 to B10 are those of the runs table.
        port 7 through the next state of IRQ_STATUS to ``read_data[8+p]``,
        and gave no figure or repair for the tight path.
      - medium
-     - The path is in section 17.4. The link-down term enters at the last
-       gate before the register. In run B1 a copy of the resynthesized cone
+     - The path is in section 10.3 of that run record. The link-down term
+       enters at the last gate before the register. In run B1 a copy of the resynthesized cone
        missed setup by 80.8 ps on this path; the written change meets it.
      - Flat timing and the sign-off timing of revision B, run B1 and the
        run record.
@@ -624,8 +626,8 @@ when it was worked through. Runs B1 to B10 are those of the runs table.
      - The 2 ps rule's exempt set was not defined, and the two readings
        disagree on released endpoints that share a net with the change.
      - low
-     - Section 17.6 defines it: the nets whose pins the ECO changes, the
-       outputs of the changed registers and every endpoint that they reach
+     - Section 10.5 of that run record defines it: the nets whose pins the
+       ECO changes, the outputs of the changed registers and every endpoint that they reach
        through data arcs. Shared clock and enable trees are not exempt.
      - ``make slack-compare``, which prints the excluded count.
    * - E6
@@ -685,8 +687,8 @@ when it was worked through. Runs B1 to B10 are those of the runs table.
        the ECO layout still described revision A, and VERSION's reset was
        given as unset.
      - low
-     - Interface section 7.3, the integration notes and section 17.6 state
-       them, and VERSION's reset is 0x4C4C5202.
+     - Interface section 7.3, the integration notes and that run record's
+       section 10.5 state them, and VERSION's reset is 0x4C4C5202.
      - ``make revb-scan-shift-top`` and the steps of ``make signoff``.
 
 8. Release 1.3 Review

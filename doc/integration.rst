@@ -554,10 +554,8 @@ cells as drawn.
 13. Revision B
 ==============
 
-Revision B is the top of release 1.1 with the link-down interrupt added by
-an ECO on its routed database. The partition, the pins, the outline, the
-abstract, the clocks and every port budget are those of revision A, and
-software sees the changes below.
+The block of release 1.3 is revision B: revision A with the link-down
+interrupt. Software sees the changes below.
 
 =====================  ==========================================================
 Item                   Revision B
@@ -574,24 +572,5 @@ link-down interrupt, and a driver that reads VERSION can tell the
 revisions apart. The exact behaviour at resets and colliding requests is
 given in the Cecina-LLR Interface Specification, section 7.
 
-The abstract of revision B is byte-identical to revision A's (``make
-revb-lef-check``; both SHA-256 20895c75...0f859e). Its timing views, netlist,
-parasitics and stand-alone constraints are written from its own layout and
-must replace revision A's in chip timing. Their port budgets are revision
-A's, but each counts from the register nearest the mean arrival of its
-clock, and the new sinks move the mean of clk_fab. In revision B that
-register is ``u_regs.replays_sample[55]`` (early 498.78 ps, late 577.49 ps
-at SS), where revision A's is ``u_regs.replays_sample[113]`` (497.66 and
-576.73 ps), so the stand-alone constraints of revision B place every
-clk_fab port delay 1.12 ps later on the early side and 0.76 ps later on
-the late side (run B29's hand-off set; in release 1.2 as run V3 made it
-the register was ``u_regs.crc_errors_sample[29]``, 0.53 and 0.50 ps
-later). The clk_lnk budgets count from the same register as in revision
-A, and the clk_sb budgets from their clock gates, as before. The sixteen
-new flops join top
-chain 33, which grows from 664 to 680 flops and still does not invert. The
-other 35 chains are as in section 9.
-
-``make signoff`` builds both revisions. Revision B's hand-off set is
-gathered by ``make revb-handoff`` into ``build/revb/handoff`` with the same
-files as section 12.
+Revision B has one layout and one hand-off set, those that sections 2 to
+12 describe.

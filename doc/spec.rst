@@ -1572,16 +1572,15 @@ its core, over the 52% target. ``signoff/pending`` lists these misses.
 Figures that rest on the SRAM's typical-only timing view remain estimates
 after sign-off.
 
-17. Revision B by Functional ECO
-================================
+17. Revision B
+==============
 
 Revision B adds the link-down interrupt of section 10 and changes no other
-function. Release 1.2 was built as an ECO on the routed top of release
-1.1, as this section describes. From release 1.3 on, revision B's RTL change
-is part of ``rtl/`` and both levels are laid out again from the RTL, so the
-ECO stage, its sign-off configuration and its checks are no longer part of
-the build. Their scripts and patches stay in ``eco/`` and ``tools/`` and
-run at commit 307c428, the last at which ``make`` built release 1.2.
+function. It is part of ``rtl/``, and both levels are laid out from it as
+sections 11 to 13 describe, with one layout and one hand-off set. The
+scripts and patches that once built it as an ECO on the routed top of
+release 1.1 stay in ``eco/`` and ``tools/``, outside the build and CI, and
+run at commit 307c428.
 
 17.1 RTL Change
 ---------------
@@ -1601,12 +1600,10 @@ Signal                   Revision B
 read data                IRQ_STATUS and IRQ_ENABLE give 16 bits, VERSION 0x4C4C5202
 =======================  ========================================================
 
-The RTL change, the reference model's change and the new bench cases are
-patches in ``eco/`` that ``make`` applies to a copy of the sources in the
-build folder. The released sources are not edited.
+17.2 Bench Cases
+----------------
 
-The new cases join the released runs of section 15.1, after their own
-steps, so that the workload's figures stay as they are. Among them, the
+The cases of revision B are in the runs of section 15.1. The
 ``errors`` run reaches a retry limit on a disabled port whose link is UP,
 and cuts twelve UPs one clk_lnk cycle apart by ``rst_lnk_n``. In the bench a
 link comes UP at a clk_fab edge, so an UP of one clk_lnk cycle is never
@@ -1615,155 +1612,6 @@ sampled and sets no bit, and every two cycles more add one sample. The
 edges across a drop and checks that the bit is set one edge before the
 first read of 0. It then disables ports 2 and 7 with their links UP and no
 error, which sets no bit, and takes both links down while disabled by
-``rst_sb_n``, a partner restart and ``rst_lnk_n``. An event masked on a
-disabled port without an error passed every run before this case, since
-the retry-limit case always shows its error cycle.
-
-17.2 Gate-Level Change
-----------------------
-
-The gate change is written from the RTL change, as gates that add
-revision B's terms at the data pin of each changed register, so that the
-released cones stay as they are. Its inputs are named by their function of
-registers and pins (the write strobes of IRQ_STATUS and IRQ_ENABLE, the
-read selects of VERSION, IRQ_STATUS and IRQ_ENABLE, the reset, the link-up
-samples, ``sts_link_up`` and ``ahb_hwdata[15:8]``). Each input is bound to
-the nearest released net that carries it. Candidates come from a
-simulation of the routed netlist over 256 patterns, half of them word
-transfers to mapped offsets with a write pending to a mapped register, so
-that the decodes are seen true. A candidate is used only after a solver
-proves it equal to the input's function. A decode that no released net
-carries is built from the largest released parts that the solver proves.
-
-The patched netlist is then compared with the synthesized revision B
-netlist at every register, by the same solver, and the stage fails on any
-difference or on a register that either side changes alone. The registers
-that the change touches are given below.
-
-=====================================  ========  ==============================
-Register                               Count     Change
-=====================================  ========  ==============================
-``u_regs.irq_status[15:8]``            8         new
-``u_regs.irq_enable[15:8]``            8         new
-``u_regs.irq_request``                 1         OR of eight more terms
-``u_regs.read_data[15:8]``             8         OR of the two new sources
-``u_regs.read_data[1]``                1         OR of the VERSION read select
-``u_regs.read_data[0]``                1         AND with the inverse of that select
-=====================================  ========  ==============================
-
-No released cell is removed. The sign-off command's equivalence check proves
-the patched layout's netlist against the new netlist, and its RTL check
-against the patched RTL.
-
-17.3 Placement, Clock and Scan
-------------------------------
-
-The register block sits in the west channel, x = 1.2 to 10.6 um and y =
-89 to 208 um. Each new cell's target is the centroid of the pins on its
-nets (each net weighted by one over its pin count, 30 rounds, released
-cells fixed). A cell that drives a released cell (the read-data, VERSION
-and request gates) stays at its target, beside the register that it feeds.
-Every other new cell keeps to the near-empty rows just above the register
-block, y = 137 to 160 um, where its wires pass few released ones. New cells
-keep 1 um from the core's west edge. Each then takes the nearest run of
-filler sites; only filler cells are taken from under them. Released cells
-are held in place while the new paths are repaired, and no released cell
-moves. *Revision B addition:* this placement replaced the first one, in
-which each cell stood at the free site nearest its anchor (the flops beside
-the flops of the same field for bits 7:0, the gates beside the register
-that they feed); the run record's trials B12 to B25 give the reasons.
-
-The new flops are scan flops (SDFH) clocked from the clk_fab tree of the
-register block. They get a leaf buffer of their own, of the master of the
-leaf that clocks ``u_regs.irq_status[7:0]``, fed through a BUFx2 that
-stands beside the driver of that leaf's input net. The released tree then
-gains one input pin of 0.51 fF and a wire of about a micrometre, where the
-leaf buffer itself would add 0.80 fF. The new leaf drives 16 clock pins,
-against 23 on the released leaf of bits 7:0, and the clock report gives
-the arrival of the new sinks.
-
-The flops are placed first and then join the top chain at the released flop
-nearest to their centre, in order of distance from it. The chain grows by
-16 flops, an even number, so its inversion is as before. Their scan enable
-comes from a buffer of their own beside the anchor flop, on the anchor's
-own enable net, which gains one pin: a tap higher in the enable tree
-slowed every enable pin below it by 2 ps (Cecina-LLR Design Review,
-finding E2).
-
-17.4 Timing of the New Paths
-----------------------------
-
-Each new path is of a kind that the released top already times, as below.
-
-=============================================  ===========================  =====================================
-Path                                           Clocks                       Released path of the same kind
-=============================================  ===========================  =====================================
-``sts_link_up`` to ``read_data[8+p]``          clk_lnk to clk_fab, aligned  ``sts_error`` to ``read_data[p]``
-``sts_link_up`` to ``irq_status[8+p]``         clk_lnk to clk_fab, aligned  ``sts_error`` to ``irq_status[p]``
-``ahb_hwdata[15:8]`` to the new registers      input, 980 ps budget         ``ahb_hwdata`` to ``replay_timeout``
-``ahb_haddr`` to ``read_data``                 input, 980 ps budget         the same, through the released mux
-new registers to ``read_data``                 clk_fab                      ``irq_status[7:0]`` to ``read_data``
-new registers to ``irq_request``               clk_fab                      ``irq_status[7:0]`` to ``irq_request``
-=============================================  ===========================  =====================================
-
-The first two have one clk_lnk period less the clk_fab setup uncertainty
-(53.3 ps), because the constraints give a crossing the uncertainty of its
-capture clock. The path from port 7 is the longest. A read must show a bit
-at the edge that sets it, so ``read_data[8+p]`` takes the bit's next state,
-and the link-down term enters at the last gate before the register. The
-VERSION gates of ``read_data[1:0]`` add one gate to the released read path
-of those bits, which was the worst flat path of revision A (+18.5 ps). A
-released net with less than 60 ps of setup slack that the change would load
-keeps its load: a clone of its driver beside it drives the new gates
-instead. The reset and the write data reach the new gates through buffers of
-their own, so that the repair can delay them for hold without touching the
-late link-down paths. Setup and hold misses are repaired in both modes with
-released cells held, by sizing new cells and by buffers on new nets, to a
-hold margin of 40 ps, because sign-off reads these paths with up to 30 ps
-less hold than the layout session. The buffers in front of a changed
-register's new gate may be sized in their place, since the released paths
-through them gain that gate. No repair moves a cell or removes one.
-
-17.5 Routing and Views
-----------------------
-
-The new and changed nets are routed by incremental global and detailed
-routing on the released routed database. The stage then fills the free
-sites again, connects supplies, and writes the database, netlist, DEF,
-parasitics, GDS and hand-off views of revision B. The abstract, pins and
-budgets are those of revision A.
-
-17.6 Estimate and Targets
--------------------------
-
-The estimate below was made from the RTL change before the first run of
-the stage.
-
-==========================  ========  ===========================================
-Item                        Estimate  Made up of
-==========================  ========  ===========================================
-cells added                 120       16 flops, 1 clock buffer, about 85 gates,
-                                      about 18 hold and drive buffers
-cells removed               15        read-data and request gates that the new
-                                      gates replace
-nets rerouted               150       about 110 new nets and 40 released nets
-                                      with a new load or driver
-==========================  ========  ===========================================
-
-The ECO's sign-off configuration holds these as goals. No start cell may
-move or go, and at most twice the estimate may be added or rerouted. The
-written change needs no released cell removed, so none may be.
-
-A project check holds the endpoints outside the change's fan-in and fan-out
-to within 2 ps of their released setup and hold slack, at SS and FF in both
-modes. The fan-in and fan-out are the nets whose pins the ECO changes (new
-nets, and released nets that gain or lose a pin) and every endpoint that
-such a net reaches through data arcs. An endpoint that only shares a clock
-or scan-enable tree with the change is held to 2 ps. The check prints the
-excluded endpoints with their count.
-
-``make signoff`` runs the sign-off command on revision B and the project
-checks of section 14 on its layout: the four-state reset check on the
-patched RTL, the scan shift through every chain, flat timing, the clock
-and crossing-skew reports with the new sinks, the divided-clock start, the
-layout targets and the hand-off check, beside the slack comparison.
+``rst_sb_n``, a partner restart and ``rst_lnk_n``. The retry-limit case
+always shows its error cycle, so without this case an event masked on a
+disabled port without an error would pass every run.

@@ -114,7 +114,7 @@ reason = "revb_* are the ECO's own gates, buffers, clock leaf buffer with the sm
 # ============================================================================
 
 # Set before the first run from the estimate of 120 cells and 150 nets
-# (specification, section 17.6)
+# (run record Runs B1 to B33: Revision B by Functional ECO, section 10.5)
 [[goal]]
 figure = "cells_added"
 max = 240
