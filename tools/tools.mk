@@ -17,6 +17,10 @@ EQ_WALL_S    ?= 1800
 # Settings of a router session that is compared with the plain timer
 PNR_PLAIN_TIMER = tools/plain_timer.tcl
 
+# Router estimates of the layout stages, sourced by them
+PNR_ESTIMATES   = tools/estimates.tcl
+export PNR_ESTIMATES
+
 # ============================================================================
 # Synthesis
 # ============================================================================
