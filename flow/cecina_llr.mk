@@ -22,7 +22,7 @@ PORT_VIEW_LEF       = $(PORT_VIEWS_DIR)/llr_port.lef
 export TOP_SDC_SHIFT TOP_PLACE_DIR TOP_CTS_DIR TOP_ROUTE_DIR TOP_ECO_DIR TOP_FINAL_DIR PORT_VIEW_SLOW PORT_VIEW_FAST
 
 TOP_STAGE_COMMON    = flow/cecina_llr.mk flow/read_constraints.tcl flow/cecina_llr/settings.tcl \
-                      flow/cecina_llr/summary.tcl \
+                      flow/cecina_llr/summary.tcl $(PNR_ESTIMATES) \
                       $(SEQ_LIBS)
 TOP_PLACE_INPUTS    = flow/cecina_llr/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(TOP_STAGE_COMMON) \
                       $(PORT_VIEW_SLOW) $(STAMP_DIR)/floorplan-top.stamp
@@ -31,7 +31,7 @@ TOP_CTS_INPUTS      = flow/cecina_llr/cts.tcl flow/cecina_llr/corners.tcl flow/c
                       $(PORT_VIEWS_DIR)/clock_arrival_ff.txt \
                       $(TOP_SDC_SHIFT) $(PORT_VIEW_FAST) $(STAMP_DIR)/place-top.stamp
 TOP_ROUTE_INPUTS    = flow/cecina_llr/route.tcl $(STAMP_DIR)/cts-top.stamp
-TOP_ECO_INPUTS      = flow/cecina_llr/eco.tcl flow/cecina_llr/hold_trim.tcl $(STAMP_DIR)/route-top.stamp
+TOP_ECO_INPUTS      = flow/cecina_llr/eco.tcl flow/cecina_llr/hold_trim.tcl $(PNR_ESTIMATES) $(STAMP_DIR)/route-top.stamp
 TOP_FINISH_INPUTS   = flow/cecina_llr/finish.tcl scripts/merge_gds.py $(PORT_FINAL_GDS) \
                       $(STAMP_DIR)/eco-top.stamp
 

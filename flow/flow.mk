@@ -29,7 +29,7 @@ export TOP_NETLIST TOP_SDC_FUNC TOP_FLOORPLAN_DIR
 PORT_FLOORPLAN_INPUTS = flow/flow.mk flow/kit.tcl flow/read_constraints.tcl flow/scan_swap.tcl \
                         flow/llr_port/settings.tcl flow/llr_port/floorplan.tcl \
                         $(PORT_SDC_FUNC) $(PORT_NETLIST)
-PORT_PLACE_INPUTS     = flow/llr_port/place.tcl flow/scan_stitch.tcl \
+PORT_PLACE_INPUTS     = flow/llr_port/place.tcl flow/scan_stitch.tcl $(PNR_ESTIMATES) \
                         $(STAMP_DIR)/floorplan-port.stamp
 TOP_FLOORPLAN_INPUTS  = flow/flow.mk flow/kit.tcl flow/read_constraints.tcl \
                         flow/cecina_llr/settings.tcl flow/cecina_llr/floorplan.tcl \
@@ -117,7 +117,7 @@ PORT_FINAL_GDS      = $(PORT_FINAL_DIR)/final.gds
 export LIB_FAST LIB_TYP PORT_SDC_SHIFT
 export PORT_CTS_DIR PORT_ROUTE_DIR PORT_FINAL_DIR PORT_VIEWS_DIR
 
-PORT_STAGE_COMMON   = flow/read_constraints.tcl flow/llr_port/flow_constraints.tcl \
+PORT_STAGE_COMMON   = flow/read_constraints.tcl flow/llr_port/flow_constraints.tcl $(PNR_ESTIMATES) \
                       flow/llr_port/corners.tcl flow/llr_port/summary.tcl flow/llr_port/clock_padding.tcl \
                       flow/llr_port/finish_settings.tcl $(SEQ_LIBS)
 PORT_CTS_INPUTS     = flow/llr_port/cts.tcl $(PORT_STAGE_COMMON) $(STAMP_DIR)/place-port.stamp

@@ -37,10 +37,11 @@ source flow/scan_swap.tcl
 
 read_constraints $::env(TOP_SDC_FUNC)
 source $platform_dir/setRC.tcl
-# Estimates foretell the extraction from its rules, as in the partition
-# flow. With the layer values alone, trial N13's tree stage gave 5,981 hold
-# buffers to paths that then missed setup on the routed top (540 ends).
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+# The router's estimates foretell the extraction from its rules, as in the
+# partition flow. With the layer values alone, trial N13's tree stage gave
+# 5,981 hold buffers to paths that then missed setup on the routed top
+# (540 ends).
+source $::env(PNR_ESTIMATES)
 set_dont_use $::env(DONT_USE_CELLS)
 
 # ============================================================================

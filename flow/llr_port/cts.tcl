@@ -21,11 +21,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # Clock wires are routed on M5 over the rows, so they are estimated there
 set_wire_rc -clock -layer $clock_wire_layer
-# Estimates foretell the finish stage's extraction from its rules. With the
-# platform's layer values alone, record run R10's global routes put the
-# clk_fab tree's mean arrival at 261.4 ps at FF against 208.8 ps extracted,
-# and the repair there added 951 hold buffers.
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+# The router's estimates foretell the finish stage's extraction from its
+# rules. With the platform's layer values alone, record run R10's global
+# routes put the clk_fab tree's mean arrival at 261.4 ps at FF against
+# 208.8 ps extracted, and the repair there added 951 hold buffers.
+source $::env(PNR_ESTIMATES)
 
 # ============================================================================
 # Scan input buffers

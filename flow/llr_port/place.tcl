@@ -14,11 +14,11 @@ read_db $::env(PORT_FLOORPLAN_DIR)/floorplan.odb
 read_constraints $::env(PORT_SDC_FUNC)
 
 source $platform_dir/setRC.tcl
-# Estimates foretell the finish stage's extraction from its rules. With the
-# platform's layer values alone, record run R10's global routes put the
-# clk_fab tree's mean arrival at 261.4 ps at FF against 208.8 ps extracted,
-# and the repair there added 951 hold buffers.
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+# The router's estimates foretell the finish stage's extraction from its
+# rules. With the platform's layer values alone, record run R10's global
+# routes put the clk_fab tree's mean arrival at 261.4 ps at FF against
+# 208.8 ps extracted, and the repair there added 951 hold buffers.
+source $::env(PNR_ESTIMATES)
 set_dont_use $::env(DONT_USE_CELLS)
 
 # ============================================================================
