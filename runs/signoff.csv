@@ -4,19 +4,19 @@ cecina_llr,bench_cycles,4376
 cecina_llr,bench_lnk_cycles_per_flit,16
 cecina_llr,bench_looped_cycles_per_flit,16
 cecina_llr,bench_nak_loop_cycles,9
-cecina_llr,cell_area_um2,7289.91
-cecina_llr,core_area_um2,169001
-cecina_llr,die_area_um2,170885
+cecina_llr,cell_area_um2,6067.31
+cecina_llr,core_area_um2,168537
+cecina_llr,die_area_um2,170419
 cecina_llr,excepted_endpoints,214
 cecina_llr,exceptions,16
-cecina_llr,hold_slack_ns,0.005752
+cecina_llr,hold_slack_ns,0.014286
 cecina_llr,max_delays_ns,0.889
 cecina_llr,period_ns,0.888889
-cecina_llr,power_mw,185.083
-cecina_llr,setup_slack_ns,0.008539
+cecina_llr,power_mw,181.115
+cecina_llr,setup_slack_ns,0.042453
 cecina_llr,synth_cells,9101
 cecina_llr,timed_endpoints,33884
-cecina_llr,wire_length_um,865362
+cecina_llr,wire_length_um,825655
 cecina_llr_eco,bench_credit_round_trip_cycles,64
 cecina_llr_eco,bench_cycles,4284
 cecina_llr_eco,bench_lnk_cycles_per_flit,16
@@ -39,16 +39,16 @@ llr_port,bench_cycles,4376
 llr_port,bench_lnk_cycles_per_flit,16
 llr_port,bench_looped_cycles_per_flit,16
 llr_port,bench_nak_loop_cycles,9
-llr_port,cell_area_um2,6551.57
-llr_port,core_area_um2,12725
-llr_port,die_area_um2,13080.5
+llr_port,cell_area_um2,6576.47
+llr_port,core_area_um2,12841.1
+llr_port,die_area_um2,13043.3
 llr_port,excepted_endpoints,24
 llr_port,exceptions,8
-llr_port,hold_slack_ns,0.005501
+llr_port,hold_slack_ns,0.00341
 llr_port,max_delays_ns,0.444
 llr_port,period_ns,0.888889
-llr_port,power_mw,11.9586
-llr_port,setup_slack_ns,0.06528
+llr_port,power_mw,12.1491
+llr_port,setup_slack_ns,0.062019
 llr_port,synth_cells,23308
 llr_port,timed_endpoints,65676
-llr_port,wire_length_um,355080
+llr_port,wire_length_um,339832
