@@ -264,3 +264,153 @@ clusters of 40 um in place of 30 um. Its clock pins stayed at 48.5 ps at
 TT in the flow's own report, but its cells and taps took 6,651.2 um²
 (52.3%), no less than R9's, so the limit of 30 um stays. R10's status
 outputs without hold buffers took 20 um² off R9, which leaves 52.09%.
+
+4. Trials N7 to N14 and Record Runs R11 and T12
+===============================================
+
+T11's flat run missed hold at FF by 0.17 ps on
+``u_rx_fifo.free_entries[3]`` to ``u_credit.sb_tx_msg[19]`` in ``u_port0``
+(clk_lnk to clk_sb), and R10 took 52.09% of its core. The 22 ps between the
+two port gates given in section 3 counts the 16.1 ps of the shared trunk
+that the reconvergence credit takes back. The path kept 6.98 ps of hold in
+the partition alone, and at the top the clk_sb gate took 25.7 ps (late)
+against 19.5 ps (early) for the clk_lnk gate. Three changes of the
+partition flow answered these (commits 115f4a9, 5e2798c and fda0f74):
+
+- The core keeps 0.27 um from the east and west edges in place of 0.54 um
+  (842 sites in place of 832), and the allowance for the tree and repair is
+  13% in place of 12%, the growth that R10 measured (12.3%) and one point
+  more. The straps keep their places.
+- Hold repair keeps 18 ps of uncertainty on paths between two of the
+  partition's clocks, 10 ps more than within one clock (layout-only
+  constraints).
+- The placement, tree and routing stages estimate wires from the
+  extraction rules. With the layer values alone, R10's global routes put
+  clk_fab's mean arrival at FF at 261.4 ps against 208.8 ps extracted, and
+  the repair there added 951 hold buffers.
+
+The trials below ran in a clone with the build of R10's synthesis. Their
+figures are the flow's own reports at the end of routing (cells and taps,
+and the share of the core).
+
+=====  =========================================  ===========  =========  ===================
+Trial  Flow                                       Cells (um²)  Core      Hold buffers (routing)
+=====  =========================================  ===========  =========  ===================
+R10    outline of R10                             6,628.1      52.09%     951
+N7     new outline, crossing margin               6,714.9      52.29%     ``-``
+N8     outline of R10, crossing margin            6,636.0      52.15%     ``-``
+N9     N8, estimates from the rules (tree, route) 6,615.8      51.99%     512
+N10    N7, estimates from the rules (tree, route) 6,650.9      51.79%     480
+N11    N10, and in placement                      6,652.8      51.81%     432
+=====  =========================================  ===========  =========  ===================
+
+N7 ran from a clean clone of commit 5e2798c. Its clock trees took 89 um²
+more than R10's in BUFx12f buffers (471 against 132), where N8, with R10's
+outline, built R10's trees again. The wider core gives the tree builder
+another balance (clk_fab's paths 11 to 12 buffers deep against 8 to 9). N7's
+top ended its ECO stage with 5 failing ends (clk_lnk at −25.1 ps in the
+router's timer) and was stopped. With the
+estimates from the rules, N11's global routes put clk_fab's mean arrival at
+FF at 191.9 ps against 193.6 ps extracted. N11 went on to the top, whose
+flow was that of T11:
+
+::
+
+    eco: 509 ends miss before the repair, 531 with the setup aim of 15 ps
+    eco: 0 ends miss after the repair, 0 with the setup aim
+
+The flat run then met hold (+7.26 ps at FF) and missed setup at SS by
+0.16 ps from ``phy_rx_data[53]`` to ``u_port0``, where the router's timer
+read +19.36 ps. The port budgets count from the register nearest the mean
+arrival of their clock. The flat run chose it among the partitions'
+registers (late arrival 592.05 ps at SS) and the top among its own
+(573.17 ps), 18.9 ps apart, where T11 had them 8.9 ps apart. The flat
+layout's clk_lnk registers arrived 13.6 ps later on average than the top's
+estimate, which adds the partition's mean arrival from its views to the
+arrival at its clock pin (548.9 against 535.3 ps). The views measure the
+partition's tree from an ideal edge at the pin, and the top's port gates
+(ICGx1, RVT) drove the pins, where N11's tree starts at a BUFx16f, with a
+slow edge (the first buffer took 34.0 ps in the flat layout and 25.0 ps
+behind a BUFx4). Taking hold buffers off the path was tried on N11's top
+with a trim aim of 35 ps and gained nothing, because the shift mode needs
+them (16.4 ps of hold left through each).
+
+Three changes of the top flow followed (commits 5d2ba53 and a3de3a9):
+
+=====  ==============================================  ==============  ==============  ==============  ===================
+Trial  Top flow                                        Ends failing    Router setup    Flat setup SS   clk_lnk port spread
+                                                       before the ECO  SS (lnk, fab)   / hold FF       FF (limit 44.4 ps)
+=====  ==============================================  ==============  ==============  ==============  ===================
+N11    that of T11                                     509             +18.8, +16.1    −0.16 / +7.26   44.4
+N12    port gates ICGx4 in LVT                         0               +24.4, +19.8    +17.32 / +7.26  46.2
+N13    every gate ICGx4 in LVT, LVT register trees     540             +15.0, +17.8    +3.84 / +7.26   31.3
+N14    N13, estimates from the rules                   0               +61.2, +25.1    +31.52 / +7.26  27.8
+=====  ==============================================  ==============  ==============  ==============  ===================
+
+With the stronger gates alone (N12), the bank registers, on RVT trees
+under LVT pads, arrived 36.1 ps before the partitions' registers at FF,
+although the two met at SS (+3.8 ps), and the clock report failed on the
+port spread. With LVT trees the gap at FF fell to 24.8 ps (N13). N13's
+tree stage still padded hold for the estimated wires, and the ECO stage
+found 540 failing ends and took 2,938 hold buffers off. With the estimates
+from the rules (N14) the routed top reached the ECO stage with no failing
+end, and the top's cells took 6,864.5 um² against 7,641.0 um² in N13.
+
+R11 ran ``make views-port`` and the partition's sign-off with
+``SIGNOFF_FLAGS=--record`` and four threads in a clean clone of commit
+fda0f74 with an empty build folder. Its layout is that of N11. The clone
+was then brought to commit a3de3a9, and T12 ran the top's stages, which
+make redid from the floorplan, its sign-off with ``--record`` beside the
+own checks (``make xcheck scan-shift-port scan-shift-top flat-timing
+clock-report phase-report layout-targets``), then ``make handoff
+handoff-check`` with ``HANDOFF_RUN_NAME=T12``. T12's layout is that of N14.
+The layout targets ran before the top's sign-off report was written and
+failed their IR item for want of it, and passed when run again once it
+was there. Both sign-off runs passed:
+
+::
+
+    SIGNOFF PASS llr_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, record
+    SIGNOFF PASS cecina_llr: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+The worst paths are ``cfg_replay_timeout[1]`` to
+``u_retry_ctrl.replay_timeout[1]`` in the partition (setup +62.0 ps at SS)
+and ``ahb_hwdata[1]`` to ``u_regs.read_data[1]`` at the top (+42.5 ps).
+The partition's worst hold is +3.4 ps at FF in the shift mode, on
+``scan_en`` to ``u_rx_check.rx_data[39]``, and the top's +14.3 ps. The
+own checks passed but the top's hand-off timing check:
+
+::
+
+    flat-timing     func_ss setup +31.52 ps, func_ff hold +7.26 ps, shift_ss setup +150.88 ps, shift_ff hold +7.26 ps
+    clock-report    crossing skew 28.16 ps (u_port4, SS), clk_lnk insertion 557.05 ps, port spread 27.76 ps (clk_lnk, FF)
+    layout-targets  utilization 51.808%, widest channel 11.952 um, SLVT 0.00%, IR worst rail 1.273%
+    scan shift      4 of 4 and 36 of 36 chains
+    handoff check: setup WNS 38.62 ps against the flow's 25.63 ps, 12.99 ps apart
+
+The top's worst setup path is now a ``clk_fab`` input path, which the
+router's timer reads without the reconvergence credit that OpenSTA and the
+sign-off command give (tools page, section 6). The check's pending row of
+release 1.2 stands again with T12's figures. A clean clone of commit
+bbab56b, where the estimate setting moved to a file of its own, rebuilt
+both levels with an empty build folder in 7 minutes, and their final DEF,
+GDS and netlist and the partition's timing views equal R11's and T12's
+byte for byte.
+
+The table below compares the record runs of release 1.3.
+
+=============================  ==========  ==========  ==========  ==========
+Figure                         R10         R11         T11         T12
+=============================  ==========  ==========  ==========  ==========
+setup slack, SS (ps)           +65.3       +62.0       +8.5        +42.5
+hold slack, FF (ps)            +5.5        +3.4        +5.8        +14.3
+cell area (um²)                6,551.6     6,576.5     7,289.9     6,067.3
+die area (um²)                 13,080.5    13,043.3    170,885     170,419.4
+utilization of the core        52.09%      51.81%      ``-``       ``-``
+IR drop, worst rail (%)        0.30        0.33        1.05        0.99
+flat setup SS / hold FF (ps)   ``-``       ``-``       +16.0/−0.17 +31.5/+7.3
+=============================  ==========  ==========  ==========  ==========
+
+The sign-off command wrote ``runs/signoff.csv`` in the clone, the
+partition's rows in R11 and the top's in T12, and that record was
+committed. The release run has not been made.

@@ -904,3 +904,113 @@ the figure was not measured in that run.
      - 0
      - 7,289.9 (own cells)
      - `release 1.3 <n1_release_1_3.rst>`__
+   * - N7
+     - both
+     - clean clone of 5e2798c
+     - partition to views, 52.29% of the core (flow's report); top to its ECO stage, 5 ends failing after it; stopped
+     - −25.1 (router, top)
+     - −72.4
+     - ``-``
+     - 0
+     - ``-``
+     - 6,714.9 (partition, with taps)
+     - `release 1.3 <n1_release_1_3.rst>`__
+   * - N8
+     - llr_port
+     - 5e2798c with R10's outline, from R10's synthesis
+     - routing, 52.15% of the core (flow's report)
+     - ``-``
+     - 0
+     - ``-``
+     - 0
+     - ``-``
+     - 6,636.0 (with taps)
+     - `release 1.3 <n1_release_1_3.rst>`__
+   * - N9
+     - llr_port
+     - N8 with estimates from the extraction rules in the tree and routing stages
+     - routing, 51.99% of the core (flow's report)
+     - +55.5 (router)
+     - 0
+     - +9.8 (router, FF)
+     - 0
+     - ``-``
+     - 6,615.8 (with taps)
+     - `release 1.3 <n1_release_1_3.rst>`__
+   * - N10
+     - llr_port
+     - 5e2798c with estimates from the extraction rules in the tree and routing stages
+     - routing, 51.79% of the core (flow's report)
+     - +50.5 (router)
+     - 0
+     - +5.9 (router, FF)
+     - 0
+     - ``-``
+     - 6,650.9 (with taps)
+     - `release 1.3 <n1_release_1_3.rst>`__
+   * - N11
+     - both
+     - fda0f74 (the partition of R11); top flow of T11
+     - partition to views; top to GDS and views; flat setup −0.16 ps at SS (phy_rx_data[53] to u_port0)
+     - −0.16 (flat)
+     - −0.16
+     - +7.26 (flat, FF)
+     - 0
+     - ``-``
+     - 6,652.8 (partition, with taps)
+     - `release 1.3 <n1_release_1_3.rst>`__
+   * - N12
+     - cecina_llr
+     - N11 with ICGx4 LVT port gates
+     - GDS, views, flat timing and clock report; clk_lnk port spread 46.2 ps at FF over 44.4 ps
+     - +17.32 (flat)
+     - 0
+     - +7.26 (flat, FF)
+     - 0
+     - ``-``
+     - 7,446.7 (flow's report)
+     - `release 1.3 <n1_release_1_3.rst>`__
+   * - N13
+     - cecina_llr
+     - N12 with every gate ICGx4 LVT and LVT register trees
+     - GDS, views, flat timing and clock report, all passing
+     - +3.84 (flat)
+     - 0
+     - +7.26 (flat, FF)
+     - 0
+     - ``-``
+     - 7,641.0 (flow's report)
+     - `release 1.3 <n1_release_1_3.rst>`__
+   * - N14
+     - cecina_llr
+     - N13 with estimates from the extraction rules (commit a3de3a9's flow)
+     - GDS, views, flat timing and clock report, all passing; the layout of T12
+     - +31.52 (flat)
+     - 0
+     - +7.26 (flat, FF)
+     - 0
+     - ``-``
+     - 6,864.5 (flow's report)
+     - `release 1.3 <n1_release_1_3.rst>`__
+   * - R11
+     - llr_port
+     - clean clone of fda0f74 (the layouts are the same at bbab56b)
+     - GDS, views, whole sign-off with --record, SIGNOFF PASS; layout targets pass (51.81%)
+     - +62.0 (sign-off)
+     - 0
+     - +3.4 (sign-off, FF, shift)
+     - 0
+     - 0
+     - 6,576.5
+     - `release 1.3 <n1_release_1_3.rst>`__
+   * - T12
+     - cecina_llr
+     - the clone of R11 at a3de3a9 (the layouts are the same at bbab56b)
+     - GDS, views, whole sign-off with --record, SIGNOFF PASS; own checks pass but the hand-off timing check (12.99 ps between the timers on a clk_fab input path)
+     - +42.5 (sign-off)
+     - 0
+     - +14.3 (sign-off, FF)
+     - 0
+     - 0
+     - 6,067.3 (own cells)
+     - `release 1.3 <n1_release_1_3.rst>`__
