@@ -1020,13 +1020,20 @@ Offset          Name              Access            Reset         Revision B fie
 -------------------
 
 The partition is a vertical strip of fixed width, 46.008 um (852 sites),
-and its height carries the area. The core sits 0.54 um inside the outline
-on each side, so it is 44.928 um (832 sites) wide. It is sized from the
-cell area A after the scan swap, with 8% added for the clock tree and
-repair, at 52% utilization, and is rounded up to whole rows of 0.27 um. The
-outline height is therefore
+and its height carries the area. The core sits 0.27 um (5 sites) inside
+the outline at the east and west edges and 0.54 um (2 rows) at the north
+and south edges, where the pins stand, so it is 45.468 um (842 sites) wide.
+It is sized from the cell area A after the scan swap, with 13% added for
+the clock tree and repair, at 52% utilization, and is rounded up to whole
+rows of 0.27 um. The outline height is therefore
 
-    h = 0.27 um · ⌈1.08 · A / (0.52 · 44.928 um · 0.27 um)⌉ + 1.08 um
+    h = 0.27 um · ⌈1.13 · A / (0.52 · 45.468 um · 0.27 um)⌉ + 1.08 um
+
+The allowance is the growth of cells and taps over the scan-swapped
+netlist in record run R10 (12.3%) and one point more. In record run R11,
+A is 5,904.1 um², the outline 46.008 x 283.5 um and the core
+45.468 x 282.42 um (1,046 rows, 12,841.1 um²), and the routed cells and
+taps take 6,652.8 um², 51.8% of the core.
 
 ``RX_FIFO_FLITS`` was set from the first synthesis (runs S1 and S2) to the
 legal depth nearest the planned 24,000 cells a partition. The counts after
@@ -1054,16 +1061,14 @@ holds 6,281 um² of placed cells, 51.2% of the core.
 11.2 Die and Channels
 ---------------------
 
-The die of the release run V2 is 574.848 x 297.54 um over partitions of
-46.008 x 284.58 um, with 6.48 um margins at the north and south edges for
+The die of record run T12 is 574.848 x 296.46 um over partitions of
+46.008 x 283.5 um, with 6.48 um margins at the north and south edges for
 the grid and end channels of 11.95 um (west) and 11.88 um (east). The
-partition's height follows its synthesized area at 52% of the core, so the
-read hold of section 6.4 added one row of 0.27 um to the 284.31 um of runs
-R4 to R6 and moved the top's die from 297.27 um by the same amount. Both
-outlines lie inside the goals of the levels' limits (partition 12,700 to
-13,100 um², now 13,093.0 um²; top at most 171,500 um², now 171,040 um²).
-It was derived from the first one below, of run F1, by the changes recorded
-with those runs.
+partition's height follows its synthesized area (section 11.1), and the
+die's height follows the partition's. Both outlines lie inside the goals of
+the levels' limits (partition 12,700 to 13,100 um², now 13,043.3 um²; top
+at most 171,500 um², now 170,419.4 um²). The die was derived from the first
+one below, of run F1, by the changes recorded with the runs since.
 
 The die of run F1 is 575.136 x 278.64 um, about twice as wide as tall. The
 partitions are vertical strips that reach from the south pin row to the
@@ -1298,16 +1303,26 @@ points are kept for hold repair and late fixes.
 ========
 
 All functional registers are scan flops (SDFH). The block has 36 chains:
-four in each partition of 3,218 or 3,219 flops, and four in the top of 663
-or 664 flops. Chains 4p to 4p+3 run in ``u_portp`` and chains 32 to 35 in the
+four in each partition of 3,217 or 3,218 flops, and four in the top of 668
+or 669 flops. Chains 4p to 4p+3 run in ``u_portp`` and chains 32 to 35 in the
 top. The top passes ``scan_in[4p+k]`` to ``u_portp.scan_in[k]`` and
 ``u_portp.scan_out[k]`` to ``scan_out[4p+k]``. The RTL ties each
 ``scan_out`` to 0, and the chains are stitched in the layout by location
 after the first global placement. A chain never ends on the first stage of
 a synchronizer. ICG test enables are driven by ``scan_mode``, and
 ``scan_en`` gets a buffer tree. The SDFH flop has only an inverting output,
-so a chain with an odd number of flops inverts its data. In revision B
-chain 33 holds the 16 new flops and 680 flops in all.
+so a chain with an odd number of flops inverts its data. The chains of the
+record runs R11 and T12 are given below, as the scan shift simulation of
+the final netlists traced them.
+
+=======================  ============  ============  ===========
+Chains                   Flops each    Inverts       Count
+=======================  ============  ============  ===========
+4p and 4p+2, p = 0 to 7  3,217         yes           16
+4p+1 and 4p+3            3,218         no            16
+32 and 34                668           no            2
+33 and 35                669           yes           2
+=======================  ============  ============  ===========
 
 14. Project Checks
 ==================
@@ -1550,27 +1565,26 @@ in Protocol Models of the Link-Layer Retry Port.
 16. Status
 ==========
 
+The design is not signed off. The record runs of release 1.3, R11 for the
+partition and T12 for the top, gave SIGNOFF PASS, and the project checks of
+section 14 passed on their layouts but the top's hand-off timing check,
+whose two timers differ by 12.99 ps on a ``clk_fab`` input path that one of
+them reads without reconvergence credit. The credit round trip of section
+7.4 falls one cycle short of the plan's 21 cycles of link latency.
+``signoff/pending`` lists both misses. The release run of release 1.3 has
+not been made.
+
 The RTL was frozen at commit 1de8848. The run record RTL Changes and RTL
 Freeze lists every change since, each with the report, review finding or
-failing test that called for it. Release 1.1 (runs R8, T7 and V2) was
-signed off. Release 1.2 added revision B as an ECO on release 1.1's top
-(section 17) and was not signed off. Release 1.3 carries revision B in the
-RTL, repairs the receive FIFO's word offer (section 7.1), the seq_lost
-decision across a sideband reset and the receive window after it (sections
-8.3 and 8.4), the Nak loop beside a replay-timer expiry (section 6.4), the
-port disable with a held flit and the register port in reset (interface
-specification, sections 4.3 and 4.7), and lays both levels out again. Its
-record runs R10 and T11 and the layout trials and record runs before them
-are in the run record of release 1.3, and the README's targets table gives
-the figures with their runs. Both levels gave SIGNOFF PASS, the partition
-in R10 and the top in T11. The release run of release 1.3 has not been
-made.
-
-The credit round trip of section 7.4 falls one cycle short of the plan's
-21 cycles of link latency, and the partition's placed cells take 52.09% of
-its core, over the 52% target. ``signoff/pending`` lists these misses.
-Figures that rest on the SRAM's typical-only timing view remain estimates
-after sign-off.
+failing test that called for it. Release 1.3 carries revision B (section
+17) and the repairs of the receive FIFO's word offer (section 7.1), the
+seq_lost decision across a sideband reset and the receive window after it
+(sections 8.3 and 8.4), the Nak loop beside a replay-timer expiry (section
+6.4), and the port disable with a held flit and the register port in reset
+(interface specification, sections 4.3 and 4.7). The run record of release
+1.3 gives its layout trials and record runs, and the README's targets table
+gives their figures. Figures that rest on the SRAM's typical-only timing
+view remain estimates after sign-off.
 
 17. Revision B
 ==============

@@ -10,7 +10,7 @@ partition (`llr_port`). The specification is in `doc/`.
 
 ![Top-level layout](doc/images/cecina_llr_layout.png)
 
-The picture shows the routed top of the record run T11 (574.848 x 297.27
+The picture shows the routed top of the record run T12 (574.848 x 296.46
 um): eight partition strips, the centred bank column with its three tiers
 of SRAM pairs, the PLL keep-out at the middle of the south edge, the top's
 own cells in the channels and the clock wires (blue), with the trunk
@@ -20,14 +20,30 @@ also draws the partition (`doc/images/llr_port_layout.png`).
 
 ## Status
 
-**Release 1.3 is commit bac636e. Its record runs R10 (partition) and T11
-(top) ran `make signoff SIGNOFF_FLAGS=--record` with four threads, and both
-gave SIGNOFF PASS: the partition with setup +65.3 ps at SS and hold +5.5 ps
-at FF, the top with setup +8.5 ps and hold +5.8 ps. R10 and the top's
-placement, tree and routing come from a clean clone of commit 39e2956 with
-an empty build folder; the top's ECO stage was redone at a39930b and the
-top's sign-off at bac636e, in the same clone (`runs/n1_release_1_3.rst`,
-section 3). The release run of release 1.3 has not been made yet.**
+**The design is not signed off.** The record runs of release 1.3 gave
+SIGNOFF PASS at both levels, and the own checks passed on their layouts
+but one, while `signoff/pending` lists two misses:
+
+- the credit round trip: two looped ports carry one flit per 16.80
+  clk_lnk cycles at the plan's link latency of 21 cycles, against 16.0;
+- the top's hand-off timing check (a `tool:` row): the router's timer reads
+  the top's worst setup path, a `clk_fab` input path, 12.99 ps below
+  OpenSTA on the hand-off files, against a 1 ps bound, because it gives
+  such paths no reconvergence credit.
+
+The release run of release 1.3, which may leave nothing open, has not
+been made.
+
+The layout of release 1.3 is that of commit bbab56b. Its record runs ran
+the steps of `make signoff` with `SIGNOFF_FLAGS=--record` and four
+threads, the top's sign-off beside the own checks: R11 (partition) in a
+clean clone of commit fda0f74 with an empty build folder, and T12 (top) in
+the same clone at commit a3de3a9, where make redid the top from its
+floorplan. R11
+met setup by 62.0 ps at SS and hold by 3.4 ps at FF, T12 met setup by
+42.5 ps and hold by 14.3 ps. A clean clone of commit bbab56b with an empty
+build folder rebuilt both levels' final DEF, GDS, netlist and timing views
+byte for byte (`runs/n1_release_1_3.rst`, section 4).
 
 Release 1.3 lays both levels out again from the RTL. It carries revision
 B's link-down interrupt (IRQ_STATUS and IRQ_ENABLE bits 15:8, VERSION
@@ -64,18 +80,30 @@ report fails the hand-off on a pair over the limit (with a planted fault
 of each kind, run in CI), and revision B's frozen table names its new
 register bits one by one.
 
-The first record runs of release 1.3 missed the top's setup at SS on the
-paths from the partitions' status outputs to `llr_regs`, 500 um away at
-the west edge. Five changes of the flow closed them. The partition's hold
-repair leaves the status outputs alone, since its estimates before routing
-put clk_fab further behind clk_lnk than the extracted layout does and its
-buffers there cost 84 ps that sign-off did not need. The top's last repair
-on the routed database (`flow/cecina_llr/eco.tcl`) times the shift mode on
-the extracted wires too, takes hold buffers off failing paths where the
-extracted hold in both modes does not need them, takes off the first of
-two buffers standing together on a failing path, and aims 10 ps beyond the
-repairs' margin, because the router's timer read the worst path 6 ps
-better than sign-off.
+The flow of release 1.3 differs from that of release 1.1 in these ways,
+each recorded with the runs that called for it (`runs/n1_release_1_3.rst`):
+
+- The router's estimates before extraction come from the extraction rules
+  at both levels. From the platform's layer values, they had put the
+  clock trees 20 to 25% later than the extracted layout and padded hold
+  that sign-off did not need (951 buffers at the partition's global
+  routes, 540 failing ends at the top's ECO stage).
+- The partition's core keeps 0.27 um from the east and west edges, and its
+  allowance for the tree and repair is 13%, so that the routed partition
+  stays under 52% of the core (51.81% in R11, 52.09% in R10).
+- The partition's hold repair keeps 10 ps more on paths between two of its
+  clocks, which the top's clock gates skew against each other, and leaves
+  the status outputs alone.
+- Every clock gate of the top is an ICGx4 in LVT, and the top's register
+  trees are LVT, as the partitions' are. The weak gates' slow edge at the
+  partitions' clock pins had put the partitions' registers 13.6 ps later
+  than the top's estimate (trial N11), and the RVT trees had let the bank
+  registers run 36.1 ps ahead of the partitions' at FF (trial N12).
+- The top's last repair on the routed database (`flow/cecina_llr/eco.tcl`)
+  times both modes on the extracted wires, takes hold buffers off failing
+  paths where the extracted hold does not need them, takes off the first
+  of two buffers standing together on a failing path, and aims 10 ps
+  beyond the repairs' margin.
 
 The ECO stage of release 1.2, its configuration `signoff/cecina_llr_eco.toml`
 and its own checks (`eco/`, `tools/revb.mk`, `tools/revb_checks.mk`,
@@ -86,47 +114,49 @@ signed off: its slack comparison missed the 2 ps target at 6 endpoints at
 SS, and its top's hand-off check missed the 1 ps bound. Release 1.1
 (commit 570ca99, run V2) was signed off.
 
-The hand-off timing check passes at both levels on T11's layout. The top's
-setup WNS reads +15.644 ps in OpenSTA on the hand-off files and +15.722 ps
-in the router's timer, 0.078 ps apart, because the worst path is a
-register path, which both timers credit alike. The router's timer still
-gives the top's `clk_fab` port paths no reconvergence credit
-(`tools/README.rst`), but none of them is the worst path, so the check's
-pending row of release 1.2 is closed.
+The hand-off timing check passes at the partition (setup WNS 58.224 ps in
+OpenSTA on the hand-off files against 58.202 ps in the router's timer) and
+fails at the top. There the worst setup path runs from `ahb_hwdata[1]` to
+`u_regs.read_data[1]`, a `clk_fab` input path, which the router's timer
+reads without the reconvergence credit that OpenSTA and the sign-off
+command give (`tools/README.rst`, section 6): 25.63 ps against 38.62 ps,
+where the sign-off command reads 42.45 ps. Every one of the 31,178
+endpoints of the hand-off constraints equals the working constraints
+within 0.001 ps. In T11 the worst path was a register path, which both
+timers credit alike, and the check passed.
 
-The figures below come from the record runs R10 and T11 and from the own
-checks of T11's run, which ended with `make signoff: failed: flat-timing
-layout-targets`, unless a row names another run. `runs/runs.rst` lists
-every run with its commit, and `runs/n1_release_1_3.rst` records the layout
-trials N1 to N6 and the record runs R9, R10 and T8 to T11.
+The figures below come from the record runs R11 and T12 and from the own
+checks on their layouts, unless a row names another run. `runs/runs.rst`
+lists every run with its commit, and `runs/n1_release_1_3.rst` records the
+layout trials N1 to N14 and the record runs R9 to R11 and T8 to T12.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, SS with OCV | 888.9 ps period | partition setup +65.3 ps, hold +5.5 ps (FF) | R10 sign-off |
-| | | top setup +8.5 ps (a status output of port 7 to its sample in `llr_regs`), hold +5.8 ps (FF) | T11 sign-off |
-| | | flat, functional: setup +16.0 ps at SS, hold **−0.17 ps** at FF (2 ends inside u_port0 and u_port2) | T11 flat timing |
-| | | flat, shift: setup +273.4 ps at SS, hold **−0.17 ps** at FF (the same 2 ends) | T11 flat timing |
+| Clock, SS with OCV | 888.9 ps period | partition setup +62.0 ps (`cfg_replay_timeout[1]`), hold +3.4 ps (FF, shift mode) | R11 sign-off |
+| | | top setup +42.5 ps (`ahb_hwdata[1]` to `u_regs.read_data[1]`), hold +14.3 ps (FF) | T12 sign-off |
+| | | flat, functional: setup +31.5 ps at SS, hold +7.3 ps at FF | T12 flat timing |
+| | | flat, shift: setup +150.9 ps at SS, hold +7.3 ps at FF | T12 flat timing |
 | Sustained rate, worst port and direction | 16.0 cycles per flit | 16.0 | bench, test=workload |
 | Nak to first replayed beat, transmitter between flits | 11 cycles | 9, with a replay-timer expiry swept cycle by cycle around the verdict | bench, test=nak |
 | Credit round trip with four FIFO entries | full rate at the specification's longest link latency | **missed**: two looped ports of the block carry 16.0 cycles per flit up to L_data + L_sb = 20 and 16.80 at the plan's 21 | bench, test=round_trip with ports 3 and 4 looped; specification, section 7.4 |
 | Flit delivered whole or not at all, lnk resets one edge apart | every offset around a verdict | 192 cases pass | `make bench-skew` |
 | Divided clocks in phase after reset | checked edge by edge | holds | bench, test=clocks |
-| | | first edge on clk_lnk edge 6 after every release, at every gate and forwarded pin, no glitch | `make phase-report`, T11 netlists with SDF at SS and FF |
-| Skew within each domain, all levels | 100 ps | lnk 58.0 (FF, SRAM clock pins counted), fab 60.3, sb 12.4 (SS) | T11 clock report |
-| clk_lnk to divided clocks at crossing registers, every instance | 80 ps | worst 51.6 (u_port5, SS), 53.1 (top, FF) | T11 clock report |
-| Insertion delay from the PLL pin, clk_lnk | 595 ps | 581.2 (SS, an SRAM clock pin) | T11 clock report |
-| Insertion delay, divided clocks | 715 ps | fab 609.9, sb 589.3 (SS) | T11 clock report |
-| Port registers about their mean | 5% of the period | clk_lnk 31.7 of 44.4 ps (FF), clk_fab 28.2 of 88.9 ps (SS) | T11 clock report |
-| Partition utilization | 52% | **52.09%** | R10 layout targets |
-| Outline goals | partition 12,700 to 13,100 um2, top at most 171,500 um2 | 13,080.5 and 170,885 um2 | R10 and T11 sign-off goals |
-| Top channels | 12 um | widest 11.95 um (end channels) | T11 layout targets |
-| SLVT share | 28% of cells | 0% | T11 layout targets |
-| Static IR drop per rail | 3% summed over the levels | partition VDD 0.30%, VSS 0.26%; top VDD 1.05%, VSS 0.86% | R10 and T11 sign-off |
-| Cells | about 204,000 | 8 x 23,302 + 9,094 = 195,510 logic cells | T11 sign-off |
-| Mutants caught | 26 of 30, 14 of 20 | partition 27 and 20, top 29 and 20 | R10 and T11 sign-off |
+| | | first edge on clk_lnk edge 6 after every release, at every gate and forwarded pin, no glitch | `make phase-report`, T12 netlists with SDF at SS and FF |
+| Skew within each domain, all levels | 100 ps | lnk 53.1 (SS, SRAM clock pins counted), fab 41.9 (FF), sb 9.5 (SS) | T12 clock report |
+| clk_lnk to divided clocks at crossing registers, every instance | 80 ps | worst 28.2 (u_port4, SS), 20.2 (top, FF) | T12 clock report |
+| Insertion delay from the PLL pin, clk_lnk | 595 ps | 557.1 (SS, an SRAM clock pin) | T12 clock report |
+| Insertion delay, divided clocks | 715 ps | fab 547.1, sb 513.9 (SS) | T12 clock report |
+| Port registers about their mean | 5% of the period | clk_lnk 27.8 of 44.4 ps (FF), clk_fab 16.5 of 88.9 ps (FF) | T12 clock report |
+| Partition utilization | 52% | 51.81% | R11 layout targets |
+| Outline goals | partition 12,700 to 13,100 um2, top at most 171,500 um2 | 13,043.3 and 170,419.4 um2 | R11 and T12 sign-off goals |
+| Top channels | 12 um | widest 11.95 um (end channels) | T12 layout targets |
+| SLVT share | 28% of cells | 0% | T12 layout targets |
+| Static IR drop per rail | 3% summed over the levels | partition VDD 0.29%, VSS 0.33%; top VDD 0.99%, VSS 0.91% | R11 and T12 sign-off |
+| Cells | about 204,000 | 8 x 23,302 + 9,094 = 195,510 logic cells | T12 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 | partition 27 and 20, top 29 and 20 | R11 and T12 sign-off |
 | Surviving mutants proved equivalent | no limit | 7, 21 and 30; 25 from the first lnk reset on | M3 |
-| Coverage, lines and branches | 90% | partition 99.4% and 99.0%, top 99.5% and 99.1% | R10 and T11 sign-off |
-| Scan chains shifted | every chain | 4 of 4 (partition), 36 of 36 (top) | T11 scan shift |
+| Coverage, lines and branches | 90% | partition 99.4% and 99.0%, top 99.5% and 99.1% | R11 and T12 sign-off |
+| Scan chains shifted | every chain | 4 of 4 (partition), 36 of 36 (top) | T12 scan shift |
 
 The figures of the SRAM paths rest on the SRAM's typical-only timing view
 and are estimates. Each SRAM is counted at 3.5 mW for IR drop.
@@ -151,8 +181,7 @@ Closed:
 - Flat timing of both levels in both modes at SS and FF (`make
   flat-timing`), with the partition's scan inputs on a shift-mode hold
   budget 45 ps ahead of the mean arrival
-  (`runs/w1_scan_budget_and_handoff.rst`). Both modes miss hold at FF by
-  0.17 ps on T11's layout (see Open).
+  (`runs/w1_scan_budget_and_handoff.rst`).
 - The clock report counts the sixteen SRAM clock pins as clk_lnk sinks, each
   tapped through a buffer of its own (`runs/w2_sram_clock_pins.rst`).
 - The forwarded clocks measured at their pins by static timing at SS and FF
@@ -173,18 +202,12 @@ Open:
   one per 16.80 at 21, the plan's longest link latency for four FIFO
   entries. The specification (section 7.4) and the integration notes
   (section 8) state the bound of 20, and the round_trip run holds it.
-- Flat timing at FF (`signoff/pending`): both modes miss hold by 0.17 ps
-  at two ends inside u_port0 and u_port2, a clk_lnk to clk_sb crossing
-  (`u_rx_fifo.free_entries[3]` to `u_credit.sb_tx_msg[19]`). The top's
-  clk_sb gate of port 0 ends 22 ps after its clk_lnk gate at FF, which the
-  partition's own sign-off, with its clock pins aligned, does not see. No
-  change was tried.
-- The partition's utilization (`signoff/pending`): 52.09% of the core in
-  R10, over the 52% target by about 11 um² of cells. Wider sink clusters
-  (trial N6) saved nothing, and the outline goal leaves room for one more
-  row only, which would give 52.04%.
+- The top's hand-off timing check (`signoff/pending`, a `tool:` row): the
+  router's timer reads T12's worst setup path, a `clk_fab` input path,
+  12.99 ps below OpenSTA on the hand-off files (see above).
 - The release run of release 1.3, which compares its figures with the
-  record of R10 and T11 in `runs/signoff.csv`, has not been made.
+  record of R11 and T12 in `runs/signoff.csv`, has not been made. With the
+  credit round trip open it cannot pass.
 - Mutant 90 of earlier releases and its argued reason are gone with the
   word offer that it mutated. Run M3 proved the present survivors 7, 21 and 30 on
   the present RTL, and 25 only from the first lnk reset on: from power-up
