@@ -1194,7 +1194,9 @@ counter and the forwarded-clock gates sit just above it. The trunk runs west
 and east over the lower third of the partitions on M6, with buffers only in
 the channels, to one gate set per port (lnk, fab, sb) in the channel beside
 that partition's clock pins. The bank controller of port p has its own gate
-with the same enables. The budgets below add up to the limits.
+with the same enables. Every gate is an ICGx4 in LVT, and the register
+trees below the gates are of LVT buffers at both levels, so that trees
+matched at SS stay matched at FF. The budgets below add up to the limits.
 
 ================================================  ==============  ==============
 Quantity                                          Budget          Limit
