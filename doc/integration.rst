@@ -13,16 +13,13 @@ on its east edge. It contains the eight ``llr_port`` partitions, sixteen
 SRAMs of the kit's ``fakeram_256x128`` and the clock dividers, and it
 forwards the divided clocks to the chip.
 
-The figures below are those of release 1.1 and its release run V2, which
-repeats ``make signoff`` from a clean clone of commit 570ca99. Figures from
-the sign-off reports are those of sign-off runs R8 (partition) and T7
-(top), both with SIGNOFF PASS. V2 repeats them on the same layouts, since
-the flow is deterministic. Release 1.1 keeps the outline, pins and grid of
-release 1.0. It gives the partition's scan inputs a hold budget in shift
-(section 9) and each SRAM clock pin a buffer of its own (section 5), and
-its layout stages read the constraints once the parasitics are in. The
-function behind the pins is given in the Cecina-LLR Specification and the
-behaviour at the pins in the Cecina-LLR Interface Specification.
+The figures below are those of release 1.3 and its record runs R11
+(partition) and T12 (top), from the layout flow of commit bbab56b.
+Figures from the sign-off reports are those of sign-off runs R11 and T12,
+both with SIGNOFF PASS. The clock, scan, phase and flat-timing figures
+come from the checks that ``make signoff`` runs on the same final layouts.
+The function behind the pins is given in the Cecina-LLR Specification and
+the behaviour at the pins in the Cecina-LLR Interface Specification.
 
 2. Outline and Pins
 ===================
@@ -30,7 +27,7 @@ behaviour at the pins in the Cecina-LLR Interface Specification.
 2.1 Outline
 -----------
 
-The outline is a rectangle of 574.848 x 297.54 um with its origin at the
+The outline is a rectangle of 574.848 x 296.46 um with its origin at the
 lower-left corner (final DEF, the same in the LEF abstract). The
 abstract obstructs the outline on M1 to M9 and on the kit's four
 threshold-voltage layers, except the PLL keep-out (section 3), so the chip
@@ -50,7 +47,7 @@ edge.
 Edge       Coordinate     Pins                           Count   Layers
 =========  =============  =============================  ======  ================
 south      y = 0          PHY, sideband, partition scan  2,656   M3, M5
-north      y = 297.54     fabric                         4,128   M3, M5
+north      y = 296.46     fabric                         4,128   M3, M5
 west       x = 0          resets, scan control, top      101     M4
                           scan, AHB-Lite, ``irq``
 east       x = 574.848    none                           0
@@ -109,14 +106,14 @@ order below from south to north.
 =============================================  ==================
 Pins                                           y (um)
 =============================================  ==================
-``rst_lnk_n``, ``rst_fab_n``, ``rst_sb_n``     124.524 to 125.484
-``clk_scan``, ``scan_mode``, ``scan_en``       125.964 to 126.924
-``scan_in[32]``, ``scan_out[32]`` to [35]      127.404 to 130.764
-``ahb_hsel``, ``ahb_haddr[0]`` to [11]         131.244 to 137.004
-``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``  137.484 to 139.884
-``ahb_hwdata[0]`` to [31], ``ahb_hready``      140.364 to 155.724
-``ahb_hrdata[0]`` to [31]                      156.204 to 171.084
-``ahb_hreadyout``, ``ahb_hresp``, ``irq``      171.564 to 172.524
+``rst_lnk_n``, ``rst_fab_n``, ``rst_sb_n``     123.996 to 124.956
+``clk_scan``, ``scan_mode``, ``scan_en``       125.436 to 126.396
+``scan_in[32]``, ``scan_out[32]`` to [35]      126.876 to 130.236
+``ahb_hsel``, ``ahb_haddr[0]`` to [11]         130.716 to 136.476
+``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``  136.956 to 139.356
+``ahb_hwdata[0]`` to [31], ``ahb_hready``      139.836 to 155.196
+``ahb_hrdata[0]`` to [31]                      155.676 to 170.556
+``ahb_hreadyout``, ``ahb_hresp``, ``irq``      171.036 to 171.996
 =============================================  ==================
 
 3. PLL Keep-Out and Clock Entry
@@ -166,8 +163,8 @@ bumps. The straps are listed below, from the final DEF.
 ======  =====  ==================================  ========  ======  =====================
 Net     Layer  Centres                             Width     Count   Extent
 ======  =====  ==================================  ========  ======  =====================
-VSS     M9     x = 6.48 + 10.8·k um, k = 0 to 52   1.6 um    53      y = 1.071 to 296.469
-VDD     M9     x = 11.88 + 10.8·k um, k = 0 to 52  1.6 um    53      y = 1.071 to 296.469
+VSS     M9     x = 6.48 + 10.8·k um, k = 0 to 52   1.6 um    53      y = 1.071 to 296.180
+VDD     M9     x = 11.88 + 10.8·k um, k = 0 to 52  1.6 um    53      y = 1.071 to 295.389
 VSS     M8     y = 3.78 + 5.4·k um, k = 0 to 54    1.6 um    55      internal, horizontal
 VDD     M8     y = 6.48 + 5.4·k um, k = 0 to 53    1.6 um    54      internal, horizontal
 ======  =====  ==================================  ========  ======  =====================
@@ -188,25 +185,25 @@ The limit is 3% per rail of the 0.7 V supply at which the sign-off command
 reads the drop (21 mV), summed over both levels and
 shared out as 2.0% to the top and 1.0% to each partition
 (``signoff/cecina_llr.limits.toml``, ``signoff/llr_port.limits.toml``).
-The measured drops are given below, the partition's from sign-off run R8
-and the top's from T7. Each sum adds the two levels, as ``make
+The measured drops are given below, the partition's from sign-off run R11
+and the top's from T12. Each sum adds the two levels, as ``make
 layout-targets`` does once both sign-off reports are in the build.
 
 ======  =========  ========  ========  ======
 Rail    Partition  Top       Sum       Limit
 ======  =========  ========  ========  ======
-VDD     0.43%      1.08%     1.51%     3%
-VSS     0.41%      0.87%     1.28%     3%
+VDD     0.29%      0.99%     1.27%     3%
+VSS     0.33%      0.91%     1.24%     3%
 ======  =========  ========  ========  ======
 
 The analysis holds every M9 strap at the supply over its whole length, as
-the note of sign-off run T7 states (ideal supplies over the 53 pin
+the note of sign-off run T12 states (ideal supplies over the 53 pin
 shapes of each net on M9). The drop in the chip's bumps and redistribution,
 and along the M9 straps between the chip's feed points, is therefore not
 in these figures. It must stay within the chip's own budget, which leaves
 the block its 3%.
-The block draws 186.6 mW at the typical corner with the testbench's
-workload (sign-off run T7), of which the sixteen SRAMs are counted at the
+The block draws 181.1 mW at the typical corner with the testbench's
+workload (sign-off run T12), of which the sixteen SRAMs are counted at the
 specification's 3.5 mW each. Both figures are estimates (section 11).
 
 5. Clocks
@@ -231,8 +228,8 @@ PLL's own delay is outside the block's figures. The PLL's jitter must fit
 in the setup uncertainty of 26.67 ps (3% of the period) and the hold
 uncertainty of 8 ps. Every input, clocks included, is timed as driven by a
 BUFx4_ASAP7_75t_R. The insertion delays measured from the clk_lnk pin are
-given below, from ``make clock-report`` on the layouts of the release
-run V2 (``build/flat/clocks_summary.txt``, and
+given below, from ``make clock-report`` on the final layouts of the record
+runs R11 and T12 (``build/flat/clocks_summary.txt``, and
 ``build/flat/clocks_ss/clocks.txt`` with its FF twin for the mean
 arrivals). The clk_lnk figures count the sixteen SRAM clock pins as sinks
 with the registers, and the SRAM line gives them alone.
@@ -240,23 +237,23 @@ with the registers, and the SRAM line gives them alone.
 ==============================  ==========  ==========  ==========
 Figure                          SS          FF          Limit
 ==============================  ==========  ==========  ==========
-insertion delay, clk_lnk        568.07 ps   328.45 ps   595 ps
-insertion delay, clk_fab        565.24 ps   342.15 ps   715 ps
-insertion delay, clk_sb         556.49 ps   327.74 ps   715 ps
-skew within clk_lnk             70.82 ps    58.62 ps    100 ps
-skew within clk_fab             38.94 ps    42.30 ps    100 ps
-skew within clk_sb              13.03 ps    12.39 ps    100 ps
-SRAM clock pins, earliest       537.7 ps    285.0 ps
-SRAM clock pins, latest         568.1 ps    303.9 ps    595 ps
-crossing skew, worst instance   26.00 ps    31.49 ps    80 ps
-mean arrival, clk_lnk ports     530.6 ps    310.8 ps
-mean arrival, clk_fab ports     541.9 ps    320.3 ps
+insertion delay, clk_lnk        557.05 ps   325.40 ps   595 ps
+insertion delay, clk_fab        547.14 ps   340.86 ps   715 ps
+insertion delay, clk_sb         513.88 ps   305.78 ps   715 ps
+skew within clk_lnk             53.08 ps    41.29 ps    100 ps
+skew within clk_fab             38.19 ps    41.91 ps    100 ps
+skew within clk_sb              9.50 ps     8.91 ps     100 ps
+SRAM clock pins, earliest       537.2 ps    305.2 ps
+SRAM clock pins, latest         557.0 ps    313.7 ps    595 ps
+crossing skew, worst instance   28.16 ps    22.60 ps    80 ps
+mean arrival, clk_lnk ports     516.6 ps    320.0 ps
+mean arrival, clk_fab ports     519.4 ps    312.9 ps
 ==============================  ==========  ==========  ==========
 
 Each SRAM is clocked from its bank's register tree through a buffer of its
 own beside the macro, tapped for a lead of 10 ps on the bank's registers
-at FF. At FF the SRAM pins arrive 285.0 to 303.9 ps, ahead of the clk_lnk
-mean of 308.3 ps. At SS they arrive 537.7 to 568.1 ps, so the latest
+at FF. At FF the SRAM pins arrive 305.2 to 313.7 ps, ahead of the clk_lnk
+mean of 314.5 ps. At SS they arrive 537.2 to 557.0 ps, so the latest
 clk_lnk sink at SS is an SRAM pin.
 
 The forwarded clocks are clock gates on the root branch, opened by the
@@ -271,8 +268,8 @@ finds them. The chip's logic on these interfaces must therefore run on
 must allow for the offset of each pin from that mean.
 
 The offsets below were measured by static timing with ``make
-clock-report`` on the final netlists and parasitics of the release run V2,
-in ``build/flat/clocks_ss/clocks.txt`` and its FF twin.
+clock-report`` on the final netlists and parasitics of the record runs R11
+and T12, in ``build/flat/clocks_ss/clocks.txt`` and its FF twin.
 The latency is that of the rising edge at the pin from the clk_lnk pin,
 early and late under the 5% derates. The offset is the latency less the
 mean, and for ``clk_sb_out`` it spans the means of the eight partitions.
@@ -280,17 +277,17 @@ mean, and for ``clk_sb_out`` it spans the means of the eight partitions.
 ===============  ======  ====================  ==================  ===================
 Pin              Corner  Latency at the pin    Mean                Offset
 ===============  ======  ====================  ==================  ===================
-``clk_fab_out``  SS      494.9 to 562.7 ps     546.7 ps            −51.8 to +15.9 ps
-``clk_fab_out``  FF      272.8 to 308.1 ps     324.6 ps            −51.8 to −16.5 ps
-``clk_sb_out``   SS      507.2 to 577.4 ps     545.1 to 555.3 ps   −48.1 to +32.3 ps
-``clk_sb_out``   FF      277.0 to 313.4 ps     317.3 to 326.7 ps   −49.7 to −3.9 ps
+``clk_fab_out``  SS      487.4 to 553.1 ps     526.5 ps            −39.0 to +26.7 ps
+``clk_fab_out``  FF      271.1 to 305.9 ps     320.7 ps            −49.6 to −14.7 ps
+``clk_sb_out``   SS      473.2 to 537.4 ps     505.2 to 512.7 ps   −39.4 to +32.2 ps
+``clk_sb_out``   FF      262.7 to 296.8 ps     297.6 to 305.2 ps   −42.5 to −0.8 ps
 ===============  ======  ====================  ==================  ===================
 
 Over both corners the chip must therefore allow ``clk_fab_out`` to lead
-the mean by up to 51.8 ps and to trail it by up to 15.9 ps, and
-``clk_sb_out`` to lead by up to 49.7 ps and to trail by up to 32.3 ps. The
+the mean by up to 49.6 ps and to trail it by up to 26.7 ps, and
+``clk_sb_out`` to lead by up to 42.5 ps and to trail by up to 32.2 ps. The
 simulation of section 12 puts the first rise of each forwarded clock within
-7 ps of the middle of its latency.
+6 ps of the middle of its latency.
 
 For a budget B of section 6 and an offset from d_min to d_max, a receiver
 on the forwarded clock sees the windows below at the pins, counted from the
@@ -304,12 +301,12 @@ the edge. The chip's own tree, setup and hold come out of these windows.
 =============================  ======  ====================  ==============  ===========
 Pins (budget)                  Corner  Input after launch    Output settled  Output held
 =============================  ======  ====================  ==============  ===========
-``fab_*`` (890 ps)             SS      51.8 to 874.1 ps      838.2 ps        −15.9 ps
-``fab_*`` (890 ps)             FF      51.8 to 906.5 ps      838.2 ps        +16.5 ps
-``ahb_*``, ``irq`` (980 ps)    SS      51.8 to 964.1 ps      928.2 ps        −15.9 ps
-``ahb_*``, ``irq`` (980 ps)    FF      51.8 to 996.5 ps      928.2 ps        +16.5 ps
-``sb_*`` (1,420 ps)            SS      48.1 to 1,387.7 ps    1,371.9 ps      −32.3 ps
-``sb_*`` (1,420 ps)            FF      49.7 to 1,423.9 ps    1,370.3 ps      +3.9 ps
+``fab_*`` (890 ps)             SS      39.0 to 863.3 ps      851.0 ps        −26.7 ps
+``fab_*`` (890 ps)             FF      49.6 to 904.7 ps      840.4 ps        +14.7 ps
+``ahb_*``, ``irq`` (980 ps)    SS      39.0 to 953.3 ps      941.0 ps        −26.7 ps
+``ahb_*``, ``irq`` (980 ps)    FF      49.6 to 994.7 ps      930.4 ps        +14.7 ps
+``sb_*`` (1,420 ps)            SS      39.4 to 1,387.8 ps    1,380.6 ps      −32.2 ps
+``sb_*`` (1,420 ps)            FF      42.5 to 1,420.8 ps    1,377.5 ps      +0.8 ps
 =============================  ======  ====================  ==============  ===========
 
 The forwarded clocks are timed into the 4 fF load of every output, so the
@@ -320,7 +317,7 @@ The forwarded clocks are low while ``rst_lnk_n`` is asserted. They give no
 rising edge from the fourth clk_lnk edge after its assertion, and after
 its release their first rising edges fall together, by the sixth clk_lnk
 edge. The testbench checks this start edge by edge after every
-``rst_lnk_n`` (run ``test=clocks`` of sign-off run T7, nine starts). In
+``rst_lnk_n`` (run ``test=clocks`` of sign-off run T12, nine starts). In
 ``shift`` the gates are forced on, so both forwarded clocks carry
 clk_scan.
 
@@ -432,17 +429,17 @@ synchronizers. They form 36 chains, stitched by location after placement
 (``flow/scan_stitch.tcl``). ``scan_in[4p+k]`` and ``scan_out[4p+k]``
 serve chain k of port p on the south edge beside that port, and bits 32 to
 35 serve the top's chains on the west edge. The lengths below are those
-traced in the final netlists of the release run V2 by ``make
+traced in the final netlists of the record runs R11 and T12 by ``make
 scan-shift-top``, which shifted a random stream through every chain and
 passed (``build/scan/cecina_llr/sim.log``).
 
 =======================  ============  ============  ===========
 Chains                   Flops each    Inverts       Count
 =======================  ============  ============  ===========
-4p and 4p+2, p = 0 to 7  3,218         no            16
-4p+1 and 4p+3            3,219         yes           16
-32                       663           yes           1
-33, 34, 35               664           no            3
+4p and 4p+2, p = 0 to 7  3,217         yes           16
+4p+1 and 4p+3            3,218         no            16
+32 and 34                668           no            2
+33 and 35                669           yes           2
 =======================  ============  ============  ===========
 
 The scan flop has only an inverting output, so a chain of odd length
@@ -453,15 +450,15 @@ forces every clock gate on, so the dividers are bypassed and every
 register shifts on clk_scan. A bit is taken at a rising edge, and after L
 rising edges it shows at ``scan_out`` of a chain of length L. The shift
 constraints leave ``scan_en`` free, so capture cycles at clk_scan are
-timed too (flat timing of the release run V2, shift mode: setup +232.3 ps
-at SS, hold +5.3 ps at FF).
+timed too (flat timing of the record runs R11 and T12, shift mode:
+setup +150.9 ps at SS, hold +7.3 ps at FF).
 
 The partition's shift-mode constraints let its scan inputs arrive up to
 45 ps before its mean clock arrival, which covers the 40 ps by which the
 top's scan input can lead the clock of a chain's first flop, and the
 partition pads them itself. Flat timing, which alone sees this hand-over
 because the top's sign-off times each partition by its Liberty view, finds
-at least +32.3 ps of hold at FF through every partition scan pin
+at least +50.1 ps of hold at FF through every partition scan pin
 (``build/flat/shift_ff/chain_handover.txt``), as the run record Scan Input
 Budget and the Hand-Off Timing Check details.
 
@@ -500,11 +497,11 @@ only and no layout. The figures below rest on it and are estimates.
 
 * Slack of every path into or out of an SRAM, which carries a derate of
   10% in place of 5%. No such path is among the five worst setup and hold
-  paths of each clock in sign-off run T7. Its worst hold path at FF
-  (+11.7 ps) runs along the scan chain between two read-data registers of
-  ``u_bank_ctrl7``.
+  paths of each clock in sign-off run T12. Its worst hold path at FF
+  (+14.3 ps) runs along the scan chain between two write-data registers of
+  ``u_bank_ctrl1``.
 * The IR drops of section 4.2, in which each SRAM counts at 3.5 mW.
-* The power of 186.6 mW.
+* The power of 181.1 mW.
 * DRC and LVS inside the SRAM outline, which the GDS leaves empty.
 
 12. Hand-Off Files
