@@ -525,7 +525,7 @@ File                                Content
 ``cecina_llr_MODE_CORNER.sdc``      stand-alone constraints of ``func`` and ``shift``
                                     at SS, TT and FF
 ``reports/crossing_skew.txt``,      worst clk_lnk to divided-clock pair of every
-``.csv``                            instance at SS and FF, and every pair
+``.csv``                            instance at SS and FF, every pair held to 80 ps
 ``reports/phase_report.txt``        start of both divided clocks after each reset,
                                     simulated on the final netlists with their delays
 ``reports/gds_check.txt``           the cells of both GDS files, checked
@@ -539,12 +539,24 @@ delay counted from its clock's edge, so they need no script and differ
 by corner. The phase-alignment report comes from ``make phase-report``,
 and ``make handoff`` notes when it is missing.
 
+The manifest of T12 names commit a3de3a9, at which the runs were made,
+with one changed file (``runs/signoff.csv``, which the record run writes).
+The layout stages of commit bbab56b run the same commands. The hand-off check of T12 passed
+for the partition and failed for the top. With the hand-off files the
+top's worst setup slack at SS is +38.62 ps, and the router's timer gives
+the final layout +25.63 ps with the same constraints. The two are
+12.99 ps apart, where the check allows 1 ps. The stand-alone constraints
+give every endpoint of the top the slack of the working constraints to
+within 0.001 ps.
+
 The GDS draws every standard cell from the kit's layouts and leaves only
-the SRAM to the kit. Read with the layout viewer's Python module, the
-top's GDS of the release run V2 holds 193 cells, among them 146 standard
-cells and ``llr_port``, each with its own shapes, and one empty cell,
-``fakeram_256x128``, which the top places sixteen times. The partition's
-GDS holds 141 cells, none empty and no SRAM. The chip merge must therefore
+the SRAM to the kit. The top's GDS of the record run T12 defines 189
+cells: the top, ``llr_port`` and 187 standard cells, each with its own
+shapes. The top places 148 of these standard cells itself. It places
+``fakeram_256x128`` sixteen times as a cell that the file names but does
+not define, which the GDS check of the hand-off
+(``reports/gds_check.txt``) reads as an empty cell. The partition's GDS
+holds 141 cells, none empty and no SRAM. The chip merge must therefore
 put the SRAM's layout into ``fakeram_256x128`` and takes the standard
 cells as drawn.
 
