@@ -541,13 +541,16 @@ and ``make handoff`` notes when it is missing.
 
 The manifest of T12 names commit a3de3a9, at which the runs were made,
 with one changed file (``runs/signoff.csv``, which the record run writes).
-The layout stages of commit bbab56b run the same commands. The hand-off check of T12 passed
-for the partition and failed for the top. With the hand-off files the
-top's worst setup slack at SS is +38.62 ps, and the router's timer gives
-the final layout +25.63 ps with the same constraints. The two are
-12.99 ps apart, where the check allows 1 ps. The stand-alone constraints
-give every endpoint of the top the slack of the working constraints to
-within 0.001 ps.
+A clean clone of commit bbab56b rebuilds the same final layouts and timing
+views byte for byte. The hand-off timing check of T12 passed for the
+partition and failed for the top. With the hand-off files the top's worst
+setup slack at SS is +38.62 ps in OpenSTA, on the ``clk_fab`` input path
+from ``ahb_hwdata[1]`` to ``u_regs.read_data[1]``, and the router's timer
+gives the final layout +25.63 ps, because it reads such paths without the
+reconvergence credit that OpenSTA and the sign-off command (+42.45 ps)
+give. The two are 12.99 ps apart, where the check allows 1 ps. The
+stand-alone constraints give every endpoint of the top the slack of the
+working constraints to within 0.001 ps.
 
 The GDS draws every standard cell from the kit's layouts and leaves only
 the SRAM to the kit. The top's GDS of the record run T12 defines 189
