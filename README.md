@@ -39,11 +39,11 @@ the steps of `make signoff` with `SIGNOFF_FLAGS=--record` and four
 threads, the top's sign-off beside the own checks: R11 (partition) in a
 clean clone of commit fda0f74 with an empty build folder, and T12 (top) in
 the same clone at commit a3de3a9, where make redid the top from its
-floorplan. R11
-met setup by 62.0 ps at SS and hold by 3.4 ps at FF, T12 met setup by
-42.5 ps and hold by 14.3 ps. A clean clone of commit bbab56b with an empty
-build folder rebuilt both levels' final DEF, GDS, netlist and timing views
-byte for byte (`runs/n1_release_1_3.rst`, section 4).
+floorplan. R11 met setup by 62.0 ps at SS and hold by 3.4 ps at FF, and
+T12 met setup by 42.5 ps and hold by 14.3 ps. A clean clone of commit
+bbab56b with an empty build folder rebuilt both levels' final DEF, GDS,
+netlist and timing views byte for byte (`runs/n1_release_1_3.rst`,
+section 4).
 
 Release 1.3 lays both levels out again from the RTL. It carries revision
 B's link-down interrupt (IRQ_STATUS and IRQ_ENABLE bits 15:8, VERSION
