@@ -136,11 +136,13 @@ and mode changes, and for its budgets. Its findings are listed below.
      - The partition core is sized from the first synthesis's cell area,
        with an allowance for the tree and repair, at 52%. ``RX_FIFO_FLITS``
        is set after the first synthesis to the value nearest 24,000 cells.
-       It is 4. The allowance was 8% at first and is 12% since the routed
-       partition came out at 53.5% (run R3); the partition is now
-       46.008 x 284.31 um.
+       It is 4. The allowance was 8% at first, 12% once the routed
+       partition came out at 53.5% (run R3), and is 13% since R10 came out
+       at 52.09%, with the core 0.27 um from the east and west edges. The
+       partition is now 46.008 x 283.5 um and takes 51.81% (run R11).
      - Runs S1 and S2 (cell counts at 4 to 7 entries), P1 and P2 (placed at
-       5 and 4 entries), R3 (53.5% routed) and R6 (51.3% routed). The
+       5 and 4 entries), R3 (53.5% routed), R6 (51.3% routed), R10 (52.09%)
+       and R11 (51.81%). The
        placed partition's band is checked by ``scripts/check_floorplan.py``
        in CI, and the routed one by ``make layout-targets``.
    * - R9
