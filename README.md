@@ -201,7 +201,11 @@ Open:
   one flit per 16.0 clk_lnk cycles both ways up to L_data + L_sb = 20, and
   one per 16.80 at 21, the plan's longest link latency for four FIFO
   entries. The specification (section 7.4) and the integration notes
-  (section 8) state the bound of 20, and the round_trip run holds it.
+  (section 8) state the bound of 20, and the round_trip run holds it. In a
+  study outside release 1.3, taking the register `limit` out of the credit
+  check in `llr_credit` carried 16.0 cycles per flit up to 22 with the
+  partition's bench passing; it needs a new layout and sign-off of both
+  levels.
 - The top's hand-off timing check (`signoff/pending`, a `tool:` row): the
   router's timer reads T12's worst setup path, a `clk_fab` input path,
   12.99 ps below OpenSTA on the hand-off files (see above).
