@@ -414,3 +414,15 @@ flat setup SS / hold FF (ps)   ``-``       ``-``       +16.0/−0.17 +31.5/+7.3
 The sign-off command wrote ``runs/signoff.csv`` in the clone, the
 partition's rows in R11 and the top's in T12, and that record was
 committed. The release run has not been made.
+
+The credit round trip stays one cycle short of the plan (pending list).
+After T12, a study in a separate clone took the register ``limit`` out of
+the credit check in ``llr_credit``, so that ``credit_ok`` follows
+``partner_freed + base - sent_count`` one cycle sooner. The round_trip run,
+swept from L_data + L_sb = 17 to 25, then carried 16.0 cycles per flit up
+to 22 (16.80 at 23), where the released RTL carries 16.0 up to 20 and 16.80
+at 21. The partition's bench, mutant and coverage items and the partition
+bench with skewed lnk resets passed, and synthesis met 889 ps by its
+estimate with 2 ps to spare (6 ps before), both on a path in
+``u_rx_check``. The change was not taken into release 1.3, since it needs
+another layout and sign-off of both levels.
