@@ -420,9 +420,14 @@ After T12, a study in a separate clone took the register ``limit`` out of
 the credit check in ``llr_credit``, so that ``credit_ok`` follows
 ``partner_freed + base - sent_count`` one cycle sooner. The round_trip run,
 swept from L_data + L_sb = 17 to 25, then carried 16.0 cycles per flit up
-to 22 (16.80 at 23), where the released RTL carries 16.0 up to 20 and 16.80
-at 21. The partition's bench, mutant and coverage items and the partition
-bench with skewed lnk resets passed, and synthesis met 889 ps by its
-estimate with 2 ps to spare (6 ps before), both on a path in
-``u_rx_check``. The change was not taken into release 1.3, since it needs
+to 22 (17.0 at 23), where the released RTL carries 16.0 up to 20 and 16.80
+at 21. A probe in the bench showed beat 0 five clk_lnk cycles after the
+CREDIT's clk_sb edge, where the released RTL takes six. The bench, mutant
+and coverage items of both levels and the partition bench with skewed lnk
+resets passed. The partition's synthesis read its worst setup slack at SS
+as −4.37 ps against +5.53 ps before, on ``u_credit.seq_reset`` to
+``u_retry_ctrl.timer[11]``, a path that the change does not touch, while
+its layout estimate still met 889 ps with 2 ps to spare (6 ps before). The
+mutant proofs of survivors 25 and 30 name the register and would need
+rewriting. The change was not taken into release 1.3, since it needs
 another layout and sign-off of both levels.

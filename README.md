@@ -204,8 +204,9 @@ Open:
   (section 8) state the bound of 20, and the round_trip run holds it. In a
   study outside release 1.3, taking the register `limit` out of the credit
   check in `llr_credit` carried 16.0 cycles per flit up to 22 with the
-  partition's bench passing; it needs a new layout and sign-off of both
-  levels.
+  benches of both levels passing, but the partition's synthesis then read
+  its worst setup slack at SS as −4.37 ps (+5.53 ps before, on an
+  untouched path). It needs a new layout and sign-off of both levels.
 - The top's hand-off timing check (`signoff/pending`, a `tool:` row): the
   router's timer reads T12's worst setup path, a `clk_fab` input path,
   12.99 ps below OpenSTA on the hand-off files (see above).
