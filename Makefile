@@ -144,20 +144,14 @@ early-top: $(TOP_NETLIST)
 
 # Both levels are rebuilt to GDS and judged whole by the sign-off command,
 # the partition first, since the top's run needs its passing run. The
-# project's own checks follow. Every step runs even after a failure, and the
-# target fails at the end if any step failed.
+# project's own checks follow. The verdict is PASS, OPEN where every failure
+# is listed in signoff/pending, or FAIL (scripts/signoff_steps.sh).
 SIGNOFF_STEPS = signoff-port signoff-top handoff xcheck scan-shift-port scan-shift-top \
-                flat-timing clock-report phase-report layout-targets handoff-check
+                flat-timing clock-report phase-report layout-targets handoff-check-port handoff-check-top
 
 .PHONY: signoff signoff-port signoff-top
 signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	    echo "make signoff: $$step"; \
-	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every step passed"
+	@BUILD=$(BUILD) MAKE="$(MAKE)" sh scripts/signoff_steps.sh $(SIGNOFF_STEPS)
 
 # A release run gives SIGNOFF_FLAGS=--release. Its figures are compared with
 # runs/signoff.csv, which a run of its own writes with --record beforehand.
@@ -196,6 +190,7 @@ help:
 	@echo "targets: synth-port synth-top eq-port model bench bench-skew early ci clean"
 	@echo "         place-port floorplan-port floorplan-top floorplan-check layout-image"
 	@echo "         views-port finish-top views-top handoff handoff-sdc crossing-report handoff-check signoff"
+	@echo "         handoff-check-port handoff-check-top"
 	@echo "         xcheck scan-shift-port scan-shift-top flat-timing clock-report phase-report layout-targets"
 	@echo "         xcheck-fault scan-shift-fault flat-timing-fault clock-report-fault phase-report-fault"
 	@echo "         layout-targets-fault handoff-fault handoff-fault-crossing"

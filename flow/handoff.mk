@@ -256,6 +256,18 @@ handoff-check: $(foreach level,$(HANDOFF_CHECK_LEVELS),$(HANDOFF_FLOW_WNS_$(leve
 	if [ -n "$$failed" ]; then echo "handoff-check: FAIL:$$failed"; exit 1; fi; \
 	echo "handoff-check: PASS"
 
+# One level each, as steps of make signoff
+define handoff_check_step
+.PHONY: handoff-check-$(1)
+handoff-check-$(1): $(HANDOFF_FLOW_WNS_$(2)) $(HANDOFF_WORKING_$(2))
+	@$$(call handoff_verdict,$(2)); \
+	if [ $$$$status -ne 0 ]; then echo "handoff-check-$(1): FAIL: $(2)"; exit 1; fi; \
+	echo "handoff-check-$(1): PASS"
+endef
+
+$(eval $(call handoff_check_step,port,llr_port))
+$(eval $(call handoff_check_step,top,cecina_llr))
+
 # ============================================================================
 # Faults
 # ============================================================================
