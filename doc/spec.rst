@@ -1332,7 +1332,8 @@ Chains                   Flops each    Inverts       Count
 The sign-off command judges each level on its own. The checks below cover
 the rest, on the final layouts, and each fails on a miss and on a figure
 that it cannot compute. ``make signoff`` runs them after the sign-off runs
-of both levels.
+of both levels. It ends PASS when every step passes and nothing is pending,
+OPEN when every failure is a row of the pending list, and FAIL otherwise.
 
 ==========================  ====================================================
 Check                       What it holds
@@ -1356,6 +1357,8 @@ Check                       What it holds
                             setup WNS within 1 ps of the router's timer on the
                             final database, every endpoint within 1 ps of the
                             working constraints, and no unconstrained path.
+                            ``make handoff-check-port`` and ``make
+                            handoff-check-top`` take one level each.
 ==========================  ====================================================
 
 The crossing-skew report lists every instance with its worst register pair

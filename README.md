@@ -26,13 +26,13 @@ but one, while `signoff/pending` lists two misses:
 
 - the credit round trip: two looped ports carry one flit per 16.80
   clk_lnk cycles at the plan's link latency of 21 cycles, against 16.0;
-- the top's hand-off timing check (a `tool:` row): the router's timer reads
-  the top's worst setup path, a `clk_fab` input path, 12.99 ps below
-  OpenSTA on the hand-off files, against a 1 ps bound, because it gives
-  such paths no reconvergence credit.
+- the top's hand-off timing check (`make handoff-check-top`): the router's
+  timer reads the top's worst setup path, a `clk_fab` input path, 12.99 ps
+  below OpenSTA on the hand-off files, against a 1 ps bound, because it
+  gives such paths no reconvergence credit.
 
-The release run of release 1.3, which may leave nothing open, has not
-been made.
+`make signoff` on a clean checkout therefore ends OPEN. The release run of
+release 1.3, which may leave nothing open, has not been made.
 
 The layout of release 1.3 is that of commit bbab56b. Its record runs ran
 the steps of `make signoff` with `SIGNOFF_FLAGS=--record` and four
@@ -207,9 +207,13 @@ Open:
   benches of both levels passing, but the partition's synthesis then read
   its worst setup slack at SS as −4.37 ps (+5.53 ps before, on an
   untouched path). It needs a new layout and sign-off of both levels.
-- The top's hand-off timing check (`signoff/pending`, a `tool:` row): the
-  router's timer reads T12's worst setup path, a `clk_fab` input path,
-  12.99 ps below OpenSTA on the hand-off files (see above).
+- The top's hand-off timing check (`signoff/pending`): the router's timer
+  reads T12's worst setup path, a `clk_fab` input path, 12.99 ps below
+  OpenSTA on the hand-off files (see above). The worst register path
+  (45.23 ps) is read alike by both timers, but the `clk_fab` input paths
+  stand below it. Their hold buffers are more than hold needs: the paths
+  from `ahb_hwdata[1]` keep 70.1 ps of hold at FF in the shift mode in
+  OpenSTA. A layout that takes them off has not been tried.
 - The release run of release 1.3, which compares its figures with the
   record of R11 and T12 in `runs/signoff.csv`, has not been made. With the
   credit round trip open it cannot pass.
@@ -236,8 +240,17 @@ rebuilds both levels from the checkout to GDS, runs the sign-off command on
 the partition and the top, builds the hand-off views and runs the project's
 own checks (`make xcheck`, `make scan-shift-port`, `make scan-shift-top`,
 `make flat-timing`, `make clock-report`, `make phase-report`, `make
-layout-targets` and `make handoff-check`). It runs every step and fails at
-the end if any step failed. Each own check has a fault target (`make help`)
+layout-targets`, `make handoff-check-port` and `make handoff-check-top`).
+It runs every step and ends with one of three verdicts, as the sign-off
+command does (`scripts/signoff_steps.sh`):
+
+| Verdict | Meaning | Exit |
+|---|---|---|
+| PASS | every sign-off run gave SIGNOFF PASS, every own check passed, and `signoff/pending` is empty | 0 |
+| OPEN | every failure is listed in `signoff/pending`: a sign-off run gave SIGNOFF OPEN, or an own check failed that a row names by its step; or every step passed and a row names a target that other runs measure | 0 |
+| FAIL | a step failed that no row names, or a step passed that a row still names | 1 |
+
+Only PASS is signed off. Each own check has a fault target (`make help`)
 that must fail on a bad input kept in `tests/cases/`. A release run gives
 `SIGNOFF_FLAGS=--release`; the sign-off command then compares its figures
 with `runs/signoff.csv`, which a run of its own writes beforehand with
