@@ -68,18 +68,27 @@ set missing [failing_ends 0]
 set short [failing_ends $eco_setup_aim]
 puts "eco: $missing ends miss before the repair, $short with the setup aim of $eco_setup_aim ps"
 
+# Needless hold buffers come off every path within this much of setup, not
+# only off failing ones. The tree and route stages repair hold on estimated
+# wires and leave more than the extracted wires need. On a clk_fab input
+# path, which the router's timer reads 13 ps short of OpenSTA (tools page),
+# they can make it the router's worst, and the hand-off check then fails.
+set eco_trim_window 60
+set trim_names [hold_buffers_on_misses $eco_trim_window]
+puts "eco: [llength $trim_names] hold buffers on paths under $eco_trim_window ps of setup slack"
+
 # ============================================================================
 # Repair
 # ============================================================================
 
 # The repair runs on the extracted wires of both modes. The fill gives way
 # to the new cells, and only their nets and the ones that they split are
-# routed again. Hold buffers that the paths missing setup do not need are
-# taken off first.
-if {$short > 0} {
+# routed again. Hold buffers that the paths near or under the aim do not
+# need are taken off first.
+if {$short > 0 || [llength $trim_names] > 0} {
     remove_fillers
     global_route -start_incremental
-    trim_hold_buffers $eco_setup_aim $eco_hold_trim_margin
+    trim_hold_buffers $eco_trim_window $eco_hold_trim_margin
     collapse_buffer_pairs $eco_setup_aim 10
     repair_timing -setup -setup_margin $eco_setup_aim
     repair_timing -hold  -hold_margin  $eco_hold_margin

@@ -1,5 +1,5 @@
 # ============================================================================
-# hold_trim.tcl : needless buffers taken off the routed top's failing paths
+# hold_trim.tcl : needless buffers taken off the routed top's slow paths
 # ============================================================================
 
 # The tree and route stages repair hold on estimated wires, in both modes at
@@ -9,10 +9,10 @@
 # that missed setup by 21.9 ps, and sign-off found 76.7 ps of hold to spare
 # at FF in the shift mode. This step runs on the extracted wires of the ECO
 # stage, before its repair. It takes a buffer of the hold repair off a path
-# that misses setup only if the worst hold slack through the buffer, over
-# both modes and both corners, stays above the margin once the buffer's own
-# delay, taken one and a half times, is gone. Buffers are taken one at a
-# time, so each decision sees the ones before it.
+# under the given setup slack only if the worst hold slack through the
+# buffer, over both modes and both corners, stays above the margin once the
+# buffer's own delay, taken one and a half times, is gone. Buffers are taken
+# one at a time, so each decision sees the ones before it.
 
 # Worst hold slack of the paths through a pin, over the scenes of both
 # modes; empty when no constrained path passes
@@ -90,7 +90,7 @@ proc trim_hold_buffers {setup_margin hold_margin} {
             incr kept
         }
     }
-    puts "hold trim: [llength $names] hold buffers on paths that miss setup, $removed taken off, $kept kept"
+    puts "hold trim: [llength $names] hold buffers on paths under $setup_margin ps of setup slack, $removed taken off, $kept kept"
     return $removed
 }
 
