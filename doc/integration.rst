@@ -13,9 +13,9 @@ on its east edge. It contains the eight ``llr_port`` partitions, sixteen
 SRAMs of the kit's ``fakeram_256x128`` and the clock dividers, and it
 forwards the divided clocks to the chip.
 
-The figures below are those of release 1.3 and its record runs R11
-(partition) and T12 (top), from the layout flow of commit bbab56b.
-Figures from the sign-off reports are those of sign-off runs R11 and T12,
+The figures below are those of release 1.3 and its record runs R12
+(partition) and T13 (top), from the layout flow of commit 0066165.
+Figures from the sign-off reports are those of sign-off runs R12 and T13,
 both with SIGNOFF PASS. The clock, scan, phase and flat-timing figures
 come from the checks that ``make signoff`` runs on the same final layouts.
 The function behind the pins is given in the Cecina-LLR Specification and
@@ -185,8 +185,8 @@ The limit is 3% per rail of the 0.7 V supply at which the sign-off command
 reads the drop (21 mV), summed over both levels and
 shared out as 2.0% to the top and 1.0% to each partition
 (``signoff/cecina_llr.limits.toml``, ``signoff/llr_port.limits.toml``).
-The measured drops are given below, the partition's from sign-off run R11
-and the top's from T12. Each sum adds the two levels, as ``make
+The measured drops are given below, the partition's from sign-off run R12
+and the top's from T13. Each sum adds the two levels, as ``make
 layout-targets`` does once both sign-off reports are in the build.
 
 ======  =========  ========  ========  ======
@@ -197,13 +197,13 @@ VSS     0.33%      0.91%     1.24%     3%
 ======  =========  ========  ========  ======
 
 The analysis holds every M9 strap at the supply over its whole length, as
-the note of sign-off run T12 states (ideal supplies over the 53 pin
+the note of sign-off run T13 states (ideal supplies over the 53 pin
 shapes of each net on M9). The drop in the chip's bumps and redistribution,
 and along the M9 straps between the chip's feed points, is therefore not
 in these figures. It must stay within the chip's own budget, which leaves
 the block its 3%.
 The block draws 181.1 mW at the typical corner with the testbench's
-workload (sign-off run T12), of which the sixteen SRAMs are counted at the
+workload (sign-off run T13), of which the sixteen SRAMs are counted at the
 specification's 3.5 mW each. Both figures are estimates (section 11).
 
 5. Clocks
@@ -229,7 +229,7 @@ in the setup uncertainty of 26.67 ps (3% of the period) and the hold
 uncertainty of 8 ps. Every input, clocks included, is timed as driven by a
 BUFx4_ASAP7_75t_R. The insertion delays measured from the clk_lnk pin are
 given below, from ``make clock-report`` on the final layouts of the record
-runs R11 and T12 (``build/flat/clocks_summary.txt``, and
+runs R12 and T13 (``build/flat/clocks_summary.txt``, and
 ``build/flat/clocks_ss/clocks.txt`` with its FF twin for the mean
 arrivals). The clk_lnk figures count the sixteen SRAM clock pins as sinks
 with the registers, and the SRAM line gives them alone.
@@ -268,8 +268,8 @@ finds them. The chip's logic on these interfaces must therefore run on
 must allow for the offset of each pin from that mean.
 
 The offsets below were measured by static timing with ``make
-clock-report`` on the final netlists and parasitics of the record runs R11
-and T12, in ``build/flat/clocks_ss/clocks.txt`` and its FF twin.
+clock-report`` on the final netlists and parasitics of the record runs R12
+and T13, in ``build/flat/clocks_ss/clocks.txt`` and its FF twin.
 The latency is that of the rising edge at the pin from the clk_lnk pin,
 early and late under the 5% derates. The offset is the latency less the
 mean, and for ``clk_sb_out`` it spans the means of the eight partitions.
@@ -317,7 +317,7 @@ The forwarded clocks are low while ``rst_lnk_n`` is asserted. They give no
 rising edge from the fourth clk_lnk edge after its assertion, and after
 its release their first rising edges fall together, by the sixth clk_lnk
 edge. The testbench checks this start edge by edge after every
-``rst_lnk_n`` (run ``test=clocks`` of sign-off run T12, nine starts). In
+``rst_lnk_n`` (run ``test=clocks`` of sign-off run T13, nine starts). In
 ``shift`` the gates are forced on, so both forwarded clocks carry
 clk_scan.
 
@@ -429,7 +429,7 @@ synchronizers. They form 36 chains, stitched by location after placement
 (``flow/scan_stitch.tcl``). ``scan_in[4p+k]`` and ``scan_out[4p+k]``
 serve chain k of port p on the south edge beside that port, and bits 32 to
 35 serve the top's chains on the west edge. The lengths below are those
-traced in the final netlists of the record runs R11 and T12 by ``make
+traced in the final netlists of the record runs R12 and T13 by ``make
 scan-shift-top``, which shifted a random stream through every chain and
 passed (``build/scan/cecina_llr/sim.log``).
 
@@ -450,7 +450,7 @@ forces every clock gate on, so the dividers are bypassed and every
 register shifts on clk_scan. A bit is taken at a rising edge, and after L
 rising edges it shows at ``scan_out`` of a chain of length L. The shift
 constraints leave ``scan_en`` free, so capture cycles at clk_scan are
-timed too (flat timing of the record runs R11 and T12, shift mode:
+timed too (flat timing of the record runs R12 and T13, shift mode:
 setup +150.9 ps at SS, hold +7.3 ps at FF).
 
 The partition's shift-mode constraints let its scan inputs arrive up to
@@ -497,9 +497,10 @@ only and no layout. The figures below rest on it and are estimates.
 
 * Slack of every path into or out of an SRAM, which carries a derate of
   10% in place of 5%. No such path is among the five worst setup and hold
-  paths of each clock in sign-off run T12. Its worst hold path at FF
-  (+14.3 ps) runs along the scan chain between two write-data registers of
-  ``u_bank_ctrl1``.
+  paths of each clock in sign-off run T13. The worst hold paths at FF are
+  +14.3 ps in the functional mode, along the scan chain between two
+  write-data registers of ``u_bank_ctrl1``, and +6.8 ps in the shift mode,
+  from ``ahb_haddr[4]`` to ``u_regs.read_data[5]``.
 * The IR drops of section 4.2, in which each SRAM counts at 3.5 mW.
 * The power of 181.1 mW.
 * DRC and LVS inside the SRAM outline, which the GDS leaves empty.
@@ -539,21 +540,18 @@ delay counted from its clock's edge, so they need no script and differ
 by corner. The phase-alignment report comes from ``make phase-report``,
 and ``make handoff`` notes when it is missing.
 
-The manifest of T12 names commit a3de3a9, at which the runs were made,
-with one changed file (``runs/signoff.csv``, which the record run writes).
-A clean clone of commit bbab56b rebuilds the same final layouts and timing
-views byte for byte. The hand-off timing check of T12 passed for the
-partition and failed for the top. With the hand-off files the top's worst
-setup slack at SS is +38.62 ps in OpenSTA, on the ``clk_fab`` input path
-from ``ahb_hwdata[1]`` to ``u_regs.read_data[1]``, and the router's timer
-gives the final layout +25.63 ps, because it reads such paths without the
-reconvergence credit that OpenSTA and the sign-off command (+42.45 ps)
-give. The two are 12.99 ps apart, where the check allows 1 ps. The
-stand-alone constraints give every endpoint of the top the slack of the
-working constraints to within 0.001 ps.
+The manifest of T13 names commit 0066165, at which the run was made, with
+one changed file (``runs/signoff.csv``, which the record run writes). The
+run started from a clean clone with an empty build folder. The hand-off
+timing check of T13 passed for both levels. With the hand-off files the
+top's worst setup slack at SS is +55.40 ps in OpenSTA, on the register
+path from ``u_port7/sts_crc_errors[11]`` to
+``u_regs.crc_errors_sample[123]``, and the router's timer gives the final
+layout +55.48 ps. The stand-alone constraints give every endpoint of the
+top the slack of the working constraints to within 0.001 ps.
 
 The GDS draws every standard cell from the kit's layouts and leaves only
-the SRAM to the kit. The top's GDS of the record run T12 defines 189
+the SRAM to the kit. The top's GDS of the record run T13 defines 189
 cells: the top, ``llr_port`` and 187 standard cells, each with its own
 shapes. The top places 148 of these standard cells itself. It places
 ``fakeram_256x128`` sixteen times as a cell that the file names but does

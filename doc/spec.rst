@@ -1061,7 +1061,7 @@ holds 6,281 um² of placed cells, 51.2% of the core.
 11.2 Die and Channels
 ---------------------
 
-The die of record run T12 is 574.848 x 296.46 um over partitions of
+The die of record run T13 is 574.848 x 296.46 um over partitions of
 46.008 x 283.5 um, with 6.48 um margins at the north and south edges for
 the grid and end channels of 11.95 um (west) and 11.88 um (east). The
 partition's height follows its synthesized area (section 11.1), and the
@@ -1314,7 +1314,7 @@ after the first global placement. A chain never ends on the first stage of
 a synchronizer. ICG test enables are driven by ``scan_mode``, and
 ``scan_en`` gets a buffer tree. The SDFH flop has only an inverting output,
 so a chain with an odd number of flops inverts its data. The chains of the
-record runs R11 and T12 are given below, as the scan shift simulation of
+record runs R12 and T13 are given below, as the scan shift simulation of
 the final netlists traced them.
 
 =======================  ============  ============  ===========
@@ -1570,14 +1570,12 @@ in Protocol Models of the Link-Layer Retry Port.
 16. Status
 ==========
 
-The design is not signed off. The record runs of release 1.3, R11 for the
-partition and T12 for the top, gave SIGNOFF PASS, and the project checks of
-section 14 passed on their layouts but the top's hand-off timing check,
-whose two timers differ by 12.99 ps on a ``clk_fab`` input path that one of
-them reads without reconvergence credit. The credit round trip of section
-7.4 falls one cycle short of the plan's 21 cycles of link latency.
-``signoff/pending`` lists both misses. The release run of release 1.3 has
-not been made.
+The design is not signed off. The record runs of release 1.3, R12 for the
+partition and T13 for the top, gave SIGNOFF PASS, and every project check
+of section 14 passed on their layouts, so that ``make signoff`` ended OPEN.
+The credit round trip of section 7.4 falls one cycle short of the plan's
+21 cycles of link latency, and ``signoff/pending`` lists that miss. The
+release run of release 1.3 has not been made.
 
 The RTL was frozen at commit 1de8848. The run record RTL Changes and RTL
 Freeze lists every change since, each with the report, review finding or

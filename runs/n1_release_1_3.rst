@@ -293,16 +293,16 @@ The trials below ran in a clone with the build of R10's synthesis. Their
 figures are the flow's own reports at the end of routing (cells and taps,
 and the share of the core).
 
-=====  =========================================  ===========  =========  ===================
-Trial  Flow                                       Cells (um²)  Core      Hold buffers (routing)
-=====  =========================================  ===========  =========  ===================
-R10    outline of R10                             6,628.1      52.09%     951
-N7     new outline, crossing margin               6,714.9      52.29%     ``-``
-N8     outline of R10, crossing margin            6,636.0      52.15%     ``-``
-N9     N8, estimates from the rules (tree, route) 6,615.8      51.99%     512
-N10    N7, estimates from the rules (tree, route) 6,650.9      51.79%     480
-N11    N10, and in placement                      6,652.8      51.81%     432
-=====  =========================================  ===========  =========  ===================
+=====  ===========================================  ===========  =========  ======================
+Trial  Flow                                         Cells (um²)  Core       Hold buffers (routing)
+=====  ===========================================  ===========  =========  ======================
+R10    outline of R10                               6,628.1      52.09%     951
+N7     new outline, crossing margin                 6,714.9      52.29%     ``-``
+N8     outline of R10, crossing margin              6,636.0      52.15%     ``-``
+N9     N8, estimates from the rules (tree, route)   6,615.8      51.99%     512
+N10    N7, estimates from the rules (tree, route)   6,650.9      51.79%     480
+N11    N10, and in placement                        6,652.8      51.81%     432
+=====  ===========================================  ===========  =========  ======================
 
 N7 ran from a clean clone of commit 5e2798c. Its clock trees took 89 um²
 more than R10's in BUFx12f buffers (471 against 132), where N8, with R10's
@@ -399,17 +399,17 @@ byte for byte.
 
 The table below compares the record runs of release 1.3.
 
-=============================  ==========  ==========  ==========  ==========
-Figure                         R10         R11         T11         T12
-=============================  ==========  ==========  ==========  ==========
-setup slack, SS (ps)           +65.3       +62.0       +8.5        +42.5
-hold slack, FF (ps)            +5.5        +3.4        +5.8        +14.3
-cell area (um²)                6,551.6     6,576.5     7,289.9     6,067.3
-die area (um²)                 13,080.5    13,043.3    170,885     170,419.4
-utilization of the core        52.09%      51.81%      ``-``       ``-``
-IR drop, worst rail (%)        0.30        0.33        1.05        0.99
-flat setup SS / hold FF (ps)   ``-``       ``-``       +16.0/−0.17 +31.5/+7.3
-=============================  ==========  ==========  ==========  ==========
+=============================  ==========  ==========  ===========  ==========
+Figure                         R10         R11         T11          T12
+=============================  ==========  ==========  ===========  ==========
+setup slack, SS (ps)           +65.3       +62.0       +8.5         +42.5
+hold slack, FF (ps)            +5.5        +3.4        +5.8         +14.3
+cell area (um²)                6,551.6     6,576.5     7,289.9      6,067.3
+die area (um²)                 13,080.5    13,043.3    170,885      170,419.4
+utilization of the core        52.09%      51.81%      ``-``        ``-``
+IR drop, worst rail (%)        0.30        0.33        1.05         0.99
+flat setup SS / hold FF (ps)   ``-``       ``-``       +16.0/−0.17  +31.5/+7.3
+=============================  ==========  ==========  ===========  ==========
 
 The sign-off command wrote ``runs/signoff.csv`` in the clone, the
 partition's rows in R11 and the top's in T12, and that record was
@@ -431,3 +431,90 @@ its layout estimate still met 889 ps with 2 ps to spare (6 ps before). The
 mutant proofs of survivors 25 and 30 name the register and would need
 rewriting. The change was not taken into release 1.3, since it needs
 another layout and sign-off of both levels.
+
+5. Record Runs R12 and T13
+==========================
+
+A clean checkout of commit efdd53a with an empty build folder rebuilt T12's
+layouts and gave T12's figures again. ``make signoff`` ended with exit
+status 2 on the top's hand-off timing check, the miss that the pending list
+held:
+
+::
+
+    flow:     setup_wns,u_regs.read_data[1]$_DFFE_PP_/D,25.633
+    hand-off: setup_wns,u_regs.read_data[1]$_DFFE_PP_/D,38.619
+    handoff check: setup WNS 38.62 ps against the flow's 25.63 ps, 12.99 ps apart
+
+The five worst setup ends of the top in OpenSTA on the hand-off files
+were ``clk_fab`` input paths to ``u_regs.read_data`` (38.62 to 45.46 ps)
+and one register path, ``u_port3/sts_error`` to ``u_regs.read_data[3]``
+(45.23 ps). The path from ``ahb_hwdata[1]`` carried twelve hold buffers,
+about 350 ps at SS, while every path from that input kept 70.1 ps of hold
+at FF in the shift mode and 102.0 ps in the functional mode. T12's ECO stage
+had found no end under its setup aim of 15 ps, so its hold trim, which
+took buffers off failing paths only, changed nothing.
+
+Two changes answered the miss. ``make signoff`` now ends PASS, OPEN or
+FAIL as the sign-off command does (commit 05d5200), so that a miss that
+the pending list holds under its step's name no longer stops it, and the
+hand-off check runs as one step a level. The ECO stage takes needless
+hold buffers off every path within 60 ps of setup, with the same hold
+rule as before (commit 679cdf4). Run on T12's routed top in a clone, the
+stage reported:
+
+::
+
+    eco: 0 ends miss before the repair, 0 with the setup aim of 15 ps
+    eco: 95 hold buffers on paths under 60 ps of setup slack
+    hold trim: 95 hold buffers on paths under 60 ps of setup slack, 71 taken off, 24 kept
+    eco: 0 ends miss after the repair, 0 with the setup aim
+
+The hold repair that follows then added 92 hold buffers, for 80 ends that
+the router read as meeting hold too narrowly by its own allowance for
+coupling. The top's worst setup path became a register path, which both
+timers credit alike, and the hand-off check of the top passed.
+
+R12 and T13 are one run of ``make signoff SIGNOFF_FLAGS=--record THREADS=4
+HANDOFF_RUN_NAME=T13`` in a clean clone of commit 0066165 with an empty
+build folder (2 h 0 min, 12.3 GB at most). The partition's final DEF, GDS
+and timing views equal R11's byte for byte. The top's final DEF, GDS and
+netlist equal those of the trial in the clone. Every step passed:
+
+::
+
+    SIGNOFF PASS llr_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, record
+    SIGNOFF PASS cecina_llr: 30 passed; not applicable: frozen, antenna, rebuilt, record
+    flat-timing     func_ss setup +56.28 ps, func_ff hold +7.26 ps, shift_ss setup +150.91 ps, shift_ff hold +7.26 ps
+    layout-targets  4 passed, 0 failed (IR worst rail 1.273%)
+    handoff check of cecina_llr: setup WNS 55.395 ps in OpenSTA, 55.477 ps in the router's timer
+    make signoff: open, listed in signoff/pending and measured by other runs: credit-round-trip
+    make signoff: OPEN, not signed off
+
+The clock report equals T12's but for the top's crossing skew at SS
+(14.10 ps against 14.11 ps), and the scan chains, the GDS cells and the
+IR drops are T12's. The table below compares the two top runs.
+
+=============================  ==========  ==========
+Figure                         T12         T13
+=============================  ==========  ==========
+setup slack, SS (ps)           +42.5       +55.0
+hold slack, FF (ps)            +14.3       +6.8
+hold slack, FF, func (ps)      +14.3       +14.3
+cell area (um²)                6,067.3     6,069.7
+hold buffers                   11,442      11,463
+flat setup SS / hold FF (ps)   +31.5/+7.3  +56.3/+7.3
+hand-off check, top (ps)       12.99       0.08
+=============================  ==========  ==========
+
+T13's worst hold is in the shift mode at FF, from ``ahb_haddr[4]`` to
+``u_regs.read_data[5]`` (+6.8 ps in sign-off). The router's timer reads
+that path at 17.6 ps and OpenSTA on the hand-off files at 9.7 ps, so the
+hold trim's margin of 10 ps rests on a shift-mode reading that is 8 ps
+more hopeful than OpenSTA's there. In the functional mode the router's
+timer reads the same end 6 ps below OpenSTA (35.6 against 41.6 ps). The
+cause of the shift-mode difference was not found.
+
+The sign-off command wrote ``runs/signoff.csv`` in the clone, and that
+record was committed. The release run has not been made, since the credit
+round trip stays open.

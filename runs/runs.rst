@@ -1014,3 +1014,25 @@ the figure was not measured in that run.
      - 0
      - 6,067.3 (own cells)
      - `release 1.3 <n1_release_1_3.rst>`__
+   * - R12
+     - llr_port
+     - clean clone of 0066165, one ``make signoff`` run with T13
+     - GDS, views, whole sign-off with --record, SIGNOFF PASS; the layout of R11 byte for byte
+     - +62.0 (sign-off)
+     - 0
+     - +3.4 (sign-off, FF, shift)
+     - 0
+     - 0
+     - 6,576.5
+     - `release 1.3 <n1_release_1_3.rst>`__
+   * - T13
+     - cecina_llr
+     - the run of R12
+     - GDS, views, whole sign-off with --record, SIGNOFF PASS; every own check passes, the hand-off check with the timers 0.08 ps apart; make signoff OPEN (credit round trip)
+     - +55.0 (sign-off)
+     - 0
+     - +6.8 (sign-off, FF, shift)
+     - 0
+     - 0
+     - 6,069.7 (own cells)
+     - `release 1.3 <n1_release_1_3.rst>`__

@@ -4,19 +4,19 @@ cecina_llr,bench_cycles,4376
 cecina_llr,bench_lnk_cycles_per_flit,16
 cecina_llr,bench_looped_cycles_per_flit,16
 cecina_llr,bench_nak_loop_cycles,9
-cecina_llr,cell_area_um2,6067.31
+cecina_llr,cell_area_um2,6069.71
 cecina_llr,core_area_um2,168537
 cecina_llr,die_area_um2,170419
 cecina_llr,excepted_endpoints,214
 cecina_llr,exceptions,16
-cecina_llr,hold_slack_ns,0.014286
+cecina_llr,hold_slack_ns,0.0068
 cecina_llr,max_delays_ns,0.889
 cecina_llr,period_ns,0.888889
-cecina_llr,power_mw,181.115
-cecina_llr,setup_slack_ns,0.042453
+cecina_llr,power_mw,181.119
+cecina_llr,setup_slack_ns,0.05503
 cecina_llr,synth_cells,9101
 cecina_llr,timed_endpoints,33884
-cecina_llr,wire_length_um,825655
+cecina_llr,wire_length_um,825696
 cecina_llr_eco,bench_credit_round_trip_cycles,64
 cecina_llr_eco,bench_cycles,4284
 cecina_llr_eco,bench_lnk_cycles_per_flit,16

@@ -10,7 +10,7 @@ partition (`llr_port`). The specification is in `doc/`.
 
 ![Top-level layout](doc/images/cecina_llr_layout.png)
 
-The picture shows the routed top of the record run T12 (574.848 x 296.46
+The picture shows the routed top of the record run T13 (574.848 x 296.46
 um): eight partition strips, the centred bank column with its three tiers
 of SRAM pairs, the PLL keep-out at the middle of the south edge, the top's
 own cells in the channels and the clock wires (blue), with the trunk
@@ -21,29 +21,22 @@ also draws the partition (`doc/images/llr_port_layout.png`).
 ## Status
 
 **The design is not signed off.** The record runs of release 1.3 gave
-SIGNOFF PASS at both levels, and the own checks passed on their layouts
-but one, while `signoff/pending` lists two misses:
+SIGNOFF PASS at both levels, every own check passed on their layouts, and
+`make signoff` ended OPEN, because `signoff/pending` lists one miss: the
+credit round trip, in which two looped ports carry one flit per 16.80
+clk_lnk cycles at the plan's link latency of 21 cycles, against 16.0. The
+release run of release 1.3, which may leave nothing open, has not been
+made.
 
-- the credit round trip: two looped ports carry one flit per 16.80
-  clk_lnk cycles at the plan's link latency of 21 cycles, against 16.0;
-- the top's hand-off timing check (`make handoff-check-top`): the router's
-  timer reads the top's worst setup path, a `clk_fab` input path, 12.99 ps
-  below OpenSTA on the hand-off files, against a 1 ps bound, because it
-  gives such paths no reconvergence credit.
+The layout of release 1.3 is that of commit 0066165. Its record runs R12
+(partition) and T13 (top) are one run of `make signoff` with
+`SIGNOFF_FLAGS=--record` and four threads, in a clean clone of that commit
+with an empty build folder (2 h 0 min). R12 met setup by 62.0 ps at SS and
+hold by 3.4 ps at FF, with the layout of R11 byte for byte, and T13 met
+setup by 55.0 ps and hold by 6.8 ps. The run ended:
 
-`make signoff` on a clean checkout therefore ends OPEN. The release run of
-release 1.3, which may leave nothing open, has not been made.
-
-The layout of release 1.3 is that of commit bbab56b. Its record runs ran
-the steps of `make signoff` with `SIGNOFF_FLAGS=--record` and four
-threads, the top's sign-off beside the own checks: R11 (partition) in a
-clean clone of commit fda0f74 with an empty build folder, and T12 (top) in
-the same clone at commit a3de3a9, where make redid the top from its
-floorplan. R11 met setup by 62.0 ps at SS and hold by 3.4 ps at FF, and
-T12 met setup by 42.5 ps and hold by 14.3 ps. A clean clone of commit
-bbab56b with an empty build folder rebuilt both levels' final DEF, GDS,
-netlist and timing views byte for byte (`runs/n1_release_1_3.rst`,
-section 4).
+    make signoff: open, listed in signoff/pending and measured by other runs: credit-round-trip
+    make signoff: OPEN, not signed off
 
 Release 1.3 lays both levels out again from the RTL. It carries revision
 B's link-down interrupt (IRQ_STATUS and IRQ_ENABLE bits 15:8, VERSION
@@ -100,10 +93,13 @@ each recorded with the runs that called for it (`runs/n1_release_1_3.rst`):
   than the top's estimate (trial N11), and the RVT trees had let the bank
   registers run 36.1 ps ahead of the partitions' at FF (trial N12).
 - The top's last repair on the routed database (`flow/cecina_llr/eco.tcl`)
-  times both modes on the extracted wires, takes hold buffers off failing
-  paths where the extracted hold does not need them, takes off the first
-  of two buffers standing together on a failing path, and aims 10 ps
-  beyond the repairs' margin.
+  times both modes on the extracted wires, takes hold buffers off every
+  path within 60 ps of setup where the extracted hold does not need them,
+  takes off the first of two buffers standing together on a failing path,
+  and aims 10 ps beyond the repairs' margin. On T12's layout, where it
+  took hold buffers off failing paths only, the `clk_fab` input paths kept
+  a dozen hold buffers each and 70.1 ps of unused hold at FF, and were the
+  top's worst setup paths.
 
 The ECO stage of release 1.2, its configuration `signoff/cecina_llr_eco.toml`
 and its own checks (`eco/`, `tools/revb.mk`, `tools/revb_checks.mk`,
@@ -114,49 +110,48 @@ signed off: its slack comparison missed the 2 ps target at 6 endpoints at
 SS, and its top's hand-off check missed the 1 ps bound. Release 1.1
 (commit 570ca99, run V2) was signed off.
 
-The hand-off timing check passes at the partition (setup WNS 58.224 ps in
-OpenSTA on the hand-off files against 58.202 ps in the router's timer) and
-fails at the top. There the worst setup path runs from `ahb_hwdata[1]` to
-`u_regs.read_data[1]`, a `clk_fab` input path, which the router's timer
-reads without the reconvergence credit that OpenSTA and the sign-off
-command give (`tools/README.rst`, section 6): 25.63 ps against 38.62 ps,
-where the sign-off command reads 42.45 ps. Every one of the 31,178
-endpoints of the hand-off constraints equals the working constraints
-within 0.001 ps. In T11 the worst path was a register path, which both
-timers credit alike, and the check passed.
+The hand-off timing check passes at both levels. At the partition the
+setup WNS in OpenSTA on the hand-off files is 58.224 ps against 58.202 ps
+in the router's timer, and at the top 55.395 ps against 55.477 ps, on the
+register path from `u_port7/sts_crc_errors[11]` to
+`u_regs.crc_errors_sample[123]`. The router's timer gives the top's
+`clk_fab` port paths no reconvergence credit (`tools/README.rst`, section
+6), so the check holds only while such a path is not the top's worst. In
+T12 one was (`ahb_hwdata[1]` to `u_regs.read_data[1]`, 25.63 ps in the
+router's timer against 38.62 ps in OpenSTA), and the check failed.
 
-The figures below come from the record runs R11 and T12 and from the own
+The figures below come from the record runs R12 and T13 and from the own
 checks on their layouts, unless a row names another run. `runs/runs.rst`
 lists every run with its commit, and `runs/n1_release_1_3.rst` records the
-layout trials N1 to N14 and the record runs R9 to R11 and T8 to T12.
+layout trials N1 to N14 and the record runs R9 to R12 and T8 to T13.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, SS with OCV | 888.9 ps period | partition setup +62.0 ps (`cfg_replay_timeout[1]`), hold +3.4 ps (FF, shift mode) | R11 sign-off |
-| | | top setup +42.5 ps (`ahb_hwdata[1]` to `u_regs.read_data[1]`), hold +14.3 ps (FF) | T12 sign-off |
-| | | flat, functional: setup +31.5 ps at SS, hold +7.3 ps at FF | T12 flat timing |
-| | | flat, shift: setup +150.9 ps at SS, hold +7.3 ps at FF | T12 flat timing |
+| Clock, SS with OCV | 888.9 ps period | partition setup +62.0 ps (`cfg_replay_timeout[1]`), hold +3.4 ps (FF, shift mode) | R12 sign-off |
+| | | top setup +55.0 ps (`u_port7/sts_crc_errors[11]` to `u_regs.crc_errors_sample[123]`), hold +6.8 ps (FF, shift mode) | T13 sign-off |
+| | | flat, functional: setup +56.3 ps at SS, hold +7.3 ps at FF | T13 flat timing |
+| | | flat, shift: setup +150.9 ps at SS, hold +7.3 ps at FF | T13 flat timing |
 | Sustained rate, worst port and direction | 16.0 cycles per flit | 16.0 | bench, test=workload |
 | Nak to first replayed beat, transmitter between flits | 11 cycles | 9, with a replay-timer expiry swept cycle by cycle around the verdict | bench, test=nak |
 | Credit round trip with four FIFO entries | full rate at the specification's longest link latency | **missed**: two looped ports of the block carry 16.0 cycles per flit up to L_data + L_sb = 20 and 16.80 at the plan's 21 | bench, test=round_trip with ports 3 and 4 looped; specification, section 7.4 |
 | Flit delivered whole or not at all, lnk resets one edge apart | every offset around a verdict | 192 cases pass | `make bench-skew` |
 | Divided clocks in phase after reset | checked edge by edge | holds | bench, test=clocks |
-| | | first edge on clk_lnk edge 6 after every release, at every gate and forwarded pin, no glitch | `make phase-report`, T12 netlists with SDF at SS and FF |
-| Skew within each domain, all levels | 100 ps | lnk 53.1 (SS, SRAM clock pins counted), fab 41.9 (FF), sb 9.5 (SS) | T12 clock report |
-| clk_lnk to divided clocks at crossing registers, every instance | 80 ps | worst 28.2 (u_port4, SS), 20.2 (top, FF) | T12 clock report |
-| Insertion delay from the PLL pin, clk_lnk | 595 ps | 557.1 (SS, an SRAM clock pin) | T12 clock report |
-| Insertion delay, divided clocks | 715 ps | fab 547.1, sb 513.9 (SS) | T12 clock report |
-| Port registers about their mean | 5% of the period | clk_lnk 27.8 of 44.4 ps (FF), clk_fab 16.5 of 88.9 ps (FF) | T12 clock report |
-| Partition utilization | 52% | 51.81% | R11 layout targets |
-| Outline goals | partition 12,700 to 13,100 um2, top at most 171,500 um2 | 13,043.3 and 170,419.4 um2 | R11 and T12 sign-off goals |
-| Top channels | 12 um | widest 11.95 um (end channels) | T12 layout targets |
-| SLVT share | 28% of cells | 0% | T12 layout targets |
-| Static IR drop per rail | 3% summed over the levels | partition VDD 0.29%, VSS 0.33%; top VDD 0.99%, VSS 0.91% | R11 and T12 sign-off |
-| Cells | about 204,000 | 8 x 23,302 + 9,094 = 195,510 logic cells | T12 sign-off |
-| Mutants caught | 26 of 30, 14 of 20 | partition 27 and 20, top 29 and 20 | R11 and T12 sign-off |
+| | | first edge on clk_lnk edge 6 after every release, at every gate and forwarded pin, no glitch | `make phase-report`, T13 netlists with SDF at SS and FF |
+| Skew within each domain, all levels | 100 ps | lnk 53.1 (SS, SRAM clock pins counted), fab 41.9 (FF), sb 9.5 (SS) | T13 clock report |
+| clk_lnk to divided clocks at crossing registers, every instance | 80 ps | worst 28.2 (u_port4, SS), 20.2 (top, FF) | T13 clock report |
+| Insertion delay from the PLL pin, clk_lnk | 595 ps | 557.1 (SS, an SRAM clock pin) | T13 clock report |
+| Insertion delay, divided clocks | 715 ps | fab 547.1, sb 513.9 (SS) | T13 clock report |
+| Port registers about their mean | 5% of the period | clk_lnk 27.8 of 44.4 ps (FF), clk_fab 16.5 of 88.9 ps (FF) | T13 clock report |
+| Partition utilization | 52% | 51.81% | R12 layout targets |
+| Outline goals | partition 12,700 to 13,100 um2, top at most 171,500 um2 | 13,043.3 and 170,419.4 um2 | R12 and T13 sign-off goals |
+| Top channels | 12 um | widest 11.95 um (end channels) | T13 layout targets |
+| SLVT share | 28% of cells | 0% | T13 layout targets |
+| Static IR drop per rail | 3% summed over the levels | partition VDD 0.29%, VSS 0.33%; top VDD 0.99%, VSS 0.91% | R12 and T13 sign-off |
+| Cells | about 204,000 | 8 x 23,302 + 9,094 = 195,510 logic cells | T13 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 | partition 27 and 20, top 29 and 20 | R12 and T13 sign-off |
 | Surviving mutants proved equivalent | no limit | 7, 21 and 30; 25 from the first lnk reset on | M3 |
-| Coverage, lines and branches | 90% | partition 99.4% and 99.0%, top 99.5% and 99.1% | R11 and T12 sign-off |
-| Scan chains shifted | every chain | 4 of 4 (partition), 36 of 36 (top) | T12 scan shift |
+| Coverage, lines and branches | 90% | partition 99.4% and 99.0%, top 99.5% and 99.1% | R12 and T13 sign-off |
+| Scan chains shifted | every chain | 4 of 4 (partition), 36 of 36 (top) | T13 scan shift |
 
 The figures of the SRAM paths rest on the SRAM's typical-only timing view
 and are estimates. Each SRAM is counted at 3.5 mW for IR drop.
@@ -207,15 +202,21 @@ Open:
   benches of both levels passing, but the partition's synthesis then read
   its worst setup slack at SS as −4.37 ps (+5.53 ps before, on an
   untouched path). It needs a new layout and sign-off of both levels.
-- The top's hand-off timing check (`signoff/pending`): the router's timer
-  reads T12's worst setup path, a `clk_fab` input path, 12.99 ps below
-  OpenSTA on the hand-off files (see above). The worst register path
-  (45.23 ps) is read alike by both timers, but the `clk_fab` input paths
-  stand below it. Their hold buffers are more than hold needs: the paths
-  from `ahb_hwdata[1]` keep 70.1 ps of hold at FF in the shift mode in
-  OpenSTA. A layout that takes them off has not been tried.
+- The top's hand-off timing check passes only while a register path is
+  the top's worst, since the router's timer reads the `clk_fab` port paths
+  about 13 ps short of OpenSTA (see above). In T13 the worst `clk_fab`
+  port path in OpenSTA (`ahb_hwdata[8]` to `u_regs.read_data[8]`) has
+  73.2 ps against the worst register path's 55.4 ps.
+- T13's ECO stage took 71 hold buffers off and its hold repair then added
+  92, for 80 ends that the router read as meeting hold too narrowly by its
+  own allowance for coupling, so the top holds 21 more hold buffers than
+  T12. T13's worst hold at FF is 6.8 ps in the shift mode (`ahb_haddr[4]`
+  to `u_regs.read_data[5]`); T12 had 14.3 ps. The router's timer reads
+  that path at 17.6 ps and OpenSTA on the hand-off files at 9.7 ps, so the
+  stage's hold margin of 10 ps rests on a shift-mode reading that is 8 ps
+  more hopeful than OpenSTA's on this path.
 - The release run of release 1.3, which compares its figures with the
-  record of R11 and T12 in `runs/signoff.csv`, has not been made. With the
+  record of R12 and T13 in `runs/signoff.csv`, has not been made. With the
   credit round trip open it cannot pass.
 - Mutant 90 of earlier releases and its argued reason are gone with the
   word offer that it mutated. Run M3 proved the present survivors 7, 21 and 30 on
