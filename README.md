@@ -267,8 +267,8 @@ levels, the partition bench with skewed lnk resets, the four-state reset
 check, the crossing report's planted faults on a small case, the partition
 flow through placement with its checks, the equivalence proof of the placed
 partition netlist against the RTL, the early sign-off checks of both levels
-and the floorplan check. `.ci/run` on a clean clone of commit 6c16dfb with
-an empty HOME passed in 1,046 s (17 minutes, against the 20-minute aim).
+and the floorplan check. `.ci/run` on a clean clone of commit 2b29de4 with
+an empty HOME passed in 1,263 s (21 minutes, against the 20-minute aim).
 
 ## Tools
 
